@@ -334,7 +334,7 @@ Trace record
      - ``queue``
      - queue
    * - 54:44
-     - ``cell``
+     - ``cell_index``
      - cell index
    * - 60:55
      - ``count_m1``

@@ -75,7 +75,7 @@ package shaper_pkg;
   typedef struct packed {
     logic                 last;
     logic [5:0]           count_m1;
-    logic [CELL_BITS-1:0] cell;
+    logic [CELL_BITS-1:0] cell_index;
   } link_entry_t;
 
   // queue descriptor
@@ -109,7 +109,7 @@ package shaper_pkg;
   // picked cell, scheduler to cell reader
   typedef struct packed {
     logic [QUEUE_BITS-1:0] queue;
-    logic [CELL_BITS-1:0]  cell;
+    logic [CELL_BITS-1:0]  cell_index;
     logic [15:0]           sequence_number;
   } pick_t;
 
@@ -130,7 +130,7 @@ package shaper_pkg;
     logic                  last;
     logic                  first;
     logic [5:0]            count_m1;
-    logic [CELL_BITS-1:0]  cell;
+    logic [CELL_BITS-1:0]  cell_index;
     logic [QUEUE_BITS-1:0] queue;
     logic [1:0]            port;
     logic [31:0]           timestamp;
