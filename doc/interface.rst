@@ -392,6 +392,10 @@ Register map
 Addresses are byte addresses of 32-bit registers. RW registers read back what
 was written. Unlisted addresses give an error response.
 
+A request is taken in the first cycle ``t`` in which ``reg_valid`` is high.
+Registers outside the schedulers answer in cycle ``t + 1``. Scheduler
+registers answer as stated in their section.
+
 Global registers (core)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -537,9 +541,9 @@ Counters are 32 bits, wrap, and are cleared by a core reset.
 Scheduler ``p`` (core, base ``0x1000 + 0x100 p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes to these registers take effect in cycle ``k`` of the scheduler's next
-slot, and the bus is answered in that cycle. Reads of direct registers are
-answered in the next cycle.
+Writes to these registers take effect in cycle ``k`` of the scheduler's first
+slot with ``k > t``, and the bus is answered in that cycle. Reads of direct
+registers are answered in cycle ``t + 1``.
 
 .. list-table::
    :header-rows: 1

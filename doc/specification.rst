@@ -140,6 +140,12 @@ release decrements the pair counter. While its chain is being released, a
 segmenter can read and assemble a new frame but does not commit it until the
 release is done.
 
+A drop is decided in the cycle of the cell write that fails admission, the
+cycle in which the word with ``error``, the word that would start a 25th cell
+or the early ``first`` word is read, a cycle with ``in_flush`` high, or the
+cycle of a refusing response. Release starts in the next cycle. ``in_ready``
+is high while a dropped frame's remaining words are discarded.
+
 Each segmenter keeps two chain lists of up to 24 indices: one for the frame
 being assembled and one for the frame waiting for its commit response.
 
@@ -333,6 +339,12 @@ nine banks at the record's cell. In the next cycle the words are decoded, the
 cell index is freed, the pair counter is decremented and the link header is
 built. The nine transmit words follow, header first, one per cycle whenever
 ``tx_ready`` is high.
+
+The bank read is in cycle ``r``. In cycle ``r + 1`` the words are decoded
+into the staging register, the index is pushed to the free list and the pair
+counter is decremented. The header word is offered (``tx_valid``) from cycle
+``r + 2``, and each word moves in a cycle in which ``tx_ready`` is high. The
+staging register is empty from the cycle after its ninth word moves.
 
 A cell counts as outstanding from its pick until the link transmitter reports
 it sent (``cell_sent``). While ``tx_flush`` is asserted, a cell partly written
