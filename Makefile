@@ -1,0 +1,85 @@
+SHELL := /bin/bash
+BUILD ?= build
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+DEVICE_FLAGS = --85k --package CABGA756 --speed 8
+
+export TMPDIR ?= /tmp
+
+PACKAGE = rtl/core/shaper_pkg.sv
+CORE_RTL = $(filter-out $(PACKAGE),$(sort $(wildcard rtl/core/*.sv))) $(sort $(wildcard rtl/core/cdc/*.sv))
+ASIC_LIB = $(sort $(wildcard rtl/lib/*.sv))
+FPGA_LIB = $(sort $(wildcard rtl/fpga/lib/*.sv))
+FPGA_RTL = $(sort $(wildcard rtl/fpga/*.sv))
+FPGA_FILES = $(PACKAGE) $(FPGA_LIB) $(CORE_RTL) $(FPGA_RTL)
+ASIC_FILES = $(PACKAGE) $(ASIC_LIB) $(CORE_RTL)
+CONSTRAINTS = constraints/fpga_top.lpf
+
+IMPL = $(BUILD)/impl
+
+.PHONY: all test lint pins model conformance conformance-full tb tb-full \
+        synth pnr bit ci-pack seeds release planted clean
+
+all: test
+
+# ci entry point
+test:
+	scripts/run_ci_tests.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module shaper_core $(ASIC_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module fpga_top \
+	  /usr/local/share/yosys/ecp5/cells_bb.v $(FPGA_FILES)
+
+pins:
+	python3 scripts/check_pins.py $(CONSTRAINTS)
+
+# protocol models, outside ci
+model:
+	$(MAKE) -C murphi all BUILD=$(abspath $(BUILD))/murphi
+
+conformance:
+	$(MAKE) -C model test-short BUILD=$(abspath $(BUILD))/model
+
+conformance-full:
+	$(MAKE) -C model test-full BUILD=$(abspath $(BUILD))/model
+
+tb:
+	$(MAKE) -C tb test-short BUILD=$(abspath $(BUILD))/tb
+
+tb-full:
+	$(MAKE) -C tb test-full BUILD=$(abspath $(BUILD))/tb
+
+# implementation
+# stages rerun when the content of their inputs changes, not their dates
+synth:
+	scripts/synth.sh $(IMPL) fpga_top $(FPGA_FILES)
+
+pnr: synth
+	scripts/pnr.sh $(IMPL) $(SEED)
+	python3 scripts/timing_summary.py $(IMPL)/seed$(SEED)
+
+bit: pnr
+	ecppack --compress $(IMPL)/seed$(SEED)/fpga_top.config $(IMPL)/seed$(SEED)/fpga_top.bit
+
+# ci packs the image without the timing sign-off, which is the seeds target
+ci-pack: synth
+	ALLOW_FAIL=1 scripts/pnr.sh $(IMPL) $(SEED)
+	ecppack --compress $(IMPL)/seed$(SEED)/fpga_top.config $(IMPL)/seed$(SEED)/fpga_top.bit
+	-python3 scripts/timing_summary.py $(IMPL)/seed$(SEED)
+
+seeds: synth
+	status=0; for seed in $(SEEDS); do scripts/pnr.sh $(IMPL) $$seed & done; \
+	  for job in $(SEEDS); do wait -n || status=1; done; \
+	  python3 scripts/timing_summary.py $(foreach seed,$(SEEDS),$(IMPL)/seed$(seed)); exit $$status
+
+# full-size results from a clean checkout, outside ci
+release: lint pins conformance-full tb-full model
+	$(MAKE) seeds
+	$(MAKE) bit
+
+planted:
+	python3 scripts/planted_bugs.py run
+
+clean:
+	rm -rf $(BUILD)/impl $(BUILD)/tb $(BUILD)/model $(BUILD)/murphi

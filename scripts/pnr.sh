@@ -1,0 +1,22 @@
+#!/bin/sh
+# usage: pnr.sh IMPL SEED; ALLOW_FAIL=1 adds --timing-allow-fail and marks the run as not for sign-off
+set -e
+impl=$1 seed=$2
+out=$impl/seed$seed
+mkdir -p "$out"
+flags="--85k --package CABGA756 --speed 8 --placer static --seed $seed"
+[ "${ALLOW_FAIL:-0}" = 1 ] && flags="$flags --timing-allow-fail"
+stamp=$(python3 scripts/content_hash.py "$impl/fpga_top.json" constraints/fpga_top.lpf "$flags" "$(nextpnr-ecp5 --version 2>&1)")
+if [ -f "$out/fpga_top.config" ] && [ "$(cat "$out/pnr.stamp" 2>/dev/null)" = "$stamp" ]; then
+  echo "pnr: seed $seed is up to date"
+  exit 0
+fi
+rm -f "$out/pnr.stamp" "$out/fpga_top.config"
+echo "$flags" > "$out/flags.txt"
+status=0
+nextpnr-ecp5 $flags --json "$impl/fpga_top.json" --lpf constraints/fpga_top.lpf \
+  --textcfg "$out/fpga_top.config" --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 || status=$?
+echo "$status" > "$out/exit_status"
+[ "$status" = 0 ] && echo "$stamp" > "$out/pnr.stamp"
+exit "$status"

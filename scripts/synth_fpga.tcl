@@ -1,0 +1,11 @@
+yosys -import
+
+set files $::env(FILES)
+set out $::env(OUT)
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "fpga_top"}]
+
+read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
+read_slang -D SYNTHESIS --top $top {*}$files
+
+synth_ecp5 -top $top -nowidelut -json $out/$top.json
+tee -o $out/utilization.txt stat -width
