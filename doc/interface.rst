@@ -4,10 +4,13 @@ Cell shaper interface specification
 This document lists what is seen at the pins, on the links, at the ports of
 the synchronous core and in the registers. Bit 0 is the least significant bit
 of every field, and multi-byte fields are sent least significant byte first
-unless stated.
+unless stated. Behaviour and timing are defined in the cell shaper
+specification.
 
 Top-level ports
 ---------------
+
+``<n>`` runs from 0 to 3 over the RGMII ports and the links.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +24,7 @@ Top-level ports
      - 1
      - in
      - LVCMOS25
-     - 25 MHz reference
+     - 25 MHz reference, on ULC_GPLL1T_IN
    * - ``rgmii<n>_rxc``
      - 1
      - in
@@ -41,12 +44,12 @@ Top-level ports
      - 1, 4
      - out
      - LVCMOS25
-     - transmit control and data (idle)
+     - transmit control and data (idle and PAUSE frames)
    * - ``mdc``, ``mdio``
      - 1, 1
      - out, inout
      - LVCMOS25
-     - shared management interface
+     - shared management interface, 2.5 MHz
    * - ``link<n>_clk``
      - 1 pair
      - out
@@ -72,7 +75,7 @@ Top-level ports
      - 6
      - out
      - LVCMOS33
-     - SDRAM clock and command
+     - SDRAM clock (100 MHz) and command
    * - ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
      - 2, 13, 4
      - out
@@ -102,7 +105,7 @@ Top-level ports
      - 4
      - out
      - LVCMOS33
-     - read strobe, write strobe, output enable, send immediate
+     - read strobe, write strobe, output enable, send immediate (held high)
 
 The pin and bank plan gives the package pin of each.
 
@@ -120,14 +123,18 @@ array port for each.
      - Direction
      - Type
      - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
    * - ``rst_n``
      - in
      - 1
      - synchronized core reset
    * - ``in_valid[i]``, ``in_word[i]``, ``in_ready[i]``
      - in, in, out
-     - ``ingress_word_t``
-     - ingress FIFO read side; a word moves when valid and ready are high
+     - 1, ``ingress_word_t``, 1
+     - ingress FIFO read side, a word moves when valid and ready are high
    * - ``in_flush[i]``
      - in
      - 1
@@ -142,7 +149,7 @@ array port for each.
      - RXC lost, holds receive domain ``i`` in reset
    * - ``tx_valid[p]``, ``tx_word[p]``, ``tx_ready[p]``
      - out, out, in
-     - ``tx_word_t``
+     - 1, ``tx_word_t``, 1
      - transmit FIFO write side
    * - ``tx_flush[p]``
      - in
@@ -154,7 +161,7 @@ array port for each.
      - one-cycle pulse per cell whose last symbol has been sent
    * - ``credit_valid[p]``, ``credit_message[p]``
      - in
-     - ``credit_message_t``
+     - 1, ``credit_message_t``
      - one-cycle pulse with each valid credit message
    * - ``credit_tick[p]``
      - in
@@ -163,18 +170,25 @@ array port for each.
    * - ``reg_valid``, ``reg_write``, ``reg_address``, ``reg_wdata``
      - in
      - 1, 1, 16, 32
-     - register request, held until ``reg_ack``
+     - register request
    * - ``reg_ack``, ``reg_rdata``, ``reg_error``
      - out
      - 1, 32, 1
      - one-cycle response
    * - ``trace_valid``, ``trace_record``, ``trace_ready``
      - out, out, in
-     - ``trace_record_t``
+     - 1, ``trace_record_t``, 1
      - scheduling trace, at most one record per cycle
 
-Ingress word
+``reg_valid`` is high from the cycle in which a request is taken to the cycle
+of its ``reg_ack``, with the other request signals steady, and is low in at
+least the cycle after ``reg_ack``.
+
+Word formats
 ------------
+
+Ingress word
+~~~~~~~~~~~~
 
 .. list-table:: ``ingress_word_t``, 72 bits
    :header-rows: 1
@@ -187,7 +201,7 @@ Ingress word
      - frame bytes, first byte in bits 7:0
    * - 66:64
      - ``count_m1``
-     - number of valid bytes minus one; valid bytes are the low ones
+     - number of valid bytes minus one, valid bytes being the low ones
    * - 67
      - ``first``
      - first word of a frame
@@ -196,18 +210,18 @@ Ingress word
      - last word of a frame
    * - 69
      - ``error``
-     - on the last word: the frame is bad
+     - on the last word, the frame is bad
    * - 70
      - ``oversize``
-     - on the last word: the frame exceeded 1,522 bytes
+     - on the last word, the frame exceeded 1,522 bytes
    * - 71
      - ``spare``
      - zero
 
 Transmit word
--------------
+~~~~~~~~~~~~~
 
-A cell is nine transmit words: the link header, then payload bytes 0 to 63.
+A cell is nine transmit words, the link header and then payload bytes 0 to 63.
 
 .. list-table:: ``tx_word_t``, 72 bits
    :header-rows: 1
@@ -225,8 +239,45 @@ A cell is nine transmit words: the link header, then payload bytes 0 to 63.
      - ``spare``
      - zero
 
+Stored header and bank word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank word is 72 bits, the data in bits 63:0 and the SECDED check byte in
+bits 71:64.
+
+.. list-table:: ``stored_header_t``, 64 bits, bank 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - ``dest``
+     - destination
+   * - 9:7
+     - ``class_id``
+     - class
+   * - 11:10
+     - ``ingress_port``
+     - ingress port
+   * - 12
+     - ``first``
+     - first cell of the frame
+   * - 13
+     - ``last``
+     - last cell of the frame
+   * - 19:14
+     - ``count_m1``
+     - payload bytes in the cell minus one
+   * - 21:20
+     - ``fabric_port``
+     - fabric port
+   * - 63:22
+     - ``spare``
+     - zero
+
 Link header
------------
+~~~~~~~~~~~
 
 .. list-table:: ``link_header_t``, 64 bits
    :header-rows: 1
@@ -274,49 +325,45 @@ Link header
 The CRC-8 has polynomial x^8 + x^2 + x + 1 and initial value zero. Bytes are
 taken in order 0 to 6 and the bits of each byte least significant first,
 each bit XORed into bit 7 of the register before the shift, as in
-``shaper_pkg::crc8_byte``.
+``shaper_pkg::crc8_byte``. Bytes 0x01 to 0x07 give 0x7E. A header with
+destination 5, class 3, ingress port 1, ``first`` set, ``count_m1`` 63,
+fabric port 2 and sequence number 0x1234 is 0x8D000012348FD585.
 
-Lanes
------
+Internal formats
+~~~~~~~~~~~~~~~~
 
-Each link has four lanes and a forwarded clock. A cell is 72 bytes (header
-bytes 0 to 7, then payload), and byte ``j`` is sent on lane ``j mod 4`` as
-the ``(j div 4)``-th data symbol of that lane. Every lane sends K28.5 before
-the 18 data symbols of each cell, so a cell takes 19 symbol times. Between
-cells every lane sends K28.0. The four lanes change cells together.
+These words are seen through the table registers and the trace, and are
+shared by the RTL and the model.
 
-Symbols are standard 8b/10b with running disparity kept per lane and starting
-negative after reset. Bit ``a`` of a symbol is sent first. The serializer sends
-four bits per word clock cycle, earliest bit on ``D0`` of ODDRX2F. The
-forwarded clock sends the pattern 1, 0, 1, 0 through the same gearing.
-
-Credit lane
------------
-
-The far end sends credit messages back to back on the credit lane, two bits
-per credit clock cycle (rising edge first), 8b/10b coded with bit ``a``
-first. A message is seven symbols.
-
-.. list-table:: Credit message
+.. list-table::
    :header-rows: 1
 
-   * - Symbol
-     - Content
-   * - 0
-     - K28.5
-   * - 1
-     - epoch
-   * - 2, 3
-     - received count, low byte first
-   * - 4, 5
-     - freed count, low byte first
-   * - 6
-     - CRC-8 over symbols 1 to 5, as for the link header
-
-A message with a code error, a disparity error or a bad CRC is discarded.
+   * - Format
+     - Bits
+     - Fields, from bit 0
+   * - ``link_entry_t``
+     - 18
+     - 10:0 ``cell_index``, 16:11 ``count_m1``, 17 ``last``
+   * - ``descriptor_t``
+     - 40
+     - 10:0 ``head``, 16:11 ``head_count_m1``, 17 ``head_last``, 28:18
+       ``tail``, 39:29 ``count``
+   * - ``bucket_t``
+     - 67
+     - 20:0 ``tokens``, 38:21 ``increment``, 55:39 ``cap``, 66:56 ``limit``
+   * - ``commit_t``
+     - 46
+     - 0 ``head_last``, 6:1 ``head_count_m1``, 11:7 ``cells``, 22:12
+       ``tail``, 33:23 ``head``, 43:34 ``queue``, 45:44 ``ingress_port``
+   * - ``pick_t``
+     - 37
+     - 15:0 ``sequence_number``, 26:16 ``cell_index``, 36:27 ``queue``
+   * - ``credit_message_t``
+     - 40
+     - 15:0 ``freed``, 31:16 ``received``, 39:32 ``epoch``
 
 Trace record
-------------
+~~~~~~~~~~~~
 
 .. list-table:: ``trace_record_t``, 128 bits
    :header-rows: 1
@@ -360,13 +407,80 @@ Trace record
 
 A record is delivered in cycle ``k + 4`` of its slot. If ``trace_ready`` is
 low then, the record is lost and counted, and the next delivered record has
-``lost_before`` set.
+``lost_before`` set. In the SDRAM and on the USB bridge a record is 16 bytes,
+byte 0 holding bits 7:0.
+
+Links
+-----
+
+Symbols
+~~~~~~~
+
+Symbols are standard 8b/10b with running disparity kept per lane and starting
+negative after reset. Bit ``a`` of a symbol is sent first.
+
+.. list-table:: Control symbols
+   :header-rows: 1
+
+   * - Symbol
+     - Byte
+     - Use
+   * - K28.5
+     - 0xBC
+     - start of a cell on every lane, start of a credit message
+   * - K28.0
+     - 0x1C
+     - idle on every lane between cells
+
+No other control symbol is sent. Only K28.5 contains the comma, so a receiver
+aligns on the start of a cell or message and keeps that alignment through
+idles.
+
+Lanes
+~~~~~
+
+Each link has four lanes and a forwarded clock. A cell is 72 bytes (header
+bytes 0 to 7, then payload), and byte ``j`` is sent on lane ``j mod 4`` as
+the ``(j div 4)``-th data symbol of that lane. Every lane sends K28.5 before
+the 18 data symbols of each cell, so a cell takes 19 symbol times. Between
+cells every lane sends K28.0. The four lanes change cells together.
+
+The serializer sends four bits per word clock cycle, earliest bit on ``D0`` of
+ODDRX2F. The forwarded clock sends the pattern 1, 0, 1, 0 through the same
+gearing.
+
+Credit lane
+~~~~~~~~~~~
+
+The far end sends credit messages back to back on the credit lane, two bits
+per credit clock cycle (rising edge first), 8b/10b coded with bit ``a``
+first. A message is seven symbols (467 ns).
+
+.. list-table:: Credit message
+   :header-rows: 1
+
+   * - Symbol
+     - Content
+   * - 0
+     - K28.5
+   * - 1
+     - epoch
+   * - 2, 3
+     - received count, low byte first
+   * - 4, 5
+     - freed count, low byte first
+   * - 6
+     - CRC-8 over symbols 1 to 5, as for the link header
+
+A message with a code error, a disparity error or a bad CRC is discarded.
+Epoch 3, received count 0x0102 and freed count 0x00FF give the CRC 0x18.
 
 USB byte protocol
 -----------------
 
 The host sends requests as byte strings, and the bridge answers each in turn.
-Bytes outside a request that are not 0xA5 are discarded.
+Bytes outside a request that are not 0xA5 are discarded. A request is carried
+out once all its bytes have arrived, and there is no time-out between bytes.
 
 .. list-table::
    :header-rows: 1
@@ -380,21 +494,30 @@ Bytes outside a request that are not 0xA5 are discarded.
    * - Register read
      - 0xA5, 0x02, address (2 bytes, high first)
      - 0x5A, 0x02, status, data (4 bytes, high first)
+   * - Trace read
+     - 0xA5, 0x03, first record (3 bytes, high first), record count (2 bytes,
+       high first)
+     - 0x5A, 0x03, status, then 16 bytes per record if the status is 0x00
 
-Status 0x00 is success, 0x01 an error response from the register bus, and
-0x02 an unknown command. A request to a slave whose domain is in reset, to an
-unmapped address, or one that is not answered within 256 cycles of the slave
-clock completes with status 0x01.
+Status 0x00 is success, 0x01 an error response, and 0x02 an unknown command.
+After an unknown command byte the bridge answers 0x5A, the command and 0x02,
+and then discards bytes up to the next 0xA5. A request to a slave whose domain
+is in reset, to an unmapped address, or one that is not answered within 256
+cycles of the slave clock completes with status 0x01, and so does a trace read
+while capture is enabled, with a record count of zero, or with a first record
+above 2,097,151. Records beyond the last one wrap to record 0.
 
 Register map
 ------------
 
 Addresses are byte addresses of 32-bit registers. RW registers read back what
-was written. Unlisted addresses give an error response.
+was written, with unused bits reading zero. Unlisted addresses give an error
+response. A write to an RO register is acknowledged and has no effect.
 
 A request is taken in the first cycle ``t`` in which ``reg_valid`` is high.
 Registers outside the schedulers answer in cycle ``t + 1``. Scheduler
-registers answer as stated in their section.
+registers answer as stated in their section. The slave of each group is named
+in its heading, and each slave domain has its own handshake.
 
 Global registers (core)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,12 +544,13 @@ Global registers (core)
      - ``CYCLE``
      - RO
      - 0
-     - core cycle count
+     - core cycle number ``t`` of the read
    * - 0x0010
      - ``ECC_INJECT``
      - RW
      - 0
-     - 0: single error, 1: double error; cleared when injected
+     - 0 type (0 single error, 1 double error). A write arms one injection,
+       and the register reads 0 once it is made.
    * - 0x0014
      - ``ECC_CORRECTED``
      - RO
@@ -441,7 +565,7 @@ Global registers (core)
      - ``FREE_CELLS``
      - RO
      - 2048
-     - free-list count
+     - indices in the free list
    * - 0x0020
      - ``TRACE_LOST``
      - RO
@@ -457,20 +581,24 @@ Reset control (reference clock domain)
    * - Address
      - Name
      - Access
+     - Reset
      - Fields
    * - 0x0100
      - ``DOMAIN_RESET``
      - RW
+     - 0
      - bit 0 core, 1 Ethernet transmit, 2 to 5 receive 0 to 3, 6 word clock
        left, 7 word clock right, 8 to 11 credit 0 to 3, 12 SDRAM, 13 USB
    * - 0x0104
      - ``DOMAIN_STATUS``
      - RO
-     - same bits, set while the domain is in reset for any reason
+     -
+     - same bits, set while the domain is in reset for any reason, and 16
+       system PLL locked, 17 left edge PLL locked, 18 right edge PLL locked
 
 A domain stays in reset while its ``DOMAIN_RESET`` bit is set. The USB bit is
-cleared by hardware: the write is answered first, and the reset then lasts 16
-reference clock cycles.
+cleared by hardware. The write is answered first, and the reset then lasts 16
+reference clock cycles. These registers are reset only at power-on.
 
 Classifier and admission (core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,41 +637,126 @@ Classifier and admission (core)
      - 0
      - 11:0 cells
 
-Statistics (core)
-~~~~~~~~~~~~~~~~~
+Management and PAUSE (core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Counters are 32 bits, wrap, and are cleared by a core reset.
+These registers belong to the MDIO block and the PAUSE transmitter, which are
+not built yet. Until they are, their addresses answer with an error response.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0280
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - 15:0 write data, 20:16 register, 25:21 PHY address, 27:26 operation
+       (1 write, 2 read). A write starts a management frame.
+   * - 0x0284
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - 15:0 read data of the last read, 16 busy
+   * - 0x0300 + 16 i
+     - ``PAUSE_CONTROL[i]``
+     - RW
+     - 0
+     - 0 enable, 27:16 threshold in cells
+   * - 0x0304 + 16 i
+     - ``PAUSE_QUANTA[i]``
+     - RW
+     - 0xFFFF
+     - 15:0 pause time in quanta of 512 bit times
+
+A management frame is 64 MDC cycles (25.6 us) with a preamble of 32 ones.
+``busy`` is set from the write of ``MDIO_COMMAND`` until the frame ends.
+
+Statistics (core)
+~~~~~~~~~~~~~~~~~
+
+Counters are 32 bits, read-only, wrap, and are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Counts
    * - 0x0800 + 32 i + 0
      - ``FRAMES_COMMITTED[i]``
+     - frames accepted by a scheduler
    * - 0x0800 + 32 i + 4
-     - ``FRAMES_ERROR[i]`` (error flag, including oversize)
+     - ``FRAMES_ERROR[i]``
+     - frames with the error flag, including oversize
    * - 0x0800 + 32 i + 8
-     - ``FRAMES_ADMISSION[i]`` (pair limit or buffer full)
+     - ``FRAMES_ADMISSION[i]``
+     - frames dropped at a pair limit or with the buffer full
    * - 0x0800 + 32 i + 12
-     - ``FRAMES_QUEUE_LIMIT[i]`` (commit refused)
+     - ``FRAMES_QUEUE_LIMIT[i]``
+     - frames whose commit was refused
    * - 0x0800 + 32 i + 16
-     - ``FRAMES_CUT[i]`` (flush, missing end, 25th cell)
+     - ``FRAMES_CUT[i]``
+     - frames cut by a flush, a missing end or a 25th cell
    * - 0x0900 + 32 p + 0
      - ``CELLS_PICKED[p]``
+     - picks
    * - 0x0900 + 32 p + 4
-     - ``CELLS_LOST[p]`` (transmit FIFO flush)
+     - ``CELLS_LOST[p]``
+     - cells lost to a transmit FIFO flush
    * - 0x0900 + 32 p + 8
      - ``RESYNCS[p]``
+     - resynchronizations started
    * - 0x0900 + 32 p + 12
      - ``HALTS[p]``
+     - halts
+
+Trace capture (SDRAM domain)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace capture and SDRAM controller are not built yet, and these addresses
+answer with an error response until they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0380
+     - ``TRACE_CONTROL``
+     - RW
+     - 0
+     - 0 capture enable, 1 wrap when full
+   * - 0x0384
+     - ``TRACE_STATUS``
+     - RO
+     - 0
+     - 0 SDRAM initialized, 1 stopped full, 2 wrapped
+   * - 0x0388
+     - ``TRACE_WRITTEN``
+     - RO
+     - 0
+     - records written since capture was enabled
+
+Setting the enable restarts capture at record 0 and clears ``TRACE_WRITTEN``
+and the status bits 1 and 2. The newest record is at ``(TRACE_WRITTEN - 1)
+mod 2,097,152``.
 
 Scheduler ``p`` (core, base ``0x1000 + 0x100 p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Writes to these registers take effect in cycle ``k`` of the scheduler's first
 slot with ``k > t``, and the bus is answered in that cycle. Reads of direct
-registers are answered in cycle ``t + 1``.
+registers are answered in cycle ``t + 1``. Until ``PORT_STATUS.initialized``
+is set, every request other than a read of ``PORT_STATUS`` is answered with an
+error in cycle ``t + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +800,7 @@ registers are answered in cycle ``t + 1``.
      - ``CREDIT_COUNTS``
      - RO
      - 0
-     - 15:0 received, 31:16 freed
+     - 15:0 received, 31:16 freed, from the latest message
    * - 0x1C
      - ``CREDIT_EPOCH``
      - RO
@@ -652,7 +865,7 @@ registers are answered in cycle ``t + 1``.
      - ``TABLE_DATA2``
      - RW
      - 0
-     - bucket 16:0 cap and 27:17 limit; descriptor 10:0 count, 16:11
+     - bucket 16:0 cap and 27:17 limit, descriptor 10:0 count, 16:11
        head byte count minus one, 17 head last
    * - 0xD0
      - ``TABLE_COMMAND``
@@ -660,10 +873,14 @@ registers are answered in cycle ``t + 1``.
      -
      - 1 read, 2 write (descriptors are read-only)
 
-A table command is carried out in the scheduler's next slot: a queue bucket
-in cycle ``k`` on port B, a descriptor read in cycle ``k + 2`` on port B, a
+A table command is carried out in the scheduler's next slot, a queue bucket
+in cycle ``k`` on port B, a descriptor read in cycle ``k + 2`` on port B and a
 calendar entry in cycle ``k + 1`` on port B. The bus is answered in the cycle
-after the access, and a read leaves its result in the data registers.
+after the access, and a read leaves its result in the data registers. A
+command with table 3, a queue index above 1,023, a descriptor write or a
+command value other than 1 and 2 is answered with an error in cycle ``t + 1``
+and has no effect. A write of ``CAL_LENGTH`` outside 2 to 2,048 is answered
+with an error and leaves the length unchanged.
 
 Requests that meet
 ------------------
@@ -674,23 +891,84 @@ Requests that meet
    * - Case
      - Outcome
    * - Refill and debit on one queue bucket in one slot
-     - both apply, refills first; the debit never underflows
+     - Both apply, refills first. The debit never underflows.
    * - Two refills of one bucket in one slot
-     - both apply in calendar order, each capped
+     - Both apply in calendar order, each capped.
    * - Host write and refill or debit on one bucket
-     - the host word is written first and the slot's refills and debit apply
-       to it
+     - The host word is written first and the slot's refills and debit apply
+       to it. The debit is clamped at zero.
+   * - Host read of a queue bucket while traffic runs
+     - Returns the bucket in ``S(m)``, before the slot's refills and debit.
+   * - Host write of a class or port bucket register, or of a scheduler
+       control register, and a pick
+     - The pick of the slot in which the write takes effect uses the old
+       value. The write is part of ``S(m + 1)``.
    * - Enqueue commit and dequeue on one queue in one slot
-     - the dequeue applies first and the enqueue sees its result; a queue
-       emptied by the dequeue takes the commit as its new head
+     - The dequeue applies first and the enqueue sees its result. A queue
+       emptied by the dequeue takes the commit as its new head.
+   * - Enqueue commit and its limit check against a dequeue in one slot
+     - The check uses the count after the dequeue.
+   * - Host write of a queue's limit and a commit to that queue in one slot
+     - The commit is checked against the new limit.
    * - Enqueue commit to a queue of zero cells
-     - the queue becomes eligible from slot ``m + 2``
+     - The queue becomes eligible from slot ``m + 2``.
+   * - Commits of several segmenters to one scheduler
+     - They never meet in one cycle, because each segmenter commits in its
+       own phase. They are taken in the order pushed.
    * - Host read of a descriptor while traffic runs
-     - returns the descriptor after the dequeue and enqueue of the previous
-       slot
+     - Returns the descriptor after the dequeue and enqueue of the previous
+       slot.
    * - Host write of a calendar entry
-     - takes effect from the next slot of that scheduler
+     - Takes effect from the next slot of that scheduler.
+   * - Host write of ``CAL_LENGTH`` below the calendar position
+     - The next visit reads entry 0 and the table continues from there.
+   * - Host write of ``CAL_CONTROL`` or ``CAL_LENGTH`` while the default
+       table is on
+     - The written table and length are used from the slot after the
+       default is turned off.
+   * - Credit message, ``cell_sent`` or ``tx_flush`` in the cycles of a
+       slot
+     - The slot's decision uses ``S(m)``. An event in cycle ``k - 1`` or
+       earlier is part of it, a later one is part of ``S(m + 1)``.
+   * - A pick and a ``cell_sent`` in one cycle
+     - Both apply, and the outstanding count is unchanged.
+   * - New epoch during a resynchronization
+     - The resynchronization goes on and ends with the epoch of the message
+       it takes.
+   * - Credit clock loss during a resynchronization
+     - The port halts, and a full resynchronization follows the halt.
+   * - Free-list push and pop in one cycle
+     - Both apply. The pushed index is not available to that pop.
+   * - Cell reader free and segmenter releases in one cycle
+     - The cell reader pushes, and the releases wait. Among releases the
+       lowest segmenter index goes first.
+   * - Increment and decrement of one pair counter in one cycle
+     - Both apply. Admission in that cycle uses the count from the start of
+       the cycle.
+   * - Cell write and cell read on one index
+     - Cannot happen, because a written index comes from the free list and a
+       read index belongs to a queue.
+   * - Host write of ``ECC_INJECT`` in the cycle of an injection
+     - The injection uses the earlier value, and the new write arms the next
+       cell.
+   * - Host read of a counter in the cycle of an increment
+     - Returns the count from before the increment.
+   * - Write of ``MDIO_COMMAND`` while ``busy`` is set
+     - Answered with an error, and the running frame is not disturbed.
+   * - Trace records of several schedulers
+     - They never meet in one cycle, because each scheduler delivers in its
+       own phase.
    * - Full trace FIFO
-     - the record is lost and counted; the next delivered one is marked
+     - The record is lost and counted. The next delivered one is marked.
+   * - Trace read while capture is enabled
+     - Answered with status 0x01 and no data.
+   * - Two host requests
+     - Cannot meet, because the bridge passes one request at a time.
    * - Request to a slave in reset
-     - completes with an error response
+     - Completes with an error response.
+   * - Write of ``DOMAIN_RESET`` that resets the core during a core request
+     - Cannot meet, because the bridge passes one request at a time. The
+       reset write completes before any later request is passed.
+   * - Request in the first cycle after a core reset ends
+     - Taken in cycle 0. Registers outside the schedulers answer in cycle 1,
+       and scheduler registers answer with an error until initialized.

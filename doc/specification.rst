@@ -1,16 +1,75 @@
 Cell shaper specification
 =========================
 
-The cell shaper receives Ethernet frames on four gigabit RGMII ports, cuts
-them into fixed cells, holds the cells in a shared buffer of 2,048 cells and
-sends them on four fabric links under the control of one scheduler per link.
-The core runs at 50 MHz from one clock. Every external interface runs at its
-own rate in its own clock domain and meets the core through a crossing.
+The cell shaper receives Ethernet frames on four gigabit RGMII ports,
+classifies each frame to a queue, cuts it into cells of up to 64 payload
+bytes and holds the cells in a shared buffer of 2,048 cells. Each of the four
+fabric ports has a scheduler over 1,024 queues (8 classes by 128
+destinations), which shapes them with nested token buckets and sends their
+cells on a source-synchronous LVDS link of four 8b/10b lanes under credit
+control from the far end. The core runs at 50 MHz from one clock. Every
+external interface runs at its real rate in its own clock domain and meets the
+core through a crossing.
 
-This document defines the behaviour that the RTL, the bit-exact model and the
-testbench share. Formats, ports and registers are tabulated in the interface
-specification. Field names in ``monospace`` are those of the SystemVerilog
-package ``shaper_pkg``.
+The RTL, the bit-exact model and the testbench are built against this
+document. Formats, ports and registers are tabulated in the interface
+specification, package pins in the pin and bank plan, and clocks and
+crossings in the clock and reset plan. Field names in ``monospace`` are those
+of the SystemVerilog package ``shaper_pkg``.
+
+Throughput
+----------
+
+A 65-byte frame needs two cells. With 8 bytes of preamble and 12 bytes of
+inter-frame gap it occupies 85 byte times, so one port delivers 1.47 million
+frames and 2.94 million cells per second, and four ports need 11.76 million
+cells per second. This is the worst case over the frame sizes from 64 to
+1,518 bytes.
+
+A lane runs at 600 Mb/s, which is 60 million symbols per second. A cell of
+72 bytes is striped over four lanes as 18 data symbols per lane, and every
+lane sends one K28.5 ahead of them, so a cell takes 19 symbol times
+(316.7 ns, or 15.8 core cycles). A link therefore carries 3.158 million cells
+per second (202.1 MB/s of payload), and four links carry 12.63 million cells
+per second, which is 7.4% above the worst case.
+
+.. list-table:: Capacity of the main paths
+   :header-rows: 1
+
+   * - Path
+     - Capacity
+     - Need
+     - Margin
+   * - Ingress word read, per port
+     - 8 words in 12 cycles, 33 M words/s
+     - 15.6 M words/s
+     - 2.1
+   * - Cell write, shared
+     - one cell per cycle, 50 M cells/s
+     - 11.76 M cells/s
+     - 4.3
+   * - Cell read, shared
+     - one cell per cycle, 50 M cells/s
+     - 12.63 M cells/s
+     - 4.0
+   * - Picks, per port
+     - one per slot of 4 cycles, 12.5 M/s
+     - 3.158 M/s
+     - 4.0
+   * - Picks of one queue
+     - one per 8 cycles, 6.25 M/s
+     - 3.158 M/s
+     - 2.0
+   * - Trace to SDRAM
+     - 400 MB/s raw, about 380 MB/s after refresh and row changes
+     - 12.63 M records of 16 bytes, 202 MB/s
+     - 1.9
+
+An ingress port that reads eight words and then waits up to four cycles for
+its write phase reads 33 million words per second, against the 15.6 million
+that a gigabit port writes. Line rate holds for every frame size whenever the
+traffic mapped to each fabric port fits its link and the configured rates
+allow it.
 
 Core structure
 --------------
@@ -42,7 +101,12 @@ count core clock cycles from the first cycle after the core reset is released
      - buffer read, link header, transmit words
    * - Register bus and statistics
      - 1
-     - register decode, counters, trace merge
+     - register decode, counters, trace merge, MDIO, PAUSE requests
+
+Every input event of a cycle (a word, a pulse, a message) becomes part of the
+state registered at the end of that cycle. A write to a core register outside
+the schedulers takes effect at the end of the cycle in which the request is
+taken, so the new value acts from the next cycle.
 
 Fixed phases
 ~~~~~~~~~~~~
@@ -55,17 +119,24 @@ and the cycle of every access follows from the inputs alone.
 
    * - Resource
      - Owner in phase ``i``
-   * - Cell banks, write port; ``link_in`` write port; free-list read (pop)
+   * - Cell banks write port, ``link_in`` write port, free-list read (pop)
      - segmenter ``i``
-   * - Cell banks, read port
+   * - Cell banks read port
      - cell reader ``p = i``
-   * - ``link_in`` and ``link_out`` read port
+   * - ``link_in`` and ``link_out`` read ports
      - scheduler ``p = (i + 1) mod 4`` (its slot cycle ``k + 3``)
    * - ``link_out`` write port
      - scheduler ``p = (i + 3) mod 4`` (its slot cycle ``k + 5``)
    * - Free-list write (push)
      - cell reader ``p = (i + 3) mod 4`` when it frees a cell, otherwise a
        segmenter release (lowest index first)
+
+The link list is split into two RAMs because one RAM would need more than two
+accesses per cycle. The segmenters write a link for every cell after the first
+of a frame (``link_in``, up to one per cycle), the enqueues write a link from
+the tail of a queue to an appended frame (``link_out``, up to one per cycle),
+and the dequeues read one link per cycle. Each RAM has one write and one read
+per cycle.
 
 Ingress
 -------
@@ -91,18 +162,21 @@ reset, the MAC writes nothing more of that frame and waits for the next
 preamble. The reader detects the cut frame by the ``first`` flag of the next
 frame.
 
+The transmit side of each MAC sends idle, and sends IEEE 802.3x PAUSE frames
+when its ``pause_request`` from the core is set (see PAUSE requests).
+
 Segmenter
 ~~~~~~~~~
 
 The segmenter of ingress port ``i`` reads one word per cycle whenever
 ``in_valid`` and ``in_ready`` are both high. Words are discarded until one
 with ``first`` set. Bytes 12 to 15 of the frame lie in the second word. If
-bytes 12 and 13 are 0x81 and 0x00, the frame is tagged: the class is
+bytes 12 and 13 are 0x81 and 0x00, the frame is tagged. The class is then
 ``PCP_CLASS[pcp]`` for the priority in bits 7:5 of byte 14, and the
-destination is the low 7 bits of the VLAN ID. An untagged frame takes the
-class and destination of ``PORT_DEFAULT[i]``. The fabric port is
-``DEST_PORT[dest]``, and the queue is ``class * 128 + dest`` in the scheduler
-of that fabric port.
+destination is the low 7 bits of the VLAN ID (bits 6:0 of byte 15). An
+untagged frame takes the class and destination of ``PORT_DEFAULT[i]``. The
+fabric port is ``DEST_PORT[dest]``, and the queue is ``class * 128 + dest``
+in the scheduler of that fabric port.
 
 A cell is complete after eight words or at the word with ``last`` set. The
 segmenter stops reading (``in_ready`` low) from the cycle after a cell is
@@ -123,13 +197,17 @@ At each cell write, admission is checked:
 
 If either fails, the cell is not written, the frame is dropped and counted,
 and the rest of the frame is discarded. Otherwise the cell's nine words are
-written to the banks at the ready index, the pair counter is incremented, and,
-for every cell after the first, ``link_in[previous]`` is written with the new
+written to the banks at the ready index and the pair counter is incremented.
+For every cell after the first, ``link_in[previous]`` is written with the new
 cell's index, byte count and ``last`` flag.
 
 The last cell of a good frame is written only when the previous frame of this
-segmenter has its commit response and the commit FIFO of the target scheduler
-has room. The commit record is pushed in the same cycle.
+segmenter has its commit response, no released chain of this segmenter is
+still being returned, and the commit FIFO of the target scheduler has room.
+The commit record is pushed to the commit FIFO of the
+target scheduler in the same cycle. A response arrives in cycle ``k + 4`` of
+the slot that takes the record, and the segmenter can write its next last
+cell from the cycle after it.
 
 A frame is dropped, and its cells released, when its last word has ``error``
 set, when it would need a 25th cell, when a word with ``first`` arrives before
@@ -144,16 +222,32 @@ A drop is decided in the cycle of the cell write that fails admission, the
 cycle in which the word with ``error``, the word that would start a 25th cell
 or the early ``first`` word is read, a cycle with ``in_flush`` high, or the
 cycle of a refusing response. Release starts in the next cycle. ``in_ready``
-is high while a dropped frame's remaining words are discarded.
+is high while a dropped frame's remaining words are discarded. A frame is
+counted once, under the reason that dropped it first.
 
-Each segmenter keeps two chain lists of up to 24 indices: one for the frame
+Each segmenter keeps two chain lists of up to 24 indices, one for the frame
 being assembled and one for the frame waiting for its commit response.
 
-Cell format in the buffer
-~~~~~~~~~~~~~~~~~~~~~~~~~
+PAUSE requests
+~~~~~~~~~~~~~~
+
+For each ingress port ``i`` the core sums ``PAIR_COUNT[i][f]`` over the fabric
+ports ``f`` that are not halted. While ``PAUSE_CONTROL[i]`` is enabled and the
+sum is at or above its threshold, ``pause_request[i]`` is set. The MAC sends a
+PAUSE frame with ``PAUSE_QUANTA[i]`` when the request rises, repeats it each
+time half of that pause time has passed while the request stays set, and sends
+one with quanta zero when it falls. PAUSE is off after reset. Cells bound for
+a halted fabric port are left out of the sum, so a halted port cannot stop its
+ingress ports.
+
+Buffer
+------
+
+Cell format
+~~~~~~~~~~~
 
 A cell is nine 64-bit words, each stored with 8 SECDED check bits in its own
-bank: the stored header (``stored_header_t``) in bank 0 and payload bytes 0
+bank. The stored header (``stored_header_t``) is in bank 0 and payload bytes 0
 to 63 in banks 1 to 8. Bytes beyond the cell's byte count are zero. Every
 valid frame is at least 64 bytes, so the first cell of a frame is always full.
 
@@ -163,28 +257,74 @@ SECDED
 The code is an extended Hamming (72,64) code. Check bits 6:0 are the Hamming
 parities over the data bits placed at codeword positions that are not powers
 of two (positions 3, 5, 6, 7, 9, ... 71, data bit 0 at position 3), and check
-bit 7 is the parity of the whole 71-bit codeword. A single-bit error is
-corrected and counted in ``ECC_CORRECTED``. A double-bit error is counted in
-``ECC_UNCORRECTABLE``, the word is passed on uncorrected, and the cell is sent
-with ``error`` set in its link header. Writing ``ECC_INJECT`` flips data bit 0
-(single) or data bits 0 and 1 (double) of payload word 1 in the next cell
-written by any segmenter.
+bit 7 is the parity of the whole 71-bit codeword. Data 0x0000000000000001 is
+stored with check byte 0x83.
+
+On a read, the syndrome is the recomputed check bits 6:0 XORed with the stored
+ones, and the overall parity is taken over all 72 bits.
+
+.. list-table:: SECDED decoding
+   :header-rows: 1
+
+   * - Syndrome
+     - Overall parity
+     - Result
+   * - zero
+     - even
+     - no error
+   * - 1 to 71
+     - odd
+     - single error, corrected if it is in a data bit, counted in
+       ``ECC_CORRECTED``
+   * - zero
+     - odd
+     - single error in check bit 7, counted in ``ECC_CORRECTED``
+   * - nonzero
+     - even
+     - uncorrectable, counted in ``ECC_UNCORRECTABLE``
+   * - 72 to 127
+     - odd
+     - uncorrectable, counted in ``ECC_UNCORRECTABLE``
+
+An uncorrectable word is passed on as stored, and the cell is sent with
+``error`` set in its link header. Note that this includes the stored header,
+so a cell with an uncorrectable header word can carry a wrong destination or
+byte count. A write to ``ECC_INJECT`` arms one injection. The next cell
+written by any segmenter has data bit 0 (single) or data bits 0 and 1 (double)
+of cell word 1 (bank 1, payload bytes 0 to 7) flipped after encoding.
 
 Free list
 ~~~~~~~~~
 
 After reset every index is free. A pop returns the lowest index that has never
-been popped while any remain, and otherwise the index pushed earliest. This
-order is part of the model, because trace records carry the cell index.
+been popped while any remain, and otherwise the index pushed earliest. An index
+pushed in a cycle can be popped from the next cycle. This order is part of the
+model, because trace records carry the cell index. ``FREE_CELLS`` counts the
+indices in the free list, so it reads 2,044 in an idle core because each
+segmenter holds one ready index.
+
+Pair counters
+~~~~~~~~~~~~~
+
+A pair counter counts the cells of one pair of ingress and fabric port that
+are in the buffer or held in a segmenter chain. It is incremented at each cell
+write and decremented when the cell is freed by the cell reader or released.
+An increment and a decrement in one cycle both apply. The limits bound what a
+halted fabric port can hold. With the reset value of 512 cells per pair, a
+halted port that receives from all four ingress ports can take the whole
+buffer, so the four limits toward any fabric port must be configured to leave
+room for the traffic of the other ports.
 
 Scheduler
 ---------
 
 Each scheduler serves the 1,024 queues of its fabric port in decision slots
 of four cycles. Scheduler ``p`` starts slot ``m`` in cycle ``k = 1024 + 4m +
-p``. Cycles 0 to 1023 initialize the bucket RAM, writing entry ``j`` in cycle
-``j`` with tokens 0, increment 0, cap 0 and limit 2,047. During
-initialization the scheduler takes no commits and makes no picks.
+p``. Cycles 0 to 1023 initialize the RAMs. The bucket RAM entry ``j`` is
+written in cycle ``j`` with tokens 0, increment 0, cap 0 and limit 2,047, the
+descriptor RAM entry ``j`` with zero, and calendar entries ``2j`` and ``2j + 1``
+with 2,047 (no bucket). During initialization the scheduler takes no commits
+and makes no picks, and ``PORT_STATUS.initialized`` is clear.
 
 Slot state
 ~~~~~~~~~~
@@ -194,8 +334,8 @@ cycle ``k - 1``. Every effect of slot ``m`` on buckets, class and port
 buckets, credit, outstanding cells and round-robin pointers is part of
 ``S(m + 1)``. The descriptor effects of slot ``m`` (the dequeue of its pick
 and its enqueue) are part of ``S(m + 2)``. A queue picked in slot ``m`` is
-not eligible in slot ``m + 1``, so the next pick of one queue is possible
-8 cycles after the last.
+not eligible in slot ``m + 1``, because its ``nonempty`` bit in ``S(m + 1)``
+does not yet reflect the dequeue.
 
 Eligibility and pick
 ~~~~~~~~~~~~~~~~~~~~
@@ -213,9 +353,24 @@ hold in ``S(m)``:
 
 Classes are served in strict priority, class 7 first. A class takes part when
 its bucket holds at least 64 bytes and it has an eligible queue. Within the
-class, the destinations are searched round-robin from the class pointer: the
+class, the destinations are searched round-robin from the class pointer. The
 first eligible destination at or after the pointer, cyclically, is picked,
-and the pointer moves to the destination after it.
+and the pointer moves to the destination after it. The pointers are 0 after
+reset.
+
+A pick takes the head cell of the queue. The sent count gives the cell's
+sequence number, and the pick record goes to the cell reader in cycle
+``k + 3``. A disabled port keeps taking commits, so its queues fill up to
+their limits.
+
+Pick loop
+~~~~~~~~~
+
+One queue alone must be able to fill its link. At 3.158 million cells per
+second it needs a pick every 15.8 core cycles. The next pick of one queue is
+possible in slot ``m + 2``, 8 cycles after the last, which is within the
+bound of 12 cycles that includes the wait for the next slot. A loop of 13
+cycles would allow a pick only every 16 cycles and lose 1.3% of the link.
 
 Pipeline of slot m
 ~~~~~~~~~~~~~~~~~~
@@ -232,132 +387,333 @@ Pipeline of slot m
      -
      - calendar reads for RA and RB
    * - k
-     - port B: host write or read; port A: read RA
+     - port B: host write or read, port A: read RA
      -
      - find-first-set, stage 1
    * - k + 1
-     - A: read RB; B: write RA
+     - A: read RB, B: write RA
      -
-     - stage 2, pick ``Q``; sent count and outstanding updated; round-robin
+     - stage 2, pick ``Q``, sent count and outstanding updated, round-robin
        pointer moved
    * - k + 2
-     - A: read D (``Q``); B: write RB
-     - A: read ``Q`` (dequeue); B: host read; commit FIFO popped
+     - A: read D (``Q``), B: write RB
+     - A: read ``Q`` (dequeue), B: host read, commit FIFO popped
      -
    * - k + 3
-     - A: read limit of the commit's queue; B: write D
-     - A: read commit queue; link lists read at ``head``
-     - class and port debit; pick record to the cell reader
+     - A: read limit of the commit's queue, B: write D
+     - A: read commit queue, link lists read at ``head``
+     - class and port debit, pick record to the cell reader
    * - k + 4
      -
      - B: write ``Q`` (dequeue)
-     - commit accepted or refused; trace record
+     - commit accepted or refused, trace record
    * - k + 5
      -
-     - B: write commit queue; ``link_out[tail]`` write on append
+     - B: write commit queue, ``link_out[tail]`` write on append
      - ``nonempty`` set on accept
 
 A read issued in the same cycle as a write to the same address on the other
-port takes the written value (bypass). An enqueue whose queue equals the
-dequeue of the same slot takes the dequeue's result. The bucket operations of
-a slot therefore act in the order host write, refill RA, refill RB, debit, and
-the descriptor operations in the order dequeue, enqueue.
+port takes the written value (bypass). The library RAM returns an undefined
+word in that case, so the bypass is built around the RAM. An enqueue whose
+queue equals the dequeue of the same slot takes the dequeue's result. The
+bucket operations of a slot therefore act in the order host write, refill RA,
+refill RB, debit, and the descriptor operations in the order dequeue, enqueue.
+
+Dequeue and enqueue
+~~~~~~~~~~~~~~~~~~~
+
+The descriptor holds the head cell with its byte count and ``last`` flag, the
+tail cell and the cell count. A dequeue reads ``link_out[head]`` when the head
+is the last cell of its frame and ``link_in[head]`` otherwise, and that entry
+gives the new head, its byte count and its flag. The count is decremented, and
+``nonempty`` is cleared in cycle ``k + 4`` when it reaches zero.
+
+The commit FIFO of each scheduler holds 4 records. Each segmenter has at most
+one frame waiting for a response, so the FIFO never fills. Records are pushed
+at most one per cycle, because a segmenter writes only in its own phase, and
+they are taken in the order pushed. A record pushed in cycle ``c`` is popped
+in cycle ``k + 2`` of the first slot with ``k + 2 > c``.
+
+The commit is accepted when the queue's count after the slot's dequeue plus
+the frame's cells is at most the queue's ``limit``, and refused otherwise.
+Because the limit is at most 2,047, the 11-bit count cannot overflow. An
+accepted frame is appended at the tail. If the queue is empty after the
+dequeue, the frame's head becomes the queue's head. Otherwise
+``link_out[tail]`` is written with the frame's head, its byte count and its
+``last`` flag. The limit is checked once per frame at the enqueue, because a
+check at each cell allocation would need the queue's count in the segmenter.
 
 Buckets
 ~~~~~~~
 
 Tokens, increments and caps are fixed-point byte counts with 4 fraction bits
-(``TOKEN_BITS`` 21, ``INCREMENT_BITS`` 18). The cap is held in whole bytes.
+(``TOKEN_BITS`` 21, ``INCREMENT_BITS`` 18). The cap is held in whole bytes
+(``CAP_BITS`` 17).
 
-* Refill: ``tokens = min(tokens + increment, cap * 16)``.
+* Refill: ``tokens = min(tokens + increment, cap * 16)``, computed with one
+  bit more than ``TOKEN_BITS`` before the minimum.
 * Debit: ``tokens = tokens - 16 * bytes``, where ``bytes`` is the head cell's
-  byte count. The pick guarantees at least 64 bytes, so tokens never go
-  negative.
+  byte count, clamped at zero.
 
-Class and port buckets follow the same rules in registers. Refills come from
-the calendar. The refill engine visits two entries per slot, RA and RB, which
-are consecutive entries of a table of ``CAL_LENGTH`` entries read cyclically.
-An entry below 1,024 names a queue, 1,024 to 1,031 a class, 1,032 the port,
-and any other value nothing. With ``CAL_CONTROL.default`` set the table is
-computed rather than read: entry ``s`` names the port when ``s mod 10 = 9``,
-class ``(s div 10) mod 8`` when ``s mod 10 = 4``, and otherwise queues in
-increasing order, one slot each, over 1,280 entries.
+The pick guarantees at least 64 bytes, so the clamp acts only when a host
+write in the same slot has lowered the tokens. Class and port buckets follow
+the same rules in registers.
+
+.. list-table:: Bucket field ranges
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Range
+     - Need
+   * - tokens
+     - 21, 4 fraction
+     - 0 to 131,071.94 bytes
+     - up to the cap
+   * - increment
+     - 18, 4 fraction
+     - 0 to 16,383.94 bytes per visit
+     - 6.4 (1 Mb/s) to 10,348 (link rate) with one slot per 51.2 us
+   * - cap
+     - 17, whole bytes
+     - 0 to 131,071 bytes
+     - at least one increment and a cell
+   * - limit
+     - 11
+     - 0 to 2,047 cells
+     - up to the buffer
+
+The supported queue rate is 1 Mb/s to the link rate (202.1 MB/s of payload).
+At 1 Mb/s and one slot per 51.2 us round the increment is 6.4 bytes, and one
+step of 1/16 byte is 0.98% of it, so 4 fraction bits are the fewest that hold
+a rate within 1%. The configuration library rounds each increment to the
+nearest step, which leaves at most 0.49% at 1 Mb/s. More slots make an
+increment smaller and its error larger, so a queue must keep an increment of
+at least 6.25 bytes to stay within 0.5%. A queue at link rate needs an
+increment of 10,348 bytes with one slot per round, which fits. A table longer
+than 2,026 entries has a round above 81.07 us, and a queue at link rate then
+needs two slots.
+
+A queue's rate is measured over a window in which it is backlogged
+throughout, as the bytes sent divided by the window length. The window must be
+at least ``200 B / r`` long for a burst ``B`` and rate ``r``, so that the
+burst adds at most 0.5% and the rounding of the increment the other 0.5%.
+The rate is held whenever the queue's class and port buckets and the link
+have room.
+
+Calendar
+~~~~~~~~
+
+Refills come from the calendar. The refill engine visits two entries per slot,
+RA and RB, which are consecutive entries of a table of ``CAL_LENGTH`` entries
+read cyclically. Each visit reads the entry at a position ``P`` and then sets
+``P`` to ``P + 1``, or to 0 when ``P + 1`` is not below the length in use.
+``P`` is 0 after reset. A visit that finds ``P`` not below the length in use,
+after a shorter length was written or the default table was turned off, reads
+entry 0 instead, so no entry outside the table is ever used. An entry below
+1,024 names a queue, 1,024 to 1,031 a class, 1,032 the port, and any other
+value nothing.
+
+With ``CAL_CONTROL.default`` set the table is computed rather than read, and
+has 1,280 entries whatever ``CAL_LENGTH`` holds. Entry ``s`` names the port
+when ``s mod 10 = 9``, class ``(s div 10) mod 8`` when ``s mod 10 = 4``, and
+otherwise queue ``8 (s div 10) + j``, where ``j`` is ``s mod 10`` below 4
+and ``s mod 10 - 1`` above it. Every queue has one slot per round, every class
+16 slots spaced 80 entries apart, and the port 128 slots spaced 10 apart.
+
+A round takes two cycles per entry, so the default round of 1,280 entries
+takes 2,560 cycles (51.2 us), and a table of the maximum 2,048 entries takes
+81.92 us. The two refills of a slot become usable together in ``S(m + 1)``.
 
 Burst bound and the token cap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to 3 picked cells can wait between the pick and the end of their
-transmission. Their bytes were debited at the pick, so the queue can refill
-behind them. The cap for a queue of burst ``B`` and increment ``I`` with
-evenly spaced calendar slots is ``B - I - 192`` bytes. The minimum burst is
-``2 I + 256`` bytes, so that the cap holds one increment above a cell. If a
-bucket's slots are not evenly spaced, the gaps must differ by at most one
-entry and the cap is ``B - 2 I - 192``. The configuration library checks the
-spacing and computes the caps. Class and port buckets use ``B - I``.
+For a queue of rate ``r`` and burst ``B``, the bytes of its cells sent on the
+link in any interval ``t`` must not exceed ``B + r t``. The interval is
+measured at the core boundary in the cycles of ``cell_sent``.
+
+Picks in ``n`` consecutive slots span at least ``4 (n - 1)`` cycles, and
+the refills that they can use beyond the tokens of the first slot come from
+``2 (n - 1)`` consecutive entries. With evenly spaced slots of increment
+``I``, those refills add at most ``r t + I`` in an interval ``t``, so the
+cells picked in the interval carry at most the cap plus ``r t + I``. Up to 3
+picked cells can wait between the pick and ``cell_sent``, and their bytes were
+debited at the pick, so the queue can refill behind them and the link can see
+up to 192 bytes more than the bucket allowed in the interval. The cap for a
+queue with evenly spaced slots is therefore ``B - I - 192`` bytes, which gives
+``B + r t`` on the link.
+
+A backlogged queue loses no tokens to the cap when the cap holds one increment
+above a cell, because its tokens fall below 64 bytes before each refill. The
+minimum burst is therefore ``2 I + 256`` bytes. For example, a 100 Mb/s queue
+with one slot per round has an increment of 640 bytes and a minimum burst of
+1,536 bytes, so a burst of 1,522 bytes needs two slots (increment 320 bytes,
+cap 1,010 bytes).
+
+Slots that are not evenly spaced must be placed at ``s0 + floor(j L / n)``
+for slot ``j`` of ``n`` in a table of length ``L`` and some start ``s0``. The
+gaps then differ by at most one entry, and the refills in any run of entries
+exceed the rate by at most two increments, so the cap is ``B - 2 I - 192``
+and the minimum burst ``3 I + 256``. Gaps that only differ by at most one
+entry are not enough. In a 1,280-entry table with 100 slots, 20 gaps of 12 in
+a row put 21 refills into 240 entries against 20.75 increments allowed. The
+configuration library builds tables this way, checks the placement of every
+bucket's slots when a table is built, and computes the caps. Class and port
+buckets use ``B - I``, or ``B - 2 I`` when their slots are not evenly spaced.
+The hardware does not check a table written by hand.
 
 Credit control
-~~~~~~~~~~~~~~
+--------------
+
+Transmitter
+~~~~~~~~~~~
 
 The scheduler keeps a 16-bit sent count ``S``, and each pick takes ``S`` as
 the cell's sequence number and then increments it. The latest valid credit
 message carries the far end's received count ``R``, freed count ``F`` and
 epoch. The credit is ``F + CREDIT_DEPTH - S`` taken as a signed 16-bit
-number, and picks need it above zero.
+number, and picks need it above zero. ``CREDIT_DEPTH`` is the far end's buffer
+in cells. A lost or repeated message only delays credit, because the counts
+are cumulative.
+
+``CREDIT_DEPTH`` must cover the loop from a pick to the return of its credit.
+At the link's cell rate the default of 16 cells covers 5.07 us, of which the
+transmit path takes about two cell times (0.63 us), the message that carries
+the freed count up to two message times (0.93 us), and the rest is left for
+the far end to hold the cell.
+
+Three outstanding cells keep the link busy. When a cell's ``cell_sent``
+arrives, the next cell is already being sent and the one after it is waiting,
+so the new pick has two cell times (31.7 cycles) to reach the transmit FIFO.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
 
 Resynchronization sets ``S`` from ``R``. It runs after a core reset, after a
 message with a new epoch, after every halt, and when the credit has been zero
 or below with no outstanding cells and ``R`` and ``F`` unchanged for
-``STALL_TIMEOUT`` cycles. It has two steps, with no picks meanwhile: wait
-until no picked cell is outstanding, then wait ``RESYNC_WAIT`` cycles and for
-a message received after the wait began. ``S`` then takes the latest ``R``.
+``STALL_TIMEOUT`` cycles. It has two steps, with no picks meanwhile. It waits
+until no picked cell is outstanding, and then waits ``RESYNC_WAIT`` cycles and
+for a message received after the wait began. ``S`` then takes the latest
+``R``, and the epoch in use takes that message's epoch.
 
-The far end counts every received cell in ``R`` and every cell that leaves its
-buffer in ``F``. When a cell's sequence number is ahead of the one expected by
-``d`` (``0 < d < 32768`` modulo 65,536), ``d`` cells were lost, and both
-counts are raised by ``d``. A cell whose number is behind is stale and is
-dropped without counting. After a restart the far end changes its epoch and
-expects sequence number 0.
+Draining first means that every cell picked before the resynchronization has
+been sent or lost before ``R`` is read, so the far end cannot be overfilled by
+cells that the new ``S`` does not count. ``RESYNC_WAIT`` must cover the far
+end's latency from the last symbol of a cell to its counts, two message times
+(0.93 us) and the credit receiver and its crossing. The default of 128 cycles
+(2.56 us) leaves 1.5 us for the far end. A new epoch seen during a
+resynchronization does not restart it, because it ends with the epoch of a
+message received during its wait. A resynchronization when nothing was lost
+leaves ``S`` unchanged.
+
+A cell lost on a link is recovered by the far end's gap accounting when a
+later cell arrives. If no later cell arrives and the lost credit stops the
+port, the stall rule resynchronizes it after ``STALL_TIMEOUT`` cycles.
+
+Far end
+~~~~~~~
+
+The far end of a link, and the testbench model of it, must follow these
+rules:
+
+* It expects sequence number 0 after a restart, changes its epoch at every
+  restart, and starts ``R`` and ``F`` at 0.
+* It counts every received cell in ``R`` and every cell that leaves its buffer
+  in ``F``. The sequence number it expects next always equals ``R`` modulo
+  65,536.
+* When a cell's sequence number is ahead of the expected one by ``d``
+  (``0 < d < 32768`` modulo 65,536), ``d`` cells were lost, and both counts
+  are raised by ``d`` before the cell is counted.
+* A cell whose number is behind is stale and is dropped without counting.
+* A cell with a bad header check, a code error or a K symbol before its 18th
+  data symbol is discarded and treated as lost.
+* It sends credit messages back to back, each with the counts and epoch taken
+  when the message starts.
 
 Clock watchdogs and halt
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 Each credit clock and each RXC toggles a flop every 16 of its cycles. The flop
-is reset only at power-on. Its synchronized copy reaches the core as
-``credit_tick[p]`` or ``rx_tick[i]``. When the copy has not changed for
-32 cycles, the credit clock or RXC is lost. A lost credit clock halts the
-port: it makes no more picks, and its queues, outstanding cells and transmit
-FIFO are kept. When the copy changes again and a valid credit message has
-arrived since, the halt ends and a resynchronization follows. A lost RXC holds
-that receive domain in reset until the clock returns.
+is reset only at power-on, so that it runs again as soon as its clock returns
+while its domain is still held in reset. Its synchronized copy reaches the
+core as ``credit_tick[p]`` or ``rx_tick[i]``, and changes every 6.4 (RXC) or
+10.7 (credit clock) core cycles. When the copy has not changed for 32 cycles
+(640 ns), the clock is lost. A clock that stops just after a toggle is
+detected 32 cycles after the synchronized toggle, and picks stop at the next
+slot, within 0.8 us of the last clock edge.
 
-Cell reader
------------
+A lost credit clock halts the port. It makes no more picks, and its queues,
+outstanding cells and transmit FIFO are kept, so the cells already picked are
+still sent. When the copy changes again and a valid credit message has arrived
+since, the halt ends and a resynchronization follows, so the port resumes
+without losing or reordering cells. The credit domain is not reset by the
+loss. Its receiver discards the cut message by its check and realigns on the
+next K28.5. The other ports are not affected.
+
+A lost RXC sets ``rx_clock_lost[i]``, which holds receive domain ``i`` in
+reset until the clock returns. The ingress FIFO is flushed, and the segmenter
+drops its partial frame and counts it in ``FRAMES_CUT``. When the copy changes
+again, ``rx_clock_lost[i]`` falls, the domain leaves reset through its
+synchronizer, and the MAC resumes at the next frame start.
+
+Cell reader and link
+--------------------
 
 The cell reader takes pick records into a queue of three. In a phase-``p``
-cycle, if its staging register is empty and a record is waiting, it reads all
-nine banks at the record's cell. In the next cycle the words are decoded, the
-cell index is freed, the pair counter is decremented and the link header is
-built. The nine transmit words follow, header first, one per cycle whenever
-``tx_ready`` is high.
-
-The bank read is in cycle ``r``. In cycle ``r + 1`` the words are decoded
-into the staging register, the index is pushed to the free list and the pair
-counter is decremented. The header word is offered (``tx_valid``) from cycle
-``r + 2``, and each word moves in a cycle in which ``tx_ready`` is high. The
-staging register is empty from the cycle after its ninth word moves.
+cycle ``r``, if its staging register is empty and a record is waiting, it
+reads all nine banks at the record's cell. In cycle ``r + 1`` the words are
+decoded into the staging register, the index is pushed to the free list, the
+pair counter is decremented and the link header is built. The header word is
+offered (``tx_valid``) from cycle ``r + 2``, and each of the nine words moves
+in a cycle in which ``tx_ready`` is high. The staging register is empty from
+the cycle after its ninth word moves.
 
 A cell counts as outstanding from its pick until the link transmitter reports
 it sent (``cell_sent``). While ``tx_flush`` is asserted, a cell partly written
 to the transmit FIFO is lost and counted, and the outstanding count becomes
-the number of picked cells not yet started.
+the number of picked cells not yet started. Cells already in the transmit FIFO
+are lost with it and counted in ``CELLS_LOST``, and the far end accounts for
+them as a sequence gap.
+
+The link transmitter discards words until one with ``first`` set. It reads
+all nine words of a cell before sending its first symbol, so a clear of the
+transmit FIFO never cuts a cell on the lanes. It sends K28.0 on every lane
+while no complete cell is waiting. ``cell_sent`` pulses once for each cell
+after its last symbol.
+
+The transmit FIFO holds 512 words (56 cells), but at most 3 cells are
+outstanding, so it never holds more than 27 words.
+
+Trace
+-----
+
+Every pick produces one trace record in cycle ``k + 4`` of its slot. The four
+schedulers deliver in different phases, so the merge needs no arbitration. A
+record that meets a low ``trace_ready`` is lost and counted in
+``TRACE_LOST``, and the next delivered record has ``lost_before`` set.
+
+The trace FIFO holds 1,024 records and crosses to the SDRAM clock. While
+capture is enabled, records are written to the SDRAM in page bursts, record
+``n`` at byte address ``16 n`` modulo 32 MB. The SDRAM holds 2,097,152
+records, which is 0.166 s at the full rate of 12.63 million records per
+second. Capture stops when the SDRAM is full, or wraps, as configured. While
+capture is disabled or stopped, records are read from the FIFO and discarded
+without counting. The host drains the trace through the USB bridge with
+capture disabled.
 
 Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released
-through a synchronizer in its clock. Both pointers of a crossing FIFO are
-cleared when either side is reset, and neither side accepts a transfer while
-either side is in reset.
+through a synchronizer in its clock. A domain is in reset while its
+``DOMAIN_RESET`` bit is set, while its PLL has not locked, and for a receive
+domain while its RXC is lost. The reference clock domain, which holds the
+reset controls, is reset only at power-on. Both pointers of a crossing FIFO
+are cleared when either side is reset, and neither side accepts a transfer
+while either side is in reset. The reset controls and both ends of each
+register handshake sit outside the domains that they reset, so a write that
+resets a domain is neither lost nor replayed.
 
 .. list-table:: Effect of one domain's reset
    :header-rows: 1
@@ -365,17 +721,146 @@ either side is in reset.
    * - Domain
      - Effect
    * - Core
-     - buffer, queues, statistics and configuration return to reset values,
-       every ingress and transmit FIFO is cleared, every port
-       resynchronizes its credit
+     - Buffer, queues, statistics and configuration return to reset values.
+       Every ingress and transmit FIFO is cleared. Every port resynchronizes
+       its credit before its first pick, and the schedulers initialize for
+       1,024 cycles.
+   * - Ethernet transmit
+     - The MAC transmit sides return to idle, and a PAUSE frame being sent is
+       cut. TXC keeps running.
    * - RGMII receive ``i``
-     - MAC state and ingress FIFO ``i`` cleared; the segmenter drops its
-       partial frame and resumes at the next frame start
+     - MAC state and ingress FIFO ``i`` are cleared. The segmenter drops its
+       partial frame and resumes at the next frame start.
    * - Word clock, left or right
-     - the transmit FIFOs of two links are cleared; cells in them are lost
-       and counted, and the far end counts them as sequence gaps
+     - The transmit FIFOs of links 0 and 1 (left) or 2 and 3 (right) are
+       cleared, and a cell being sent is cut. Cells in them are lost and
+       counted, and the far end counts them as a sequence gap.
    * - Credit ``p``
-     - the credit receiver realigns; no effect in the core unless it lasts
-       long enough to stall the credit
+     - The credit receiver realigns. The core sees no messages meanwhile,
+       which has no effect unless it lasts long enough to stall the credit.
+   * - SDRAM
+     - The controller initializes the SDRAM again and capture is disabled.
+       The trace FIFO is cleared, and records delivered meanwhile are lost
+       and counted.
    * - USB
-     - the bridge returns to idle; a request in flight completes with error
+     - The bridge returns to idle and discards a partly received request. A
+       request already passed to a slave completes there, and its answer is
+       dropped, so the host must read back a register that it was writing.
+
+During a core reset the core offers nothing and accepts nothing. During the
+1,024 initialization cycles the segmenters read and assemble, and their second
+frames wait for the first commit response. A gigabit port fills the 512-word
+ingress FIFO in 32.8 us, so the 20.5 us of initialization loses no frame.
+
+.. list-table:: Ports held while the logic behind them is in reset
+   :header-rows: 1
+
+   * - Port
+     - Not ready while
+   * - Ingress FIFO write (MAC)
+     - receive domain ``i`` or the core is in reset
+   * - ``in_valid[i]``
+     - ``in_flush[i]`` is high
+   * - ``tx_ready[p]``
+     - ``tx_flush[p]`` is high
+   * - Transmit FIFO read (link transmitter)
+     - its word clock domain or the core is in reset
+   * - ``credit_valid[p]``
+     - credit domain ``p`` is in reset
+   * - ``trace_ready``
+     - the SDRAM domain is in reset
+   * - Register requests
+     - the slave's domain is in reset, and the request completes with an
+       error
+   * - USB FIFO reads and writes
+     - the USB domain is in reset
+
+Until ``PORT_STATUS.initialized`` is set, a request to a scheduler register
+other than a read of ``PORT_STATUS`` completes with an error in cycle
+``t + 1``. Otherwise such a request would wait for the first slot at cycle
+1,024 and time out after 256 cycles while still being carried out.
+
+Resources
+---------
+
+Memories
+~~~~~~~~
+
+A DP16KD holds 18 Kbit as 1,024 x 18 or 2,048 x 9 with two ports, or 512 x 36
+with one write and one read port.
+
+.. list-table:: Block RAM use
+   :header-rows: 1
+
+   * - Memory
+     - Organization
+     - Word
+     - EBRs
+   * - Cell data
+     - 9 banks of 2,048 x 72
+     - 64 data and 8 check bits
+     - 72
+   * - Link lists
+     - ``link_in`` and ``link_out``, 2,048 x 18 each
+     - ``link_entry_t``, 18 bits
+     - 4
+   * - Free list
+     - FIFO of 2,048 x 11
+     - cell index
+     - 2
+   * - Queue descriptors, per scheduler
+     - 1,024 x 40
+     - ``descriptor_t``, head, head byte count, last flag, tail, count
+     - 3
+   * - Queue buckets, per scheduler
+     - 1,024 x 67
+     - ``bucket_t``, tokens, increment, cap, limit
+     - 4
+   * - Calendar, per scheduler
+     - 2,048 x 11
+     - entry
+     - 2
+   * - Ingress FIFO, per port
+     - 512 x 72
+     - ``ingress_word_t``
+     - 2
+   * - Transmit FIFO, per link
+     - 512 x 72
+     - ``tx_word_t``
+     - 2
+   * - Trace FIFO
+     - 1,024 x 128
+     - ``trace_record_t``
+     - 8
+
+The buffer manager takes 72 + 4 + 2 = 78 EBRs and each scheduler 3 + 4 + 2 =
+9. The total is 78 + 4 x 9 + 4 x 2 + 4 x 2 + 8 = 138 of the 208 in the device
+(66%), against the requirements' estimate of 128. The difference is 8 EBRs in
+the schedulers, whose 40-bit descriptor, 67-bit bucket word and 11-bit
+calendar entry fit no narrower organization, and 2 EBRs for the second link
+RAM.
+
+Pins and banks
+~~~~~~~~~~~~~~
+
+The SDRAM takes 57 pins (6 clock and command, 2 bank, 13 address, 4 byte
+masks, 32 data) and the USB bridge 15 (clock, 8 data, 2 status, 4 strobes).
+The board places both on the bottom, but in this package the bottom has only
+bank 4 with 24 user pins besides the configuration bank, against 72 needed.
+They are therefore placed in bank 4 and the adjacent bank 3 on the lower right
+edge. Bank 3 has 64 pins, so the two banks hold 88 and leave 16 spare. The RGMII ports take 48 pins, MDIO
+2 and the reference clock 1, all in banks 0 and 1 (104 pins). The reference
+clock is placed on ULC_GPLL1T_IN (B3, bank 0), a dedicated PLL input. Each of
+banks 7 and 2 carries two links, 10 LVDS output pairs and 4 input pairs
+(28 of its 48 pins). The pin and bank plan lists every pin.
+
+Lane skew
+~~~~~~~~~
+
+The receiver deskews a quarter of the 1,667 ps bit time, 417 ps in all. The
+device output skew of edge-aligned ODDRX2F outputs is assumed to be within
+plus or minus 160 ps of the clock edge, which is 320 ps between two lanes
+(an assumed figure, to be confirmed from the data sheet). That leaves 97 ps
+for the board and connector, which the board meets by length matching the
+five pairs of each link. Each link's five output pairs share one bank and one
+edge clock.

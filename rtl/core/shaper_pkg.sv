@@ -27,7 +27,7 @@ package shaper_pkg;
 
   // ingress word, MAC to core
   typedef struct packed {
-    logic [1:0]  spare;
+    logic        spare;
     logic        oversize;
     logic        error;
     logic        last;

@@ -1,0 +1,214 @@
+Cell shaper design review
+=========================
+
+Each row is a fault of the architecture or of this design, shown on a
+concrete failing case, with its fix and the test or run that covers it. Rows
+R1 to R9 were found in the architecture before design work, rows S1 to S5 in
+a second review of it, and rows F1 to F6 in the design since. A test named as
+not yet written is to be written under that name. The sections named in the
+fix column are those of the cell shaper specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A refill capped at the burst lets a queue exceed it. A 100 Mb/s queue
+       with one slot per round (increment 640 bytes), a burst of 1,522 bytes,
+       a full bucket and a backlog arriving 3.0 us before its slot sends
+       2,112 bytes in 10.45 us against 1,653 allowed.
+     - high
+     - The cap is the burst minus one increment and the outstanding reserve,
+       and the minimum burst is two increments plus 256 bytes (Burst bound
+       and the token cap).
+     - Model and testbench case ``burst_phase_sweep``, with the queue at two
+       slots (1,522 bytes is below its one-slot minimum of 1,536), the
+       backlog swept over every phase against the slot and a sliding-window
+       check (not yet written).
+   * - R2
+     - The scheduler memories need 9 EBRs, not the 7 estimated. The
+       1,280-entry calendar of 11 bits fits neither 1,024 x 18 nor 2,048 x 9
+       in one EBR, the descriptor takes 3 and the bucket word 4.
+     - medium
+     - 9 EBRs per scheduler, 138 in all with F1, within the 208 of the
+       device (Memories).
+     - Out-of-context synthesis of one scheduler reporting its DP16KD count,
+       and the utilization report of ``make synth`` (not yet written).
+   * - R3
+     - The device output skew takes most of the 417 ps lane-skew budget.
+       Edge-aligned ODDRX2F outputs within plus or minus 160 ps (assumed)
+       give 320 ps at the balls, and a board also given 417 ps makes 737 ps.
+     - medium
+     - 320 ps to the device and at most 97 ps to board and connector, both
+       assumed, with length matching per link (Lane skew).
+     - Testbench case ``lane_skew``, whose lane receiver passes at 320 plus
+       97 ps and fails at 320 plus 417 ps (not yet written).
+   * - R4
+     - A halted fabric port fills the per-ingress shares. Ingress 0 sends
+       1,518-byte frames half to fabric port 0 and half to port 1, port 0
+       loses its credit clock, and after 525 us every frame of ingress 0 is
+       refused, port 1's included. PAUSE would stop the ingress port too.
+     - high
+     - Admission limits each pair of ingress and fabric port (16 counters).
+       PAUSE is off by default and counts only cells bound for running
+       ports (Pair counters, PAUSE requests).
+     - Testbench case ``halt_isolation``, fabric port 1 within 1% of its
+       offered rate during a 2 ms halt of port 0 (not yet written).
+   * - R5
+     - A crossing FIFO keeps a stale pointer after a one-sided reset. A
+       512-entry ingress FIFO at pointer 700 on both sides loses its write
+       pointer to a receive reset, and the core reads 324 stale words.
+     - high
+     - Both pointers are cleared when either side is reset, and neither side
+       is ready until both are out of reset (Resets).
+     - Testbench cases ``phy_unplug`` at a nonzero pointer and
+       ``domain_reset_each`` in mid-traffic, every frame leaving once (not
+       yet written).
+   * - R6
+     - A register write that resets a domain is replayed. The core reset
+       clears the core end of the handshake while the 60 MHz end still holds
+       the request, so the write runs again after release. A read of a slave
+       whose clock has stopped never returns.
+     - high
+     - Reset controls and both ends of each handshake sit outside the
+       domains they reset. A request to a slave in reset, or unanswered
+       after 256 cycles, completes with an error. Per-port statistics are in
+       the core (Resets).
+     - Testbench case ``register_reset``, the core reset as the first
+       request and a read in the first cycle after release, and a port
+       register read with its RXC stopped (not yet written).
+   * - R7
+     - Cumulative credit counts go wrong after a reset at either end. After
+       10 s with 16-bit counts and depth 64, a core reset sets the sent count
+       to 0 and a far-end restart the freed count to 0, and the credit is
+       about 57,000 cells or negative.
+     - high
+     - Each message carries the received count and an epoch, and the sent
+       count is taken from the received count after a reset at either end
+       or a new epoch (Resynchronization).
+     - Murphi credit model in ``make model``, and testbench case
+       ``credit_reset_each_end`` (both not yet written).
+   * - R8
+     - The watchdog toggle flop is held in reset with the domain it watches.
+       RXC stops, the receive domain is held in reset with its toggle flop,
+       and when RXC returns the flop never toggles, so the port stays down.
+     - high
+     - The toggle flop is reset only at power-on (Clock watchdogs and halt).
+     - Testbench case ``clock_return``, restarting RXC and each credit clock,
+       traffic resuming within 10 us, also in the netlist smoke test (not
+       yet written).
+   * - R9
+     - A pick loop one slot too long costs a single queue 1.3% of its link.
+       A queue needs a pick every 15.8 cycles, and a loop of 13 cycles allows
+       one every 16.
+     - medium
+     - The next pick of one queue is possible 8 cycles after the last, within
+       the bound of 12 (Pick loop).
+     - Testbench case ``single_queue_line_rate``, one queue at the link's
+       cell rate within 1% (not yet written).
+   * - S1
+     - A cell lost on a link removes one credit for good. The far end never
+       counts it, the credit shrinks by one per loss, and the port hangs.
+     - high
+     - The far end raises both counts by a sequence gap, and a stalled
+       credit with nothing outstanding resynchronizes after
+       ``STALL_TIMEOUT`` (Resynchronization, Far end).
+     - Murphi credit model with a lossy link, and testbench case
+       ``cell_loss`` dropping the last cell before idle (both not yet
+       written).
+   * - S2
+     - Resynchronization forgets cells already picked or in flight. The sent
+       count is taken from a received count that does not yet include them,
+       so they are sent on top of a full credit and overflow the far end.
+     - high
+     - Resynchronization drains outstanding cells first, then waits
+       ``RESYNC_WAIT`` and for a fresh message (Resynchronization).
+     - Murphi credit model, and testbench case ``resync_in_flight`` with a
+       halt while 3 cells are outstanding (both not yet written).
+   * - S3
+     - After a one-sided reset the tail of a frame is taken as a good frame,
+       and after a word clock reset the transmitter can start mid-cell.
+     - high
+     - Ingress and transmit words carry a start flag. Readers discard words
+       until one with the flag, writers abandon the cut frame or cell, and
+       the transmitter reads a whole cell before sending it (Segmenter, Cell
+       reader and link).
+     - Testbench case ``domain_reset_each`` with resets placed inside frames
+       and cells (not yet written).
+   * - S4
+     - The 56-cell transmit FIFO lets a queue exceed its burst on the link.
+       Cells picked ahead of the link leave back to back after a credit
+       clock loss, on top of what the bucket allows.
+     - high
+     - At most 3 cells are outstanding per link, and the cap and minimum
+       burst reserve 192 bytes for them (Burst bound and the token cap).
+     - Testbench case ``burst_after_halt`` with the sliding-window check
+       (not yet written).
+   * - S5
+     - Extra calendar slots that are not evenly spaced break the burst
+       bound. Gaps that only differ by one entry are not enough either. With
+       100 slots in 1,280 entries, 20 gaps of 12 in a row put 21 refills
+       into 240 entries against 20.75 increments allowed.
+     - medium
+     - Slots are evenly spaced, or placed at ``s0 + floor(j L / n)`` with one
+       more increment reserved in the cap. The configuration library checks
+       the placement when it builds a table (Burst bound and the token cap).
+     - Configuration library unit test ``calendar_spacing`` with the 100-slot
+       case, and model case ``burst_uneven_slots`` (both not yet written).
+   * - F1
+     - One link list RAM needs three accesses per cycle. The segmenters write
+       a link per cell, the enqueues a link per appended frame, and the
+       dequeues read one, against two ports.
+     - high
+     - Two RAMs, ``link_in`` within a frame and ``link_out`` between
+       frames, each with one write and one read per cycle (Fixed phases).
+     - Lint and synthesis, whose library RAM model flags a read that meets a
+       write, and the conformance cases of ``make conformance`` (not yet
+       written).
+   * - F2
+     - A per-queue limit checked at each cell allocation needs the queue's
+       count in every segmenter, which the scheduler owns and changes every
+       slot.
+     - medium
+     - The limit is in the bucket word and is checked once per frame at the
+       enqueue, and a refused frame is released (Dequeue and enqueue).
+     - Model and testbench case ``queue_limit`` filling a queue to its limit
+       (not yet written).
+   * - F3
+     - The architecture puts the reference clock on the top banks without
+       naming a pin. An ordinary pin reaches the PLL only through general
+       routing, which adds jitter and takes a primary clock network.
+     - low
+     - The reference is placed on ULC_GPLL1T_IN (B3, bank 0), a dedicated
+       PLL input on the top edge (Pins and banks).
+     - Pin check of ``make pins`` (not yet written).
+   * - F4
+     - With the reset pair limit of 512, a halted fabric port that receives
+       from all four ingress ports can hold all 2,048 cells, and the running
+       ports get no buffer.
+     - medium
+     - None in hardware. The limits toward any fabric port must be
+       configured to leave room for the others (Pair counters).
+     - Testbench case ``halt_isolation`` with four ingress ports feeding the
+       halted port (not yet written).
+   * - F5
+     - A scheduler register request in the first 1,024 cycles after a core
+       reset waits for the first slot, times out after 256 cycles with an
+       error, and is still carried out later.
+     - medium
+     - Until initialized, a scheduler answers every request other than a
+       read of ``PORT_STATUS`` with an error in cycle ``t + 1`` (Resets).
+     - Testbench case ``register_reset`` with a scheduler write in cycle 0
+       (not yet written).
+   * - F6
+     - A host write that lowers a queue's tokens in the slot that picks the
+       queue makes the debit go below zero, because the pick used the tokens
+       of ``S(m)``.
+     - medium
+     - The debit is clamped at zero (Buckets).
+     - Model case ``host_write_meets_debit`` (not yet written).
