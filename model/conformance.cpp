@@ -1,0 +1,768 @@
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <optional>
+#include <string>
+#include <thread>
+#include <unordered_map>
+#include <vector>
+
+#include "config.h"
+#include "secded.h"
+#include "shaper_model.h"
+#include "traffic.h"
+
+namespace {
+
+using shaper::CycleInputs;
+using shaper::CycleOutputs;
+using shaper::IngressWord;
+using shaper::ShaperModel;
+using shaper::TraceRecord;
+using namespace shaper::traffic;
+namespace config = shaper::config;
+
+constexpr int kPorts = 4;
+constexpr int kFifoWords = 512;
+constexpr size_t kCellWords = 9;
+constexpr int64_t kIngressLatency = 2;
+constexpr int64_t kTransmitLatency = 3;
+constexpr int64_t kCellSymbols = 19;
+constexpr int64_t kCreditMessageUnits = 1400;
+constexpr int64_t kCreditLatency = 2;
+constexpr int64_t kCreditTickUnits = 640;
+constexpr int64_t kRxTickUnits = 384;
+constexpr int64_t kDrainMarginCycles = 5000;
+constexpr double kRateTolerance = 0.01;
+
+struct Options {
+  bool short_run = false;
+  bool wrong_cap = false;
+  bool expect_burst_violation = false;
+  bool verbose = false;
+  unsigned jobs = 0;
+  std::vector<std::string> files;
+};
+
+struct Departure {
+  int64_t time = 0;
+  uint16_t queue = 0;
+  uint8_t bytes = 0;
+};
+
+struct QueuedWord {
+  int64_t cycle = 0;
+  IngressWord word;
+  uint64_t serial = 0;
+};
+
+struct Ingress {
+  std::unique_ptr<FrameSource> source;
+  std::deque<QueuedWord> mac;
+  std::deque<QueuedWord> fifo;
+  uint64_t cut_serial = ~uint64_t{0};
+  uint64_t frames = 0;
+  uint64_t overflows = 0;
+};
+
+struct SentCell {
+  int64_t end = 0;
+  int64_t sent_cycle = 0;
+  std::vector<uint64_t> words;
+};
+
+struct Link {
+  std::vector<uint64_t> words;
+  int64_t free_time = 0;
+  std::deque<SentCell> cells;
+  uint16_t expected_sequence = 0;
+  uint64_t cells_sent = 0;
+};
+
+struct FarEnd {
+  uint16_t received = 0;
+  uint16_t freed = 0;
+  uint8_t epoch = 1;
+  uint16_t expected = 0;
+  int occupancy = 0;
+  int peak = 0;
+  int depth = 16;
+  int64_t interval = 0;
+  int64_t next_free = 0;
+  int64_t next_message = 0;
+  std::deque<std::pair<int64_t, shaper::CreditMessage>> messages;
+  uint64_t gaps = 0;
+  uint64_t stale = 0;
+  uint64_t overflows = 0;
+};
+
+struct Reassembly {
+  bool open = false;
+  int ingress = 0;
+  std::vector<uint8_t> bytes;
+};
+
+struct Statistics {
+  std::array<std::array<uint32_t, 5>, kPorts> frames{};
+  std::array<std::array<uint32_t, 4>, kPorts> cells{};
+  uint32_t ecc_corrected = 0;
+  uint32_t ecc_uncorrectable = 0;
+  uint32_t trace_lost = 0;
+  uint32_t free_cells = 0;
+};
+
+struct Result {
+  std::string name;
+  bool pass = true;
+  bool rejected = false;
+  bool burst_violation = false;
+  std::vector<std::string> failures;
+  std::vector<std::string> notes;
+  int64_t cycles = 0;
+  uint64_t frames_in = 0;
+  uint64_t frames_out = 0;
+  uint64_t frames_dropped = 0;
+  int rate_checks = 0;
+  double worst_rate_error = 0;
+  int burst_checks = 0;
+  double worst_burst_excess = -1e18;
+  double seconds = 0;
+};
+
+std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
+
+std::string format(const char* pattern, ...) {
+  char buffer[512];
+  va_list args;
+  va_start(args, pattern);
+  vsnprintf(buffer, sizeof buffer, pattern, args);
+  va_end(args);
+  return buffer;
+}
+
+class Bench {
+ public:
+  Bench(const config::Config& config, const Options& options, Result& result)
+      : config_(config), options_(options), result_(result) {}
+
+  void run();
+
+ private:
+  void configure_bus(const std::vector<config::RegisterWrite>& writes);
+  CycleOutputs step();
+  void drive_ingress(CycleInputs& inputs);
+  void feed_mac(int ingress, int64_t cycle);
+  void drive_far_ends(CycleInputs& inputs);
+  void collect(const CycleInputs& inputs, const CycleOutputs& outputs);
+  void cell_complete(int port, std::vector<uint64_t> words);
+  void depart(int port, SentCell& cell);
+  void read_statistics();
+  void evaluate();
+  void fail(const std::string& message) {
+    result_.pass = false;
+    result_.failures.push_back(message);
+  }
+
+  const config::Config& config_;
+  const Options& options_;
+  Result& result_;
+
+  ShaperModel model_;
+  int64_t cycle_ = 0;
+  int64_t traffic_start_ = 0;
+  int64_t traffic_end_ = 0;
+  bool traffic_on_ = false;
+
+  // register requests run one at a time; reads hand their value to a callback
+  struct Request {
+    bool write = false;
+    uint16_t address = 0;
+    uint32_t data = 0;
+    std::function<void(uint32_t)> done;
+  };
+  std::deque<Request> requests_;
+  bool bus_error_ = false;
+
+  std::array<Ingress, kPorts> ingress_;
+  std::array<Link, kPorts> links_;
+  std::array<FarEnd, kPorts> far_ends_;
+  std::array<std::deque<TraceRecord>, kPorts> traces_;
+  std::array<std::vector<Departure>, kPorts> departures_;
+  std::unordered_map<uint64_t, Frame> frames_;
+  std::unordered_map<int, Reassembly> reassembly_;
+  std::map<std::pair<int, int>, uint64_t> last_serial_;
+  Statistics statistics_;
+  uint64_t integrity_errors_ = 0;
+};
+
+CycleOutputs Bench::step() {
+  CycleInputs inputs;
+  if (!requests_.empty()) {
+    const Request& request = requests_.front();
+    inputs.reg_valid = true;
+    inputs.reg_write = request.write;
+    inputs.reg_address = request.address;
+    inputs.reg_wdata = request.data;
+  }
+  drive_ingress(inputs);
+  drive_far_ends(inputs);
+  for (int p = 0; p < kPorts; ++p) {
+    inputs.tx_ready[p] = true;
+    inputs.cell_sent[p] = !links_[p].cells.empty() && links_[p].cells.front().sent_cycle == cycle_;
+    inputs.credit_tick[p] = (cycle_ * kUnitsPerCycle / kCreditTickUnits) & 1;
+    inputs.rx_tick[p] = (cycle_ * kUnitsPerCycle / kRxTickUnits) & 1;
+  }
+  inputs.trace_ready = true;
+
+  CycleOutputs outputs = model_.step(inputs);
+  collect(inputs, outputs);
+  ++cycle_;
+  return outputs;
+}
+
+void Bench::feed_mac(int port, int64_t cycle) {
+  Ingress& in = ingress_[port];
+  if (!traffic_on_ || !in.source) return;
+  int64_t now = (cycle - traffic_start_ + 1) * kUnitsPerCycle;
+  while (in.source->peek().start < now) {
+    Frame frame = in.source->take();
+    ++in.frames;
+    frames_.emplace(frame.serial, frame);
+    std::vector<uint8_t> bytes = frame_bytes(frame);
+    int words = (frame.size + 7) / 8;
+    for (int w = 0; w < words; ++w) {
+      int end = std::min(8 * w + 8, frame.size);
+      IngressWord word;
+      for (int b = 8 * w; b < end; ++b) word.data |= uint64_t{bytes[b]} << (8 * (b - 8 * w));
+      word.count_m1 = static_cast<uint8_t>(end - 8 * w - 1);
+      word.first = w == 0;
+      word.last = w == words - 1;
+      int64_t time = frame.start + (kPreambleBytes + end) * kUnitsPerByte;
+      int64_t ready = traffic_start_ + (time + kUnitsPerCycle - 1) / kUnitsPerCycle + kIngressLatency;
+      in.mac.push_back(QueuedWord{ready, word, frame.serial});
+    }
+  }
+}
+
+void Bench::drive_ingress(CycleInputs& inputs) {
+  for (int i = 0; i < kPorts; ++i) {
+    Ingress& in = ingress_[i];
+    feed_mac(i, cycle_);
+    while (!in.mac.empty() && in.mac.front().cycle <= cycle_) {
+      QueuedWord word = in.mac.front();
+      in.mac.pop_front();
+      if (word.serial == in.cut_serial) continue;
+      if (static_cast<int>(in.fifo.size()) >= kFifoWords) {
+        // the MAC gives up the rest of the frame, as it does when the FIFO is full
+        in.cut_serial = word.serial;
+        ++in.overflows;
+        continue;
+      }
+      in.fifo.push_back(word);
+    }
+    inputs.in_valid[i] = !in.fifo.empty();
+    if (!in.fifo.empty()) inputs.in_word[i] = in.fifo.front().word;
+  }
+}
+
+void Bench::drive_far_ends(CycleInputs& inputs) {
+  int64_t now = cycle_ * kUnitsPerCycle;
+  for (int p = 0; p < kPorts; ++p) {
+    FarEnd& far = far_ends_[p];
+    while (far.interval > 0 && far.occupancy > 0 && far.next_free <= now) {
+      --far.occupancy;
+      ++far.freed;
+      far.next_free += far.interval;
+    }
+    while (far.next_message <= now) {
+      shaper::CreditMessage message{far.epoch, far.received, far.freed};
+      int64_t deliver = (far.next_message + kCreditMessageUnits) / kUnitsPerCycle + kCreditLatency;
+      far.messages.emplace_back(deliver, message);
+      far.next_message += kCreditMessageUnits;
+    }
+    if (!far.messages.empty() && far.messages.front().first == cycle_) {
+      inputs.credit_valid[p] = true;
+      inputs.credit_message[p] = far.messages.front().second;
+      far.messages.pop_front();
+    }
+  }
+}
+
+void Bench::collect(const CycleInputs& inputs, const CycleOutputs& outputs) {
+  for (int i = 0; i < kPorts; ++i) {
+    if (inputs.in_valid[i] && outputs.in_ready[i]) ingress_[i].fifo.pop_front();
+  }
+
+  for (int p = 0; p < kPorts; ++p) {
+    Link& link = links_[p];
+    if (outputs.tx_valid[p] && inputs.tx_ready[p]) {
+      const auto& word = outputs.tx_word[p];
+      if (word.first != link.words.empty()) {
+        ++integrity_errors_;
+        if (integrity_errors_ < 5) fail(format("link %d: header flag out of place at cycle %lld", p, (long long)cycle_));
+        link.words.clear();
+        if (!word.first) continue;
+      }
+      link.words.push_back(word.data);
+      if (link.words.size() == kCellWords) {
+        cell_complete(p, std::move(link.words));
+        link.words.clear();
+      }
+    }
+    if (inputs.cell_sent[p]) {
+      depart(p, link.cells.front());
+      link.cells.pop_front();
+    }
+  }
+
+  if (outputs.trace_valid) traces_[outputs.trace_record.port].push_back(outputs.trace_record);
+
+  if (!requests_.empty() && outputs.reg_ack) {
+    Request request = requests_.front();
+    requests_.pop_front();
+    if (outputs.reg_error) {
+      bus_error_ = true;
+      fail(format("register %s at 0x%04X answered with an error", request.write ? "write" : "read", request.address));
+    }
+    if (request.done) request.done(outputs.reg_rdata);
+  }
+}
+
+void Bench::cell_complete(int port, std::vector<uint64_t> words) {
+  Link& link = links_[port];
+  int64_t available = (cycle_ + 1 + kTransmitLatency) * kUnitsPerCycle;
+  SentCell cell;
+  int64_t start = std::max(available, link.free_time);
+  cell.end = start + kCellSymbols * kUnitsPerSymbol;
+  cell.sent_cycle = cell.end / kUnitsPerCycle + 1;
+  link.free_time = cell.end;
+  cell.words = std::move(words);
+
+  // the trace record of each pick must describe the cell that leaves next
+  uint64_t header = cell.words[0];
+  int queue = static_cast<int>(((header >> 7) & 7) * 128 + (header & 0x7F));
+  if (traces_[port].empty()) {
+    fail(format("link %d: cell without a trace record", port));
+  } else {
+    const TraceRecord& record = traces_[port].front();
+    bool match = record.queue == queue && record.count_m1 == ((header >> 14) & 63) &&
+                 record.first == ((header >> 12) & 1) && record.last == ((header >> 13) & 1);
+    if (!match && ++integrity_errors_ < 5) fail(format("link %d: trace record does not match the cell", port));
+    traces_[port].pop_front();
+  }
+  link.cells.push_back(std::move(cell));
+}
+
+void Bench::depart(int port, SentCell& cell) {
+  Link& link = links_[port];
+  FarEnd& far = far_ends_[port];
+  uint64_t header = cell.words[0];
+  int dest = header & 0x7F;
+  int class_id = (header >> 7) & 7;
+  int ingress = (header >> 10) & 3;
+  bool first = (header >> 12) & 1;
+  bool last = (header >> 13) & 1;
+  int bytes = static_cast<int>((header >> 14) & 63) + 1;
+  bool error = (header >> 20) & 1;
+  int fabric = (header >> 22) & 3;
+  uint16_t sequence = static_cast<uint16_t>(header >> 24);
+  uint8_t crc = 0;
+  for (int b = 0; b < 7; ++b) crc = shaper::crc8_byte(crc, static_cast<uint8_t>(header >> (8 * b)));
+  if (crc != (header >> 56) || fabric != port || error || ((header >> 21) & 1) || ((header >> 40) & 0xFFFF)) {
+    if (++integrity_errors_ < 5) fail(format("link %d: bad header %016llX", port, (unsigned long long)header));
+  }
+  ++link.cells_sent;
+
+  // far end: sequence gaps count as lost cells, stale cells are dropped
+  uint16_t distance = static_cast<uint16_t>(sequence - far.expected);
+  if (distance >= 0x8000) {
+    ++far.stale;
+    return;
+  }
+  if (distance != 0) {
+    far.gaps += distance;
+    far.received = static_cast<uint16_t>(far.received + distance);
+    far.freed = static_cast<uint16_t>(far.freed + distance);
+  }
+  far.expected = static_cast<uint16_t>(sequence + 1);
+  ++far.received;
+  if (far.interval == 0) {
+    ++far.freed;
+  } else {
+    if (far.occupancy == 0) far.next_free = std::max(far.next_free, cell.end + far.interval);
+    if (++far.occupancy > far.depth) ++far.overflows;
+    far.peak = std::max(far.peak, far.occupancy);
+  }
+
+  int queue = class_id * 128 + dest;
+  departures_[port].push_back(Departure{cell.end, static_cast<uint16_t>(queue), static_cast<uint8_t>(bytes)});
+
+  // frame reassembly per queue
+  Reassembly& frame = reassembly_[port * 1024 + queue];
+  if (first) {
+    if (frame.open && ++integrity_errors_ < 5) fail(format("queue %s: frames interleave", config::queue_name(port, queue).c_str()));
+    frame.open = true;
+    frame.ingress = ingress;
+    frame.bytes.clear();
+  } else if (!frame.open || frame.ingress != ingress) {
+    if (++integrity_errors_ < 5) fail(format("queue %s: cell outside a frame", config::queue_name(port, queue).c_str()));
+    return;
+  }
+  for (int b = 0; b < bytes; ++b) frame.bytes.push_back(static_cast<uint8_t>(cell.words[1 + b / 8] >> (8 * (b % 8))));
+  if (!last) return;
+
+  frame.open = false;
+  uint64_t serial = frame_serial(frame.bytes);
+  auto found = frames_.find(serial);
+  if (found == frames_.end() || frame_bytes(found->second) != frame.bytes || found->second.ingress != ingress ||
+      found->second.class_id != class_id || found->second.dest != dest) {
+    if (++integrity_errors_ < 5) fail(format("queue %s: frame content differs", config::queue_name(port, queue).c_str()));
+    return;
+  }
+  auto key = std::make_pair(ingress, port * 1024 + queue);
+  auto previous = last_serial_.find(key);
+  if (previous != last_serial_.end() && previous->second >= serial && ++integrity_errors_ < 5) {
+    fail(format("queue %s: frames out of order", config::queue_name(port, queue).c_str()));
+  }
+  last_serial_[key] = serial;
+  frames_.erase(found);
+  ++result_.frames_out;
+}
+
+void Bench::configure_bus(const std::vector<config::RegisterWrite>& writes) {
+  for (const auto& write : writes) requests_.push_back(Request{true, write.address, write.data, nullptr});
+  while (!requests_.empty() && !bus_error_) step();
+}
+
+void Bench::read_statistics() {
+  auto read = [&](uint16_t address, uint32_t* value) {
+    requests_.push_back(Request{false, address, 0, [value](uint32_t data) { *value = data; }});
+  };
+  for (int i = 0; i < kPorts; ++i) {
+    for (int j = 0; j < 5; ++j) read(static_cast<uint16_t>(0x0800 + 32 * i + 4 * j), &statistics_.frames[i][j]);
+  }
+  for (int p = 0; p < kPorts; ++p) {
+    for (int j = 0; j < 4; ++j) read(static_cast<uint16_t>(0x0900 + 32 * p + 4 * j), &statistics_.cells[p][j]);
+  }
+  read(0x0014, &statistics_.ecc_corrected);
+  read(0x0018, &statistics_.ecc_uncorrectable);
+  read(0x0020, &statistics_.trace_lost);
+  read(0x001C, &statistics_.free_cells);
+  int64_t limit = cycle_ + 10'000;
+  while (!requests_.empty() && cycle_ < limit) step();
+  if (!requests_.empty()) fail("statistics reads did not complete");
+}
+
+void Bench::run() {
+  for (int p = 0; p < kPorts; ++p) {
+    FarEnd& far = far_ends_[p];
+    far.depth = config_.ports[p].credit_depth;
+    far.epoch = config_.far_ends[p].epoch;
+    int64_t rate = config_.far_ends[p].free_rate_cps;
+    far.interval = rate > 0 ? kUnitsPerSecond / rate : 0;
+  }
+
+  config::Settings settings =
+      config::compute(config_, options_.wrong_cap ? config::CapRule::burst : config::CapRule::specification);
+  configure_bus(config::register_writes(config_, settings));
+  if (bus_error_) return;
+
+  traffic_start_ = cycle_ + 100;
+  int64_t length = options_.short_run ? config_.short_cycles : config_.run_cycles;
+  traffic_end_ = traffic_start_ + length;
+  for (const auto& traffic : config_.traffic) {
+    ingress_[traffic.ingress].source = std::make_unique<FrameSource>(config_, traffic, options_.short_run);
+  }
+  traffic_on_ = true;
+  while (cycle_ < traffic_end_) step();
+  traffic_on_ = false;
+  result_.cycles = length;
+  read_statistics();
+  evaluate();
+}
+
+struct Measured {
+  int cells = 0;
+  double bytes = 0;
+  int64_t first = 0;
+  int64_t last = 0;
+
+  void add(int64_t time, int size) {
+    if (cells == 0) {
+      first = time;
+    } else {
+      bytes += size;
+    }
+    last = time;
+    ++cells;
+  }
+
+  // the first cell only marks the start, so whole inter-departure intervals are counted
+  std::optional<double> mbps() const {
+    if (cells < 3 || last <= first) return std::nullopt;
+    return bytes * 8.0 / (static_cast<double>(last - first) / kUnitsPerSecond) / 1e6;
+  }
+
+  std::optional<double> cells_per_second() const {
+    if (cells < 3 || last <= first) return std::nullopt;
+    return (cells - 1) / (static_cast<double>(last - first) / kUnitsPerSecond);
+  }
+};
+
+void Bench::evaluate() {
+  const int64_t warm = (traffic_start_ + config_.warmup_cycles) * kUnitsPerCycle;
+  config::Settings settings = config::compute(config_);
+  auto offered = offered_mbps(config_, options_.short_run);
+
+  std::map<std::pair<int, int>, double> expected_queue;
+  for (const auto& check : config_.checks) {
+    if (check.kind == config::CheckKind::queue_rate) expected_queue[{check.port, check.queue}] = check.value;
+  }
+
+  auto rate_check = [&](const std::string& label, const Measured& measured, double expected) {
+    ++result_.rate_checks;
+    auto achieved = measured.mbps();
+    if (!achieved) {
+      fail(label + ": too few cells to measure a rate");
+      return;
+    }
+    double error = (*achieved - expected) / expected;
+    if (std::fabs(error) > std::fabs(result_.worst_rate_error)) result_.worst_rate_error = error;
+    std::string line = format("%s: %.3f Mb/s against %.3f Mb/s (%+.3f%%)", label.c_str(), *achieved, expected, 100 * error);
+    if (std::fabs(error) > kRateTolerance) {
+      fail(line);
+    } else if (options_.verbose) {
+      result_.notes.push_back(line);
+    }
+  };
+
+  for (int p = 0; p < kPorts; ++p) {
+    const auto& port = config_.ports[p];
+    std::unordered_map<int, Measured> queue_measured;
+    std::array<Measured, config::kClasses> class_measured;
+    Measured port_measured;
+    for (const auto& d : departures_[p]) {
+      if (d.time < warm) continue;
+      queue_measured[d.queue].add(d.time, d.bytes);
+      class_measured[d.queue / 128].add(d.time, d.bytes);
+      port_measured.add(d.time, d.bytes);
+    }
+
+    // achieved rate of every queue with backlog
+    for (const auto& [queue, bucket] : port.queues) {
+      auto explicit_rate = expected_queue.find({p, queue});
+      double expected = explicit_rate != expected_queue.end() ? explicit_rate->second : bucket.rate_kbps / 1000.0;
+      if (offered[p][queue] < expected * 1.02) continue;
+      rate_check("queue " + config::queue_name(p, queue), queue_measured[queue], expected);
+    }
+
+    // sliding-window burst bound of every queue, at link departure
+    std::unordered_map<int, std::pair<double, double>> window;  // cumulative bytes before, lowest start term
+    std::unordered_map<int, double> worst;
+    for (const auto& d : departures_[p]) {
+      auto found = port.queues.find(d.queue);
+      if (found == port.queues.end()) continue;
+      double rate = found->second.rate_kbps * 125.0 / kUnitsPerSecond;
+      auto& [cumulative, lowest] = window.try_emplace(d.queue, 0.0, 1e300).first->second;
+      lowest = std::min(lowest, cumulative - rate * static_cast<double>(d.time));
+      cumulative += d.bytes;
+      double excess = cumulative - rate * static_cast<double>(d.time) - lowest - static_cast<double>(found->second.burst);
+      auto& w = worst.try_emplace(d.queue, -1e300).first->second;
+      w = std::max(w, excess);
+    }
+    for (const auto& [queue, excess] : worst) {
+      ++result_.burst_checks;
+      result_.worst_burst_excess = std::max(result_.worst_burst_excess, excess);
+      std::string line = format("queue %s: largest window excess over burst plus rate %.1f bytes",
+                                config::queue_name(p, queue).c_str(), excess);
+      if (excess > 1e-6) {
+        result_.burst_violation = true;
+        fail(line);
+      } else if (options_.verbose) {
+        result_.notes.push_back(line);
+      }
+    }
+
+    for (const auto& check : config_.checks) {
+      if (check.port != p) continue;
+      if (check.kind == config::CheckKind::class_rate) {
+        rate_check(format("class %d/%d", p, check.class_id), class_measured[check.class_id], check.value);
+      } else if (check.kind == config::CheckKind::port_rate) {
+        rate_check(format("port %d", p), port_measured, check.value);
+      } else if (check.kind == config::CheckKind::link_cells) {
+        ++result_.rate_checks;
+        auto achieved = port_measured.cells_per_second();
+        if (!achieved) {
+          fail(format("link %d: too few cells to measure", p));
+          continue;
+        }
+        double error = (*achieved - check.value) / check.value;
+        if (std::fabs(error) > std::fabs(result_.worst_rate_error)) result_.worst_rate_error = error;
+        std::string line = format("link %d: %.0f cells/s against %.0f (%+.3f%%)", p, *achieved, check.value, 100 * error);
+        if (std::fabs(error) > kRateTolerance) {
+          fail(line);
+        } else if (options_.verbose) {
+          result_.notes.push_back(line);
+        }
+      }
+    }
+
+    FarEnd& far = far_ends_[p];
+    if (far.gaps || far.stale || far.overflows) {
+      fail(format("far end %d: %llu cells lost, %llu stale, %llu overflows", p, (unsigned long long)far.gaps,
+                  (unsigned long long)far.stale, (unsigned long long)far.overflows));
+    }
+    const auto& cells = statistics_.cells[p];
+    if (cells[1] || cells[3]) fail(format("port %d: %u cells lost, %u halts", p, cells[1], cells[3]));
+    if (port.enable && cells[2] != 1) fail(format("port %d: %u resynchronizations, expected the one after reset", p, cells[2]));
+  }
+
+  // ingress and buffer
+  for (int i = 0; i < kPorts; ++i) {
+    result_.frames_in += ingress_[i].frames;
+    if (ingress_[i].overflows) fail(format("ingress %d: %llu frames cut by a full FIFO", i, (unsigned long long)ingress_[i].overflows));
+    const auto& frames = statistics_.frames[i];
+    result_.frames_dropped += frames[1] + frames[2] + frames[3] + frames[4];
+    if (frames[1] || frames[4]) fail(format("ingress %d: %u frames with errors, %u cut", i, frames[1], frames[4]));
+  }
+  if (statistics_.ecc_corrected || statistics_.ecc_uncorrectable || statistics_.trace_lost) {
+    fail(format("%u corrected words, %u uncorrectable, %u trace records lost", statistics_.ecc_corrected,
+                statistics_.ecc_uncorrectable, statistics_.trace_lost));
+  }
+  if (integrity_errors_) fail(format("%llu integrity errors", (unsigned long long)integrity_errors_));
+
+  for (const auto& check : config_.checks) {
+    if (check.kind != config::CheckKind::delivered_all) continue;
+    uint64_t missing = 0;
+    int64_t limit = (traffic_end_ - traffic_start_ - kDrainMarginCycles) * kUnitsPerCycle;
+    for (const auto& [serial, frame] : frames_) {
+      if (frame.start >= limit) continue;
+      if (++missing <= 3 && options_.verbose) {
+        result_.notes.push_back(format("missing frame %llx of %d bytes to queue %s, started at cycle %lld",
+                                       (unsigned long long)serial, frame.size,
+                                       config::queue_name(config_.dest_port[frame.dest], frame.class_id * 128 + frame.dest).c_str(),
+                                       (long long)(frame.start / kUnitsPerCycle)));
+      }
+    }
+    if (missing || result_.frames_dropped) {
+      fail(format("%llu frames missing, %llu dropped in the core", (unsigned long long)missing,
+                  (unsigned long long)result_.frames_dropped));
+    }
+  }
+}
+
+Result run_case(const std::string& path, const Options& options) {
+  Result result;
+  auto begin = std::chrono::steady_clock::now();
+  config::Config config;
+  try {
+    config = config::load(path);
+  } catch (const config::ParseError& error) {
+    result.name = path.substr(path.find_last_of('/') + 1);
+    result.pass = false;
+    result.rejected = true;
+    result.failures.push_back(error.what());
+    return result;
+  }
+  result.name = config.name;
+
+  std::vector<std::string> errors = config::validate(config);
+  if (!errors.empty()) {
+    result.rejected = true;
+    if (config.expect_reject) {
+      for (const auto& error : errors) result.notes.push_back("rejected: " + error);
+    } else {
+      result.pass = false;
+      for (const auto& error : errors) result.failures.push_back("invalid: " + error);
+    }
+    return result;
+  }
+  if (config.expect_reject) {
+    result.pass = false;
+    result.failures.push_back("the validator accepted a configuration that it must reject");
+    return result;
+  }
+
+  Bench bench(config, options, result);
+  bench.run();
+  result.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+  return result;
+}
+
+int usage() {
+  std::fprintf(stderr,
+               "usage: conformance [--short] [--wrong-cap] [--expect-burst-violation] [--verbose] [--jobs=N] case...\n");
+  return 2;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  for (int a = 1; a < argc; ++a) {
+    std::string argument = argv[a];
+    if (argument == "--short") {
+      options.short_run = true;
+    } else if (argument == "--wrong-cap") {
+      options.wrong_cap = true;
+    } else if (argument == "--expect-burst-violation") {
+      options.expect_burst_violation = true;
+    } else if (argument == "--verbose") {
+      options.verbose = true;
+    } else if (argument.rfind("--jobs=", 0) == 0) {
+      options.jobs = static_cast<unsigned>(std::stoul(argument.substr(7)));
+    } else if (!argument.empty() && argument[0] == '-') {
+      return usage();
+    } else {
+      options.files.push_back(argument);
+    }
+  }
+  if (options.files.empty()) return usage();
+
+  // cases are independent, so they run in parallel and are printed in order
+  std::vector<Result> results(options.files.size());
+  std::atomic<size_t> next{0};
+  unsigned jobs = options.jobs ? options.jobs : std::max(1u, std::thread::hardware_concurrency());
+  std::vector<std::thread> workers;
+  for (unsigned j = 0; j < std::min<size_t>(jobs, options.files.size()); ++j) {
+    workers.emplace_back([&] {
+      for (size_t index; (index = next++) < options.files.size();) results[index] = run_case(options.files[index], options);
+    });
+  }
+  for (auto& worker : workers) worker.join();
+
+  std::printf("%-22s %10s %9s %9s %8s %6s %10s %6s %12s %7s  %s\n", "case", "cycles", "frames", "delivered",
+              "dropped", "rates", "worst rate", "bursts", "worst excess", "seconds", "result");
+  int failed = 0;
+  for (const Result& result : results) {
+    bool pass = result.pass;
+    std::string verdict = pass ? "pass" : "FAIL";
+    if (result.rejected && pass) verdict = "rejected as expected";
+    if (options.expect_burst_violation) {
+      pass = result.burst_violation;
+      verdict = pass ? "burst violation seen as expected" : "FAIL: no burst violation";
+    }
+    if (result.rejected) {
+      std::printf("%-22s %10s %9s %9s %8s %6s %10s %6s %12s %7s  %s\n", result.name.c_str(), "-", "-", "-", "-", "-",
+                  "-", "-", "-", "-", verdict.c_str());
+    } else {
+      std::string excess = result.burst_checks ? format("%.1f B", result.worst_burst_excess) : "-";
+      std::printf("%-22s %10lld %9llu %9llu %8llu %6d %9.3f%% %6d %12s %7.1f  %s\n", result.name.c_str(),
+                  (long long)result.cycles, (unsigned long long)result.frames_in,
+                  (unsigned long long)result.frames_out, (unsigned long long)result.frames_dropped, result.rate_checks,
+                  100 * result.worst_rate_error, result.burst_checks, excess.c_str(), result.seconds, verdict.c_str());
+    }
+    for (const auto& note : result.notes) std::printf("    %s\n", note.c_str());
+    for (const auto& failure : result.failures) std::printf("    %s\n", failure.c_str());
+    if (!pass) ++failed;
+  }
+  if (failed) std::printf("%d of %zu cases failed\n", failed, options.files.size());
+  return failed ? 1 : 0;
+}

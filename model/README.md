@@ -1,0 +1,112 @@
+# Bit-exact model
+
+`ShaperModel` is a cycle-exact model of `shaper_core` at its ports. Each call of `step()` takes the inputs of one core cycle, returns the outputs that the RTL drives in that cycle before the clock edge, and then advances one cycle. Every output is a function of registered state only, so an output never depends on an input of the same cycle. When `tx_valid`, `trace_valid` or `reg_ack` is low, the words that go with it are zero. The testbench compares every output of every cycle with the model.
+
+The configuration library (`config.h`) reads a case file, checks it, computes the bucket increments and caps, and lists the register writes that set up the core. It knows nothing of the model's internals, so the testbench uses it to configure the RTL over the register path. The traffic generator (`traffic.h`) turns the traffic lines of a case into frames with arrival times and is shared in the same way.
+
+## Building and running
+
+The Makefile writes everything to `BUILD` (default `../build/model`).
+
+| Target | Effect |
+|---|---|
+| `all` | builds `libshaper_model.a`, the `conformance` tool and `model_test` |
+| `test-short` | runs `model_test`, every case of `tests/cases/conformance` in its short length, and the wrong-cap run described below; about 3 s on 15 cores |
+| `test-full` | the same with the full lengths; about 40 s on 15 cores |
+
+`conformance [--short] [--wrong-cap] [--expect-burst-violation] [--verbose] [--jobs=N] case...` runs the named cases in parallel and exits nonzero if any fails. `--wrong-cap` makes the library program every queue cap as the burst itself, and `--expect-burst-violation` inverts the verdict so that a run passes only when the burst check fails. The pair is run on the 100 Mb/s sweep to show that the burst check catches a bucket that is wrong by one increment plus the outstanding-cell reserve.
+
+## Readings of the specification
+
+The model takes the following readings where the specification leaves a choice.
+
+Scheduler:
+
+- `tx_ready` in `S(m)` is the value sampled in cycle `k - 1`.
+- Refills run from slot 0 whatever the state of the port. Class and port buckets change at `k` (host write), `k + 1` (RA), `k + 2` (RB) and `k + 3` (debit), which register reads can see. A debit that would go below zero, possible only after a host write in the same slot, leaves zero.
+- The calendar pointer starts at entry 0 in slot 0 and moves by two entries per slot, modulo 1,280 with the default table and modulo `CAL_LENGTH` otherwise. It restarts at 0 if it lies beyond a shortened table. The calendar RAM holds 2,047 (no refill) after reset. The entries of slot `m` are taken with `CAL_CONTROL` and `CAL_LENGTH` as they are in `S(m)`, so writes to them act from slot `m + 1`.
+- A commit is accepted when the queue's cell count after the dequeue of the same slot, plus the frame's cells, is at most the queue's limit. The commit FIFO holds four records and is never full, because each segmenter waits for its response.
+- The trace bit `first` comes from one flag per queue that marks a head cell as the first of its frame. It is set when a commit enters an empty queue and otherwise copied from the `last` bit of the cell just dequeued. `descriptor_t` has no such bit.
+- Resynchronization begins in the drain step after reset. Drain ends in the first cycle that leaves no outstanding cell. The wait counts cycles from the next cycle and ends at the end of the first cycle in which the count has reached `RESYNC_WAIT` and a message has arrived during the wait. `S` and the epoch in use then take the latest message. `RESYNCS` counts completed resynchronizations, so it reads 1 once the far end has started.
+- The stall counter runs in cycles in which the port is neither halted nor resynchronizing, the credit is zero or below, no cell is outstanding, and no message changes `R` or `F`.
+- A clock is lost at the end of the 32nd cycle without a change of its tick. A halt ends at the end of the first cycle in which the clock is back and `credit_valid` is high, and a resynchronization follows.
+- While `tx_flush` is high no word moves, a staged cell that has sent a word is dropped, and the outstanding count becomes the number of picks not yet started. `CELLS_LOST` grows by the difference.
+
+Segmenters and buffer:
+
+- The class, destination and fabric port are taken from the registers in the cycle in which the second word is read. A frame that ends in its first word is treated as untagged.
+- A commit response in cycle `k + 4` frees the segmenter to write its next last cell from `k + 5`. A last cell also waits while the segmenter's release list was not empty at the start of the cycle.
+- Released cells leave in chain order and chains in the order in which they were dropped. The model does not limit a segmenter to two chain lists, because a frame can be dropped while another waits for its response and a third is assembled.
+- In a cycle with `in_flush` high, the open frame is dropped as cut (even when its last cell waits for its commit), the word offered is ignored, and no cell is written.
+- The word that would start a 25th cell is discarded with the rest of its frame.
+- `ECC_INJECT` bit 0 selects a double error. The flip goes into payload word 1 (bank 2, payload bytes 8 to 15). A double error counts as one uncorrectable word.
+- `FREE_CELLS` does not count the index that each segmenter holds ready, so an idle core reads 2,044.
+
+Register bus:
+
+- A read returns the value held in the cycle of the request.
+- These requests are answered with an error in cycle `t + 1` and change nothing: unlisted addresses, the reset-control addresses 0x01xx (they are not in the core), writes to read-only registers, reads of `TABLE_COMMAND`, a `TABLE_COMMAND` other than a read of tables 0 to 2 or a write of tables 0 and 2, and a `CAL_LENGTH` outside 2 to 2,048.
+- Read-write registers keep only their fields, and the other bits read as zero.
+- Queue-bucket and descriptor commands use the low 10 bits of the table index. A bucket read fills `TABLE_DATA0` to `TABLE_DATA2` in the write layout, a descriptor read fills head, tail and the third word of the interface table, and a calendar read fills `TABLE_DATA0` only.
+
+## Configuration library
+
+A case file holds one setting per line, and `#` starts a comment. Rates are in Mb/s with at most three decimals, and bursts are in bytes. A class, destination, ingress or fabric port can be a number, a range such as `0-7`, or `all` where the table allows it.
+
+| Line | Meaning |
+|---|---|
+| `port <p> enable` | enables the port last, after all other writes |
+| `port <p> credit_depth <n> resync_wait <n> stall_timeout <n>` | any of the three scheduler settings |
+| `port <p> rate <r> burst <b>` | port bucket |
+| `class <p> <c> rate <r> burst <b>` | class buckets |
+| `queue <p> <c>:<d> rate <r> burst <b> [limit <cells>]` | queue buckets, limit 2,047 unless given |
+| `calendar <p> default` | computed default table (the reset state) |
+| `calendar <p> length <n> [base default]` | explicit table of `n` empty entries, or entries from the default pattern |
+| `slot <p> port\|class <c>\|queue <c>:<d> at <s>...` or `from <s> step <n>` | calendar entries of one bucket |
+| `pcp <pcp> class <c>`, `untagged <i> class <c> dest <d>`, `dest <d> port <f>` | classifier maps |
+| `pair_limit <i> <f> <cells>` | admission limits |
+| `traffic <i> [load <percent>] sizes <size>[*<weight>],... flows <c>:<d>,... [burst <frames> period <cycles> [short_period <cycles>]] [start <cycles>]` | one traffic source per ingress port |
+| `far_end <p> [free_rate <cells/s>] [epoch <n>]` | far end that frees at a rate instead of at once |
+| `run <cycles> [short <cycles>] [warmup <cycles>]` | lengths of the full and short runs |
+| `check queue <p> <c>:<d> rate <r>`, `check class <p> <c> rate <r>`, `check port <p> rate <r>` | expected rate where another bucket binds |
+| `check link <p> cells <per second>`, `check delivered all` | link cell rate, and no frame lost |
+| `expect reject` | the validator must refuse the case |
+
+Frames are tagged with the priority that maps to the flow's class and a VLAN ID equal to the destination. Sizes are drawn at random by weight, and flows are taken in turn.
+
+With a table of `L` entries, one entry is visited every 2 cycles, so a round lasts `40 L` ns. A bucket with `n` slots gets an increment of `floor(rate x 40 L ns / n)` in sixteenths of a byte, rounded down so that the programmed rate never exceeds the configured one. At 1 Mb/s with one slot in 1,280 entries this is 102/16 bytes, which is 0.39% below the configured rate. The cap is computed as the specification's section on the burst bound states and is rounded down to whole bytes.
+
+The validator refuses a configuration when any of these fail:
+
+| Rule | Limit |
+|---|---|
+| rate of every bucket | 1 Mb/s to 1,616 Mb/s, the payload rate of a link that carries full cells |
+| calendar gaps of one bucket | equal, or differing by one entry |
+| burst of a bucket with equal gaps, and of every class and port bucket | at least `2 I + 256` bytes |
+| burst of a queue bucket with gaps that differ by one | at least `3 I + 256` bytes, so that the cap `B - 2 I - 192` still holds one increment above a cell |
+| increment | 1 to 2^18 - 1 sixteenths of a byte |
+| cap | below 2^17 bytes |
+| every queue | has a slot, a class bucket and a port bucket |
+| every traffic flow | reaches an enabled port and a configured queue through a mapped priority |
+
+## Conformance bench
+
+The bench runs the model with its own abstract ports, in time units of 1/3 ns so that every rate below is exact.
+
+| Port | Model |
+|---|---|
+| ingress | 1 Gb/s, one byte per 8 ns, with 8 bytes of preamble and 12 of gap per frame; a word enters a 512-word FIFO 2 cycles after its last byte arrives |
+| transmit | `tx_ready` always high; a cell can start on the link 3 cycles after its ninth word |
+| link | a cell occupies 19 symbol times of 50/3 ns, back to back; `cell_sent` is asserted one cycle after the cycle in which the last symbol leaves |
+| far end | depth `CREDIT_DEPTH`, frees at once unless a free rate is given, counts sequence gaps as the specification states, and sends a message every 1,400/3 ns that reaches the core 2 cycles after it ends |
+| clock ticks | `credit_tick` toggles every 16 cycles of 75 MHz and `rx_tick` every 16 cycles of 125 MHz |
+
+A queue has backlog when its offered rate, computed from the traffic lines, is at least 2% above its expected rate. Its achieved rate is measured at link departure after the warm-up, over the cells that follow the first one, and must lie within 1% of the configured rate or of the rate given by a `check` line. The estimate can be high by at most one cluster of cells released by one refill, divided by the window, so every case runs long enough for that to stay below 0.3%.
+
+For every configured queue the bench takes the departure time of each cell (its last symbol) and the cell's payload bytes, and finds the largest value over all windows of bytes sent minus the burst minus the configured rate times the window length. It must not be above zero. The bench also checks that every frame arrives whole, in order per ingress port and queue, with a correct header CRC, and that every trace record matches the next cell on its link. No far-end gap or overflow, ECC count, lost trace record, lost cell, halt, cut frame or error frame is allowed, and every port resynchronizes exactly once.
+
+| Column | Meaning |
+|---|---|
+| `frames`, `delivered`, `dropped` | frames offered, frames that left whole, frames refused by admission or the queue limit |
+| `rates`, `worst rate` | rate checks made and the largest deviation |
+| `bursts`, `worst excess` | queues checked against the burst bound and the largest window excess (negative is margin) |
