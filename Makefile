@@ -6,13 +6,16 @@ DEVICE_FLAGS = --85k --package CABGA756 --speed 8
 
 export TMPDIR ?= /tmp
 
-PACKAGE = rtl/core/shaper_pkg.sv
-CORE_RTL = $(filter-out $(PACKAGE),$(sort $(wildcard rtl/core/*.sv))) $(sort $(wildcard rtl/core/cdc/*.sv))
+# packages go first, shaper_pkg ahead of the rest
+CORE_PACKAGES = rtl/core/shaper_pkg.sv $(filter-out rtl/core/shaper_pkg.sv,$(shell grep -l '^package' rtl/core/*.sv))
+FPGA_PACKAGES = $(shell grep -l '^package' rtl/fpga/*.sv)
+CORE_RTL = $(filter-out $(CORE_PACKAGES),$(sort $(wildcard rtl/core/*.sv))) $(sort $(wildcard rtl/core/cdc/*.sv))
 ASIC_LIB = $(sort $(wildcard rtl/lib/*.sv))
 FPGA_LIB = $(sort $(wildcard rtl/fpga/lib/*.sv))
-FPGA_RTL = $(sort $(wildcard rtl/fpga/*.sv))
-FPGA_FILES = $(PACKAGE) $(FPGA_LIB) $(CORE_RTL) $(FPGA_RTL)
-ASIC_FILES = $(PACKAGE) $(ASIC_LIB) $(CORE_RTL)
+FPGA_RTL = $(filter-out $(FPGA_PACKAGES),$(sort $(wildcard rtl/fpga/*.sv)))
+FPGA_FILES = $(CORE_PACKAGES) $(FPGA_PACKAGES) $(FPGA_LIB) $(CORE_RTL) $(FPGA_RTL)
+ASIC_FILES = $(CORE_PACKAGES) $(ASIC_LIB) $(CORE_RTL)
+LINT_FLAGS = --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SYMRSVDWORD
 CONSTRAINTS = constraints/fpga_top.lpf
 
 IMPL = $(BUILD)/impl
@@ -27,8 +30,8 @@ test:
 	scripts/run_ci_tests.sh
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module shaper_core $(ASIC_FILES)
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module fpga_top \
+	verilator $(LINT_FLAGS) --top-module shaper_core $(ASIC_FILES)
+	verilator $(LINT_FLAGS) --top-module fpga_top scripts/lint.vlt \
 	  /usr/local/share/yosys/ecp5/cells_bb.v $(FPGA_FILES)
 
 pins:

@@ -21,7 +21,7 @@ module lib_ram_2rw #(
 
   // a read that meets a write on the other port returns an undefined word in the
   // library cell, so the simulation model returns a marked pattern to expose it
-  localparam logic [WIDTH-1:0] COLLISION = {(WIDTH+1)/2{2'b10}};
+  localparam logic [WIDTH-1:0] COLLISION = WIDTH'({(WIDTH+1)/2{2'b10}});
 
   always_ff @(posedge clk) begin
     if (a_enable) begin

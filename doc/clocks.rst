@@ -1,0 +1,357 @@
+Clock and reset plan
+====================
+
+The prototype runs in fifteen clock domains. Three PLLs make the core,
+Ethernet transmit, SDRAM, edge and word clocks from the 25 MHz reference, and
+nine clocks come from outside: four RGMII receive clocks, four credit clocks
+and the USB bridge clock. Each domain has its own reset, asserted
+asynchronously and released in its own clock, and every signal that passes
+from one domain to another goes through one of the crossings listed below.
+
+``shaper_chip`` is the boundary of the ASIC. It holds ``shaper_core`` and
+every crossing around it, and it takes one clock input per domain together with
+that domain's reset. The PLLs, the edge clock cells, the I/O cells, the edge
+units and the reset controller sit outside it in ``fpga_top``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Network
+     - Constraint
+   * - reference
+     - 25 MHz
+     - oscillator on ``ref_clk`` (B3)
+     - primary
+     - port ``ref_clk``
+   * - core
+     - 50 MHz
+     - system PLL, CLKOP
+     - primary
+     - net ``core_clk``
+   * - Ethernet transmit
+     - 125 MHz
+     - system PLL, CLKOS
+     - primary
+     - net ``eth_clk``
+   * - SDRAM
+     - 100 MHz
+     - system PLL, CLKOS2
+     - primary
+     - net ``sdram_ctrl_clk``
+   * - RGMII receive 0 to 3
+     - 125 MHz
+     - PHY, on ``rgmii<n>_rxc``
+     - primary
+     - port ``rgmii<n>_rxc``
+   * - edge, left and right
+     - 300 MHz
+     - side PLL, CLKOP, through ECLKSYNCB
+     - edge clock ECLK0 of bank 7 and bank 2
+     - nets ``edge_clk_left``, ``edge_clk_right``
+   * - word, left and right
+     - 150 MHz
+     - CLKDIVF, edge clock divided by 2
+     - primary
+     - nets ``word_clk_left``, ``word_clk_right``
+   * - credit 0 to 3
+     - 75 MHz
+     - far end, on ``link<n>_credit_clk``
+     - primary
+     - port ``link<n>_credit_clk``
+   * - USB
+     - 60 MHz
+     - USB bridge, on ``usb_clk``
+     - primary
+     - port ``usb_clk``
+
+The design uses 3 of the 4 PLLs and 15 primary clock networks. The edge clocks
+use the edge clock network of their bank only. The left word clock serves
+links 0 and 1 and the right word clock links 2 and 3.
+
+PLL settings
+------------
+
+Every PLL uses internal feedback from CLKOP (``FEEDBK_PATH = "INT_OP"``), so
+the CLKOP frequency is the input frequency times ``CLKFB_DIV`` divided by
+``CLKI_DIV``. The VCO runs at the CLKOP frequency times ``CLKOP_DIV``, and
+every other output divides the VCO by its own divider. Each output's
+``CPHASE`` is its divider minus one and its ``FPHASE`` is zero, which gives
+outputs in phase with each other. nextpnr checks that the VCO lies in the
+legal range of 400 to 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Site
+     - CLKI_DIV
+     - CLKFB_DIV
+     - VCO
+     - Outputs (divider, frequency)
+   * - system
+     - EHXPLL_LL
+     - 1
+     - 2
+     - 500 MHz
+     - CLKOP 10, 50 MHz; CLKOS 4, 125 MHz; CLKOS2 5, 100 MHz
+   * - left
+     - EHXPLL_UL
+     - 1
+     - 12
+     - 600 MHz
+     - CLKOP 2, 300 MHz
+   * - right
+     - EHXPLL_UR
+     - 1
+     - 12
+     - 600 MHz
+     - CLKOP 2, 300 MHz
+
+The sites are fixed with ``BEL`` attributes, because nextpnr ignores ``LOC``
+on a PLL. The left PLL takes the reference on its dedicated input pin, and the
+other two take it from the primary network.
+
+Each side PLL drives an ECLKSYNCB, which drives the edge clock of its bank and
+a CLKDIVF with ``DIV = "2.0"``. CLKDIVF is held in reset while its PLL is not
+locked. The ODDRX2F cells of the five pairs of a link take the edge clock as
+ECLK and the word clock as SCLK and gear four bits per word clock cycle. All
+ODDRX2F cells of one side share the edge clock, the word clock and the word
+clock domain reset, so the lanes of a link leave the reset together.
+
+The RGMII receive pins are sampled with IDDRX1F on the received clock, and the
+credit lanes with IDDRX1F on the credit clock. The RGMII transmit pins use
+ODDRX1F on the Ethernet transmit clock, and TXC is made by an ODDRX1F with D0
+high and D1 low, so that it is edge-aligned with the data.
+
+Library cells
+-------------
+
+The core instantiates library cells that the FPGA build maps as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - FPGA mapping
+   * - ``lib_ram_2rw``
+     - DP16KD in true dual-port mode. A read that meets a write to its
+       address on the other port returns an undefined word.
+   * - ``lib_ram_1r1w``
+     - PDPW16KD or DP16KD with separate write and read clocks
+   * - ``lib_clock_gate``
+     - the clock passes through. The logic behind a gate must be idle
+       whenever the gate is off, so the result is the same.
+   * - ``lib_clock_divider``
+     - a counter in the source clock. Logic must use ``rise_phase`` as an
+       enable and never clock on ``divided_clk``.
+   * - ``lib_sync2``, ``lib_reset_sync``
+     - two flip-flops
+
+Resets
+------
+
+Power-on reset
+~~~~~~~~~~~~~~
+
+The reset controller runs in the reference clock domain. It waits for the
+system PLL to lock, counts 256 reference cycles (10.24 us) and then releases
+the power-on reset. A loss of lock of the system PLL starts the power-on reset
+again. The power-on reset is released in each domain through its own
+``lib_reset_sync``, and it alone resets these flip-flops:
+
+* the registers of the reset controller,
+* both ends of the register crossings,
+* both ends of the credit message and ``cell_sent`` crossings,
+* the clock watchdog toggle flops in the MACs and the credit receivers.
+
+A write that resets a domain is therefore neither lost nor replayed, and a
+watchdog toggle runs again as soon as its clock returns.
+
+Domain resets
+~~~~~~~~~~~~~
+
+Each domain is held in reset while the power-on reset is asserted or while any
+of its other sources is active. The request is registered in the reference
+clock domain, asserts the domain reset asynchronously and is released through
+``lib_reset_sync`` in the domain clock, so a domain whose clock has stopped
+stays in reset until the clock returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Domain
+     - Clock
+     - Sources besides the power-on reset
+   * - 0
+     - core
+     - ``core_clk``
+     - ``DOMAIN_RESET``
+   * - 1
+     - Ethernet transmit
+     - ``eth_clk``
+     - ``DOMAIN_RESET``
+   * - 2 to 5
+     - RGMII receive 0 to 3
+     - ``rgmii<n>_rxc``
+     - ``DOMAIN_RESET``, ``rx_clock_lost[n]`` of the core
+   * - 6, 7
+     - word clock left, right
+     - ``word_clk_left``, ``word_clk_right``
+     - ``DOMAIN_RESET``, the side PLL not locked
+   * - 8 to 11
+     - credit 0 to 3
+     - ``link<n>_credit_clk``
+     - ``DOMAIN_RESET``
+   * - 12
+     - SDRAM
+     - ``sdram_ctrl_clk``
+     - ``DOMAIN_RESET``
+   * - 13
+     - USB
+     - ``usb_clk``
+     - ``DOMAIN_RESET``, cleared by hardware
+
+The bit numbers are those of ``DOMAIN_RESET`` and ``DOMAIN_STATUS`` in the
+interface specification, section Reset control. A status bit is the domain's
+reset as seen in its own clock and synchronized back into the reference clock
+domain, together with the request, so it stays set while a domain waits for a
+stopped clock. Writes to ``DOMAIN_STATUS`` are ignored and answered without
+error, and the other addresses from 0x0100 to 0x01FF answer with an error.
+
+A write that sets the USB bit is answered in the next reference cycle. The USB
+reset starts 64 reference cycles (2.56 us) after the write and lasts 16
+reference cycles, which gives the bridge time to send its answer to the host
+first. The bit reads as set from the write until the reset ends.
+
+Transfers in reset
+~~~~~~~~~~~~~~~~~~
+
+No crossing accepts a transfer while the logic behind it is in reset:
+
+* a crossing FIFO clears both pointers when either side is reset, and neither
+  side is ready until both sides are out of reset. ``in_flush`` and
+  ``tx_flush`` are the core side of that clear.
+* a register request to a slave whose domain is in reset completes with an
+  error, and so does a request whose slave enters reset while it waits.
+* the credit message and ``cell_sent`` crossings deliver nothing into the core
+  while the core is in reset.
+* a reset of the USB domain drops the answer of a request in flight. The next
+  request is taken once the old one has completed at the slave.
+
+The register crossing into the core is reset only at power-on, so a request
+made while the core reset is being released reaches the core in the first
+cycle after the release.
+
+Clock-domain crossings
+----------------------
+
+Every path that starts in one clock domain and ends in another must have a
+routed delay shorter than the period of the faster of the two clocks. For a
+Gray pointer this keeps the bits of one pointer value together at the first
+synchronizer flop, and for a handshake it makes the held data arrive before
+the synchronized toggle that announces it. The bound column gives the value of
+that rule for each crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Synchronizer
+     - Bound
+   * - ingress FIFO ``i``, 512 x 72
+     - RGMII receive ``i``, core
+     - ``async_fifo``, Gray pointers through ``lib_sync2``
+     - 8.0 ns
+   * - transmit FIFO ``p``, 512 x 72
+     - core, word clock of link ``p``
+     - ``async_fifo``, Gray pointers through ``lib_sync2``
+     - 6.67 ns
+   * - trace FIFO, 1,024 x 128
+     - core, SDRAM
+     - ``async_fifo``, Gray pointers through ``lib_sync2``
+     - 10.0 ns
+   * - FIFO clear, in each of the nine FIFOs
+     - both sides of the FIFO, each side
+     - ``lib_reset_sync`` in each clock
+     - as for the FIFO
+   * - ``cell_sent[p]``
+     - word clock of link ``p``, core
+     - ``pulse_crossing``, toggle through ``lib_sync2``
+     - 6.67 ns
+   * - credit message ``p``, 40 bits
+     - credit ``p``, core
+     - ``message_crossing``, toggle handshake with a held word
+     - 13.3 ns
+   * - ``credit_tick[p]``
+     - credit ``p``, core
+     - ``lib_sync2`` on the watchdog toggle
+     - 13.3 ns
+   * - ``rx_tick[i]``
+     - RGMII receive ``i``, core
+     - ``lib_sync2`` on the watchdog toggle
+     - 8.0 ns
+   * - register requests to the core
+     - USB, core, and back
+     - ``reg_crossing``, toggle handshake with held request and answer
+     - 16.7 ns
+   * - register requests to the reset controller
+     - USB, reference, and back
+     - ``reg_crossing``, toggle handshake with held request and answer
+     - 16.7 ns
+   * - domain resets and power-on reset
+     - reference, each domain
+     - ``lib_reset_sync`` in the domain clock
+     - the domain clock period, at most 40 ns
+   * - ``DOMAIN_STATUS``
+     - each domain, reference
+     - ``lib_sync2``, quasi-static
+     - the domain clock period, at most 40 ns
+   * - ``rx_clock_lost[i]``
+     - core, reference
+     - ``lib_sync2``, quasi-static
+     - 20.0 ns
+   * - PLL lock
+     - PLL, reference
+     - ``lib_sync2``, quasi-static
+     - none, the lock output is asynchronous
+
+A ``pulse_crossing`` needs its source pulses at least three target cycles
+apart. Cells end at least 19 symbol times (316.7 ns) apart, against 60 ns for
+three core cycles. A ``message_crossing`` drops a message that arrives while
+the previous one is still crossing. A credit message takes 35 credit clock
+cycles (467 ns) and the handshake about 100 ns, so none is dropped in normal
+operation, and a dropped message would only delay credit because every message
+carries cumulative counts.
+
+The transmit FIFO gives ``link_tx`` a flag that is set when at least nine words
+can be read. The level behind it never counts a word that has just been read
+and can lag new writes, so a cell that is started is always complete in the
+FIFO.
+
+The register crossing counts slave cycles from the first cycle of its request.
+A request that the slave has not answered by the 256th cycle completes with an
+error.
+
+nextpnr prints the largest routed delay between every pair of clocks as
+``Max delay`` lines in its log. The comparison of those figures with the
+bounds above is not yet automated.
+
+Open points
+-----------
+
+* The RGMII inputs are captured without an input delay, and no timing budget
+  for the RGMII and link interfaces is written yet.
+* The ECLKSYNCB ``STOP`` and CLKDIVF ``ALIGNWD`` inputs are tied low. The
+  start-up sequence that stops the edge clock while CLKDIVF leaves reset is
+  not implemented.
+* The SDRAM controller and the MDIO block are not built. The trace FIFO is
+  drained and its records are discarded on the SDRAM side, so the core never
+  sees it full.

@@ -1,0 +1,272 @@
+module shaper_chip
+  import shaper_pkg::*;
+(
+  // reference clock domain, reset control registers
+  input  logic            ref_clk,
+  input  logic            ref_por_n,
+  output logic            control_valid,
+  output logic            control_write,
+  output logic [15:0]     control_address,
+  output logic [31:0]     control_wdata,
+  input  logic            control_ack,
+  input  logic [31:0]     control_rdata,
+  input  logic            control_error,
+
+  // core domain
+  input  logic            core_clk,
+  input  logic            core_rst_n,
+  input  logic            core_por_n,
+  output logic            rx_clock_lost [PORTS],
+
+  // receive domains, ingress FIFO write sides
+  input  logic            rx_clk [PORTS],
+  input  logic            rx_rst_n [PORTS],
+  input  logic            rx_write [PORTS],
+  input  ingress_word_t   rx_word [PORTS],
+  output logic            rx_ready [PORTS],
+  input  logic            rx_toggle [PORTS],
+
+  // word clock domains, left for links 0 and 1, right for links 2 and 3
+  input  logic            word_clk [2],
+  input  logic            word_rst_n [2],
+  input  logic            word_por_n [2],
+  output logic            link_valid [PORTS],
+  output tx_word_t        link_word [PORTS],
+  input  logic            link_read [PORTS],
+  output logic            link_cell_ready [PORTS],
+  input  logic            link_cell_done [PORTS],
+
+  // credit domains
+  input  logic            credit_clk [PORTS],
+  input  logic            credit_por_n [PORTS],
+  input  logic            credit_received [PORTS],
+  input  credit_message_t credit_received_message [PORTS],
+  input  logic            credit_toggle [PORTS],
+
+  // usb domain, host register requests
+  input  logic            usb_clk,
+  input  logic            usb_rst_n,
+  input  logic            usb_por_n,
+  input  logic            req_valid,
+  input  logic            req_write,
+  input  logic [15:0]     req_address,
+  input  logic [31:0]     req_wdata,
+  output logic            resp_valid,
+  output logic [31:0]     resp_rdata,
+  output logic            resp_error,
+
+  // sdram domain, trace FIFO read side
+  input  logic            sdram_clk,
+  input  logic            sdram_rst_n,
+  output logic            trace_out_valid,
+  output trace_record_t   trace_out_record,
+  input  logic            trace_out_ready
+);
+
+  // core side signals
+  logic            in_valid [PORTS];
+  ingress_word_t   in_word [PORTS];
+  logic            in_ready [PORTS];
+  logic            in_flush [PORTS];
+  logic            rx_tick [PORTS];
+  logic            tx_valid [PORTS];
+  tx_word_t        tx_word [PORTS];
+  logic            tx_ready [PORTS];
+  logic            tx_flush [PORTS];
+  logic            cell_sent [PORTS];
+  logic            credit_valid [PORTS];
+  credit_message_t credit_message [PORTS];
+  logic            credit_tick [PORTS];
+  logic            reg_valid;
+  logic            reg_write;
+  logic [15:0]     reg_address;
+  logic [31:0]     reg_wdata;
+  logic            reg_ack;
+  logic [31:0]     reg_rdata;
+  logic            reg_error;
+  logic            trace_valid;
+  trace_record_t   trace_record;
+  logic            trace_ready;
+  logic [9:0]      link_level [PORTS];
+
+  // ingress ports
+  for (genvar i = 0; i < PORTS; i++) begin : g_ingress
+    /* verilator lint_off PINCONNECTEMPTY */
+    async_fifo #(.WIDTH($bits(ingress_word_t)), .DEPTH(512)) ingress_fifo (
+      .write_clk(rx_clk[i]),
+      .write_rst_n(rx_rst_n[i]),
+      .write_valid(rx_write[i]),
+      .write_data(rx_word[i]),
+      .write_ready(rx_ready[i]),
+      .write_flush(),
+      .read_clk(core_clk),
+      .read_rst_n(core_rst_n),
+      .read_valid(in_valid[i]),
+      .read_data(in_word[i]),
+      .read_ready(in_ready[i]),
+      .read_level(),
+      .read_flush(in_flush[i])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    lib_sync2 rx_tick_sync (.clk(core_clk), .rst_n(core_rst_n), .d(rx_toggle[i]), .q(rx_tick[i]));
+  end
+
+  // fabric links
+  for (genvar p = 0; p < PORTS; p++) begin : g_link
+    /* verilator lint_off PINCONNECTEMPTY */
+    async_fifo #(.WIDTH($bits(tx_word_t)), .DEPTH(512)) transmit_fifo (
+      .write_clk(core_clk),
+      .write_rst_n(core_rst_n),
+      .write_valid(tx_valid[p]),
+      .write_data(tx_word[p]),
+      .write_ready(tx_ready[p]),
+      .write_flush(tx_flush[p]),
+      .read_clk(word_clk[p / 2]),
+      .read_rst_n(word_rst_n[p / 2]),
+      .read_valid(link_valid[p]),
+      .read_data(link_word[p]),
+      .read_ready(link_read[p]),
+      .read_level(link_level[p]),
+      .read_flush()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign link_cell_ready[p] = link_level[p] >= 10'(WORDS_PER_CELL);
+
+    pulse_crossing cell_sent_crossing (
+      .source_clk(word_clk[p / 2]),
+      .source_por_n(word_por_n[p / 2]),
+      .source_pulse(link_cell_done[p]),
+      .target_clk(core_clk),
+      .target_por_n(core_por_n),
+      .target_rst_n(core_rst_n),
+      .target_pulse(cell_sent[p])
+    );
+
+    message_crossing #(.WIDTH($bits(credit_message_t))) credit_crossing (
+      .source_clk(credit_clk[p]),
+      .source_por_n(credit_por_n[p]),
+      .source_valid(credit_received[p]),
+      .source_data(credit_received_message[p]),
+      .target_clk(core_clk),
+      .target_por_n(core_por_n),
+      .target_rst_n(core_rst_n),
+      .target_valid(credit_valid[p]),
+      .target_data(credit_message[p])
+    );
+
+    lib_sync2 credit_tick_sync (.clk(core_clk), .rst_n(core_rst_n), .d(credit_toggle[p]), .q(credit_tick[p]));
+  end
+
+  // register requests, 0x01xx to the reset control and the rest to the core
+  logic        select_control;
+  logic        core_resp_valid;
+  logic [31:0] core_resp_rdata;
+  logic        core_resp_error;
+  logic        control_resp_valid;
+  logic [31:0] control_resp_rdata;
+  logic        control_resp_error;
+
+  assign select_control = req_address[15:8] == 8'h01;
+
+  reg_crossing core_crossing (
+    .master_clk(usb_clk),
+    .master_por_n(usb_por_n),
+    .master_rst_n(usb_rst_n),
+    .req_valid(req_valid && !select_control),
+    .req_write(req_write),
+    .req_address(req_address),
+    .req_wdata(req_wdata),
+    .resp_valid(core_resp_valid),
+    .resp_rdata(core_resp_rdata),
+    .resp_error(core_resp_error),
+    .slave_clk(core_clk),
+    .slave_por_n(core_por_n),
+    .slave_rst_n(core_rst_n),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error)
+  );
+
+  reg_crossing control_crossing (
+    .master_clk(usb_clk),
+    .master_por_n(usb_por_n),
+    .master_rst_n(usb_rst_n),
+    .req_valid(req_valid && select_control),
+    .req_write(req_write),
+    .req_address(req_address),
+    .req_wdata(req_wdata),
+    .resp_valid(control_resp_valid),
+    .resp_rdata(control_resp_rdata),
+    .resp_error(control_resp_error),
+    .slave_clk(ref_clk),
+    .slave_por_n(ref_por_n),
+    .slave_rst_n(ref_por_n),
+    .reg_valid(control_valid),
+    .reg_write(control_write),
+    .reg_address(control_address),
+    .reg_wdata(control_wdata),
+    .reg_ack(control_ack),
+    .reg_rdata(control_rdata),
+    .reg_error(control_error)
+  );
+
+  // at most one crossing answers in a cycle, because the bridge waits for each answer
+  assign resp_valid = core_resp_valid || control_resp_valid;
+  assign resp_rdata = control_resp_valid ? control_resp_rdata : core_resp_rdata;
+  assign resp_error = control_resp_valid ? control_resp_error : core_resp_error;
+
+  // scheduling trace to the sdram domain
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH($bits(trace_record_t)), .DEPTH(1024)) trace_fifo (
+    .write_clk(core_clk),
+    .write_rst_n(core_rst_n),
+    .write_valid(trace_valid),
+    .write_data(trace_record),
+    .write_ready(trace_ready),
+    .write_flush(),
+    .read_clk(sdram_clk),
+    .read_rst_n(sdram_rst_n),
+    .read_valid(trace_out_valid),
+    .read_data(trace_out_record),
+    .read_ready(trace_out_ready),
+    .read_level(),
+    .read_flush()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  shaper_core core (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(in_valid),
+    .in_word(in_word),
+    .in_ready(in_ready),
+    .in_flush(in_flush),
+    .rx_tick(rx_tick),
+    .rx_clock_lost(rx_clock_lost),
+    .tx_valid(tx_valid),
+    .tx_word(tx_word),
+    .tx_ready(tx_ready),
+    .tx_flush(tx_flush),
+    .cell_sent(cell_sent),
+    .credit_valid(credit_valid),
+    .credit_message(credit_message),
+    .credit_tick(credit_tick),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error),
+    .trace_valid(trace_valid),
+    .trace_record(trace_record),
+    .trace_ready(trace_ready)
+  );
+
+endmodule

@@ -1,0 +1,571 @@
+module fpga_top
+  import shaper_pkg::*;
+(
+  input  logic        ref_clk,
+
+  // rgmii ports
+  input  logic        rgmii0_rxc,
+  input  logic        rgmii0_rx_ctl,
+  input  logic [3:0]  rgmii0_rxd,
+  output logic        rgmii0_txc,
+  output logic        rgmii0_tx_ctl,
+  output logic [3:0]  rgmii0_txd,
+  input  logic        rgmii1_rxc,
+  input  logic        rgmii1_rx_ctl,
+  input  logic [3:0]  rgmii1_rxd,
+  output logic        rgmii1_txc,
+  output logic        rgmii1_tx_ctl,
+  output logic [3:0]  rgmii1_txd,
+  input  logic        rgmii2_rxc,
+  input  logic        rgmii2_rx_ctl,
+  input  logic [3:0]  rgmii2_rxd,
+  output logic        rgmii2_txc,
+  output logic        rgmii2_tx_ctl,
+  output logic [3:0]  rgmii2_txd,
+  input  logic        rgmii3_rxc,
+  input  logic        rgmii3_rx_ctl,
+  input  logic [3:0]  rgmii3_rxd,
+  output logic        rgmii3_txc,
+  output logic        rgmii3_tx_ctl,
+  output logic [3:0]  rgmii3_txd,
+  output logic        mdc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  inout  wire         mdio,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // fabric links
+  output logic        link0_clk,
+  output logic [3:0]  link0_lane,
+  input  logic        link0_credit_clk,
+  input  logic        link0_credit,
+  output logic        link1_clk,
+  output logic [3:0]  link1_lane,
+  input  logic        link1_credit_clk,
+  input  logic        link1_credit,
+  output logic        link2_clk,
+  output logic [3:0]  link2_lane,
+  input  logic        link2_credit_clk,
+  input  logic        link2_credit,
+  output logic        link3_clk,
+  output logic [3:0]  link3_lane,
+  input  logic        link3_credit_clk,
+  input  logic        link3_credit,
+
+  // sdram
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  /* verilator lint_off UNUSEDSIGNAL */
+  inout  wire  [31:0] sdram_dq,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // usb bridge
+  input  logic        usb_clk,
+  inout  wire  [7:0]  usb_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n
+);
+
+  localparam int CORE = 0;
+  localparam int ETH_TX = 1;
+  localparam int RX_FIRST = 2;
+  localparam int WORD_FIRST = 6;
+  localparam int CREDIT_FIRST = 8;
+  localparam int SDRAM = 12;
+  localparam int USB = 13;
+  localparam int DOMAINS = 14;
+
+  // pins as arrays
+  logic       rxc [PORTS];
+  logic       rx_ctl_pin [PORTS];
+  logic [3:0] rxd_pin [PORTS];
+  logic       txc_pin [PORTS];
+  logic       tx_ctl_pin [PORTS];
+  logic [3:0] txd_pin [PORTS];
+  logic       link_clk_pin [PORTS];
+  logic [3:0] link_lane_pin [PORTS];
+  logic       credit_clk [PORTS];
+  logic       credit_pin [PORTS];
+
+  assign rxc = '{rgmii0_rxc, rgmii1_rxc, rgmii2_rxc, rgmii3_rxc};
+  assign rx_ctl_pin = '{rgmii0_rx_ctl, rgmii1_rx_ctl, rgmii2_rx_ctl, rgmii3_rx_ctl};
+  assign rxd_pin = '{rgmii0_rxd, rgmii1_rxd, rgmii2_rxd, rgmii3_rxd};
+  assign {rgmii0_txc, rgmii1_txc, rgmii2_txc, rgmii3_txc} =
+    {txc_pin[0], txc_pin[1], txc_pin[2], txc_pin[3]};
+  assign {rgmii0_tx_ctl, rgmii1_tx_ctl, rgmii2_tx_ctl, rgmii3_tx_ctl} =
+    {tx_ctl_pin[0], tx_ctl_pin[1], tx_ctl_pin[2], tx_ctl_pin[3]};
+  assign {rgmii0_txd, rgmii1_txd, rgmii2_txd, rgmii3_txd} =
+    {txd_pin[0], txd_pin[1], txd_pin[2], txd_pin[3]};
+
+  assign {link0_clk, link1_clk, link2_clk, link3_clk} =
+    {link_clk_pin[0], link_clk_pin[1], link_clk_pin[2], link_clk_pin[3]};
+  assign {link0_lane, link1_lane, link2_lane, link3_lane} =
+    {link_lane_pin[0], link_lane_pin[1], link_lane_pin[2], link_lane_pin[3]};
+  assign credit_clk = '{link0_credit_clk, link1_credit_clk, link2_credit_clk, link3_credit_clk};
+  assign credit_pin = '{link0_credit, link1_credit, link2_credit, link3_credit};
+
+  // system pll, 500 MHz vco
+  logic core_clk;
+  logic eth_clk;
+  logic sdram_ctrl_clk;
+  logic system_feedback;
+  logic system_locked;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X2/Y94/EHXPLL_LL", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "50",
+     FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "100",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(2),
+    .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(10),
+    .CLKOP_CPHASE(9),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(4),
+    .CLKOS_CPHASE(3),
+    .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"),
+    .CLKOS2_DIV(5),
+    .CLKOS2_CPHASE(4),
+    .CLKOS2_FPHASE(0)
+  ) system_pll (
+    .CLKI(ref_clk),
+    .CLKFB(system_feedback),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b0),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(core_clk),
+    .CLKOS(eth_clk),
+    .CLKOS2(sdram_ctrl_clk),
+    .CLKOS3(),
+    .LOCK(system_locked),
+    .INTLOCK(),
+    .REFCLK(),
+    .CLKINTFB(system_feedback)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // side plls, 600 MHz vco, edge and word clocks
+  // the left pll takes ref_clk on its dedicated input pin, and the others take
+  // it from the primary clock network
+  logic left_pll_clk;
+  logic left_feedback;
+  logic left_locked;
+  logic edge_clk_left;
+  logic word_clk_left;
+  logic right_pll_clk;
+  logic right_feedback;
+  logic right_locked;
+  logic edge_clk_right;
+  logic word_clk_right;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X1/Y4/EHXPLL_UL", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "300",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(12),
+    .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1),
+    .CLKOP_FPHASE(0)
+  ) left_pll (
+    .CLKI(ref_clk),
+    .CLKFB(left_feedback),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b0),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(left_pll_clk),
+    .CLKOS(),
+    .CLKOS2(),
+    .CLKOS3(),
+    .LOCK(left_locked),
+    .INTLOCK(),
+    .REFCLK(),
+    .CLKINTFB(left_feedback)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  ECLKSYNCB left_edge_sync (.ECLKI(left_pll_clk), .STOP(1'b0), .ECLKO(edge_clk_left));
+
+  CLKDIVF #(.DIV("2.0")) left_word_divider (
+    .CLKI(edge_clk_left),
+    .RST(!left_locked),
+    .ALIGNWD(1'b0),
+    .CDIVX(word_clk_left)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X125/Y4/EHXPLL_UR", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "300",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(12),
+    .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(2),
+    .CLKOP_CPHASE(1),
+    .CLKOP_FPHASE(0)
+  ) right_pll (
+    .CLKI(ref_clk),
+    .CLKFB(right_feedback),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b0),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(right_pll_clk),
+    .CLKOS(),
+    .CLKOS2(),
+    .CLKOS3(),
+    .LOCK(right_locked),
+    .INTLOCK(),
+    .REFCLK(),
+    .CLKINTFB(right_feedback)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  ECLKSYNCB right_edge_sync (.ECLKI(right_pll_clk), .STOP(1'b0), .ECLKO(edge_clk_right));
+
+  CLKDIVF #(.DIV("2.0")) right_word_divider (
+    .CLKI(edge_clk_right),
+    .RST(!right_locked),
+    .ALIGNWD(1'b0),
+    .CDIVX(word_clk_right)
+  );
+
+  // resets
+  logic [DOMAINS-1:0] domain_clk;
+  logic [DOMAINS-1:0] domain_rst_n;
+  logic [DOMAINS-1:0] domain_por_n;
+  logic               ref_por_n;
+  logic               rx_clock_lost [PORTS];
+  logic               control_valid;
+  logic               control_write;
+  logic [15:0]        control_address;
+  logic [31:0]        control_wdata;
+  logic               control_ack;
+  logic [31:0]        control_rdata;
+  logic               control_error;
+
+  assign domain_clk = {usb_clk, sdram_ctrl_clk, credit_clk[3], credit_clk[2], credit_clk[1], credit_clk[0],
+                       word_clk_right, word_clk_left, rxc[3], rxc[2], rxc[1], rxc[0], eth_clk, core_clk};
+
+  reset_control resets (
+    .ref_clk(ref_clk),
+    .system_locked(system_locked),
+    .left_locked(left_locked),
+    .right_locked(right_locked),
+    .domain_clk(domain_clk),
+    .rx_clock_lost(rx_clock_lost),
+    .reg_valid(control_valid),
+    .reg_write(control_write),
+    .reg_address(control_address),
+    .reg_wdata(control_wdata),
+    .reg_ack(control_ack),
+    .reg_rdata(control_rdata),
+    .reg_error(control_error),
+    .ref_por_n(ref_por_n),
+    .domain_rst_n(domain_rst_n),
+    .domain_por_n(domain_por_n)
+  );
+
+  logic rx_rst_n [PORTS];
+  logic rx_por_n [PORTS];
+  logic word_rst_n [2];
+  logic word_por_n [2];
+  logic credit_rst_n [PORTS];
+  logic credit_por_n [PORTS];
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_domain_reset
+    assign rx_rst_n[i] = domain_rst_n[RX_FIRST + i];
+    assign rx_por_n[i] = domain_por_n[RX_FIRST + i];
+    assign credit_rst_n[i] = domain_rst_n[CREDIT_FIRST + i];
+    assign credit_por_n[i] = domain_por_n[CREDIT_FIRST + i];
+  end
+
+  assign word_rst_n = '{domain_rst_n[WORD_FIRST], domain_rst_n[WORD_FIRST + 1]};
+  assign word_por_n = '{domain_por_n[WORD_FIRST], domain_por_n[WORD_FIRST + 1]};
+
+  // rgmii receive
+  logic          rx_write [PORTS];
+  ingress_word_t rx_word [PORTS];
+  logic          rx_ready [PORTS];
+  logic          rx_toggle [PORTS];
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_rgmii_rx
+    logic [3:0] rxd_rise;
+    logic [3:0] rxd_fall;
+    logic       ctl_rise;
+    logic       ctl_fall;
+
+    for (genvar b = 0; b < 4; b++) begin : g_rxd
+      IDDRX1F rxd_ddr (.D(rxd_pin[i][b]), .SCLK(rxc[i]), .RST(1'b0), .Q0(rxd_rise[b]), .Q1(rxd_fall[b]));
+    end
+
+    IDDRX1F ctl_ddr (.D(rx_ctl_pin[i]), .SCLK(rxc[i]), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rgmii_rx mac (
+      .clk(rxc[i]),
+      .rst_n(rx_rst_n[i]),
+      .por_n(rx_por_n[i]),
+      .rxd_rise(rxd_rise),
+      .rxd_fall(rxd_fall),
+      .ctl_rise(ctl_rise),
+      .ctl_fall(ctl_fall),
+      .fifo_write(rx_write[i]),
+      .fifo_word(rx_word[i]),
+      .fifo_ready(rx_ready[i]),
+      .frame_good(),
+      .frame_error(),
+      .frame_dropped(),
+      .rx_toggle(rx_toggle[i])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // rgmii transmit, idle, txc edge-aligned
+  for (genvar i = 0; i < PORTS; i++) begin : g_rgmii_tx
+    logic [3:0] txd_rise;
+    logic [3:0] txd_fall;
+    logic       ctl_rise;
+    logic       ctl_fall;
+
+    rgmii_tx_idle idle (
+      .clk(eth_clk),
+      .rst_n(domain_rst_n[ETH_TX]),
+      .txd_rise(txd_rise),
+      .txd_fall(txd_fall),
+      .ctl_rise(ctl_rise),
+      .ctl_fall(ctl_fall)
+    );
+
+    for (genvar b = 0; b < 4; b++) begin : g_txd
+      ODDRX1F txd_ddr (.SCLK(eth_clk), .RST(1'b0), .D0(txd_rise[b]), .D1(txd_fall[b]), .Q(txd_pin[i][b]));
+    end
+
+    ODDRX1F ctl_ddr (.SCLK(eth_clk), .RST(1'b0), .D0(ctl_rise), .D1(ctl_fall), .Q(tx_ctl_pin[i]));
+    ODDRX1F clock_ddr (.SCLK(eth_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc_pin[i]));
+  end
+
+  // fabric links and credit lanes
+  logic            link_valid [PORTS];
+  tx_word_t        link_word [PORTS];
+  logic            link_read [PORTS];
+  logic            link_cell_ready [PORTS];
+  logic            link_cell_done [PORTS];
+  logic            credit_received [PORTS];
+  credit_message_t credit_received_message [PORTS];
+  logic            credit_toggle [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link
+    localparam int SIDE = p / 2;
+
+    logic word_clk;
+    logic edge_clk;
+    logic [3:0] lane_bits [4];
+    logic [3:0] clock_bits;
+    logic       bit_rise;
+    logic       bit_fall;
+
+    assign word_clk = SIDE == 0 ? word_clk_left : word_clk_right;
+    assign edge_clk = SIDE == 0 ? edge_clk_left : edge_clk_right;
+
+    link_tx transmitter (
+      .clk(word_clk),
+      .rst_n(word_rst_n[SIDE]),
+      .fifo_valid(link_valid[p]),
+      .fifo_word(link_word[p]),
+      .fifo_cell_available(link_cell_ready[p]),
+      .fifo_read(link_read[p]),
+      .lane_bits(lane_bits),
+      .clock_bits(clock_bits),
+      .cell_done(link_cell_done[p])
+    );
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      ODDRX2F lane_ddr (
+        .SCLK(word_clk),
+        .ECLK(edge_clk),
+        .RST(!word_rst_n[SIDE]),
+        .D0(lane_bits[l][0]),
+        .D1(lane_bits[l][1]),
+        .D2(lane_bits[l][2]),
+        .D3(lane_bits[l][3]),
+        .Q(link_lane_pin[p][l])
+      );
+    end
+
+    ODDRX2F clock_ddr (
+      .SCLK(word_clk),
+      .ECLK(edge_clk),
+      .RST(!word_rst_n[SIDE]),
+      .D0(clock_bits[0]),
+      .D1(clock_bits[1]),
+      .D2(clock_bits[2]),
+      .D3(clock_bits[3]),
+      .Q(link_clk_pin[p])
+    );
+
+    IDDRX1F credit_ddr (.D(credit_pin[p]), .SCLK(credit_clk[p]), .RST(1'b0), .Q0(bit_rise), .Q1(bit_fall));
+
+    credit_rx receiver (
+      .clk(credit_clk[p]),
+      .rst_n(credit_rst_n[p]),
+      .por_n(credit_por_n[p]),
+      .bit_rise(bit_rise),
+      .bit_fall(bit_fall),
+      .message_valid(credit_received[p]),
+      .message(credit_received_message[p]),
+      .credit_toggle(credit_toggle[p])
+    );
+  end
+
+  // usb bridge
+  logic [7:0]  usb_data_out;
+  logic        usb_data_oe;
+  logic        req_valid;
+  logic        req_write;
+  logic [15:0] req_address;
+  logic [31:0] req_wdata;
+  logic        resp_valid;
+  logic [31:0] resp_rdata;
+  logic        resp_error;
+
+  assign usb_data = usb_data_oe ? usb_data_out : 8'bz;
+
+  usb_bridge bridge (
+    .clk(usb_clk),
+    .rst_n(domain_rst_n[USB]),
+    .data_in(usb_data),
+    .data_out(usb_data_out),
+    .data_oe(usb_data_oe),
+    .rxf_n(usb_rxf_n),
+    .txe_n(usb_txe_n),
+    .rd_n(usb_rd_n),
+    .wr_n(usb_wr_n),
+    .oe_n(usb_oe_n),
+    .siwu_n(usb_siwu_n),
+    .req_valid(req_valid),
+    .req_write(req_write),
+    .req_address(req_address),
+    .req_wdata(req_wdata),
+    .resp_valid(resp_valid),
+    .resp_rdata(resp_rdata),
+    .resp_error(resp_error)
+  );
+
+  // core with its crossings
+  // the trace is drained and dropped on the sdram side until the sdram
+  // controller is connected, so the core sees a trace FIFO that never fills
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          trace_out_valid;
+  trace_record_t trace_out_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  shaper_chip chip (
+    .ref_clk(ref_clk),
+    .ref_por_n(ref_por_n),
+    .control_valid(control_valid),
+    .control_write(control_write),
+    .control_address(control_address),
+    .control_wdata(control_wdata),
+    .control_ack(control_ack),
+    .control_rdata(control_rdata),
+    .control_error(control_error),
+    .core_clk(core_clk),
+    .core_rst_n(domain_rst_n[CORE]),
+    .core_por_n(domain_por_n[CORE]),
+    .rx_clock_lost(rx_clock_lost),
+    .rx_clk(rxc),
+    .rx_rst_n(rx_rst_n),
+    .rx_write(rx_write),
+    .rx_word(rx_word),
+    .rx_ready(rx_ready),
+    .rx_toggle(rx_toggle),
+    .word_clk('{word_clk_left, word_clk_right}),
+    .word_rst_n(word_rst_n),
+    .word_por_n(word_por_n),
+    .link_valid(link_valid),
+    .link_word(link_word),
+    .link_read(link_read),
+    .link_cell_ready(link_cell_ready),
+    .link_cell_done(link_cell_done),
+    .credit_clk(credit_clk),
+    .credit_por_n(credit_por_n),
+    .credit_received(credit_received),
+    .credit_received_message(credit_received_message),
+    .credit_toggle(credit_toggle),
+    .usb_clk(usb_clk),
+    .usb_rst_n(domain_rst_n[USB]),
+    .usb_por_n(domain_por_n[USB]),
+    .req_valid(req_valid),
+    .req_write(req_write),
+    .req_address(req_address),
+    .req_wdata(req_wdata),
+    .resp_valid(resp_valid),
+    .resp_rdata(resp_rdata),
+    .resp_error(resp_error),
+    .sdram_clk(sdram_ctrl_clk),
+    .sdram_rst_n(domain_rst_n[SDRAM]),
+    .trace_out_valid(trace_out_valid),
+    .trace_out_record(trace_out_record),
+    .trace_out_ready(1'b1)
+  );
+
+  // sdram and mdio held idle, the units are not built yet
+  assign sdram_clk = 1'b0;
+  assign sdram_cke = 1'b0;
+  assign sdram_cs_n = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n = 1'b1;
+  assign sdram_ba = '0;
+  assign sdram_a = '0;
+  assign sdram_dqm = '1;
+
+  // sdram_dq and mdio are left undriven, which makes their pads inputs, because
+  // synthesis turns a constant z into an undefined output
+  assign mdc = 1'b0;
+
+endmodule

@@ -1,0 +1,134 @@
+module reset_control
+  import shaper_pkg::*;
+#(
+  parameter int POR_CYCLES = 256,
+  parameter int USB_DELAY = 64,
+  parameter int USB_PULSE = 16,
+  localparam int DOMAINS = 14
+) (
+  input  logic               ref_clk,
+  input  logic               system_locked,
+  input  logic               left_locked,
+  input  logic               right_locked,
+  input  logic [DOMAINS-1:0] domain_clk,
+  input  logic               rx_clock_lost [PORTS],
+
+  input  logic               reg_valid,
+  input  logic               reg_write,
+  input  logic [15:0]        reg_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]        reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               reg_ack,
+  output logic [31:0]        reg_rdata,
+  output logic               reg_error,
+
+  output logic               ref_por_n,
+  output logic [DOMAINS-1:0] domain_rst_n,
+  output logic [DOMAINS-1:0] domain_por_n
+);
+
+  localparam int RX_FIRST = 2;
+  localparam int WORD_LEFT = 6;
+  localparam int WORD_RIGHT = 7;
+  localparam int USB = 13;
+  localparam int POR_BITS = $clog2(POR_CYCLES + 1);
+  localparam int USB_BITS = $clog2(USB_DELAY + USB_PULSE + 1);
+
+  // lock detect
+  logic system_locked_synced;
+  logic left_locked_synced;
+  logic right_locked_synced;
+
+  lib_sync2 system_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(system_locked), .q(system_locked_synced));
+  lib_sync2 left_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(left_locked), .q(left_locked_synced));
+  lib_sync2 right_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(right_locked), .q(right_locked_synced));
+
+  // power-on reset
+  // these two registers have no reset and start from the zero that device
+  // configuration loads, so the count runs once the system pll has locked
+  /* verilator lint_off PROCASSINIT */
+  logic [POR_BITS-1:0] por_count = '0;
+  logic                por_done = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge ref_clk) begin
+    if (!system_locked_synced) por_count <= '0;
+    else if (por_count != POR_BITS'(POR_CYCLES)) por_count <= por_count + 1'b1;
+    por_done <= system_locked_synced && por_count == POR_BITS'(POR_CYCLES);
+  end
+
+  assign ref_por_n = por_done;
+
+  // registers
+  logic [USB-1:0]      domain_control;
+  logic [DOMAINS-1:0]  domain_reset;
+  logic [USB_BITS-1:0] usb_count;
+  logic [DOMAINS-1:0]  domain_request;
+  logic [DOMAINS-1:0]  domain_hold_n;
+  logic [DOMAINS-1:0]  domain_in_reset;
+  logic                rx_lost_synced [PORTS];
+
+  always_ff @(posedge ref_clk or negedge ref_por_n)
+    if (!ref_por_n) begin
+      domain_control <= '0;
+      usb_count <= '0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      reg_ack <= 1'b0;
+      if (usb_count != '0) usb_count <= usb_count - 1'b1;
+
+      if (reg_valid && !reg_ack) begin
+        reg_ack <= 1'b1;
+        reg_rdata <= '0;
+        reg_error <= 1'b0;
+        case (reg_address)
+          16'h0100: begin
+            reg_rdata <= 32'(domain_reset);
+            if (reg_write) begin
+              domain_control <= reg_wdata[USB-1:0];
+              if (reg_wdata[USB]) usb_count <= USB_BITS'(USB_DELAY + USB_PULSE);
+            end
+          end
+          16'h0104: reg_rdata <= 32'(domain_in_reset | domain_request);
+          default: reg_error <= 1'b1;
+        endcase
+      end
+    end
+
+  // the usb bit reads as set from the write until its reset ends
+  assign domain_reset = {usb_count != '0, domain_control};
+
+  // reset request per domain
+  for (genvar i = 0; i < PORTS; i++) begin : g_rx_lost
+    lib_sync2 rx_lost_sync (.clk(ref_clk), .rst_n(ref_por_n), .d(rx_clock_lost[i]), .q(rx_lost_synced[i]));
+  end
+
+  always_comb begin
+    domain_request = domain_reset;
+    domain_request[USB] = usb_count != '0 && usb_count <= USB_BITS'(USB_PULSE);
+    for (int i = 0; i < PORTS; i++)
+      if (rx_lost_synced[i]) domain_request[RX_FIRST + i] = 1'b1;
+    if (!left_locked_synced) domain_request[WORD_LEFT] = 1'b1;
+    if (!right_locked_synced) domain_request[WORD_RIGHT] = 1'b1;
+  end
+
+  always_ff @(posedge ref_clk or negedge ref_por_n)
+    if (!ref_por_n) domain_hold_n <= '0;
+    else domain_hold_n <= ~domain_request;
+
+  // release in each domain clock
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
+    lib_reset_sync reset_sync (.clk(domain_clk[d]), .arst_n(domain_hold_n[d]), .rst_n(domain_rst_n[d]));
+    lib_reset_sync por_sync (.clk(domain_clk[d]), .arst_n(ref_por_n), .rst_n(domain_por_n[d]));
+    lib_sync2 #(.RESET_VALUE(1'b1)) status_sync (
+      .clk(ref_clk),
+      .rst_n(ref_por_n),
+      .d(!domain_rst_n[d]),
+      .q(domain_in_reset[d])
+    );
+  end
+
+endmodule
