@@ -1,0 +1,179 @@
+module rgmii_rx
+  import shaper_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          por_n,
+
+  // IDDRX1F outputs for RXD and RX_CTL
+  input  logic [3:0]    rxd_rise,
+  input  logic [3:0]    rxd_fall,
+  input  logic          ctl_rise,
+  input  logic          ctl_fall,
+
+  // ingress FIFO write side
+  output logic          fifo_write,
+  output ingress_word_t fifo_word,
+  input  logic          fifo_ready,
+
+  output logic          frame_good,
+  output logic          frame_error,
+  output logic          frame_dropped,
+  output logic          rx_toggle
+);
+
+  localparam logic [7:0]  PREAMBLE = 8'h55;
+  localparam logic [7:0]  SFD = 8'hD5;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+  localparam int          MIN_FRAME_BYTES = 64;
+
+  // the watchdog toggle sees only the power-on reset, so that it runs again while the domain
+  // is still held in reset
+  logic [3:0] toggle_count;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      toggle_count <= '0;
+      rx_toggle <= 1'b0;
+    end else begin
+      toggle_count <= toggle_count + 1'b1;
+      if (toggle_count == 4'd15) rx_toggle <= !rx_toggle;
+    end
+
+  // input register
+  logic [7:0] rx_byte;
+  logic       rx_dv;
+  logic       rx_er;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rx_byte <= '0;
+      rx_dv <= 1'b0;
+      rx_er <= 1'b0;
+    end else begin
+      rx_byte <= {rxd_fall, rxd_rise};
+      rx_dv <= ctl_rise;
+      rx_er <= ctl_rise ^ ctl_fall;
+    end
+
+  // fcs, reflected crc-32
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 8; i++)
+      c = (c >> 1) ^ ((c[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+    return c;
+  endfunction
+
+  // frame state
+  typedef enum logic [1:0] {IDLE, PREAMBLE_BYTES, FRAME, DISCARD} state_t;
+
+  state_t      state;
+  logic [31:0] crc;
+  logic [10:0] byte_count;
+  logic        saw_error;
+  logic [63:0] word_data;
+  logic [3:0]  word_bytes;
+  logic        first_pending;
+  logic        cut;
+  logic        frame_end;
+  logic        bad_frame;
+
+  // each word is offered for one cycle only, because the PHY cannot be stalled, and a refused word
+  // cuts the frame
+  assign cut = fifo_write && !fifo_ready;
+  assign frame_end = state == FRAME && !rx_dv;
+  assign bad_frame = saw_error || crc != CRC_RESIDUE || byte_count < 11'(MIN_FRAME_BYTES)
+                     || byte_count > 11'(MAX_FRAME_BYTES);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state <= IDLE;
+      crc <= '1;
+      byte_count <= '0;
+      saw_error <= 1'b0;
+      word_data <= '0;
+      word_bytes <= '0;
+      first_pending <= 1'b0;
+      fifo_write <= 1'b0;
+      fifo_word <= '0;
+    end else begin
+      fifo_write <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (rx_dv && rx_byte == PREAMBLE) state <= PREAMBLE_BYTES;
+          else if (rx_dv) state <= DISCARD;
+
+        PREAMBLE_BYTES:
+          if (!rx_dv) state <= IDLE;
+          else if (rx_byte == SFD) begin
+            state <= FRAME;
+            crc <= '1;
+            byte_count <= '0;
+            saw_error <= 1'b0;
+            word_data <= '0;
+            word_bytes <= '0;
+            first_pending <= 1'b1;
+          end else if (rx_byte != PREAMBLE)
+            state <= DISCARD;
+
+        FRAME:
+          if (cut && rx_dv)
+            state <= DISCARD;
+          else if (cut)
+            state <= IDLE;
+          else if (rx_dv) begin
+            crc <= crc32_byte(crc, rx_byte);
+            if (rx_er) saw_error <= 1'b1;
+            if (byte_count <= 11'(MAX_FRAME_BYTES)) byte_count <= byte_count + 1'b1;
+
+            if (byte_count < 11'(MAX_FRAME_BYTES)) begin
+              if (word_bytes == 4'd8) begin
+                fifo_write <= 1'b1;
+                fifo_word.data <= word_data;
+                fifo_word.count_m1 <= 3'd7;
+                fifo_word.first <= first_pending;
+                fifo_word.last <= 1'b0;
+                fifo_word.error <= 1'b0;
+                fifo_word.oversize <= 1'b0;
+                first_pending <= 1'b0;
+                word_data <= 64'(rx_byte);
+                word_bytes <= 4'd1;
+              end else begin
+                word_data[8 * word_bytes[2:0] +: 8] <= rx_byte;
+                word_bytes <= word_bytes + 1'b1;
+              end
+            end
+          end else begin
+            state <= IDLE;
+            if (word_bytes != 4'd0) begin
+              fifo_write <= 1'b1;
+              fifo_word.data <= word_data;
+              fifo_word.count_m1 <= 3'(word_bytes - 1'b1);
+              fifo_word.first <= first_pending;
+              fifo_word.last <= 1'b1;
+              fifo_word.error <= bad_frame;
+              fifo_word.oversize <= byte_count > 11'(MAX_FRAME_BYTES);
+            end
+          end
+
+        default:
+          if (!rx_dv) state <= IDLE;
+      endcase
+    end
+
+  // status pulses
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_good <= 1'b0;
+      frame_error <= 1'b0;
+      frame_dropped <= 1'b0;
+    end else begin
+      frame_good <= fifo_write && fifo_ready && fifo_word.last && !fifo_word.error;
+      frame_error <= (fifo_write && fifo_ready && fifo_word.last && fifo_word.error)
+                     || (frame_end && !cut && word_bytes == 4'd0);
+      frame_dropped <= cut;
+    end
+
+endmodule

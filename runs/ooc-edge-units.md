@@ -1,0 +1,48 @@
+# Out-of-context timing of the edge units
+
+The four clocked edge units were synthesized and placed alone on the LFE5U-85F, speed grade 8, CABGA756, each at about a third above its own clock. Yosys 0.69 and nextpnr-ecp5 0.11.1 were used with the default seed. The 8b/10b encoder and decoder are timed inside link_tx and credit_rx.
+
+| Unit | Clock | Target | Achieved | LUT4 | FF |
+|---|---|---|---|---|---|
+| link_tx | word clock, 150 MHz | 200 MHz | 201.90 MHz | 331 | 174 |
+| rgmii_rx | RXC, 125 MHz | 166.7 MHz | 220.60 MHz | 175 | 207 |
+| credit_rx | credit clock, 75 MHz | 100 MHz | 142.23 MHz | 196 | 139 |
+| usb_bridge | usb_clk, 60 MHz | 80 MHz | 264.48 MHz | 127 | 128 |
+
+Every unit meets its target. The margin of link_tx is small, so it was also placed with seeds 1 to 3, which gave 203.29, 201.25 and 210.00 MHz.
+
+## Commands
+
+Each unit was run as below, shown for link_tx. The other units differ only in the top module, the frequency and the source list (rgmii_rx.sv, decoder_8b10b.sv with credit_rx.sv, usb_bridge.sv).
+
+```
+yosys -l build/edge/ooc/link_tx.yosys.log -p "read_slang rtl/core/shaper_pkg.sv \
+  rtl/fpga/line_code_pkg.sv rtl/fpga/link_tx.sv --top link_tx; \
+  synth_ecp5 -nowidelut -top link_tx -json build/edge/ooc/link_tx.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+  --freq 200 --json build/edge/ooc/link_tx.json -l build/edge/ooc/link_tx.nextpnr.log
+```
+
+## Report lines
+
+```
+link_tx     Info: Max frequency for clock 'clk': 201.90 MHz (PASS at 200.00 MHz)
+rgmii_rx    Info: Max frequency for clock 'clk': 220.60 MHz (PASS at 166.70 MHz)
+credit_rx   Info: Max frequency for clock 'clk': 142.23 MHz (PASS at 100.00 MHz)
+usb_bridge  Info: Max frequency for clock 'clk': 264.48 MHz (PASS at 80.00 MHz)
+```
+
+## Failed first runs and their fixes
+
+The first link_tx missed 200 MHz at 107.12 MHz. Its gearbox shifted each new symbol into the bit buffer by a variable fill count, and its 8b/10b encoder derived the running disparity from population counts, which Yosys mapped onto carry chains. The gearbox was replaced by a five-phase sequence that takes two symbols every five cycles and selects each output nibble from fixed bit positions. The encoder now takes the disparity of each sub-block from the code tables. Both changes were needed, because the gearbox change alone gave 105.57 MHz with the encoder as the critical path.
+
+The first credit_rx missed 100 MHz at 88.87 MHz. Its decoder searched all codes for a candidate byte and then encoded it again at both disparities to check it, about 15 logic levels. The decoder now looks up each sub-block in tables built at elaboration from the encoder tables and checks the four-bit block against the disparity left by the six-bit block. The exhaustive decoder test still accepts exactly the 536 valid pairs of symbol and disparity.
+
+| Unit | Target | First run | Final run |
+|---|---|---|---|
+| link_tx | 200 MHz | 107.12 MHz (fail) | 201.90 MHz |
+| credit_rx | 100 MHz | 88.87 MHz (fail) | 142.23 MHz |
+
+## Not checked
+
+Out of context, nextpnr times only paths between flip-flops. Paths that start or end at unit ports are left to the full build. These include the combinational fifo_read of link_tx, the fifo_ready input of rgmii_rx and the bridge pins sampled by usb_bridge (data_in, rxf_n and txe_n). rgmii_tx_idle was not timed, because it contains only flip-flops that hold zero.
