@@ -21,7 +21,7 @@ CONSTRAINTS = constraints/fpga_top.lpf
 IMPL = $(BUILD)/impl
 
 .PHONY: all test lint pins model conformance conformance-full tb tb-full \
-        synth pnr bit ci-pack seeds release planted clean
+        synth pnr bit ci-pack seeds ooc release planted clean
 
 all: test
 
@@ -76,8 +76,16 @@ seeds: synth
 	  for job in $(SEEDS); do wait -n || status=1; done; \
 	  python3 scripts/timing_summary.py $(foreach seed,$(SEEDS),$(IMPL)/seed$(seed)); exit $$status
 
+# every unit timed alone, side by side
+ooc:
+	status=0; while read -r unit mhz clock; do \
+	  case "$$unit" in ''|'#'*) continue;; esac; \
+	  scripts/ooc.sh $(BUILD)/ooc $$unit $$mhz $(FPGA_FILES) > /dev/null 2>&1 & \
+	done < scripts/ooc_units.txt; wait; \
+	python3 scripts/timing_summary.py $$(grep -v '^#' scripts/ooc_units.txt | awk '{print "$(BUILD)/ooc/" $$1}')
+
 # full-size results from a clean checkout, outside ci
-release: lint pins conformance-full tb-full model
+release: lint pins conformance-full tb-full model ooc
 	$(MAKE) seeds
 	$(MAKE) bit
 
