@@ -9,9 +9,10 @@ asynchronously and released in its own clock, and every signal that passes
 from one domain to another goes through one of the crossings listed below.
 
 ``shaper_chip`` is the boundary of the ASIC. It holds ``shaper_core`` and
-every crossing around it, and it takes one clock input per domain together with
-that domain's reset. The PLLs, the edge clock cells, the I/O cells, the edge
-units and the reset controller sit outside it in ``fpga_top``.
+every crossing of the design, and it takes one clock input per domain together
+with that domain's reset. The PLLs, the edge clock cells, the I/O cells, the
+edge units, the trace store and the reset controller sit outside it in
+``fpga_top``.
 
 Clocks
 ------
@@ -129,6 +130,25 @@ credit lanes with IDDRX1F on the credit clock. The RGMII transmit pins use
 ODDRX1F on the Ethernet transmit clock, and TXC is made by an ODDRX1F with D0
 high and D1 low, so that it is edge-aligned with the data.
 
+Forwarded SDRAM clock
+~~~~~~~~~~~~~~~~~~~~~
+
+``sdram_clk`` must reach its pin 6.25 ns (225 degrees) after the edge of
+``sdram_ctrl_clk`` that launches a command. An ODDRX1F on ``sdram_ctrl_clk``
+with D0 low and D1 high gives 180 degrees, and an output DELAYG of 50 taps
+adds the remaining 1.25 ns. Every SDRAM command, address and data output
+leaves from the output flop of its I/O cell on the same clock, so the clock
+pin and the data pins share one launch path.
+
+A spare output of the system PLL could give the phase exactly (CLKOS3 divider
+5, ``CLKOS3_CPHASE`` 7, ``CLKOS3_FPHASE`` 1 on the 500 MHz VCO), but it would
+need the sixteenth and last primary clock network and its own clock tree into
+bank 4. The delay was chosen instead. Its tap is taken as 25 ps, an assumed
+figure to be confirmed from the data sheet. A tap between 20 and 30 ps puts
+the clock between 216 and 234 degrees, which leaves at least 0.5 ns of slack
+in every path of the budget in Trace capture and SDRAM controller, section
+I/O timing.
+
 Library cells
 -------------
 
@@ -166,7 +186,7 @@ again. The power-on reset is released in each domain through its own
 ``lib_reset_sync``, and it alone resets these flip-flops:
 
 * the registers of the reset controller,
-* both ends of the register crossings,
+* both ends of the register crossings and of the trace read crossing,
 * both ends of the credit message and ``cell_sent`` crossings,
 * the clock watchdog toggle flops in the MACs and the credit receivers.
 
@@ -244,10 +264,15 @@ No crossing accepts a transfer while the logic behind it is in reset:
   while the core is in reset.
 * a reset of the USB domain drops the answer of a request in flight. The next
   request is taken once the old one has completed at the slave.
+* a trace read to the SDRAM domain in reset completes with an error. A reset of
+  the SDRAM domain during a trace read clears the word FIFO, and the bridge
+  completes the answer itself. After a reset of the USB domain the words of
+  the abandoned read are dropped at the USB end of the word FIFO, because each
+  word carries the request toggle of its read.
 
-The register crossing into the core is reset only at power-on, so a request
-made while the core reset is being released reaches the core in the first
-cycle after the release.
+The register crossings are reset only at power-on, so a request made while the
+core or SDRAM reset is being released reaches its slave in the first cycle
+after the release.
 
 Clock-domain crossings
 ----------------------
@@ -278,7 +303,12 @@ that rule for each crossing.
      - core, SDRAM
      - ``async_fifo``, Gray pointers through ``lib_sync2``
      - 10.0 ns
-   * - FIFO clear, in each of the nine FIFOs
+   * - trace read words, 512 x 34
+     - SDRAM, USB
+     - ``async_fifo`` in ``trace_read_crossing``, Gray pointers through
+       ``lib_sync2``
+     - 10.0 ns
+   * - FIFO clear, in each of the ten FIFOs
      - both sides of the FIFO, each side
      - ``lib_reset_sync`` in each clock
      - as for the FIFO
@@ -306,6 +336,14 @@ that rule for each crossing.
      - USB, reference, and back
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
+   * - register requests to the trace store
+     - USB, SDRAM, and back
+     - ``reg_crossing``, toggle handshake with held request and answer
+     - 10.0 ns
+   * - trace read request
+     - USB, SDRAM, and back
+     - ``trace_read_crossing``, toggle handshake with held request and answer
+     - 10.0 ns
    * - domain resets and power-on reset
      - reference, each domain
      - ``lib_reset_sync`` in the domain clock
@@ -339,6 +377,10 @@ FIFO.
 The register crossing counts slave cycles from the first cycle of its request.
 A request that the slave has not answered by the 256th cycle completes with an
 error.
+The trace read crossing counts in the same way from the cycle in which it
+passes the request to the trace store. A request that arrives while the words
+of an abandoned read are still leaving the trace store waits for them without
+counting, which can take up to 4.4 ms for a read of 65,535 records.
 
 nextpnr prints the largest routed delay between every pair of clocks as
 ``Max delay`` lines in its log. The comparison of those figures with the
@@ -352,6 +394,8 @@ Open points
 * The ECLKSYNCB ``STOP`` and CLKDIVF ``ALIGNWD`` inputs are tied low. The
   start-up sequence that stops the edge clock while CLKDIVF leaves reset is
   not implemented.
-* The SDRAM controller and the MDIO block are not built. The trace FIFO is
-  drained and its records are discarded on the SDRAM side, so the core never
-  sees it full.
+* The MDIO block is not built.
+* The SDRAM pins have no input or output delay constraints, so nextpnr does
+  not check the budget in Trace capture and SDRAM controller, section I/O
+  timing. The budget rests on the I/O flops, the forwarded clock phase and the
+  assumed figures alone.

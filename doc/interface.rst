@@ -504,8 +504,34 @@ After an unknown command byte the bridge answers 0x5A, the command and 0x02,
 and then discards bytes up to the next 0xA5. A request to a slave whose domain
 is in reset, to an unmapped address, or one that is not answered within 256
 cycles of the slave clock completes with status 0x01, and so does a trace read
-while capture is enabled, with a record count of zero, or with a first record
-above 2,097,151. Records beyond the last one wrap to record 0.
+while capture is enabled, before the SDRAM is initialized, with a record count
+of zero, or with a first record above 2,097,151. Records beyond the last one
+wrap to record 0.
+
+Trace read
+~~~~~~~~~~
+
+A trace read returns the records in order, each as the 16 bytes of its
+``trace_record_t`` with byte 0 (bits 7:0) first. A record slot that was not
+written since the SDRAM was initialized returns whatever the SDRAM holds. The
+bridge checks the first record itself and answers a value above 2,097,151
+without passing the request on. Otherwise the request crosses to the SDRAM
+domain, and the status byte is sent once the trace store has accepted or
+refused it. The record bytes follow as they are read from the SDRAM, and the
+host may stall them with TXE# for any time.
+
+The bridge takes no other request until the last byte of a trace read has
+left. A read of 65,535 records is 1,048,560 bytes, which takes about 17.5 ms
+at the bridge's 60 MB/s.
+
+A reset of the SDRAM domain while record bytes are still owed cuts the read.
+The bridge then sends 0xFF for every byte still owed, so the answer keeps its
+length. A stored record has bit 127 clear, so a record whose last byte is
+0xFF was completed by the bridge. Because the bridge passes one request at a time,
+a ``DOMAIN_RESET`` write cannot reach the reset controller during a trace read,
+and only a loss of the system PLL lock can cut one. A reset of the USB domain
+drops the rest of the answer, and the next trace read waits until the words of
+the abandoned one have left the trace store.
 
 Register map
 ------------
@@ -718,8 +744,9 @@ Counters are 32 bits, read-only, wrap, and are cleared by a core reset.
 Trace capture (SDRAM domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trace capture and SDRAM controller are not built yet, and these addresses
-answer with an error response until they are.
+Addresses 0x0380 to 0x03BF belong to the trace store. The three below answer
+in cycle ``t + 1`` of the SDRAM clock, and the others in the range answer with
+an error response.
 
 .. list-table::
    :header-rows: 1
@@ -972,3 +999,10 @@ Requests that meet
    * - Request in the first cycle after a core reset ends
      - Taken in cycle 0. Registers outside the schedulers answer in cycle 1,
        and scheduler registers answer with an error until initialized.
+   * - Request to the trace store in the first cycle after an SDRAM reset
+       ends
+     - Taken in cycle 0 and answered in cycle 1. ``TRACE_STATUS`` reads 0
+       until the SDRAM is initialized again.
+   * - Trace register request or ``DOMAIN_RESET`` write during a trace read
+     - Cannot meet, because the bridge takes the next request only after the
+       last byte of the trace read.

@@ -43,7 +43,7 @@ module shaper_chip
   input  credit_message_t credit_received_message [PORTS],
   input  logic            credit_toggle [PORTS],
 
-  // usb domain, host register requests
+  // usb domain, host register requests and trace reads
   input  logic            usb_clk,
   input  logic            usb_rst_n,
   input  logic            usb_por_n,
@@ -54,13 +54,39 @@ module shaper_chip
   output logic            resp_valid,
   output logic [31:0]     resp_rdata,
   output logic            resp_error,
+  input  logic            host_read_valid,
+  input  logic [20:0]     host_read_first_record,
+  input  logic [15:0]     host_read_count,
+  output logic            host_read_ack,
+  output logic            host_read_error,
+  output logic            host_word_valid,
+  output logic [31:0]     host_word_data,
+  output logic            host_word_cut,
+  input  logic            host_word_ready,
 
-  // sdram domain, trace FIFO read side
+  // sdram domain, trace FIFO read side, trace registers and trace reads
   input  logic            sdram_clk,
   input  logic            sdram_rst_n,
+  input  logic            sdram_por_n,
   output logic            trace_out_valid,
   output trace_record_t   trace_out_record,
-  input  logic            trace_out_ready
+  input  logic            trace_out_ready,
+  output logic            trace_reg_valid,
+  output logic            trace_reg_write,
+  output logic [15:0]     trace_reg_address,
+  output logic [31:0]     trace_reg_wdata,
+  input  logic            trace_reg_ack,
+  input  logic [31:0]     trace_reg_rdata,
+  input  logic            trace_reg_error,
+  output logic            trace_read_valid,
+  output logic [20:0]     trace_read_first_record,
+  output logic [15:0]     trace_read_count,
+  input  logic            trace_read_ack,
+  input  logic            trace_read_error,
+  input  logic            trace_word_valid,
+  input  logic [31:0]     trace_word_data,
+  input  logic            trace_word_last,
+  output logic            trace_word_ready
 );
 
   // core side signals
@@ -159,22 +185,30 @@ module shaper_chip
     lib_sync2 credit_tick_sync (.clk(core_clk), .rst_n(core_rst_n), .d(credit_toggle[p]), .q(credit_tick[p]));
   end
 
-  // register requests, 0x01xx to the reset control and the rest to the core
+  // register requests, 0x01xx to the reset control, 0x0380 to 0x03BF to the
+  // trace store and the rest to the core
   logic        select_control;
+  logic        select_trace;
+  logic        select_core;
   logic        core_resp_valid;
   logic [31:0] core_resp_rdata;
   logic        core_resp_error;
   logic        control_resp_valid;
   logic [31:0] control_resp_rdata;
   logic        control_resp_error;
+  logic        trace_resp_valid;
+  logic [31:0] trace_resp_rdata;
+  logic        trace_resp_error;
 
   assign select_control = req_address[15:8] == 8'h01;
+  assign select_trace = req_address[15:6] == 10'h00E;
+  assign select_core = !select_control && !select_trace;
 
   reg_crossing core_crossing (
     .master_clk(usb_clk),
     .master_por_n(usb_por_n),
     .master_rst_n(usb_rst_n),
-    .req_valid(req_valid && !select_control),
+    .req_valid(req_valid && select_core),
     .req_write(req_write),
     .req_address(req_address),
     .req_wdata(req_wdata),
@@ -216,10 +250,63 @@ module shaper_chip
     .reg_error(control_error)
   );
 
+  reg_crossing trace_crossing (
+    .master_clk(usb_clk),
+    .master_por_n(usb_por_n),
+    .master_rst_n(usb_rst_n),
+    .req_valid(req_valid && select_trace),
+    .req_write(req_write),
+    .req_address(req_address),
+    .req_wdata(req_wdata),
+    .resp_valid(trace_resp_valid),
+    .resp_rdata(trace_resp_rdata),
+    .resp_error(trace_resp_error),
+    .slave_clk(sdram_clk),
+    .slave_por_n(sdram_por_n),
+    .slave_rst_n(sdram_rst_n),
+    .reg_valid(trace_reg_valid),
+    .reg_write(trace_reg_write),
+    .reg_address(trace_reg_address),
+    .reg_wdata(trace_reg_wdata),
+    .reg_ack(trace_reg_ack),
+    .reg_rdata(trace_reg_rdata),
+    .reg_error(trace_reg_error)
+  );
+
   // at most one crossing answers in a cycle, because the bridge waits for each answer
-  assign resp_valid = core_resp_valid || control_resp_valid;
-  assign resp_rdata = control_resp_valid ? control_resp_rdata : core_resp_rdata;
-  assign resp_error = control_resp_valid ? control_resp_error : core_resp_error;
+  assign resp_valid = core_resp_valid || control_resp_valid || trace_resp_valid;
+  assign resp_rdata = control_resp_valid ? control_resp_rdata
+                    : trace_resp_valid ? trace_resp_rdata : core_resp_rdata;
+  assign resp_error = control_resp_valid ? control_resp_error
+                    : trace_resp_valid ? trace_resp_error : core_resp_error;
+
+  // trace reads from the host
+  trace_read_crossing read_crossing (
+    .master_clk(usb_clk),
+    .master_por_n(usb_por_n),
+    .master_rst_n(usb_rst_n),
+    .read_valid(host_read_valid),
+    .read_first_record(host_read_first_record),
+    .read_count(host_read_count),
+    .read_ack(host_read_ack),
+    .read_error(host_read_error),
+    .word_valid(host_word_valid),
+    .word_data(host_word_data),
+    .word_cut(host_word_cut),
+    .word_ready(host_word_ready),
+    .slave_clk(sdram_clk),
+    .slave_por_n(sdram_por_n),
+    .slave_rst_n(sdram_rst_n),
+    .store_valid(trace_read_valid),
+    .store_first_record(trace_read_first_record),
+    .store_count(trace_read_count),
+    .store_ack(trace_read_ack),
+    .store_error(trace_read_error),
+    .store_word_valid(trace_word_valid),
+    .store_word_data(trace_word_data),
+    .store_word_last(trace_word_last),
+    .store_word_ready(trace_word_ready)
+  );
 
   // scheduling trace to the sdram domain
   /* verilator lint_off PINCONNECTEMPTY */

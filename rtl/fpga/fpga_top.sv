@@ -61,9 +61,7 @@ module fpga_top
   output logic [1:0]  sdram_ba,
   output logic [12:0] sdram_a,
   output logic [3:0]  sdram_dqm,
-  /* verilator lint_off UNUSEDSIGNAL */
   inout  wire  [31:0] sdram_dq,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // usb bridge
   input  logic        usb_clk,
@@ -326,6 +324,10 @@ module fpga_top
   assign word_rst_n = '{domain_rst_n[WORD_FIRST], domain_rst_n[WORD_FIRST + 1]};
   assign word_por_n = '{domain_por_n[WORD_FIRST], domain_por_n[WORD_FIRST + 1]};
 
+  logic sdram_rst_n;
+
+  assign sdram_rst_n = domain_rst_n[SDRAM];
+
   // rgmii receive
   logic          rx_write [PORTS];
   ingress_word_t rx_word [PORTS];
@@ -471,6 +473,15 @@ module fpga_top
   logic        resp_valid;
   logic [31:0] resp_rdata;
   logic        resp_error;
+  logic        host_read_valid;
+  logic [20:0] host_read_first_record;
+  logic [15:0] host_read_count;
+  logic        host_read_ack;
+  logic        host_read_error;
+  logic        host_word_valid;
+  logic [31:0] host_word_data;
+  logic        host_word_cut;
+  logic        host_word_ready;
 
   assign usb_data = usb_data_oe ? usb_data_out : 8'bz;
 
@@ -492,16 +503,38 @@ module fpga_top
     .req_wdata(req_wdata),
     .resp_valid(resp_valid),
     .resp_rdata(resp_rdata),
-    .resp_error(resp_error)
+    .resp_error(resp_error),
+    .read_valid(host_read_valid),
+    .read_first_record(host_read_first_record),
+    .read_count(host_read_count),
+    .read_ack(host_read_ack),
+    .read_error(host_read_error),
+    .word_valid(host_word_valid),
+    .word_data(host_word_data),
+    .word_cut(host_word_cut),
+    .word_ready(host_word_ready)
   );
 
   // core with its crossings
-  // the trace is drained and dropped on the sdram side until the sdram
-  // controller is connected, so the core sees a trace FIFO that never fills
-  /* verilator lint_off UNUSEDSIGNAL */
   logic          trace_out_valid;
   trace_record_t trace_out_record;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic          trace_out_ready;
+  logic          trace_reg_valid;
+  logic          trace_reg_write;
+  logic [15:0]   trace_reg_address;
+  logic [31:0]   trace_reg_wdata;
+  logic          trace_reg_ack;
+  logic [31:0]   trace_reg_rdata;
+  logic          trace_reg_error;
+  logic          trace_read_valid;
+  logic [20:0]   trace_read_first_record;
+  logic [15:0]   trace_read_count;
+  logic          trace_read_ack;
+  logic          trace_read_error;
+  logic          trace_word_valid;
+  logic [31:0]   trace_word_data;
+  logic          trace_word_last;
+  logic          trace_word_ready;
 
   shaper_chip chip (
     .ref_clk(ref_clk),
@@ -546,26 +579,170 @@ module fpga_top
     .resp_valid(resp_valid),
     .resp_rdata(resp_rdata),
     .resp_error(resp_error),
+    .host_read_valid(host_read_valid),
+    .host_read_first_record(host_read_first_record),
+    .host_read_count(host_read_count),
+    .host_read_ack(host_read_ack),
+    .host_read_error(host_read_error),
+    .host_word_valid(host_word_valid),
+    .host_word_data(host_word_data),
+    .host_word_cut(host_word_cut),
+    .host_word_ready(host_word_ready),
     .sdram_clk(sdram_ctrl_clk),
-    .sdram_rst_n(domain_rst_n[SDRAM]),
+    .sdram_rst_n(sdram_rst_n),
+    .sdram_por_n(domain_por_n[SDRAM]),
     .trace_out_valid(trace_out_valid),
     .trace_out_record(trace_out_record),
-    .trace_out_ready(1'b1)
+    .trace_out_ready(trace_out_ready),
+    .trace_reg_valid(trace_reg_valid),
+    .trace_reg_write(trace_reg_write),
+    .trace_reg_address(trace_reg_address),
+    .trace_reg_wdata(trace_reg_wdata),
+    .trace_reg_ack(trace_reg_ack),
+    .trace_reg_rdata(trace_reg_rdata),
+    .trace_reg_error(trace_reg_error),
+    .trace_read_valid(trace_read_valid),
+    .trace_read_first_record(trace_read_first_record),
+    .trace_read_count(trace_read_count),
+    .trace_read_ack(trace_read_ack),
+    .trace_read_error(trace_read_error),
+    .trace_word_valid(trace_word_valid),
+    .trace_word_data(trace_word_data),
+    .trace_word_last(trace_word_last),
+    .trace_word_ready(trace_word_ready)
   );
 
-  // sdram and mdio held idle, the units are not built yet
-  assign sdram_clk = 1'b0;
-  assign sdram_cke = 1'b0;
-  assign sdram_cs_n = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n = 1'b1;
-  assign sdram_ba = '0;
-  assign sdram_a = '0;
-  assign sdram_dqm = '1;
+  // trace capture and sdram controller, behind the trace FIFO of the chip
+  logic        store_cke;
+  logic        store_cs_n;
+  logic        store_ras_n;
+  logic        store_cas_n;
+  logic        store_we_n;
+  logic [1:0]  store_ba;
+  logic [12:0] store_a;
+  logic [3:0]  store_dqm;
+  logic [31:0] store_dq_out;
+  logic        store_dq_oe;
+  logic [31:0] store_dq_in;
 
-  // sdram_dq and mdio are left undriven, which makes their pads inputs, because
-  // synthesis turns a constant z into an undefined output
+  trace_store store (
+    .clk(sdram_ctrl_clk),
+    .rst_n(sdram_rst_n),
+    .record_valid(trace_out_valid),
+    .record(trace_out_record),
+    .record_ready(trace_out_ready),
+    .req_valid(trace_reg_valid),
+    .req_write(trace_reg_write),
+    .req_address(trace_reg_address),
+    .req_wdata(trace_reg_wdata),
+    .resp_valid(trace_reg_ack),
+    .resp_rdata(trace_reg_rdata),
+    .resp_error(trace_reg_error),
+    .read_valid(trace_read_valid),
+    .read_first_record(trace_read_first_record),
+    .read_count(trace_read_count),
+    .read_ack(trace_read_ack),
+    .read_error(trace_read_error),
+    .word_valid(trace_word_valid),
+    .word_data(trace_word_data),
+    .word_last(trace_word_last),
+    .word_ready(trace_word_ready),
+    .sdram_cke(store_cke),
+    .sdram_cs_n(store_cs_n),
+    .sdram_ras_n(store_ras_n),
+    .sdram_cas_n(store_cas_n),
+    .sdram_we_n(store_we_n),
+    .sdram_ba(store_ba),
+    .sdram_a(store_a),
+    .sdram_dqm(store_dqm),
+    .sdram_dq_out(store_dq_out),
+    .sdram_dq_oe(store_dq_oe),
+    .sdram_dq_in(store_dq_in)
+  );
+
+  // sdram I/O flops
+  // Keep these flops in the I/O cells and add no stage, because READ_LATENCY of
+  // trace_store counts exactly the output stage and the input flop. Each flop
+  // is kept, since synthesis would otherwise merge equal ones such as the byte
+  // masks or the 32 tristate flops, and a merged flop fits no I/O cell.
+  (* syn_useioff *) logic        pin_cke;
+  (* syn_useioff *) logic        pin_cs_n;
+  (* syn_useioff *) logic        pin_ras_n;
+  (* syn_useioff *) logic        pin_cas_n;
+  (* syn_useioff *) logic        pin_we_n;
+  (* syn_useioff *) logic [1:0]  pin_ba;
+  (* syn_useioff *) logic [12:0] pin_a;
+  (* syn_useioff *) logic [3:0]  pin_dqm;
+  (* syn_useioff *) logic [31:0] pin_dq_out;
+  (* syn_useioff *) logic [31:0] pin_dq_release;
+  (* syn_useioff *) logic [31:0] pin_dq_in;
+  logic [31:0] dq_pad;
+
+  (* keep *)
+  always_ff @(posedge sdram_ctrl_clk or negedge sdram_rst_n)
+    if (!sdram_rst_n) begin
+      pin_cke <= 1'b0;
+      {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= '1;
+      pin_ba <= '0;
+      pin_a <= '0;
+      pin_dqm <= '1;
+    end else begin
+      pin_cke <= store_cke;
+      {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= {store_cs_n, store_ras_n, store_cas_n, store_we_n};
+      pin_ba <= store_ba;
+      pin_a <= store_a;
+      pin_dqm <= store_dqm;
+    end
+
+  assign sdram_cke = pin_cke;
+  assign sdram_cs_n = pin_cs_n;
+  assign sdram_ras_n = pin_ras_n;
+  assign sdram_cas_n = pin_cas_n;
+  assign sdram_we_n = pin_we_n;
+  assign sdram_ba = pin_ba;
+  assign sdram_a = pin_a;
+  assign sdram_dqm = pin_dqm;
+
+  // data pins
+  // The output, tristate and input flop of a pin share the reset of its I/O
+  // cell, so the input flop is reset with the others.
+  for (genvar b = 0; b < 32; b++) begin : g_dq
+    (* keep *)
+    always_ff @(posedge sdram_ctrl_clk or negedge sdram_rst_n)
+      if (!sdram_rst_n) begin
+        pin_dq_out[b] <= 1'b0;
+        pin_dq_release[b] <= 1'b1;
+        pin_dq_in[b] <= 1'b0;
+      end else begin
+        pin_dq_out[b] <= store_dq_out[b];
+        pin_dq_release[b] <= !store_dq_oe;
+        pin_dq_in[b] <= dq_pad[b];
+      end
+
+`ifdef SYNTHESIS
+    // The pad is instantiated for synthesis only. A behavioural tristate there
+    // leaves an inverter between the tristate flop and the pad, and the lint
+    // library has no BB.
+    BB dq_buffer (.I(pin_dq_out[b]), .T(pin_dq_release[b]), .O(dq_pad[b]), .B(sdram_dq[b]));
+`else
+    assign sdram_dq[b] = pin_dq_release[b] ? 1'bz : pin_dq_out[b];
+    assign dq_pad[b] = sdram_dq[b];
+`endif
+  end
+
+  assign store_dq_in = pin_dq_in;
+
+  // forwarded sdram clock
+  // The ODDRX1F gives 180 degrees and 50 delay taps of an assumed 25 ps add
+  // 1.25 ns, which places the clock at 225 degrees.
+  logic sdram_clk_forward;
+
+  ODDRX1F sdram_clock_ddr (.SCLK(sdram_ctrl_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk_forward));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(50)) sdram_clock_delay (.A(sdram_clk_forward), .Z(sdram_clk));
+
+  // mdio idle until its block is built
+  // mdio is left undriven rather than tied to z, because synthesis turns a
+  // constant z into an undefined output.
   assign mdc = 1'b0;
 
 endmodule

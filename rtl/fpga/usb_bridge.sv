@@ -20,18 +20,30 @@ module usb_bridge (
   output logic [31:0] req_wdata,
   input  logic        resp_valid,
   input  logic [31:0] resp_rdata,
-  input  logic        resp_error
+  input  logic        resp_error,
+
+  // trace reads
+  output logic        read_valid,
+  output logic [20:0] read_first_record,
+  output logic [15:0] read_count,
+  input  logic        read_ack,
+  input  logic        read_error,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_cut,
+  output logic        word_ready
 );
 
   localparam logic [7:0] REQUEST_START = 8'hA5;
   localparam logic [7:0] ANSWER_START = 8'h5A;
   localparam logic [7:0] COMMAND_WRITE = 8'h01;
   localparam logic [7:0] COMMAND_READ = 8'h02;
+  localparam logic [7:0] COMMAND_TRACE = 8'h03;
   localparam logic [7:0] STATUS_OK = 8'h00;
   localparam logic [7:0] STATUS_ERROR = 8'h01;
   localparam logic [7:0] STATUS_UNKNOWN = 8'h02;
 
-  typedef enum logic [1:0] {RECEIVE, REQUEST, TURNAROUND, ANSWER} state_t;
+  typedef enum logic [2:0] {RECEIVE, REQUEST, TURNAROUND, ANSWER, STREAM} state_t;
 
   state_t      state;
   logic [2:0]  position;
@@ -41,13 +53,28 @@ module usb_bridge (
   logic        known;
   logic [55:0] answer;
   logic [2:0]  answer_left;
+  logic        stream_after;
+
+  // trace stream, four bytes per word, least significant byte first
+  logic [31:0] stream_word;
+  logic [2:0]  stream_bytes;
+  logic [17:0] words_left;
+  logic        padding;
+  logic        byte_sent;
+  logic        word_needed;
+  logic        word_taken;
 
   assign siwu_n = 1'b1;
-  assign data_out = answer[55:48];
+  assign data_out = state == STREAM ? stream_word[7:0] : answer[55:48];
+
+  // the five argument bytes of a trace read are parsed into the address and
+  // data registers, so the first record is {address, wdata[23:16]}
+  assign read_first_record = {req_address[12:0], req_wdata[23:16]};
+  assign read_count = req_wdata[15:0];
 
   // request parsing, one byte per rising edge with RD# and RXF# low
   assign taken = state == RECEIVE && !rd_n && !rxf_n;
-  assign known = data_in == COMMAND_WRITE || data_in == COMMAND_READ;
+  assign known = data_in == COMMAND_WRITE || data_in == COMMAND_READ || data_in == COMMAND_TRACE;
 
   always_comb begin
     complete = 1'b0;
@@ -55,10 +82,17 @@ module usb_bridge (
       case (position)
         3'd1: complete = !known;
         3'd3: complete = command == COMMAND_READ;
+        3'd6: complete = command == COMMAND_TRACE;
         3'd7: complete = 1'b1;
         default: complete = 1'b0;
       endcase
   end
+
+  assign byte_sent = !wr_n && !txe_n;
+  assign word_needed = state == STREAM && words_left != '0
+                       && (stream_bytes == '0 || (stream_bytes == 3'd1 && byte_sent));
+  assign word_ready = word_needed && !padding;
+  assign word_taken = word_needed && (padding || word_valid);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -73,9 +107,15 @@ module usb_bridge (
       req_write <= 1'b0;
       req_address <= '0;
       req_wdata <= '0;
+      read_valid <= 1'b0;
       answer <= '0;
       answer_left <= '0;
-    end else
+      stream_after <= 1'b0;
+      stream_word <= '0;
+      stream_bytes <= '0;
+      words_left <= '0;
+      padding <= 1'b0;
+    end else begin
       case (state)
         RECEIVE: begin
           if (taken) begin
@@ -95,10 +135,15 @@ module usb_bridge (
               state <= TURNAROUND;
               answer <= {ANSWER_START, data_in, STATUS_UNKNOWN, 32'h0};
               answer_left <= 3'd3;
+            end else if (command == COMMAND_TRACE && req_address[15:13] != '0) begin
+              state <= TURNAROUND;
+              answer <= {ANSWER_START, COMMAND_TRACE, STATUS_ERROR, 32'h0};
+              answer_left <= 3'd3;
             end else begin
               state <= REQUEST;
-              req_valid <= 1'b1;
+              req_valid <= command != COMMAND_TRACE;
               req_write <= command == COMMAND_WRITE;
+              read_valid <= command == COMMAND_TRACE;
             end
           end else if (rxf_n) begin
             oe_n <= 1'b1;
@@ -110,7 +155,19 @@ module usb_bridge (
         end
 
         REQUEST:
-          if (resp_valid) begin
+          if (read_valid) begin
+            if (read_ack) begin
+              read_valid <= 1'b0;
+              state <= ANSWER;
+              data_oe <= 1'b1;
+              wr_n <= 1'b0;
+              answer <= {ANSWER_START, COMMAND_TRACE, read_error ? STATUS_ERROR : STATUS_OK, 32'h0};
+              answer_left <= 3'd3;
+              stream_after <= !read_error;
+              words_left <= {read_count, 2'b00};
+              padding <= 1'b0;
+            end
+          end else if (resp_valid) begin
             req_valid <= 1'b0;
             state <= ANSWER;
             data_oe <= 1'b1;
@@ -131,17 +188,47 @@ module usb_bridge (
           wr_n <= 1'b0;
         end
 
-        default:
+        ANSWER:
           // a byte leaves on each rising edge with WR# and TXE# low
           if (!txe_n) begin
             answer <= {answer[47:0], 8'h00};
             answer_left <= answer_left - 1'b1;
             if (answer_left == 3'd1) begin
-              state <= RECEIVE;
-              data_oe <= 1'b0;
+              stream_after <= 1'b0;
+              if (stream_after) begin
+                state <= STREAM;
+                wr_n <= 1'b1;
+                stream_bytes <= '0;
+              end else begin
+                state <= RECEIVE;
+                data_oe <= 1'b0;
+                wr_n <= 1'b1;
+              end
+            end
+          end
+
+        default:
+          if (word_taken) begin
+            stream_word <= padding ? '1 : word_data;
+            stream_bytes <= 3'd4;
+            words_left <= words_left - 1'b1;
+            wr_n <= 1'b0;
+          end else if (byte_sent) begin
+            stream_word <= {8'h00, stream_word[31:8]};
+            stream_bytes <= stream_bytes - 1'b1;
+            if (stream_bytes == 3'd1) begin
               wr_n <= 1'b1;
+              if (words_left == '0) begin
+                state <= RECEIVE;
+                data_oe <= 1'b0;
+              end
             end
           end
       endcase
+
+      // a read cut by a reset is completed with 0xFF bytes, which no record
+      // can end with because bit 127 is always zero
+      if (word_cut) padding <= 1'b1;
+    end
 
 endmodule
