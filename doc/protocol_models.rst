@@ -1,0 +1,471 @@
+Protocol models
+===============
+
+Two Murphi models check the protocols whose ordering rules the design
+depends on: the credit protocol of a fabric link, modelled by messages, and
+the scheduler's pick pipeline, modelled cycle by cycle. Both run at the
+smallest sizes at which requests collide. They are checked with Rumur by
+``make all`` in ``murphi/`` (the ``make model`` target of the project),
+outside CI. Each model is translated to C, compiled with ``cc -O2 -mcx16``
+and run with a limit of five minutes. A run passes only when the verifier
+exits with status 0 and prints ``No error found``. A time-out, a crash or any
+other result fails the target. Generated files are written to
+``build/murphi/``.
+
+Fields that carry no information in a state (an empty FIFO entry, the head
+of an empty queue, a free cell's link entries, pipeline registers between
+uses) are undefined with ``undefine``. Reading one is an error in Rumur, so
+this also checks that no stale pointer is followed.
+
+Credit protocol model
+---------------------
+
+``murphi/credit.m`` holds one link. The transmitter picks cells, numbers
+them with its sent count ``S`` and keeps them in the transmit FIFO until
+``cell_sent``. The link is a FIFO of cells in flight. The far end keeps its
+received count ``R``, freed count ``F``, epoch and buffer, and applies the
+gap and stale rules of the specification (Credit control). The credit lane
+holds one message, a snapshot of the far end's epoch, ``R`` and ``F`` taken
+when it was begun. A newer message replaces an undelivered one, and a
+message can be lost at any time, so every mix of lost, repeated and delayed
+messages that keeps their order is covered. A message is delivered only
+while the credit clock runs.
+
+The transmitter follows the rules of the specification (Credit control, and
+Clock watchdogs and halt): picks need a credit above zero, the port halts
+when the watchdog sees the credit clock lost, the halt ends on the first
+valid message after the clock returns, and a resynchronization runs after a
+core reset, a new epoch, every halt and the stall timeout. Its drain step
+waits until no cell is outstanding.
+
+Timing is not modelled. The watchdog, the stall timeout and the end of the
+resynchronization wait are events that can happen in any order with the
+rest. The wait can end only when every cell that was on the link at its
+start has landed or been lost and no message begun before that is still on
+the lane. This is the condition that ``RESYNC_WAIT`` must meet in the
+design. A cell takes 317 ns on the link and a message 467 ns on the credit
+lane, and a clock pause shorter than the watchdog's 640 ns delays a message
+without halting the port. The default of 128 cycles (2.56 us) therefore
+leaves 1.14 us for the far end's delay from a cell's last symbol to the
+first message that counts it.
+
+Faults are drawn from a budget of three per run, in any mix: a cell lost on
+the link (its comma destroyed), a credit clock loss (the return is not a
+fault), a core reset (``S``, the latest counts and the transmit FIFO
+cleared, epoch in use 0), a word clock reset (one or more of the oldest
+cells in the transmit FIFO lost) and a far-end restart (new epoch, counts 0,
+buffer emptied). A rule ends the faults at any point, and the liveness
+properties are checked in the states reached after that.
+
+.. list-table:: Sizes of the credit model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Counts and sequence numbers
+     - modulo 8, a cell up to 3 ahead is a gap
+     - modulo 65,536, up to 32,767 ahead
+   * - ``CREDIT_DEPTH``
+     - 2, and 1 in a second run
+     - 16 by default
+   * - Outstanding cells
+     - 3
+     - 3
+   * - Cells on the link
+     - 3
+     - bounded by the credit
+   * - Epochs
+     - 4, with at most 3 restarts per run
+     - 256
+   * - Faults per run
+     - 3
+     - any
+   * - Message losses
+     - unbounded
+     - any
+
+.. list-table:: Properties of the credit model
+   :header-rows: 1
+
+   * - Property
+     - Kind
+     - Meaning
+   * - cell dropped as stale
+     - assertion
+     - the far end drops a cell as stale only when it was numbered before
+       the far end's latest restart, so no cell is lost or reordered across
+       a credit clock loss, a halt or a resynchronization
+   * - far-end buffer overflows
+     - assertion
+     - a cell is accepted only with a free place in the far end's buffer
+   * - message counts a cell that was never sent
+     - assertion
+     - after a completed resynchronization, every message of the epoch in
+       use has ``R`` at or behind ``S``
+   * - message frees a cell that was never received
+     - assertion
+     - such a message has ``F`` at or behind ``R`` by at most
+       ``CREDIT_DEPTH``
+   * - more cells on their way than the credit depth
+     - invariant
+     - cells in the transmit FIFO and on the link never exceed
+       ``CREDIT_DEPTH``
+   * - the port can pick again once faults end
+     - liveness
+     - from every state without further faults, a state that can pick is
+       reachable
+   * - full credit returns once faults end
+     - liveness
+     - likewise a state with the link and the far end empty and a credit of
+       exactly ``CREDIT_DEPTH``
+
+Six cover properties make the run fail unless the scenarios of the second
+design review and the halt are reached: a gap counted after a lost cell, a
+stall timeout after a cell vanished, a far-end restart with cells in the
+transmit FIFO, a cell from before the restart accepted, one dropped as
+stale, and the credit clock returning to a halted port with cells
+outstanding. The run with a depth of 1 omits the first, because with one
+credit a lost cell stops the port until the stall timeout, which reuses the
+lost cell's number.
+
+The model leaves out the cell contents and frames, the queues behind the
+pick (the backlog never ends), ``tx_ready``, the CRC (a corrupted message is
+a lost one), a change of ``CREDIT_DEPTH`` while running, power-up (the model
+starts with the link synchronized) and the loss counts.
+
+Pick pipeline model
+-------------------
+
+``murphi/pick.m`` holds one scheduler with two queues in one class and
+steps one core cycle per rule. Cycles ``k`` to ``k + 3`` of slot ``m`` and
+cycles ``k + 4`` and ``k + 5`` of slot ``m - 1`` run in the same rule, with
+one set of slot registers for each, as in the pipeline table of the
+specification (Pipeline of slot m). The bucket RAM, the descriptor RAM and
+the link lists return read data in the cycle after the read, and writes take
+effect at the clock edge that ends their cycle. A read takes the value
+written in the same cycle by the other port only where the table does so:
+
+* RA in cycle ``k`` takes the host write of cycle ``k``,
+* RB in cycle ``k + 1`` takes the RA write,
+* D in cycle ``k + 2`` takes the RB write,
+* the enqueue in cycle ``k + 4`` takes the result of the dequeue of its slot.
+
+The limit read in cycle ``k + 3`` meets the D write, but a debit never
+changes the limit, so that bypass has no effect and is not modelled. The
+descriptor RAM never reads and writes in the same cycle.
+
+Each slot takes its inputs freely: RA and RB each name queue 0, queue 1 or
+another bucket, the host writes tokens of 0 or 96 bytes to either queue's
+bucket or nothing, and a frame of one or two cells is committed to either
+queue or none. In cycle ``k + 3`` a picked cell may be sent (its index
+returns to the free list and the outstanding count falls) and a credit may
+return. The pick is made from the state of cycle ``k - 1``: ``nonempty`` and
+``qtok``, the queue picked in the previous slot, the credit, the outstanding
+count and the round-robin pointer. ``nonempty`` is cleared by a dequeue
+write that leaves no cell and set by an accepted commit in cycle ``k + 5``.
+``qtok`` follows every bucket write.
+
+A sequential reference in the model state applies each slot at once, in the
+order of the specification: host write, RA, RB and debit on the buckets,
+then dequeue and enqueue on the queues. The bucket RAM is compared with it
+after cycle ``k + 3``, and every descriptor and link-list chain after cycle
+``k + 5``. These two comparisons also cover the host reads, which in cycles
+``k`` and ``k + 2`` see the same contents.
+
+.. list-table:: Sizes of the pick model
+   :header-rows: 1
+
+   * - Item
+     - Model
+   * - Queues
+     - 2 in one class
+   * - Cells
+     - 3, a scalarset, so cell indices are reduced by symmetry
+   * - Depth limits
+     - 2 cells for queue 0 and 3 for queue 1
+   * - Tokens
+     - units of 32 bytes: full cell 2, short cell 1, increment 1, cap 3
+   * - ``CREDIT_DEPTH``
+     - 2
+   * - Outstanding cells
+     - 3
+
+.. list-table:: Properties of the pick model
+   :header-rows: 1
+
+   * - Property
+     - Kind
+     - Meaning
+   * - queue tokens below zero, reference tokens below zero
+     - assertion
+     - no debit takes a bucket below zero
+   * - bucket tokens differ from the reference
+     - assertion
+     - no refill, debit or host write is lost
+   * - descriptor count, head, queue order or tail differs from the
+       reference; nonempty differs from the descriptor
+     - assertion
+     - no dequeue or enqueue is lost, and every queue keeps its cells in
+       commit order
+   * - cell held in more or fewer than one place; cell freed twice
+     - assertion
+     - every cell index is in exactly one of the free list, a queue or the
+       cells in flight
+   * - dequeue of an empty queue; pick of a queue the reference holds empty;
+       picked cell is not the head of the reference
+     - assertion
+     - the pick sees only cells that are there, in order
+   * - commit accepted against the depth limit
+     - assertion
+     - the limit is applied to the count left by the slot's dequeue
+   * - pick without credit; more picked cells outstanding than allowed
+     - assertion
+     - the credit and outstanding checks hold although their counts change
+       in cycle ``k + 1``
+   * - every queue can be served until empty once traffic stops
+     - liveness
+     - no queue is stranded, which also rules out a deadlock
+
+Twelve cover properties make the run fail unless each collision is reached:
+host write and RA, RA and RB, RB and the debit, RA, RB and the debit on one
+bucket, a commit to a queue of zero cells, a commit to a queue emptied by
+the dequeue of its slot, a commit and a dequeue on a longer queue, a
+two-cell frame joining a queue of one cell, a refused commit, a dequeue from
+a queue of one cell, a dequeue across a frame boundary, and an eligible
+queue held back by the credit or the outstanding count.
+
+The model leaves out the class and port buckets and the strict priority
+between classes (registers, which cover a cell in every slot here), the
+trace record, the calendar table itself (any pair RA, RB can occur), the
+commit FIFO (at most one commit per slot), the segmenter's release timing (a
+refused frame's cells return in cycle ``k + 4``), the cell reader (a picked
+cell leaves the model when it is sent, and sending and credit returns
+happen only in cycle ``k + 3``), writes of the increment, cap and limit,
+and enable, halt and resynchronization.
+
+Results
+-------
+
+.. list-table:: Runs of the models
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``credit``
+     - 228,687
+     - 1,179,983
+     - 2 s
+     - no error found
+   * - ``credit_depth1``
+     - 54,869
+     - 263,602
+     - 1 s
+     - no error found
+   * - ``pick``
+     - 3,462,812
+     - 8,293,054
+     - 78 to 103 s
+     - no error found
+
+The times are those of a 15-core machine shared with other work, over
+three runs. In the pick run, about 15 s go to exploring the states and the
+rest to the liveness property.
+
+Each check was also seen to fail. A second set of runs plants one fault at
+a time, or restores a rule of the specification as written, and passes only
+when a named property fails. Cover properties are removed from these runs,
+so that the failure shown is a property of the design.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Property that failed
+   * - ``credit_as_written``
+     - resynchronization as written, one fault per run
+     - cell dropped as stale; message counts a cell that was never sent;
+       more cells on their way than the credit depth
+   * - ``credit_clock_loss_as_written``
+     - the same with a credit clock loss as the only fault and no stall
+       timeout
+     - cell dropped as stale; message counts a cell that was never sent
+   * - ``credit_mutation1``
+     - no stall timeout
+     - both liveness properties
+   * - ``credit_mutation2``
+     - no resynchronization on a new epoch
+     - more cells on their way than the credit depth
+   * - ``credit_mutation3``
+     - a gap raises only ``F``
+     - message frees a cell that was never received
+   * - ``credit_mutation4``
+     - a gap raises only ``R``
+     - message frees a cell that was never received
+   * - ``credit_mutation5``
+     - the resynchronization skips its drain step
+     - more cells on their way than the credit depth
+   * - ``credit_mutation6``
+     - credit taken from ``R`` instead of ``F``
+     - far-end buffer overflows
+   * - ``pick_as_written``
+     - no host write exclusion
+     - queue tokens below zero
+   * - ``pick_mutation1``
+     - no bypass from the host write into RA
+     - bucket tokens differ from the reference
+   * - ``pick_mutation2``
+     - no bypass from RA into RB
+     - bucket tokens differ from the reference
+   * - ``pick_mutation3``
+     - no bypass from RB into D
+     - bucket tokens differ from the reference
+   * - ``pick_mutation4``
+     - the enqueue ignores the dequeue of its slot
+     - descriptor count differs from the reference, or commit accepted
+       against the depth limit
+   * - ``pick_mutation5``
+     - a picked queue stays eligible in the next slot
+     - dequeue of an empty queue
+   * - ``pick_mutation6``
+     - sent count and outstanding updated in cycle ``k + 4``
+     - pick without credit
+   * - ``pick_mutation7``
+     - a refused frame keeps its cells
+     - cell held in more or fewer than one place
+   * - ``pick_mutation8``
+     - the round-robin search does not wrap
+     - every queue can be served until empty once traffic stops
+   * - ``pick_mutation9``
+     - an append links the old tail to the frame's last cell
+     - queue order differs from the reference
+
+The runs of the rules as written use one thread and list up to 100 traces,
+so their traces come in a fixed order. The other planted faults run on all
+cores and stop at the first trace, so when a fault breaks more than one
+property the one reported can change from run to run.
+
+Findings and decisions
+----------------------
+
+The models found two faults in the rules as written and needed several
+choices where the specification is silent. The models follow the decisions
+below, which are to be carried into the specification.
+
+Resynchronization message
+  As written, ``S`` takes the latest ``R`` once ``RESYNC_WAIT`` has elapsed
+  and some message has arrived since the wait began. If that message was
+  begun before the last cell landed and every later message in the wait is
+  corrupted, ``S`` falls behind ``R``, the next cell reuses a sequence
+  number and the far end drops it as stale without counting it. A credit
+  clock loss with one cell in flight is enough (see the directed case
+  ``credit_clock_loss_resync``). Decision: ``S`` takes ``R`` from the first
+  valid message received after the wait has elapsed, and ``RESYNC_WAIT``
+  must cover the delays derived above.
+
+Host write in the slot of a pick
+  As tabulated, a queue picked in slot ``m`` is chosen on the state of
+  cycle ``k - 1``, but a host write of its bucket lands in cycle ``k`` and
+  the debit applies to the written tokens. A write of 0 to a queue that is
+  picked in the same slot takes its tokens below zero, where the 21-bit
+  field wraps to a full bucket. The claim that the debit never underflows
+  therefore does not hold. Decision: a queue whose bucket is written by the
+  host in slot ``m`` is not eligible in slot ``m``, in the same way as a
+  queue picked in slot ``m - 1``. The table command is registered before
+  cycle ``k``, so the queue is known in time.
+
+Clearing ``nonempty``
+  The specification sets ``nonempty`` on an accepted commit in cycle
+  ``k + 5`` but does not say when it is cleared. Decision: the dequeue write
+  in cycle ``k + 4`` clears it when it leaves no cell, and a commit accepted
+  in the same slot sets it again in cycle ``k + 5``. The rule that a queue
+  picked in slot ``m`` is not eligible in slot ``m + 1`` is what makes this
+  safe, and the model fails without it.
+
+``qtok`` updates
+  Decision: ``qtok`` is recomputed from the written value on every bucket
+  write (host write, RA, RB and debit).
+
+Depth limit with a dequeue in the same slot
+  Decision: the limit is tested on the count after the dequeue of the slot,
+  consistent with the enqueue taking the dequeue's result.
+
+Lost cells are not always seen as gaps
+  A cell lost on the link, or in the transmit FIFO at a word clock reset,
+  is counted by the far end as a gap only if a later cell arrives before a
+  resynchronization. When the lost cells were the last ones, the credit
+  stays short by their number, and if it falls to 0 the stall timeout
+  resynchronizes the port, reusing their sequence numbers. The far end
+  then counts no gap. The specification's statement that the far end
+  counts word clock losses as gaps needs this qualification. Credit is
+  never lost for good.
+
+Cells sent across a far-end restart
+  Cells numbered before a restart reach the restarted far end with their
+  old sequence numbers. Each is accepted, with a gap of up to 32,767 counted
+  first, when its number is less than 32,768 ahead of 0, and dropped as
+  stale otherwise. Counts and credit stay consistent, and the far end never
+  overflows. The stale drops are counted nowhere, so the statement that
+  cells lost to a far-end restart are counted is not met by the rules. The
+  model does not check loss counts, and the specification is to name the
+  counter that holds these losses.
+
+Epoch in use
+  Decision: a message with a new epoch sets the epoch in use and the latest
+  ``R`` and ``F`` at once, ends a halt if one is in force, and starts the
+  resynchronization from its drain step. A core reset sets the epoch in use
+  and the latest counts to 0.
+
+Directed cases
+--------------
+
+Every counterexample became a directed case for the testbench in
+``tests/cases/murphi/``. Each file gives the setup, the sequence of events
+and the expected outcome, and the common settings are in
+``credit_setup.txt`` and ``pick_setup.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run that found it
+   * - ``credit_clock_loss_resync``
+     - ``credit_clock_loss_as_written``, ``credit_as_written``
+   * - ``credit_word_clock_reset``
+     - ``credit_mutation1``
+   * - ``credit_link_cell_lost``
+     - ``credit`` (covers)
+   * - ``credit_far_end_restart``
+     - ``credit`` (covers), ``credit_mutation2``
+   * - ``credit_halt_with_outstanding``
+     - ``credit_mutation5``, ``credit`` (cover)
+   * - ``credit_far_end_full``
+     - ``credit_mutation6``
+   * - ``pick_host_write_during_pick``
+     - ``pick_as_written``
+   * - ``pick_host_write_and_refill``
+     - ``pick_mutation1``
+   * - ``pick_two_refills``
+     - ``pick_mutation2``
+   * - ``pick_refill_and_debit``
+     - ``pick_mutation3``
+   * - ``pick_commit_and_dequeue``
+     - ``pick_mutation4``
+   * - ``pick_back_to_back``
+     - ``pick_mutation5``
+   * - ``pick_one_credit``
+     - ``pick_mutation6``
+   * - ``pick_commit_refused``
+     - ``pick_mutation7``
+   * - ``pick_round_robin_wrap``
+     - ``pick_mutation8``
+   * - ``pick_two_cell_append``
+     - ``pick_mutation9``
+
+The gap and stale rules at the far end (``credit_mutation3`` and
+``credit_mutation4``) belong to the far end, which in the testbench is the
+far-end model, and are exercised by ``credit_link_cell_lost``.
