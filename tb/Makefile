@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+ROOT := $(abspath ..)
+BUILD ?= $(ROOT)/build/tb
+MODEL_BUILD ?= $(BUILD)/model
+MODEL_LIB ?= $(MODEL_BUILD)/libshaper_model.a
+CASES := $(ROOT)/tests/cases/tb
+JOBS ?= 15
+
+# synthesized netlist for the smoke run, from the implementation flow
+NETLIST ?=
+NETLIST_CELLS ?= /usr/local/share/yosys/ecp5/cells_sim.v
+
+PACKAGE := $(ROOT)/rtl/core/shaper_pkg.sv
+RTL_FILES := $(sort $(wildcard $(ROOT)/rtl/core/*.sv)) $(sort $(wildcard $(ROOT)/rtl/core/cdc/*.sv)) \
+             $(sort $(wildcard $(ROOT)/rtl/fpga/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/fpga/*.sv))
+OTHER_PACKAGES := $(filter-out $(PACKAGE),$(shell grep -l '^package' $(RTL_FILES) /dev/null))
+DESIGN := $(PACKAGE) $(OTHER_PACKAGES) $(filter-out $(PACKAGE) $(OTHER_PACKAGES),$(RTL_FILES)) $(EXTRA_RTL)
+
+MODELS := $(sort $(wildcard ecp5/*.sv)) sdram_model.sv
+NETLIST_MODELS := $(filter-out ecp5/ecp5_buffers.sv,$(MODELS))
+SOURCES := main.cpp testbench.cpp components.cpp lockstep.cpp line_code.cpp case_file.cpp configuration.cpp
+HEADERS := testbench.h line_code.h
+
+VERILATOR_FLAGS := --cc --build --timing -j $(JOBS) --timescale 1ps/1fs \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+  --x-assign unique --x-initial unique -O3 \
+  -CFLAGS -O2 -MAKEFLAGS -s
+
+# CI set, under 8 minutes on 15 cores
+SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
+  reset_core reset_rx reset_word reset_credit reset_misc halt_short unplug \
+  credit_clock_restart far_end_restart lane_skew_pass lane_skew_fail
+FULL := $(SHORT) mix_full halt_full full_rate
+
+.PHONY: build test-short test-full netlist-smoke selftest clean
+
+VERILATOR_ROOT := $(shell verilator --getenv VERILATOR_ROOT)
+CXXFLAGS := -std=c++20 -O2 -Wall -I$(ROOT)/model -isystem $(VERILATOR_ROOT)/include \
+  -isystem $(VERILATOR_ROOT)/include/vltstd
+
+build: $(BUILD)/tb_sim $(BUILD)/selftest
+
+# the design is verilated into a library, so a change in the harness only relinks
+$(BUILD)/obj/Vtb_top__ALL.a: $(DESIGN) $(MODELS) core_probe.sv tb_top.sv
+	@mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj --top-module tb_top \
+	  $(MODELS) $(DESIGN) core_probe.sv tb_top.sv > $(BUILD)/verilator.log 2>&1 \
+	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
+
+$(BUILD)/tb_sim: $(BUILD)/obj/Vtb_top__ALL.a $(SOURCES) $(HEADERS) $(MODEL_LIB)
+	g++ $(CXXFLAGS) -I$(BUILD)/obj -o $@ $(SOURCES) $(BUILD)/obj/Vtb_top__ALL.a \
+	  $(BUILD)/obj/libverilated.a $(MODEL_LIB) -pthread -latomic
+
+ifeq ($(origin MODEL_LIB),file)
+$(MODEL_LIB): FORCE
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(MODEL_LIB)
+endif
+
+$(BUILD)/selftest: selftest.cpp line_code.cpp line_code.h
+	@mkdir -p $(BUILD)
+	g++ -std=c++17 -O2 -Wall -o $@ selftest.cpp line_code.cpp
+
+test-short: build
+	./run_cases.sh $(BUILD) $(CASES) $(JOBS) $(SHORT)
+
+test-full: build
+	./run_cases.sh $(BUILD) $(CASES) $(JOBS) $(FULL)
+
+# the netlist has no shaper_core boundary, so the run is end to end only
+$(BUILD)/netlist/obj/Vtb_top__ALL.a: $(NETLIST_MODELS) tb_top.sv $(NETLIST)
+	@test -n "$(NETLIST)" || { echo "NETLIST is not set"; exit 1; }
+	@mkdir -p $(BUILD)/netlist
+	verilator $(VERILATOR_FLAGS) -I$(dir $(NETLIST_CELLS)) --Mdir $(BUILD)/netlist/obj --top-module tb_top \
+	  $(NETLIST_MODELS) $(NETLIST_CELLS) $(NETLIST) tb_top.sv > $(BUILD)/netlist/verilator.log 2>&1 \
+	  || { tail -40 $(BUILD)/netlist/verilator.log; exit 1; }
+
+$(BUILD)/netlist/tb_sim: $(BUILD)/netlist/obj/Vtb_top__ALL.a $(SOURCES) $(HEADERS) $(MODEL_LIB)
+	g++ $(CXXFLAGS) -DNETLIST -I$(BUILD)/netlist/obj -o $@ $(SOURCES) $(BUILD)/netlist/obj/Vtb_top__ALL.a \
+	  $(BUILD)/netlist/obj/libverilated.a $(MODEL_LIB) -pthread -latomic
+
+netlist-smoke: $(BUILD)/netlist/tb_sim $(BUILD)/selftest
+	SIMULATOR=$(BUILD)/netlist/tb_sim ./run_cases.sh $(BUILD)/netlist $(CASES) $(JOBS) netlist_smoke
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

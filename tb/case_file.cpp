@@ -1,0 +1,214 @@
+#include <fstream>
+#include <sstream>
+
+#include "testbench.h"
+
+namespace tb {
+
+std::string hex(uint64_t value) {
+  std::ostringstream text;
+  text << "0x" << std::hex << value;
+  return text.str();
+}
+
+namespace {
+
+bool parse_number(const std::string& text, double& value) {
+  try {
+    size_t used = 0;
+    if (text.rfind("0x", 0) == 0) value = double(std::stoull(text, &used, 16));
+    else value = std::stod(text, &used);
+    return used == text.size();
+  } catch (...) {
+    return false;
+  }
+}
+
+bool parse_phy(const std::vector<std::string>& words, TrafficProfile& profile, std::string& error) {
+  profile.enabled = true;
+  size_t i = 2;
+  auto number = [&](double& value) {
+    if (i >= words.size() || !parse_number(words[i], value)) {
+      error = "missing or bad number after " + words[i - 1];
+      return false;
+    }
+    ++i;
+    return true;
+  };
+  while (i < words.size()) {
+    const std::string key = words[i++];
+    double a = 0;
+    double b = 0;
+    if (key == "sizes") {
+      profile.sizes.clear();
+      while (i < words.size() && parse_number(words[i], a)) {
+        profile.sizes.push_back(int(a));
+        ++i;
+      }
+      if (profile.sizes.empty()) {
+        error = "sizes needs at least one size";
+        return false;
+      }
+    } else if (key == "range") {
+      if (!number(a) || !number(b)) return false;
+      profile.min_size = int(a);
+      profile.max_size = int(b);
+    } else if (key == "load") {
+      if (!number(a)) return false;
+      profile.load = a;
+    } else if (key == "fcs_error_every") {
+      if (!number(a)) return false;
+      profile.fcs_error_every = int(a);
+    } else if (key == "rx_error_every") {
+      if (!number(a)) return false;
+      profile.rx_error_every = int(a);
+    } else if (key == "runt_every") {
+      if (!number(a)) return false;
+      profile.runt_every = int(a);
+    } else if (key == "oversize_every") {
+      if (!number(a)) return false;
+      profile.oversize_every = int(a);
+    } else if (key == "untagged") {
+      profile.tagged = false;
+    } else if (key == "pcp") {
+      if (!number(a) || !number(b)) return false;
+      profile.pcp_first = int(a);
+      profile.pcp_count = int(b);
+    } else if (key == "dests") {
+      profile.dests.clear();
+      while (i < words.size() && parse_number(words[i], a)) {
+        profile.dests.push_back(int(a) & 127);
+        ++i;
+      }
+    } else {
+      error = "unknown phy setting " + key;
+      return false;
+    }
+  }
+  return true;
+}
+
+}  // namespace
+
+bool load_case(const std::string& path, CaseDefinition& definition, std::string& error) {
+  std::ifstream file(path);
+  if (!file) {
+    error = "cannot open " + path;
+    return false;
+  }
+  for (int d = 0; d < 128; ++d) definition.dest_port[d] = d % 4;
+  for (int p = 0; p < 8; ++p) definition.pcp_class[p] = p;
+  definition.pair_limit.fill(512);
+
+  std::string line;
+  int line_number = 0;
+  while (std::getline(file, line)) {
+    ++line_number;
+    line = line.substr(0, line.find('#'));
+    std::istringstream stream(line);
+    std::vector<std::string> words;
+    for (std::string word; stream >> word;) words.push_back(word);
+    if (words.empty()) continue;
+
+    std::vector<double> numbers;
+    for (size_t i = 1; i < words.size(); ++i) {
+      double value = 0;
+      numbers.push_back(parse_number(words[i], value) ? value : -1e300);
+    }
+    auto need = [&](size_t count) {
+      for (size_t i = 0; i < count; ++i)
+        if (i >= numbers.size() || numbers[i] == -1e300) return false;
+      return true;
+    };
+    auto index = [&](double value, int limit) { return value >= 0 && value < limit; };
+
+    const std::string& key = words[0];
+    bool ok = true;
+    if (key == "name" && words.size() == 2) {
+      definition.name = words[1];
+    } else if (key == "seed" && need(1)) {
+      definition.seed = uint64_t(numbers[0]);
+    } else if (key == "traffic_us" && need(1)) {
+      definition.traffic_us = numbers[0];
+    } else if (key == "drain_us" && need(1)) {
+      definition.drain_us = numbers[0];
+    } else if (key == "phy" && need(1) && index(numbers[0], kPorts)) {
+      ok = parse_phy(words, definition.traffic[int(numbers[0])], error);
+    } else if (key == "phy_ppm" && need(2) && index(numbers[0], kPorts)) {
+      definition.phy_ppm[int(numbers[0])] = numbers[1];
+    } else if (key == "credit_ppm" && need(2) && index(numbers[0], kPorts)) {
+      definition.credit_ppm[int(numbers[0])] = numbers[1];
+    } else if (key == "depth" && need(2) && index(numbers[0], kPorts)) {
+      definition.depth[int(numbers[0])] = int(numbers[1]);
+    } else if (key == "free_rate" && need(2) && index(numbers[0], kPorts)) {
+      definition.free_rate[int(numbers[0])] = numbers[1];
+    } else if (key == "queue_rate" && need(2) && index(numbers[0], kPorts)) {
+      definition.queue_rate[int(numbers[0])] = numbers[1];
+    } else if (key == "port_rate" && need(2) && index(numbers[0], kPorts)) {
+      definition.port_rate[int(numbers[0])] = numbers[1];
+    } else if (key == "pair_limit" && need(3) && index(numbers[0], kPorts) &&
+               index(numbers[1], kPorts)) {
+      definition.pair_limit[int(numbers[0]) * kPorts + int(numbers[1])] = int(numbers[2]);
+    } else if (key == "dest_port" && need(2) && index(numbers[0], 128) && index(numbers[1], kPorts)) {
+      definition.dest_port[int(numbers[0])] = int(numbers[1]);
+    } else if (key == "pcp_class" && need(2) && index(numbers[0], 8) && index(numbers[1], 8)) {
+      definition.pcp_class[int(numbers[0])] = int(numbers[1]);
+    } else if (key == "default" && need(3) && index(numbers[0], kPorts) && index(numbers[1], 8) &&
+               index(numbers[2], 128)) {
+      definition.default_class[int(numbers[0])] = int(numbers[1]);
+      definition.default_dest[int(numbers[0])] = int(numbers[2]);
+    } else if (key == "skew" && need(5) && index(numbers[0], kPorts)) {
+      for (int lane = 0; lane < kLanes; ++lane) {
+        if (numbers[lane + 1] < 0 || numbers[lane + 1] > 1600) ok = false;
+        definition.skew[int(numbers[0])][lane] = numbers[lane + 1];
+      }
+      if (!ok) error = "lane skew must lie between 0 and 1,600 ps";
+    } else if (key == "event" && need(1) && words.size() >= 3) {
+      definition.events.push_back(words);
+    } else if (key == "expect" && words.size() >= 2) {
+      Expectations& expect = definition.expect;
+      const std::string& what = words[1];
+      std::vector<double> values(numbers.begin() + 1, numbers.end());
+      auto have = [&](size_t count) {
+        for (size_t i = 0; i < count; ++i)
+          if (i >= values.size() || values[i] == -1e300) return false;
+        return true;
+      };
+      if (what == "lane_failure" && have(1)) {
+        expect.lane_failure = true;
+        expect.lane_failure_link = int(values[0]);
+      } else if (what == "counted_drops") {
+        expect.counted_drops = true;
+      } else if ((what == "rate" || what == "link_rate") && have(4)) {
+        Expectations::Rate rate;
+        rate.port = int(values[0]);
+        rate.start_us = values[1];
+        rate.end_us = values[2];
+        rate.minimum = values[3];
+        rate.link_rate = what == "link_rate";
+        expect.rates.push_back(rate);
+      } else if (what == "register" && have(2)) {
+        expect.registers.push_back({uint16_t(values[0]), uint32_t(values[1])});
+      } else if (what == "ecc_double_cells" && have(1)) {
+        expect.ecc_double = int(values[0]);
+      } else {
+        ok = false;
+        error = "bad expectation";
+      }
+    } else {
+      ok = false;
+    }
+    if (!ok) {
+      error = path + ":" + std::to_string(line_number) + ": cannot read '" + line + "'" +
+              (error.empty() ? "" : " (" + error + ")");
+      return false;
+    }
+  }
+  if (definition.name.empty()) {
+    error = path + ": no name";
+    return false;
+  }
+  return true;
+}
+
+}  // namespace tb

@@ -1,0 +1,480 @@
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+
+#include "Vtb_top.h"
+#include "testbench.h"
+
+namespace tb {
+namespace {
+
+template <typename T>
+void set_bit(T& word, int bit, bool value) {
+  word = T((word & ~(T(1) << bit)) | (T(value) << bit));
+}
+
+template <typename T>
+void set_nibble(T& word, int index, unsigned value) {
+  word = T((word & ~(T(0xF) << (4 * index))) | (T(value & 0xF) << (4 * index)));
+}
+
+}  // namespace
+
+// clocks
+
+void QuarterClock::configure(double frequency, double ppm, Time phase) {
+  quarter_ = 1e15 / (frequency * (1.0 + ppm * 1e-6)) / 4.0;
+  restart(phase);
+}
+
+void QuarterClock::advance() {
+  ++count_;
+  next_ = origin_ + Time(std::llround(double(count_) * quarter_));
+}
+
+// a restart begins at the data change ahead of a rising edge
+void QuarterClock::restart(Time at) {
+  count_ = 3;
+  origin_ = at - Time(std::llround(3 * quarter_));
+  next_ = at;
+  running_ = true;
+}
+
+// RGMII PHY
+
+RgmiiPhy::RgmiiPhy(Testbench& bench, int port, double ppm)
+    : bench_(bench), port_(port), random_(bench.definition.seed * 7919 + port) {
+  clock_.configure(125e6, ppm, Time(port + 1) * 1700 * kPicosecond);
+}
+
+void RgmiiPhy::fire(Time now) {
+  Vtb_top* top = bench_.top;
+  switch (clock_.phase()) {
+    case 0:
+      set_bit(top->rgmii_rxc, port_, true);
+      break;
+    case 1:
+      set_nibble(top->rgmii_rxd, port_, byte_ >> 4);
+      set_bit(top->rgmii_rx_ctl, port_, dv_ != receive_error_);
+      break;
+    case 2:
+      set_bit(top->rgmii_rxc, port_, false);
+      break;
+    default:
+      next_byte(now);
+      set_nibble(top->rgmii_rxd, port_, byte_ & 0xF);
+      set_bit(top->rgmii_rx_ctl, port_, dv_);
+      break;
+  }
+  clock_.advance();
+}
+
+void RgmiiPhy::next_byte(Time now) {
+  if (!frame_ && gap_left_ > 0) --gap_left_;
+  if (!frame_ && gap_left_ == 0 && traffic_) begin_frame(now);
+  if (!frame_) {
+    dv_ = false;
+    receive_error_ = false;
+    byte_ = 0;
+    return;
+  }
+  dv_ = true;
+  receive_error_ = int(position_) == error_position_;
+  byte_ = wire_[position_++];
+  if (position_ == wire_.size()) {
+    frame_->end = now + 8 * kNanosecond;
+    frame_ = nullptr;
+    int size = int(wire_.size()) - 8;
+    gap_left_ = 12 + int(std::lround((size + 20) * (1.0 / profile_.load - 1.0)));
+  }
+}
+
+void RgmiiPhy::begin_frame(Time now) {
+  ++frame_count_;
+  int size;
+  if (!profile_.sizes.empty()) {
+    size = profile_.sizes[random_() % profile_.sizes.size()];
+  } else {
+    size = profile_.min_size + int(random_() % uint64_t(profile_.max_size - profile_.min_size + 1));
+  }
+  bool runt = profile_.runt_every && frame_count_ % profile_.runt_every == 0;
+  bool oversize = profile_.oversize_every && frame_count_ % profile_.oversize_every == 0;
+  bool fcs_bad = profile_.fcs_error_every && frame_count_ % profile_.fcs_error_every == 0;
+  bool receive_error = profile_.rx_error_every && frame_count_ % profile_.rx_error_every == 0;
+  if (runt) size = 40 + int(random_() % 24);
+  if (oversize) size = 1523 + int(random_() % 40);
+
+  Frame* frame = bench_.new_frame(port_);
+  const CaseDefinition& definition = bench_.definition;
+  int pcp = profile_.pcp_first + int(random_() % profile_.pcp_count);
+  int dest = profile_.dests.empty() ? int(random_() % 128)
+                                    : profile_.dests[random_() % profile_.dests.size()];
+  std::vector<uint8_t>& bytes = frame->bytes;
+  bytes.assign(size_t(size), 0);
+  const uint8_t header[12] = {0x02, 0, 0, 0, uint8_t(dest), uint8_t(port_),
+                              0x02, 0, 0, 1, uint8_t(port_), uint8_t(frame_count_)};
+  std::copy(header, header + 12, bytes.begin());
+  size_t offset = 12;
+  if (profile_.tagged) {
+    int vid = dest | int(random_() % 32) << 7;
+    uint16_t tci = uint16_t(pcp << 13 | vid);
+    bytes[12] = 0x81;
+    bytes[13] = 0x00;
+    bytes[14] = uint8_t(tci >> 8);
+    bytes[15] = uint8_t(tci);
+    offset = 16;
+    frame->class_id = definition.pcp_class[pcp];
+    frame->dest = dest;
+  } else {
+    frame->class_id = definition.default_class[port_];
+    frame->dest = definition.default_dest[port_];
+  }
+  frame->fabric_port = definition.dest_port[frame->dest];
+  bytes[offset] = 0x88;
+  bytes[offset + 1] = 0xB5;
+  for (size_t i = offset + 2; i + 4 < bytes.size(); ++i) bytes[i] = uint8_t(random_());
+  for (int i = 0; i < 8 && offset + 2 + i + 4 < bytes.size(); ++i)
+    bytes[offset + 2 + i] = uint8_t(frame->id >> (8 * i));
+  uint32_t fcs = crc32(bytes.data(), size - 4);
+  if (fcs_bad) fcs ^= 1u << (random_() % 32);
+  for (int i = 0; i < 4; ++i) bytes[size - 4 + i] = uint8_t(fcs >> (8 * i));
+
+  frame->fcs_bad = fcs_bad;
+  frame->good = !fcs_bad && !receive_error && size >= 64 && size <= 1522;
+  frame->start = now;
+  wire_.assign(7, 0x55);
+  wire_.push_back(0xD5);
+  wire_.insert(wire_.end(), bytes.begin(), bytes.end());
+  position_ = 0;
+  error_position_ = receive_error ? 8 + int(random_() % uint64_t(size)) : -1;
+  frame_ = frame;
+}
+
+void RgmiiPhy::unplug(Time now) {
+  clock_.stop();
+  Vtb_top* top = bench_.top;
+  set_bit(top->rgmii_rxc, port_, false);
+  set_bit(top->rgmii_rx_ctl, port_, false);
+  set_nibble(top->rgmii_rxd, port_, 0);
+  if (frame_) {
+    frame_->sent_whole = false;
+    frame_->good = false;
+    frame_->end = now;
+    frame_ = nullptr;
+  }
+  dv_ = false;
+  byte_ = 0;
+  gap_left_ = 12;
+}
+
+void RgmiiPhy::plug(Time now) { clock_.restart(now); }
+
+// link receiver
+
+LinkReceiver::LinkReceiver(Testbench& bench, int link) : bench_(bench), link_(link) {}
+
+// the receiver samples every lane at the centre of the forwarded clock's bit and
+// needs the lane stable for the bit time less twice its deskew range of 417 ps
+// around that point, so a transition inside that aperture gives a random bit
+void LinkReceiver::on_edge(Time now, unsigned lanes) {
+  if (have_edge_) {
+    double period = double(now - last_edge_);
+    double aperture = period / 2.0 - 417.0 * kPicosecond;
+    for (int lane = 0; lane < kLanes; ++lane) {
+      Lane& state = lanes_[lane];
+      int current = last_lanes_ >> lane & 1;
+      int next = lanes >> lane & 1;
+      int bits[4] = {state.history[1], state.history[2], current, next};
+      double delay = skew_[lane] * kPicosecond;
+      int index = delay * 2 <= period ? 2 : 1;
+      double before = period / 2.0 - delay + (2 - index) * period;
+      double after = period - before;
+      bool unstable = (bits[index - 1] != bits[index] && before < aperture) ||
+                      (bits[index] != bits[index + 1] && after < aperture);
+      int sample = bits[index];
+      if (unstable) {
+        noise_ ^= noise_ << 13;
+        noise_ ^= noise_ >> 7;
+        noise_ ^= noise_ << 17;
+        sample = int(noise_ & 1);
+      }
+      state.history[0] = state.history[1];
+      state.history[1] = state.history[2];
+      state.history[2] = current;
+      if (edges_ >= 4) lane_bit(lane, sample);
+    }
+  }
+  ++edges_;
+  have_edge_ = true;
+  last_edge_ = now;
+  last_lanes_ = lanes;
+}
+
+void LinkReceiver::lane_bit(int lane, int bit) {
+  Lane& state = lanes_[lane];
+  state.shift = uint16_t((state.shift << 1 | bit) & 0x3FF);
+  ++state.bit_count;
+  if (is_comma(state.shift) && (!state.aligned || state.bit_count != 10)) {
+    if (state.aligned) error(errors_.framing);
+    if (!state.aligned) state.decoder.set(state.shift == 0b0011111010 ? -1 : 1);
+    state.aligned = true;
+    state.bit_count = 0;
+    lane_symbol(lane, state.shift);
+    return;
+  }
+  if (state.aligned && state.bit_count == 10) {
+    state.bit_count = 0;
+    lane_symbol(lane, state.shift);
+  }
+}
+
+void LinkReceiver::error(uint64_t& counter) {
+  ++counter;
+  error_times.push_back(bench_.now());
+}
+
+void LinkReceiver::lane_symbol(int lane, uint16_t code) {
+  Lane& state = lanes_[lane];
+  Symbol symbol;
+  DecodeStatus status = state.decoder.decode(code, symbol);
+  if (status != DecodeStatus::kOk) {
+    error(status == DecodeStatus::kCodeError ? errors_.code : errors_.disparity);
+    state.in_cell = false;
+    return;
+  }
+  if (symbol.control) {
+    if (symbol.value == kK28_5) {
+      if (state.in_cell) error(errors_.framing);
+      state.in_cell = true;
+      state.symbols = 0;
+    } else if (symbol.value == kK28_0) {
+      if (state.in_cell) error(errors_.framing);
+      state.in_cell = false;
+    } else {
+      error(errors_.framing);
+      state.in_cell = false;
+    }
+    return;
+  }
+  if (!state.in_cell) {
+    error(errors_.framing);
+    return;
+  }
+  state.data[state.symbols++] = symbol.value;
+  if (state.symbols < 18) return;
+  state.in_cell = false;
+  if (state.complete) {
+    error(errors_.framing);
+    for (Lane& other : lanes_) other.complete = false;
+  }
+  state.complete = true;
+  assemble();
+}
+
+void LinkReceiver::assemble() {
+  for (const Lane& state : lanes_)
+    if (!state.complete) return;
+  uint8_t cell[72];
+  for (int j = 0; j < 72; ++j) cell[j] = lanes_[j % 4].data[j / 4];
+  for (Lane& state : lanes_) state.complete = false;
+  if (crc8(cell, 7) != cell[7]) {
+    error(errors_.crc);
+    return;
+  }
+  ++cells_;
+  bench_.cell_received(link_, cell, bench_.now());
+}
+
+// far-end credit sender
+
+CreditSender::CreditSender(Testbench& bench, int link, double ppm)
+    : bench_(bench), link_(link) {
+  clock_.configure(75e6, ppm, Time(link + 1) * 2300 * kPicosecond);
+  free_interval_ = Time(1e15 / (bench.definition.free_rate[link] * kLinkCellRate));
+  depth_ = bench.definition.depth[link];
+}
+
+Time CreditSender::next_time() const { return clock_.next_time(); }
+
+void CreditSender::load_message() {
+  uint8_t body[5] = {epoch_, uint8_t(received_), uint8_t(received_ >> 8), uint8_t(freed_),
+                     uint8_t(freed_ >> 8)};
+  uint8_t check = crc8(body, 5);
+  if (corrupt_) check ^= 0x5A;
+  bits_.clear();
+  bit_position_ = 0;
+  auto push = [this](uint16_t code) {
+    for (int bit = 9; bit >= 0; --bit) bits_.push_back(code >> bit & 1);
+  };
+  push(encoder_.encode(kK28_5, true));
+  for (uint8_t value : body) push(encoder_.encode(value, false));
+  push(encoder_.encode(check, false));
+}
+
+void CreditSender::fire(Time now) {
+  Vtb_top* top = bench_.top;
+  switch (clock_.phase()) {
+    case 0:
+      set_bit(top->link_credit_clk, link_, true);
+      if (!freeing_stalled_ && held_ > 0 && now >= next_free_) {
+        --held_;
+        ++freed_;
+        next_free_ = now + free_interval_;
+      }
+      break;
+    case 2:
+      set_bit(top->link_credit_clk, link_, false);
+      break;
+    default:
+      if (bit_position_ >= bits_.size()) load_message();
+      set_bit(top->link_credit, link_, bits_[bit_position_++]);
+      break;
+  }
+  clock_.advance();
+}
+
+CreditSender::Outcome CreditSender::receive(const uint8_t* header, Time now) {
+  uint16_t sequence = uint16_t(header[3] | header[4] << 8);
+  uint16_t distance = uint16_t(sequence - expected_);
+  if (distance >= 32768) {
+    ++stale;
+    return Outcome::kStale;
+  }
+  bool after_restart = restarted_;
+  restarted_ = false;
+  if (distance > 0) {
+    received_ = uint16_t(received_ + distance);
+    freed_ = uint16_t(freed_ + distance);
+    gap_cells += distance;
+  }
+  ++received_;
+  if (held_ == 0) next_free_ = now + free_interval_;
+  ++held_;
+  expected_ = uint16_t(sequence + 1);
+  if (held_ > depth_) {
+    bench_.fail("far end of link " + std::to_string(link_) + " holds " +
+                std::to_string(held_) + " cells, more than its depth");
+  }
+  return distance > 0 && !after_restart ? Outcome::kAfterGap : Outcome::kAccepted;
+}
+
+void CreditSender::restart() {
+  restarted_ = true;
+  ++epoch_;
+  received_ = 0;
+  freed_ = 0;
+  held_ = 0;
+  expected_ = 0;
+}
+
+// USB host behind an FT232H-style synchronous FIFO
+
+UsbHost::UsbHost(Testbench& bench) : bench_(bench) {
+  clock_.configure(60e6, 25, 900 * kPicosecond);
+}
+
+Time UsbHost::next_time() const { return clock_.next_time(); }
+
+void UsbHost::fire(Time now) {
+  Vtb_top* top = bench_.top;
+  switch (clock_.phase()) {
+    case 0: {
+      bool available = !top->usb_rxf_n;
+      bool space = !top->usb_txe_n;
+      if (!top->usb_rd_n && available && !outgoing_.empty()) outgoing_.pop_front();
+      if (!top->usb_wr_n && space) response_byte(top->usb_data_seen, now);
+      top->usb_clk = 1;
+      ++cycles_;
+      if (!pending_.empty() && now - std::max(front_since_, pending_.front().issued) > 300 * kMicrosecond) {
+        ++errors;
+        bench_.fail("USB request to " + hex(pending_.front().address) + " never answered");
+        pending_.pop_front();
+        front_since_ = now;
+      }
+      break;
+    }
+    case 1:
+      // FIFO outputs change a quarter cycle after the rising edge
+      top->usb_rxf_n = outgoing_.empty();
+      top->usb_host_data = outgoing_.empty() ? 0 : outgoing_.front();
+      space_stall_ = cycles_ % 97 < 3;
+      top->usb_txe_n = space_stall_;
+      break;
+    case 2:
+      top->usb_clk = 0;
+      break;
+    default:
+      break;
+  }
+  clock_.advance();
+}
+
+void UsbHost::issue(RegisterRequest request) {
+  started_ = true;
+  request.issued = bench_.now();
+  outgoing_.push_back(0xA5);
+  outgoing_.push_back(request.write ? 0x01 : 0x02);
+  outgoing_.push_back(uint8_t(request.address >> 8));
+  outgoing_.push_back(uint8_t(request.address));
+  if (request.write)
+    for (int shift = 24; shift >= 0; shift -= 8) outgoing_.push_back(uint8_t(request.data >> shift));
+  pending_.push_back(std::move(request));
+}
+
+void UsbHost::write(uint16_t address, uint32_t data, std::function<void(int, uint32_t)> done) {
+  RegisterRequest request;
+  request.write = true;
+  request.address = address;
+  request.data = data;
+  request.done = std::move(done);
+  issue(std::move(request));
+}
+
+void UsbHost::read(uint16_t address, std::function<void(int, uint32_t)> done) {
+  RegisterRequest request;
+  request.address = address;
+  request.done = std::move(done);
+  issue(std::move(request));
+}
+
+void UsbHost::response_byte(uint8_t value, Time now) {
+  if (std::getenv("TB_DEBUG")) std::printf("  usb %.3f us answer byte %02x\n", double(now) / kMicrosecond, value);
+
+  // the host purges the FIFO before its first request, as a driver does when it opens the device
+  if (!started_) {
+    ++purged;
+    return;
+  }
+  if (answer_.empty() && value != 0x5A) {
+    ++errors;
+    bench_.fail("USB answer starts with " + hex(value) + " instead of 0x5A");
+    return;
+  }
+  answer_.push_back(value);
+  if (answer_.size() < 3) return;
+  size_t length = answer_[1] == 0x02 ? 7 : 3;
+  if (answer_.size() < length) return;
+  if (pending_.empty()) {
+    ++errors;
+    bench_.fail("USB answer without a request");
+    answer_.clear();
+    return;
+  }
+  RegisterRequest request = std::move(pending_.front());
+  pending_.pop_front();
+  front_since_ = now;
+  bool read_answer = length == 7;
+  uint32_t data = 0;
+  if (read_answer) data = uint32_t(answer_[3]) << 24 | answer_[4] << 16 | answer_[5] << 8 | answer_[6];
+  int status = answer_[2];
+  answer_.clear();
+  if (read_answer == request.write) {
+    ++errors;
+    bench_.fail("USB answer to a " + std::string(request.write ? "write" : "read") +
+                " carries the other command");
+    return;
+  }
+  if (request.done) request.done(status, data);
+}
+
+}  // namespace tb

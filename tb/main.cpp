@@ -1,0 +1,75 @@
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <memory>
+#include <string>
+
+#include "Vtb_top.h"
+#include "svdpi.h"
+#include "testbench.h"
+#include "verilated.h"
+
+namespace {
+
+tb::Testbench* bench = nullptr;
+
+}  // namespace
+
+extern "C" void tb_core_port(int port, svBit in_valid, unsigned long long in_data, unsigned int in_flags,
+                             svBit in_ready, svBit in_flush, svBit rx_tick, svBit rx_clock_lost,
+                             svBit tx_valid, unsigned long long tx_data, svBit tx_first, svBit tx_ready,
+                             svBit tx_flush, svBit cell_sent, svBit credit_valid, unsigned int credit_epoch,
+                             unsigned int credit_received, unsigned int credit_freed, svBit credit_tick) {
+  if (!bench || port < 0 || port >= tb::kPorts) return;
+  const uint64_t values[] = {in_valid, in_data,  in_flags, in_ready,     in_flush,        rx_tick,
+                             rx_clock_lost, tx_valid, tx_data, tx_first, tx_ready,        tx_flush,
+                             cell_sent, credit_valid, credit_epoch, credit_received, credit_freed, credit_tick};
+  bench->lockstep->port(port, values);
+}
+
+extern "C" void tb_core_cycle(svBit rst_n, svBit reg_valid, svBit reg_write, unsigned int reg_address,
+                              unsigned int reg_wdata, svBit reg_ack, unsigned int reg_rdata, svBit reg_error,
+                              svBit trace_valid, unsigned long long trace_low, unsigned long long trace_high,
+                              svBit trace_ready) {
+  if (!bench) return;
+  const uint64_t values[] = {rst_n,     reg_valid,   reg_write, reg_address, reg_wdata, reg_ack,
+                             reg_rdata, reg_error, trace_valid, trace_low,  trace_high, trace_ready};
+  bench->lockstep->cycle(values, bench->now());
+}
+
+int main(int argc, char** argv) {
+  std::string case_path;
+  double timeout_us = 0;
+  long seed = -1;
+  for (int i = 1; i < argc; ++i) {
+    std::string argument = argv[i];
+    if (argument == "--timeout-us" && i + 1 < argc) timeout_us = std::atof(argv[++i]);
+    else if (argument == "--seed" && i + 1 < argc) seed = std::atol(argv[++i]);
+    else if (argument[0] != '+' && case_path.empty()) case_path = argument;
+  }
+  if (case_path.empty()) {
+    std::fprintf(stderr, "usage: %s CASE [--timeout-us N] [--seed N]\n", argv[0]);
+    return 2;
+  }
+
+  tb::CaseDefinition definition;
+  std::string error;
+  if (!tb::load_case(case_path, definition, error)) {
+    std::printf("  FAIL: %s\nRESULT fail %s\n", error.c_str(), case_path.c_str());
+    return 1;
+  }
+  if (seed >= 0) definition.seed = uint64_t(seed);
+  if (timeout_us == 0) timeout_us = 3000 + 2 * (definition.traffic_us + definition.drain_us);
+
+  auto context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
+  context->fatalOnError(false);
+  auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
+  tb::Testbench testbench(definition, top.get());
+  bench = &testbench;
+  int status = testbench.run(timeout_us);
+  top->final();
+  bench = nullptr;
+  std::printf("RESULT %s %s\n", status == 0 ? "pass" : "fail", definition.name.c_str());
+  return status;
+}

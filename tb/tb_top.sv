@@ -1,0 +1,127 @@
+`timescale 1ps / 1fs
+
+module tb_top (
+  input  logic        ref_clk,
+
+  input  logic [3:0]  rgmii_rxc,
+  input  logic [3:0]  rgmii_rx_ctl,
+  input  logic [15:0] rgmii_rxd,
+  output logic [3:0]  rgmii_txc,
+  output logic [3:0]  rgmii_tx_ctl,
+  output logic [15:0] rgmii_txd,
+  output logic        mdc,
+  output logic        mdio_seen,
+
+  output logic [3:0]  link_clk,
+  output logic [15:0] link_lane,
+  input  logic [3:0]  link_credit_clk,
+  input  logic [3:0]  link_credit,
+
+  input  logic        usb_clk,
+  input  logic [7:0]  usb_host_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic [7:0]  usb_data_seen,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n
+);
+
+  tri   [7:0]  usb_data;
+  tri          mdio;
+  tri   [31:0] sdram_dq;
+  logic        sdram_clk;
+  logic        sdram_cke;
+  logic        sdram_cs_n;
+  logic        sdram_ras_n;
+  logic        sdram_cas_n;
+  logic        sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+
+  fpga_top dut (
+    .ref_clk,
+    .rgmii0_rxc(rgmii_rxc[0]),
+    .rgmii0_rx_ctl(rgmii_rx_ctl[0]),
+    .rgmii0_rxd(rgmii_rxd[3:0]),
+    .rgmii0_txc(rgmii_txc[0]),
+    .rgmii0_tx_ctl(rgmii_tx_ctl[0]),
+    .rgmii0_txd(rgmii_txd[3:0]),
+    .rgmii1_rxc(rgmii_rxc[1]),
+    .rgmii1_rx_ctl(rgmii_rx_ctl[1]),
+    .rgmii1_rxd(rgmii_rxd[7:4]),
+    .rgmii1_txc(rgmii_txc[1]),
+    .rgmii1_tx_ctl(rgmii_tx_ctl[1]),
+    .rgmii1_txd(rgmii_txd[7:4]),
+    .rgmii2_rxc(rgmii_rxc[2]),
+    .rgmii2_rx_ctl(rgmii_rx_ctl[2]),
+    .rgmii2_rxd(rgmii_rxd[11:8]),
+    .rgmii2_txc(rgmii_txc[2]),
+    .rgmii2_tx_ctl(rgmii_tx_ctl[2]),
+    .rgmii2_txd(rgmii_txd[11:8]),
+    .rgmii3_rxc(rgmii_rxc[3]),
+    .rgmii3_rx_ctl(rgmii_rx_ctl[3]),
+    .rgmii3_rxd(rgmii_rxd[15:12]),
+    .rgmii3_txc(rgmii_txc[3]),
+    .rgmii3_tx_ctl(rgmii_tx_ctl[3]),
+    .rgmii3_txd(rgmii_txd[15:12]),
+    .mdc,
+    .mdio,
+    .link0_clk(link_clk[0]),
+    .link0_lane(link_lane[3:0]),
+    .link0_credit_clk(link_credit_clk[0]),
+    .link0_credit(link_credit[0]),
+    .link1_clk(link_clk[1]),
+    .link1_lane(link_lane[7:4]),
+    .link1_credit_clk(link_credit_clk[1]),
+    .link1_credit(link_credit[1]),
+    .link2_clk(link_clk[2]),
+    .link2_lane(link_lane[11:8]),
+    .link2_credit_clk(link_credit_clk[2]),
+    .link2_credit(link_credit[2]),
+    .link3_clk(link_clk[3]),
+    .link3_lane(link_lane[15:12]),
+    .link3_credit_clk(link_credit_clk[3]),
+    .link3_credit(link_credit[3]),
+    .sdram_clk,
+    .sdram_cke,
+    .sdram_cs_n,
+    .sdram_ras_n,
+    .sdram_cas_n,
+    .sdram_we_n,
+    .sdram_ba,
+    .sdram_a,
+    .sdram_dqm,
+    .sdram_dq,
+    .usb_clk,
+    .usb_data,
+    .usb_rxf_n,
+    .usb_txe_n,
+    .usb_rd_n,
+    .usb_wr_n,
+    .usb_oe_n,
+    .usb_siwu_n
+  );
+
+  // the bridge drives the bus while output enable is low
+  assign usb_data = usb_oe_n ? 8'bz : usb_host_data;
+  assign usb_data_seen = usb_data;
+
+  assign mdio_seen = mdio;
+
+  sdram_model sdram (
+    .clk(sdram_clk),
+    .cke(sdram_cke),
+    .cs_n(sdram_cs_n),
+    .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n),
+    .ba(sdram_ba),
+    .a(sdram_a),
+    .dqm(sdram_dqm),
+    .dq(sdram_dq)
+  );
+
+endmodule

@@ -1,0 +1,711 @@
+#include "testbench.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+
+#include "Vtb_top.h"
+#include "verilated.h"
+
+namespace tb {
+namespace {
+
+constexpr uint32_t kIdValue = 0x48514F53;
+constexpr uint32_t kDomainReset = 0x0100;
+constexpr uint32_t kDomainStatus = 0x0104;
+constexpr int kFreeCellsIdle = 2044;
+constexpr uint32_t kScratchValue = 0x5CA7C4ED;
+
+Time microseconds(double value) { return Time(value * double(kMicrosecond)); }
+
+uint32_t frames_register(int ingress, int offset) { return 0x800 + 32 * ingress + offset; }
+uint32_t cells_register(int port, int offset) { return 0x900 + 32 * port + offset; }
+uint32_t port_status(int port) { return 0x1004 + 0x100 * port; }
+
+size_t id_offset(const std::vector<uint8_t>& bytes) {
+  return bytes.size() > 13 && bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
+}
+
+// registers that read back exactly what was written and that traffic does not change
+bool reads_back(uint16_t address) {
+  if (address >= 0x0200 && address < 0x0640) return true;
+  if (address < 0x1000) return false;
+  uint16_t offset = address & 0xFF;
+  if (offset >= 0x40 && offset < 0xC0) return (offset & 0xF) != 0x8;
+  return offset == 0x00 || offset == 0x08 || offset == 0x0C || offset == 0x10 || offset == 0x28 ||
+         offset == 0x2C;
+}
+
+}  // namespace
+
+Testbench::Testbench(const CaseDefinition& case_definition, Vtb_top* design)
+    : top(design), definition(case_definition), lockstep(new Lockstep) {
+  for (int p = 0; p < kPorts; ++p) {
+    phys_.emplace_back(new RgmiiPhy(*this, p, definition.phy_ppm[p]));
+    phys_.back()->set_profile(definition.traffic[p]);
+    receivers_.emplace_back(new LinkReceiver(*this, p));
+    receivers_.back()->set_skew(definition.skew[p]);
+    senders_.emplace_back(new CreditSender(*this, p, definition.credit_ppm[p]));
+  }
+  host_.reset(new UsbHost(*this));
+}
+
+Testbench::~Testbench() = default;
+
+Frame* Testbench::new_frame(int ingress) {
+  frames_.emplace_back(new Frame);
+  Frame* frame = frames_.back().get();
+  frame->id = next_frame_id_++;
+  frame->ingress = ingress;
+  frame_by_id_[frame->id] = frame;
+  return frame;
+}
+
+void Testbench::fail(const std::string& message) {
+  if (failures_.size() < 50) failures_.push_back(message);
+}
+
+void Testbench::schedule(Time at, std::function<void(Time)> action) {
+  events_.emplace(at, std::move(action));
+}
+
+uint32_t Testbench::reg(uint32_t address) const {
+  auto found = registers_.find(address);
+  return found == registers_.end() ? 0 : found->second;
+}
+
+// startup and configuration
+
+void Testbench::poll_ready(Time started) {
+  host_->read(0x0000, [this, started](int status, uint32_t data) {
+    if (status == 0 && data == kIdValue) {
+      // a nonzero SCRATCH also shows later that a core reset cleared it
+      host_->write(0x0004, kScratchValue);
+      host_->read(0x0004, [this](int read_status, uint32_t value) {
+        if (read_status != 0 || value != kScratchValue) fail("SCRATCH reads " + hex(value) + " after a write");
+      });
+      poll_initialized([this] { configure([this] { start_traffic(); }, true); });
+      return;
+    }
+    if (status == 0) fail("ID reads " + hex(data));
+    if (now_ - started > 2000 * kMicrosecond) {
+      fail("the design did not answer ID within 2 ms of the first request");
+      finished_ = true;
+      return;
+    }
+    schedule(now_ + 2 * kMicrosecond, [this, started](Time) { poll_ready(started); });
+  });
+}
+
+void Testbench::poll_initialized(std::function<void()> then) {
+  auto answers = std::make_shared<int>(0);
+  auto ready = std::make_shared<int>(0);
+  for (int p = 0; p < kPorts; ++p) {
+    host_->read(uint16_t(port_status(p)), [this, answers, ready, then](int status, uint32_t data) {
+      if (status == 0 && (data >> 3 & 1)) ++*ready;
+      if (++*answers < kPorts) return;
+      if (*ready == kPorts) then();
+      else schedule(now_ + 5 * kMicrosecond, [this, then](Time) { poll_initialized(then); });
+    });
+  }
+}
+
+void Testbench::configure(std::function<void()> then, bool verify) {
+  std::vector<std::pair<uint16_t, uint32_t>> writes;
+  try {
+    writes = configuration_writes(definition);
+  } catch (const std::exception& problem) {
+    fail(problem.what());
+    finished_ = true;
+    return;
+  }
+  for (size_t i = 0; i < writes.size(); ++i) {
+    uint16_t address = writes[i].first;
+    bool final_write = i + 1 == writes.size();
+    uint32_t data = writes[i].second;
+    host_->write(address, data, [this, address](int status, uint32_t) {
+      if (status != 0)
+        fail("configuration write to " + hex(address) + " answered with status " + std::to_string(status));
+    });
+    if (verify && reads_back(address))
+      host_->read(address, [this, address, data](int status, uint32_t value) {
+        if (status == 0 && value != data)
+          fail("configuration register " + hex(address) + " reads " + hex(value) + " after a write of " + hex(data));
+      });
+    if (final_write)
+      host_->read(0x0000, [then](int, uint32_t) { then(); });
+  }
+  if (writes.empty()) then();
+}
+
+void Testbench::start_traffic() {
+  traffic_start_ = now_;
+  notes_.push_back("traffic started at " + std::to_string(now_ / kMicrosecond) + " us");
+  for (auto& phy : phys_) phy->start_traffic();
+  build_events();
+  traffic_end_ = traffic_start_ + microseconds(definition.traffic_us);
+  schedule(traffic_end_, [this](Time) {
+    for (auto& phy : phys_) phy->stop_traffic();
+    drain_check();
+  });
+}
+
+void Testbench::drain_check() {
+  bool timed_out = now_ > traffic_end_ + microseconds(definition.drain_us);
+  bool phys_idle = std::all_of(phys_.begin(), phys_.end(), [](const auto& phy) { return phy->idle(); });
+  Time last_cell = 0;
+  for (const auto& cells : link_cells_)
+    if (!cells.empty()) last_cell = std::max(last_cell, cells.back().first);
+  bool quiet = now_ > last_cell + 30 * kMicrosecond && now_ > traffic_end_ + 30 * kMicrosecond;
+  if (timed_out || (phys_idle && quiet && reconfigurations_ == 0 && host_->idle())) {
+    if (timed_out && !quiet) fail("cells still arrive at the end of the drain, so the counters are read in motion");
+    read_statistics();
+    return;
+  }
+  schedule(now_ + 10 * kMicrosecond, [this](Time) { drain_check(); });
+}
+
+bool Testbench::unresolved_frames() const {
+  for (const auto& frame : frames_)
+    if (frame->good && !frame->delivered && !frame_excused(*frame)) {
+      if (definition.expect.lane_failure && frame->fabric_port == definition.expect.lane_failure_link)
+        continue;
+      return true;
+    }
+  return false;
+}
+
+void Testbench::read_statistics() {
+  notes_.push_back("statistics read from " + std::to_string(now_ / kMicrosecond) + " us");
+  std::vector<uint32_t> addresses = {0x0014, 0x0018, 0x001C};
+  for (int i = 0; i < kPorts; ++i)
+    for (int offset = 0; offset < 20; offset += 4) addresses.push_back(frames_register(i, offset));
+  for (int p = 0; p < kPorts; ++p)
+    for (int offset = 0; offset < 16; offset += 4) addresses.push_back(cells_register(p, offset));
+  for (const auto& expected : definition.expect.registers) addresses.push_back(expected.first);
+  for (size_t i = 0; i < addresses.size(); ++i) {
+    uint32_t address = addresses[i];
+    bool final_read = i + 1 == addresses.size();
+    host_->read(uint16_t(address), [this, address, final_read](int status, uint32_t data) {
+      if (status != 0) fail("statistics read of " + hex(address) + " answered with status " + std::to_string(status));
+      registers_[address] = data;
+      if (final_read) {
+        evaluate();
+        finished_ = true;
+      }
+    });
+  }
+}
+
+// case events
+
+void Testbench::domain_reset(uint32_t bits, Time hold) {
+  Time start = now_;
+  host_->write(kDomainReset, bits, [this, bits](int status, uint32_t) {
+    if (status != 0) fail("DOMAIN_RESET write " + hex(bits) + " answered with status " + std::to_string(status));
+  });
+  if (bits == 1u << 13) {
+    // the USB reset clears itself, so the next request is the first after it
+    host_->read(kDomainStatus, [this](int status, uint32_t) {
+      if (status != 0) fail("first request after the USB reset answered with status " + std::to_string(status));
+    });
+    excuses_.push_back({{start, start + 5 * kMicrosecond}, -1, -1, false, false});
+    return;
+  }
+
+  Time release = start + hold;
+  if (bits & 1) core_reset_seen_ = true;
+  if (bits & 0xC0) word_reset_seen_ = true;
+  for (int i = 0; i < kPorts; ++i)
+    if (bits >> (2 + i) & 1) rx_reset_seen_[i] = true;
+
+  schedule(release, [this, bits](Time) {
+    host_->write(kDomainReset, 0, [this](int status, uint32_t) {
+      if (status != 0) fail("DOMAIN_RESET release answered with status " + std::to_string(status));
+    });
+    if (bits & 1) {
+      ++reconfigurations_;
+      // back-to-back with the release, so it can land on the first cycle after it
+      auto attempts = std::make_shared<int>(0);
+      auto probe = std::make_shared<std::function<void()>>();
+      *probe = [this, attempts, probe] {
+        host_->read(0x0004, [this, attempts, probe](int status, uint32_t data) {
+          ++*attempts;
+          if (status == 0 && data != 0) fail("SCRATCH reads " + hex(data) + " after a core reset");
+          if (status == 0) {
+            poll_initialized([this] {
+              configure(
+                  [this] {
+                    --reconfigurations_;
+                    notes_.push_back("configured again at " + std::to_string(now_ / kMicrosecond) + " us");
+                  },
+                  false);
+            });
+          } else if (*attempts < 64) {
+            (*probe)();
+          } else {
+            fail("core registers still answer with an error 64 requests after the core reset");
+          }
+        });
+      };
+      (*probe)();
+    } else {
+      host_->read(kDomainStatus, [this](int status, uint32_t) {
+        if (status != 0) fail("DOMAIN_STATUS read after a reset answered with status " + std::to_string(status));
+      });
+    }
+  });
+
+  Time end = release + 10 * kMicrosecond;
+  if (std::getenv("TB_DEBUG"))
+    std::printf("  domain reset %s from %.3f to %.3f us\n", hex(bits).c_str(), double(start) / kMicrosecond,
+                double(release) / kMicrosecond);
+  if (bits & 1) {
+    excuses_.push_back({{start, end}, -1, -1, true, true});
+  }
+  for (int i = 0; i < kPorts; ++i)
+    if (bits >> (2 + i) & 1) excuses_.push_back({{start - kMicrosecond, end}, i, -1, false, false});
+  for (int side = 0; side < 2; ++side)
+    if (bits >> (6 + side) & 1)
+      for (int link = 2 * side; link < 2 * side + 2; ++link)
+        excuses_.push_back({{start, end}, -1, link, true, true});
+}
+
+void Testbench::build_events() {
+  for (const std::vector<std::string>& words : definition.events) {
+    double at_us = std::stod(words[1]);
+    const std::string& type = words[2];
+    std::vector<double> args;
+    for (size_t i = 3; i < words.size(); ++i) args.push_back(std::stod(words[i], nullptr));
+    Time at = traffic_start_ + microseconds(at_us);
+    auto need = [&](size_t count) {
+      if (args.size() >= count) return true;
+      fail("event " + type + " needs " + std::to_string(count) + " arguments");
+      return false;
+    };
+
+    if (type == "rxc_stop" && need(2)) {
+      int port = int(args[0]);
+      Time until = at + microseconds(args[1]);
+      schedule(at, [this, port](Time now) { phys_[port]->unplug(now); });
+      schedule(until, [this, port](Time now) { phys_[port]->plug(now); });
+      rx_reset_seen_[port] = true;
+      excuses_.push_back({{at - kMicrosecond, until + 10 * kMicrosecond}, port, -1, false, false});
+    } else if (type == "credit_clock_stop" && need(2)) {
+      int link = int(args[0]);
+      Time until = at + microseconds(args[1]);
+      schedule(at, [this, link](Time) {
+        senders_[link]->stop_clock();
+        top->link_credit_clk &= ~(1u << link);
+      });
+      schedule(until, [this, link](Time now) { senders_[link]->start_clock(now); });
+      halts_[link].push_back({at, until});
+    } else if (type == "domain_reset" && need(2)) {
+      uint32_t bits = uint32_t(args[0]);
+      Time hold = microseconds(args[1]);
+      schedule(at, [this, bits, hold](Time) { domain_reset(bits, hold); });
+    } else if (type == "ecc_inject" && need(1)) {
+      uint32_t kind = uint32_t(args[0]);
+      schedule(at, [this, kind](Time) {
+        host_->write(0x0010, kind, [this](int status, uint32_t) {
+          if (status != 0) fail("ECC_INJECT write answered with status " + std::to_string(status));
+        });
+      });
+    } else if (type == "free_stall" && need(2)) {
+      int link = int(args[0]);
+      schedule(at, [this, link](Time) { senders_[link]->stall_freeing(true); });
+      schedule(at + microseconds(args[1]), [this, link](Time) { senders_[link]->stall_freeing(false); });
+    } else if (type == "credit_corrupt" && need(2)) {
+      int link = int(args[0]);
+      schedule(at, [this, link](Time) { senders_[link]->corrupt_messages(true); });
+      schedule(at + microseconds(args[1]), [this, link](Time) { senders_[link]->corrupt_messages(false); });
+    } else if (type == "far_end_restart" && need(1)) {
+      int link = int(args[0]);
+      schedule(at, [this, link](Time) { senders_[link]->restart(); });
+    } else {
+      fail("unknown or incomplete event '" + type + "'");
+    }
+  }
+}
+
+// end-to-end scoreboard
+
+void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
+  uint64_t header = 0;
+  for (int i = 0; i < 8; ++i) header |= uint64_t(cell[i]) << (8 * i);
+  int dest = header & 0x7F;
+  int class_id = header >> 7 & 7;
+  int ingress = header >> 10 & 3;
+  bool first = header >> 12 & 1;
+  bool last = header >> 13 & 1;
+  int count = int(header >> 14 & 0x3F) + 1;
+  bool error = header >> 20 & 1;
+  int fabric_port = header >> 22 & 3;
+
+  if ((header >> 21 & 1) || (header >> 40 & 0xFFFF))
+    fail("link " + std::to_string(link) + " header " + hex(header) + " has reserved bits set");
+  if (fabric_port != link)
+    fail("link " + std::to_string(link) + " carries a cell for fabric port " + std::to_string(fabric_port));
+  CreditSender::Outcome outcome = senders_[link]->receive(cell, now);
+  if (outcome == CreditSender::Outcome::kStale) {
+    fail("link " + std::to_string(link) + " sent stale sequence number " +
+         std::to_string(header >> 24 & 0xFFFF) + " at " + std::to_string(now / kNanosecond) + " ns");
+    return;
+  }
+
+  // lost cells can belong to any queue, so every frame in assembly is suspect
+  if (outcome == CreditSender::Outcome::kAfterGap) {
+    for (auto& entry : partial_[link]) entry.second.damaged = true;
+    fragment(link, now, "sequence gap");
+  }
+  link_cells_[link].push_back({now, count});
+  if (error) ++error_cells_seen_;
+
+  int queue = class_id * 128 + dest;
+  Reassembly& frame = partial_[link][queue];
+  if (first) {
+    if (frame.cells > 0) fragment(link, now, "frame without its last cell");
+    frame = Reassembly();
+    frame.ingress = ingress;
+  } else if (frame.cells == 0) {
+    fragment(link, now, "cell without the first cell of its frame");
+    return;
+  } else if (frame.ingress != ingress) {
+    fail("link " + std::to_string(link) + " queue " + std::to_string(queue) +
+         " interleaves frames of two ingress ports");
+  }
+  if (!last && count != 64) fail("link " + std::to_string(link) + " sent a middle cell of " + std::to_string(count) + " bytes");
+  if (error) frame.error_offsets.push_back(int(frame.bytes.size()));
+  frame.bytes.insert(frame.bytes.end(), cell + 8, cell + 8 + count);
+  ++frame.cells;
+  if (last) complete_frame(link, queue, now);
+}
+
+void Testbench::fragment(int link, Time now, const std::string& what) {
+  if (!link_fault_excused(link, now))
+    fail("link " + std::to_string(link) + ": " + what + " at " + std::to_string(now / kNanosecond) + " ns");
+}
+
+void Testbench::complete_frame(int link, int queue, Time now) {
+  Reassembly received = std::move(partial_[link][queue]);
+  partial_[link].erase(queue);
+  if (received.damaged) {
+    fragment(link, now, "frame with lost cells");
+    return;
+  }
+  std::string where = "link " + std::to_string(link) + " queue " + std::to_string(queue);
+
+  size_t offset = id_offset(received.bytes);
+  uint64_t id = 0;
+  if (received.bytes.size() >= offset + 8)
+    for (int i = 0; i < 8; ++i) id |= uint64_t(received.bytes[offset + i]) << (8 * i);
+  auto found = frame_by_id_.find(id);
+  if (found == frame_by_id_.end()) {
+    fragment(link, now, "frame of " + std::to_string(received.bytes.size()) + " bytes that no PHY sent");
+    return;
+  }
+  Frame& frame = *found->second;
+  where += " frame " + std::to_string(id) + " from ingress " + std::to_string(frame.ingress);
+  if (frame.delivered) {
+    fail(where + " delivered twice");
+    return;
+  }
+  if (!frame.good) {
+    fail(where + " was bad or cut at the PHY and must have been dropped");
+    return;
+  }
+  if (received.ingress != frame.ingress) fail(where + " carries ingress port " + std::to_string(received.ingress));
+  if (queue != frame.class_id * 128 + frame.dest || link != frame.fabric_port)
+    fail(where + " expected in queue " + std::to_string(frame.class_id * 128 + frame.dest) + " of link " +
+         std::to_string(frame.fabric_port));
+
+  std::vector<uint8_t> expected = frame.bytes;
+  for (int error_offset : received.error_offsets)
+    if (size_t(error_offset) < expected.size()) expected[size_t(error_offset)] ^= 0x03;
+  if (received.bytes != expected) {
+    size_t length = std::min(received.bytes.size(), expected.size());
+    size_t index = 0;
+    while (index < length && received.bytes[index] == expected[index]) ++index;
+    fail(where + " payload differs at byte " + std::to_string(index) + " (" +
+         std::to_string(received.bytes.size()) + " bytes received, " + std::to_string(expected.size()) + " sent)");
+    if (std::getenv("TB_DEBUG"))
+      for (size_t i = index; i < length; ++i)
+        if (received.bytes[i] != expected[i])
+          std::printf("  byte %zu received %02x sent %02x\n", i, received.bytes[i], expected[i]);
+  }
+  if (!received.error_offsets.empty()) frame.ecc_marked = true;
+
+  auto stream = std::make_pair(frame.ingress, link * 1024 + queue);
+  uint64_t& previous = last_delivered_[stream];
+  if (id < previous) fail(where + " arrived after frame " + std::to_string(previous) + " of the same queue");
+  previous = std::max(previous, id);
+  frame.delivered = true;
+  frame.delivered_at = now;
+}
+
+bool Testbench::frame_excused(const Frame& frame) const {
+  for (const Excuse& excuse : excuses_) {
+    if (excuse.ingress >= 0 && excuse.ingress != frame.ingress) continue;
+    if (excuse.link >= 0 && excuse.link != frame.fabric_port) continue;
+    if (excuse.in_flight ? frame.start < excuse.window.end
+                         : frame.start < excuse.window.end && frame.end > excuse.window.start)
+      if (!excuse.in_flight || !frame.delivered || frame.delivered_at > excuse.window.start) return true;
+  }
+  return false;
+}
+
+bool Testbench::link_fault_excused(int link, Time at) const {
+  if (definition.expect.lane_failure && definition.expect.lane_failure_link == link) return true;
+  for (const Excuse& excuse : excuses_)
+    if (excuse.link_faults && (excuse.link < 0 || excuse.link == link) && at >= excuse.window.start &&
+        at <= excuse.window.end)
+      return true;
+  return false;
+}
+
+// verdict
+
+void Testbench::evaluate() {
+  const Expectations& expect = definition.expect;
+
+  // lockstep
+#ifdef NETLIST
+  notes_.push_back("lockstep not run, because the netlist has no shaper_core boundary");
+#else
+  if (!lockstep->seen()) fail("the core probe never sampled shaper_core");
+  if (lockstep->failed()) {
+    fail(lockstep->first_mismatch());
+    std::string fields;
+    for (const auto& entry : lockstep->differences)
+      fields += " " + entry.first + " (" + std::to_string(entry.second.second) + " cycles from " +
+                std::to_string(entry.second.first) + ")";
+    notes_.push_back("fields that differ from the model, later ones possibly as a consequence:" + fields);
+  }
+#endif
+
+  // link receivers
+  for (int link = 0; link < kPorts; ++link) {
+    const LinkErrors& errors = receivers_[link]->errors();
+    bool expected_failure = expect.lane_failure && expect.lane_failure_link == link;
+    if (expected_failure) {
+      if (errors.total() == 0)
+        fail("link " + std::to_string(link) + " decoded without errors beyond the receiver's deskew range");
+      continue;
+    }
+    uint64_t unexcused = 0;
+    for (Time at : receivers_[link]->error_times)
+      if (!link_fault_excused(link, at)) ++unexcused;
+    if (unexcused)
+      fail("link " + std::to_string(link) + " receiver: " + std::to_string(errors.code) + " code, " +
+           std::to_string(errors.disparity) + " disparity, " + std::to_string(errors.framing) + " framing, " +
+           std::to_string(errors.crc) + " header check errors (" + std::to_string(unexcused) + " outside resets)");
+    if (receivers_[link]->cells() == 0 && std::any_of(frames_.begin(), frames_.end(), [link](const auto& frame) {
+          return frame->good && frame->fabric_port == link;
+        }))
+      fail("link " + std::to_string(link) + " delivered no cell");
+  }
+
+  // frames
+  uint64_t missing[kPorts] = {};
+  uint64_t bad_sent[kPorts] = {};
+  uint64_t delivered[kPorts] = {};
+  uint64_t excused = 0;
+  for (const auto& frame : frames_) {
+    if (!frame->good) {
+      if (frame->sent_whole) ++bad_sent[frame->ingress];
+      continue;
+    }
+    if (expect.lane_failure && frame->fabric_port == expect.lane_failure_link) continue;
+    if (frame->delivered) {
+      ++delivered[frame->ingress];
+    } else if (frame_excused(*frame)) {
+      ++excused;
+    } else {
+      ++missing[frame->ingress];
+      if (std::getenv("TB_DEBUG"))
+        std::printf("  missing frame %llu from ingress %d to port %d, %zu bytes, sent %.3f to %.3f us\n",
+                    (unsigned long long)frame->id, frame->ingress, frame->fabric_port, frame->bytes.size(),
+                    double(frame->start) / kMicrosecond, double(frame->end) / kMicrosecond);
+    }
+  }
+  for (int i = 0; i < kPorts; ++i) {
+    uint32_t counted = reg(frames_register(i, 8)) + reg(frames_register(i, 12)) + reg(frames_register(i, 16));
+    // counters restart at a core reset, which also excuses every frame in flight then
+    if (missing[i] && (!expect.counted_drops || missing[i] > counted))
+      fail("ingress " + std::to_string(i) + ": " + std::to_string(missing[i]) +
+           " good frames never delivered (" + std::to_string(counted) + " counted as dropped)");
+    if (core_reset_seen_) continue;
+    uint32_t errors = reg(frames_register(i, 4));
+    if (rx_reset_seen_[i] ? errors > bad_sent[i] : errors != bad_sent[i])
+      fail("FRAMES_ERROR[" + std::to_string(i) + "] reads " + std::to_string(errors) + ", " +
+           std::to_string(bad_sent[i]) + " bad frames were sent");
+    uint32_t committed = reg(frames_register(i, 0));
+    if (!expect.lane_failure && !word_reset_seen_ && committed != delivered[i])
+      fail("FRAMES_COMMITTED[" + std::to_string(i) + "] reads " + std::to_string(committed) + ", " +
+           std::to_string(delivered[i]) + " frames were delivered");
+  }
+  if (!core_reset_seen_ && !word_reset_seen_) {
+    for (int p = 0; p < kPorts; ++p) {
+      if (expect.lane_failure && expect.lane_failure_link == p) continue;
+      uint64_t sent = reg(cells_register(p, 0)) - reg(cells_register(p, 4));
+      if (sent != link_cells_[p].size())
+        fail("link " + std::to_string(p) + ": CELLS_PICKED less CELLS_LOST is " + std::to_string(sent) + ", " +
+             std::to_string(link_cells_[p].size()) + " cells arrived");
+    }
+  }
+  if (!expect.lane_failure && !unresolved_frames() && reg(0x001C) != kFreeCellsIdle)
+    fail("FREE_CELLS reads " + std::to_string(reg(0x001C)) + " after the drain, not " +
+         std::to_string(kFreeCellsIdle));
+  if (int(reg(0x0018)) != expect.ecc_double || error_cells_seen_ != expect.ecc_double)
+    fail("ECC_UNCORRECTABLE reads " + std::to_string(reg(0x0018)) + " and " + std::to_string(error_cells_seen_) +
+         " cells carried the error flag, " + std::to_string(expect.ecc_double) + " expected");
+  for (const auto& expected : expect.registers)
+    if (reg(expected.first) != expected.second)
+      fail("register " + hex(expected.first) + " reads " + hex(reg(expected.first)) + ", expected " +
+           hex(expected.second));
+
+  // halts and resumption
+  for (int p = 0; p < kPorts; ++p) {
+    for (const Window& halt : halts_[p]) {
+      uint64_t late = 0;
+      Time first_after = kNever;
+      for (const auto& cell : link_cells_[p]) {
+        if (cell.first > halt.start + 2 * kMicrosecond && cell.first < halt.end) ++late;
+        if (cell.first >= halt.end) first_after = std::min(first_after, cell.first);
+      }
+      if (late) fail("link " + std::to_string(p) + " sent " + std::to_string(late) + " cells more than 2 us into its halt");
+      bool backlog = std::any_of(frames_.begin(), frames_.end(), [&](const auto& frame) {
+        return frame->good && frame->fabric_port == p && frame->start < halt.end &&
+               (!frame->delivered || frame->delivered_at >= halt.end);
+      });
+      if (backlog && (first_after == kNever || first_after > halt.end + 10 * kMicrosecond))
+        fail("link " + std::to_string(p) + " did not resume within 10 us of its credit clock returning");
+    }
+  }
+
+  // rates
+  for (const Expectations::Rate& rate : expect.rates) {
+    Time start = traffic_start_ + microseconds(rate.start_us);
+    Time end = traffic_start_ + microseconds(rate.end_us);
+    double seconds = double(end - start) / 1e15;
+    if (rate.link_rate) {
+      uint64_t cells = 0;
+      for (const auto& cell : link_cells_[rate.port])
+        if (cell.first >= start && cell.first < end) ++cells;
+      double ratio = cells / (seconds * kLinkCellRate);
+      char text[160];
+      std::snprintf(text, sizeof text, "link %d carried %.4f of its cell rate", rate.port, ratio);
+      notes_.push_back(text);
+      if (ratio < rate.minimum) fail(text);
+      continue;
+    }
+    // a port that keeps its offered rate keeps its latency, so the shortfall over the
+    // window is the growth of the latency from its first frames to its last
+    std::vector<const Frame*> window;
+    for (const auto& frame : frames_)
+      if (frame->good && frame->fabric_port == rate.port && frame->start >= start && frame->start < end)
+        window.push_back(frame.get());
+    size_t fifth = window.size() / 5;
+    if (fifth < 3) {
+      fail("too few frames for fabric port " + std::to_string(rate.port) + " in the rate window");
+      continue;
+    }
+    auto median_latency = [](std::vector<const Frame*>::const_iterator begin,
+                             std::vector<const Frame*>::const_iterator stop, bool& complete) {
+      std::vector<double> latencies;
+      for (auto frame = begin; frame != stop; ++frame) {
+        if (!(*frame)->delivered) complete = false;
+        else latencies.push_back(double((*frame)->delivered_at - (*frame)->end));
+      }
+      if (latencies.empty()) return 0.0;
+      std::nth_element(latencies.begin(), latencies.begin() + latencies.size() / 2, latencies.end());
+      return latencies[latencies.size() / 2];
+    };
+    bool complete = true;
+    double early = median_latency(window.begin(), window.begin() + fifth, complete);
+    double late = median_latency(window.end() - fifth, window.end(), complete);
+    double ratio = 1.0 - (late - early) / double(end - start);
+    char text[200];
+    std::snprintf(text, sizeof text, "fabric port %d kept %.4f of its offered rate (latency %.2f us, then %.2f us)",
+                  rate.port, ratio, early / kMicrosecond, late / kMicrosecond);
+    notes_.push_back(text);
+    if (!complete || ratio < rate.minimum) fail(text);
+  }
+
+  uint64_t delivered_total = delivered[0] + delivered[1] + delivered[2] + delivered[3];
+  char summary[240];
+  std::snprintf(summary, sizeof summary,
+                "%zu frames sent, %llu good frames delivered, %llu excused by resets or unplugs, "
+                "%llu core cycles compared in lockstep",
+                frames_.size(), (unsigned long long)delivered_total, (unsigned long long)excused,
+                (unsigned long long)lockstep->compared());
+  notes_.push_back(summary);
+  uint64_t gaps = 0;
+  for (const auto& sender : senders_) gaps += sender->gap_cells;
+  if (gaps) notes_.push_back("the far ends counted " + std::to_string(gaps) + " cells lost in sequence gaps");
+  if (host_->purged)
+    notes_.push_back("the USB host purged " + std::to_string(host_->purged) + " bytes before its first request");
+  if (!lockstep->first_access_after_reset.empty()) {
+    std::string cycles;
+    for (int64_t cycle : lockstep->first_access_after_reset) cycles += " " + std::to_string(cycle);
+    notes_.push_back("first register request after each core reset in cycle" + cycles);
+  }
+}
+
+int Testbench::run(double timeout_us) {
+  VerilatedContext* context = top->contextp();
+  top->usb_rxf_n = 1;
+  top->usb_txe_n = 0;
+  QuarterClock reference;
+  reference.configure(25e6, 0, 0);
+  Time deadline = microseconds(timeout_us);
+  schedule(10 * kMicrosecond, [this](Time now) { poll_ready(now); });
+
+  while (!finished_) {
+    Time next = reference.next_time();
+    for (auto& phy : phys_) next = std::min(next, phy->next_time());
+    for (auto& sender : senders_) next = std::min(next, sender->next_time());
+    next = std::min(next, host_->next_time());
+    if (!events_.empty()) next = std::min(next, events_.begin()->first);
+    if (top->eventsPending()) next = std::min(next, Time(top->nextTimeSlot()));
+    if (next > deadline) {
+      fail("the case did not finish within " + std::to_string(int(timeout_us)) + " us");
+      break;
+    }
+    now_ = next;
+    context->time(now_);
+
+    if (reference.next_time() == now_) {
+      if (reference.phase() == 0) top->ref_clk = 1;
+      if (reference.phase() == 2) top->ref_clk = 0;
+      reference.advance();
+    }
+    for (auto& phy : phys_)
+      if (phy->next_time() == now_) phy->fire(now_);
+    for (auto& sender : senders_)
+      if (sender->next_time() == now_) sender->fire(now_);
+    if (host_->next_time() == now_) host_->fire(now_);
+    while (!events_.empty() && events_.begin()->first <= now_) {
+      auto action = std::move(events_.begin()->second);
+      events_.erase(events_.begin());
+      action(now_);
+    }
+
+    top->eval();
+
+    unsigned clocks = top->link_clk;
+    if (clocks != last_link_clk_) {
+      for (int link = 0; link < kPorts; ++link)
+        if ((clocks ^ last_link_clk_) >> link & 1) receivers_[link]->on_edge(now_, top->link_lane >> (4 * link) & 0xF);
+      last_link_clk_ = clocks;
+    }
+  }
+
+  for (const std::string& note : notes_) std::printf("  note: %s\n", note.c_str());
+  for (const std::string& failure : failures_) std::printf("  FAIL: %s\n", failure.c_str());
+  std::printf("  simulated %.1f us\n", double(now_) / double(kMicrosecond));
+  return failures_.empty() ? 0 : 1;
+}
+
+}  // namespace tb

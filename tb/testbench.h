@@ -1,0 +1,406 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "line_code.h"
+
+class Vtb_top;
+
+namespace tb {
+
+// simulation time in femtoseconds
+using Time = uint64_t;
+constexpr Time kPicosecond = 1000;
+constexpr Time kNanosecond = 1000 * kPicosecond;
+constexpr Time kMicrosecond = 1000 * kNanosecond;
+constexpr Time kNever = ~Time(0);
+
+constexpr int kPorts = 4;
+constexpr int kLanes = 4;
+constexpr double kLinkCellRate = 600e6 / 10 / 19;
+
+class Testbench;
+
+struct Window {
+  Time start = 0;
+  Time end = 0;
+};
+
+// a frame as sent by a PHY, with what the design must do with it
+struct Frame {
+  uint64_t id = 0;
+  int ingress = 0;
+  std::vector<uint8_t> bytes;
+  bool good = true;
+  bool fcs_bad = false;
+  int class_id = 0;
+  int dest = 0;
+  int fabric_port = 0;
+  Time start = 0;
+  Time end = 0;
+  bool sent_whole = true;
+  bool delivered = false;
+  Time delivered_at = 0;
+  bool ecc_marked = false;
+};
+
+struct TrafficProfile {
+  bool enabled = false;
+  int min_size = 64;
+  int max_size = 64;
+  std::vector<int> sizes;
+  double load = 1.0;
+  int fcs_error_every = 0;
+  int rx_error_every = 0;
+  int runt_every = 0;
+  int oversize_every = 0;
+  bool tagged = true;
+  int pcp_first = 0;
+  int pcp_count = 8;
+  std::vector<int> dests;
+};
+
+// clock with four evenly spaced events per cycle: rise, quarter, fall, three quarters
+class QuarterClock {
+ public:
+  void configure(double frequency, double ppm, Time phase);
+  Time next_time() const { return running_ ? next_ : kNever; }
+  int phase() const { return int(count_ % 4); }
+  void advance();
+  void stop() { running_ = false; }
+  void restart(Time at);
+  bool running() const { return running_; }
+
+ private:
+  double quarter_ = 0;
+  Time origin_ = 0;
+  uint64_t count_ = 0;
+  Time next_ = 0;
+  bool running_ = false;
+};
+
+class RgmiiPhy {
+ public:
+  RgmiiPhy(Testbench& bench, int port, double ppm);
+  Time next_time() const { return clock_.next_time(); }
+  void fire(Time now);
+  void set_profile(const TrafficProfile& profile) { profile_ = profile; }
+  void start_traffic() { traffic_ = profile_.enabled; }
+  void stop_traffic() { traffic_ = false; }
+  void unplug(Time now);
+  void plug(Time now);
+  bool idle() const { return frame_ == nullptr; }
+
+ private:
+  void next_byte(Time now);
+  void begin_frame(Time now);
+
+  Testbench& bench_;
+  int port_;
+  QuarterClock clock_;
+  TrafficProfile profile_;
+  bool traffic_ = false;
+  std::mt19937_64 random_;
+  uint64_t frame_count_ = 0;
+  Frame* frame_ = nullptr;
+  std::vector<uint8_t> wire_;
+  size_t position_ = 0;
+  int gap_left_ = 12;
+  bool dv_ = false;
+  bool receive_error_ = false;
+  int error_position_ = -1;
+  uint8_t byte_ = 0;
+};
+
+class CreditSender;
+
+struct LinkErrors {
+  uint64_t code = 0;
+  uint64_t disparity = 0;
+  uint64_t framing = 0;
+  uint64_t crc = 0;
+  uint64_t total() const { return code + disparity + framing + crc; }
+};
+
+struct ReceivedCell {
+  uint8_t bytes[72];
+  Time time = 0;
+};
+
+class LinkReceiver {
+ public:
+  LinkReceiver(Testbench& bench, int link);
+  void set_skew(const std::array<double, kLanes>& picoseconds) { skew_ = picoseconds; }
+  void on_edge(Time now, unsigned lanes);
+  const LinkErrors& errors() const { return errors_; }
+  uint64_t cells() const { return cells_; }
+  std::vector<Time> error_times;
+
+ private:
+  struct Lane {
+    uint16_t shift = 0;
+    int bit_count = 0;
+    bool aligned = false;
+    Decoder8b10b decoder;
+    bool in_cell = false;
+    bool complete = false;
+    int symbols = 0;
+    uint8_t data[18];
+    std::array<int, 3> history{};
+  };
+
+  void lane_bit(int lane, int bit);
+  void lane_symbol(int lane, uint16_t code);
+  void error(uint64_t& counter);
+  void assemble();
+
+  Testbench& bench_;
+  int link_;
+  std::array<double, kLanes> skew_{};
+  std::array<Lane, kLanes> lanes_;
+  Time last_edge_ = 0;
+  bool have_edge_ = false;
+  unsigned last_lanes_ = 0;
+  uint64_t edges_ = 0;
+  LinkErrors errors_;
+  uint64_t cells_ = 0;
+  uint64_t noise_ = 0x9E3779B97F4A7C15ull;
+};
+
+// far end of one link: cell buffer, counts and the credit lane
+class CreditSender {
+ public:
+  CreditSender(Testbench& bench, int link, double ppm);
+  Time next_time() const;
+  void fire(Time now);
+  enum class Outcome { kAccepted, kAfterGap, kStale };
+  Outcome receive(const uint8_t* header, Time now);
+  void set_depth(int depth) { depth_ = depth; }
+  void set_free_interval(Time interval) { free_interval_ = interval; }
+  void stall_freeing(bool stalled) { freeing_stalled_ = stalled; }
+  void corrupt_messages(bool corrupt) { corrupt_ = corrupt; }
+  void stop_clock() { clock_.stop(); }
+  void start_clock(Time now) { clock_.restart(now); }
+  void restart();
+  int held() const { return held_; }
+  uint64_t stale = 0;
+  uint64_t gap_cells = 0;
+  uint16_t received() const { return received_; }
+  uint16_t freed() const { return freed_; }
+
+ private:
+  void load_message();
+
+  Testbench& bench_;
+  int link_;
+  QuarterClock clock_;
+  Encoder8b10b encoder_;
+  std::vector<int> bits_;
+  size_t bit_position_ = 0;
+  int depth_ = 16;
+  int held_ = 0;
+  uint16_t expected_ = 0;
+  uint16_t received_ = 0;
+  uint16_t freed_ = 0;
+  uint8_t epoch_ = 1;
+  Time free_interval_ = 300 * kNanosecond;
+  Time next_free_ = 0;
+  bool freeing_stalled_ = false;
+  bool corrupt_ = false;
+  bool restarted_ = false;
+};
+
+struct RegisterRequest {
+  bool write = false;
+  uint16_t address = 0;
+  uint32_t data = 0;
+  std::function<void(int status, uint32_t data)> done;
+  Time issued = 0;
+};
+
+class UsbHost {
+ public:
+  UsbHost(Testbench& bench);
+  Time next_time() const;
+  void fire(Time now);
+  void write(uint16_t address, uint32_t data,
+             std::function<void(int, uint32_t)> done = nullptr);
+  void read(uint16_t address, std::function<void(int, uint32_t)> done);
+  bool idle() const { return pending_.empty() && outgoing_.empty(); }
+  uint64_t errors = 0;
+  uint64_t purged = 0;
+
+ private:
+  void issue(RegisterRequest request);
+  void response_byte(uint8_t value, Time now);
+
+  Testbench& bench_;
+  QuarterClock clock_;
+  std::deque<uint8_t> outgoing_;
+  std::deque<RegisterRequest> pending_;
+  std::vector<uint8_t> answer_;
+  bool space_stall_ = false;
+  bool started_ = false;
+  Time front_since_ = 0;
+  uint64_t cycles_ = 0;
+};
+
+// compares every cycle of shaper_core with the bit-exact model
+class Lockstep {
+ public:
+  Lockstep();
+  ~Lockstep();
+  void port(int port, const uint64_t* values);
+  void cycle(const uint64_t* values, Time now);
+  bool failed() const { return failed_; }
+  const std::string& first_mismatch() const { return mismatch_; }
+  uint64_t compared() const { return compared_; }
+  bool seen() const { return seen_; }
+  std::vector<std::pair<Time, uint64_t>> reset_ends;
+  std::vector<int64_t> first_access_after_reset;
+  // first cycle and number of cycles of every field that differed
+  std::map<std::string, std::pair<uint64_t, uint64_t>> differences;
+
+ private:
+  struct State;
+  std::unique_ptr<State> state_;
+  bool failed_ = false;
+  bool seen_ = false;
+  std::string mismatch_;
+  uint64_t compared_ = 0;
+  int extra_reports_ = 0;
+};
+
+struct Expectations {
+  bool lane_failure = false;
+  int lane_failure_link = -1;
+  bool counted_drops = false;
+  bool no_lost_frames = true;
+  struct Rate {
+    int port = 0;
+    double start_us = 0;
+    double end_us = 0;
+    double minimum = 0.99;
+    bool link_rate = false;
+  };
+  std::vector<Rate> rates;
+  std::vector<std::pair<uint16_t, uint32_t>> registers;
+  bool halt_check = false;
+  bool resume_check = false;
+  int ecc_double = 0;
+};
+
+struct CaseDefinition {
+  std::string name;
+  uint64_t seed = 1;
+  double traffic_us = 100;
+  double drain_us = 200;
+  std::array<double, kPorts> phy_ppm{{40, -60, 95, -100}};
+  std::array<double, kPorts> credit_ppm{{-30, 70, 0, 100}};
+  std::array<TrafficProfile, kPorts> traffic;
+  std::array<std::array<double, kLanes>, kPorts> skew{};
+  std::array<int, kPorts> depth{{16, 16, 16, 16}};
+  std::array<double, kPorts> free_rate{{1.2, 1.2, 1.2, 1.2}};
+  std::array<double, kPorts> queue_rate{{0.95, 0.95, 0.95, 0.95}};
+  std::array<double, kPorts> port_rate{{1.1, 1.1, 1.1, 1.1}};
+  std::array<int, kPorts * kPorts> pair_limit{};
+  std::array<int, 128> dest_port{};
+  std::array<int, 8> pcp_class{};
+  std::array<int, kPorts> default_class{};
+  std::array<int, kPorts> default_dest{};
+  std::vector<std::vector<std::string>> events;
+  Expectations expect;
+};
+
+std::string hex(uint64_t value);
+
+bool load_case(const std::string& path, CaseDefinition& definition, std::string& error);
+
+// register writes that configure the design for a case
+std::vector<std::pair<uint16_t, uint32_t>> configuration_writes(const CaseDefinition& definition);
+
+// a period in which frames or link symbols may be lost, and where
+struct Excuse {
+  Window window;
+  int ingress = -1;
+  int link = -1;
+  bool in_flight = false;
+  bool link_faults = false;
+};
+
+class Testbench {
+ public:
+  Testbench(const CaseDefinition& definition, Vtb_top* top);
+  ~Testbench();
+  int run(double timeout_us);
+
+  // used by the components
+  Vtb_top* top;
+  const CaseDefinition& definition;
+  Frame* new_frame(int ingress);
+  void cell_received(int link, const uint8_t* cell, Time now);
+  void fail(const std::string& message);
+  Time now() const { return now_; }
+  std::unique_ptr<Lockstep> lockstep;
+
+ private:
+  void schedule(Time at, std::function<void(Time)> action);
+  void poll_ready(Time started);
+  void poll_initialized(std::function<void()> then);
+  void configure(std::function<void()> then, bool verify);
+  void start_traffic();
+  void build_events();
+  void domain_reset(uint32_t bits, Time hold);
+  void drain_check();
+  void read_statistics();
+  void evaluate();
+  void complete_frame(int link, int queue, Time now);
+  void fragment(int link, Time now, const std::string& what);
+  bool frame_excused(const Frame& frame) const;
+  bool link_fault_excused(int link, Time at) const;
+  bool unresolved_frames() const;
+  uint32_t reg(uint32_t address) const;
+
+  Time now_ = 0;
+  Time traffic_start_ = 0;
+  Time traffic_end_ = kNever;
+  std::vector<std::unique_ptr<RgmiiPhy>> phys_;
+  std::vector<std::unique_ptr<LinkReceiver>> receivers_;
+  std::vector<std::unique_ptr<CreditSender>> senders_;
+  std::unique_ptr<UsbHost> host_;
+  std::multimap<Time, std::function<void(Time)>> events_;
+  std::deque<std::unique_ptr<Frame>> frames_;
+  std::map<uint64_t, Frame*> frame_by_id_;
+  std::vector<Excuse> excuses_;
+  std::vector<Window> halts_[kPorts];
+  struct Reassembly {
+    std::vector<uint8_t> bytes;
+    std::vector<int> error_offsets;
+    int cells = 0;
+    int ingress = -1;
+    bool damaged = false;
+  };
+  std::map<int, Reassembly> partial_[kPorts];
+  std::map<std::pair<int, int>, uint64_t> last_delivered_;
+  std::vector<std::pair<Time, int>> link_cells_[kPorts];
+  std::vector<std::string> failures_;
+  std::vector<std::string> notes_;
+  std::map<uint32_t, uint32_t> registers_;
+  bool finished_ = false;
+  bool core_reset_seen_ = false;
+  int reconfigurations_ = 0;
+  bool word_reset_seen_ = false;
+  bool rx_reset_seen_[kPorts] = {};
+  int error_cells_seen_ = 0;
+  unsigned last_link_clk_ = 0;
+  uint64_t next_frame_id_ = 1;
+};
+
+}  // namespace tb

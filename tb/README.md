@@ -1,0 +1,88 @@
+# Top-level testbench
+
+The testbench runs `fpga_top` in Verilator with behavioural models of the ECP5 primitives and of every device on the board. A C++ harness owns all external clocks and data, so that each PHY, far end and the USB host keeps its own timeline with its own frequency offset. The design's own PLLs, edge clocks and gearboxes run inside the simulation from the 25 MHz reference. Time is kept in femtoseconds, so a 100 ppm offset and a lane delay of a few picoseconds are both exact.
+
+Two scoreboards judge every run. The lockstep scoreboard is bound into `shaper_core` and compares every output of every core cycle with `ShaperModel`. The end-to-end scoreboard follows every frame from its PHY to the far end of its link.
+
+## Building and running
+
+The Makefile writes everything to `BUILD` (default `../build/tb`) and builds the model library from `model/` into `BUILD/model`. The design is verilated once into a library, so a change in the harness only relinks.
+
+| Target | Effect |
+|---|---|
+| `build` | verilates the design with the models and links `tb_sim` and `selftest` |
+| `test-short` | the CI set, about 15 s on 15 cores after a build of about 5 minutes |
+| `test-full` | the CI set and the long runs of the specification's rates |
+| `netlist-smoke` | the smoke case on the Verilog netlist named by `NETLIST` (for example from Yosys `write_verilog`), simulated with the Yosys ECP5 cell models and end to end only |
+
+Each case prints one line, and the last line reads `N passed, M failed`. The target fails if any case fails or cannot run. A case log is kept in `BUILD/logs`. `tb_sim CASE [--seed N] [--timeout-us N]` runs one case. With `TB_LOCKSTEP_ALL` set in the environment, the lockstep scoreboard reports its first 40 mismatching cycles instead of stopping at the first, and `TB_DEBUG` prints every byte that the USB host receives.
+
+## Models
+
+| Model | Behaviour |
+|---|---|
+| `EHXPLLL` | measures the CLKI period and derives each output from the dividers, the feedback path and CPHASE and FPHASE. LOCK rises 64 input cycles after RST falls. |
+| `ECLKSYNCB`, `DCCA` | pass the clock, with STOP or CE taken while the clock is low |
+| `CLKDIVF` | divides by 2 (or 4) on the rising edge, cleared by RST, and slips one cycle on ALIGNWD |
+| `ODDRX2F` | sends the word captured at the previous SCLK rise, D0 first, on both ECLK edges |
+| `ODDRX1F`, `IDDRX1F` | one bit per edge, the rising-edge bit first. IDDRX1F presents both bits of a cycle at the next rising edge. |
+| I/O buffers, `DELAYG`, `DELAYF` | wires, and a delay of 25 ps per tap |
+| RGMII PHY | preamble, SFD, frame and FCS as DDR nibbles centred between RXC edges, gaps of at least 12 bytes, 125 MHz with its own offset. Its clock can be stopped in mid-frame. |
+| Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8 |
+| Far end | the rules of the specification's Credit control section, a buffer of `CREDIT_DEPTH` cells freed at a set rate, and credit messages back to back at 75 MHz with its own offset |
+| USB host | an FT232H-style synchronous FIFO at 60 MHz that sends the register byte protocol, checks every answer and stalls TXE# for 3 of every 97 cycles |
+| SDRAM | 4 banks, CAS latency and burst length from the mode register |
+
+The link receiver needs the lane stable for the bit time less twice its deskew range of 417 ps around its sampling point. A transition inside that window gives a random bit, so a lane that lies more than 417 ps from the forwarded clock fails.
+
+## Checks
+
+| Check | Failure |
+|---|---|
+| Lockstep | the first cycle in which any output of `shaper_core` differs from the model, with the field and both values. Words are compared while their valid bit is set. |
+| Delivery | a good frame that never arrives, arrives twice, arrives out of order within its queue, in the wrong queue or on the wrong link, or with wrong bytes |
+| Drops | a bad frame (FCS error, runt, oversize or cut) that arrives, `FRAMES_ERROR` that differs from the bad frames sent, or a good frame lost outside a reset or an unplug window and not counted as dropped |
+| Counters | `FRAMES_COMMITTED` against the frames delivered, `CELLS_PICKED` less `CELLS_LOST` against the cells received, and `FREE_CELLS` of 2,044 after the drain |
+| Link | any code, disparity, framing or header check error, a stale sequence number or a sequence gap outside a reset window |
+| Far end | more cells held than its depth |
+| ECC | `ECC_UNCORRECTABLE` and the cells with the error flag against the double errors injected. The flag is expected on the cell whose payload bits 0 and 1 were flipped. |
+| Halt | a cell that starts more than 2 us into a halt, or a port with waiting cells that sends nothing within 10 us of its credit clock returning |
+| Rate | a port whose latency grows by more than 1% of the window while another port is halted, or a link below 99% of its cell rate |
+
+Frames that are in flight when a core or word clock reset starts, and frames that overlap a receive reset or an unplug (up to 10 us after the clock returns), may be lost. Statistics are not compared in a case with a core reset, because the reset clears them.
+
+## Cases
+
+A case file in `tests/cases/tb` holds one setting per line, and `#` starts a comment. Times of events are in microseconds from the start of traffic.
+
+| Line | Meaning |
+|---|---|
+| `name`, `seed`, `traffic_us`, `drain_us` | name, random seed, traffic time and the longest wait for the last frames |
+| `phy <i> ...` | enables PHY `i` with `sizes <n>...` or `range <min> <max>`, `load <fraction>`, `pcp <first> <count>`, `dests <d>...`, `untagged`, `fcs_error_every <n>`, `rx_error_every <n>`, `runt_every <n>`, `oversize_every <n>` |
+| `phy_ppm`, `credit_ppm <i> <ppm>` | clock offsets, by default 40, -60, 95, -100 and -30, 70, 0, 100 |
+| `default <i> <class> <dest>`, `pcp_class`, `dest_port`, `pair_limit <i> <f> <cells>` | classification and admission |
+| `depth`, `free_rate`, `queue_rate <p> <value>` | far-end depth, freeing rate and queue rate, both as fractions of the link's cell rate |
+| `skew <link> <ps> <ps> <ps> <ps>` | delay of each lane against the forwarded clock |
+| `event <us> rxc_stop <i> <us>` | PHY `i` unplugged for a time |
+| `event <us> credit_clock_stop <p> <us>` | credit clock `p` stopped for a time |
+| `event <us> domain_reset <bits> <us>` | `DOMAIN_RESET` bits set for a time, then a register request at once |
+| `event <us> ecc_inject <type>`, `far_end_restart <p>`, `free_stall <p> <us>`, `credit_corrupt <p> <us>` | error injection and far-end events |
+| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `register <address> <value>`, `ecc_double_cells <n>` |
+
+The configuration is built by the configuration library (`model/config.h`) from the case. Every queue that a PHY can reach gets the case's queue rate with one slot per round, and every class and port bucket the highest supported rate.
+
+| Case | What it shows |
+|---|---|
+| `selftest` | the 8b/10b tables, the CRC-8 and CRC-32 and the interface specification's check values, each with an input that must fail |
+| `mix_short`, `mix_full` | every size from runts to 1,522 bytes on all ports at line rate, tagged and untagged |
+| `fcs_errors` | frames with FCS errors, RX_ER, runts and oversize frames are dropped and counted |
+| `credit_stall` | a far end that stops freeing, and one whose messages fail their check until the stall timeout resynchronizes the port |
+| `ecc_single`, `ecc_double` | one injected single and double error |
+| `reset_core`, `reset_rx`, `reset_word`, `reset_credit`, `reset_misc` | each domain reset alone in mid-traffic, with a request at once after the release |
+| `halt_short`, `halt_full` | fabric port 0 halted for 200 us and 2 ms while the other ports keep their rate |
+| `unplug` | two PHYs unplugged in mid-frame |
+| `credit_clock_restart` | each credit clock stopped and restarted in turn |
+| `far_end_restart` | a new epoch from two far ends |
+| `lane_skew_pass`, `lane_skew_fail` | 320 + 97 ps of lane skew decode, and 320 + 417 ps must not |
+| `full_rate` | one queue at the link rate fed by two ports |
+| `netlist_smoke` | a short mix for the synthesized netlist |
