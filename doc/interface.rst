@@ -184,6 +184,12 @@ array port for each.
 of its ``reg_ack``, with the other request signals steady, and is low in at
 least the cycle after ``reg_ack``.
 
+Every output of ``shaper_core`` is taken from registers, so no output depends
+on an input of the same cycle. ``in_ready`` does not fall with ``in_flush``,
+and ``tx_valid`` does not fall with ``tx_flush``. The crossing FIFO holds
+``in_valid`` and ``tx_ready`` low while it is flushed, and the core takes no
+ingress word and moves no transmit word in a flushed cycle.
+
 Word formats
 ------------
 
@@ -736,7 +742,8 @@ Counters are 32 bits, read-only, wrap, and are cleared by a core reset.
      - cells lost to a transmit FIFO flush
    * - 0x0900 + 32 p + 8
      - ``RESYNCS[p]``
-     - resynchronizations started
+     - resynchronizations started, including the one in cycle 0 after a
+       core reset
    * - 0x0900 + 32 p + 12
      - ``HALTS[p]``
      - halts
@@ -780,10 +787,11 @@ Scheduler ``p`` (core, base ``0x1000 + 0x100 p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Writes to these registers take effect in cycle ``k`` of the scheduler's first
-slot with ``k > t``, and the bus is answered in that cycle. Reads of direct
-registers are answered in cycle ``t + 1``. Until ``PORT_STATUS.initialized``
-is set, every request other than a read of ``PORT_STATUS`` is answered with an
-error in cycle ``t + 1``.
+slot with ``k > t``, and the bus is answered in that cycle. This holds for a
+write to a read-only register as well, which has no effect. Reads of direct
+registers are answered in cycle ``t + 1``, and a read of ``TABLE_COMMAND``
+returns zero. Until ``PORT_STATUS.initialized`` is set, every request other
+than a read of ``PORT_STATUS`` is answered with an error in cycle ``t + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -906,8 +914,8 @@ calendar entry in cycle ``k + 1`` on port B. The bus is answered in the cycle
 after the access, and a read leaves its result in the data registers. A
 command with table 3, a queue index above 1,023, a descriptor write or a
 command value other than 1 and 2 is answered with an error in cycle ``t + 1``
-and has no effect. A write of ``CAL_LENGTH`` outside 2 to 2,048 is answered
-with an error and leaves the length unchanged.
+and has no effect. So is a write of ``CAL_LENGTH`` with a value outside 2 to
+2,048, which leaves the length unchanged.
 
 Requests that meet
 ------------------
@@ -918,12 +926,14 @@ Requests that meet
    * - Case
      - Outcome
    * - Refill and debit on one queue bucket in one slot
-     - Both apply, refills first. The debit never underflows.
+     - Both apply, refills first.
    * - Two refills of one bucket in one slot
      - Both apply in calendar order, each capped.
-   * - Host write and refill or debit on one bucket
-     - The host word is written first and the slot's refills and debit apply
-       to it. The debit is clamped at zero.
+   * - Host write and refill on one queue bucket
+     - The host word is written first and the slot's refills apply to it.
+   * - Host write of a queue bucket and a pick of that queue
+     - Cannot meet, because the queue is not eligible in the slot in which
+       its bucket is written. It can be picked from the next slot.
    * - Host read of a queue bucket while traffic runs
      - Returns the bucket in ``S(m)``, before the slot's refills and debit.
    * - Host write of a class or port bucket register, or of a scheduler

@@ -211,10 +211,12 @@ cell from the cycle after it.
 
 A frame is dropped, and its cells released, when its last word has ``error``
 set, when it would need a 25th cell, when a word with ``first`` arrives before
-its end, when ``in_flush`` is asserted during it, or when the scheduler refuses
-its commit. Released cells are pushed back to the free list one per cycle in
-cycles in which no cell reader frees a cell, segmenter 0 first, and each
-release decrements the pair counter. While its chain is being released, a
+its end, when ``in_flush`` is asserted before its last word is read, or when
+the scheduler refuses its commit. A frame whose last word has been read is
+written and committed as usual, because the flush loses none of its words.
+Released cells are pushed back to the free list one per cycle in cycles in
+which no cell reader frees a cell, segmenter 0 first, and each release
+decrements the pair counter. While its chain is being released, a
 segmenter can read and assemble a new frame but does not commit it until the
 release is done.
 
@@ -261,7 +263,8 @@ bit 7 is the parity of the whole 71-bit codeword. Data 0x0000000000000001 is
 stored with check byte 0x83.
 
 On a read, the syndrome is the recomputed check bits 6:0 XORed with the stored
-ones, and the overall parity is taken over all 72 bits.
+ones, and the overall parity is taken over all 72 bits. The words of a cell
+read from the banks in cycle ``r`` are counted at the end of cycle ``r + 2``.
 
 .. list-table:: SECDED decoding
    :header-rows: 1
@@ -341,9 +344,14 @@ Eligibility and pick
 ~~~~~~~~~~~~~~~~~~~~
 
 Queue ``q`` is eligible in slot ``m`` when ``nonempty[q]`` and ``qtok[q]``
-are set and ``q`` was not picked in slot ``m - 1``. ``qtok[q]`` is set when
-the queue's tokens are at least 64 bytes. The port may pick when all of these
-hold in ``S(m)``:
+are set, ``q`` was not picked in slot ``m - 1``, and no table command writes
+the bucket of ``q`` in slot ``m``. ``qtok[q]`` is set when the queue's tokens
+are at least 64 bytes. The host write rule keeps the debit on the tokens that
+the pick saw. Without it, a write of zero tokens to a queue picked in the same
+slot would be debited below zero. The command is taken before cycle ``k``, so
+the queue is known when the search starts.
+
+The port may pick when all of these hold in ``S(m)``:
 
 * the port is enabled, not halted, not resynchronizing and initialized,
 * its credit is above zero,
@@ -360,8 +368,8 @@ reset.
 
 A pick takes the head cell of the queue. The sent count gives the cell's
 sequence number, and the pick record goes to the cell reader in cycle
-``k + 3``. A disabled port keeps taking commits, so its queues fill up to
-their limits.
+``k + 3``, where it is also counted in ``CELLS_PICKED``. A disabled port
+keeps taking commits, so its queues fill up to their limits.
 
 Pick loop
 ~~~~~~~~~
@@ -455,9 +463,10 @@ Tokens, increments and caps are fixed-point byte counts with 4 fraction bits
 * Debit: ``tokens = tokens - 16 * bytes``, where ``bytes`` is the head cell's
   byte count, clamped at zero.
 
-The pick guarantees at least 64 bytes, so the clamp acts only when a host
-write in the same slot has lowered the tokens. Class and port buckets follow
-the same rules in registers.
+The pick needs at least 64 bytes in ``S(m)``, and a queue whose bucket the
+host writes in the slot is not picked in it. The clamp therefore acts only
+when a refill of the slot cuts the tokens to a cap below 64 bytes. Class and
+port buckets follow the same rules in registers.
 
 .. list-table:: Bucket field ranges
    :header-rows: 1
@@ -589,22 +598,28 @@ so the new pick has two cell times (31.7 cycles) to reach the transmit FIFO.
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
-Resynchronization sets ``S`` from ``R``. It runs after a core reset, after a
-message with a new epoch, after every halt, and when the credit has been zero
-or below with no outstanding cells and ``R`` and ``F`` unchanged for
-``STALL_TIMEOUT`` cycles. It has two steps, with no picks meanwhile. It waits
-until no picked cell is outstanding, and then waits ``RESYNC_WAIT`` cycles and
-for a message received after the wait began. ``S`` then takes the latest
-``R``, and the epoch in use takes that message's epoch.
+Resynchronization sets ``S`` from ``R``. It starts in cycle 0 after a core
+reset and at the end of every halt. While the port is neither halted nor
+resynchronizing, it also starts on a message with a new epoch, and when the
+credit has been zero or below with no outstanding cells and ``R`` and ``F``
+unchanged for ``STALL_TIMEOUT`` cycles. It has two steps, with no picks
+meanwhile. The drain step ends at the end of the first cycle that begins with
+no picked cell outstanding and makes no pick. The wait step then counts
+cycles from zero and ends at the end of the first cycle in which the count has
+reached ``RESYNC_WAIT`` and a valid message arrives. ``S`` takes that
+message's ``R``, and the epoch in use takes its epoch.
 
 Draining first means that every cell picked before the resynchronization has
 been sent or lost before ``R`` is read, so the far end cannot be overfilled by
-cells that the new ``S`` does not count. ``RESYNC_WAIT`` must cover the far
+cells that the new ``S`` does not count. A message that arrived earlier in
+the wait is not used. It may have been begun before the last cell landed, and
+if every later message were lost, ``S`` would fall behind ``R`` and the far
+end would drop the next cell as stale. ``RESYNC_WAIT`` must cover the far
 end's latency from the last symbol of a cell to its counts, two message times
 (0.93 us) and the credit receiver and its crossing. The default of 128 cycles
 (2.56 us) leaves 1.5 us for the far end. A new epoch seen during a
 resynchronization does not restart it, because it ends with the epoch of a
-message received during its wait. A resynchronization when nothing was lost
+message received after its wait. A resynchronization when nothing was lost
 leaves ``S`` unchanged.
 
 A cell lost on a link is recovered by the far end's gap accounting when a
@@ -639,17 +654,22 @@ is reset only at power-on, so that it runs again as soon as its clock returns
 while its domain is still held in reset. Its synchronized copy reaches the
 core as ``credit_tick[p]`` or ``rx_tick[i]``, and changes every 6.4 (RXC) or
 10.7 (credit clock) core cycles. When the copy has not changed for 32 cycles
-(640 ns), the clock is lost. A clock that stops just after a toggle is
-detected 32 cycles after the synchronized toggle, and picks stop at the next
-slot, within 0.8 us of the last clock edge.
+(640 ns), the clock is lost. ``PORT_STATUS`` and ``rx_clock_lost`` show the
+loss from the next cycle, and stop showing it in the cycle after the copy
+changes again. A clock that stops just after a toggle is detected 32 cycles
+after the synchronized toggle, and picks stop at the next slot, within 0.8 us
+of the last clock edge.
 
-A lost credit clock halts the port. It makes no more picks, and its queues,
-outstanding cells and transmit FIFO are kept, so the cells already picked are
-still sent. When the copy changes again and a valid credit message has arrived
-since, the halt ends and a resynchronization follows, so the port resumes
-without losing or reordering cells. The credit domain is not reset by the
-loss. Its receiver discards the cut message by its check and realigns on the
-next K28.5. The other ports are not affected.
+A lost credit clock halts the port at the end of the first cycle in which
+the loss is shown. It makes no more picks, and its queues, outstanding cells
+and transmit FIFO are kept, so the cells already picked are still sent. The
+halt ends at the end of the first cycle in which the loss is no longer shown
+and a valid credit message arrives, and a resynchronization starts in that
+cycle, so the port resumes without losing or reordering cells. A halt
+abandons a resynchronization in progress, and a full one follows the halt.
+The credit domain is not reset by the loss. Its receiver discards the cut
+message by its check and realigns on the next K28.5. The other ports are not
+affected.
 
 A lost RXC sets ``rx_clock_lost[i]``, which holds receive domain ``i`` in
 reset until the clock returns. The ingress FIFO is flushed, and the segmenter

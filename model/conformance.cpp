@@ -40,6 +40,7 @@ constexpr int64_t kCreditLatency = 2;
 constexpr int64_t kCreditTickUnits = 640;
 constexpr int64_t kRxTickUnits = 384;
 constexpr int64_t kDrainMarginCycles = 5000;
+constexpr int64_t kInitCycles = 1024;
 constexpr double kRateTolerance = 0.01;
 
 struct Options {
@@ -471,6 +472,9 @@ void Bench::run() {
 
   config::Settings settings =
       config::compute(config_, options_.wrong_cap ? config::CapRule::burst : config::CapRule::specification);
+
+  // the schedulers refuse requests until their tables are initialized
+  while (cycle_ < kInitCycles) step();
   configure_bus(config::register_writes(config_, settings));
   if (bus_error_) return;
 

@@ -109,7 +109,14 @@ void register_timing() {
   d.request(false, 0x0034, 0, &value, &error);
   expect(error && value == 0, "unlisted address gives an error");
   d.request(true, 0x0000, 1, nullptr, &error);
-  expect(error, "write to a read-only register gives an error");
+  expect(!error && d.read(0x0000) == 0x48514F53, "write to a read-only register is acknowledged and ignored");
+
+  // scheduler requests before the first slot are refused, except a read of PORT_STATUS
+  t = d.model.cycle();
+  answer = d.request(true, 0x1208, 32, nullptr, &error);
+  expect(error && answer == t + 1, "scheduler write before initialization is refused at once");
+  d.request(false, 0x1204, 0, &value, &error);
+  expect(!error && value == 2, "PORT_STATUS reads during initialization");
 
   // scheduler writes are answered at the first slot start after the request
   d.run(2000);
@@ -134,6 +141,12 @@ void register_timing() {
   expect(error, "descriptor write is refused");
   d.request(true, 0x1324, 1, nullptr, &error);
   expect(error, "CAL_LENGTH below 2 is refused");
+  d.request(true, 0x13C0, 1024);
+  t = d.model.cycle();
+  answer = d.request(true, 0x13D0, 1, nullptr, &error);
+  expect(error && answer == t + 1, "bucket command above queue 1,023 is refused at once");
+  d.request(true, 0x1314, 5, nullptr, &error);
+  expect(!error && d.read(0x1314) == 0, "write to SENT_COUNT is acknowledged and ignored");
 }
 
 // one 64-byte frame from ingress 0 to queue 0:0 of port 0
@@ -157,6 +170,7 @@ void send_frame(Driver& d, int class_id, int dest, uint64_t serial) {
 }
 
 void configure_port0(Driver& d) {
+  d.run(1100);
   d.request(true, 0x1028, 1 << 14);
   d.request(true, 0x102C, 4096);
   d.request(true, 0x1040, 1 << 14);

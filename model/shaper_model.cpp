@@ -87,7 +87,6 @@ struct Watchdog {
 
 struct Segmenter {
   bool in_frame = false;
-  bool open = false;
   int frame_words = 0;
   int frame_cells = 0;
   bool classified = false;
@@ -200,11 +199,10 @@ struct Scheduler {
   uint16_t sent = 0;
   uint16_t received = 0;
   uint16_t freed = 0;
-  uint8_t epoch_latest = 0;
   uint8_t epoch_in_use = 0;
-  Sync sync = Sync::drain;
+  Sync sync = Sync::normal;
+  bool startup = true;
   uint32_t wait_count = 0;
-  bool wait_seen = false;
   uint32_t stall_count = 0;
   Watchdog watchdog;
   int outstanding = 0;
@@ -224,6 +222,7 @@ struct Scheduler {
   bool last_pick_valid = false;
   uint16_t last_pick_queue = 0;
   int picks_in_flight = 0;
+  bool pick_applied = false;
   Response response;
   bool trace_pending = false;
   uint64_t trace_cycle = 0;
@@ -332,6 +331,8 @@ struct ShaperModel::State {
   uint32_t ecc_inject = 0;
   uint32_t ecc_corrected = 0;
   uint32_t ecc_uncorrectable = 0;
+  uint32_t corrected_decoded = 0;
+  uint32_t uncorrectable_decoded = 0;
   uint32_t trace_lost = 0;
   bool trace_lost_flag = false;
 
@@ -363,7 +364,7 @@ struct ShaperModel::State {
   void slot_read(int port);
   void slot_finish(int port);
   void apply_descriptors(Scheduler& scheduler);
-  bool decide(Scheduler& scheduler, SlotWork& work) const;
+  bool decide(Scheduler& scheduler, SlotWork& work, int excluded) const;
   void refill_register(Scheduler& scheduler, int entry);
   void refill_queue(Scheduler& scheduler, int entry);
   void update_tokens_bit(Scheduler& scheduler, int queue);
@@ -413,6 +414,10 @@ CycleOutputs ShaperModel::State::outputs() const {
 void ShaperModel::State::advance(const CycleInputs& inputs) {
   std::array<bool, kPorts> reader_frees{};
   std::array<bool, kPorts> releasing{};
+  uint32_t corrected_late = corrected_decoded;
+  uint32_t uncorrectable_late = uncorrectable_decoded;
+  corrected_decoded = 0;
+  uncorrectable_decoded = 0;
   for (int p = 0; p < kPorts; ++p) reader_frees[p] = readers[p].reading;
   for (int i = 0; i < kPorts; ++i) releasing[i] = !segmenters[i].release.empty();
 
@@ -454,6 +459,10 @@ void ShaperModel::State::advance(const CycleInputs& inputs) {
   }
   if (bus.busy && bus.ack_cycle == cycle) bus.busy = false;
 
+  // error counts lag the decode by one cycle
+  ecc_corrected += corrected_late;
+  ecc_uncorrectable += uncorrectable_late;
+
   ++cycle;
 }
 
@@ -478,22 +487,27 @@ void ShaperModel::State::bus_request(const CycleInputs& inputs) {
     int port = (address >> 8) & 3;
     uint8_t offset = address & 0xFF;
     Scheduler& scheduler = schedulers[port];
+    if (cycle < kInitCycles && (inputs.reg_write || offset != 0x04)) {
+      bus.error = true;
+      return;
+    }
     if (!inputs.reg_write) {
       bus.error = !scheduler_read(scheduler, offset, bus.rdata);
       if (bus.error) bus.rdata = 0;
       return;
     }
     if (offset == 0xD0) {
-      int command = inputs.reg_wdata & 0xFF;
+      uint32_t command = inputs.reg_wdata;
       int table = (scheduler.table_address >> 12) & 3;
+      uint16_t index = static_cast<uint16_t>(scheduler.table_address & 0x7FF);
       bool valid = (command == 1 && table <= 2) || (command == 2 && (table == 0 || table == 2));
+      if (table <= 1 && index >= kQueues) valid = false;
       if (!valid) {
         bus.error = true;
         return;
       }
       uint64_t k = next_slot(port, cycle);
-      scheduler.table_op = TableOp{true, k, command == 2, table,
-                                   static_cast<uint16_t>(scheduler.table_address & 0x7FF)};
+      scheduler.table_op = TableOp{true, k, command == 2, table, index};
       bus.ack_cycle = k + (table == 0 ? 1 : table == 2 ? 2 : 3);
       return;
     }
@@ -512,11 +526,12 @@ void ShaperModel::State::bus_request(const CycleInputs& inputs) {
     if (bus.error) bus.rdata = 0;
     return;
   }
-  if (!global_writable(address)) {
+  uint32_t unused = 0;
+  if (!global_read(address, unused)) {
     bus.error = true;
     return;
   }
-  global_write = GlobalWrite{true, address, inputs.reg_wdata};
+  if (global_writable(address)) global_write = GlobalWrite{true, address, inputs.reg_wdata};
 }
 
 bool ShaperModel::State::global_read(uint16_t address, uint32_t& value) const {
@@ -639,6 +654,7 @@ bool ShaperModel::State::scheduler_read(const Scheduler& scheduler, uint8_t offs
     case 0xC4: value = scheduler.table_data[0]; return true;
     case 0xC8: value = scheduler.table_data[1]; return true;
     case 0xCC: value = scheduler.table_data[2]; return true;
+    case 0xD0: value = 0; return true;
     default: return false;
   }
 }
@@ -646,14 +662,12 @@ bool ShaperModel::State::scheduler_read(const Scheduler& scheduler, uint8_t offs
 bool ShaperModel::State::scheduler_writable(uint8_t offset, uint32_t data) const {
   if (offset >= 0x40 && offset < 0xC0) return (offset - 0x40) % 16 < 12;
   switch (offset) {
-    case 0x00: case 0x08: case 0x0C: case 0x10: case 0x20:
-    case 0x28: case 0x2C: case 0x30:
+    case 0x00: case 0x04: case 0x08: case 0x0C: case 0x10: case 0x14: case 0x18: case 0x1C:
+    case 0x20: case 0x28: case 0x2C: case 0x30:
     case 0xC0: case 0xC4: case 0xC8: case 0xCC:
       return true;
-    case 0x24: {
-      uint32_t length = data & 0xFFF;
-      return length >= 2 && length <= 2048;
-    }
+    case 0x24:
+      return data >= 2 && data <= 2048;
     default:
       return false;
   }
@@ -708,9 +722,9 @@ void ShaperModel::State::reader_cycle(int port, const CycleInputs& inputs) {
     bool error = false;
     for (int w = 0; w < kCellWords; ++w) {
       EccResult result = secded_decode(reader.read_words[w], reader.words[w]);
-      if (result == EccResult::corrected) ++ecc_corrected;
+      if (result == EccResult::corrected) ++corrected_decoded;
       if (result == EccResult::uncorrectable) {
-        ++ecc_uncorrectable;
+        ++uncorrectable_decoded;
         error = true;
       }
     }
@@ -743,7 +757,7 @@ void ShaperModel::State::reader_cycle(int port, const CycleInputs& inputs) {
 
 // scheduler
 
-bool ShaperModel::State::decide(Scheduler& scheduler, SlotWork& work) const {
+bool ShaperModel::State::decide(Scheduler& scheduler, SlotWork& work, int excluded) const {
   if (!scheduler.enable || scheduler.sync != Sync::normal) return false;
   int16_t credit = static_cast<int16_t>(static_cast<uint16_t>(scheduler.freed + scheduler.credit_depth - scheduler.sent));
   if (credit <= 0) return false;
@@ -760,6 +774,10 @@ bool ShaperModel::State::decide(Scheduler& scheduler, SlotWork& work) const {
     }
     if (scheduler.last_pick_valid && scheduler.last_pick_queue / kDests == c) {
       int d = scheduler.last_pick_queue % kDests;
+      eligible[d >> 6] &= ~(uint64_t{1} << (d & 63));
+    }
+    if (excluded >= 0 && excluded / kDests == c) {
+      int d = excluded % kDests;
       eligible[d >> 6] &= ~(uint64_t{1} << (d & 63));
     }
     if (eligible[0] == 0 && eligible[1] == 0) continue;
@@ -801,7 +819,11 @@ void ShaperModel::State::slot_start(int port) {
   Scheduler& scheduler = schedulers[port];
   SlotWork work;
   work.k = cycle;
-  decide(scheduler, work);
+
+  // a queue whose bucket the host writes in this slot sits the slot out
+  const TableOp& op = scheduler.table_op;
+  bool bucket_written = op.valid && op.cycle == cycle && op.table == 0 && op.write;
+  decide(scheduler, work, bucket_written ? op.index : -1);
 
   // calendar entries read ahead of the slot
   uint16_t length = scheduler.cal_default ? kDefaultCalLength : scheduler.cal_length;
@@ -847,8 +869,8 @@ void ShaperModel::State::slot_pick(int port) {
     work.sequence = scheduler.sent;
     ++scheduler.sent;
     scheduler.round_robin[work.class_id] = static_cast<uint8_t>((work.dest + 1) % kDests);
-    ++scheduler.cells_picked;
     ++scheduler.picks_in_flight;
+    scheduler.pick_applied = true;
   }
   scheduler.last_pick_valid = work.pick;
   scheduler.last_pick_queue = work.queue;
@@ -911,6 +933,7 @@ void ShaperModel::State::slot_finish(int port) {
 
     readers[port].queue.push_back(Pick{work.queue, work.head.head, work.sequence});
     --scheduler.picks_in_flight;
+    ++scheduler.cells_picked;
 
     TraceRecord& record = scheduler.trace;
     record = TraceRecord{};
@@ -986,7 +1009,8 @@ void ShaperModel::State::scheduler_cycle(int port, const CycleInputs& inputs) {
   Scheduler& scheduler = schedulers[port];
   int16_t credit_at_start = static_cast<int16_t>(static_cast<uint16_t>(scheduler.freed + scheduler.credit_depth - scheduler.sent));
   int outstanding_at_start = scheduler.outstanding;
-  int picked = scheduler.cells_picked;
+  bool lost_at_start = scheduler.watchdog.lost;
+  scheduler.pick_applied = false;
 
   uint64_t first_slot = kInitCycles + static_cast<uint64_t>(port);
   if (cycle >= first_slot) {
@@ -997,21 +1021,17 @@ void ShaperModel::State::scheduler_cycle(int port, const CycleInputs& inputs) {
       default: slot_finish(port); break;
     }
   }
-  bool pick_applied = scheduler.cells_picked != static_cast<uint32_t>(picked);
+  bool pick_applied = scheduler.pick_applied;
 
   // credit messages
   scheduler.watchdog.step(inputs.credit_tick[port]);
-  bool lost = scheduler.watchdog.lost;
   bool message = inputs.credit_valid[port];
-  bool changed = false;
-  bool new_epoch = false;
+  const CreditMessage& m = inputs.credit_message[port];
+  bool changed = message && (m.received != scheduler.received || m.freed != scheduler.freed);
+  bool new_epoch = message && m.epoch != scheduler.epoch_in_use;
   if (message) {
-    const CreditMessage& m = inputs.credit_message[port];
-    changed = m.received != scheduler.received || m.freed != scheduler.freed;
-    new_epoch = m.epoch != scheduler.epoch_in_use;
     scheduler.received = m.received;
     scheduler.freed = m.freed;
-    scheduler.epoch_latest = m.epoch;
   }
 
   // outstanding cells
@@ -1026,40 +1046,41 @@ void ShaperModel::State::scheduler_cycle(int port, const CycleInputs& inputs) {
   }
   scheduler.outstanding = outstanding;
 
-  // halt and resynchronization
-  if (scheduler.sync == Sync::halted) {
-    if (!lost && message) scheduler.sync = Sync::drain;
-  } else if (lost) {
+  // halt, stall and resynchronization, all decided on the state at the start of the cycle
+  bool halted = scheduler.sync == Sync::halted;
+  bool start_halt = lost_at_start && !halted;
+  bool end_halt = halted && !lost_at_start && message;
+  bool stall = !halted && scheduler.sync == Sync::normal && credit_at_start <= 0 && outstanding_at_start == 0;
+  bool stall_expired = stall && !changed && scheduler.stall_count + 1 >= scheduler.stall_timeout;
+  if (!stall || changed || stall_expired) {
+    scheduler.stall_count = 0;
+  } else {
+    ++scheduler.stall_count;
+  }
+  bool begin = !start_halt && (end_halt || (scheduler.sync == Sync::normal &&
+                                            (scheduler.startup || new_epoch || stall_expired)));
+  bool done = scheduler.sync == Sync::wait && !lost_at_start && message &&
+              scheduler.wait_count >= scheduler.resync_wait;
+  scheduler.startup = false;
+
+  if (start_halt) {
     scheduler.sync = Sync::halted;
     ++scheduler.halts;
-  } else if (scheduler.sync == Sync::normal) {
-    if (message && new_epoch) {
-      scheduler.sync = Sync::drain;
-      scheduler.stall_count = 0;
-    } else if (credit_at_start <= 0 && outstanding_at_start == 0 && !changed) {
-      if (++scheduler.stall_count >= scheduler.stall_timeout) {
-        scheduler.sync = Sync::drain;
-        scheduler.stall_count = 0;
-      }
-    } else {
-      scheduler.stall_count = 0;
-    }
+  } else if (begin) {
+    scheduler.sync = Sync::drain;
+    ++scheduler.resyncs;
   } else if (scheduler.sync == Sync::drain) {
-    if (scheduler.outstanding == 0) {
+    if (outstanding_at_start == 0 && !pick_applied) {
       scheduler.sync = Sync::wait;
       scheduler.wait_count = 0;
-      scheduler.wait_seen = false;
     }
-  } else {
-    if (message) scheduler.wait_seen = true;
-    if (scheduler.wait_count < 0x10000) ++scheduler.wait_count;
-    if (scheduler.wait_seen && scheduler.wait_count >= scheduler.resync_wait) {
-      scheduler.sent = scheduler.received;
-      scheduler.epoch_in_use = scheduler.epoch_latest;
-      scheduler.sync = Sync::normal;
-      scheduler.stall_count = 0;
-      ++scheduler.resyncs;
-    }
+  } else if (scheduler.sync == Sync::wait) {
+    if (done) scheduler.sync = Sync::normal;
+    if (scheduler.wait_count < 0xFFFF) ++scheduler.wait_count;
+  }
+  if (done) {
+    scheduler.sent = m.received;
+    scheduler.epoch_in_use = m.epoch;
   }
 
   scheduler.tx_ready_sampled = inputs.tx_ready[port];
@@ -1095,7 +1116,6 @@ void ShaperModel::State::release_cycle(const std::array<bool, kPorts>& reader_fr
 
 void ShaperModel::State::start_frame(Segmenter& segmenter) {
   segmenter.in_frame = true;
-  segmenter.open = true;
   segmenter.frame_words = 0;
   segmenter.frame_cells = 0;
   segmenter.classified = false;
@@ -1109,7 +1129,6 @@ void ShaperModel::State::drop_frame(Segmenter& segmenter, Drop reason) {
   for (uint16_t index : segmenter.chain) segmenter.release.emplace_back(index, segmenter.fabric_port);
   segmenter.chain.clear();
   segmenter.in_frame = false;
-  segmenter.open = false;
   segmenter.cell_complete = false;
   segmenter.cell_words = 0;
   segmenter.cell_bytes = 0;
@@ -1148,7 +1167,7 @@ void ShaperModel::State::write_cell(Segmenter& segmenter, int ingress) {
   cell[0] = secded_encode(stored_header(segmenter, ingress, first, last, count_m1));
   for (int w = 0; w < 8; ++w) cell[1 + w] = secded_encode(segmenter.cell_data[w]);
   if (ecc_armed) {
-    cell[2].data ^= ecc_inject ? 3 : 1;
+    cell[1].data ^= ecc_inject ? 3 : 1;
     ecc_armed = false;
     ecc_inject = 0;
   }
@@ -1176,8 +1195,7 @@ void ShaperModel::State::write_cell(Segmenter& segmenter, int ingress) {
     segmenter.pending_chain = std::move(segmenter.chain);
     segmenter.chain.clear();
     segmenter.pending_port = segmenter.fabric_port;
-    segmenter.open = false;
-  }
+    }
 
   segmenter.cell_complete = false;
   segmenter.cell_words = 0;
@@ -1190,7 +1208,7 @@ void ShaperModel::State::segmenter_cycle(int ingress, const CycleInputs& inputs,
   bool ready_at_start = !segmenter.cell_complete;
   bool flush = inputs.in_flush[ingress];
 
-  if (flush && segmenter.open) drop_frame(segmenter, kDropCut);
+  if (flush && segmenter.in_frame) drop_frame(segmenter, kDropCut);
 
   // cell write and free-list pop in the own phase
   if (static_cast<int>(cycle % 4) == ingress) {

@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --cc --build --timing -j $(JOBS) --timescale 1ps/1fs \
 # CI set, under 8 minutes on 15 cores
 SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   reset_core reset_rx reset_word reset_credit reset_misc halt_short unplug \
-  credit_clock_restart far_end_restart lane_skew_pass lane_skew_fail
+  credit_clock_restart far_end_restart bucket_write lane_skew_pass lane_skew_fail
 FULL := $(SHORT) mix_full halt_full full_rate
 
 .PHONY: build test-short test-full netlist-smoke selftest clean

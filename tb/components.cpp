@@ -173,10 +173,23 @@ void RgmiiPhy::plug(Time now) { clock_.restart(now); }
 
 LinkReceiver::LinkReceiver(Testbench& bench, int link) : bench_(bench), link_(link) {}
 
+constexpr Time kClockStop = 10 * 1667 * kPicosecond;
+
 // the receiver samples every lane at the centre of the forwarded clock's bit and
 // needs the lane stable for the bit time less twice its deskew range of 417 ps
 // around that point, so a transition inside that aperture gives a random bit
 void LinkReceiver::on_edge(Time now, unsigned lanes) {
+  // A transmitter held in reset stops its forwarded clock and restarts with a
+  // new symbol boundary and disparity. Idles carry no comma, and garbage can
+  // mimic one, so the lanes decode garbage until the next good cell. The stop
+  // itself is an error, and the errors after it until that cell are counted apart.
+  if (have_edge_ && now - last_edge_ > kClockStop) {
+    ++errors_.framing;
+    error_times.push_back(now);
+    for (Lane& state : lanes_) state.realigning = true;
+    have_edge_ = false;
+    edges_ = 0;
+  }
   if (have_edge_) {
     double period = double(now - last_edge_);
     double aperture = period / 2.0 - 417.0 * kPicosecond;
@@ -212,11 +225,12 @@ void LinkReceiver::on_edge(Time now, unsigned lanes) {
 
 void LinkReceiver::lane_bit(int lane, int bit) {
   Lane& state = lanes_[lane];
+  current_lane_ = lane;
   state.shift = uint16_t((state.shift << 1 | bit) & 0x3FF);
   ++state.bit_count;
-  if (is_comma(state.shift) && (!state.aligned || state.bit_count != 10)) {
-    if (state.aligned) error(errors_.framing);
-    if (!state.aligned) state.decoder.set(state.shift == 0b0011111010 ? -1 : 1);
+  if (is_comma(state.shift) && (!state.aligned || state.realigning || state.bit_count != 10)) {
+    if (state.aligned && state.bit_count != 10) error(errors_.framing);
+    if (!state.aligned || state.realigning) state.decoder.set(state.shift == 0b0011111010 ? -1 : 1);
     state.aligned = true;
     state.bit_count = 0;
     lane_symbol(lane, state.shift);
@@ -230,6 +244,10 @@ void LinkReceiver::lane_bit(int lane, int bit) {
 
 void LinkReceiver::error(uint64_t& counter) {
   ++counter;
+  if (lanes_[current_lane_].realigning) {
+    ++realignment_errors;
+    return;
+  }
   error_times.push_back(bench_.now());
 }
 
@@ -245,6 +263,14 @@ void LinkReceiver::lane_symbol(int lane, uint16_t code) {
   if (symbol.control) {
     if (symbol.value == kK28_5) {
       if (state.in_cell) error(errors_.framing);
+
+      // A cell cut on the lanes can leave this lane's last symbol decoded while
+      // another lane's was not. Drop the flag here, or the next cell would be
+      // assembled with this lane's stale last symbol.
+      if (state.complete) {
+        error(errors_.framing);
+        state.complete = false;
+      }
       state.in_cell = true;
       state.symbols = 0;
     } else if (symbol.value == kK28_0) {
@@ -281,6 +307,7 @@ void LinkReceiver::assemble() {
     error(errors_.crc);
     return;
   }
+  for (Lane& state : lanes_) state.realigning = false;
   ++cells_;
   bench_.cell_received(link_, cell, bench_.now());
 }

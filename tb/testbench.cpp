@@ -234,6 +234,11 @@ void Testbench::domain_reset(uint32_t bits, Time hold) {
           ++*attempts;
           if (status == 0 && data != 0) fail("SCRATCH reads " + hex(data) + " after a core reset");
           if (status == 0) {
+            // the schedulers are still initializing, so a write to one must be refused
+            host_->write(0x1008, 16, [this](int write_status, uint32_t) {
+              if (write_status != 1)
+                fail("CREDIT_DEPTH write during initialization answered with status " + std::to_string(write_status));
+            });
             poll_initialized([this] {
               configure(
                   [this] {
@@ -263,6 +268,13 @@ void Testbench::domain_reset(uint32_t bits, Time hold) {
                 double(release) / kMicrosecond);
   if (bits & 1) {
     excuses_.push_back({{start, end}, -1, -1, true, true});
+
+    // the reset emptied the buffer, so a frame begun on a link before its release never ends
+    schedule(end, [this, release](Time) {
+      for (auto& frames : partial_)
+        for (auto entry = frames.begin(); entry != frames.end();)
+          entry = entry->second.started < release ? frames.erase(entry) : std::next(entry);
+    });
   }
   for (int i = 0; i < kPorts; ++i)
     if (bits >> (2 + i) & 1) excuses_.push_back({{start - kMicrosecond, end}, i, -1, false, false});
@@ -270,6 +282,33 @@ void Testbench::domain_reset(uint32_t bits, Time hold) {
     if (bits >> (6 + side) & 1)
       for (int link = 2 * side; link < 2 * side + 2; ++link)
         excuses_.push_back({{start, end}, -1, link, true, true});
+
+  // A word clock reset loses the cells in the transmit FIFO, so the frames in
+  // flight on its links can end early or go on without their first cells at
+  // any later time, at the rate of their queues.
+  if (bits & 0xC0)
+    schedule(release, [this, bits](Time) {
+      for (int link = 0; link < kPorts; ++link) {
+        if (!(bits >> (6 + link / 2) & 1)) continue;
+        for (auto& entry : partial_[link]) entry.second.cut = true;
+        word_reset_cut_[link] = true;
+        framed_since_reset_[link].clear();
+      }
+    });
+}
+
+// reads a queue bucket through the table port and writes it back with new tokens
+void Testbench::bucket_write(int port, uint32_t queue, uint32_t tokens) {
+  uint16_t base = uint16_t(0x1000 + 0x100 * port);
+  auto check = [this](const char* what) {
+    return [this, what](int status, uint32_t) {
+      if (status != 0) fail(std::string(what) + " answered with status " + std::to_string(status));
+    };
+  };
+  host_->write(base + 0xC0, queue, check("TABLE_ADDRESS write"));
+  host_->write(base + 0xD0, 1, check("bucket read command"));
+  host_->write(base + 0xC4, tokens, check("TABLE_DATA0 write"));
+  host_->write(base + 0xD0, 2, check("bucket write command"));
 }
 
 void Testbench::build_events() {
@@ -320,6 +359,14 @@ void Testbench::build_events() {
       int link = int(args[0]);
       schedule(at, [this, link](Time) { senders_[link]->corrupt_messages(true); });
       schedule(at + microseconds(args[1]), [this, link](Time) { senders_[link]->corrupt_messages(false); });
+    } else if (type == "bucket_write" && need(5)) {
+      int link = int(args[0]);
+      uint32_t queue = uint32_t(args[1]);
+      uint32_t tokens = uint32_t(args[2] * 16);
+      int count = int(args[3]);
+      Time interval = microseconds(args[4]);
+      for (int n = 0; n < count; ++n)
+        schedule(at + n * interval, [this, link, queue, tokens](Time) { bucket_write(link, queue, tokens); });
     } else if (type == "far_end_restart" && need(1)) {
       int link = int(args[0]);
       schedule(at, [this, link](Time) { senders_[link]->restart(); });
@@ -365,11 +412,14 @@ void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
   int queue = class_id * 128 + dest;
   Reassembly& frame = partial_[link][queue];
   if (first) {
-    if (frame.cells > 0) fragment(link, now, "frame without its last cell");
+    if (frame.cells > 0 && !frame.cut) fragment(link, now, "frame without its last cell");
     frame = Reassembly();
     frame.ingress = ingress;
+    frame.started = now;
+    framed_since_reset_[link].insert(queue);
   } else if (frame.cells == 0) {
-    fragment(link, now, "cell without the first cell of its frame");
+    if (!word_reset_cut_[link] || framed_since_reset_[link].count(queue))
+      fragment(link, now, "cell without the first cell of its frame");
     return;
   } else if (frame.ingress != ingress) {
     fail("link " + std::to_string(link) + " queue " + std::to_string(queue) +
@@ -391,7 +441,7 @@ void Testbench::complete_frame(int link, int queue, Time now) {
   Reassembly received = std::move(partial_[link][queue]);
   partial_[link].erase(queue);
   if (received.damaged) {
-    fragment(link, now, "frame with lost cells");
+    if (!received.cut) fragment(link, now, "frame with lost cells");
     return;
   }
   std::string where = "link " + std::to_string(link) + " queue " + std::to_string(queue);
@@ -493,6 +543,10 @@ void Testbench::evaluate() {
         fail("link " + std::to_string(link) + " decoded without errors beyond the receiver's deskew range");
       continue;
     }
+    if (receivers_[link]->realignment_errors)
+      notes_.push_back("link " + std::to_string(link) + " receiver: " +
+                       std::to_string(receivers_[link]->realignment_errors) +
+                       " errors before its lanes realigned after a word clock reset");
     uint64_t unexcused = 0;
     for (Time at : receivers_[link]->error_times)
       if (!link_fault_excused(link, at)) ++unexcused;

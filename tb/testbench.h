@@ -6,6 +6,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -142,6 +143,7 @@ class LinkReceiver {
   const LinkErrors& errors() const { return errors_; }
   uint64_t cells() const { return cells_; }
   std::vector<Time> error_times;
+  uint64_t realignment_errors = 0;
 
  private:
   struct Lane {
@@ -154,6 +156,7 @@ class LinkReceiver {
     int symbols = 0;
     uint8_t data[18];
     std::array<int, 3> history{};
+    bool realigning = false;
   };
 
   void lane_bit(int lane, int bit);
@@ -165,6 +168,7 @@ class LinkReceiver {
   int link_;
   std::array<double, kLanes> skew_{};
   std::array<Lane, kLanes> lanes_;
+  int current_lane_ = 0;
   Time last_edge_ = 0;
   bool have_edge_ = false;
   unsigned last_lanes_ = 0;
@@ -357,6 +361,7 @@ class Testbench {
   void configure(std::function<void()> then, bool verify);
   void start_traffic();
   void build_events();
+  void bucket_write(int port, uint32_t queue, uint32_t tokens);
   void domain_reset(uint32_t bits, Time hold);
   void drain_check();
   void read_statistics();
@@ -386,8 +391,12 @@ class Testbench {
     int cells = 0;
     int ingress = -1;
     bool damaged = false;
+    bool cut = false;
+    Time started = 0;
   };
   std::map<int, Reassembly> partial_[kPorts];
+  bool word_reset_cut_[kPorts] = {};
+  std::set<int> framed_since_reset_[kPorts];
   std::map<std::pair<int, int>, uint64_t> last_delivered_;
   std::vector<std::pair<Time, int>> link_cells_[kPorts];
   std::vector<std::string> failures_;

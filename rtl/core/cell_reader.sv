@@ -90,7 +90,7 @@ module cell_reader
   end
 
   // staging register
-  assign move    = tx_valid && tx_ready;
+  assign move    = tx_valid && tx_ready && !tx_flush;
   assign partial = staged && word_index != '0;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -118,7 +118,7 @@ module cell_reader
       for (int w = 1; w < WORDS_PER_CELL; w++) words[w] <= read_words[w];
     end
 
-  assign tx_valid = staged && !tx_flush;
+  assign tx_valid = staged;
 
   always_comb begin
     tx_word       = '0;

@@ -107,8 +107,8 @@ module segmenter
   logic flush_cut;
   logic input_drop;
 
-  assign in_ready   = !cell_pending && !in_flush;
-  assign take       = in_valid && in_ready;
+  assign in_ready   = !cell_pending;
+  assign take       = in_valid && in_ready && !in_flush;
   assign start      = take && in_word.first;
   assign cut_early  = start && in_frame;
   assign continuing = take && !in_word.first && in_frame;

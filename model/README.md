@@ -23,13 +23,11 @@ The model takes the following readings where the specification leaves a choice.
 Scheduler:
 
 - `tx_ready` in `S(m)` is the value sampled in cycle `k - 1`.
-- Refills run from slot 0 whatever the state of the port. Class and port buckets change at `k` (host write), `k + 1` (RA), `k + 2` (RB) and `k + 3` (debit), which register reads can see. A debit that would go below zero, possible only after a host write in the same slot, leaves zero.
+- Refills run from slot 0 whatever the state of the port. Class and port buckets change at `k` (host write), `k + 1` (RA), `k + 2` (RB) and `k + 3` (debit), which register reads can see.
 - The calendar pointer starts at entry 0 in slot 0 and moves by two entries per slot, modulo 1,280 with the default table and modulo `CAL_LENGTH` otherwise. It restarts at 0 if it lies beyond a shortened table. The calendar RAM holds 2,047 (no refill) after reset. The entries of slot `m` are taken with `CAL_CONTROL` and `CAL_LENGTH` as they are in `S(m)`, so writes to them act from slot `m + 1`.
 - A commit is accepted when the queue's cell count after the dequeue of the same slot, plus the frame's cells, is at most the queue's limit. The commit FIFO holds four records and is never full, because each segmenter waits for its response.
 - The trace bit `first` comes from one flag per queue that marks a head cell as the first of its frame. It is set when a commit enters an empty queue and otherwise copied from the `last` bit of the cell just dequeued. `descriptor_t` has no such bit.
-- Resynchronization begins in the drain step after reset. Drain ends in the first cycle that leaves no outstanding cell. The wait counts cycles from the next cycle and ends at the end of the first cycle in which the count has reached `RESYNC_WAIT` and a message has arrived during the wait. `S` and the epoch in use then take the latest message. `RESYNCS` counts completed resynchronizations, so it reads 1 once the far end has started.
 - The stall counter runs in cycles in which the port is neither halted nor resynchronizing, the credit is zero or below, no cell is outstanding, and no message changes `R` or `F`.
-- A clock is lost at the end of the 32nd cycle without a change of its tick. A halt ends at the end of the first cycle in which the clock is back and `credit_valid` is high, and a resynchronization follows.
 - While `tx_flush` is high no word moves, a staged cell that has sent a word is dropped, and the outstanding count becomes the number of picks not yet started. `CELLS_LOST` grows by the difference.
 
 Segmenters and buffer:
@@ -37,17 +35,17 @@ Segmenters and buffer:
 - The class, destination and fabric port are taken from the registers in the cycle in which the second word is read. A frame that ends in its first word is treated as untagged.
 - A commit response in cycle `k + 4` frees the segmenter to write its next last cell from `k + 5`. A last cell also waits while the segmenter's release list was not empty at the start of the cycle.
 - Released cells leave in chain order and chains in the order in which they were dropped. The model does not limit a segmenter to two chain lists, because a frame can be dropped while another waits for its response and a third is assembled.
-- In a cycle with `in_flush` high, the open frame is dropped as cut (even when its last cell waits for its commit), the word offered is ignored, and no cell is written.
+- In a cycle with `in_flush` high the word offered is ignored.
 - The word that would start a 25th cell is discarded with the rest of its frame.
-- `ECC_INJECT` bit 0 selects a double error. The flip goes into payload word 1 (bank 2, payload bytes 8 to 15). A double error counts as one uncorrectable word.
+- `ECC_INJECT` bit 0 selects a double error. A double error counts as one uncorrectable word.
 - `FREE_CELLS` does not count the index that each segmenter holds ready, so an idle core reads 2,044.
 
 Register bus:
 
 - A read returns the value held in the cycle of the request.
-- These requests are answered with an error in cycle `t + 1` and change nothing: unlisted addresses, the reset-control addresses 0x01xx (they are not in the core), writes to read-only registers, reads of `TABLE_COMMAND`, a `TABLE_COMMAND` other than a read of tables 0 to 2 or a write of tables 0 and 2, and a `CAL_LENGTH` outside 2 to 2,048.
+- The reset-control addresses 0x01xx are not in the core and are answered with an error in cycle `t + 1`.
 - Read-write registers keep only their fields, and the other bits read as zero.
-- Queue-bucket and descriptor commands use the low 10 bits of the table index. A bucket read fills `TABLE_DATA0` to `TABLE_DATA2` in the write layout, a descriptor read fills head, tail and the third word of the interface table, and a calendar read fills `TABLE_DATA0` only.
+- A bucket read fills `TABLE_DATA0` to `TABLE_DATA2` in the write layout, a descriptor read fills head, tail and the third word of the interface table, and a calendar read fills `TABLE_DATA0` only.
 
 ## Configuration library
 
@@ -91,7 +89,7 @@ The validator refuses a configuration when any of these fail:
 
 ## Conformance bench
 
-The bench runs the model with its own abstract ports, in time units of 1/3 ns so that every rate below is exact.
+The bench runs the model with its own abstract ports, in time units of 1/3 ns so that every rate below is exact. It configures the core from cycle 1,024, because the schedulers refuse requests while they initialize.
 
 | Port | Model |
 |---|---|

@@ -28,7 +28,7 @@ Each case prints one line, and the last line reads `N passed, M failed`. The tar
 | `ODDRX1F`, `IDDRX1F` | one bit per edge, the rising-edge bit first. IDDRX1F presents both bits of a cycle at the next rising edge. |
 | I/O buffers, `DELAYG`, `DELAYF` | wires, and a delay of 25 ps per tap |
 | RGMII PHY | preamble, SFD, frame and FCS as DDR nibbles centred between RXC edges, gaps of at least 12 bytes, 125 MHz with its own offset. Its clock can be stopped in mid-frame. |
-| Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8 |
+| Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8. A lane that still holds a finished cell at its next K28.5, because the other lanes lost theirs in a cut, drops it and counts a framing error. |
 | Far end | the rules of the specification's Credit control section, a buffer of `CREDIT_DEPTH` cells freed at a set rate, and credit messages back to back at 75 MHz with its own offset |
 | USB host | an FT232H-style synchronous FIFO at 60 MHz that sends the register byte protocol, checks every answer and stalls TXE# for 3 of every 97 cycles |
 | SDRAM | 4 banks, CAS latency and burst length from the mode register |
@@ -49,7 +49,7 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 | Halt | a cell that starts more than 2 us into a halt, or a port with waiting cells that sends nothing within 10 us of its credit clock returning |
 | Rate | a port whose latency grows by more than 1% of the window while another port is halted, or a link below 99% of its cell rate |
 
-Frames that are in flight when a core or word clock reset starts, and frames that overlap a receive reset or an unplug (up to 10 us after the clock returns), may be lost. Statistics are not compared in a case with a core reset, because the reset clears them.
+Frames that are in flight when a core or word clock reset starts, and frames that overlap a receive reset or an unplug (up to 10 us after the clock returns), may be lost. After a word clock reset, a frame in flight on one of its links can end early or go on without its first cells at any later time, at the rate of its queue, and the link receiver decodes garbage from the release until the next good cell, because the lanes restart on a new symbol boundary and idles carry no comma. The stop of the forwarded clock counts as a link error, which must fall in the reset window, and the errors after it are reported in a note. Statistics are not compared in a case with a core reset, because the reset clears them.
 
 ## Cases
 
@@ -67,6 +67,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> credit_clock_stop <p> <us>` | credit clock `p` stopped for a time |
 | `event <us> domain_reset <bits> <us>` | `DOMAIN_RESET` bits set for a time, then a register request at once |
 | `event <us> ecc_inject <type>`, `far_end_restart <p>`, `free_stall <p> <us>`, `credit_corrupt <p> <us>` | error injection and far-end events |
+| `event <us> bucket_write <p> <queue> <bytes> <count> <us>` | the queue's bucket read through the table port and written back with the given tokens, `count` times at the given interval |
 | `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `register <address> <value>`, `ecc_double_cells <n>` |
 
 The configuration is built by the configuration library (`model/config.h`) from the case. Every queue that a PHY can reach gets the case's queue rate with one slot per round, and every class and port bucket the highest supported rate.
@@ -83,6 +84,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `unplug` | two PHYs unplugged in mid-frame |
 | `credit_clock_restart` | each credit clock stopped and restarted in turn |
 | `far_end_restart` | a new epoch from two far ends |
+| `bucket_write` | host writes of a busy queue's bucket, which keep the queue out of the slot of each write |
 | `lane_skew_pass`, `lane_skew_fail` | 320 + 97 ps of lane skew decode, and 320 + 417 ps must not |
 | `full_rate` | one queue at the link rate fed by two ports |
 | `netlist_smoke` | a short mix for the synthesized netlist |
