@@ -30,7 +30,7 @@ OPERATORS = [
 ]
 
 CHECKS = {
-    "rtl": ["make", "lint", "tb-planted"],
+    "rtl": ["make", "lint", "tb"],
     "constraints": ["make", "pins"],
 }
 
@@ -95,6 +95,8 @@ def draw(arguments):
     pools = {"rtl": [], "constraints": []}
     for path in tracked:
         kind = kind_of(path)
+        if arguments.paths and not any(path.startswith(prefix) for prefix in arguments.paths):
+            continue
         if kind and os.path.isfile(path):
             pools[kind] += [(path, number, operator) for number, operator in candidate_lines(path, kind)]
     wanted = [("rtl", arguments.rtl), ("constraints", arguments.constraints)]
@@ -181,6 +183,7 @@ def main():
     drawing.add_argument("--seed", type=int, default=20261220)
     drawing.add_argument("--rtl", type=int, default=2)
     drawing.add_argument("--constraints", type=int, default=1)
+    drawing.add_argument("--paths", nargs="*", default=[])
     running = commands.add_parser("run")
     running.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
