@@ -138,6 +138,17 @@ def run(arguments):
     if not rows:
         print(f"{TABLE} has no rows")
         return 1
+    # every check must pass on the unchanged design, or a catch means nothing
+    for check in sorted({row["check"] for row in rows}):
+        with tempfile.TemporaryDirectory(prefix="planted") as copy:
+            copy_tree(copy)
+            command = check.split() + [f"BUILD={os.path.join(copy, 'build')}"]
+            result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=arguments.timeout)
+            if result.returncode != 0:
+                print(f"check '{check}' fails on the unchanged design:")
+                print(result.stdout[-2000:] + result.stderr[-2000:])
+                return 1
+            print(f"check '{check}' passes on the unchanged design")
     missed = 0
     for row in rows:
         if row["status"] in ("equivalent",):
