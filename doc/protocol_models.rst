@@ -28,15 +28,25 @@ gap and stale rules of the specification (Credit control). The credit lane
 holds one message, a snapshot of the far end's epoch, ``R`` and ``F`` taken
 when it was begun. A newer message replaces an undelivered one, and a
 message can be lost at any time, so every mix of lost, repeated and delayed
-messages that keeps their order is covered. A message is delivered only
-while the credit clock runs.
+messages that keeps their order is covered. A message is begun only while
+the credit clock runs, but one already on the lane can still arrive after
+the clock stops, as a message already in the crossing does.
 
 The transmitter follows the rules of the specification (Credit control, and
-Clock watchdogs and halt): picks need a credit above zero, the port halts
-when the watchdog sees the credit clock lost, the halt ends on the first
-valid message after the clock returns, and a resynchronization runs after a
-core reset, a new epoch, every halt and the stall timeout. Its drain step
-waits until no cell is outstanding.
+Clock watchdogs and halt) as ``scheduler_credit`` implements them. Picks
+need a credit above zero and no halt or resynchronization. The watchdog
+shows the loss some time after the credit clock stops and stops showing it
+some time after the clock returns. The port halts when the loss is first
+shown, and a resynchronization in progress is abandoned. The halt ends only
+when a valid message arrives while the loss is not shown, and a
+resynchronization starts then. While the port is neither halted nor
+resynchronizing, a resynchronization also starts on a message with a new
+epoch and on the stall timeout, and one starts after every core reset. A
+message with a new epoch that arrives during a halt or a resynchronization
+changes nothing but the latest ``R`` and ``F``. The drain step waits until
+no cell is outstanding. ``S`` then takes ``R`` from the first valid message
+that arrives after the wait has elapsed, and the epoch in use takes that
+message's epoch.
 
 Timing is not modelled. The watchdog, the stall timeout and the end of the
 resynchronization wait are events that can happen in any order with the
@@ -51,10 +61,10 @@ first message that counts it.
 
 Faults are drawn from a budget of three per run, in any mix: a cell lost on
 the link (its comma destroyed), a credit clock loss (the return is not a
-fault), a core reset (``S``, the latest counts and the transmit FIFO
-cleared, epoch in use 0), a word clock reset (one or more of the oldest
-cells in the transmit FIFO lost) and a far-end restart (new epoch, counts 0,
-buffer emptied). A rule ends the faults at any point, and the liveness
+fault), a core reset (``S``, the latest counts, the halt, the watchdog and
+the transmit FIFO cleared, epoch in use 0), a word clock reset (one or more
+of the oldest cells in the transmit FIFO lost) and a far-end restart (new
+epoch, counts 0, buffer emptied). A rule ends the faults at any point, and the liveness
 properties are checked in the states reached after that.
 
 .. list-table:: Sizes of the credit model
@@ -120,19 +130,23 @@ properties are checked in the states reached after that.
      - likewise a state with the link and the far end empty and a credit of
        exactly ``CREDIT_DEPTH``
 
-Six cover properties make the run fail unless the scenarios of the second
-design review and the halt are reached: a gap counted after a lost cell, a
-stall timeout after a cell vanished, a far-end restart with cells in the
-transmit FIFO, a cell from before the restart accepted, one dropped as
-stale, and the credit clock returning to a halted port with cells
-outstanding. The run with a depth of 1 omits the first, because with one
+Nine cover properties make the run fail unless the scenarios of the second
+design review and of the halt and epoch rules are reached: a gap counted
+after a lost cell, a stall timeout after a cell vanished, a far-end restart
+with cells in the transmit FIFO, a cell from before the restart accepted,
+one dropped as stale, the credit clock returning to a halted port with
+cells outstanding, a halt that abandons a resynchronization, a new epoch
+seen during a resynchronization, and a message that arrives while the loss
+is shown. The run with a depth of 1 omits the first, because with one
 credit a lost cell stops the port until the stall timeout, which reuses the
 lost cell's number.
 
 The model leaves out the cell contents and frames, the queues behind the
 pick (the backlog never ends), ``tx_ready``, the CRC (a corrupted message is
 a lost one), a change of ``CREDIT_DEPTH`` while running, power-up (the model
-starts with the link synchronized) and the loss counts.
+starts with the link synchronized), the loss counts and the event counters
+``RESYNCS`` and ``HALTS``. The counters are checked by the testbench
+counterparts of the directed cases.
 
 Pick pipeline model
 -------------------
@@ -256,14 +270,14 @@ Results
      - Time
      - Result
    * - ``credit``
-     - 228,687
-     - 1,179,983
-     - 2 s
+     - 243,751
+     - 1,331,088
+     - 1 to 2 s
      - no error found
    * - ``credit_depth1``
-     - 54,869
-     - 263,602
-     - 1 s
+     - 58,050
+     - 294,672
+     - below 1 s
      - no error found
    * - ``pick``
      - 3,462,812
@@ -271,9 +285,10 @@ Results
      - 78 to 103 s
      - no error found
 
-The times are those of a 15-core machine shared with other work, over
-three runs. In the pick run, about 15 s go to exploring the states and the
-rest to the liveness property.
+The times are those of a 15-core machine shared with other work. In the
+pick run, about 15 s go to exploring the states and the rest to the
+liveness property. The pick model does not depend on the halt and epoch
+rules, and its counts are those of its earlier runs.
 
 Each check was also seen to fail. A second set of runs plants one fault at
 a time, or restores a rule of the specification as written, and passes only
@@ -414,58 +429,162 @@ Cells sent across a far-end restart
   model does not check loss counts, and the specification is to name the
   counter that holds these losses.
 
-Epoch in use
-  Decision: a message with a new epoch sets the epoch in use and the latest
-  ``R`` and ``F`` at once, ends a halt if one is in force, and starts the
-  resynchronization from its drain step. A core reset sets the epoch in use
-  and the latest counts to 0.
+Epoch in use and the end of a halt
+  The first version of the credit model let a message with a new epoch set
+  the epoch in use at once, end a halt and restart a running
+  resynchronization. The specification and ``scheduler_credit`` follow
+  another rule, which the model now checks. The epoch in use changes only
+  when a resynchronization takes ``S``, a new epoch is acted on only while
+  the port is neither halted nor resynchronizing, a halt ends only on a
+  valid message while the loss is not shown, and a halt abandons a running
+  resynchronization. Every property holds under this rule at depths 1 and
+  2, and every planted fault is still caught.
+
+Lost cells in the middle of a frame
+  With ``CREDIT_DEPTH`` at 3 or less, a word clock reset can take every
+  cell that the credit allows out of the transmit FIFO. The port then
+  waits for the stall timeout, whose resynchronization reuses the lost
+  sequence numbers, so the far end sees no gap. If the lost cells were not
+  the last of their frame, the frame continues without them, and nothing
+  but ``CELLS_LOST`` records the loss. The testbench shows this in
+  ``murphi_credit_word_clock_reset_mid_frame``, which fails with a payload
+  mismatch. At the default depth of 16 the credit left after 3 lost cells
+  lets the next cell reveal the gap. The specification is to state a lower
+  bound on ``CREDIT_DEPTH`` or to accept such frames as damaged.
+
+Stale cells after a far-end restart
+  Cells numbered before a restart that are behind the restarted far end are
+  dropped as stale, and so are the cells picked before the first message
+  with the new epoch arrives. In ``murphi_credit_far_end_restart_stale``
+  six cells (three frames) are lost this way. No counter holds them, and
+  the testbench treats every stale cell as a link error, so the case fails.
+  Either a counter for these losses or an allowance in the testbench is
+  needed.
 
 Directed cases
 --------------
 
-Every counterexample became a directed case for the testbench in
-``tests/cases/murphi/``. Each file gives the setup, the sequence of events
-and the expected outcome, and the common settings are in
-``credit_setup.txt`` and ``pick_setup.txt``.
+Every counterexample became a directed case in ``tests/cases/murphi/``.
+Each file gives the setup, the sequence of events and the expected outcome,
+and the common settings are in ``credit_setup.txt`` and ``pick_setup.txt``.
+Where the testbench can express a case, ``tests/cases/tb/`` holds a
+counterpart named ``murphi_`` and the case name. These runs fix the events
+and the link settings but not the cycle of each step, so most of them check
+the outcome through ``RESYNCS``, ``HALTS`` and ``CELLS_LOST``, the sequence
+numbers, the lockstep comparison with the bit-exact model and the delivery
+of every frame. The counters are read at the end of the run, and
+``RESYNCS`` there includes the resynchronization after reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Run that found it
+     - Testbench counterpart
+     - Result
    * - ``credit_clock_loss_resync``
      - ``credit_clock_loss_as_written``, ``credit_as_written``
+     - ``murphi_credit_clock_loss_resync``, partial, and
+       ``murphi_credit_clock_loss_resync_stall``
+     - pass, pass
    * - ``credit_word_clock_reset``
      - ``credit_mutation1``
+     - ``murphi_credit_word_clock_reset``,
+       ``murphi_credit_word_clock_reset_mid_frame``
+     - pass, fail (payload mismatch)
    * - ``credit_link_cell_lost``
      - ``credit`` (covers)
+     - ``murphi_credit_link_cell_lost``,
+       ``murphi_credit_link_cell_lost_depth1``
+     - pass, pass
    * - ``credit_far_end_restart``
      - ``credit`` (covers), ``credit_mutation2``
+     - ``murphi_credit_far_end_restart``, partial, and
+       ``murphi_credit_far_end_restart_stale``
+     - pass, fail (six stale cells)
    * - ``credit_halt_with_outstanding``
      - ``credit_mutation5``, ``credit`` (cover)
+     - ``murphi_credit_halt_with_outstanding``, partial
+     - pass
    * - ``credit_far_end_full``
      - ``credit_mutation6``
+     - ``murphi_credit_far_end_full``
+     - pass
+   * - ``credit_new_epoch_during_resync``
+     - ``credit`` (cover)
+     - ``murphi_credit_new_epoch_during_resync``
+     - pass
+   * - ``credit_halt_during_resync``
+     - ``credit`` (covers)
+     - ``murphi_credit_halt_during_resync``
+     - pass
    * - ``pick_host_write_during_pick``
      - ``pick_as_written``
+     - ``murphi_pick_host_write_during_pick``, partial
+     - pass
    * - ``pick_host_write_and_refill``
      - ``pick_mutation1``
+     - none
+     -
    * - ``pick_two_refills``
      - ``pick_mutation2``
+     - none
+     -
    * - ``pick_refill_and_debit``
      - ``pick_mutation3``
+     - none
+     -
    * - ``pick_commit_and_dequeue``
      - ``pick_mutation4``
+     - ``murphi_pick_commit_and_dequeue``, partial
+     - pass
    * - ``pick_back_to_back``
      - ``pick_mutation5``
+     - ``murphi_pick_back_to_back``
+     - pass
    * - ``pick_one_credit``
      - ``pick_mutation6``
+     - ``murphi_pick_one_credit``
+     - pass
    * - ``pick_commit_refused``
      - ``pick_mutation7``
+     - none
+     -
    * - ``pick_round_robin_wrap``
      - ``pick_mutation8``
+     - ``murphi_pick_round_robin_wrap``, partial
+     - pass
    * - ``pick_two_cell_append``
      - ``pick_mutation9``
+     - ``murphi_pick_two_cell_append``, partial
+     - pass
+
+A counterpart is partial when the testbench cannot force the case's key
+step and the run only makes it likely. The testbench cannot hold
+``tx_ready`` low, so in ``murphi_credit_halt_with_outstanding`` the
+outstanding cells leave during the halt, and in
+``murphi_credit_far_end_restart`` the cells in the transmit FIFO at the
+restart are whatever the traffic leaves there. In
+``murphi_credit_clock_loss_resync`` the cell in flight at the clock stop
+and the message begun before it lands are not forced, and the bursts of
+corrupted messages only aim at the wait of each resynchronization. The pick counterparts run traffic
+in which the collision of the case is frequent but not placed on a slot.
+
+Four cases have no counterpart. A case cannot set a queue's depth limit
+(``pick_commit_refused``). The three bucket cases need the calendar entries
+of a slot, a host write or read placed on a given slot, and the trace
+records, none of which a case can give. The configuration library also
+gives every queue one slot per round, so two refills of one queue never
+meet in a slot.
+
+Two counterparts depend on timing. ``murphi_credit_word_clock_reset`` and
+its mid-frame run place the reset in a window of about 0.2 us, found by
+stepping its time, and a change of the pipeline timing moves the window.
+Their register checks then fail rather than pass on another scenario.
+``murphi_credit_far_end_restart_stale`` runs 12.4 ms of traffic at the link
+rate and takes 2.5 to 4 minutes, so it is not suited to CI.
 
 The gap and stale rules at the far end (``credit_mutation3`` and
 ``credit_mutation4``) belong to the far end, which in the testbench is the
-far-end model, and are exercised by ``credit_link_cell_lost``.
+far-end model, and are exercised by every case with a far-end restart or a
+word clock reset.

@@ -53,6 +53,7 @@ var
   epoch_in_use : epoch_t;
   latest_received : count_t;
   latest_freed : count_t;
+  latest_epoch : epoch_t;
   wait_elapsed : boolean;
   heard_in_wait : boolean;
   fifo : array [0..OUTSTANDING_MAX-1] of cell_t;
@@ -62,6 +63,7 @@ var
   link : array [0..LINK_CELLS-1] of cell_t;
   link_count : 0..LINK_CELLS;
   clock_running : boolean;
+  loss_shown : boolean;
   lane_full : boolean;
   lane : message_t;
 
@@ -113,9 +115,10 @@ begin
   undefine heard_in_wait;
 end;
 
-procedure complete_resync(received : count_t);
+procedure complete_resync(received : count_t; epoch : epoch_t);
 begin
   sent := received;
+  epoch_in_use := epoch;
   step := RUNNING;
   synchronized := true;
   undefine wait_elapsed;
@@ -155,21 +158,26 @@ begin
 
   latest_received := message.received;
   latest_freed := message.freed;
+  if RESYNC_RULE = 0 then
+    latest_epoch := message.epoch;
+  end;
 
-  if message.epoch != epoch_in_use & MUTATION != 2 then
-    epoch_in_use := message.epoch;
-    synchronized := false;
-    if halted then
+  cover "message arrives while the loss is shown" halted & loss_shown;
+  cover "new epoch seen during a resync" step != RUNNING & message.epoch != epoch_in_use;
+
+  if halted then
+    if !loss_shown then
       halted := false;
+      begin_resync();
     end;
-    begin_resync();
-  elsif halted then
-    halted := false;
-    begin_resync();
+  elsif step = RUNNING then
+    if message.epoch != epoch_in_use & MUTATION != 2 then
+      begin_resync();
+    end;
   elsif step = WAITING then
     heard_in_wait := true;
   elsif step = LISTENING then
-    complete_resync(message.received);
+    complete_resync(message.received, message.epoch);
   end;
 end;
 
@@ -181,6 +189,7 @@ begin
   epoch_in_use := 0;
   latest_received := 0;
   latest_freed := 0;
+  undefine latest_epoch;
   undefine wait_elapsed;
   undefine heard_in_wait;
   undefine fifo;
@@ -188,6 +197,7 @@ begin
   undefine link;
   link_count := 0;
   clock_running := true;
+  loss_shown := false;
   lane_full := false;
   undefine lane;
   far_epoch := 0;
@@ -264,17 +274,27 @@ rule "resync completes on the latest message"
   RESYNC_RULE = 0 & step = WAITING & wait_elapsed & heard_in_wait
 ==>
 begin
-  complete_resync(latest_received);
+  complete_resync(latest_received, latest_epoch);
 end;
 
-rule "watchdog halts the port"
-  !clock_running & !halted
+-- the halt abandons a running resync, and the halt's end starts a new one
+rule "watchdog shows the loss"
+  !clock_running & !loss_shown
 ==>
 begin
+  cover "halt abandons a resync" !halted & step != RUNNING;
+  loss_shown := true;
   halted := true;
   step := RUNNING;
   undefine wait_elapsed;
   undefine heard_in_wait;
+end;
+
+rule "watchdog clears the loss"
+  clock_running & loss_shown
+==>
+begin
+  loss_shown := false;
 end;
 
 -- link and credit lane
@@ -326,8 +346,9 @@ begin
   undefine lane;
 end;
 
+-- a message already in the crossing arrives even after the credit clock stops
 rule "message received"
-  lane_full & clock_running
+  lane_full
 ==>
 var message : message_t;
 begin
@@ -389,9 +410,11 @@ begin
   faults_left := faults_left - 1;
   sent := 0;
   halted := false;
+  loss_shown := false;
   epoch_in_use := 0;
   latest_received := 0;
   latest_freed := 0;
+  undefine latest_epoch;
   undefine fifo;
   fifo_count := 0;
   synchronized := false;

@@ -93,3 +93,131 @@ The credit model at depth 1 never reaches the cover for a gap counted after a lo
 ## Not checked
 
 Timing is abstract in the credit model, so the values of `RESYNC_WAIT`, `STALL_TIMEOUT` and the watchdog are not checked, only the ordering conditions that they must guarantee. Loss counts (`CELLS_LOST` and the far end's gap count) are not checked, and the class and port buckets are not in the pick model. The pick run has about 3 minutes of margin to the 5-minute limit on this machine, and `pick_mutation8` (127 s) less. The liveness property takes most of that time. The Makefile was also seen to fail as it should: with `RUMUR=rumur-missing` the install check stops with a message, with `TIME_LIMIT=5` the pick run reports a time-out and fails, and a copy of the credit model with the resynchronization rule as written fails the `credit` target.
+
+## Rerun with the implemented halt and epoch rule
+
+The credit model was brought in line with the rule that the specification and `scheduler_credit` implement. The epoch in use now changes only when a resynchronization takes `S`, and a new epoch is acted on only while the port is neither halted nor resynchronizing. The watchdog's shown loss is a state of its own, so a halt ends only on a valid message that arrives while the loss is no longer shown, and a halt abandons a running resynchronization. A message already on the lane may arrive after the credit clock stops. Three covers were added for the new scenarios. The pick model is unchanged.
+
+```
+make -C murphi all BUILD=$PWD/build/murphi2
+```
+
+The whole set took 7 min 52 s on the 15-core machine at a load of 11 to 18, with testbench runs alongside.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| credit | 243,751 | 1,331,088 | 2 s | No error found, all 9 covers hit |
+| credit_depth1 | 58,050 | 294,672 | 0 s | No error found, all 8 covers hit |
+| pick | 3,462,812 | 8,293,054 | 86 s | No error found, all 12 covers hit |
+
+Lines from the credit run:
+
+```
+	cover "message arrives while the loss is shown" hit 33908 times
+	cover "new epoch seen during a resync" hit 47178 times
+	cover "halt abandons a resync" hit 44530 times
+	cover "credit clock returns to a halted port with cells outstanding" hit 2805 times
+Status:
+	No error found.
+State Space Explored:
+	243751 states, 1331088 rules fired in 2s.
+```
+
+No property fails under the implemented rule, so there is no new counterexample. The runs of the rules as written and every planted fault still fail on a named property.
+
+| Run | States | Property that failed |
+|---|---|---|
+| credit_as_written | 5,954 | cell dropped as stale; message counts a cell that was never sent; more cells on their way than the credit depth |
+| credit_clock_loss_as_written | 2,396 | cell dropped as stale; message counts a cell that was never sent |
+| credit_mutation1 | 187,029 | both liveness properties |
+| credit_mutation2 | 33,039 | more cells on their way than the credit depth |
+| credit_mutation3 | 1,596 | message frees a cell that was never received |
+| credit_mutation4 | 4,875 | message frees a cell that was never received |
+| credit_mutation5 | 7,569 | more cells on their way than the credit depth |
+| credit_mutation6 | 5,700 | far-end buffer overflows |
+| pick_as_written | 18,457 | queue tokens below zero |
+| pick_mutation1 | 447 | bucket tokens differ from the reference |
+| pick_mutation2 | 477 | bucket tokens differ from the reference |
+| pick_mutation3 | 1,005 | bucket tokens differ from the reference |
+| pick_mutation4 | 35,517 | commit accepted against the depth limit |
+| pick_mutation5 | 40,899 | dequeue of an empty queue |
+| pick_mutation6 | 101,883 | pick without credit |
+| pick_mutation7 | 13,850 | cell held in more or fewer than one place |
+| pick_mutation8 | 3,216,308 | every queue can be served until empty once traffic stops (129 s) |
+| pick_mutation9 | 25,164 | queue order differs from the reference |
+
+The state counts differ from the earlier runs because the credit model changed, and in the runs that stop at their first trace they also depend on the order in which the threads reach a failing state. The second trace of `credit_clock_loss_as_written` is the earlier one with one more step, in which the watchdog stops showing the loss before the message that ends the halt:
+
+```
+Rule "credit clock lost" fired.
+Rule "watchdog shows the loss" fired.
+Rule "credit clock returns" fired.
+Rule "watchdog clears the loss" fired.
+Rule "message received" fired.
+```
+
+## Testbench counterparts of the directed cases
+
+The directed cases that the testbench can express were written as `tests/cases/tb/murphi_*.case`. They were run twice, first on a testbench built before its `cell_loss` event existed (16 cases), and then on one built with that event and the scheduler sources of the same time, which adds the two cases of a lost link cell. The 16 cases common to both runs gave the same results.
+
+```
+make -C tb build BUILD=$PWD/build/murphi2/tb
+CASE_TIMEOUT=1500 tb/run_cases.sh $PWD/build/murphi2/tb $PWD/tests/cases/tb 15 \
+  $(cd tests/cases/tb && ls murphi_*.case | sed 's/\.case$//')
+```
+
+The second run of 18 cases took 2 min 27 s on 15 jobs, of which the 12.4 ms of `murphi_credit_far_end_restart_stale` took 147 s and each other case 6 to 14 s.
+
+| Case | Expected counters | Result |
+|---|---|---|
+| murphi_credit_clock_loss_resync | HALTS 4, RESYNCS 5 | pass |
+| murphi_credit_clock_loss_resync_stall | RESYNCS 2, HALTS 0 | pass |
+| murphi_credit_word_clock_reset | CELLS_LOST 2, RESYNCS 2, HALTS 0 | pass |
+| murphi_credit_word_clock_reset_mid_frame | CELLS_LOST 2, RESYNCS 2 | fail, payload mismatch |
+| murphi_credit_far_end_restart | RESYNCS 3 | pass |
+| murphi_credit_far_end_restart_stale | RESYNCS 2 | fail, 11 findings from six stale cells |
+| murphi_credit_halt_with_outstanding | HALTS 3, RESYNCS 4 | pass |
+| murphi_credit_far_end_full | RESYNCS 1 | pass |
+| murphi_credit_link_cell_lost | RESYNCS 1 | pass |
+| murphi_credit_link_cell_lost_depth1 | RESYNCS 2 | pass |
+| murphi_credit_new_epoch_during_resync | RESYNCS 2, HALTS 0 | pass |
+| murphi_credit_halt_during_resync | RESYNCS 3, HALTS 1 | pass |
+| murphi_pick_host_write_during_pick | | pass |
+| murphi_pick_commit_and_dequeue | | pass |
+| murphi_pick_back_to_back | link rate at least 99% | pass |
+| murphi_pick_one_credit | | pass |
+| murphi_pick_round_robin_wrap | | pass |
+| murphi_pick_two_cell_append | | pass |
+
+```
+PASS murphi_credit_link_cell_lost_depth1 (6 s)
+PASS murphi_credit_link_cell_lost (12 s)
+FAIL murphi_credit_far_end_restart_stale (147 s, 11 findings) link 0 sent stale sequence number 37890 at 12229193 ns
+16 passed, 2 failed
+```
+
+Two cases fail, and both failures are findings rather than faults of the cases.
+
+`murphi_credit_word_clock_reset_mid_frame` sends one 1,518-byte frame with `CREDIT_DEPTH` 2 and resets the left word clock domain while two cells from the middle of the frame are outstanding. Both are lost, the credit is 0 with nothing outstanding, and the stall timeout resynchronizes the port with the lost sequence numbers. The far end sees no gap, the rest of the frame arrives, and the frame is delivered 128 bytes short:
+
+```
+  FAIL: link 0 queue 128 frame 1 from ingress 0 payload differs at byte 1024 (1390 bytes received, 1518 sent)
+```
+
+`murphi_credit_far_end_restart_stale` restarts far end 0 after 12 ms at the link rate, with the sent count at 37,890. Cells in flight and the cells picked before the new epoch reaches the port are behind the restarted far end and are dropped as stale, as the specification's rules say. Six cells (three frames) are lost, no counter holds them, and the testbench counts each as a link error:
+
+```
+  FAIL: link 0 sent stale sequence number 37890 at 12229193 ns
+  ...
+  FAIL: link 0 sent stale sequence number 37895 at 12230776 ns
+  FAIL: ingress 0: 8412 good frames never delivered (8411 counted as dropped)
+  FAIL: link 0: CELLS_PICKED less CELLS_LOST is 40170, 40164 cells arrived
+```
+
+The reset times of the two word clock cases were found by stepping the event in 0.1 us steps from 24 to 36 us and reading `CELLS_LOST[0]` and `RESYNCS[0]`. Two cells are lost with a stall resynchronization at 24.0, 27.7, 27.8, 29.6 (all in mid-frame), 33.3 and 33.4 us (the last two cells). At 33.8 us the reset cut the last cell on the lanes, and the link receiver kept decoding errors with no later cell to realign on, which the testbench reports as 10,344 framing errors outside the reset window. That run was not kept as a case.
+
+The register checks of the cases were seen to fail. With `RESYNCS[0]` expected at 6 in `murphi_credit_clock_loss_resync` the run reports `register 0x908 reads 0x5, expected 0x6`, and with the far-end restart of `murphi_credit_new_epoch_during_resync` moved from 65 to 80 us, after the resynchronization has ended, it reports `register 0x908 reads 0x3, expected 0x2`. With `RESYNCS[0]` expected at 1 in `murphi_credit_link_cell_lost_depth1` the run reports `register 0x908 reads 0x2, expected 0x1`.
+
+## Not checked
+
+The testbench cannot hold `tx_ready` low, set a queue's depth limit, name the calendar entries of a slot, place a host request on a slot or read trace records. Four directed cases have no counterpart for these reasons, and seven counterparts are partial, because the key step of the case is made likely by the traffic rather than forced. The counterparts check the counters at the end of the run, not the value of `S` or the cycle of each step of their cases.
