@@ -29,8 +29,11 @@ VERILATOR_FLAGS := --cc --build --timing -j $(JOBS) --timescale 1ps/1fs \
 # CI set, under 8 minutes on 15 cores
 SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   reset_core reset_rx reset_word reset_credit reset_misc halt_short unplug \
-  credit_clock_restart far_end_restart bucket_write lane_skew_pass lane_skew_fail
-FULL := $(SHORT) mix_full halt_full full_rate
+  credit_clock_restart far_end_restart bucket_write lane_skew_pass lane_skew_fail \
+  cell_loss cell_loss_tail far_end_restart_busy reset_core_frames reset_rx_frames \
+  reset_word_cells burst_after_halt burst_phase \
+  burst_cap_fail far_end_depth_fail credit_count_fail fragment_fail premise_fail
+FULL := $(SHORT) mix_full halt_full full_rate cell_loss_full burst_after_halt_full burst_phase_sweep
 
 .PHONY: build test-short test-full netlist-smoke selftest clean
 

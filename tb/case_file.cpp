@@ -74,6 +74,21 @@ bool parse_phy(const std::vector<std::string>& words, TrafficProfile& profile, s
       if (!number(a) || !number(b)) return false;
       profile.pcp_first = int(a);
       profile.pcp_count = int(b);
+    } else if (key == "train") {
+      if (!number(a) || !number(b)) return false;
+      profile.train_frames = int(a);
+      profile.train_period_us = b;
+      if (i < words.size() && parse_number(words[i], a)) {
+        profile.train_offset_us = a;
+        ++i;
+      }
+      if (profile.train_frames < 1 || profile.train_period_us <= 0) {
+        error = "a train needs at least one frame and a period";
+        return false;
+      }
+    } else if (key == "forged_every") {
+      if (!number(a)) return false;
+      profile.forged_every = int(a);
     } else if (key == "dests") {
       profile.dests.clear();
       while (i < words.size() && parse_number(words[i], a)) {
@@ -163,6 +178,27 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
         definition.skew[int(numbers[0])][lane] = numbers[lane + 1];
       }
       if (!ok) error = "lane skew must lie between 0 and 1,600 ps";
+    } else if (key == "queue" && need(5) && index(numbers[0], kPorts) && index(numbers[1], 8) &&
+               index(numbers[2], 128)) {
+      QueueSetting queue;
+      queue.port = int(numbers[0]);
+      queue.queue = int(numbers[1]) * 128 + int(numbers[2]);
+      queue.rate_mbps = numbers[3];
+      queue.burst = int64_t(numbers[4]);
+      if (words.size() == 9 && words[6] == "slots" && numbers[6] >= 1 && index(numbers[7], 1280)) {
+        queue.slots = int(numbers[6]);
+        queue.first_slot = int(numbers[7]);
+      } else if (words.size() != 6) {
+        ok = false;
+        error = "a queue line ends with its burst or with slots <count> <first entry>";
+      }
+      definition.queues.push_back(queue);
+    } else if (key == "cap_at_burst" && words.size() == 1) {
+      definition.cap_at_burst = true;
+    } else if (key == "far_end_depth" && need(2) && index(numbers[0], kPorts) && numbers[1] >= 1) {
+      definition.far_end_depth[int(numbers[0])] = int(numbers[1]);
+    } else if (key == "far_end_ignores_gaps" && need(1) && index(numbers[0], kPorts)) {
+      definition.far_end_counts_gaps[int(numbers[0])] = false;
     } else if (key == "event" && need(1) && words.size() >= 3) {
       definition.events.push_back(words);
     } else if (key == "expect" && words.size() >= 2) {
@@ -191,6 +227,14 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
         expect.registers.push_back({uint16_t(values[0]), uint32_t(values[1])});
       } else if (what == "ecc_double_cells" && have(1)) {
         expect.ecc_double = int(values[0]);
+      } else if (what == "cut_cell_writes" && have(1)) {
+        expect.cut_cell_writes = int(values[0]);
+      } else if (what == "held_at_restart" && have(1)) {
+        expect.held_at_restart = int(values[0]);
+      } else if (what == "failure" && words.size() >= 3) {
+        std::string text = words[2];
+        for (size_t w = 3; w < words.size(); ++w) text += " " + words[w];
+        expect.failures.push_back(text);
       } else {
         ok = false;
         error = "bad expectation";

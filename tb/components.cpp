@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -69,9 +70,26 @@ void RgmiiPhy::fire(Time now) {
   clock_.advance();
 }
 
+void RgmiiPhy::start_traffic(Time now) {
+  traffic_ = profile_.enabled;
+  train_origin_ = now + Time(profile_.train_offset_us * double(kMicrosecond));
+}
+
+// a train is a number of frames sent back to back at the start of every period
+bool RgmiiPhy::train_allows(Time now) {
+  if (profile_.train_frames == 0) return true;
+  if (now < train_origin_) return false;
+  auto index = int64_t(double(now - train_origin_) / (profile_.train_period_us * double(kMicrosecond)));
+  if (index != train_index_) {
+    train_index_ = index;
+    train_sent_ = 0;
+  }
+  return train_sent_ < profile_.train_frames;
+}
+
 void RgmiiPhy::next_byte(Time now) {
   if (!frame_ && gap_left_ > 0) --gap_left_;
-  if (!frame_ && gap_left_ == 0 && traffic_) begin_frame(now);
+  if (!frame_ && gap_left_ == 0 && traffic_ && !paused_ && train_allows(now)) begin_frame(now);
   if (!frame_) {
     dv_ = false;
     receive_error_ = false;
@@ -91,6 +109,7 @@ void RgmiiPhy::next_byte(Time now) {
 
 void RgmiiPhy::begin_frame(Time now) {
   ++frame_count_;
+  ++train_sent_;
   int size;
   if (!profile_.sizes.empty()) {
     size = profile_.sizes[random_() % profile_.sizes.size()];
@@ -133,8 +152,11 @@ void RgmiiPhy::begin_frame(Time now) {
   bytes[offset] = 0x88;
   bytes[offset + 1] = 0xB5;
   for (size_t i = offset + 2; i + 4 < bytes.size(); ++i) bytes[i] = uint8_t(random_());
+  // a forged frame carries an identity that the scoreboard never issued
+  bool forged = profile_.forged_every && frame_count_ % profile_.forged_every == 0;
+  uint64_t identity = forged ? ~frame->id : frame->id;
   for (int i = 0; i < 8 && offset + 2 + i + 4 < bytes.size(); ++i)
-    bytes[offset + 2 + i] = uint8_t(frame->id >> (8 * i));
+    bytes[offset + 2 + i] = uint8_t(identity >> (8 * i));
   uint32_t fcs = crc32(bytes.data(), size - 4);
   if (fcs_bad) fcs ^= 1u << (random_() % 32);
   for (int i = 0; i < 4; ++i) bytes[size - 4 + i] = uint8_t(fcs >> (8 * i));
@@ -173,6 +195,12 @@ void RgmiiPhy::plug(Time now) { clock_.restart(now); }
 
 LinkReceiver::LinkReceiver(Testbench& bench, int link) : bench_(bench), link_(link) {}
 
+void LinkReceiver::lose_cells(int count, int every) {
+  losses_left_ = count;
+  loss_every_ = std::max(every, 1);
+  loss_count_ = 0;
+}
+
 constexpr Time kClockStop = 10 * 1667 * kPicosecond;
 
 // the receiver samples every lane at the centre of the forwarded clock's bit and
@@ -186,7 +214,12 @@ void LinkReceiver::on_edge(Time now, unsigned lanes) {
   if (have_edge_ && now - last_edge_ > kClockStop) {
     ++errors_.framing;
     error_times.push_back(now);
-    for (Lane& state : lanes_) state.realigning = true;
+    for (Lane& state : lanes_) {
+      state.realigning = true;
+      state.collecting = true;
+      state.restart_bits.clear();
+      state.shift = 0;
+    }
     have_edge_ = false;
     edges_ = 0;
   }
@@ -228,6 +261,23 @@ void LinkReceiver::lane_bit(int lane, int bit) {
   current_lane_ = lane;
   state.shift = uint16_t((state.shift << 1 | bit) & 0x3FF);
   ++state.bit_count;
+  if (state.collecting) state.restart_bits.push_back(uint8_t(bit));
+
+  // after a restart of the forwarded clock the lane must carry only idles up to
+  // its first comma, or the transmitter started inside a cell
+  if (state.collecting && is_comma(state.shift) && std::getenv("TB_DEBUG"))
+    std::printf("  link %d lane %d comma %zu bits after its clock restarted, at %.3f us\n", link_, lane,
+                state.restart_bits.size(), double(bench_.now()) / double(kMicrosecond));
+  if (state.collecting && is_comma(state.shift) && state.restart_bits.size() >= 10) {
+    state.collecting = false;
+    long position = first_non_idle(state.restart_bits, state.restart_bits.size() - 10);
+    if (position >= 0)
+      bench_.fail("link " + std::to_string(link_) + " lane " + std::to_string(lane) + " sent a symbol other than " +
+                  "K28.0 " + std::to_string((state.restart_bits.size() - 10 - size_t(position)) / 10) +
+                  " symbols ahead of its first comma after its clock restarted, at " +
+                  std::to_string(bench_.now() / kNanosecond) + " ns");
+    state.restart_bits.clear();
+  }
   if (is_comma(state.shift) && (!state.aligned || state.realigning || state.bit_count != 10)) {
     if (state.aligned && state.bit_count != 10) error(errors_.framing);
     if (!state.aligned || state.realigning) state.decoder.set(state.shift == 0b0011111010 ? -1 : 1);
@@ -308,6 +358,16 @@ void LinkReceiver::assemble() {
     return;
   }
   for (Lane& state : lanes_) state.realigning = false;
+  bench_.cell_departed(link_, cell, bench_.now());
+
+  // a destroyed cell reaches the far end with a bad header check, which discards it as lost
+  if (losses_left_ > 0 && ++loss_count_ >= loss_every_) {
+    loss_count_ = 0;
+    --losses_left_;
+    ++destroyed;
+    bench_.cell_destroyed(link_, cell, bench_.now());
+    return;
+  }
   ++cells_;
   bench_.cell_received(link_, cell, bench_.now());
 }
@@ -319,6 +379,8 @@ CreditSender::CreditSender(Testbench& bench, int link, double ppm)
   clock_.configure(75e6, ppm, Time(link + 1) * 2300 * kPicosecond);
   free_interval_ = Time(1e15 / (bench.definition.free_rate[link] * kLinkCellRate));
   depth_ = bench.definition.depth[link];
+  if (bench.definition.far_end_depth[link] >= 0) depth_ = bench.definition.far_end_depth[link];
+  count_gaps_ = bench.definition.far_end_counts_gaps[link];
 }
 
 Time CreditSender::next_time() const { return clock_.next_time(); }
@@ -369,7 +431,8 @@ CreditSender::Outcome CreditSender::receive(const uint8_t* header, Time now) {
   }
   bool after_restart = restarted_;
   restarted_ = false;
-  if (distance > 0) {
+  last_gap = distance;
+  if (distance > 0 && count_gaps_) {
     received_ = uint16_t(received_ + distance);
     freed_ = uint16_t(freed_ + distance);
     gap_cells += distance;
@@ -377,6 +440,7 @@ CreditSender::Outcome CreditSender::receive(const uint8_t* header, Time now) {
   ++received_;
   if (held_ == 0) next_free_ = now + free_interval_;
   ++held_;
+  most_held = std::max(most_held, held_);
   expected_ = uint16_t(sequence + 1);
   if (held_ > depth_) {
     bench_.fail("far end of link " + std::to_string(link_) + " holds " +

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cmath>
 #include <set>
 #include <stdexcept>
 
@@ -20,12 +21,53 @@ config::Bucket bucket(int64_t rate_kbps, int visits_per_round) {
   return result;
 }
 
-}  // namespace
+int free_entry(const std::vector<uint16_t>& entries, int wanted) {
+  int length = int(entries.size());
+  for (int step = 0; step < length; ++step) {
+    int entry = (wanted + step) % length;
+    if (entries[entry] == config::kCalEmpty) return entry;
+  }
+  throw std::runtime_error("the calendar has no free entry");
+}
+
+// A port whose case places queue slots gets its own table of the default length.
+// Every class and the port take one slot each, which holds the highest supported
+// rate, and the queues take the slots that the case gives them.
+void place_slots(const CaseDefinition& definition, int p, config::PortConfig& port) {
+  std::map<int, const QueueSetting*> placed;
+  for (const QueueSetting& setting : definition.queues)
+    if (setting.port == p && setting.slots > 0) placed[setting.queue] = &setting;
+  if (placed.empty()) return;
+
+  config::Calendar& calendar = port.calendar;
+  calendar.use_default = false;
+  calendar.length = config::kDefaultCalLength;
+  calendar.entries.assign(size_t(calendar.length), config::kCalEmpty);
+  for (const auto& [queue, setting] : placed)
+    for (int j = 0; j < setting->slots; ++j) {
+      int entry = (setting->first_slot + j * calendar.length / setting->slots) % calendar.length;
+      if (calendar.entries[entry] != config::kCalEmpty)
+        throw std::runtime_error("calendar entry " + std::to_string(entry) + " of port " + std::to_string(p) +
+                                 " is given twice");
+      calendar.entries[entry] = uint16_t(queue);
+    }
+  for (const auto& entry : port.queues)
+    if (!placed.count(entry.first))
+      throw std::runtime_error("queue " + config::queue_name(p, entry.first) +
+                               " has no slot in the calendar of its port");
+
+  port.port = bucket(config::kMaxRateKbps, 1);
+  calendar.entries[free_entry(calendar.entries, 40)] = config::kCalPort;
+  for (int c = 0; c < config::kClasses; ++c) {
+    port.classes[c] = bucket(config::kMaxRateKbps, 1);
+    calendar.entries[free_entry(calendar.entries, 120 + 160 * c)] = uint16_t(config::kCalClassBase + c);
+  }
+}
 
 // every queue that a PHY can reach gets the case's fraction of the link rate, and
 // class and port buckets run at the highest supported rate, so the queues and the
 // link set the pace
-std::vector<std::pair<uint16_t, uint32_t>> configuration_writes(const CaseDefinition& definition) {
+config::Config case_config(const CaseDefinition& definition) {
   config::Config settings;
   settings.name = definition.name;
   settings.pcp_class = definition.pcp_class;
@@ -62,12 +104,61 @@ std::vector<std::pair<uint16_t, uint32_t>> configuration_writes(const CaseDefini
     for (int queue : queues[p]) port.queues[queue] = bucket(rate, 1);
   }
 
+  for (const QueueSetting& setting : definition.queues) {
+    config::Bucket& queue = settings.ports[setting.port].queues[setting.queue];
+    queue.configured = true;
+    queue.rate_kbps = std::llround(setting.rate_mbps * 1000);
+    queue.burst = setting.burst;
+  }
+  for (int p = 0; p < kPorts; ++p) place_slots(definition, p, settings.ports[p]);
+  return settings;
+}
+
+}  // namespace
+
+std::vector<std::pair<uint16_t, uint32_t>> configuration_writes(const CaseDefinition& definition) {
+  config::Config settings = case_config(definition);
   std::vector<std::string> problems = config::validate(settings);
   if (!problems.empty()) throw std::runtime_error("configuration rejected: " + problems.front());
+
+  // a cap at the burst itself is the fault that the burst bound must catch
+  config::CapRule rule = definition.cap_at_burst ? config::CapRule::burst : config::CapRule::specification;
+  config::Settings computed = config::compute(settings, rule);
+
+  // The schedulers clear every calendar entry while they initialize, so only the
+  // entries that name a bucket are written. A whole table would take thousands of
+  // requests through the USB bridge.
   std::vector<std::pair<uint16_t, uint32_t>> writes;
-  for (const config::RegisterWrite& write : config::register_writes(settings, config::compute(settings)))
+  bool in_calendar_write = false;
+  for (const config::RegisterWrite& write : config::register_writes(settings, computed)) {
+    int offset = write.address >= 0x1000 ? write.address & 0xFF : -1;
+    if (offset == 0xC0 && (write.data >> 12 & 3) == 2) in_calendar_write = true;
+    if (in_calendar_write) {
+      if (offset == 0xD0) in_calendar_write = false;
+      continue;
+    }
+    if (offset == 0x24) {
+      int p = (write.address - 0x1000) >> 8;
+      const std::vector<uint16_t>& table = computed.ports[p].table;
+      for (size_t entry = 0; entry < table.size(); ++entry) {
+        if (table[entry] == config::kCalEmpty) continue;
+        writes.push_back({uint16_t(write.address - 0x24 + 0xC0), uint32_t(2u << 12 | entry)});
+        writes.push_back({uint16_t(write.address - 0x24 + 0xC4), table[entry]});
+        writes.push_back({uint16_t(write.address - 0x24 + 0xD0), 2});
+      }
+    }
     writes.push_back({write.address, write.data});
+  }
   return writes;
+}
+
+std::map<int, QueueBound> queue_bounds(const CaseDefinition& definition) {
+  config::Config settings = case_config(definition);
+  std::map<int, QueueBound> bounds;
+  for (int p = 0; p < kPorts; ++p)
+    for (const auto& [queue, bucket] : settings.ports[p].queues)
+      bounds[p * 1024 + queue] = QueueBound{bucket.rate_kbps, bucket.burst};
+  return bounds;
 }
 
 }  // namespace tb

@@ -122,6 +122,16 @@ bool is_comma(uint16_t code) {
   return code == 0b0011111010 || code == 0b1100000101;
 }
 
+long first_non_idle(const std::vector<uint8_t>& bits, size_t comma_start) {
+  if (comma_start > bits.size()) return 0;
+  for (size_t start = comma_start % 10; start + 10 <= comma_start; start += 10) {
+    uint16_t code = 0;
+    for (size_t i = start; i < start + 10; ++i) code = uint16_t(code << 1 | (bits[i] & 1));
+    if (code != 0b0011110100 && code != 0b1100001011) return long(start);
+  }
+  return -1;
+}
+
 uint8_t crc8_byte(uint8_t crc, uint8_t data) {
   for (int bit = 0; bit < 8; ++bit) {
     bool feedback = ((crc >> 7) ^ (data >> bit)) & 1;

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cstddef>
 #include <cstdint>
 #include <vector>
 
@@ -36,6 +37,10 @@ class Decoder8b10b {
 };
 
 bool is_comma(uint16_t code);
+
+// Returns the bit index of the first whole symbol ahead of the comma at comma_start
+// that is not K28.0, or -1 when all of them are idles. Bits are in the order received.
+long first_non_idle(const std::vector<uint8_t>& bits, size_t comma_start);
 
 uint8_t crc8_byte(uint8_t crc, uint8_t data);
 uint8_t crc8(const uint8_t* data, int length);

@@ -47,6 +47,12 @@ void Lockstep::port(int port, const uint64_t* values) {
   in.credit_message[port].received = uint16_t(values[15]);
   in.credit_message[port].freed = uint16_t(values[16]);
   in.credit_tick[port] = values[17];
+
+  bool flush = values[11];
+  if (flush && !flushed_before_[port] && !state_->in_reset && words_in_cell_[port] > 0) ++cut_cell_writes;
+  if (flush) words_in_cell_[port] = 0;
+  if (values[7] && values[10] && !flush) words_in_cell_[port] = values[9] ? 1 : (words_in_cell_[port] + 1) % 9;
+  flushed_before_[port] = flush;
 }
 
 namespace {

@@ -1,6 +1,8 @@
 #include <cstdio>
 #include <cstring>
+#include <initializer_list>
 #include <string>
+#include <vector>
 
 #include "line_code.h"
 
@@ -64,6 +66,21 @@ int main() {
         "the same K28.5 twice in a row is a disparity error");
   check(is_comma(0b0011111010) && is_comma(0b1100000101) && !is_comma(0b0011110100),
         "only K28.5 is taken as a comma");
+
+  // a lane that restarts must send only idles ahead of its first comma
+  auto stream = [](std::initializer_list<uint16_t> codes, int lead) {
+    std::vector<uint8_t> bits(size_t(lead), 1);
+    for (uint16_t code : codes)
+      for (int bit = 9; bit >= 0; --bit) bits.push_back(code >> bit & 1);
+    return bits;
+  };
+  std::vector<uint8_t> idles = stream({0b0011110100, 0b1100001011, 0b0011110100, 0b0011111010}, 7);
+  check(first_non_idle(idles, idles.size() - 10) == -1, "idles of both forms ahead of a comma pass");
+  Encoder8b10b cut;
+  std::vector<uint8_t> mid_cell = stream({0b0011110100, cut.encode(0x42, false), cut.encode(0x17, false),
+                                          0b0011110100, 0b0011111010}, 3);
+  check(first_non_idle(mid_cell, mid_cell.size() - 10) == 13,
+        "data symbols of a cut cell ahead of the first comma are found");
 
   // check values from the interface specification
   const uint8_t counting[7] = {1, 2, 3, 4, 5, 6, 7};

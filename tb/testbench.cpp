@@ -22,6 +22,10 @@ Time microseconds(double value) { return Time(value * double(kMicrosecond)); }
 uint32_t frames_register(int ingress, int offset) { return 0x800 + 32 * ingress + offset; }
 uint32_t cells_register(int port, int offset) { return 0x900 + 32 * port + offset; }
 uint32_t port_status(int port) { return 0x1004 + 0x100 * port; }
+uint32_t sent_count(int port) { return 0x1014 + 0x100 * port; }
+
+// the link receiver stamps a cell later than cell_sent by a crossing delay that can differ by a core cycle
+constexpr Time kDepartureSlack = 40 * kNanosecond;
 
 size_t id_offset(const std::vector<uint8_t>& bytes) {
   return bytes.size() > 13 && bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
@@ -141,8 +145,12 @@ void Testbench::configure(std::function<void()> then, bool verify) {
 
 void Testbench::start_traffic() {
   traffic_start_ = now_;
+  for (const auto& entry : queue_bounds(definition)) {
+    double cell_time = 64.0 / (double(entry.second.rate_kbps) * 125.0) * 1e15;
+    slow_patience_ = std::max(slow_patience_, Time(2 * cell_time) + 52 * kMicrosecond);
+  }
   notes_.push_back("traffic started at " + std::to_string(now_ / kMicrosecond) + " us");
-  for (auto& phy : phys_) phy->start_traffic();
+  for (auto& phy : phys_) phy->start_traffic(now_);
   build_events();
   traffic_end_ = traffic_start_ + microseconds(definition.traffic_us);
   schedule(traffic_end_, [this](Time) {
@@ -157,7 +165,9 @@ void Testbench::drain_check() {
   Time last_cell = 0;
   for (const auto& cells : link_cells_)
     if (!cells.empty()) last_cell = std::max(last_cell, cells.back().first);
-  bool quiet = now_ > last_cell + 30 * kMicrosecond && now_ > traffic_end_ + 30 * kMicrosecond;
+  // a slow queue sends one cell a round, so missing frames get a longer wait
+  Time patience = unresolved_frames() ? slow_patience_ : 30 * kMicrosecond;
+  bool quiet = now_ > last_cell + patience && now_ > traffic_end_ + 30 * kMicrosecond;
   if (timed_out || (phys_idle && quiet && reconfigurations_ == 0 && host_->idle())) {
     if (timed_out && !quiet) fail("cells still arrive at the end of the drain, so the counters are read in motion");
     read_statistics();
@@ -183,6 +193,7 @@ void Testbench::read_statistics() {
     for (int offset = 0; offset < 20; offset += 4) addresses.push_back(frames_register(i, offset));
   for (int p = 0; p < kPorts; ++p)
     for (int offset = 0; offset < 16; offset += 4) addresses.push_back(cells_register(p, offset));
+  for (int p = 0; p < kPorts; ++p) addresses.push_back(sent_count(p));
   for (const auto& expected : definition.expect.registers) addresses.push_back(expected.first);
   for (size_t i = 0; i < addresses.size(); ++i) {
     uint32_t address = addresses[i];
@@ -200,10 +211,57 @@ void Testbench::read_statistics() {
 
 // case events
 
-void Testbench::domain_reset(uint32_t bits, Time hold) {
+// A reset placed inside frames reaches every ingress port that sends, or only the
+// receive domains that it names. It is requested once each of those ports is at
+// least 250 bytes into a frame with 500 left, and must still find the same
+// frames, 1 us from their ends, when the write is answered.
+bool Testbench::inside_frames(uint32_t bits, size_t done, size_t left) const {
+  for (int i = 0; i < kPorts; ++i) {
+    if (!phys_[i]->enabled()) continue;
+    if ((bits & 0x3C) && !(bits >> (2 + i) & 1)) continue;
+    const Frame* frame = phys_[i]->frame();
+    if (!frame || phys_[i]->bytes_left() < left || frame->bytes.size() + 8 - phys_[i]->bytes_left() < done)
+      return false;
+  }
+  return true;
+}
+
+void Testbench::reset_inside_frames(uint32_t bits, Time hold, Time since) {
+  if (inside_frames(bits, 250, 500)) {
+    domain_reset(bits, hold, true);
+    return;
+  }
+  if (now_ - since > 50 * kMicrosecond) {
+    fail("no moment within 50 us of " + std::to_string(since / kNanosecond) +
+         " ns found every ingress port inside a frame for a reset");
+    return;
+  }
+  schedule(now_ + 100 * kNanosecond, [this, bits, hold, since](Time) { reset_inside_frames(bits, hold, since); });
+}
+
+void Testbench::check_inside_frames(Time requested, uint32_t bits) {
+  std::string positions;
+  for (int i = 0; i < kPorts; ++i) {
+    if (!phys_[i]->enabled()) continue;
+    if ((bits & 0x3C) && !(bits >> (2 + i) & 1)) continue;
+    const Frame* frame = phys_[i]->frame();
+    bool inside = frame && frame->start < requested && phys_[i]->bytes_left() >= 125;
+    if (!inside) {
+      fail("the reset requested at " + std::to_string(requested / kNanosecond) +
+           " ns did not fall inside a frame on ingress " + std::to_string(i));
+      continue;
+    }
+    positions += " " + std::to_string(frame->bytes.size() + 8 - phys_[i]->bytes_left()) + " of " +
+                 std::to_string(frame->bytes.size());
+  }
+  if (!positions.empty()) notes_.push_back("the reset held the frames on the ingress ports at bytes" + positions);
+}
+
+void Testbench::domain_reset(uint32_t bits, Time hold, bool placed) {
   Time start = now_;
-  host_->write(kDomainReset, bits, [this, bits](int status, uint32_t) {
+  host_->write(kDomainReset, bits, [this, bits, start, placed](int status, uint32_t) {
     if (status != 0) fail("DOMAIN_RESET write " + hex(bits) + " answered with status " + std::to_string(status));
+    if (placed) check_inside_frames(start, bits);
   });
   if (bits == 1u << 13) {
     // the USB reset clears itself, so the next request is the first after it
@@ -280,8 +338,10 @@ void Testbench::domain_reset(uint32_t bits, Time hold) {
     if (bits >> (2 + i) & 1) excuses_.push_back({{start - kMicrosecond, end}, i, -1, false, false});
   for (int side = 0; side < 2; ++side)
     if (bits >> (6 + side) & 1)
-      for (int link = 2 * side; link < 2 * side + 2; ++link)
-        excuses_.push_back({{start, end}, -1, link, true, true});
+      for (int link = 2 * side; link < 2 * side + 2; ++link) {
+        excuses_.push_back({{start, end}, -1, link, true, true, true});
+        last_loss_[link] = std::max(last_loss_[link], release);
+      }
 
   // A word clock reset loses the cells in the transmit FIFO, so the frames in
   // flight on its links can end early or go on without their first cells at
@@ -316,8 +376,18 @@ void Testbench::build_events() {
     double at_us = std::stod(words[1]);
     const std::string& type = words[2];
     std::vector<double> args;
-    for (size_t i = 3; i < words.size(); ++i) args.push_back(std::stod(words[i], nullptr));
+    std::set<std::string> flags;
+    for (size_t i = 3; i < words.size(); ++i) {
+      char* end = nullptr;
+      double value = std::strtod(words[i].c_str(), &end);
+      if (end && *end == 0 && end != words[i].c_str()) args.push_back(value);
+      else flags.insert(words[i]);
+    }
     Time at = traffic_start_ + microseconds(at_us);
+    if (!flags.empty() && !(type == "domain_reset" && flags.size() == flags.count("inside_frames"))) {
+      fail("event " + type + " has an unknown setting '" + *flags.begin() + "'");
+      continue;
+    }
     auto need = [&](size_t count) {
       if (args.size() >= count) return true;
       fail("event " + type + " needs " + std::to_string(count) + " arguments");
@@ -343,7 +413,11 @@ void Testbench::build_events() {
     } else if (type == "domain_reset" && need(2)) {
       uint32_t bits = uint32_t(args[0]);
       Time hold = microseconds(args[1]);
-      schedule(at, [this, bits, hold](Time) { domain_reset(bits, hold); });
+      bool inside = flags.count("inside_frames");
+      schedule(at, [this, bits, hold, inside](Time now) {
+        if (inside) reset_inside_frames(bits, hold, now);
+        else domain_reset(bits, hold, false);
+      });
     } else if (type == "ecc_inject" && need(1)) {
       uint32_t kind = uint32_t(args[0]);
       schedule(at, [this, kind](Time) {
@@ -368,8 +442,30 @@ void Testbench::build_events() {
       for (int n = 0; n < count; ++n)
         schedule(at + n * interval, [this, link, queue, tokens](Time) { bucket_write(link, queue, tokens); });
     } else if (type == "far_end_restart" && need(1)) {
+      // with a time, the far end's credit clock stops for it, as in a power cycle
       int link = int(args[0]);
-      schedule(at, [this, link](Time) { senders_[link]->restart(); });
+      Time stop = args.size() > 1 ? microseconds(args[1]) : 0;
+      schedule(at, [this, link, stop](Time) {
+        held_at_restart_.push_back({link, senders_[link]->held()});
+        senders_[link]->restart();
+        if (stop) {
+          senders_[link]->stop_clock();
+          top->link_credit_clk &= ~(1u << link);
+        }
+      });
+      if (stop) {
+        schedule(at + stop, [this, link](Time now) { senders_[link]->start_clock(now); });
+        halts_[link].push_back({at, at + stop});
+      }
+    } else if (type == "cell_loss" && need(3)) {
+      int link = int(args[0]);
+      int count = int(args[1]);
+      int every = int(args[2]);
+      schedule(at, [this, link, count, every](Time) { receivers_[link]->lose_cells(count, every); });
+    } else if (type == "phy_pause" && need(2)) {
+      int port = int(args[0]);
+      schedule(at, [this, port](Time) { phys_[port]->pause(true); });
+      schedule(at + microseconds(args[1]), [this, port](Time) { phys_[port]->pause(false); });
     } else {
       fail("unknown or incomplete event '" + type + "'");
     }
@@ -401,10 +497,19 @@ void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
     return;
   }
 
-  // lost cells can belong to any queue, so every frame in assembly is suspect
+  // Lost cells can belong to any queue, so every frame in assembly is suspect,
+  // unless the gap is made of cells that the testbench destroyed and tracked.
   if (outcome == CreditSender::Outcome::kAfterGap) {
-    for (auto& entry : partial_[link]) entry.second.damaged = true;
-    fragment(link, now, "sequence gap");
+    uint16_t gap = senders_[link]->last_gap;
+    if (std::getenv("TB_DEBUG"))
+      std::printf("  link %d gap of %u cells at %.3f us\n", link, gap, double(now) / kMicrosecond);
+    if (gap <= pending_gap_[link]) {
+      pending_gap_[link] -= gap;
+    } else {
+      pending_gap_[link] = 0;
+      for (auto& entry : partial_[link]) entry.second.damaged = true;
+      fragment(link, now, "sequence gap");
+    }
   }
   link_cells_[link].push_back({now, count});
   if (error) ++error_cells_seen_;
@@ -412,12 +517,14 @@ void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
   int queue = class_id * 128 + dest;
   Reassembly& frame = partial_[link][queue];
   if (first) {
-    if (frame.cells > 0 && !frame.cut) fragment(link, now, "frame without its last cell");
+    lost_heads_[link].erase(queue);
+    if (frame.cells > 0 && !frame.cut && !frame.lost) fragment(link, now, "frame without its last cell");
     frame = Reassembly();
     frame.ingress = ingress;
     frame.started = now;
     framed_since_reset_[link].insert(queue);
   } else if (frame.cells == 0) {
+    if (lost_heads_[link].count(queue)) return;
     if (!word_reset_cut_[link] || framed_since_reset_[link].count(queue))
       fragment(link, now, "cell without the first cell of its frame");
     return;
@@ -432,6 +539,51 @@ void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
   if (last) complete_frame(link, queue, now);
 }
 
+void Testbench::cell_departed(int link, const uint8_t* cell, Time now) {
+  int dest = cell[0] & 0x7F;
+  int class_id = (cell[0] >> 7 | cell[1] << 1) & 7;
+  int count = (cell[1] >> 6 | cell[2] << 2) & 0x3F;
+  departures_[link * 1024 + class_id * 128 + dest].push_back({now, count + 1});
+}
+
+// the frame that a destroyed cell belongs to is lost, and its other cells are dropped
+void Testbench::cell_destroyed(int link, const uint8_t* cell, Time now) {
+  uint64_t header = 0;
+  for (int i = 0; i < 8; ++i) header |= uint64_t(cell[i]) << (8 * i);
+  int queue = int(header >> 7 & 7) * 128 + int(header & 0x7F);
+  bool first = header >> 12 & 1;
+  bool last = header >> 13 & 1;
+  int count = int(header >> 14 & 0x3F) + 1;
+  ++pending_gap_[link];
+  last_loss_[link] = now;
+  if (std::getenv("TB_DEBUG"))
+    std::printf("  link %d cell %llu of queue %d destroyed at %.3f us\n", link,
+                (unsigned long long)(header >> 24 & 0xFFFF), queue, double(now) / kMicrosecond);
+
+  std::vector<uint8_t> head;
+  Reassembly& frame = partial_[link][queue];
+  if (first) {
+    head.assign(cell + 8, cell + 8 + count);
+    frame = Reassembly();
+    lost_heads_[link].insert(queue);
+  } else {
+    head = frame.bytes;
+    frame.lost = true;
+    frame.damaged = true;
+  }
+  if (last) partial_[link].erase(queue);
+
+  size_t offset = id_offset(head);
+  uint64_t id = 0;
+  if (head.size() >= offset + 8)
+    for (int i = 0; i < 8; ++i) id |= uint64_t(head[offset + i]) << (8 * i);
+  auto found = frame_by_id_.find(id);
+  if (found != frame_by_id_.end() && !found->second->lost_on_link) {
+    found->second->lost_on_link = true;
+    ++lost_frames_[found->second->ingress];
+  }
+}
+
 void Testbench::fragment(int link, Time now, const std::string& what) {
   if (!link_fault_excused(link, now))
     fail("link " + std::to_string(link) + ": " + what + " at " + std::to_string(now / kNanosecond) + " ns");
@@ -441,7 +593,7 @@ void Testbench::complete_frame(int link, int queue, Time now) {
   Reassembly received = std::move(partial_[link][queue]);
   partial_[link].erase(queue);
   if (received.damaged) {
-    if (!received.cut) fragment(link, now, "frame with lost cells");
+    if (!received.cut && !received.lost) fragment(link, now, "frame with lost cells");
     return;
   }
   std::string where = "link " + std::to_string(link) + " queue " + std::to_string(queue);
@@ -450,9 +602,14 @@ void Testbench::complete_frame(int link, int queue, Time now) {
   uint64_t id = 0;
   if (received.bytes.size() >= offset + 8)
     for (int i = 0; i < 8; ++i) id |= uint64_t(received.bytes[offset + i]) << (8 * i);
+  // only the garbage after a word clock reset may pass the header check, so any
+  // other frame that no PHY sent is a fragment taken as a good frame
   auto found = frame_by_id_.find(id);
   if (found == frame_by_id_.end()) {
-    fragment(link, now, "frame of " + std::to_string(received.bytes.size()) + " bytes that no PHY sent");
+    if (!link_fault_excused(link, now, true))
+      fail("link " + std::to_string(link) + " queue " + std::to_string(queue) + ": frame of " +
+           std::to_string(received.bytes.size()) + " bytes that no PHY sent at " + std::to_string(now / kNanosecond) +
+           " ns");
     return;
   }
   Frame& frame = *found->second;
@@ -495,6 +652,7 @@ void Testbench::complete_frame(int link, int queue, Time now) {
 }
 
 bool Testbench::frame_excused(const Frame& frame) const {
+  if (frame.lost_on_link) return true;
   for (const Excuse& excuse : excuses_) {
     if (excuse.ingress >= 0 && excuse.ingress != frame.ingress) continue;
     if (excuse.link >= 0 && excuse.link != frame.fabric_port) continue;
@@ -505,16 +663,108 @@ bool Testbench::frame_excused(const Frame& frame) const {
   return false;
 }
 
-bool Testbench::link_fault_excused(int link, Time at) const {
+bool Testbench::link_fault_excused(int link, Time at, bool garbage) const {
   if (definition.expect.lane_failure && definition.expect.lane_failure_link == link) return true;
   for (const Excuse& excuse : excuses_)
-    if (excuse.link_faults && (excuse.link < 0 || excuse.link == link) && at >= excuse.window.start &&
-        at <= excuse.window.end)
+    if (excuse.link_faults && (!garbage || excuse.garbage) && (excuse.link < 0 || excuse.link == link) &&
+        at >= excuse.window.start && at <= excuse.window.end)
       return true;
   return false;
 }
 
 // verdict
+
+// For every queue and every pair of its cells, the bytes from the first to the last
+// may not exceed the burst plus the rate times the time between them. The smallest
+// margin over all queues of the case is kept as a note.
+void Testbench::check_burst_bounds() {
+  std::map<int, QueueBound> bounds;
+  try {
+    bounds = queue_bounds(definition);
+  } catch (const std::exception& problem) {
+    fail(std::string("burst check without bounds: ") + problem.what());
+    return;
+  }
+  double closest = 1e300;
+  std::string closest_text;
+  for (const auto& [key, cells] : departures_) {
+    int link = key / 1024;
+    int queue = key % 1024;
+    std::string name = "link " + std::to_string(link) + " queue " + std::to_string(queue);
+    if (definition.expect.lane_failure && definition.expect.lane_failure_link == link) continue;
+    auto found = bounds.find(key);
+    if (found == bounds.end()) {
+      bool garbage = std::all_of(cells.begin(), cells.end(),
+                                 [&](const auto& cell) { return link_fault_excused(link, cell.first, true); });
+      if (!garbage) fail(name + " sent " + std::to_string(cells.size()) + " cells without a configured bucket");
+      continue;
+    }
+    double rate = double(found->second.rate_kbps) * 125.0 / 1e15;
+    double burst = double(found->second.burst);
+    double sent = 0;
+    double lowest = 1e300;
+    size_t lowest_index = 0;
+    double worst = -1e300;
+    size_t worst_first = 0;
+    size_t worst_last = 0;
+    uint64_t over = 0;
+    for (size_t j = 0; j < cells.size(); ++j) {
+      double base = sent - rate * (double(cells[j].first) - double(kDepartureSlack));
+      if (base < lowest) {
+        lowest = base;
+        lowest_index = j;
+      }
+      sent += cells[j].second;
+      double excess = sent - rate * double(cells[j].first) - lowest - burst;
+      if (excess > 0) ++over;
+      if (excess > worst) {
+        worst = excess;
+        worst_first = lowest_index;
+        worst_last = j;
+      }
+    }
+    double bytes = 0;
+    for (size_t j = worst_first; j <= worst_last; ++j) bytes += cells[j].second;
+    double span = double(cells[worst_last].first - cells[worst_first].first) / double(kMicrosecond);
+    char text[320];
+    std::snprintf(text, sizeof text,
+                  "%s sent %.0f bytes in %.3f us from %.3f us, %.1f bytes %s its burst of %lld bytes plus %.3f Mb/s "
+                  "times the time",
+                  name.c_str(), bytes, span, double(cells[worst_first].first) / double(kMicrosecond), std::fabs(worst),
+                  worst > 0 ? "above" : "below", (long long)found->second.burst,
+                  double(found->second.rate_kbps) / 1000.0);
+    if (worst > 0) fail(std::string(text) + " (" + std::to_string(over) + " cells end such a window)");
+    if (-worst < closest) {
+      closest = -worst;
+      closest_text = text;
+    }
+  }
+  if (!closest_text.empty()) notes_.push_back("closest to the burst bound: " + closest_text);
+}
+
+// After the drain every port must hold its whole credit again, so its sent count
+// equals the far end's received and freed counts. Cells lost with no later cell on
+// the link leave a shortfall that the specification does not recover.
+void Testbench::check_credit_counts() {
+  for (int p = 0; p < kPorts; ++p) {
+    if (definition.expect.lane_failure && definition.expect.lane_failure_link == p) continue;
+    uint16_t sent = uint16_t(reg(sent_count(p)));
+    uint16_t received = senders_[p]->received();
+    uint16_t freed = senders_[p]->freed();
+    if (sent == received && received == freed) continue;
+    char text[240];
+    std::snprintf(text, sizeof text,
+                  "link %d ends with SENT_COUNT %u, and its far end received %u and freed %u, so %d cells of credit "
+                  "are missing",
+                  p, sent, received, freed, int(int16_t(uint16_t(sent - freed))));
+    Time last_cell = link_cells_[p].empty() ? 0 : link_cells_[p].back().first;
+    if (senders_[p]->held() == 0 && last_cell < last_loss_[p] && int16_t(uint16_t(sent - freed)) > 0 &&
+        int16_t(uint16_t(sent - freed)) < definition.depth[p])
+      notes_.push_back(std::string(text) + " after cells lost with none behind them");
+    else
+      fail(text);
+  }
+}
 
 void Testbench::evaluate() {
   const Expectations& expect = definition.expect;
@@ -595,17 +845,19 @@ void Testbench::evaluate() {
       fail("FRAMES_ERROR[" + std::to_string(i) + "] reads " + std::to_string(errors) + ", " +
            std::to_string(bad_sent[i]) + " bad frames were sent");
     uint32_t committed = reg(frames_register(i, 0));
-    if (!expect.lane_failure && !word_reset_seen_ && committed != delivered[i])
+    if (!expect.lane_failure && !word_reset_seen_ && committed != delivered[i] + lost_frames_[i])
       fail("FRAMES_COMMITTED[" + std::to_string(i) + "] reads " + std::to_string(committed) + ", " +
-           std::to_string(delivered[i]) + " frames were delivered");
+           std::to_string(delivered[i]) + " frames were delivered and " + std::to_string(lost_frames_[i]) +
+           " lost on a link");
   }
   if (!core_reset_seen_ && !word_reset_seen_) {
     for (int p = 0; p < kPorts; ++p) {
       if (expect.lane_failure && expect.lane_failure_link == p) continue;
       uint64_t sent = reg(cells_register(p, 0)) - reg(cells_register(p, 4));
-      if (sent != link_cells_[p].size())
+      if (sent != link_cells_[p].size() + receivers_[p]->destroyed)
         fail("link " + std::to_string(p) + ": CELLS_PICKED less CELLS_LOST is " + std::to_string(sent) + ", " +
-             std::to_string(link_cells_[p].size()) + " cells arrived");
+             std::to_string(link_cells_[p].size()) + " cells arrived and " +
+             std::to_string(receivers_[p]->destroyed) + " were destroyed on the link");
     }
   }
   if (!expect.lane_failure && !unresolved_frames() && reg(0x001C) != kFreeCellsIdle)
@@ -658,7 +910,8 @@ void Testbench::evaluate() {
     // window is the growth of the latency from its first frames to its last
     std::vector<const Frame*> window;
     for (const auto& frame : frames_)
-      if (frame->good && frame->fabric_port == rate.port && frame->start >= start && frame->start < end)
+      if (frame->good && !frame->lost_on_link && frame->fabric_port == rate.port && frame->start >= start &&
+          frame->start < end)
         window.push_back(frame.get());
     size_t fifth = window.size() / 5;
     if (fifth < 3) {
@@ -686,6 +939,35 @@ void Testbench::evaluate() {
     notes_.push_back(text);
     if (!complete || ratio < rate.minimum) fail(text);
   }
+
+  check_burst_bounds();
+  check_credit_counts();
+
+  // premises of the cases
+  if (lockstep->cut_cell_writes)
+    notes_.push_back(std::to_string(lockstep->cut_cell_writes) +
+                     " transmit FIFO flushes fell inside a cell being written");
+#ifdef NETLIST
+  if (expect.cut_cell_writes) fail("cut cell writes cannot be counted without the shaper_core boundary");
+#else
+  if (int(lockstep->cut_cell_writes) < expect.cut_cell_writes)
+    fail("only " + std::to_string(lockstep->cut_cell_writes) + " transmit FIFO flushes fell inside a cell write, " +
+         std::to_string(expect.cut_cell_writes) + " expected");
+#endif
+  for (const auto& [link, held] : held_at_restart_) {
+    notes_.push_back("far end " + std::to_string(link) + " held " + std::to_string(held) + " cells when it restarted");
+    if (held < expect.held_at_restart)
+      fail("far end " + std::to_string(link) + " held " + std::to_string(held) + " cells at its restart, at least " +
+           std::to_string(expect.held_at_restart) + " expected");
+  }
+  std::string most_held;
+  for (int p = 0; p < kPorts; ++p) most_held += " " + std::to_string(senders_[p]->most_held);
+  notes_.push_back("the far ends held at most" + most_held + " cells");
+  for (int p = 0; p < kPorts; ++p)
+    if (receivers_[p]->destroyed)
+      notes_.push_back("link " + std::to_string(p) + ": " + std::to_string(receivers_[p]->destroyed) +
+                       " cells destroyed, " + std::to_string(senders_[p]->gap_cells) +
+                       " counted by the far end in sequence gaps");
 
   uint64_t delivered_total = delivered[0] + delivered[1] + delivered[2] + delivered[3];
   char summary[240];
@@ -756,10 +1038,24 @@ int Testbench::run(double timeout_us) {
     }
   }
 
+  // a case on a bad input passes when it fails exactly as expected
+  const std::vector<std::string>& expected = definition.expect.failures;
+  std::vector<std::string> unexpected;
+  std::vector<bool> seen(expected.size(), false);
+  for (const std::string& failure : failures_) {
+    bool matched = false;
+    for (size_t i = 0; i < expected.size(); ++i)
+      if (failure.find(expected[i]) != std::string::npos) matched = seen[i] = true;
+    if (matched) notes_.push_back("expected failure: " + failure);
+    else unexpected.push_back(failure);
+  }
+  for (size_t i = 0; i < expected.size(); ++i)
+    if (!seen[i]) unexpected.push_back("the expected failure '" + expected[i] + "' was not seen");
+
   for (const std::string& note : notes_) std::printf("  note: %s\n", note.c_str());
-  for (const std::string& failure : failures_) std::printf("  FAIL: %s\n", failure.c_str());
+  for (const std::string& failure : unexpected) std::printf("  FAIL: %s\n", failure.c_str());
   std::printf("  simulated %.1f us\n", double(now_) / double(kMicrosecond));
-  return failures_.empty() ? 0 : 1;
+  return unexpected.empty() ? 0 : 1;
 }
 
 }  // namespace tb

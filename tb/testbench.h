@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -50,6 +51,7 @@ struct Frame {
   bool delivered = false;
   Time delivered_at = 0;
   bool ecc_marked = false;
+  bool lost_on_link = false;
 };
 
 struct TrafficProfile {
@@ -66,6 +68,10 @@ struct TrafficProfile {
   int pcp_first = 0;
   int pcp_count = 8;
   std::vector<int> dests;
+  int train_frames = 0;
+  double train_period_us = 0;
+  double train_offset_us = 0;
+  int forged_every = 0;
 };
 
 // clock with four evenly spaced events per cycle: rise, quarter, fall, three quarters
@@ -93,21 +99,30 @@ class RgmiiPhy {
   Time next_time() const { return clock_.next_time(); }
   void fire(Time now);
   void set_profile(const TrafficProfile& profile) { profile_ = profile; }
-  void start_traffic() { traffic_ = profile_.enabled; }
+  void start_traffic(Time now);
   void stop_traffic() { traffic_ = false; }
+  void pause(bool paused) { paused_ = paused; }
   void unplug(Time now);
   void plug(Time now);
   bool idle() const { return frame_ == nullptr; }
+  bool enabled() const { return profile_.enabled; }
+  const Frame* frame() const { return frame_; }
+  size_t bytes_left() const { return frame_ ? wire_.size() - position_ : 0; }
 
  private:
   void next_byte(Time now);
   void begin_frame(Time now);
+  bool train_allows(Time now);
 
   Testbench& bench_;
   int port_;
   QuarterClock clock_;
   TrafficProfile profile_;
   bool traffic_ = false;
+  bool paused_ = false;
+  Time train_origin_ = 0;
+  int64_t train_index_ = -1;
+  int train_sent_ = 0;
   std::mt19937_64 random_;
   uint64_t frame_count_ = 0;
   Frame* frame_ = nullptr;
@@ -144,6 +159,8 @@ class LinkReceiver {
   uint64_t cells() const { return cells_; }
   std::vector<Time> error_times;
   uint64_t realignment_errors = 0;
+  void lose_cells(int count, int every);
+  uint64_t destroyed = 0;
 
  private:
   struct Lane {
@@ -157,6 +174,8 @@ class LinkReceiver {
     uint8_t data[18];
     std::array<int, 3> history{};
     bool realigning = false;
+    bool collecting = false;
+    std::vector<uint8_t> restart_bits;
   };
 
   void lane_bit(int lane, int bit);
@@ -176,6 +195,9 @@ class LinkReceiver {
   LinkErrors errors_;
   uint64_t cells_ = 0;
   uint64_t noise_ = 0x9E3779B97F4A7C15ull;
+  int losses_left_ = 0;
+  int loss_every_ = 1;
+  int loss_count_ = 0;
 };
 
 // far end of one link: cell buffer, counts and the credit lane
@@ -187,6 +209,7 @@ class CreditSender {
   enum class Outcome { kAccepted, kAfterGap, kStale };
   Outcome receive(const uint8_t* header, Time now);
   void set_depth(int depth) { depth_ = depth; }
+  void count_gaps(bool enabled) { count_gaps_ = enabled; }
   void set_free_interval(Time interval) { free_interval_ = interval; }
   void stall_freeing(bool stalled) { freeing_stalled_ = stalled; }
   void corrupt_messages(bool corrupt) { corrupt_ = corrupt; }
@@ -194,8 +217,10 @@ class CreditSender {
   void start_clock(Time now) { clock_.restart(now); }
   void restart();
   int held() const { return held_; }
+  int most_held = 0;
   uint64_t stale = 0;
   uint64_t gap_cells = 0;
+  uint16_t last_gap = 0;
   uint16_t received() const { return received_; }
   uint16_t freed() const { return freed_; }
 
@@ -219,6 +244,7 @@ class CreditSender {
   bool freeing_stalled_ = false;
   bool corrupt_ = false;
   bool restarted_ = false;
+  bool count_gaps_ = true;
 };
 
 struct RegisterRequest {
@@ -268,6 +294,8 @@ class Lockstep {
   uint64_t compared() const { return compared_; }
   bool seen() const { return seen_; }
   std::vector<std::pair<Time, uint64_t>> reset_ends;
+  // transmit FIFO flushes that fell inside a cell being written
+  uint64_t cut_cell_writes = 0;
   std::vector<int64_t> first_access_after_reset;
   // first cycle and number of cycles of every field that differed
   std::map<std::string, std::pair<uint64_t, uint64_t>> differences;
@@ -280,6 +308,8 @@ class Lockstep {
   std::string mismatch_;
   uint64_t compared_ = 0;
   int extra_reports_ = 0;
+  std::array<int, kPorts> words_in_cell_{};
+  std::array<bool, kPorts> flushed_before_{};
 };
 
 struct Expectations {
@@ -299,6 +329,25 @@ struct Expectations {
   bool halt_check = false;
   bool resume_check = false;
   int ecc_double = 0;
+  int cut_cell_writes = 0;
+  int held_at_restart = 0;
+  // failures that a case on a bad input must produce, and nothing else
+  std::vector<std::string> failures;
+};
+
+struct QueueSetting {
+  int port = 0;
+  int queue = 0;
+  double rate_mbps = 0;
+  int64_t burst = 0;
+  int slots = 0;
+  int first_slot = 0;
+};
+
+// configured bucket of one queue, as the burst check uses it
+struct QueueBound {
+  int64_t rate_kbps = 0;
+  int64_t burst = 0;
 };
 
 struct CaseDefinition {
@@ -319,6 +368,10 @@ struct CaseDefinition {
   std::array<int, 8> pcp_class{};
   std::array<int, kPorts> default_class{};
   std::array<int, kPorts> default_dest{};
+  std::vector<QueueSetting> queues;
+  bool cap_at_burst = false;
+  std::array<int, kPorts> far_end_depth{{-1, -1, -1, -1}};
+  std::array<bool, kPorts> far_end_counts_gaps{{true, true, true, true}};
   std::vector<std::vector<std::string>> events;
   Expectations expect;
 };
@@ -330,6 +383,9 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
 // register writes that configure the design for a case
 std::vector<std::pair<uint16_t, uint32_t>> configuration_writes(const CaseDefinition& definition);
 
+// configured rate and burst of every queue, keyed by port * 1024 + queue
+std::map<int, QueueBound> queue_bounds(const CaseDefinition& definition);
+
 // a period in which frames or link symbols may be lost, and where
 struct Excuse {
   Window window;
@@ -337,6 +393,8 @@ struct Excuse {
   int link = -1;
   bool in_flight = false;
   bool link_faults = false;
+  // the lanes restart on a new symbol boundary, so garbage can pass the header check
+  bool garbage = false;
 };
 
 class Testbench {
@@ -350,6 +408,8 @@ class Testbench {
   const CaseDefinition& definition;
   Frame* new_frame(int ingress);
   void cell_received(int link, const uint8_t* cell, Time now);
+  void cell_departed(int link, const uint8_t* cell, Time now);
+  void cell_destroyed(int link, const uint8_t* cell, Time now);
   void fail(const std::string& message);
   Time now() const { return now_; }
   std::unique_ptr<Lockstep> lockstep;
@@ -362,20 +422,26 @@ class Testbench {
   void start_traffic();
   void build_events();
   void bucket_write(int port, uint32_t queue, uint32_t tokens);
-  void domain_reset(uint32_t bits, Time hold);
+  void domain_reset(uint32_t bits, Time hold, bool placed);
+  void check_inside_frames(Time requested, uint32_t bits);
+  bool inside_frames(uint32_t bits, size_t done, size_t left) const;
+  void reset_inside_frames(uint32_t bits, Time hold, Time since);
   void drain_check();
   void read_statistics();
   void evaluate();
+  void check_burst_bounds();
+  void check_credit_counts();
   void complete_frame(int link, int queue, Time now);
   void fragment(int link, Time now, const std::string& what);
   bool frame_excused(const Frame& frame) const;
-  bool link_fault_excused(int link, Time at) const;
+  bool link_fault_excused(int link, Time at, bool garbage = false) const;
   bool unresolved_frames() const;
   uint32_t reg(uint32_t address) const;
 
   Time now_ = 0;
   Time traffic_start_ = 0;
   Time traffic_end_ = kNever;
+  Time slow_patience_ = 30 * kMicrosecond;
   std::vector<std::unique_ptr<RgmiiPhy>> phys_;
   std::vector<std::unique_ptr<LinkReceiver>> receivers_;
   std::vector<std::unique_ptr<CreditSender>> senders_;
@@ -392,6 +458,7 @@ class Testbench {
     int ingress = -1;
     bool damaged = false;
     bool cut = false;
+    bool lost = false;
     Time started = 0;
   };
   std::map<int, Reassembly> partial_[kPorts];
@@ -399,6 +466,12 @@ class Testbench {
   std::set<int> framed_since_reset_[kPorts];
   std::map<std::pair<int, int>, uint64_t> last_delivered_;
   std::vector<std::pair<Time, int>> link_cells_[kPorts];
+  std::map<int, std::vector<std::pair<Time, int>>> departures_;
+  uint64_t pending_gap_[kPorts] = {};
+  Time last_loss_[kPorts] = {};
+  std::set<int> lost_heads_[kPorts];
+  uint64_t lost_frames_[kPorts] = {};
+  std::vector<std::pair<int, int>> held_at_restart_;
   std::vector<std::string> failures_;
   std::vector<std::string> notes_;
   std::map<uint32_t, uint32_t> registers_;

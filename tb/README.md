@@ -11,7 +11,7 @@ The Makefile writes everything to `BUILD` (default `../build/tb`) and builds the
 | Target | Effect |
 |---|---|
 | `build` | verilates the design with the models and links `tb_sim` and `selftest` |
-| `test-short` | the CI set, about 15 s on 15 cores after a build of about 5 minutes |
+| `test-short` | the CI set, about 40 s on 15 cores after a build of about 2 minutes |
 | `test-full` | the CI set and the long runs of the specification's rates |
 | `netlist-smoke` | the smoke case on the Verilog netlist named by `NETLIST` (for example from Yosys `write_verilog`), simulated with the Yosys ECP5 cell models and end to end only |
 
@@ -28,8 +28,8 @@ Each case prints one line, and the last line reads `N passed, M failed`. The tar
 | `ODDRX1F`, `IDDRX1F` | one bit per edge, the rising-edge bit first. IDDRX1F presents both bits of a cycle at the next rising edge. |
 | I/O buffers, `DELAYG`, `DELAYF` | wires, and a delay of 25 ps per tap |
 | RGMII PHY | preamble, SFD, frame and FCS as DDR nibbles centred between RXC edges, gaps of at least 12 bytes, 125 MHz with its own offset. Its clock can be stopped in mid-frame. |
-| Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8. A lane that still holds a finished cell at its next K28.5, because the other lanes lost theirs in a cut, drops it and counts a framing error. |
-| Far end | the rules of the specification's Credit control section, a buffer of `CREDIT_DEPTH` cells freed at a set rate, and credit messages back to back at 75 MHz with its own offset |
+| Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8. A lane that still holds a finished cell at its next K28.5, because the other lanes lost theirs in a cut, drops it and counts a framing error. It can destroy chosen cells by spoiling their header check, and the far end then discards them as lost. |
+| Far end | the rules of the specification's Credit control section, a buffer of `CREDIT_DEPTH` cells freed at a set rate, and credit messages back to back at 75 MHz with its own offset. A case can give it a smaller buffer than the configured depth, or make it ignore sequence gaps, to show that the checks catch it. |
 | USB host | an FT232H-style synchronous FIFO at 60 MHz that sends the register byte protocol, checks every answer and stalls TXE# for 3 of every 97 cycles |
 | SDRAM | 4 banks, CAS latency and burst length from the mode register |
 
@@ -43,11 +43,17 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 | Delivery | a good frame that never arrives, arrives twice, arrives out of order within its queue, in the wrong queue or on the wrong link, or with wrong bytes |
 | Drops | a bad frame (FCS error, runt, oversize or cut) that arrives, `FRAMES_ERROR` that differs from the bad frames sent, or a good frame lost outside a reset or an unplug window and not counted as dropped |
 | Counters | `FRAMES_COMMITTED` against the frames delivered, `CELLS_PICKED` less `CELLS_LOST` against the cells received, and `FREE_CELLS` of 2,044 after the drain |
-| Link | any code, disparity, framing or header check error, a stale sequence number or a sequence gap outside a reset window |
+| Link | any code, disparity, framing or header check error, a stale sequence number or a sequence gap outside a reset window or a destroyed cell |
+| Restart | a symbol other than K28.0 ahead of the first K28.5 of a lane after its forwarded clock restarts, which shows a transmitter that started inside a cell |
+| Fragments | a completed frame that no PHY sent, anywhere except in the window after a word clock reset, where garbage can pass the header check |
 | Far end | more cells held than its depth |
+| Credit | after the drain, a port whose `SENT_COUNT` differs from its far end's received or freed count |
+| Burst | a queue whose cells carry more bytes than its burst plus its rate times the time between the first and the last of them, for any run of its cells on its link |
 | ECC | `ECC_UNCORRECTABLE` and the cells with the error flag against the double errors injected. The flag is expected on the cell whose payload bits 0 and 1 were flipped. |
 | Halt | a cell that starts more than 2 us into a halt, or a port with waiting cells that sends nothing within 10 us of its credit clock returning |
 | Rate | a port whose latency grows by more than 1% of the window while another port is halted, or a link below 99% of its cell rate |
+
+The burst check takes every queue's configured rate and burst from the configuration library, and the time of a cell is the end of its last symbol at the link receiver. The specification measures the interval at `cell_sent` in core cycles, and the crossing of `cell_sent` can shift one cell against another by a core cycle, so each interval is stretched by 40 ns (half a byte at 100 Mb/s). The smallest margin of the case is printed as a note. The credit check reports a shortfall only as a note when the cells lost last on a link had no later cell behind them and left the port with credit, because the specification recovers such a loss only at the next cell. A frame with a destroyed cell is lost and counted apart, and the counter checks allow for it.
 
 Frames that are in flight when a core or word clock reset starts, and frames that overlap a receive reset or an unplug (up to 10 us after the clock returns), may be lost. After a word clock reset, a frame in flight on one of its links can end early or go on without its first cells at any later time, at the rate of its queue, and the link receiver decodes garbage from the release until the next good cell, because the lanes restart on a new symbol boundary and idles carry no comma. The stop of the forwarded clock counts as a link error, which must fall in the reset window, and the errors after it are reported in a note. Statistics are not compared in a case with a core reset, because the reset clears them.
 
@@ -68,13 +74,25 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> domain_reset <bits> <us>` | `DOMAIN_RESET` bits set for a time, then a register request at once |
 | `event <us> ecc_inject <type>`, `far_end_restart <p>`, `free_stall <p> <us>`, `credit_corrupt <p> <us>` | error injection and far-end events |
 | `event <us> bucket_write <p> <queue> <bytes> <count> <us>` | the queue's bucket read through the table port and written back with the given tokens, `count` times at the given interval |
-| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `register <address> <value>`, `ecc_double_cells <n>` |
+| `phy <i> ... train <frames> <us> [<us>]`, `forged_every <n>` | frames sent back to back at the start of every period, from an offset after the start of traffic, and every `n`-th frame with an identity that the scoreboard never issued |
+| `queue <p> <class> <dest> <Mb/s> <bytes> [slots <n> <entry>]` | the queue's rate and burst, and `n` evenly spaced calendar slots from the given entry |
+| `cap_at_burst` | queue caps at the burst itself instead of the specification's cap |
+| `far_end_depth <p> <cells>`, `far_end_ignores_gaps <p>` | a far end whose buffer differs from `CREDIT_DEPTH`, and one that does not raise its counts by a sequence gap |
+| `event <us> cell_loss <p> <count> <every>` | every `every`-th cell of link `p` destroyed from then on, `count` times |
+| `event <us> phy_pause <i> <us>` | PHY `i` starts no frame for a time |
+| `event <us> far_end_restart <p> [<us>]` | a new epoch with both counts at zero, with the credit clock stopped for the given time |
+| `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
+| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `register <address> <value>`, `ecc_double_cells <n>`, `cut_cell_writes <n>` (transmit FIFO flushes that fall inside a cell being written), `held_at_restart <cells>` (far-end cells at every restart), `failure <text>` |
 
-The configuration is built by the configuration library (`model/config.h`) from the case. Every queue that a PHY can reach gets the case's queue rate with one slot per round, and every class and port bucket the highest supported rate.
+The drain ends 30 us after the last cell. While good frames are still missing it waits longer after the last cell, two cell times of the slowest queue plus 52 us, so that a queue that sends one cell a round can finish, and it never waits beyond `drain_us`.
+
+A case with `expect failure` lines runs the design or the testbench on a bad input. It passes only when every expected text appears in a failure and no other failure is reported.
+
+The configuration is built by the configuration library (`model/config.h`) from the case. Every queue that a PHY can reach gets the case's queue rate with one slot per round and a burst of two increments plus 3,328 bytes, and every class and port bucket the highest supported rate. A `queue` line sets one queue's rate and burst. A port on which a queue is given slots gets a table of 1,280 entries in which that queue has its slots and every class and the port have one slot each. Only the entries that name a bucket are written, because the schedulers clear the calendar while they initialize.
 
 | Case | What it shows |
 |---|---|
-| `selftest` | the 8b/10b tables, the CRC-8 and CRC-32 and the interface specification's check values, each with an input that must fail |
+| `selftest` | the 8b/10b tables, the CRC-8 and CRC-32, the interface specification's check values and the idle check after a clock restart, each with an input that must fail |
 | `mix_short`, `mix_full` | every size from runts to 1,522 bytes on all ports at line rate, tagged and untagged |
 | `fcs_errors` | frames with FCS errors, RX_ER, runts and oversize frames are dropped and counted |
 | `credit_stall` | a far end that stops freeing, and one whose messages fail their check until the stall timeout resynchronizes the port |
@@ -88,3 +106,17 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `lane_skew_pass`, `lane_skew_fail` | 320 + 97 ps of lane skew decode, and 320 + 417 ps must not |
 | `full_rate` | one queue at the link rate fed by two ports |
 | `netlist_smoke` | a short mix for the synthesized netlist |
+| `cell_loss`, `cell_loss_full` | 24 and 120 cells destroyed on link 0 with a far-end depth of 16, each counted by the far end in a sequence gap, while the port keeps its offered rate within 1% |
+| `cell_loss_tail` | link 0 loses 16 cells in a row as its traffic pauses, so no later cell reports them and only the stall timeout restores the credit (`RESYNCS[0]` is 2), and link 1 loses its last 5 cells before a pause, which the first cell after it reports |
+| `far_end_restart_busy` | far end 0 restarts four times while it holds 13 or 14 cells and picked cells are in flight, twice with its credit clock stopped for 3 and 20 us |
+| `reset_core_frames`, `reset_rx_frames` | a core reset, and each receive reset alone, inside 1,518-byte frames on the ingress ports that they reach |
+| `reset_word_cells` | five word clock resets under full load, at least three of them flushing a cell being written into a transmit FIFO |
+| `burst_after_halt`, `burst_after_halt_full` | four backlogged 10 Mb/s queues of port 0 with a burst of 704 bytes (cap 448) through a halt of 400 us and 1 ms |
+| `burst_phase`, `burst_phase_sweep` | one 100 Mb/s queue per port with trains of two 1,518-byte frames, landing 3.2 us (3 trains) and 1.6 us (32 trains) later against its slots each time. Ports 0 and 1 give it two slots and a burst of 1,522 bytes, ports 2 and 3 one slot and 1,536 bytes, the one-slot minimum. |
+| `burst_cap_fail` | the `burst_phase` queues with one slot each and caps at the burst, which the burst check must catch |
+| `far_end_depth_fail` | a far end of 15 cells against a configured depth of 16, filled while it stops freeing |
+| `credit_count_fail` | a far end that ignores sequence gaps, which the credit check must catch |
+| `fragment_fail` | frames that no PHY sent, which the fragment check must catch |
+| `premise_fail` | a reset inside frames that short frames never allow, a far end that restarts empty and no cut cell write, each of which must be reported |
+
+The far end never holds more than 14 of 16 cells while it frees, because the credit loop keeps cells in flight and freed counts in transit. A far end one cell smaller than the configured depth is therefore caught only while it stops freeing.
