@@ -4,9 +4,9 @@ Cell shaper design review
 Each row is a fault of the architecture or of this design, shown on a
 concrete failing case, with its fix and the test or run that covers it. Rows
 R1 to R9 were found in the architecture before design work, rows S1 to S5 in
-a second review of it, and rows F1 to F6 in the design since. A test named as
-not yet written is to be written under that name. The sections named in the
-fix column are those of the cell shaper specification.
+a second review of it, rows F1 to F6 in the design since, and rows M1 to M3 by
+the protocol models and their directed cases. The sections named in the fix
+column are those of the cell shaper specification.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +26,20 @@ fix column are those of the cell shaper specification.
      - The cap is the burst minus one increment and the outstanding reserve,
        and the minimum burst is two increments plus 256 bytes (Burst bound
        and the token cap).
-     - Model and testbench case ``burst_phase_sweep``, with the queue at two
-       slots (1,522 bytes is below its one-slot minimum of 1,536), the
-       backlog swept over every phase against the slot and a sliding-window
-       check (not yet written).
+     - Conformance case ``sweep_100m`` (every phase of the backlog against
+       the slot) and its wrong-cap run, and testbench cases ``burst_phase``,
+       ``burst_phase_sweep`` and ``burst_cap_fail`` with the sliding-window
+       check. The queue has two slots, because 1,522 bytes is below the one-slot
+       minimum of 1,536.
    * - R2
      - The scheduler memories need 9 EBRs, not the 7 estimated. The
        1,280-entry calendar of 11 bits fits neither 1,024 x 18 nor 2,048 x 9
        in one EBR, the descriptor takes 3 and the bucket word 4.
      - medium
-     - 9 EBRs per scheduler, 138 in all with F1, within the 208 of the
+     - 9 EBRs per scheduler, 139 in all with F1 and the trace read FIFO, within the 208 of the
        device (Memories).
-     - Out-of-context synthesis of one scheduler reporting its DP16KD count,
-       and the utilization report of ``make synth`` (not yet written).
+     - Out-of-context synthesis of one scheduler (9 DP16KD) and the
+       utilization of the full build (139 DP16KD).
    * - R3
      - The device output skew takes most of the 417 ps lane-skew budget.
        Edge-aligned ODDRX2F outputs within plus or minus 160 ps (assumed)
@@ -46,8 +47,8 @@ fix column are those of the cell shaper specification.
      - medium
      - 320 ps to the device and at most 97 ps to board and connector, both
        assumed, with length matching per link (Lane skew).
-     - Testbench case ``lane_skew``, whose lane receiver passes at 320 plus
-       97 ps and fails at 320 plus 417 ps (not yet written).
+     - Testbench cases ``lane_skew_pass`` (320 plus 97 ps decodes) and
+       ``lane_skew_fail`` (320 plus 417 ps is flagged).
    * - R4
      - A halted fabric port fills the per-ingress shares. Ingress 0 sends
        1,518-byte frames half to fabric port 0 and half to port 1, port 0
@@ -57,8 +58,8 @@ fix column are those of the cell shaper specification.
      - Admission limits each pair of ingress and fabric port (16 counters).
        PAUSE is off by default and counts only cells bound for running
        ports (Pair counters, PAUSE requests).
-     - Testbench case ``halt_isolation``, fabric port 1 within 1% of its
-       offered rate during a 2 ms halt of port 0 (not yet written).
+     - Testbench cases ``halt_short`` and ``halt_full``, fabric port 1 at
+       1.0000 of its offered rate during a 2 ms halt of port 0.
    * - R5
      - A crossing FIFO keeps a stale pointer after a one-sided reset. A
        512-entry ingress FIFO at pointer 700 on both sides loses its write
@@ -66,9 +67,8 @@ fix column are those of the cell shaper specification.
      - high
      - Both pointers are cleared when either side is reset, and neither side
        is ready until both are out of reset (Resets).
-     - Testbench cases ``phy_unplug`` at a nonzero pointer and
-       ``domain_reset_each`` in mid-traffic, every frame leaving once (not
-       yet written).
+     - Testbench cases ``unplug``, ``reset_rx``, ``reset_rx_frames``,
+       ``reset_core`` and ``reset_word``, every frame leaving once.
    * - R6
      - A register write that resets a domain is replayed. The core reset
        clears the core end of the handshake while the 60 MHz end still holds
@@ -79,9 +79,11 @@ fix column are those of the cell shaper specification.
        domains they reset. A request to a slave in reset, or unanswered
        after 256 cycles, completes with an error. Per-port statistics are in
        the core (Resets).
-     - Testbench case ``register_reset``, the core reset as the first
-       request and a read in the first cycle after release, and a port
-       register read with its RXC stopped (not yet written).
+     - Testbench case ``reset_misc`` and the scheduler write refused during
+       initialization after ``reset_core``. The first request reaches the
+       core 8 cycles after a release, so an access in the very first cycle is
+       shown only by the register crossing's unit test, which is not in the
+       repository.
    * - R7
      - Cumulative credit counts go wrong after a reset at either end. After
        10 s with 16-bit counts and depth 64, a core reset sets the sent count
@@ -91,17 +93,16 @@ fix column are those of the cell shaper specification.
      - Each message carries the received count and an epoch, and the sent
        count is taken from the received count after a reset at either end
        or a new epoch (Resynchronization).
-     - Murphi credit model in ``make model``, and testbench case
-       ``credit_reset_each_end`` (both not yet written).
+     - Credit model of ``make model``, and testbench cases ``reset_core``,
+       ``far_end_restart`` and ``far_end_restart_busy``.
    * - R8
      - The watchdog toggle flop is held in reset with the domain it watches.
        RXC stops, the receive domain is held in reset with its toggle flop,
        and when RXC returns the flop never toggles, so the port stays down.
      - high
      - The toggle flop is reset only at power-on (Clock watchdogs and halt).
-     - Testbench case ``clock_return``, restarting RXC and each credit clock,
-       traffic resuming within 10 us, also in the netlist smoke test (not
-       yet written).
+     - Testbench cases ``unplug`` and ``credit_clock_restart``, traffic
+       resuming within 10 us. The netlist smoke test does not run them.
    * - R9
      - A pick loop one slot too long costs a single queue 1.3% of its link.
        A queue needs a pick every 15.8 cycles, and a loop of 13 cycles allows
@@ -109,8 +110,8 @@ fix column are those of the cell shaper specification.
      - medium
      - The next pick of one queue is possible 8 cycles after the last, within
        the bound of 12 (Pick loop).
-     - Testbench case ``single_queue_line_rate``, one queue at the link's
-       cell rate within 1% (not yet written).
+     - Testbench case ``full_rate`` (full set), one queue at 1.0000 of the
+       link's cell rate, and conformance case ``full_link``.
    * - S1
      - A cell lost on a link removes one credit for good. The far end never
        counts it, the credit shrinks by one per loss, and the port hangs.
@@ -118,9 +119,8 @@ fix column are those of the cell shaper specification.
      - The far end raises both counts by a sequence gap, and a stalled
        credit with nothing outstanding resynchronizes after
        ``STALL_TIMEOUT`` (Resynchronization, Far end).
-     - Murphi credit model with a lossy link, and testbench case
-       ``cell_loss`` dropping the last cell before idle (both not yet
-       written).
+     - Credit model with a lossy link, and testbench cases ``cell_loss``,
+       ``cell_loss_full`` and ``cell_loss_tail``.
    * - S2
      - Resynchronization forgets cells already picked or in flight. The sent
        count is taken from a received count that does not yet include them,
@@ -128,8 +128,8 @@ fix column are those of the cell shaper specification.
      - high
      - Resynchronization drains outstanding cells first, then waits
        ``RESYNC_WAIT`` and for a fresh message (Resynchronization).
-     - Murphi credit model, and testbench case ``resync_in_flight`` with a
-       halt while 3 cells are outstanding (both not yet written).
+     - Credit model, and testbench cases ``far_end_restart_busy`` and
+       ``murphi_credit_halt_with_outstanding``.
    * - S3
      - After a one-sided reset the tail of a frame is taken as a good frame,
        and after a word clock reset the transmitter can start mid-cell.
@@ -138,8 +138,9 @@ fix column are those of the cell shaper specification.
        until one with the flag, writers abandon the cut frame or cell, and
        the transmitter reads a whole cell before sending it (Segmenter, Cell
        reader and link).
-     - Testbench case ``domain_reset_each`` with resets placed inside frames
-       and cells (not yet written).
+     - Testbench cases ``reset_core_frames``, ``reset_rx_frames`` and
+       ``reset_word_cells``, with the check that no transmitter starts inside
+       a cell.
    * - S4
      - The 56-cell transmit FIFO lets a queue exceed its burst on the link.
        Cells picked ahead of the link leave back to back after a credit
@@ -147,8 +148,8 @@ fix column are those of the cell shaper specification.
      - high
      - At most 3 cells are outstanding per link, and the cap and minimum
        burst reserve 192 bytes for them (Burst bound and the token cap).
-     - Testbench case ``burst_after_halt`` with the sliding-window check
-       (not yet written).
+     - Testbench cases ``burst_after_halt`` and ``burst_after_halt_full``
+       with the sliding-window check.
    * - S5
      - Extra calendar slots that are not evenly spaced break the burst
        bound. Gaps that only differ by one entry are not enough either. With
@@ -158,8 +159,8 @@ fix column are those of the cell shaper specification.
      - Slots are evenly spaced, or placed at ``s0 + floor(j L / n)`` with one
        more increment reserved in the cap. The configuration library checks
        the placement when it builds a table (Burst bound and the token cap).
-     - Configuration library unit test ``calendar_spacing`` with the 100-slot
-       case, and model case ``burst_uneven_slots`` (both not yet written).
+     - Conformance cases ``reject_uneven`` (an uneven table is refused) and
+       ``sweep_uneven`` (gaps of 640 and 641 entries within the bound).
    * - F1
      - One link list RAM needs three accesses per cycle. The segmenters write
        a link per cell, the enqueues a link per appended frame, and the
@@ -167,9 +168,8 @@ fix column are those of the cell shaper specification.
      - high
      - Two RAMs, ``link_in`` within a frame and ``link_out`` between
        frames, each with one write and one read per cycle (Fixed phases).
-     - Lint and synthesis, whose library RAM model flags a read that meets a
-       write, and the conformance cases of ``make conformance`` (not yet
-       written).
+     - Lint, synthesis, and every testbench case, whose library RAM model
+       marks a read that meets a write.
    * - F2
      - A per-queue limit checked at each cell allocation needs the queue's
        count in every segmenter, which the scheduler owns and changes every
@@ -177,8 +177,9 @@ fix column are those of the cell shaper specification.
      - medium
      - The limit is in the bucket word and is checked once per frame at the
        enqueue, and a refused frame is released (Dequeue and enqueue).
-     - Model and testbench case ``queue_limit`` filling a queue to its limit
-       (not yet written).
+     - Commit refusals at the queue limit in conformance cases ``all_queues``
+       and ``full_link``, and the pick model's refused commit. No testbench
+       case fills a queue to its limit.
    * - F3
      - The architecture puts the reference clock on the top banks without
        naming a pin. An ordinary pin reaches the PLL only through general
@@ -186,7 +187,7 @@ fix column are those of the cell shaper specification.
      - low
      - The reference is placed on ULC_GPLL1T_IN (B3, bank 0), a dedicated
        PLL input on the top edge (Pins and banks).
-     - Pin check of ``make pins`` (not yet written).
+     - Pin check of ``make pins``.
    * - F4
      - With the reset pair limit of 512, a halted fabric port that receives
        from all four ingress ports can hold all 2,048 cells, and the running
@@ -194,8 +195,7 @@ fix column are those of the cell shaper specification.
      - medium
      - None in hardware. The limits toward any fabric port must be
        configured to leave room for the others (Pair counters).
-     - Testbench case ``halt_isolation`` with four ingress ports feeding the
-       halted port (not yet written).
+     - Not covered by a test. Open, see the known issues.
    * - F5
      - A scheduler register request in the first 1,024 cycles after a core
        reset waits for the first slot, times out after 256 cycles with an
@@ -203,12 +203,41 @@ fix column are those of the cell shaper specification.
      - medium
      - Until initialized, a scheduler answers every request other than a
        read of ``PORT_STATUS`` with an error in cycle ``t + 1`` (Resets).
-     - Testbench case ``register_reset`` with a scheduler write in cycle 0
-       (not yet written).
+     - Testbench case ``reset_core``, which checks that a scheduler write
+       during initialization is refused.
    * - F6
      - A host write that lowers a queue's tokens in the slot that picks the
        queue makes the debit go below zero, because the pick used the tokens
        of ``S(m)``.
      - medium
-     - The debit is clamped at zero (Buckets).
-     - Model case ``host_write_meets_debit`` (not yet written).
+     - A queue whose bucket the host writes in a slot is not eligible in
+       that slot, and a debit is clamped at zero for the remaining case of a
+       cap cut below one cell (Buckets).
+     - Pick model of ``make model``, and testbench case ``bucket_write`` (60
+       bucket rewrites of a busy queue).
+   * - M1
+     - A resynchronization takes a stale received count. One credit clock
+       loss with a cell in flight, and messages lost during the wait, let the
+       sent count take a count that misses that cell, so the next cell reuses
+       its sequence number and the far end drops it as stale.
+     - high
+     - The sent count takes the received count of the first valid message
+       after ``RESYNC_WAIT`` has elapsed (Credit control).
+     - Credit model as written (fails) and as corrected (passes), and
+       testbench case ``murphi_credit_clock_loss_resync``.
+   * - M2
+     - A word-clock reset flushes cells from the middle of a frame while
+       ``CREDIT_DEPTH`` is 3 or less. The credit runs out, the stall
+       resynchronization reuses the lost cells' sequence numbers, and the far
+       end delivers the frame without them.
+     - medium
+     - None yet. ``CREDIT_DEPTH`` of at least 4 keeps one credit for the cell
+       that shows the gap. Open, see the known issues.
+     - Testbench case ``murphi_credit_word_clock_reset_mid_frame`` (fails).
+   * - M3
+     - After a far-end restart with the sent count above 32,767, cells in
+       flight look older than the new count and are dropped as stale, and no
+       counter records them.
+     - low
+     - None yet. Open, see the known issues.
+     - Testbench case ``murphi_credit_far_end_restart_stale`` (fails).
