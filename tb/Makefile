@@ -33,7 +33,13 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   cell_loss cell_loss_tail far_end_restart_busy reset_core_frames reset_rx_frames \
   reset_word_cells burst_after_halt burst_phase \
   burst_cap_fail far_end_depth_fail credit_count_fail fragment_fail premise_fail
-FULL := $(SHORT) mix_full halt_full full_rate cell_loss_full burst_after_halt_full burst_phase_sweep
+FULL := $(SHORT) mix_full halt_full full_rate cell_loss_full burst_after_halt_full burst_phase_sweep \
+  murphi_credit_clock_loss_resync murphi_credit_clock_loss_resync_stall murphi_credit_far_end_full \
+  murphi_credit_far_end_restart murphi_credit_far_end_restart_stale murphi_credit_halt_during_resync \
+  murphi_credit_halt_with_outstanding murphi_credit_link_cell_lost murphi_credit_link_cell_lost_depth1 \
+  murphi_credit_new_epoch_during_resync murphi_credit_word_clock_reset murphi_credit_word_clock_reset_mid_frame \
+  murphi_pick_back_to_back murphi_pick_commit_and_dequeue murphi_pick_host_write_during_pick \
+  murphi_pick_one_credit murphi_pick_round_robin_wrap murphi_pick_two_cell_append
 
 .PHONY: build test-short test-full netlist-smoke selftest clean
 
