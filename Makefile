@@ -21,7 +21,7 @@ CONSTRAINTS = constraints/fpga_top.lpf
 IMPL = $(BUILD)/impl
 
 .PHONY: all test lint pins model conformance conformance-full tb tb-full \
-        synth pnr bit ci-pack seeds ooc release planted clean
+        synth pnr bit ci-pack seeds ooc fourstate coverage netlist-smoke release planted clean
 
 all: test
 
@@ -84,8 +84,18 @@ ooc:
 	done < scripts/ooc_units.txt; wait; \
 	python3 scripts/timing_summary.py $$(grep -v '^#' scripts/ooc_units.txt | awk '{print "$(BUILD)/ooc/" $$1}')
 
+# release checks of the verification
+fourstate:
+	$(MAKE) -C verify fourstate BUILD=$(abspath $(BUILD))/verify
+
+coverage:
+	$(MAKE) -C verify coverage-full BUILD=$(abspath $(BUILD))/verify
+
+netlist-smoke:
+	$(MAKE) -C verify netlist-smoke BUILD=$(abspath $(BUILD))/verify
+
 # full-size results from a clean checkout, outside ci
-release: lint pins conformance-full tb-full model ooc
+release: lint pins conformance-full tb-full model ooc fourstate coverage netlist-smoke
 	$(MAKE) seeds
 	$(MAKE) bit
 

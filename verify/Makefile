@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+ROOT := $(abspath ..)
+BUILD ?= $(ROOT)/build/verify
+JOBS ?= 15
+
+# file lists and settings come from the root and testbench makefiles
+query = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(1) --eval 'print-%: ; @echo $$($$*)' print-$(2) $(3))
+
+FPGA_FILES := $(call query,$(ROOT),FPGA_FILES)
+ECP5_MODELS := $(sort $(wildcard $(ROOT)/tb/ecp5/*.sv))
+
+.PHONY: all fourstate fourstate-design fourstate-bad-pin fourstate-bad-core coverage coverage-full coverage-bad \
+        netlist netlist-smoke netlist-restart clean
+
+all: fourstate coverage netlist-smoke
+
+# four-state run in icarus
+FOURSTATE := ./run_fourstate.sh $(BUILD)/fourstate "$(ECP5_MODELS)" "$(FPGA_FILES)"
+
+fourstate: fourstate-design fourstate-bad-pin fourstate-bad-core
+
+fourstate-design:
+	@$(FOURSTATE) design
+
+# each bad copy loses the reset of one control flop and must fail on its signal
+fourstate-bad-pin:
+	@$(FOURSTATE) bad_pin --expect-fail usb_wr_n --drop-line "rtl/fpga/usb_bridge.sv:104:wr_n <= 1'b1;"
+
+fourstate-bad-core:
+	@$(FOURSTATE) bad_core --expect-fail "core.tx_valid" --drop-line "rtl/core/cell_reader.sv:99:staged     <= 1'b0;"
+
+# line coverage of the testbench cases
+COVERAGE := $(BUILD)/coverage
+TB_VERILATOR_FLAGS := $(call query,$(ROOT)/tb,VERILATOR_FLAGS)
+TB_CXXFLAGS := $(call query,$(ROOT)/tb,CXXFLAGS)
+TB_SOURCES := $(addprefix $(ROOT)/tb/,$(filter-out main.cpp,$(call query,$(ROOT)/tb,SOURCES)))
+MODEL_LIB := $(call query,$(ROOT)/tb,MODEL_LIB,BUILD=$(COVERAGE))
+SHORT := $(call query,$(ROOT)/tb,SHORT)
+FULL := $(call query,$(ROOT)/tb,FULL)
+COVERAGE_TARGET ?= 90
+
+$(COVERAGE)/obj/Vtb_top__ALL.a: FORCE
+	$(MAKE) -C $(ROOT)/tb $@ $(MODEL_LIB) BUILD=$(COVERAGE) \
+	  VERILATOR_FLAGS="$(TB_VERILATOR_FLAGS) --coverage-line"
+
+# the harness writes no coverage data, so a copy of its main writes it on exit
+$(COVERAGE)/main_coverage.cpp: $(ROOT)/tb/main.cpp
+	@mkdir -p $(COVERAGE)
+	python3 coverage_main.py $< $@
+
+$(COVERAGE)/tb_sim: $(COVERAGE)/obj/Vtb_top__ALL.a $(COVERAGE)/main_coverage.cpp $(TB_SOURCES)
+	g++ $(TB_CXXFLAGS) -I$(ROOT)/tb -I$(COVERAGE)/obj -o $@ $(COVERAGE)/main_coverage.cpp $(TB_SOURCES) \
+	  $(COVERAGE)/obj/Vtb_top__ALL.a $(COVERAGE)/obj/libverilated.a $(MODEL_LIB) -pthread -latomic
+
+coverage: $(COVERAGE)/tb_sim coverage-bad
+	./run_coverage.sh $(COVERAGE) $(ROOT) $(JOBS) $(COVERAGE_TARGET) $(filter-out selftest,$(SHORT))
+
+coverage-full: $(COVERAGE)/tb_sim coverage-bad
+	./run_coverage.sh $(COVERAGE) $(ROOT) $(JOBS) $(COVERAGE_TARGET) $(filter-out selftest,$(FULL))
+
+# the script must fail on a case that cannot run and on a simulator that crashes
+coverage-bad: $(COVERAGE)/tb_sim
+	rm -rf $(COVERAGE)/bad_case $(COVERAGE)/bad_crash
+	mkdir -p $(COVERAGE)/bad_case $(COVERAGE)/bad_crash
+	ln -s $(COVERAGE)/tb_sim $(COVERAGE)/bad_case/tb_sim
+	printf '#!/bin/sh\nkill -SEGV $$$$\n' > $(COVERAGE)/bad_crash/tb_sim
+	chmod +x $(COVERAGE)/bad_crash/tb_sim
+	! ./run_coverage.sh $(COVERAGE)/bad_case $(ROOT) 1 $(COVERAGE_TARGET) no_such_case
+	! ./run_coverage.sh $(COVERAGE)/bad_crash $(ROOT) 1 $(COVERAGE_TARGET) netlist_smoke
+	@echo "coverage-bad: both bad runs failed as expected"
+
+# synthesized netlist in the top-level testbench
+NETLIST_BUILD := $(BUILD)/netlist
+NETLIST := $(NETLIST_BUILD)/fpga_top_netlist.v
+
+$(NETLIST_BUILD)/fpga_top.json: synth_netlist.tcl $(addprefix $(ROOT)/,$(FPGA_FILES))
+	@mkdir -p $(NETLIST_BUILD)
+	rm -f $@
+	cd $(ROOT) && FILES="$(FPGA_FILES)" OUT=$(NETLIST_BUILD) \
+	  yosys -q -l $(NETLIST_BUILD)/synth.log -c verify/synth_netlist.tcl
+	@test -s $@ || { echo "synthesis wrote no netlist"; exit 1; }
+
+$(NETLIST): $(NETLIST_BUILD)/fpga_top.json simulation_netlist.tcl
+	OUT=$(NETLIST_BUILD) yosys -q -l $(NETLIST_BUILD)/netlist.log -c simulation_netlist.tcl
+
+netlist: $(NETLIST)
+
+netlist-smoke: $(NETLIST)
+	$(MAKE) -C $(ROOT)/tb netlist-smoke BUILD=$(NETLIST_BUILD)/tb NETLIST="$(NETLIST) $(abspath netlist_cells.v)"
+
+# clock restarts on the netlist, outside the smoke test
+NETLIST_RESTART ?= credit_clock_restart unplug
+
+netlist-restart: netlist-smoke
+	SIMULATOR=$(NETLIST_BUILD)/tb/netlist/tb_sim $(ROOT)/tb/run_cases.sh $(NETLIST_BUILD)/restart \
+	  $(ROOT)/tests/cases/tb $(JOBS) $(NETLIST_RESTART)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,75 @@
+# Line coverage of the RTL by the top-level testbench
+
+The top-level testbench was built with Verilator line coverage and run on its short and full case sets. The full set covers 1,657 of the 1,832 line points in `rtl/`, which is 90.4% against the target of 90%. Four files stay below the target, all in the trace capture and host read path, which no case exercises.
+
+`make -C verify coverage` runs the short set and `make -C verify coverage-full` the full set. Both verilate the testbench's own sources and case files with `--coverage-line` added to the testbench's Verilator flags, into `build/verify/coverage`. The harness writes no coverage data, so the build compiles a copy of `tb/main.cpp` that writes `COVERAGE_DIR/<case>.dat` after the final blocks. The cases run through `tb/run_cases.sh`, and the data are merged with `verilator_coverage --write` and `--write-info`. `verify/coverage_report.py` then counts the line points of every file under `rtl/`.
+
+The target fails if a case ends without its verdict line (a crash or a time-out), if a case wrote no data, or if the total is below `COVERAGE_TARGET` (90). A failing case is reported by `run_cases.sh` but still counts, because its lines ran. Before the real runs, `coverage-bad` shows that the script fails on a case without a case file and on a simulator that dies on a signal.
+
+Verilator counts a line point for each statement block and branch of a procedural block. Continuous assignments and the functions of a package carry no point, so `shaper_pkg.sv`, `secded.sv`, `line_code_pkg.sv` and `encoder_8b10b.sv` do not appear in the figures, and neither do the pass-through FPGA mappings of `lib_clock_gate` and `lib_clock_divider`.
+
+## Results
+
+The figures are those of the full set (20 cases, all passed) at commit 5e46eff with uncommitted changes to `scheduler.sv` and `scheduler_select.sv` in the working tree. The short set (17 cases, all passed), run a few minutes earlier on the previous `scheduler.sv`, covered 1,618 of 1,793 points (90.2%).
+
+```
+PASS full_rate (16 s)
+PASS mix_full (21 s)
+PASS halt_full (34 s)
+20 passed, 0 failed
+total 1657 of 1832 lines, 90.4% against a target of 90%
+```
+
+| File | Points | Hit | Coverage |
+|---|---|---|---|
+| `rtl/core/buffer_manager.sv` | 85 | 85 | 100.0% |
+| `rtl/core/cdc/async_fifo.sv` | 32 | 32 | 100.0% |
+| `rtl/core/cdc/message_crossing.sv` | 18 | 18 | 100.0% |
+| `rtl/core/cdc/pulse_crossing.sv` | 10 | 10 | 100.0% |
+| `rtl/core/cdc/reg_crossing.sv` | 58 | 54 | 93.1% |
+| `rtl/core/cdc/trace_read_crossing.sv` | 68 | 37 | 54.4% |
+| `rtl/core/cell_reader.sv` | 60 | 60 | 100.0% |
+| `rtl/core/core_registers.sv` | 124 | 119 | 96.0% |
+| `rtl/core/scheduler.sv` | 383 | 366 | 95.6% |
+| `rtl/core/scheduler_calendar.sv` | 47 | 46 | 97.9% |
+| `rtl/core/scheduler_credit.sv` | 53 | 53 | 100.0% |
+| `rtl/core/scheduler_select.sv` | 35 | 35 | 100.0% |
+| `rtl/core/segmenter.sv` | 119 | 118 | 99.2% |
+| `rtl/core/shaper_chip.sv` | 4 | 4 | 100.0% |
+| `rtl/core/shaper_core.sv` | 27 | 27 | 100.0% |
+| `rtl/fpga/credit_rx.sv` | 75 | 75 | 100.0% |
+| `rtl/fpga/decoder_8b10b.sv` | 28 | 28 | 100.0% |
+| `rtl/fpga/fpga_top.sv` | 27 | 27 | 100.0% |
+| `rtl/fpga/lib/lib_ram_1r1w.sv` | 4 | 4 | 100.0% |
+| `rtl/fpga/lib/lib_ram_2rw.sv` | 8 | 8 | 100.0% |
+| `rtl/fpga/lib/lib_reset_sync.sv` | 3 | 3 | 100.0% |
+| `rtl/fpga/lib/lib_sync2.sv` | 3 | 3 | 100.0% |
+| `rtl/fpga/link_tx.sv` | 76 | 72 | 94.7% |
+| `rtl/fpga/reset_control.sv` | 38 | 37 | 97.4% |
+| `rtl/fpga/rgmii_rx.sv` | 97 | 93 | 95.9% |
+| `rtl/fpga/rgmii_tx_idle.sv` | 3 | 3 | 100.0% |
+| `rtl/fpga/sdram_controller.sv` | 129 | 98 | 76.0% |
+| `rtl/fpga/trace_store.sv` | 98 | 61 | 62.2% |
+| `rtl/fpga/usb_bridge.sv` | 120 | 81 | 67.5% |
+| total | 1,832 | 1,657 | 90.4% |
+
+## Lines not covered
+
+| Block | Reason |
+|---|---|
+| `trace_store.sv` capture, status and trace read; `sdram_controller.sv` row activation, precharge, reads and writes; `trace_read_crossing.sv` request and answer | untested feature. No case sets `TRACE_CONTROL`, so no record is written to the SDRAM and no trace is read back. The SDRAM controller only initializes and refreshes. |
+| `usb_bridge.sv` unknown command, trace read request, answer turnaround for errors, record streaming | untested feature. The USB host sends only register reads and writes. |
+| `reg_crossing.sv` 109 to 112 | untested case. No request meets a slave that is in reset, so the error answer of the crossing never runs. |
+| `core_registers.sv` reads of `CYCLE`, `TRACE_LOST` and `PAIR_COUNT` | registers never read |
+| `scheduler.sv` descriptor table commands and reads, `PORT_TOKENS` and `CLASS_TOKENS` writes, the write check of unknown offsets | registers and table commands never used |
+| `link_tx.sv` 89 to 93 | untested case, a cell cut by a flush of the transmit FIFO while it is being sent |
+| `rgmii_rx.sv` 109, 119, 124, 125 | untested cases, a preamble cut short, a bad byte inside the preamble, and a frame cut by a full or flushed ingress FIFO |
+| `reset_control.sv` 96 | error answer for an unmapped address in the reset control range |
+| `scheduler_calendar.sv` 80 | an entry past the default table, never read while the default table is on |
+| `segmenter.sv` 325 | a frame refused by the scheduler while no chain is being released |
+
+`trace_capture.sv` is in the FPGA file list but is not instantiated by `fpga_top`, which uses `trace_store.sv`. It is exercised only by the unit testbench of the trace path. The six files of `rtl/lib` are the library models of the ASIC build and are not built in the FPGA testbench.
+
+## Not checked
+
+Line coverage says nothing about toggle, branch condition or FSM state coverage, which were not measured. The margin over the target is eight line points, so adding RTL lines without a case can push the figure below the target.
