@@ -96,7 +96,7 @@ module scheduler
 
   // slot timing
   logic initialized;
-  logic at_k, at_k1, at_k2, at_k3, at_k4, at_k5;
+  logic at_k, at_k1, at_k2, at_k3, at_k4, at_k5, at_k6;
   logic calendar_first, calendar_second;
   logic [31:0] slot_cycle;
 
@@ -105,12 +105,12 @@ module scheduler
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       initialized <= 1'b0;
-      {at_k1, at_k2, at_k3, at_k4, at_k5} <= '0;
+      {at_k1, at_k2, at_k3, at_k4, at_k5, at_k6} <= '0;
       calendar_second <= 1'b0;
       slot_cycle <= '0;
     end else begin
       if (cycle[9:0] == 10'(BUCKET_INIT_CYCLES - 1)) initialized <= 1'b1;
-      {at_k1, at_k2, at_k3, at_k4, at_k5} <= {at_k, at_k1, at_k2, at_k3, at_k4};
+      {at_k1, at_k2, at_k3, at_k4, at_k5, at_k6} <= {at_k, at_k1, at_k2, at_k3, at_k4, at_k5};
       calendar_second <= calendar_first;
       if (at_k) slot_cycle <= cycle;
     end
@@ -192,18 +192,14 @@ module scheduler
   logic [31:0]              exclude_row;
   logic [31:0]              exclude_column;
   logic [CLASSES-1:0][6:0]  rr_pointer;
-  logic [CLASSES-1:0]       candidate_found;
-  logic [CLASSES-1:0][6:0]  candidate_dest;
+  logic                     candidate_found;
+  logic [2:0]               pick_class;
+  logic [6:0]               pick_dest;
   logic                     gate;
   logic [CLASSES-1:0]       class_ok;
   logic                     gate_seen;
-  logic [CLASSES-1:0]       class_ok_seen;
-  logic                     last_valid;
-  logic [QUEUE_BITS-1:0]    last_queue;
-  logic [CLASSES-1:0]       class_takes_part;
-  logic [2:0]               pick_class;
   logic                     pick_now;
-  logic                     pick_k2, pick_k3, pick_k4;
+  logic                     pick_k2, pick_k3, pick_k4, pick_k5;
   logic [QUEUE_BITS-1:0]    pick_queue;
   logic [15:0]              pick_sequence;
 
@@ -249,6 +245,7 @@ module scheduler
 
   // descriptor ram
   logic                        queue_a_enable;
+  logic                        queue_a_write;
   logic [QUEUE_BITS-1:0]       queue_a_address;
   logic [QUEUE_WORD_WIDTH-1:0] queue_a_rdata;
   logic                        queue_b_enable;
@@ -259,15 +256,23 @@ module scheduler
   /* verilator lint_off UNUSEDSIGNAL */
   queue_word_t                 queue_read;
   /* verilator lint_on UNUSEDSIGNAL */
-  queue_word_t                 picked, picked_held;
-  queue_word_t                 dequeued;
-  queue_word_t                 target;
+  logic                        pick_bypass;
+  logic                        host_bypass;
+  queue_word_t                 picked;
+  queue_word_t                 committed;
+  queue_word_t                 dequeued, dequeued_held;
+  logic                        dequeue_k6;
+  logic [QUEUE_BITS-1:0]       dequeue_queue;
+  logic                        merge;
+  logic [CELL_BITS-1:0]        target_count;
   queue_word_t                 enqueued, enqueued_held;
+  queue_word_t                 enqueue_word, enqueue_written;
   link_entry_t                 next_entry;
   logic [CELL_BITS-1:0]        remaining;
   logic [CELL_BITS:0]          total;
   logic                        accept;
   logic                        accept_k5;
+  logic                        merge_k5;
   logic                        append_held;
   logic [QUEUE_BITS-1:0]       enqueue_queue;
   logic [CELL_BITS-1:0]        append_tail;
@@ -455,7 +460,6 @@ module scheduler
     end
 
   assign bucket_read = bucket_t'(bucket_b_rdata[$bits(bucket_t)-1:0]);
-  assign queue_read = queue_word_t'(queue_b_rdata);
 
   assign reg_ack = read_answer || (host_write && !table_command) || table_ack;
   assign reg_rdata = read_answer ? read_data : '0;
@@ -515,65 +519,43 @@ module scheduler
     assign eligible[q] = nonempty[q] && qtok[q] && !(exclude_row[q / 32] && exclude_column[q % 32]);
   end
 
-  // find-first-set, stage 1 in cycle k
+  // find-first-set, stage 1 in cycle k and stage 2 in k + 1
+  for (genvar c = 0; c < CLASSES; c++) begin : class_gate
+    assign class_ok[c] = covers_cell(class_tokens[c]);
+  end
+
   scheduler_select select (
     .clk     (clk),
     .rst_n   (rst_n),
     .load    (at_k),
     .eligible(eligible),
+    .class_ok(class_ok),
     .pointer (rr_pointer),
     .found   (candidate_found),
-    .dest    (candidate_dest)
+    .class_id(pick_class),
+    .dest    (pick_dest)
   );
 
   assign gate = port_enable && !halted && !resyncing && initialized && credit_positive
              && outstanding != 2'(OUTSTANDING_MAX) && tx_ready_seen && covers_cell(port_tokens);
 
-  for (genvar c = 0; c < CLASSES; c++) begin : class_gate
-    assign class_ok[c] = covers_cell(class_tokens[c]);
-  end
-
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      gate_seen <= 1'b0;
-      class_ok_seen <= '0;
-    end else if (at_k) begin
-      gate_seen <= gate;
-      class_ok_seen <= class_ok;
-    end
+    if (!rst_n) gate_seen <= 1'b0;
+    else if (at_k) gate_seen <= gate;
 
-  // the previous pick is excluded here rather than masked out of 1,024 bits.
-  // its class pointer is one past it, so the search returns it only when it is
-  // the only eligible queue of its class, and then the class sits out
-  for (genvar c = 0; c < CLASSES; c++) begin : class_part
-    assign class_takes_part[c] = candidate_found[c] && class_ok_seen[c]
-                              && !(last_valid && last_queue == {3'(c), candidate_dest[c]});
-  end
-
-  // find-first-set, stage 2 in cycle k + 1
-  always_comb begin
-    pick_class = '0;
-    for (int c = 0; c < CLASSES; c++)
-      if (class_takes_part[c]) pick_class = 3'(c);
-  end
-
-  assign pick_now = at_k1 && gate_seen && |class_takes_part;
+  assign pick_now = at_k1 && gate_seen && candidate_found;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rr_pointer <= '0;
-      last_valid <= 1'b0;
-      last_queue <= '0;
       pick_queue <= '0;
       pick_sequence <= '0;
-      {pick_k2, pick_k3, pick_k4} <= '0;
+      {pick_k2, pick_k3, pick_k4, pick_k5} <= '0;
     end else begin
-      {pick_k2, pick_k3, pick_k4} <= {pick_now, pick_k2, pick_k3};
-      if (at_k1) last_valid <= pick_now;
+      {pick_k2, pick_k3, pick_k4, pick_k5} <= {pick_now, pick_k2, pick_k3, pick_k4};
       if (pick_now) begin
-        rr_pointer[pick_class] <= candidate_dest[pick_class] + 7'd1;
-        last_queue <= {pick_class, candidate_dest[pick_class]};
-        pick_queue <= {pick_class, candidate_dest[pick_class]};
+        rr_pointer[pick_class] <= pick_dest + 7'd1;
+        pick_queue <= {pick_class, pick_dest};
         pick_sequence <= sent_count;
       end
     end
@@ -758,31 +740,41 @@ module scheduler
         class_tokens[class_index] <= class_refill ? class_refilled : class_debited;
     end
 
-  // descriptor ram port A reads
-  assign queue_a_enable = (at_k2 && pick_k2) || (at_k3 && commit_k3);
-  assign queue_a_address = at_k3 ? slot_commit.queue : pick_queue;
-  assign picked = queue_word_t'(queue_a_rdata);
+  // descriptor ram port A
+  // the pick is read in k + 1 straight from the search, so the head cell
+  // leaves the scheduler from a register in k + 3. the dequeue of the slot
+  // before is written in k + 2, where port A is free
+  always_comb begin
+    queue_a_enable = 1'b0;
+    queue_a_write = 1'b0;
+    queue_a_address = slot_commit.queue;
+    if (at_k1) begin
+      queue_a_enable = pick_now;
+      queue_a_address = {pick_class, pick_dest};
+    end else if (at_k6) begin
+      queue_a_enable = dequeue_k6;
+      queue_a_write = 1'b1;
+      queue_a_address = dequeue_queue;
+    end else if (at_k3) begin
+      queue_a_enable = commit_k3;
+    end
+  end
 
   // descriptor ram port B
   always_comb begin
     queue_b_enable = 1'b0;
     queue_b_write = 1'b0;
     queue_b_address = table_index[QUEUE_BITS-1:0];
-    queue_b_word = dequeued;
+    queue_b_word = enqueue_word;
     if (!initialized) begin
       queue_b_enable = 1'b1;
       queue_b_write = 1'b1;
       queue_b_address = cycle[QUEUE_BITS-1:0];
       queue_b_word = '0;
-    end else if (at_k4) begin
-      queue_b_enable = pick_k4;
-      queue_b_write = 1'b1;
-      queue_b_address = pick_queue;
     end else if (at_k5) begin
       queue_b_enable = accept_k5;
       queue_b_write = 1'b1;
       queue_b_address = enqueue_queue;
-      queue_b_word = enqueued_held;
     end else if (at_k2) begin
       queue_b_enable = table_operation == TABLE_DESCRIPTOR;
     end
@@ -794,9 +786,9 @@ module scheduler
   ) descriptor_ram (
     .clk      (clk),
     .a_enable (queue_a_enable),
-    .a_write  (1'b0),
+    .a_write  (queue_a_write),
     .a_address(queue_a_address),
-    .a_wdata  ('0),
+    .a_wdata  (dequeued_held),
     .a_rdata  (queue_a_rdata),
     .b_enable (queue_b_enable),
     .b_write  (queue_b_write),
@@ -805,26 +797,49 @@ module scheduler
     .b_rdata  (queue_b_rdata)
   );
 
+  // bypasses around the ram
+  // the pick read in k + 1 can meet the enqueue of the slot before on port B,
+  // and a host read in k + 2 can meet the dequeue of the slot before on port A
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pick_bypass <= 1'b0;
+      host_bypass <= 1'b0;
+      enqueue_written <= '0;
+    end else begin
+      pick_bypass <= queue_a_enable && !queue_a_write && queue_b_enable && queue_b_write
+                  && queue_a_address == queue_b_address;
+      host_bypass <= queue_b_enable && !queue_b_write && queue_a_enable && queue_a_write
+                  && queue_a_address == queue_b_address;
+      if (queue_b_enable && queue_b_write) enqueue_written <= queue_b_word;
+    end
+
+  assign queue_read = host_bypass ? dequeued_held : queue_word_t'(queue_b_rdata);
+  assign committed = queue_word_t'(queue_a_rdata);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) picked <= '0;
+    else if (at_k2 && pick_k2) picked <= pick_bypass ? enqueue_written : queue_word_t'(queue_a_rdata);
+
   // pick record and link list read in k + 3
   assign pick_valid = at_k3 && pick_k3;
   assign pick = {pick_queue, picked.descriptor.head, pick_sequence};
   assign link_read_valid = pick_valid;
   assign link_read_cell = picked.descriptor.head;
 
+  // link list entry, registered as it arrives in k + 4
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) picked_held <= '0;
-    else if (at_k3) picked_held <= picked;
+    if (!rst_n) next_entry <= '0;
+    else if (at_k4) next_entry <= picked.descriptor.head_last ? link_out_data : link_in_data;
 
-  // dequeue in k + 4
+  // dequeue, decided in k + 4 and completed in k + 5
   // an emptied queue keeps its old head fields, so a host read of it is defined
-  assign next_entry = picked_held.descriptor.head_last ? link_out_data : link_in_data;
-  assign remaining = picked_held.descriptor.count - 11'd1;
+  assign remaining = picked.descriptor.count - 11'd1;
 
   always_comb begin
-    dequeued = picked_held;
+    dequeued = picked;
     dequeued.descriptor.count = remaining;
     if (remaining != '0) begin
-      dequeued.head_first = picked_held.descriptor.head_last;
+      dequeued.head_first = picked.descriptor.head_last;
       dequeued.descriptor.head = next_entry.cell_index;
       dequeued.descriptor.head_count_m1 = next_entry.count_m1;
       dequeued.descriptor.head_last = next_entry.last;
@@ -832,15 +847,18 @@ module scheduler
   end
 
   // enqueue decision in k + 4
-  assign target = pick_k4 && pick_queue == slot_commit.queue ? dequeued : picked;
-  assign total = {1'b0, target.descriptor.count} + (CELL_BITS + 1)'(slot_commit.cells);
+  // a commit to the queue picked in the slot works on the dequeued word. its
+  // count and tail are known in k + 4, and the new head fields join in k + 5
+  assign merge = pick_k4 && pick_queue == slot_commit.queue;
+  assign target_count = merge ? remaining : committed.descriptor.count;
+  assign total = {1'b0, target_count} + (CELL_BITS + 1)'(slot_commit.cells);
   assign accept = total <= (CELL_BITS + 1)'(commit_limit);
 
   always_comb begin
-    enqueued = target;
+    enqueued = merge ? picked : committed;
     enqueued.descriptor.count = total[CELL_BITS-1:0];
     enqueued.descriptor.tail = slot_commit.tail;
-    if (target.descriptor.count == '0) begin
+    if (target_count == '0) begin
       enqueued.head_first = 1'b1;
       enqueued.descriptor.head = slot_commit.head;
       enqueued.descriptor.head_count_m1 = slot_commit.head_count_m1;
@@ -855,6 +873,7 @@ module scheduler
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       accept_k5 <= 1'b0;
+      merge_k5 <= 1'b0;
       append_held <= 1'b0;
       enqueue_queue <= '0;
       enqueued_held <= '0;
@@ -862,11 +881,34 @@ module scheduler
       append_entry <= '0;
     end else if (at_k4) begin
       accept_k5 <= commit_k4 && accept;
-      append_held <= target.descriptor.count != '0;
+      merge_k5 <= merge;
+      append_held <= target_count != '0;
       enqueue_queue <= slot_commit.queue;
       enqueued_held <= enqueued;
-      append_tail <= target.descriptor.tail;
+      append_tail <= merge ? picked.descriptor.tail : committed.descriptor.tail;
       append_entry <= {slot_commit.head_last, slot_commit.head_count_m1, slot_commit.head};
+    end
+
+  always_comb begin
+    enqueue_word = enqueued_held;
+    if (merge_k5 && append_held) begin
+      enqueue_word.head_first = dequeued.head_first;
+      enqueue_word.descriptor.head = dequeued.descriptor.head;
+      enqueue_word.descriptor.head_count_m1 = dequeued.descriptor.head_count_m1;
+      enqueue_word.descriptor.head_last = dequeued.descriptor.head_last;
+    end
+  end
+
+  // the dequeue is written in k + 6 unless the enqueue of k + 5 already holds it
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      dequeue_k6 <= 1'b0;
+      dequeue_queue <= '0;
+      dequeued_held <= '0;
+    end else if (at_k5) begin
+      dequeue_k6 <= pick_k5 && !(merge_k5 && accept_k5);
+      dequeue_queue <= pick_queue;
+      dequeued_held <= dequeued;
     end
 
   // link_out append in k + 5
@@ -875,9 +917,12 @@ module scheduler
   assign link_out_write_data = append_entry;
 
   // nonempty bitmap
-  assign nonempty_write = (at_k4 && pick_k4) || (at_k5 && accept_k5);
-  assign nonempty_queue = at_k4 ? pick_queue : enqueue_queue;
-  assign nonempty_value = !at_k4 || remaining != '0;
+  // the picked queue is cleared in k + 2 and rewritten by its dequeue in
+  // k + 4, so it drops out of slot m + 1 without a mask in the search. no
+  // port reads the bitmap, and from S(m + 2) on it holds the specified value
+  assign nonempty_write = (at_k2 && pick_k2) || (at_k4 && pick_k4) || (at_k5 && accept_k5);
+  assign nonempty_queue = at_k5 ? enqueue_queue : pick_queue;
+  assign nonempty_value = at_k5 || (at_k4 && remaining != '0);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) nonempty <= '0;
@@ -891,10 +936,10 @@ module scheduler
     class_tokens[pick_queue[QUEUE_BITS-1 -: 3]],
     queue_tokens_after,
     1'b0,
-    picked_held.descriptor.head_last,
-    picked_held.head_first,
-    picked_held.descriptor.head_count_m1,
-    picked_held.descriptor.head,
+    picked.descriptor.head_last,
+    picked.head_first,
+    picked.descriptor.head_count_m1,
+    picked.descriptor.head,
     pick_queue,
     PHASE,
     slot_cycle

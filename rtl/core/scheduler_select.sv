@@ -5,9 +5,11 @@ module scheduler_select
   input  logic                      rst_n,
   input  logic                      load,
   input  logic [QUEUES-1:0]         eligible,
+  input  logic [CLASSES-1:0]        class_ok,
   input  logic [CLASSES-1:0][6:0]   pointer,
-  output logic [CLASSES-1:0]        found,
-  output logic [CLASSES-1:0][6:0]   dest
+  output logic                      found,
+  output logic [2:0]                class_id,
+  output logic [6:0]                dest
 );
 
   function automatic logic [2:0] lowest8(input logic [7:0] bits);
@@ -22,46 +24,76 @@ module scheduler_select
       if (bits[i]) lowest16 = 4'(i);
   endfunction
 
-  for (genvar c = 0; c < CLASSES; c++) begin : class_search
-    logic [127:0] request;
-    logic [3:0]   start_group;
-    logic [2:0]   start_bit;
-    logic [15:0]  group_any;
-    logic [2:0]   group_first [16];
-    logic [7:0]   upper;
-    logic [15:0]  later;
-    logic [3:0]   next_group;
-    logic         any;
-    logic [6:0]   index;
+  // stage 1, class by strict priority
+  logic [CLASSES-1:0] takes_part;
+  logic [CLASSES-1:0] chosen;
+  logic [2:0]         chosen_id;
+  logic [DESTS-1:0]   chosen_vector;
+  logic [6:0]         chosen_pointer;
 
-    assign request = eligible[c*DESTS +: DESTS];
-    assign {start_group, start_bit} = pointer[c];
+  for (genvar c = 0; c < CLASSES; c++) begin : class_any
+    assign takes_part[c] = class_ok[c] && |eligible[c*DESTS +: DESTS];
+  end
 
-    for (genvar g = 0; g < 16; g++) begin : group
-      assign group_any[g] = |request[8*g +: 8];
-      assign group_first[g] = lowest8(request[8*g +: 8]);
-    end
-
-    // pointer group at or above the pointer bit
-    assign upper = request[8*start_group +: 8] & (8'hff << start_bit);
-
-    // the search over groups starts after the pointer group and wraps back to
-    // it, which covers the bits below the pointer once upper is empty
-    assign later = group_any & ~((16'd2 << start_group) - 16'd1);
-    assign next_group = |later ? lowest16(later) : lowest16(group_any);
-
-    assign any = |group_any;
-    assign index = |upper ? {start_group, lowest8(upper)}
-                          : {next_group, group_first[next_group]};
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        found[c] <= 1'b0;
-        dest[c] <= '0;
-      end else if (load) begin
-        found[c] <= any;
-        dest[c] <= index;
+  always_comb begin
+    chosen = '0;
+    chosen_id = '0;
+    for (int c = 0; c < CLASSES; c++)
+      if (takes_part[c]) begin
+        chosen = CLASSES'(1) << c;
+        chosen_id = 3'(c);
       end
   end
+
+  always_comb begin
+    chosen_vector = '0;
+    chosen_pointer = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      chosen_vector |= eligible[c*DESTS +: DESTS] & {DESTS{chosen[c]}};
+      chosen_pointer |= pointer[c] & {7{chosen[c]}};
+    end
+  end
+
+  logic [DESTS-1:0] request;
+  logic [6:0]       start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      found <= 1'b0;
+      class_id <= '0;
+      request <= '0;
+      start <= '0;
+    end else if (load) begin
+      found <= |takes_part;
+      class_id <= chosen_id;
+      request <= chosen_vector;
+      start <= chosen_pointer;
+    end
+
+  // stage 2, round-robin over the registered class
+  logic [3:0]  start_group;
+  logic [2:0]  start_bit;
+  logic [15:0] group_any;
+  logic [2:0]  group_first [16];
+  logic [7:0]  upper;
+  logic [15:0] later;
+  logic [3:0]  next_group;
+
+  assign {start_group, start_bit} = start;
+
+  for (genvar g = 0; g < 16; g++) begin : group
+    assign group_any[g] = |request[8*g +: 8];
+    assign group_first[g] = lowest8(request[8*g +: 8]);
+  end
+
+  assign upper = request[8*start_group +: 8] & (8'hff << start_bit);
+
+  // the search over groups starts after the pointer group and wraps back to
+  // it, which covers the bits below the pointer once upper is empty
+  assign later = group_any & ~((16'd2 << start_group) - 16'd1);
+  assign next_group = |later ? lowest16(later) : lowest16(group_any);
+
+  assign dest = |upper ? {start_group, lowest8(upper)}
+                       : {next_group, group_first[next_group]};
 
 endmodule

@@ -2,123 +2,166 @@
 
 One scheduler (`PORT` 0) was synthesized and placed alone on the LFE5U-85F,
 speed grade 8, CABGA756, with `clk` constrained to 66.7 MHz, a third above the
-50 MHz core clock. The sources are `shaper_pkg`, the library RAM model
-`lib_ram_2rw` and the scheduler files in `rtl/core`.
+50 MHz core clock. Yosys 0.69 and nextpnr-ecp5 0.11 were used through the
+project's out-of-context script, with the file list of the `ooc` target.
 
 ```
-yosys -p "read_slang rtl/core/shaper_pkg.sv rtl/lib/lib_ram_2rw.sv \
-    rtl/core/scheduler_select.sv rtl/core/scheduler_calendar.sv \
-    rtl/core/scheduler_credit.sv rtl/core/scheduler.sv --top scheduler; \
-    synth_ecp5 -nowidelut -top scheduler -json scheduler.json; stat"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --placer static --json scheduler.json --pre-pack clock.py --seed 1
+scripts/ooc.sh build/schedarea/ooc scheduler 66.7 <FPGA_FILES of the Makefile>
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+    --seed 2 --freq 66.7 --json build/schedarea/ooc/scheduler/scheduler.json
 ```
 
-`clock.py` contains the single line `ctx.addClock("clk", 66.7)`. Seeds 2 and
-3 use the same command.
+The script places seed 1. Seed 2 was placed by hand from the same netlist.
+Every netlist maps its three library RAMs onto 9 DP16KD and its commit FIFO
+onto 12 TRELLIS_DPR16X4.
 
-## Block RAM inference
+## Starting point
 
-Yosys maps all three `lib_ram_2rw` instances onto DP16KD: 4 for the bucket RAM
-(1,024 x 72), 3 for the descriptor RAM (1,024 x 41) and 2 for the calendar
-(2,048 x 11), so 9 in all. The collision marking of the library model is
-synthesized as well. It costs a 10-bit address compare, a flop and an output
-multiplexer per read port (37 to 162 LUTs per RAM, 298 in all), but the
-multiplexer merges with the bypass multiplexer that follows each read, so it
-adds no logic level on the timed paths.
+The netlist that the first full-size image used took 8,977 LUT4, so the four
+schedulers held about 36,000 of the 83,640 LUT4 in the device. The router
+could not clear the congestion of that image, and the placement estimate for
+the core clock was 38 MHz. Two blocks made up most of the scheduler. The
+eight 128-destination round-robin searches of find-first-set stage 1 took
+about 3,200 LUT4, and the `nonempty` and `qtok` bitmaps with their write
+decoders and eligibility gates about 3,100.
 
-## Iterations
+## Find-first-set in one search
 
-The first placement reached 52.50 MHz. Its critical path started at the
-bucket RAM output and ran through the bypass multiplexer, the refill adder and
-its cap compare, the port B write multiplexer and the `qtok` compare into a
-`qtok` flop.
+Stage 1 in cycle `k` now forms one 128-input OR per class, gates it with the
+class bucket, picks the class by strict priority and registers that class's
+128 eligibility bits and round-robin pointer with the class. Stage 2 in
+`k + 1` runs a single round-robin search on the registered bits. Every input
+of stage 1 is a flop sampled in cycle `k`, so stage 2 works on `S(m)` as
+before.
 
-```
-Info:   clk-to-q  4.26  4.26 Source bucket_ram.memory.0.1.DOB5
-Info:      setup  0.00  19.05 Source select.class_search[2].index_LUT4_Z_4_...
-Info: 7.61 ns logic, 11.44 ns routing
-ERROR: Max frequency for clock 'clk': 52.50 MHz (FAIL at 66.70 MHz)
-```
+The previous pick used to be dropped in stage 2, where all eight class
+candidates were still at hand. With one class left after stage 1, a class
+whose only eligible queue is the previous pick would win stage 1 and then
+pick nothing. The picked queue's `nonempty` bit is therefore cleared in
+`k + 2`, rewritten by the dequeue in `k + 4` and set by an accepted enqueue
+in `k + 5`. These fall in three different phases, so the bitmap keeps one
+write per cycle. Slot `m + 1` sees the bit cleared and slot `m + 2` sees the
+value that the specification gives. No port or register shows the bitmap.
 
-The `qtok` bit is now written one cycle after the bucket word, from a
-register that holds the written word, so the compare left the RAM-to-RAM
-loop. This is safe because only the debit in `k + 3` then lands after
-`S(m + 1)`, and its queue is not eligible in slot `m + 1`. The separate bypass
-multiplexers of RA, RB and D were replaced by one rule (a port A read that
-meets a port B write to the same address takes the registered written word),
-which feeds a single refill and debit unit. The `nonempty` bitmap was given one
-write address per cycle instead of two, which removed about 2,100 LUTs. The
-second run met the constraint on three seeds.
-
-The rule that a queue whose bucket the host writes in a slot is not eligible
-in that slot was added next. Decoding the queue from the pending register
-write in cycle `k` put the decode in front of the find-first-set, and the run
-fell to 61.04 MHz.
+The saving is 1,811 LUT4. The critical path of seed 1 ran from the registered
+eligibility bits through the search and the pointer increment into a pointer
+flop.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source command_write_LUT4_Z_B_LUT4_B_D_..._Q_1.Q
-Info:      setup  0.00  16.38 Source select.class_search[3].any_TRELLIS_FF_...DI
-Info: 3.28 ns logic, 13.11 ns routing
-ERROR: Max frequency for clock 'clk': 61.04 MHz (FAIL at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source pick_dest_LUT4_Z_6_D_LUT4_Z_D_LUT4_Z_1_B_LUT4_Z_1_D_TRELLIS_FF_Q.Q
+Info:      setup  0.00  14.13 Source select.chosen_pointer_LUT4_Z_6_D_LUT4_Z_D_LUT4_Z_1_C_LUT4_Z_B_TRELLIS_FF_
+Info: 3.35 ns logic, 10.78 ns routing
 ```
 
-The queue is now decoded into a 32-bit row mask and a 32-bit column mask when
-the table command is taken, so stage 1 sees only flops. That is the final
-netlist.
+Storing the last destination of each class instead of the next one takes the
+increment off that path. It gave 74.69 and 75.63 MHz for stage 1 alone,
+but once the descriptor read of the next section hangs off the search it gave
+70.87 and 68.70 MHz against 75.34 and 72.35 MHz with the increment, so the
+pointer was kept as specified.
+
+## Bitmaps
+
+No cheaper form was found, and the RTL is unchanged in this area. Small
+probes gave these counts:
+
+| Probe | LUT4 |
+|---|---|
+| 1,024-bit bitmap, one write port, decode left to Yosys | 1,049 |
+| Same, shared 32-row and 32-column one-hot decode | 1,049 |
+| 8 class ORs of 128 bits alone | 344 |
+| 128-bit one-hot class multiplexer alone | 640 |
+| Class ORs, priority and multiplexer together | 1,333 |
+
+A bitmap costs one LUT4 per bit for its write, whatever form the decode has.
+The two bitmaps never write the same queue in the same cycle, so they cannot
+share a decode. The eligibility gate is one LUT4 with exactly four inputs
+(`nonempty`, `qtok`, host row and host column), and its output feeds both the
+class OR and the class multiplexer, so the host exclusion costs no LUT of its
+own. Moving it into stage 1 would save no LUT and would need the OR of the
+host queue's class without that queue. The previous pick no longer has a
+mask of any kind since the change above. The class multiplexer costs about
+350 LUT4 more in place than alone, because ABC folds the class choice into
+every bit. No way to stop that without vendor cells in the core was found.
+
+## Paths into other units
+
+Out of context the ports are not timed, so two paths into other units were
+invisible. The head cell left the descriptor RAM output in `k + 3` as `pick`
+and `link_read_cell`, which runs from one block RAM into the link list RAMs of
+the buffer manager in the same cycle. The link list data arrived in `k + 4`
+and were written into the descriptor RAM in the same cycle.
+
+The pick is now read in `k + 1`, with the address taken straight from the
+stage 2 search, and the word is registered at the end of `k + 2`. The link
+entry is registered when it arrives in `k + 4`, and the dequeued word is
+written in `k + 6` on port A, which the move of the pick read left free. When
+the slot's commit goes to the picked queue, the enqueue of `k + 5` already
+holds the dequeue and the write in `k + 6` is dropped. The port timing is
+unchanged, and the descriptor effects of slot `m` are in the RAM by
+`k + 6`, before `S(m + 2)`.
+
+| Cycle | Descriptor port A | Descriptor port B |
+|---|---|---|
+| `k + 1` | read the pick `Q` | write the enqueue of slot `m - 1` |
+| `k + 2` | write the dequeue of slot `m - 1` | host read |
+| `k + 3` | read the commit queue | |
+| `k + 4` | | |
+
+Two reads meet a write to the same queue on the other port, and each takes
+the registered written word. The pick read in `k + 1` can meet the enqueue of
+slot `m - 1` when the previous commit went to a queue that was already
+eligible. A host read in `k + 2` can meet the dequeue of slot `m - 1`, and
+then returns the descriptor after that dequeue, as the interface
+specification requires under Requests that meet.
+
+The search now ends at the descriptor RAM address, which is the critical
+path of seed 2. Seed 1 is limited by the class bucket refill.
+
+```
+Info:   clk-to-q  0.40  0.40 Source pick_dest_LUT4_Z_6_D_LUT4_Z_1_D_LUT4_Z_2_D_LUT4_Z_1_B_LUT4_Z_1_A_LUT4_B_Z_
+Info:      setup  0.20  13.82 Source descriptor_ram.memory.0.2.ADA5
+Info: 3.68 ns logic, 10.14 ns routing
+Info: Max frequency for clock 'clk': 72.35 MHz (PASS at 66.70 MHz)
+```
 
 ## Result
 
-| Run | LUT4 | CCU2C | FF | DP16KD | Seed 1 | Seed 2 | Seed 3 |
+| Netlist | LUT4 | CCU2C | FF | DP16KD | Seed 1 | Seed 2 | Routing, seed 1 and 2 |
 |---|---|---|---|---|---|---|---|
-| First | 9,407 | 336 | 3,560 | 9 | 52.50 | | |
-| Shared bucket unit, late `qtok` | 8,963 | 322 | 3,402 | 9 | 77.34 | 76.00 | 80.72 |
-| Same, written without assignment patterns | 8,996 | 322 | 3,402 | 9 | not routed | 77.85 | 77.57 |
-| Host exclusion decoded in `k` | 10,004 | 322 | 3,393 | 9 | | 61.04 | 60.99 |
-| Final, exclusion masks registered | 9,058 | 322 | 3,457 | 9 | not routed | 72.54 | 73.74 |
+| Before | 8,977 | 322 | 3,454 | 9 | 75.44 | 77.38 | 174 s, 78 s |
+| One search in stage 2 | 7,166 | 266 | 3,520 | 9 | 70.77 | 71.19 | 127 s, 2,209 s |
+| Same, pointer holds the last destination | 7,131 | 262 | 3,520 | 9 | 74.69 | 75.63 | 507 s, 310 s |
+| Bitmaps | 7,166 | 266 | 3,520 | 9 | no change | no change | |
+| Registered pick and link entry, final | 7,174 | 266 | 3,636 | 9 | 75.34 | 72.35 | 1,456 s, 180 s |
+| Same, pointer holds the last destination | 7,253 | 254 | 3,636 | 9 | 70.87 | 68.70 | 363 s, 271 s |
 
-Frequencies are in MHz after routing. The final netlist also uses 12
-TRELLIS_DPR16X4 for the commit FIFO, and nextpnr packs it into 9,952
-TRELLIS_COMB cells (11% of the device). On seeds 2 and 3 the critical path
-runs from the `at_k1` stage flop through the class select and the class
-refill adder into a class token flop, and most of it is routing.
+Frequencies are in MHz after routing, and every run meets 66.7 MHz. The final
+netlist is 1,803 LUT4 smaller than before, about 7,200 LUT4 over four
+schedulers, and has 182 more flops, mostly the registered class vector and
+the descriptor words held for the dequeue.
 
-```
-Info:   clk-to-q  0.40  0.40 Source at_k1_TRELLIS_FF_Q.Q
-Info:      setup  0.00  13.79 Source class_ok_LUT4_Z_3_C_TRELLIS_FF_Q_1.M
-Info: 3.20 ns logic, 10.58 ns routing
-Info: Max frequency for clock 'clk': 72.54 MHz (PASS at 66.70 MHz)
-```
-
-The bucket RAM loop (read, bypass, refill, write) was the critical path of
-seed 2 in the third row, at 12.85 ns, of which 4.26 ns is the DP16KD
-clock-to-output time. It holds about 2 ns of margin at 66.7 MHz.
-
-```
-Info:   clk-to-q  4.26  4.26 Source bucket_ram.memory.0.0.DOB7
-Info:      setup  0.18  12.85 Source bucket_ram.memory.0.0.DIA6
-Info: 6.86 ns logic, 5.98 ns routing
-```
+The top-level testbench passed the short set (31 cases) with the final files,
+and passed the directed pick cases (`murphi_pick_*`, `burst_phase`,
+`burst_phase_sweep`). Four faults were planted by hand in copies of the
+scheduler: no pick bypass, no host read bypass, the dequeue written even when
+the enqueue holds it, and the merged head fields left out. The committed
+cases caught three. The missing host read bypass was caught only by a local
+case that reads the descriptor of a queue picked every other slot, because the
+testbench has no event for a descriptor read. That case passed on the
+unplanted descriptor logic.
 
 ## Not covered
 
-Seed 1 did not finish routing on the third and the final netlist. On the
-final netlist about 220 arcs were still being rerouted after 36 minutes of
-routing, and the run was stopped, so seed 1 counts as a failure. Its
-placement estimate was 66.67 MHz, just under the constraint. The same seed
-routed the second netlist in under 10 minutes. The cause of the slow routing
-was not analysed.
+Some runs spent most of their time on the last few hundred arcs, with batches
+of 1,000 arcs taking several minutes each, and two took more than 20 minutes
+to route. An earlier netlist showed the same on seed 1. The cause was not
+analysed. One more form of the last-destination pointer, whose search masks
+were built with a subtraction, was stopped after 23 minutes of routing on
+seed 2 and is not listed.
 
-The LUT count is about 2.6 times the estimate of 3,500 for a scheduler. Most
-of it is the 1,024-queue state in flops. The two bitmaps with their write
-decoders and eligibility gates take about 3,100 LUTs when synthesized alone,
-and the eight 128-destination round-robin searches 3,174 in a hierarchical
-synthesis.
+The response to a commit still leaves combinationally in `k + 4`. The queue's
+limit is read from the bucket RAM in `k + 3`, and the bucket RAM ports are
+busy in every cycle of the slot, so the read cannot move earlier.
 
-Out of context, the paths that enter or leave the scheduler are not timed.
-Two of them end in a RAM of another unit. The link list data arrive in
-`k + 4` and are written into the descriptor RAM in the same cycle, and the
-head cell index leaves the descriptor RAM output in `k + 3` as `pick` and
-`link_read_cell`. Both must be checked in the full build.
-
-Hold time was not reported separately by this flow.
+The pick pipeline model in Murphi was not run against the new descriptor
+schedule and its two bypasses. Hold time was not reported separately.
