@@ -38,10 +38,10 @@ step conformance make conformance BUILD="$build"
 impl=$!
 
 step testbench make tb BUILD="$build"
-wait $impl
-step synth-and-pack test "$(cat "$build/ci/impl.status")" = 0
-cat "$build/ci/pack.log" >> "$build/ci/synth-and-pack.log" 2>/dev/null
 step planted-bugs python3 scripts/planted_bugs.py run
+wait $impl
+step synth-and-pack test "$(cat "$build/ci/impl.status" 2>/dev/null)" = 0
+cat "$build/ci/synth.log" "$build/ci/pack.log" >> "$build/ci/synth-and-pack.log" 2>/dev/null
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
