@@ -6,7 +6,7 @@ The full run drives the bit-exact model with every case in `tests/cases/conforma
 make -C model test-full
 ```
 
-and took 45 s of wall time on 15 cores (109 s of processor time). The directed model checks passed first, and every case passed. The exit status was zero.
+and took 51 s of wall time on 15 cores (123 s of processor time). The figures below are from the run at commit 50799ee, after the model was brought into cycle agreement with the RTL. The wrong-cap run exceeded the bound by 219.2 bytes, so the check fails as it must. The directed model checks passed first, and every case passed. The exit status was zero.
 
 ## Cases
 
@@ -29,14 +29,14 @@ Every case starts from reset, writes its configuration over the register port, a
 
 | Case | Cycles | Frames | Delivered | Dropped | Rate checks | Worst rate | Burst checks | Worst excess | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| `all_queues` | 10,000,000 | 595,240 | 397,886 | 196,823 | 1,024 | -0.387% | 1,024 | -1,936.0 B | pass |
+| `all_queues` | 10,000,000 | 595,240 | 397,906 | 196,798 | 1,024 | -0.387% | 1,024 | -1,936.0 B | pass |
 | `caps_bind` | 5,000,000 | 16,256 | 4,114 | 12,100 | 11 | +0.003% | 8 | -2,966.4 B | pass |
 | `frames_1518` | 5,000,000 | 32,512 | 32,504 | 0 | 0 | | 4 | -27,510.3 B | pass |
 | `frames_64` | 5,000,000 | 595,240 | 595,240 | 0 | 0 | | 4 | -27,518.8 B | pass |
 | `frames_65` | 5,000,000 | 588,236 | 588,236 | 0 | 0 | | 4 | -29,936.0 B | pass |
 | `frames_mix` | 5,000,000 | 149,164 | 149,157 | 0 | 0 | | 48 | -13,191.5 B | pass |
-| `full_link` | 5,000,000 | 595,240 | 315,631 | 279,353 | 2 | -0.051% | 1 | -5,340.7 B | pass |
-| `rate_highest` | 5,000,000 | 16,758 | 13,714 | 3,031 | 2 | -0.063% | 1 | -23,912.5 B | pass |
+| `full_link` | 5,000,000 | 595,240 | 315,631 | 279,353 | 2 | -0.051% | 1 | -5,344.0 B | pass |
+| `rate_highest` | 5,000,000 | 16,758 | 13,714 | 3,031 | 2 | -0.070% | 1 | -23,912.5 B | pass |
 | `rate_lowest` | 10,000,000 | 5,953 | 389 | 5,500 | 1 | -0.385% | 1 | -236.0 B | pass |
 | `reject_uneven` | | | | | | | | | rejected as expected |
 | `sweep_100m` | 19,700,000 | 51,320 | 51,320 | 0 | 0 | | 1 | -292.8 B | pass |
