@@ -150,6 +150,29 @@ case that reads the descriptor of a queue picked every other slot, because the
 testbench has no event for a descriptor read. That case passed on the
 unplanted descriptor logic.
 
+## Full device
+
+The image of this checkout was synthesized and placed with the final
+scheduler on seeds 1 and 2, routed with router2
+(`PNR_EXTRA="--router router2" scripts/pnr.sh build/schedarea/impl_r2 1`). It
+takes 52,716 of the 83,640 LUT4 (63%), against 65,184 (77%) for the first
+full-size image. That image was built from an earlier checkout, so the
+difference is not due to the scheduler alone. The placement estimate for the
+core clock rose from 38 MHz to 41.71 MHz, and the overused wires after 9
+router2 iterations fell from about 13,000 to 10,095 (seed 1) and 11,624
+(seed 2).
+
+```
+Info: Max frequency for clock                       '$glbnet$core_clk': 41.71 MHz (FAIL at 50.00 MHz)
+Info:     iter=9 wires=1052198 overused=10095 overuse=10192 archfail=NA
+```
+
+The default router stalled on seed 1 with about 189,000 of its 240,041 arcs
+still unrouted after 14 minutes, and was stopped. Router2 was still running
+when this record was written, with 5,736 overused wires after 19 iterations
+on seed 1 and 7,386 after 18 on seed 2, falling by 1% to 5% per iteration.
+The full device is therefore not yet known to route or to meet 50 MHz.
+
 ## Not covered
 
 Some runs spent most of their time on the last few hundred arcs, with batches
