@@ -5,45 +5,152 @@ fabric interface chip, on an LFE5U-85F (speed grade 8, CABGA756). Four gigabit
 RGMII ports bring in frames, which are classified into 8 classes by 128
 destinations, cut into cells of 64 payload bytes and an 8-byte header, and held
 in a buffer of 2,048 cells with SECDED on every 64-bit word. Four schedulers,
-one per fabric port, shape 1,024 queues each with nested token buckets refilled
-from a calendar, and send the cells on four source-synchronous LVDS links of
-four 8b/10b lanes at 600 Mb/s with a credit lane coming back. The core is
-written as the ASIC will have it and runs at 50 MHz.
+one per fabric port, shape 1,024 queues each with nested queue, class and port
+token buckets refilled from a calendar, and send the cells on four
+source-synchronous LVDS links of four 8b/10b lanes at 600 Mb/s with a credit
+lane coming back. Every scheduling decision can be traced into a 32 MB SDR
+SDRAM and drained through the USB FIFO bridge, which also gives the host its
+register access. The core is written as the ASIC will have it and runs at
+50 MHz behind crossings to every interface's own clock.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | behaviour of every unit, sizes and margins |
-| doc/interface.rst | pins, core ports, formats, registers, outcomes of requests that meet |
+| doc/specification.rst | behaviour of every unit, the derived sizes and margins |
+| doc/interface.rst | pins, core ports, formats, registers, and the outcome wherever requests meet |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/pins.rst | pin and bank plan |
-| doc/clocks.rst | clock and reset plan, clock-domain crossings |
+| doc/clocks.rst | clock and reset plan, every clock-domain crossing |
+| doc/trace.rst | trace capture and SDRAM controller |
 | doc/protocol_models.rst | Murphi models of the credit protocol and the pick pipeline |
+| model/README.md | the bit-exact model, its configuration format and the conformance tool |
+| tb/README.md | the top-level testbench, its models, checks and case format |
+| verify/README.md | four-state run, line coverage and netlist smoke test |
 
 ## Building and testing
 
-The test command is `make test`, which `.ci/run` calls after installing what it
-needs. It lints the RTL, checks the documents and the pin plan, runs the model's
-short conformance cases, runs the top-level testbench on short traffic,
-synthesizes the whole design, places, routes and packs it, and runs the
-planted-bug checks. Its last line gives the number of passed and failed steps.
+The test command is `make test`. `.ci/run` installs the Debian packages it
+needs and calls it. It lints the RTL, checks the documents and the pin plan
+(and shows the pin check and the timing summary failing on bad inputs), runs
+the model's short conformance cases and its expected failure, runs the
+top-level testbench's short set, synthesizes the whole design and places,
+routes and packs it, and runs the planted-bug checks. Its last line gives the
+number of passed and failed steps.
+
+The place and route inside `make test` uses `--timing-allow-fail`, so that the
+image always packs. It is not the timing sign-off, which is `make seeds`
+without that option.
 
 | Target | Runs | In CI |
 |---|---|---|
-| `make test` | all CI steps | yes |
-| `make model` | Murphi models (installs nothing; needs Debian's rumur) | no |
-| `make conformance-full` | full conformance report of the model | no |
-| `make tb-full` | full-length testbench runs | no |
-| `make seeds` | place and route on four seeds side by side, timing summary | no |
+| `make test` | every CI step | yes |
+| `make model` | both Murphi models and their planted faults (needs Debian's rumur) | no |
+| `make conformance-full` | the full conformance report of the model | no |
+| `make tb-full` | the testbench's full set, including the long rate runs | no |
+| `make ooc` | every unit placed and routed alone, a third above its clock | no |
+| `make seeds` | the full image on four seeds side by side, with the timing summary | no |
+| `make fourstate`, `make coverage`, `make netlist-smoke` | four-state run, line coverage, netlist smoke test | no |
 | `make release` | every full-size result from a clean checkout | no |
 
-`build/` holds every generated file and is not committed.
+Stages rerun when the content of their inputs changes, not their dates, so a
+build folder that outlives its checkout is reused safely. `build/` holds every
+generated file and is not committed.
 
 ## Status
 
-The status below is kept with each landing.
+The figures below come from the commits named with them. Each run record in
+`runs/` gives its commands, report lines and what failed.
+
+| Item | Result | Commit | Record |
+|---|---|---|---|
+| Testbench short set, lockstep with the model on every core cycle | 31 passed, 0 failed | 53bbd40 | `make tb` |
+| Testbench full set (rates, long halts, sweeps, model-derived cases) | 53 passed, 2 failed (known issues 7 and 8) | 53bbd40 | `make tb-full` |
+| Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
+| Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
+| One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 | | runs/conformance-full.md |
+| Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40 | `make tb-full` |
+| Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | 53bbd40 | `make tb` |
+| Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
+| Four-state run in Icarus | no unknown control output after reset | 5e46eff | runs/verify-fourstate.md |
+| Line coverage by the testbench | 90.4% of the RTL's line points (target 90%) | 5e46eff | runs/verify-coverage.md |
+| Netlist smoke test | fails, see the known issues | 5e46eff | runs/verify-netlist-smoke.md |
+| Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
+| Full image, utilization | 52,716 of 83,640 LUT4 (63%), 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 2dedf0f | runs/impl-full.md |
+| Full image, timing | not met, see the known issues | 2dedf0f | runs/impl-full.md |
+| Planted bugs | 3 of 3 caught | 0554ab6 | `make planted` |
+
+Built and under test: the four RGMII receive MACs with their ingress crossings,
+the classifiers and segmenters, the buffer manager with SECDED, link lists,
+free list and admission, the four schedulers, the cell readers, the four link
+transmitters and credit receivers with the clock watchdogs, the register bus
+and statistics, the USB bridge with register access and trace read, the trace
+capture with its SDR SDRAM controller, the reset controller, the three PLLs,
+the edge clocks and the I/O cells. Not built: the MDIO block and the PAUSE
+transmitter, whose pins are held at safe levels and whose registers answer
+with an error.
 
 ## Known issues
 
-Every missed target, failing test and part not yet built is listed here.
+1. **Timing of the full image is not met.** The best placement estimates on
+   commit 2dedf0f are 41.7 MHz for the 50 MHz core clock, 68 to 98 MHz for the
+   150 MHz word clocks, 89 to 107 MHz for the 125 MHz RXC domains and 92 to
+   107 MHz for the 100 MHz SDRAM domain. Routing had not converged when these
+   figures were recorded. Three attempts were made (the first image, the
+   scheduler's single round-robin search, and abc9 mapping), each recorded in
+   runs/impl-full.md. The interface domains lose most of their margin in the
+   crossing FIFOs, which were not in the units' out-of-context runs, and the
+   core in paths between units. No sign-off run on four seeds exists yet.
+2. **The full image does not route within CI's time**, so CI synthesizes the
+   whole design but does not place, route and pack it. The requirement that CI
+   packs the image is not met.
+3. **The netlist smoke test fails.** Register access works on the synthesized
+   netlist, but no frame reaches a segmenter. The cause is not yet found.
+4. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
+   3,500 estimated, mostly its two 1,024-bit bitmaps (about 2,100 LUT4) and
+   the per-class eligibility logic. The image uses 139 DP16KD against the
+   requirements' estimate of 128: 9 per scheduler rather than 7, two link-list
+   RAMs instead of one, and one more for the trace read crossing.
+5. **CI takes longer than twenty minutes**, mainly for the synthesis of the
+   whole design and the testbench builds of the planted-bug checks.
+6. **MDIO and PAUSE are not built.** Their registers answer with an error.
+7. **Word-clock reset with a small credit depth.** With `CREDIT_DEPTH` of 3 or
+   less, a word-clock reset that flushes cells from the middle of a frame lets
+   the stall resynchronization reuse their sequence numbers, and the far end
+   delivers the frame without them (`murphi_credit_word_clock_reset_mid_frame`
+   fails). A depth of at least 4 avoids it; the specification does not yet
+   require it.
+8. **Stale cells after a far-end restart are not counted.** With the sent
+   count above 32,767, cells in flight at a far-end restart look older than the
+   new count and are dropped uncounted (`murphi_credit_far_end_restart_stale`
+   fails), and the architecture's count of cells lost to a far-end restart is
+   not implemented.
+9. **A halted fabric port can take the whole buffer** at the reset pair limit
+   of 512 when all four ingress ports feed it. Only the configuration prevents
+   it, and no test covers it.
+10. **Register access in the first cycle after a reset** is not reachable
+    through the USB bridge, whose first request arrives 8 core cycles after a
+    release. It was shown only in the register crossing's unit test, which is
+    not in the repository.
+11. **The trace path is not in the top-level testbench.** No case enables
+    capture or reads the trace back; the unit testbench in tb/unit/trace
+    covers the store and the SDRAM controller, and the files of the trace read
+    path are below 90% line coverage.
+12. **No descriptor read while traffic runs** is in the testbench, so a fault
+    in the host-read bypass of the descriptor RAM is caught only by a local
+    case.
+13. **I/O timing is not constrained or checked by a tool.** The RGMII input
+    budget, the SDRAM pins and the forwarded SDRAM clock phase (a DELAYG of 50
+    taps of an assumed 25 ps), and the lane-skew split of 320 ps device
+    (assumed) and 97 ps board rest on assumed figures. The edge-clock start-up
+    sequence (ECLKSYNCB stop, CLKDIVF alignment) is not implemented, and the
+    routed delays between clocks are not yet compared with the bounds of the
+    clock plan by a script.
+14. **The USB reset answer can be lost** if the host holds TXE# high for more
+    than 64 reference cycles after writing the USB reset bit.
+15. **The pick-pipeline model and the specification's pipeline table** follow
+    the descriptor schedule the scheduler had before its area change; the
+    slot-level behaviour is unchanged and the testbench's lockstep still
+    matches the model.
+16. **Coverage and four-state figures** were measured before the scheduler's
+    area change and have not been rerun.
