@@ -153,7 +153,7 @@ Pick pipeline model
 
 ``murphi/pick.m`` holds one scheduler with two queues in one class and
 steps one core cycle per rule. Cycles ``k`` to ``k + 3`` of slot ``m`` and
-cycles ``k + 4`` and ``k + 5`` of slot ``m - 1`` run in the same rule, with
+cycles ``k + 4`` to ``k + 6`` of slot ``m - 1`` run in the same rule, with
 one set of slot registers for each, as in the pipeline table of the
 specification (Pipeline of slot m). The bucket RAM, the descriptor RAM and
 the link lists return read data in the cycle after the read, and writes take
@@ -163,29 +163,41 @@ written in the same cycle by the other port only where the table does so:
 * RA in cycle ``k`` takes the host write of cycle ``k``,
 * RB in cycle ``k + 1`` takes the RA write,
 * D in cycle ``k + 2`` takes the RB write,
-* the enqueue in cycle ``k + 4`` takes the result of the dequeue of its slot.
+* the pick read in cycle ``k + 1`` takes the enqueue word of slot ``m - 1``,
+  written in the same cycle,
+* the host read of a descriptor in cycle ``k + 2`` takes the dequeue word of
+  slot ``m - 1``, written in the same cycle,
+* the enqueue in cycle ``k + 4`` takes the result of the dequeue of its slot,
+  and when the commit is accepted its write in cycle ``k + 5`` replaces the
+  dequeue write of cycle ``k + 6``.
 
 The limit read in cycle ``k + 3`` meets the D write, but a debit never
 changes the limit, so that bypass has no effect and is not modelled. The
-descriptor RAM never reads and writes in the same cycle.
+commit read in cycle ``k + 3`` meets no descriptor write.
 
 Each slot takes its inputs freely: RA and RB each name queue 0, queue 1 or
 another bucket, the host writes tokens of 0 or 96 bytes to either queue's
 bucket or nothing, and a frame of one or two cells is committed to either
-queue or none. In cycle ``k + 3`` a picked cell may be sent (its index
-returns to the free list and the outstanding count falls) and a credit may
-return. The pick is made from the state of cycle ``k - 1``: ``nonempty`` and
-``qtok``, the queue picked in the previous slot, the credit, the outstanding
-count and the round-robin pointer. ``nonempty`` is cleared by a dequeue
-write that leaves no cell and set by an accepted commit in cycle ``k + 5``.
+queue or none, and the host may read either queue's descriptor in cycle
+``k + 2``. In cycle ``k + 3`` a picked cell may be sent (its index returns to
+the free list and the outstanding count falls) and a credit may return. The
+pick is made from the state of cycle ``k - 1``: ``nonempty`` and ``qtok``,
+the credit, the outstanding count and the round-robin pointer. The picked
+queue's ``nonempty`` bit is cleared in cycle ``k + 2``, written from the
+dequeue's count in cycle ``k + 4`` and set by an accepted commit in cycle
+``k + 5``. No other rule keeps a picked queue out of the next slot.
 ``qtok`` follows every bucket write.
 
 A sequential reference in the model state applies each slot at once, in the
 order of the specification: host write, RA, RB and debit on the buckets,
 then dequeue and enqueue on the queues. The bucket RAM is compared with it
 after cycle ``k + 3``, and every descriptor and link-list chain after cycle
-``k + 5``. These two comparisons also cover the host reads, which in cycles
-``k`` and ``k + 2`` see the same contents.
+``k + 6`` of each slot. ``nonempty`` is compared with the descriptors at the
+same point, except for the queue picked in the running slot, whose bit is
+clear there by design. Each host read of a descriptor is compared with the
+reference, which then holds the dequeue and enqueue of the previous slot.
+A host read of a bucket in cycle ``k`` sees the contents of the bucket
+comparison and is not modelled apart.
 
 .. list-table:: Sizes of the pick model
    :header-rows: 1
@@ -222,6 +234,10 @@ after cycle ``k + 3``, and every descriptor and link-list chain after cycle
      - assertion
      - no dequeue or enqueue is lost, and every queue keeps its cells in
        commit order
+   * - host read differs from the reference
+     - assertion
+     - a host read of a descriptor returns it after the dequeue and enqueue
+       of the previous slot
    * - cell held in more or fewer than one place; cell freed twice
      - assertion
      - every cell index is in exactly one of the free list, a queue or the
@@ -241,9 +257,11 @@ after cycle ``k + 3``, and every descriptor and link-list chain after cycle
      - liveness
      - no queue is stranded, which also rules out a deadlock
 
-Twelve cover properties make the run fail unless each collision is reached:
-host write and RA, RA and RB, RB and the debit, RA, RB and the debit on one
-bucket, a commit to a queue of zero cells, a commit to a queue emptied by
+Fourteen cover properties make the run fail unless each collision is
+reached: host write and RA, RA and RB, RB and the debit, RA, RB and the
+debit on one bucket, the pick read and the enqueue write of the slot before
+on one queue, a host read and the dequeue write of the slot before on one
+queue, a commit to a queue of zero cells, a commit to a queue emptied by
 the dequeue of its slot, a commit and a dequeue on a longer queue, a
 two-cell frame joining a queue of one cell, a refused commit, a dequeue from
 a queue of one cell, a dequeue across a frame boundary, and an eligible
@@ -280,15 +298,15 @@ Results
      - below 1 s
      - no error found
    * - ``pick``
-     - 3,462,812
-     - 8,293,054
-     - 78 to 103 s
+     - 3,776,678
+     - 11,372,989
+     - 139 s
      - no error found
 
 The times are those of a 15-core machine shared with other work. In the
-pick run, about 15 s go to exploring the states and the rest to the
+pick run, about 28 s go to exploring the states and the rest to the
 liveness property. The pick model does not depend on the halt and epoch
-rules, and its counts are those of its earlier runs.
+rules.
 
 Each check was also seen to fail. A second set of runs plants one fault at
 a time, or restores a rule of the specification as written, and passes only
@@ -344,8 +362,9 @@ so that the failure shown is a property of the design.
      - descriptor count differs from the reference, or commit accepted
        against the depth limit
    * - ``pick_mutation5``
-     - a picked queue stays eligible in the next slot
-     - dequeue of an empty queue
+     - the picked queue's ``nonempty`` bit is not cleared in cycle ``k + 2``,
+       so it stays eligible in the next slot
+     - pick of a queue the reference holds empty
    * - ``pick_mutation6``
      - sent count and outstanding updated in cycle ``k + 4``
      - pick without credit
@@ -358,6 +377,12 @@ so that the failure shown is a property of the design.
    * - ``pick_mutation9``
      - an append links the old tail to the frame's last cell
      - queue order differs from the reference
+   * - ``pick_mutation10``
+     - no bypass from the enqueue write into the pick read
+     - host read differs from the reference
+   * - ``pick_mutation11``
+     - no bypass from the dequeue write into the host read
+     - host read differs from the reference
 
 The runs of the rules as written use one thread and list up to 100 traces,
 so their traces come in a fixed order. The other planted faults run on all
@@ -394,12 +419,12 @@ Host write in the slot of a pick
   cycle ``k``, so the queue is known in time.
 
 Clearing ``nonempty``
-  The specification sets ``nonempty`` on an accepted commit in cycle
-  ``k + 5`` but does not say when it is cleared. Decision: the dequeue write
-  in cycle ``k + 4`` clears it when it leaves no cell, and a commit accepted
-  in the same slot sets it again in cycle ``k + 5``. The rule that a queue
-  picked in slot ``m`` is not eligible in slot ``m + 1`` is what makes this
-  safe, and the model fails without it.
+  Decision: the picked queue's bit is cleared in cycle ``k + 2``, written
+  from the dequeue's count in cycle ``k + 4`` and set by an accepted commit
+  in cycle ``k + 5``. The clear in cycle ``k + 2`` is what keeps a queue
+  picked in slot ``m`` out of slot ``m + 1``, whose pick would otherwise
+  read the descriptor before the dequeue is written in cycle ``k + 6``, and
+  the model fails without it.
 
 ``qtok`` updates
   Decision: ``qtok`` is recomputed from the written value on every bucket
@@ -558,6 +583,14 @@ of every frame. The counters are read at the end of the run, and
      - ``pick_mutation9``
      - ``murphi_pick_two_cell_append``, partial
      - pass
+   * - ``pick_enqueue_meets_pick``
+     - ``pick_mutation10``
+     - none
+     -
+   * - ``pick_host_read_meets_dequeue``
+     - ``pick_mutation11``
+     - none
+     -
 
 A counterpart is partial when the testbench cannot force the case's key
 step and the run only makes it likely. The testbench cannot hold
@@ -570,10 +603,11 @@ and the message begun before it lands are not forced, and the bursts of
 corrupted messages only aim at the wait of each resynchronization. The pick counterparts run traffic
 in which the collision of the case is frequent but not placed on a slot.
 
-Four cases have no counterpart. A case cannot set a queue's depth limit
+Six cases have no counterpart. A case cannot set a queue's depth limit
 (``pick_commit_refused``). The three bucket cases need the calendar entries
 of a slot, a host write or read placed on a given slot, and the trace
-records, none of which a case can give. The configuration library also
+records, none of which a case can give. The two descriptor bypass cases
+need a commit, a pick or a host read placed on a given slot. The configuration library also
 gives every queue one slot per round, so two refills of one queue never
 meet in a slot.
 

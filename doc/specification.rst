@@ -336,9 +336,11 @@ The decision of slot ``m`` uses the state ``S(m)`` registered at the end of
 cycle ``k - 1``. Every effect of slot ``m`` on buckets, class and port
 buckets, credit, outstanding cells and round-robin pointers is part of
 ``S(m + 1)``. The descriptor effects of slot ``m`` (the dequeue of its pick
-and its enqueue) are part of ``S(m + 2)``. A queue picked in slot ``m`` is
-not eligible in slot ``m + 1``, because its ``nonempty`` bit in ``S(m + 1)``
-does not yet reflect the dequeue.
+and its enqueue) are part of ``S(m + 2)``. The ``nonempty`` bit of the
+picked queue is cleared in cycle ``k + 2``, so the queue is not eligible in
+slot ``m + 1``. The dequeue writes the bit again in cycle ``k + 4`` and an
+accepted commit sets it in cycle ``k + 5``, so it agrees with the descriptor
+from ``S(m + 2)`` on.
 
 Eligibility and pick
 ~~~~~~~~~~~~~~~~~~~~
@@ -400,32 +402,47 @@ Pipeline of slot m
      - find-first-set, stage 1
    * - k + 1
      - A: read RB, B: write RA
-     -
+     - A: read ``Q`` (pick)
      - stage 2, pick ``Q``, sent count and outstanding updated, round-robin
        pointer moved
    * - k + 2
      - A: read D (``Q``), B: write RB
-     - A: read ``Q`` (dequeue), B: host read, commit FIFO popped
-     -
+     - B: host read, commit FIFO popped
+     - ``nonempty[Q]`` cleared
    * - k + 3
      - A: read limit of the commit's queue, B: write D
      - A: read commit queue, link lists read at ``head``
      - class and port debit, pick record to the cell reader
    * - k + 4
      -
-     - B: write ``Q`` (dequeue)
-     - commit accepted or refused, trace record
+     - link list entry arrives and is registered
+     - commit accepted or refused, ``nonempty[Q]`` set if cells remain,
+       trace record
    * - k + 5
      -
      - B: write commit queue, ``link_out[tail]`` write on append
-     - ``nonempty`` set on accept
+     - ``nonempty`` of the commit queue set on accept
+   * - k + 6
+     -
+     - A: write ``Q`` (dequeue), unless the write of ``k + 5`` holds it
+     -
 
 A read issued in the same cycle as a write to the same address on the other
 port takes the written value (bypass). The library RAM returns an undefined
-word in that case, so the bypass is built around the RAM. An enqueue whose
-queue equals the dequeue of the same slot takes the dequeue's result. The
-bucket operations of a slot therefore act in the order host write, refill RA,
-refill RB, debit, and the descriptor operations in the order dequeue, enqueue.
+word in that case, so the bypass is built around the RAM. Cycles ``k + 5``
+and ``k + 6`` of slot ``m`` are cycles ``k + 1`` and ``k + 2`` of slot
+``m + 1``. The descriptor RAM therefore has two bypasses. The pick read of
+slot ``m + 1`` takes the enqueue word of slot ``m``, and the host read of
+slot ``m + 1`` takes the dequeue word of slot ``m``. No other descriptor
+read meets a write. The pick of slot ``m + 1`` never reads ``Q``, because
+``nonempty[Q]`` is clear in ``S(m + 1)``.
+
+An enqueue whose queue equals the dequeue of the same slot takes the
+dequeue's result, and its write in cycle ``k + 5`` carries the new head, so
+the dequeue write of cycle ``k + 6`` is dropped. If that commit is refused,
+the dequeue is written in cycle ``k + 6`` as usual. The bucket operations of
+a slot therefore act in the order host write, refill RA, refill RB, debit,
+and the descriptor operations in the order dequeue, enqueue.
 
 Dequeue and enqueue
 ~~~~~~~~~~~~~~~~~~~
@@ -433,8 +450,9 @@ Dequeue and enqueue
 The descriptor holds the head cell with its byte count and ``last`` flag, the
 tail cell and the cell count. A dequeue reads ``link_out[head]`` when the head
 is the last cell of its frame and ``link_in[head]`` otherwise, and that entry
-gives the new head, its byte count and its flag. The count is decremented, and
-``nonempty`` is cleared in cycle ``k + 4`` when it reaches zero.
+gives the new head, its byte count and its flag. The count is decremented.
+The picked queue's ``nonempty`` bit, cleared in cycle ``k + 2``, is set again
+in cycle ``k + 4`` unless the count reached zero.
 
 The commit FIFO of each scheduler holds 4 records. Each segmenter has at most
 one frame waiting for a response, so the FIFO never fills. Records are pushed

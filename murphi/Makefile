@@ -5,7 +5,7 @@ CFLAGS ?= -std=c11 -O2 -mcx16
 TIME_LIMIT ?= 300
 
 CREDIT_CHECKS := credit_as_written credit_clock_loss_as_written $(addprefix credit_mutation,1 2 3 4 5 6)
-PICK_CHECKS := pick_as_written $(addprefix pick_mutation,1 2 3 4 5 6 7 8 9)
+PICK_CHECKS := pick_as_written $(addprefix pick_mutation,1 2 3 4 5 6 7 8 9 10 11)
 
 .PHONY: all install-check credit pick checks credit-checks pick-checks FORCE
 .SECONDARY:

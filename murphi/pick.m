@@ -25,7 +25,9 @@ const
   -- 4 the enqueue ignores the dequeue of its slot, 5 a picked queue stays
   -- eligible in the next slot, 6 sent count and outstanding updated in k + 4,
   -- 7 a refused frame keeps its cells, 8 the round-robin search does not
-  -- wrap, 9 an append links the old tail to the frame's last cell
+  -- wrap, 9 an append links the old tail to the frame's last cell, 10 no
+  -- bypass from the enqueue write into the pick read, 11 none from the
+  -- dequeue write into the host read
   MUTATION : 0;
 
 type
@@ -57,7 +59,7 @@ type
     tail : cell_t;
   end;
 
-  -- registers of one slot, cycles k to k + 5
+  -- registers of one slot, cycles k to k + 6
   slot_t : record
     ra : bucket_t;
     rb : bucket_t;
@@ -97,7 +99,6 @@ var
   -- flops
   nonempty : array [queue_t] of boolean;
   qtok : array [queue_t] of boolean;
-  last_pick : bucket_t;
   pointer : queue_t;
   credit : -1..CREDIT_DEPTH;
   outstanding : 0..OUTSTANDING_MAX+1;
@@ -170,9 +171,6 @@ begin
   if !nonempty[queue] | !qtok[queue] then
     return false;
   end;
-  if MUTATION != 5 & last_pick = queue then
-    return false;
-  end;
   if HOST_WRITE_EXCLUSION & host_queue = queue then
     return false;
   end;
@@ -189,15 +187,17 @@ end;
 
 -- sequential reference and its comparison
 
-procedure check_queue(queue : queue_t);
+procedure check_queue(queue : queue_t; settled : boolean);
 var cell : cell_t;
 var last : boolean;
 var entry : entry_t;
 begin
   assert "descriptor count differs from the reference"
     descriptor[queue].count = reference[queue].count;
-  assert "nonempty differs from the descriptor"
-    nonempty[queue] = (descriptor[queue].count > 0);
+  if settled then
+    assert "nonempty differs from the descriptor"
+      nonempty[queue] = (descriptor[queue].count > 0);
+  end;
   if descriptor[queue].count > 0 then
     cell := descriptor[queue].head;
     last := descriptor[queue].head_last;
@@ -218,6 +218,20 @@ begin
       end;
     end;
     assert "tail differs from the reference" descriptor[queue].tail = cell & last;
+  end;
+end;
+
+procedure check_host_read(value : descriptor_t; queue : queue_t);
+var at : 0..QUEUE_LIMIT;
+begin
+  assert "host read differs from the reference" value.count = reference[queue].count;
+  if value.count > 0 then
+    at := value.count - 1;
+    assert "host read differs from the reference"
+      value.head = reference[queue].entries[0].cell
+      & value.head_bytes = reference[queue].entries[0].bytes
+      & value.head_last = reference[queue].entries[0].last
+      & value.tail = reference[queue].entries[at].cell;
   end;
 end;
 
@@ -338,7 +352,6 @@ begin
     undefine reference[q];
     reference[q].count := 0;
   end;
-  last_pick := QUEUES;
   pointer := 0;
   credit := CREDIT_DEPTH;
   outstanding := 0;
@@ -396,12 +409,9 @@ ruleset ra : bucket_t; rb : bucket_t; host_queue : bucket_t; host_full : boolean
       write_tokens(host_queue, slot.host_tokens);
     end;
 
-    -- previous slot: dequeue write and commit decision
+    -- previous slot: nonempty from the dequeue count, commit decision
     if previous.picked then
-      descriptor[previous.queue] := previous.dequeue_result;
-      if previous.dequeue_result.count = 0 then
-        nonempty[previous.queue] := false;
-      end;
+      nonempty[previous.queue] := previous.dequeue_result.count > 0;
       if MUTATION = 6 then
         count_pick();
       end;
@@ -438,9 +448,6 @@ ruleset ra : bucket_t; rb : bucket_t; host_queue : bucket_t; host_full : boolean
         end;
       end;
     end;
-    undefine previous.picked;
-    undefine previous.queue;
-    undefine previous.dequeue_result;
     undefine previous.commit_data;
 
     current := slot;
@@ -454,6 +461,7 @@ rule "cycle k + 1"
   phase = 1
 ==>
 var written : tokens_t;
+var enqueue_meets_pick : boolean;
 begin
   -- bucket ram: port a reads rb, port b writes ra
   cover "ra and rb on one bucket" current.ra != QUEUES & current.ra = current.rb;
@@ -472,18 +480,18 @@ begin
   end;
   undefine current.ra_data;
 
-  -- pick stage 2
+  -- descriptor ram: port a reads the pick, port b writes the previous enqueue
+  enqueue_meets_pick := current.picked & previous.committing & previous.accepted
+    & previous.commit.queue = current.queue;
+  cover "pick read and enqueue write on one queue" enqueue_meets_pick;
   if current.picked then
-    if MUTATION != 6 then
-      count_pick();
+    if MUTATION != 10 & enqueue_meets_pick then
+      current.dequeue_data := previous.commit_result;
+    else
+      current.dequeue_data := descriptor[current.queue];
     end;
-    pointer := 1 - current.queue;
-    last_pick := current.queue;
-  else
-    last_pick := QUEUES;
+    assert "dequeue of an empty queue" current.dequeue_data.count > 0;
   end;
-
-  -- previous slot: commit write, link_out on append
   if previous.committing then
     if previous.accepted then
       descriptor[previous.commit.queue] := previous.commit_result;
@@ -496,27 +504,47 @@ begin
         link_out[previous.append_to].last := previous.commit.cells = 1;
       end;
       nonempty[previous.commit.queue] := true;
+
+      -- the enqueue word already holds the dequeue of its own queue
+      if previous.picked & previous.queue = previous.commit.queue then
+        previous.picked := false;
+      end;
     end;
     reference_enqueue(previous.commit, previous.accepted);
   end;
 
-  for q : queue_t do
-    check_queue(q);
+  -- pick stage 2
+  if current.picked then
+    if MUTATION != 6 then
+      count_pick();
+    end;
+    pointer := 1 - current.queue;
   end;
+
   check_ownership();
 
-  undefine previous;
+  undefine previous.committing;
+  undefine previous.commit;
+  undefine previous.accepted;
+  undefine previous.commit_result;
+  undefine previous.append_to;
+  if !previous.picked then
+    undefine previous.queue;
+    undefine previous.dequeue_result;
+  end;
   phase := 2;
 end;
 
--- cycle k + 2
+-- cycle k + 2, and k + 6 of the previous slot
 
-ruleset commit_queue : bucket_t; commit_cells : 1..2 do
+ruleset commit_queue : bucket_t; commit_cells : 1..2; host_read : bucket_t do
   rule "cycle k + 2"
     phase = 2 & (commit_queue != QUEUES | commit_cells = 1)
     & (commit_queue = QUEUES | traffic & free_count >= commit_cells)
   ==>
   var written : tokens_t;
+  var read_value : descriptor_t;
+  var dequeue_meets_read : boolean;
   begin
     -- bucket ram: port a reads d, port b writes rb
     cover "rb and debit on one bucket" current.picked & current.rb = current.queue;
@@ -536,10 +564,27 @@ ruleset commit_queue : bucket_t; commit_cells : 1..2 do
     end;
     undefine current.rb_data;
 
-    -- descriptor ram: port a reads the picked queue
-    if current.picked then
-      current.dequeue_data := descriptor[current.queue];
-      assert "dequeue of an empty queue" current.dequeue_data.count > 0;
+    -- descriptor ram: port b takes the host read, port a writes the previous dequeue
+    dequeue_meets_read := host_read != QUEUES & previous.picked & previous.queue = host_read;
+    cover "host read and dequeue write on one queue" dequeue_meets_read;
+    if host_read != QUEUES then
+      if MUTATION != 11 & dequeue_meets_read then
+        read_value := previous.dequeue_result;
+      else
+        read_value := descriptor[host_read];
+      end;
+      check_host_read(read_value, host_read);
+    end;
+    if previous.picked then
+      descriptor[previous.queue] := previous.dequeue_result;
+    end;
+
+    if current.picked & MUTATION != 5 then
+      nonempty[current.queue] := false;
+    end;
+
+    for q : queue_t do
+      check_queue(q, !current.picked | q != current.queue);
     end;
 
     -- commit fifo popped
@@ -557,6 +602,7 @@ ruleset commit_queue : bucket_t; commit_cells : 1..2 do
       end;
     end;
 
+    undefine previous;
     phase := 3;
   end;
 end;

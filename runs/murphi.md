@@ -221,3 +221,48 @@ The register checks of the cases were seen to fail. With `RESYNCS[0]` expected a
 ## Not checked
 
 The testbench cannot hold `tx_ready` low, set a queue's depth limit, name the calendar entries of a slot, place a host request on a slot or read trace records. Four directed cases have no counterpart for these reasons, and seven counterparts are partial, because the key step of the case is made likely by the traffic rather than forced. The counterparts check the counters at the end of the run, not the value of `S` or the cycle of each step of their cases.
+
+## Rerun with the shortened descriptor schedule
+
+The pick model now follows the descriptor schedule of `scheduler`. The pick is read on port A in cycle `k + 1` and the commit queue in `k + 3`. The enqueue is written on port B in `k + 5` and the dequeue on port A in `k + 6`, unless an accepted commit to the picked queue has already written it in `k + 5`. The host read of a descriptor stays on port B in `k + 2`. Two bypasses cover the collisions this creates. The pick read in `k + 1` takes the enqueue word of the slot before, and the host read in `k + 2` takes its dequeue word. The picked queue's `nonempty` bit is cleared in `k + 2`, written from the dequeue's count in `k + 4` and set by an accepted commit in `k + 5`. This replaces the model's former register of the last picked queue, which the RTL does not have.
+
+The model gained a host read of either descriptor in cycle `k + 2`, checked against the sequential reference by the new assertion "host read differs from the reference", two covers for the two collisions, and planted faults 10 and 11, which remove one bypass each. The descriptor and link-list chains are now compared after cycle `k + 6`, where the bit of the queue picked in the running slot is left out of the `nonempty` comparison because it is clear there by design.
+
+```
+make -C murphi pick pick-checks BUILD=$PWD/build/pick2
+```
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| pick before | 3,462,812 | 8,293,054 | 78 to 103 s | No error found, all 12 covers hit |
+| pick after | 3,776,678 | 11,372,989 | 139 s in each of two runs (28 s exploring) | No error found, all 14 covers hit |
+
+```
+	cover "pick read and enqueue write on one queue" hit 40320 times
+	cover "host read and dequeue write on one queue" hit 320112 times
+Status:
+	No error found.
+State Space Explored:
+	3776678 states, 11372989 rules fired in 139s.
+```
+
+No property fails on the RTL's schedule, so there is no new counterexample. Every planted fault is still caught. The two new faults give the directed cases `pick_enqueue_meets_pick` and `pick_host_read_meets_dequeue`, which have no testbench counterpart.
+
+| Run | States | Property that failed |
+|---|---|---|
+| pick_as_written | 16,854 | queue tokens below zero |
+| pick_mutation1 | 331 | bucket tokens differ from the reference |
+| pick_mutation2 | 55 | bucket tokens differ from the reference |
+| pick_mutation3 | 6,177 | bucket tokens differ from the reference |
+| pick_mutation4 | 20,332 | commit accepted against the depth limit |
+| pick_mutation5 | 55,841 | pick of a queue the reference holds empty |
+| pick_mutation6 | 102,263 | pick without credit |
+| pick_mutation7 | 4,623 | cell held in more or fewer than one place |
+| pick_mutation8 | 3,493,598 | every queue can be served until empty once traffic stops (201 s) |
+| pick_mutation9 | 10,724 | queue order differs from the reference |
+| pick_mutation10 | 10,575 | host read differs from the reference |
+| pick_mutation11 | 4,491 | host read differs from the reference |
+
+Without the pick bypass, a queue of one cell that takes a one-cell commit in slot `m - 1` and is picked in slot `m` is dequeued from the word before the enqueue, and the write in `k + 6` leaves count 0, so the host read of the next slot finds one cell fewer than the reference. Without the host bypass, a host read in the cycle of a dequeue write returns the word before the dequeue. Planted fault 5 now leaves the bit set in `k + 2`, and the model shows the queue picked again in slot `m + 1` from the descriptor before its dequeue.
+
+The runs were made at a load of 18 to 29 on the 15-core machine. `pick_mutation8` took 201 s, which leaves about 100 s to the 5-minute limit, against 127 s before. The new `nonempty` comparison skips one queue in each slot, so a bit that is wrong only while its queue is being picked is not seen by that assertion. The new covers were not seen to fail on an unreachable condition. The bucket side of the model was not changed, so `qtok` still follows each bucket write at once, while in the RTL it follows one cycle later. The two differ only for the debit in `k + 3`, whose queue is not eligible in slot `m + 1`.
