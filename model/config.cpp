@@ -415,7 +415,23 @@ struct Spacing {
   int slots = 0;
   int min_gap = 0;
   int max_gap = 0;
+  bool balanced = true;
 };
+
+// true when the slots sit at s0 + floor(j L / n) for some start, the only
+// uneven placement that the two-increment reserve covers
+bool balanced_placement(const std::vector<int>& positions, int length) {
+  const int64_t n = static_cast<int64_t>(positions.size());
+  for (int64_t start = 0; start < n; ++start) {
+    bool match = true;
+    for (int64_t j = 1; j < n && match; ++j) {
+      int64_t offset = (positions[(start + j) % n] - positions[start] + length) % length;
+      match = offset == j * length / n;
+    }
+    if (match) return true;
+  }
+  return false;
+}
 
 Spacing spacing(const std::vector<int>& positions, int length) {
   Spacing result;
@@ -429,6 +445,7 @@ Spacing spacing(const std::vector<int>& positions, int length) {
     result.min_gap = std::min(result.min_gap, gap);
     result.max_gap = std::max(result.max_gap, gap);
   }
+  if (result.max_gap != result.min_gap) result.balanced = balanced_placement(positions, length);
   return result;
 }
 
@@ -449,6 +466,7 @@ BucketSetting bucket_setting(const Bucket& bucket, const std::vector<int>& posit
   setting.slots = gaps.slots;
   setting.min_gap = gaps.min_gap;
   setting.max_gap = gaps.max_gap;
+  setting.balanced = gaps.balanced;
   setting.rate_kbps = bucket.rate_kbps;
   if (gaps.slots == 0) return setting;
 
@@ -484,6 +502,8 @@ std::string bucket_errors(const std::string& label, const Bucket& bucket, const 
   if (setting.max_gap - setting.min_gap > 1) {
     errors << label << ": calendar gaps from " << setting.min_gap << " to " << setting.max_gap
            << " entries differ by more than one\n";
+  } else if (!setting.balanced) {
+    errors << label << ": calendar slots are not placed at s0 + floor(j L / n)\n";
   }
   int64_t increment = setting.increment;
   if (increment < 1) errors << label << ": increment rounds to zero\n";

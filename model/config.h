@@ -117,6 +117,7 @@ struct BucketSetting {
   int slots = 0;
   int min_gap = 0;
   int max_gap = 0;
+  bool balanced = true;
   uint32_t increment = 0;
   uint32_t cap = 0;
   int64_t rate_kbps = 0;
