@@ -92,7 +92,7 @@ coverage:
 	$(MAKE) -C verify coverage-full BUILD=$(abspath $(BUILD))/verify
 
 netlist-smoke:
-	$(MAKE) -C verify netlist-smoke BUILD=$(abspath $(BUILD))/verify
+	$(MAKE) -C verify netlist-smoke netlist-restart BUILD=$(abspath $(BUILD))/verify
 
 # full-size results from a clean checkout, outside ci
 release: lint pins conformance-full tb-full model ooc fourstate coverage netlist-smoke

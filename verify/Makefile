@@ -10,7 +10,7 @@ FPGA_FILES := $(call query,$(ROOT),FPGA_FILES)
 ECP5_MODELS := $(sort $(wildcard $(ROOT)/tb/ecp5/*.sv))
 
 .PHONY: all fourstate fourstate-design fourstate-bad-pin fourstate-bad-core coverage coverage-full coverage-bad \
-        netlist netlist-smoke netlist-restart clean
+        ram-check ram-check-model ram-check-blackbox netlist netlist-smoke netlist-restart clean
 
 all: fourstate coverage netlist-smoke
 
@@ -69,23 +69,65 @@ coverage-bad: $(COVERAGE)/tb_sim
 	! ./run_coverage.sh $(COVERAGE)/bad_crash $(ROOT) 1 $(COVERAGE_TARGET) netlist_smoke
 	@echo "coverage-bad: both bad runs failed as expected"
 
-# synthesized netlist in the top-level testbench
+# block ram model against the library rams, and the empty yosys DP16KD that must fail
+RAM_CHECK := $(BUILD)/ram_check
+RAM_FILES := rtl/fpga/lib/lib_ram_1r1w.sv rtl/fpga/lib/lib_ram_2rw.sv verify/ram_check_design.sv
+NETLIST_CELLS := $(call query,$(ROOT)/tb,NETLIST_CELLS)
+RAM_SIMULATION := verilator --binary --timing -j $(JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -I$(dir $(NETLIST_CELLS)) --top-module ram_check_tb
+
+$(RAM_CHECK)/ram_check_design.json: $(ROOT)/scripts/synth_fpga.tcl $(addprefix $(ROOT)/,$(RAM_FILES))
+	@mkdir -p $(RAM_CHECK)
+	rm -f $@
+	cd $(ROOT) && FILES="$(RAM_FILES)" OUT=$(RAM_CHECK) TOP=ram_check_design \
+	  yosys -q -l $(RAM_CHECK)/synth.log -c scripts/synth_fpga.tcl
+	@test -s $@ || { echo "synthesis wrote no netlist"; exit 1; }
+
+$(RAM_CHECK)/ram_check_design_netlist.v: $(RAM_CHECK)/ram_check_design.json simulation_netlist.tcl
+	OUT=$(RAM_CHECK) TOP=ram_check_design yosys -q -l $(RAM_CHECK)/netlist.log -c simulation_netlist.tcl
+
+$(RAM_CHECK)/blackbox_netlist.v: $(RAM_CHECK)/ram_check_design.json
+	yosys -q -p "read_json $<; write_verilog -noattr $@"
+
+ram-check: ram-check-model ram-check-blackbox
+
+ram-check-model: $(RAM_CHECK)/ram_check_design_netlist.v netlist_cells.v ram_check_tb.sv
+	rm -rf $(RAM_CHECK)/model
+	mkdir -p $(RAM_CHECK)/model
+	$(RAM_SIMULATION) --Mdir $(RAM_CHECK)/model $(NETLIST_CELLS) $< netlist_cells.v ram_check_tb.sv \
+	  > $(RAM_CHECK)/model/verilator.log 2>&1 || { tail -40 $(RAM_CHECK)/model/verilator.log; exit 1; }
+	$(RAM_CHECK)/model/Vram_check_tb > $(RAM_CHECK)/model.log 2>&1 || { cat $(RAM_CHECK)/model.log; exit 1; }
+	grep -q "^RESULT pass" $(RAM_CHECK)/model.log
+	grep "note:" $(RAM_CHECK)/model.log
+
+# the blackbox must build and then fail on its own verdict, not on a crash
+ram-check-blackbox: $(RAM_CHECK)/blackbox_netlist.v netlist_cells.v ram_check_tb.sv
+	rm -rf $(RAM_CHECK)/blackbox
+	mkdir -p $(RAM_CHECK)/blackbox
+	$(RAM_SIMULATION) --Mdir $(RAM_CHECK)/blackbox $(NETLIST_CELLS) $< netlist_cells.v ram_check_tb.sv \
+	  > $(RAM_CHECK)/blackbox/verilator.log 2>&1 || { tail -40 $(RAM_CHECK)/blackbox/verilator.log; exit 1; }
+	! $(RAM_CHECK)/blackbox/Vram_check_tb > $(RAM_CHECK)/blackbox.log 2>&1
+	grep -q "^RESULT fail" $(RAM_CHECK)/blackbox.log
+	grep -q "FAIL: .* read " $(RAM_CHECK)/blackbox.log
+	@echo "ram-check-blackbox: the empty DP16KD failed as expected"
+
+# synthesized netlist in the top-level testbench, from the synthesis script of the implementation flow
 NETLIST_BUILD := $(BUILD)/netlist
 NETLIST := $(NETLIST_BUILD)/fpga_top_netlist.v
 
-$(NETLIST_BUILD)/fpga_top.json: synth_netlist.tcl $(addprefix $(ROOT)/,$(FPGA_FILES))
+$(NETLIST_BUILD)/fpga_top.json: $(ROOT)/scripts/synth_fpga.tcl $(addprefix $(ROOT)/,$(FPGA_FILES))
 	@mkdir -p $(NETLIST_BUILD)
 	rm -f $@
-	cd $(ROOT) && FILES="$(FPGA_FILES)" OUT=$(NETLIST_BUILD) \
-	  yosys -q -l $(NETLIST_BUILD)/synth.log -c verify/synth_netlist.tcl
+	cd $(ROOT) && FILES="$(FPGA_FILES)" OUT=$(NETLIST_BUILD) TOP=fpga_top \
+	  yosys -q -l $(NETLIST_BUILD)/synth.log -c scripts/synth_fpga.tcl
 	@test -s $@ || { echo "synthesis wrote no netlist"; exit 1; }
 
 $(NETLIST): $(NETLIST_BUILD)/fpga_top.json simulation_netlist.tcl
-	OUT=$(NETLIST_BUILD) yosys -q -l $(NETLIST_BUILD)/netlist.log -c simulation_netlist.tcl
+	OUT=$(NETLIST_BUILD) TOP=fpga_top yosys -q -l $(NETLIST_BUILD)/netlist.log -c simulation_netlist.tcl
 
 netlist: $(NETLIST)
 
-netlist-smoke: $(NETLIST)
+netlist-smoke: ram-check $(NETLIST)
 	$(MAKE) -C $(ROOT)/tb netlist-smoke BUILD=$(NETLIST_BUILD)/tb NETLIST="$(NETLIST) $(abspath netlist_cells.v)"
 
 # clock restarts on the netlist, outside the smoke test
