@@ -65,20 +65,21 @@ The figures below come from the commits named with them. Each run record in
 | Item | Result | Commit | Record |
 |---|---|---|---|
 | Testbench short set, lockstep with the model on every core cycle | 31 passed, 0 failed | 53bbd40 | `make tb` |
-| Testbench full set (rates, long halts, sweeps, model-derived cases) | 53 passed, 2 failed (known issues 7 and 8) | 53bbd40 | `make tb-full` |
+| Testbench full set (rates, long halts, sweeps, model-derived cases) | 53 passed, 2 failed (known issues 6 and 7) | 53bbd40 | `make tb-full` |
 | Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
 | Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
 | One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 | | runs/conformance-full.md |
 | Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40 | `make tb-full` |
 | Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | 53bbd40 | `make tb` |
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
-| Four-state run in Icarus | no unknown control output after reset | 5e46eff | runs/verify-fourstate.md |
-| Line coverage by the testbench | 90.4% of the RTL's line points (target 90%) | 5e46eff | runs/verify-coverage.md |
-| Netlist smoke test | fails, see the known issues | 5e46eff | runs/verify-netlist-smoke.md |
+| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96 | runs/verify-fourstate.md |
+| Line coverage by the testbench | 90.8% of the RTL's line points (target 90%), full set | d510b96 | runs/verify-coverage.md |
+| Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
 | Full image, utilization | 52,716 of 83,640 LUT4 (63%), 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 2dedf0f | runs/impl-full.md |
 | Full image, timing | not met, see the known issues | 2dedf0f | runs/impl-full.md |
-| Planted bugs | 3 of 3 caught | 0554ab6 | `make planted` |
+| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 53bbd40 | `make planted` |
+| CI in a fresh clone with an empty HOME | 9 passed, 0 failed | 53bbd40 | `.ci/run` |
 
 Built and under test: the four RGMII receive MACs with their ingress crossings,
 the classifiers and segmenters, the buffer manager with SECDED, link lists,
@@ -104,53 +105,45 @@ with an error.
 2. **The full image does not route within CI's time**, so CI synthesizes the
    whole design but does not place, route and pack it. The requirement that CI
    packs the image is not met.
-3. **The netlist smoke test fails.** Register access works on the synthesized
-   netlist, but no frame reaches a segmenter. The cause is not yet found.
-4. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
+3. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
    3,500 estimated, mostly its two 1,024-bit bitmaps (about 2,100 LUT4) and
    the per-class eligibility logic. The image uses 139 DP16KD against the
    requirements' estimate of 128: 9 per scheduler rather than 7, two link-list
    RAMs instead of one, and one more for the trace read crossing.
-5. **CI takes longer than twenty minutes**, mainly for the synthesis of the
+4. **CI takes longer than twenty minutes**, mainly for the synthesis of the
    whole design and the testbench builds of the planted-bug checks.
-6. **MDIO and PAUSE are not built.** Their registers answer with an error.
-7. **Word-clock reset with a small credit depth.** With `CREDIT_DEPTH` of 3 or
+5. **MDIO and PAUSE are not built.** Their registers answer with an error.
+6. **Word-clock reset with a small credit depth.** With `CREDIT_DEPTH` of 3 or
    less, a word-clock reset that flushes cells from the middle of a frame lets
    the stall resynchronization reuse their sequence numbers, and the far end
    delivers the frame without them (`murphi_credit_word_clock_reset_mid_frame`
    fails). A depth of at least 4 avoids it; the specification does not yet
    require it.
-8. **Stale cells after a far-end restart are not counted.** With the sent
+7. **Stale cells after a far-end restart are not counted.** With the sent
    count above 32,767, cells in flight at a far-end restart look older than the
    new count and are dropped uncounted (`murphi_credit_far_end_restart_stale`
    fails), and the architecture's count of cells lost to a far-end restart is
    not implemented.
-9. **A halted fabric port can take the whole buffer** at the reset pair limit
+8. **A halted fabric port can take the whole buffer** at the reset pair limit
    of 512 when all four ingress ports feed it. Only the configuration prevents
    it, and no test covers it.
-10. **Register access in the first cycle after a reset** is not reachable
+9. **Register access in the first cycle after a reset** is not reachable
     through the USB bridge, whose first request arrives 8 core cycles after a
     release. It was shown only in the register crossing's unit test, which is
     not in the repository.
-11. **The trace path is not in the top-level testbench.** No case enables
+10. **The trace path is not in the top-level testbench.** No case enables
     capture or reads the trace back; the unit testbench in tb/unit/trace
     covers the store and the SDRAM controller, and the files of the trace read
     path are below 90% line coverage.
-12. **No descriptor read while traffic runs** is in the testbench, so a fault
+11. **No descriptor read while traffic runs** is in the testbench, so a fault
     in the host-read bypass of the descriptor RAM is caught only by a local
     case.
-13. **I/O timing is not constrained or checked by a tool.** The RGMII input
+12. **I/O timing is not constrained or checked by a tool.** The RGMII input
     budget, the SDRAM pins and the forwarded SDRAM clock phase (a DELAYG of 50
     taps of an assumed 25 ps), and the lane-skew split of 320 ps device
     (assumed) and 97 ps board rest on assumed figures. The edge-clock start-up
     sequence (ECLKSYNCB stop, CLKDIVF alignment) is not implemented, and the
     routed delays between clocks are not yet compared with the bounds of the
     clock plan by a script.
-14. **The USB reset answer can be lost** if the host holds TXE# high for more
+13. **The USB reset answer can be lost** if the host holds TXE# high for more
     than 64 reference cycles after writing the USB reset bit.
-15. **The pick-pipeline model and the specification's pipeline table** follow
-    the descriptor schedule the scheduler had before its area change; the
-    slot-level behaviour is unchanged and the testbench's lockstep still
-    matches the model.
-16. **Coverage and four-state figures** were measured before the scheduler's
-    area change and have not been rerun.

@@ -73,3 +73,7 @@ total 1657 of 1832 lines, 90.4% against a target of 90%
 ## Not checked
 
 Line coverage says nothing about toggle, branch condition or FSM state coverage, which were not measured. The margin over the target is eight line points, so adding RTL lines without a case can push the figure below the target.
+
+## Rerun
+
+The full set was run again at commit d510b96, after the scheduler's area change: 52 cases passed and the 2 listed misses failed, and the testbench covered 1,663 of 1,832 line points, 90.8%. The bad-input run failed as it must.

@@ -63,3 +63,7 @@ The window reaches core cycle 1,599, so it covers the end of the schedulers' 1,0
 ## Not checked
 
 The run is idle. No frame, credit message or host request is offered, so a control flop that is reset but later loaded from an unknown data register would not be seen. The check covers the rewritten copy of five core files, not the files themselves, although each rewrite is a plain change of form. Unknown values inside the design that do not reach a checked signal in the window are not reported.
+
+## Rerun
+
+The run was repeated at commit d510b96, after the scheduler's area change. The design passed and both bad copies failed on the signal whose reset had been removed.
