@@ -369,10 +369,22 @@ cycles (467 ns) and the handshake about 100 ns, so none is dropped in normal
 operation, and a dropped message would only delay credit because every message
 carries cumulative counts.
 
+Each ``async_fifo`` keeps its RAM ports away from the logic around it. A
+written word waits one write cycle in a stage register ahead of the RAM, and
+the write pointer is passed to the read side in the cycle of the RAM write.
+``write_ready`` is a register, computed from the pointer after the current
+write and the synchronized read pointer of the cycle before. On the read side
+the RAM output register and ``read_data`` form two stages, and the RAM is read
+on registered state alone, so ``read_ready`` moves only ``read_data`` and no
+pointer. A reader that takes a word in every cycle gets at most two words in
+three cycles. The stages add one write cycle and one read cycle to the latency
+of a word, and a FIFO holds up to two words more than its RAM.
+
 The transmit FIFO gives ``link_tx`` a flag that is set when at least nine words
 can be read. The level behind it never counts a word that has just been read
 and can lag new writes, so a cell that is started is always complete in the
-FIFO.
+FIFO. Within a cell ``link_tx`` reads a word every fifth word clock cycle,
+and the two read stages refill the head word in time for each read.
 
 The register crossing counts slave cycles from the first cycle of its request.
 A request that the slave has not answered by the 256th cycle completes with an

@@ -105,6 +105,17 @@ module link_tx
     end
 
   // encoding, the cycle after each load
+  // Both disparity forms are encoded and the running disparity selects one at
+  // the end, so the disparity loop passes one logic level instead of the tables.
+  logic [10:0] encoded_negative [LANES];
+  logic [10:0] encoded_positive [LANES];
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) begin
+      encoded_negative[lane] = encode(pending_data[lane], pending_k, 1'b0);
+      encoded_positive[lane] = encode(pending_data[lane], pending_k, 1'b1);
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) encode_now <= 1'b0;
     else encode_now <= load;
@@ -119,7 +130,7 @@ module link_tx
     end else if (encode_now) begin
       symbol_last <= pending_last;
       for (int lane = 0; lane < LANES; lane++)
-        {disparity[lane], symbol[lane]} <= encode(pending_data[lane], pending_k, disparity[lane]);
+        {disparity[lane], symbol[lane]} <= disparity[lane] ? encoded_positive[lane] : encoded_negative[lane];
     end
 
   // gearbox

@@ -41,19 +41,27 @@ module rgmii_rx
     end
 
   // input register
+  // the preamble and SFD compares are registered with the byte, so that they
+  // take no logic level from the frame state in the next cycle
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
+  logic       rx_preamble;
+  logic       rx_sfd;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rx_byte <= '0;
       rx_dv <= 1'b0;
       rx_er <= 1'b0;
+      rx_preamble <= 1'b0;
+      rx_sfd <= 1'b0;
     end else begin
       rx_byte <= {rxd_fall, rxd_rise};
       rx_dv <= ctl_rise;
       rx_er <= ctl_rise ^ ctl_fall;
+      rx_preamble <= {rxd_fall, rxd_rise} == PREAMBLE;
+      rx_sfd <= {rxd_fall, rxd_rise} == SFD;
     end
 
   // fcs, reflected crc-32
@@ -71,6 +79,8 @@ module rgmii_rx
   state_t      state;
   logic [31:0] crc;
   logic [10:0] byte_count;
+  logic        below_max;
+  logic        within_max;
   logic        saw_error;
   logic [63:0] word_data;
   logic [3:0]  word_bytes;
@@ -83,14 +93,15 @@ module rgmii_rx
   // cuts the frame
   assign cut = fifo_write && !fifo_ready;
   assign frame_end = state == FRAME && !rx_dv;
-  assign bad_frame = saw_error || crc != CRC_RESIDUE || byte_count < 11'(MIN_FRAME_BYTES)
-                     || byte_count > 11'(MAX_FRAME_BYTES);
+  assign bad_frame = saw_error || crc != CRC_RESIDUE || byte_count < 11'(MIN_FRAME_BYTES) || !within_max;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
       crc <= '1;
       byte_count <= '0;
+      below_max <= 1'b1;
+      within_max <= 1'b1;
       saw_error <= 1'b0;
       word_data <= '0;
       word_bytes <= '0;
@@ -102,20 +113,22 @@ module rgmii_rx
 
       case (state)
         IDLE:
-          if (rx_dv && rx_byte == PREAMBLE) state <= PREAMBLE_BYTES;
+          if (rx_dv && rx_preamble) state <= PREAMBLE_BYTES;
           else if (rx_dv) state <= DISCARD;
 
         PREAMBLE_BYTES:
           if (!rx_dv) state <= IDLE;
-          else if (rx_byte == SFD) begin
+          else if (rx_sfd) begin
             state <= FRAME;
             crc <= '1;
             byte_count <= '0;
+            below_max <= 1'b1;
+            within_max <= 1'b1;
             saw_error <= 1'b0;
             word_data <= '0;
             word_bytes <= '0;
             first_pending <= 1'b1;
-          end else if (rx_byte != PREAMBLE)
+          end else if (!rx_preamble)
             state <= DISCARD;
 
         FRAME:
@@ -126,9 +139,14 @@ module rgmii_rx
           else if (rx_dv) begin
             crc <= crc32_byte(crc, rx_byte);
             if (rx_er) saw_error <= 1'b1;
-            if (byte_count <= 11'(MAX_FRAME_BYTES)) byte_count <= byte_count + 1'b1;
+            // below_max and within_max follow byte_count < and <= the maximum
+            if (within_max) begin
+              byte_count <= byte_count + 1'b1;
+              if (byte_count == 11'(MAX_FRAME_BYTES - 1)) below_max <= 1'b0;
+              if (byte_count == 11'(MAX_FRAME_BYTES)) within_max <= 1'b0;
+            end
 
-            if (byte_count < 11'(MAX_FRAME_BYTES)) begin
+            if (below_max) begin
               if (word_bytes == 4'd8) begin
                 fifo_write <= 1'b1;
                 fifo_word.data <= word_data;
@@ -154,7 +172,7 @@ module rgmii_rx
               fifo_word.first <= first_pending;
               fifo_word.last <= 1'b1;
               fifo_word.error <= bad_frame;
-              fifo_word.oversize <= byte_count > 11'(MAX_FRAME_BYTES);
+              fifo_word.oversize <= !within_max;
             end
           end
 

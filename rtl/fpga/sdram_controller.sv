@@ -124,8 +124,16 @@ module sdram_controller #(
     end
   end
 
-  assign request_accept = issue_access;
   assign initialized = phase == RUNNING;
+
+  // accept, one cycle after the access
+  // The accept is registered to keep the requester's pointers out of the
+  // command choice. No command can follow an access in the next cycle, because
+  // the burst and the precharge count block it, so the stale request is never
+  // issued twice.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) request_accept <= 1'b0;
+    else request_accept <= issue_access;
 
   // refresh requests, counted from the end of initialization
   always_ff @(posedge clk or negedge rst_n)

@@ -78,9 +78,17 @@ module trace_store
   trace_record_t staged_record;
   logic          write_accept;
 
+  // request_accept comes in the cycle after the access, so it is paired with
+  // the request type of the access cycle
+  logic accepted_write;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) accepted_write <= 1'b0;
+    else accepted_write <= request_write;
+
   assign full_stop = stopped_full || (filled && !capture_wrap);
   assign capturing = capture_enable && !full_stop && !draining;
-  assign write_accept = request_accept && request_write;
+  assign write_accept = request_accept && accepted_write;
   assign record_ready = !staged_valid || !capturing;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -157,7 +165,7 @@ module trace_store
   logic        read_accept;
 
   assign word_pop = word_valid && word_ready;
-  assign read_accept = request_accept && !request_write;
+  assign read_accept = request_accept && !accepted_write;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

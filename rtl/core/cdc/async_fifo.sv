@@ -59,64 +59,99 @@ module async_fifo #(
   end
 
   // write side
-  // the synchronized pointers are converted to binary in a register stage to
-  // keep the 150 MHz read side short, which only makes the fifo look fuller
-  logic [ABITS:0] read_binary_synced;
-  logic           write_accept;
+  // The full flag is registered from the pointer after this cycle's write and
+  // the synchronized read pointer of the cycle before, which can only make the
+  // fifo look fuller. A word is held in a stage register for one cycle before
+  // the ram, and its pointer is published to the read side in the cycle of the
+  // ram write, so the ram port can sit anywhere on the die.
+  logic [ABITS:0]   read_binary_synced;
+  logic [ABITS:0]   write_level;
+  logic             write_accept;
+  logic             stage_valid;
+  logic [ABITS-1:0] stage_address;
+  logic [WIDTH-1:0] stage_data;
 
-  assign write_ready = write_clear_n && (write_binary ^ read_binary_synced) != {1'b1, ABITS'(0)};
   assign write_accept = write_valid && write_ready;
+  assign write_level = write_binary - read_binary_synced;
 
   always_ff @(posedge write_clk or negedge write_clear_n)
     if (!write_clear_n) begin
       write_binary <= '0;
       write_gray <= '0;
       read_binary_synced <= '0;
+      write_ready <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_address <= '0;
     end else begin
       read_binary_synced <= from_gray(read_gray_synced);
-      if (write_accept) begin
-        write_binary <= write_binary + 1'b1;
-        write_gray <= to_gray(write_binary + 1'b1);
-      end
+      if (write_accept) write_binary <= write_binary + 1'b1;
+      write_gray <= to_gray(write_binary);
+      write_ready <= write_level != (ABITS+1)'(DEPTH) && !(write_accept && write_level == (ABITS+1)'(DEPTH - 1));
+      stage_valid <= write_accept;
+      stage_address <= write_binary[ABITS-1:0];
     end
 
+  always_ff @(posedge write_clk)
+    if (write_accept) stage_data <= write_data;
+
   // storage
-  logic read_fetch;
+  logic             read_fetch;
+  logic [WIDTH-1:0] fetched_data;
 
   lib_ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
     .write_clk(write_clk),
-    .write_enable(write_accept),
-    .write_address(write_binary[ABITS-1:0]),
-    .write_data(write_data),
+    .write_enable(stage_valid),
+    .write_address(stage_address),
+    .write_data(stage_data),
     .read_clk(read_clk),
     .read_enable(read_fetch),
     .read_address(read_binary[ABITS-1:0]),
-    .read_data(read_data)
+    .read_data(fetched_data)
   );
 
   // read side
-  // the ram output register holds the head word, and read_level counts the
-  // words held after the current read, so it never counts a word that has left
+  // The ram output register is the first read stage and read_data the second.
+  // A fetch depends on registered state only, so read_ready reaches no pointer,
+  // at the cost of one idle cycle in three while the reader takes a word every
+  // cycle. read_level counts the words held after the current read, so it never
+  // counts a word that has left.
   logic [ABITS:0] write_binary_synced;
+  logic [ABITS:0] read_taken;
+  logic [ABITS:0] level_kept;
+  logic [ABITS:0] level_taken;
+  logic           fetched;
+  logic           advance;
+  logic           take;
 
-  assign read_fetch = read_clear_n && write_binary_synced != read_binary && (!read_valid || read_ready);
+  assign read_fetch = write_binary_synced != read_binary && (!fetched || !read_valid);
+  assign advance = fetched && (!read_valid || read_ready);
+  assign take = read_valid && read_ready;
+  assign level_kept = write_binary_synced - read_taken;
+  assign level_taken = write_binary_synced + ~read_taken;
 
   always_ff @(posedge read_clk or negedge read_clear_n)
     if (!read_clear_n) begin
       read_binary <= '0;
       read_gray <= '0;
+      read_taken <= '0;
+      fetched <= 1'b0;
       read_valid <= 1'b0;
       read_level <= '0;
       write_binary_synced <= '0;
     end else begin
       write_binary_synced <= from_gray(write_gray_synced);
-      read_level <= write_binary_synced - read_binary + (ABITS+1)'(read_valid && !read_ready);
+      read_level <= take ? level_taken : level_kept;
       if (read_fetch) begin
         read_binary <= read_binary + 1'b1;
         read_gray <= to_gray(read_binary + 1'b1);
       end
-      if (read_fetch) read_valid <= 1'b1;
+      if (take) read_taken <= read_taken + 1'b1;
+      fetched <= read_fetch || (fetched && !advance);
+      if (advance) read_valid <= 1'b1;
       else if (read_ready) read_valid <= 1'b0;
     end
+
+  always_ff @(posedge read_clk)
+    if (advance) read_data <= fetched_data;
 
 endmodule

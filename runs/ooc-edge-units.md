@@ -46,3 +46,15 @@ The first credit_rx missed 100 MHz at 88.87 MHz. Its decoder searched all codes 
 ## Not checked
 
 Out of context, nextpnr times only paths between flip-flops. Paths that start or end at unit ports are left to the full build. These include the combinational fifo_read of link_tx, the fifo_ready input of rgmii_rx and the bridge pins sampled by usb_bridge (data_in, rxf_n and txe_n). rgmii_tx_idle was not timed, because it contains only flip-flops that hold zero.
+
+## With the crossings
+
+The runs above leave out the crossing FIFOs, and in the full image the word clocks, the RGMII receive clocks and the SDRAM clock fell short. link_tx, rgmii_rx and the trace store were therefore placed again with the FIFO side that they use, which also times the combinational fifo_read of link_tx and the fifo_ready input of rgmii_rx named under Not checked. The run is recorded in Out-of-context timing of the edge units with their crossings.
+
+| Unit with its crossing | Target | Before | After |
+|---|---|---|---|
+| link_tx and transmit FIFO read side | 200 MHz | 141.52 MHz (fail) | 186.08 MHz (fail) |
+| rgmii_rx and ingress FIFO write side | 166.7 MHz | 172.71 MHz | 214.32 MHz |
+| trace_store and trace FIFO read side | 133 MHz | 152.14 MHz | 145.45 MHz |
+
+The crossing FIFO now has a registered full flag, a write stage ahead of its RAM and a read register behind it, and the SDRAM controller registers its accept. link_tx encodes both disparity forms of a symbol, and rgmii_rx registers its preamble, SFD and length compares. The trace store passes in both runs, and its figure now rests on the command choice of the controller, whose length the change did not alter. link_tx with its FIFO still misses 200 MHz, because the 4.26 ns clock-to-output of the DP16KD without its output register and one route into the read register exceed 5.0 ns.
