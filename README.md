@@ -99,9 +99,12 @@ with an error.
    107 MHz for the 100 MHz SDRAM domain. Routing had not converged when these
    figures were recorded. Three attempts were made (the first image, the
    scheduler's single round-robin search, and abc9 mapping), each recorded in
-   runs/impl-full.md. The interface domains lose most of their margin in the
-   crossing FIFOs, which were not in the units' out-of-context runs, and the
-   core in paths between units. No sign-off run on four seeds exists yet.
+   runs/impl-full.md. The interface domains lost most of their margin in the
+   crossing FIFOs, which were not in the units' out-of-context runs; the FIFOs
+   now register their read data and write flags (runs/ooc-crossings.md, commit
+   5f1450d), but the full image has not been placed again since. The core
+   loses its margin in paths between units. No sign-off run on four seeds
+   exists yet.
 2. **The full image does not route within CI's time**, so CI synthesizes the
    whole design but does not place, route and pack it. The requirement that CI
    packs the image is not met.
