@@ -65,9 +65,41 @@ With the FIFO change alone, before the accept of the controller was registered, 
 | `edge_rgmii` | 240 | 243 | 310 | 469 |
 | `edge_trace` | 564 | 589 | 739 | 1,011 |
 
+## Full image
+
+The full image was synthesized from the changed sources, before the accept of the SDRAM controller was registered, and placed with seed 1. It used 54,223 of 83,640 LUT4 sites (64%), 30,721 flip-flops and 139 DP16KD. The figures below are nextpnr's estimates after placement, against the estimates of the earlier full image.
+
+| Clock | Target | Earlier image | This image |
+|---|---|---|---|
+| word clock left (`domain_clk[6]`) | 150 MHz | 71 to 80 MHz | 113.68 MHz (fail) |
+| word clock right (`domain_clk[7]`) | 150 MHz | 71 to 80 MHz | 96.59 MHz (fail) |
+| RXC 0 to 3 | 125 MHz | 64 to 124 MHz | 179.66, 173.85, 153.75, 145.45 MHz |
+| SDRAM (`domain_clk[12]`) | 100 MHz | 97 to 102 MHz | 125.33 MHz |
+
+Routing did not finish within the session. Router1 still had 232,000 of 243,000 arcs left after 5 minutes, and router2 still had 14,592 overused wires after 11 iterations, so there is no routed critical path for this image. The core clock was estimated at 42.05 MHz against 50 MHz, which these changes do not address.
+
+To find the word clock paths without a route, a script run before routing listed the placed arcs of the transmit FIFOs and the link transmitters by Manhattan distance. The two DP16KD of each transmit FIFO were placed far from the I/O of their link, and for link 3 on the wrong side of the die.
+
+| Link | Lane I/O column | DP16KD columns | `link_tx` flops seen in columns |
+|---|---|---|---|
+| 0 | 0 | 41 and 73 | about 31 |
+| 1 | 0 | 4 and 31 | about 5 |
+| 2 | 126 | 62 and 102 | not listed |
+| 3 | 126 | 26 and 28 | 84 to 91 |
+
+```
+59 g_link[3].transmitter.lane_bits_TRELLIS_FF_Q (87,21) -> link3_lane[3]$tr_io$IOL IOLOGIC.TXDATA3 (126,41)
+55 chip.g_link[3].transmit_fifo.advance_LUT4_Z (69,20) -> chip.g_link[3].transmit_fifo.read_data_TRELLIS_FF_Q_8.CE (19,25)
+51 chip.g_link[3].transmit_fifo.read_binary_TRELLIS_FF_Q (72,17) -> chip.g_link[3].transmit_fifo.storage.memory.0.1 DP16KD.ADB13 (26,22)
+```
+
+A word clock domain of one link therefore spans up to the width of the die, and the hops that carry logic (the read decision into `read_data`, the fetch into the RAM clock enable) cannot be short. The write stage works as intended on the core side, where the stage flops sit near the core and their one hop to the DP16KD has a 20 ns period.
+
 ## What is still failing
 
-The word clock misses 200 MHz in every seed. In seeds 1 to 3 the worst path is now a single route from the DP16KD output into `read_data`.
+The word clocks miss 150 MHz in the full image by the placement estimate, for the reason above. Two further steps follow from it. The DP16KD of each transmit FIFO can be held on its link's side of the die by a placement constraint, and the lane bits can pass one or two more plain registers before the ODDRX2F, with `cell_done` delayed to match. Neither was tried.
+
+Out of context the word clock misses 200 MHz in every seed. In seeds 1 to 3 the worst path is now a single route from the DP16KD output into `read_data`.
 
 ```
 clk-to-q   4.26   4.26 transmit_fifo.storage.memory.0.0.DOB4

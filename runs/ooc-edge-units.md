@@ -57,4 +57,4 @@ The runs above leave out the crossing FIFOs, and in the full image the word cloc
 | rgmii_rx and ingress FIFO write side | 166.7 MHz | 172.71 MHz | 214.32 MHz |
 | trace_store and trace FIFO read side | 133 MHz | 152.14 MHz | 145.45 MHz |
 
-The crossing FIFO now has a registered full flag, a write stage ahead of its RAM and a read register behind it, and the SDRAM controller registers its accept. link_tx encodes both disparity forms of a symbol, and rgmii_rx registers its preamble, SFD and length compares. The trace store passes in both runs, and its figure now rests on the command choice of the controller, whose length the change did not alter. link_tx with its FIFO still misses 200 MHz, because the 4.26 ns clock-to-output of the DP16KD without its output register and one route into the read register exceed 5.0 ns.
+The crossing FIFO now has a registered full flag, a write stage ahead of its RAM and a read register behind it, and the SDRAM controller registers its accept. link_tx encodes both disparity forms of a symbol, and rgmii_rx registers its preamble, SFD and length compares. The trace store passes in both runs, and its figure now rests on the command choice of the controller, whose length the change did not alter. link_tx with its FIFO still misses 200 MHz, because the 4.26 ns clock-to-output of the DP16KD without its output register and one route into the read register exceed 5.0 ns. In the full image the RXC and SDRAM clocks now meet their targets by the placement estimate, while the word clocks still fail, because the RAM of a transmit FIFO can be placed far across the die from its link.
