@@ -102,8 +102,11 @@ with an error.
    runs/impl-full.md. The interface domains lost most of their margin in the
    crossing FIFOs, which were not in the units' out-of-context runs; the FIFOs
    now register their read data and write flags (runs/ooc-crossings.md, commit
-   5f1450d), but the full image has not been placed again since. The core
-   loses its margin in paths between units. No sign-off run on four seeds
+   5f1450d). A placement of the image with that change, made from a working
+   tree before the commit, estimated the RXC domains at 145 to 180 MHz and the
+   SDRAM domain at 125 MHz (both met), the word clocks at 114 and 97 MHz (each
+   link's transmit FIFO RAMs were placed far from its pins) and the core at
+   42 MHz. The core loses its margin in paths between units. No sign-off run on four seeds
    exists yet.
 2. **The full image does not route within CI's time**, so CI synthesizes the
    whole design but does not place, route and pack it. The requirement that CI
