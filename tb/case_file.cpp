@@ -1,4 +1,5 @@
 #include <fstream>
+#include <set>
 #include <sstream>
 
 #include "testbench.h"
@@ -199,6 +200,28 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
       definition.far_end_depth[int(numbers[0])] = int(numbers[1]);
     } else if (key == "far_end_ignores_gaps" && need(1) && index(numbers[0], kPorts)) {
       definition.far_end_counts_gaps[int(numbers[0])] = false;
+    } else if (key == "trace" && words.size() >= 2 && words.size() <= 3 && words[1] == "capture") {
+      definition.trace_capture = true;
+      if (words.size() == 3) {
+        if (numbers[1] < 1 || numbers[1] > 65535) {
+          ok = false;
+          error = "a trace read carries 1 to 65,535 records";
+        } else {
+          definition.trace_records_per_read = int(numbers[1]);
+        }
+      }
+    } else if (key == "fault" && words.size() >= 2) {
+      static const std::set<std::string> with_record = {"drop", "corrupt", "duplicate"};
+      static const std::set<std::string> alone = {"written", "lost", "refused_requests_valid", "store_answer_late",
+                                                  "sdram_status"};
+      if (with_record.count(words[1]) && words.size() == 3 && numbers[1] >= 0) {
+        definition.faults.push_back({words[1], int(numbers[1])});
+      } else if (alone.count(words[1]) && words.size() == 2) {
+        definition.faults.push_back({words[1], -1});
+      } else {
+        ok = false;
+        error = "unknown fault";
+      }
     } else if (key == "event" && need(1) && words.size() >= 3) {
       definition.events.push_back(words);
     } else if (key == "expect" && words.size() >= 2) {
@@ -231,6 +254,9 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
         expect.cut_cell_writes = int(values[0]);
       } else if (what == "held_at_restart" && have(1)) {
         expect.held_at_restart = int(values[0]);
+      } else if (what == "descriptor_meetings" && have(2)) {
+        expect.descriptor_enqueue_meets = int(values[0]);
+        expect.descriptor_dequeue_meets = int(values[1]);
       } else if (what == "failure" && words.size() >= 3) {
         std::string text = words[2];
         for (size_t w = 3; w < words.size(); ++w) text += " " + words[w];
@@ -252,6 +278,11 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
     error = path + ": no name";
     return false;
   }
+  for (const auto& fault : definition.faults)
+    if (!definition.trace_capture && fault.first != "store_answer_late" && fault.first != "sdram_status") {
+      error = path + ": fault " + fault.first + " needs trace capture";
+      return false;
+    }
   return true;
 }
 

@@ -476,9 +476,16 @@ void UsbHost::fire(Time now) {
       if (!top->usb_wr_n && space) response_byte(top->usb_data_seen, now);
       top->usb_clk = 1;
       ++cycles_;
-      if (!pending_.empty() && now - std::max(front_since_, pending_.front().issued) > 300 * kMicrosecond) {
+      // a trace read answers with 16 bytes per record, at most one byte per cycle
+      Time patience = 300 * kMicrosecond;
+      if (!pending_.empty() && pending_.front().trace_records > 0)
+        patience += Time(pending_.front().trace_records) * 500 * kNanosecond;
+      if (!pending_.empty() && now - std::max(front_since_, pending_.front().issued) > patience) {
         ++errors;
-        bench_.fail("USB request to " + hex(pending_.front().address) + " never answered");
+        const RegisterRequest& request = pending_.front();
+        bench_.fail(request.trace_records >= 0
+                        ? "USB trace read of " + std::to_string(request.trace_records) + " records never answered"
+                        : "USB request to " + hex(request.address) + " never answered");
         pending_.pop_front();
         front_since_ = now;
       }
@@ -504,6 +511,14 @@ void UsbHost::issue(RegisterRequest request) {
   started_ = true;
   request.issued = bench_.now();
   outgoing_.push_back(0xA5);
+  if (request.trace_records >= 0) {
+    outgoing_.push_back(0x03);
+    for (int shift = 16; shift >= 0; shift -= 8) outgoing_.push_back(uint8_t(request.first_record >> shift));
+    outgoing_.push_back(uint8_t(request.trace_records >> 8));
+    outgoing_.push_back(uint8_t(request.trace_records));
+    pending_.push_back(std::move(request));
+    return;
+  }
   outgoing_.push_back(request.write ? 0x01 : 0x02);
   outgoing_.push_back(uint8_t(request.address >> 8));
   outgoing_.push_back(uint8_t(request.address));
@@ -528,6 +543,14 @@ void UsbHost::read(uint16_t address, std::function<void(int, uint32_t)> done) {
   issue(std::move(request));
 }
 
+void UsbHost::trace_read(uint32_t first, uint16_t count, std::function<void(int, std::vector<uint8_t>)> done) {
+  RegisterRequest request;
+  request.trace_records = count;
+  request.first_record = first;
+  request.trace_done = std::move(done);
+  issue(std::move(request));
+}
+
 void UsbHost::response_byte(uint8_t value, Time now) {
   if (std::getenv("TB_DEBUG")) std::printf("  usb %.3f us answer byte %02x\n", double(now) / kMicrosecond, value);
 
@@ -543,17 +566,35 @@ void UsbHost::response_byte(uint8_t value, Time now) {
   }
   answer_.push_back(value);
   if (answer_.size() < 3) return;
-  size_t length = answer_[1] == 0x02 ? 7 : 3;
-  if (answer_.size() < length) return;
   if (pending_.empty()) {
     ++errors;
     bench_.fail("USB answer without a request");
     answer_.clear();
     return;
   }
+  bool trace_answer = answer_[1] == 0x03;
+  bool trace_request = pending_.front().trace_records >= 0;
+  if (trace_answer != trace_request) {
+    ++errors;
+    bench_.fail(std::string("USB answer to a ") + (trace_request ? "trace read" : "register request") +
+                " carries command " + hex(answer_[1]));
+    pending_.pop_front();
+    answer_.clear();
+    return;
+  }
+  size_t length = answer_[1] == 0x02 ? 7 : 3;
+  if (trace_answer && answer_[2] == 0) length += 16 * size_t(pending_.front().trace_records);
+  if (answer_.size() < length) return;
   RegisterRequest request = std::move(pending_.front());
   pending_.pop_front();
   front_since_ = now;
+  if (trace_answer) {
+    int status = answer_[2];
+    std::vector<uint8_t> bytes(answer_.begin() + 3, answer_.end());
+    answer_.clear();
+    if (request.trace_done) request.trace_done(status, std::move(bytes));
+    return;
+  }
   bool read_answer = length == 7;
   uint32_t data = 0;
   if (read_answer) data = uint32_t(answer_[3]) << 24 | answer_[4] << 16 | answer_[5] << 8 | answer_[6];

@@ -96,6 +96,7 @@ void Lockstep::cycle(const uint64_t* values, Time now) {
   if (!values[0]) {
     if (!s.in_reset) s.model.reset();
     s.in_reset = true;
+    trace_refused_since_reset = 0;
     return;
   }
   if (s.in_reset) {
@@ -107,6 +108,12 @@ void Lockstep::cycle(const uint64_t* values, Time now) {
   if (s.waiting_access && in.reg_valid) {
     first_access_after_reset.push_back(int64_t(s.cycle));
     s.waiting_access = false;
+  }
+
+  if (out.trace_valid && in.trace_ready) trace_delivered.push_back({values[9], values[10], now});
+  if (out.trace_valid && !in.trace_ready) {
+    trace_refused.push_back(now);
+    ++trace_refused_since_reset;
   }
 
   shaper::CycleOutputs model = s.model.step(in);

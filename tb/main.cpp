@@ -37,6 +37,24 @@ extern "C" void tb_core_cycle(svBit rst_n, svBit reg_valid, svBit reg_write, uns
   bench->lockstep->cycle(values, bench->now());
 }
 
+extern "C" void tb_scheduler_cycle(int port, unsigned int cycle, svBit commit_valid, unsigned int commit_queue,
+                                   svBit response_valid, svBit response_accept, svBit pick_valid,
+                                   unsigned int pick_queue, svBit reg_valid, svBit reg_write, unsigned int reg_offset,
+                                   unsigned int reg_wdata, svBit reg_ack, svBit reg_error) {
+  if (!bench || port < 0 || port >= tb::kPorts) return;
+  const uint64_t values[] = {cycle,      commit_valid, commit_queue, response_valid, response_accept,
+                             pick_valid, pick_queue,   reg_valid,    reg_write,      reg_offset,
+                             reg_wdata,  reg_ack,      reg_error};
+  bench->scheduler_cycle(port, values);
+}
+
+extern "C" void tb_store_cycle(svBit rst_n, svBit req_valid, svBit req_write, unsigned int req_address,
+                               svBit resp_valid, svBit resp_error, svBit read_valid, svBit read_ack) {
+  if (!bench) return;
+  const uint64_t values[] = {rst_n, req_valid, req_write, req_address, resp_valid, resp_error, read_valid, read_ack};
+  bench->store_cycle(values);
+}
+
 int main(int argc, char** argv) {
   std::string case_path;
   double timeout_us = 0;

@@ -1,6 +1,13 @@
 `timescale 1ps / 1fs
 
-module sdram_model (
+module sdram_model #(
+  // Read data reaches the FPGA pins a window after the device clock edge. The
+  // simulation gives the forwarded clock no output delay, so the window adds
+  // the FPGA clock to output and both board flights to tOH and to tAC, at their
+  // minimum for the hold and at their maximum for the valid data.
+  parameter int DATA_HOLD_PS = 2000 + 500 + 2500 + 500,
+  parameter int DATA_VALID_PS = 4500 + 1000 + 5400 + 1000
+) (
   input  logic        clk,
   input  logic        cke,
   input  logic        cs_n,
@@ -29,6 +36,8 @@ module sdram_model (
   logic [3:0]  read_mask [4];
   logic [31:0] drive_data = '0;
   logic        drive = 1'b0;
+  logic        word_out;
+  logic        word_out_before = 1'b0;
 
   assign dq = drive ? drive_data : 'z;
 
@@ -115,8 +124,26 @@ module sdram_model (
     end
     read_pipe[0] = word;
     read_valid[0] = issue_read;
-    drive <= read_valid[cas_latency - 1];
-    drive_data <= read_pipe[cas_latency - 1];
+
+    // Between the hold and the valid time the bus carries the inverse of the
+    // coming word, so that a capture there cannot pass.
+    // Each word is copied into its own process, because an intra-assignment
+    // delay in Verilator reads its right-hand side only when the delay ends.
+    word_out = read_valid[cas_latency - 1];
+    if (word_out || word_out_before)
+      fork
+        begin
+          automatic logic valid = word_out;
+          automatic logic [31:0] value = read_pipe[cas_latency - 1];
+          #(DATA_HOLD_PS);
+          drive = 1'b1;
+          drive_data = ~value;
+          #(DATA_VALID_PS - DATA_HOLD_PS);
+          drive = valid;
+          drive_data = value;
+        end
+      join_none
+    word_out_before = word_out;
   end
 
 endmodule

@@ -14,6 +14,9 @@ namespace {
 constexpr uint32_t kIdValue = 0x48514F53;
 constexpr uint32_t kDomainReset = 0x0100;
 constexpr uint32_t kDomainStatus = 0x0104;
+constexpr uint32_t kSdramReset = 1u << 12;
+// an enqueue or dequeue this close to a descriptor access meets it
+constexpr uint64_t kMeetingCycles = 4;
 constexpr int kFreeCellsIdle = 2044;
 constexpr uint32_t kScratchValue = 0x5CA7C4ED;
 
@@ -89,7 +92,14 @@ void Testbench::poll_ready(Time started) {
       host_->read(0x0004, [this](int read_status, uint32_t value) {
         if (read_status != 0 || value != kScratchValue) fail("SCRATCH reads " + hex(value) + " after a write");
       });
-      poll_initialized([this] { configure([this] { start_traffic(); }, true); });
+      poll_initialized([this] {
+        configure(
+            [this] {
+              if (definition.trace_capture) trace_prepare([this] { start_traffic(); }, now_);
+              else start_traffic();
+            },
+            true);
+      });
       return;
     }
     if (status == 0) fail("ID reads " + hex(data));
@@ -201,10 +211,13 @@ void Testbench::read_statistics() {
     host_->read(uint16_t(address), [this, address, final_read](int status, uint32_t data) {
       if (status != 0) fail("statistics read of " + hex(address) + " answered with status " + std::to_string(status));
       registers_[address] = data;
-      if (final_read) {
+      if (!final_read) return;
+      auto finish = [this] {
         evaluate();
         finished_ = true;
-      }
+      };
+      if (definition.trace_capture) trace_readout(finish);
+      else finish();
     });
   }
 }
@@ -313,6 +326,15 @@ void Testbench::domain_reset(uint32_t bits, Time hold, bool placed) {
         });
       };
       (*probe)();
+    } else if (bits & kSdramReset) {
+      // the registers are back at their reset values and the SDRAM is not yet initialized
+      host_->read(0x0384, [this](int status, uint32_t value) {
+        if (fault("sdram_status")) value |= 1;
+        if (status != 0 || value != 0)
+          fail("TRACE_STATUS reads " + hex(value) + " with status " + std::to_string(status) +
+               " in the first request after an SDRAM reset, 0 expected");
+      });
+      if (definition.trace_capture) trace_enable(nullptr);
     } else {
       host_->read(kDomainStatus, [this](int status, uint32_t) {
         if (status != 0) fail("DOMAIN_STATUS read after a reset answered with status " + std::to_string(status));
@@ -369,6 +391,94 @@ void Testbench::bucket_write(int port, uint32_t queue, uint32_t tokens) {
   host_->write(base + 0xD0, 1, check("bucket read command"));
   host_->write(base + 0xC4, tokens, check("TABLE_DATA0 write"));
   host_->write(base + 0xD0, 2, check("bucket write command"));
+}
+
+// reads a queue descriptor through the table port
+void Testbench::descriptor_read(int port, uint32_t queue) {
+  uint16_t base = uint16_t(0x1000 + 0x100 * port);
+  auto check = [this](const char* what) {
+    return [this, what](int status, uint32_t) {
+      if (status != 0) fail(std::string(what) + " answered with status " + std::to_string(status));
+    };
+  };
+  ++descriptor_reads_issued_;
+  host_->write(base + 0xC0, 1u << 12 | queue, check("TABLE_ADDRESS write"));
+  host_->write(base + 0xD0, 1, check("descriptor read command"));
+  host_->read(base + 0xC4, check("TABLE_DATA0 read"));
+  host_->read(base + 0xC8, check("TABLE_DATA1 read"));
+  host_->read(base + 0xCC, [this](int status, uint32_t) {
+    if (status != 0) fail("TABLE_DATA2 read answered with status " + std::to_string(status));
+    else ++descriptor_reads_answered_;
+  });
+}
+
+// values: cycle, commit_valid, commit queue, response_valid, response_accept, pick_valid,
+// pick queue, reg_valid, reg_write, reg_offset, reg_wdata, reg_ack, reg_error
+void Testbench::scheduler_cycle(int port, const uint64_t* values) {
+  ++scheduler_probe_calls_;
+  uint64_t cycle = values[0];
+  if (cycle == 0) {
+    ++scheduler_epoch_[port];
+    commits_waiting_[port].clear();
+  }
+  uint64_t when = scheduler_epoch_[port] << 40 | cycle;
+  if (values[1]) commits_waiting_[port].push_back(int(values[2]));
+  if (values[3]) {
+    if (commits_waiting_[port].empty()) {
+      fail("scheduler " + std::to_string(port) + " answered a commit that it never took");
+    } else {
+      int queue = commits_waiting_[port].front();
+      commits_waiting_[port].pop_front();
+      if (values[4]) enqueues_[port * 1024 + queue].push_back(when);
+    }
+  }
+  if (values[5]) dequeues_[port * 1024 + int(values[6])].push_back(when);
+  if (values[11] && values[8] && !values[12]) {
+    if (values[9] == 0xC0) table_address_[port] = uint32_t(values[10]);
+    if (values[9] == 0xD0 && values[10] == 1 && (table_address_[port] >> 12 & 3) == 1)
+      descriptor_accesses_.push_back({port, int(table_address_[port] & 0x7FF), when - 1});
+  }
+}
+
+void Testbench::descriptor_meetings() {
+  const Expectations& expect = definition.expect;
+  if (descriptor_reads_issued_ == 0 && expect.descriptor_enqueue_meets == 0 && expect.descriptor_dequeue_meets == 0)
+    return;
+  if (scheduler_probe_calls_ == 0) {
+    fail("the scheduler probe never sampled a scheduler, so descriptor reads cannot be placed");
+    return;
+  }
+  auto near = [](const std::vector<uint64_t>& cycles, uint64_t at) {
+    auto found = std::lower_bound(cycles.begin(), cycles.end(), at >= kMeetingCycles ? at - kMeetingCycles : 0);
+    return found != cycles.end() && *found <= at + kMeetingCycles;
+  };
+  int enqueue_meets = 0;
+  int dequeue_meets = 0;
+  int both = 0;
+  for (const DescriptorAccess& access : descriptor_accesses_) {
+    int key = access.port * 1024 + access.queue;
+    bool enqueue = near(enqueues_[key], access.cycle);
+    bool dequeue = near(dequeues_[key], access.cycle);
+    enqueue_meets += enqueue;
+    dequeue_meets += dequeue;
+    both += enqueue && dequeue;
+  }
+  char text[240];
+  std::snprintf(text, sizeof text,
+                "%d descriptor reads issued, %d answered, %zu seen at the schedulers, %d within %d core cycles "
+                "of an enqueue and %d of a dequeue of the same queue, %d of both",
+                descriptor_reads_issued_, descriptor_reads_answered_, descriptor_accesses_.size(), enqueue_meets,
+                int(kMeetingCycles), dequeue_meets, both);
+  notes_.push_back(text);
+  if (descriptor_reads_answered_ != descriptor_reads_issued_ ||
+      int(descriptor_accesses_.size()) != descriptor_reads_issued_)
+    fail("of " + std::to_string(descriptor_reads_issued_) + " descriptor reads " +
+         std::to_string(descriptor_reads_answered_) + " were answered and " +
+         std::to_string(descriptor_accesses_.size()) + " seen at the schedulers");
+  if (enqueue_meets < expect.descriptor_enqueue_meets || dequeue_meets < expect.descriptor_dequeue_meets)
+    fail("descriptor reads met " + std::to_string(enqueue_meets) + " enqueues and " + std::to_string(dequeue_meets) +
+         " dequeues of their queues, at least " + std::to_string(expect.descriptor_enqueue_meets) + " and " +
+         std::to_string(expect.descriptor_dequeue_meets) + " expected");
 }
 
 void Testbench::build_events() {
@@ -441,6 +551,13 @@ void Testbench::build_events() {
       Time interval = microseconds(args[4]);
       for (int n = 0; n < count; ++n)
         schedule(at + n * interval, [this, link, queue, tokens](Time) { bucket_write(link, queue, tokens); });
+    } else if (type == "descriptor_read" && need(4)) {
+      int link = int(args[0]);
+      uint32_t queue = uint32_t(args[1]);
+      int count = int(args[2]);
+      Time interval = microseconds(args[3]);
+      for (int n = 0; n < count; ++n)
+        schedule(at + n * interval, [this, link, queue](Time) { descriptor_read(link, queue); });
     } else if (type == "far_end_restart" && need(1)) {
       // with a time, the far end's credit clock stops for it, as in a power cycle
       int link = int(args[0]);
@@ -982,6 +1099,21 @@ void Testbench::evaluate() {
   if (gaps) notes_.push_back("the far ends counted " + std::to_string(gaps) + " cells lost in sequence gaps");
   if (host_->purged)
     notes_.push_back("the USB host purged " + std::to_string(host_->purged) + " bytes before its first request");
+  descriptor_meetings();
+  if (!store_first_access_.empty()) {
+    std::string cycles;
+    for (const auto& [release, cycle, delay] : store_first_access_) {
+      char text[96];
+      std::snprintf(text, sizeof text, "%s %s in cycle %llu (%.0f ns)", cycles.empty() ? "" : ",",
+                    release == 1 ? "power-on" : ("reset " + std::to_string(release - 1)).c_str(),
+                    (unsigned long long)cycle, double(delay) / kNanosecond);
+      cycles += text;
+    }
+    notes_.push_back("first trace store request after each SDRAM reset release:" + cycles);
+  }
+  if (store_late_answers_)
+    fail("the trace store left " + std::to_string(store_late_answers_) + " of " + std::to_string(store_requests_) +
+         " register requests unanswered in the cycle after it took them");
   if (!lockstep->first_access_after_reset.empty()) {
     std::string cycles;
     for (int64_t cycle : lockstep->first_access_after_reset) cycles += " " + std::to_string(cycle);

@@ -9,6 +9,7 @@
 #include <random>
 #include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "line_code.h"
@@ -253,6 +254,10 @@ struct RegisterRequest {
   uint32_t data = 0;
   std::function<void(int status, uint32_t data)> done;
   Time issued = 0;
+  // a trace read of this many records, answered with their bytes
+  int trace_records = -1;
+  uint32_t first_record = 0;
+  std::function<void(int status, std::vector<uint8_t> bytes)> trace_done;
 };
 
 class UsbHost {
@@ -263,6 +268,7 @@ class UsbHost {
   void write(uint16_t address, uint32_t data,
              std::function<void(int, uint32_t)> done = nullptr);
   void read(uint16_t address, std::function<void(int, uint32_t)> done);
+  void trace_read(uint32_t first, uint16_t count, std::function<void(int, std::vector<uint8_t>)> done);
   bool idle() const { return pending_.empty() && outgoing_.empty(); }
   uint64_t errors = 0;
   uint64_t purged = 0;
@@ -300,6 +306,16 @@ class Lockstep {
   // first cycle and number of cycles of every field that differed
   std::map<std::string, std::pair<uint64_t, uint64_t>> differences;
 
+  // records that shaper_core delivered, and those that met trace_ready low
+  struct TraceDelivery {
+    uint64_t low = 0;
+    uint64_t high = 0;
+    Time time = 0;
+  };
+  std::vector<TraceDelivery> trace_delivered;
+  std::vector<Time> trace_refused;
+  uint64_t trace_refused_since_reset = 0;
+
  private:
   struct State;
   std::unique_ptr<State> state_;
@@ -331,6 +347,9 @@ struct Expectations {
   int ecc_double = 0;
   int cut_cell_writes = 0;
   int held_at_restart = 0;
+  // descriptor reads that met an enqueue and a dequeue of the same queue
+  int descriptor_enqueue_meets = 0;
+  int descriptor_dequeue_meets = 0;
   // failures that a case on a bad input must produce, and nothing else
   std::vector<std::string> failures;
 };
@@ -373,6 +392,10 @@ struct CaseDefinition {
   std::array<int, kPorts> far_end_depth{{-1, -1, -1, -1}};
   std::array<bool, kPorts> far_end_counts_gaps{{true, true, true, true}};
   std::vector<std::vector<std::string>> events;
+  bool trace_capture = false;
+  int trace_records_per_read = 512;
+  // read-back spoiled on purpose, to show that the trace checks catch it
+  std::vector<std::pair<std::string, int>> faults;
   Expectations expect;
 };
 
@@ -413,6 +436,8 @@ class Testbench {
   void fail(const std::string& message);
   Time now() const { return now_; }
   std::unique_ptr<Lockstep> lockstep;
+  void scheduler_cycle(int port, const uint64_t* values);
+  void store_cycle(const uint64_t* values);
 
  private:
   void schedule(Time at, std::function<void(Time)> action);
@@ -437,6 +462,50 @@ class Testbench {
   bool link_fault_excused(int link, Time at, bool garbage = false) const;
   bool unresolved_frames() const;
   uint32_t reg(uint32_t address) const;
+
+  // trace capture and readout
+  void trace_prepare(std::function<void()> then, Time started);
+  void trace_enable(std::function<void()> then);
+  void trace_readout(std::function<void()> then);
+  void trace_read_records(uint32_t first, uint32_t left, std::shared_ptr<std::vector<uint8_t>> bytes,
+                          std::function<void()> then);
+  void trace_compare(const std::vector<uint8_t>& bytes, uint32_t written, uint32_t lost);
+  bool fault(const std::string& kind, int* record = nullptr) const;
+  Time trace_enable_issued_ = kNever;
+  Time trace_enable_answered_ = kNever;
+  Time trace_disable_issued_ = kNever;
+  Time trace_disable_answered_ = kNever;
+
+  // descriptor reads through the table registers, against the enqueues and dequeues of their queues
+  void descriptor_read(int port, uint32_t queue);
+  void descriptor_meetings();
+  struct DescriptorAccess {
+    int port = 0;
+    int queue = 0;
+    uint64_t cycle = 0;
+  };
+  std::vector<DescriptorAccess> descriptor_accesses_;
+  std::map<int, std::vector<uint64_t>> enqueues_;
+  std::map<int, std::vector<uint64_t>> dequeues_;
+  std::deque<int> commits_waiting_[kPorts];
+  uint32_t table_address_[kPorts] = {};
+  uint64_t scheduler_epoch_[kPorts] = {};
+  int descriptor_reads_issued_ = 0;
+  int descriptor_reads_answered_ = 0;
+  uint64_t scheduler_probe_calls_ = 0;
+
+  // first request at the trace store after each SDRAM reset
+  bool store_in_reset_ = true;
+  bool store_waiting_ = false;
+  bool store_taken_ = false;
+  bool store_answer_before_ = false;
+  uint64_t store_cycle_ = 0;
+  Time store_release_ = 0;
+  int store_releases_ = 0;
+  // release number, cycle and time after the release of the first request
+  std::vector<std::tuple<int, uint64_t, Time>> store_first_access_;
+  uint64_t store_late_answers_ = 0;
+  uint64_t store_requests_ = 0;
 
   Time now_ = 0;
   Time traffic_start_ = 0;

@@ -30,8 +30,10 @@ Each case prints one line, and the last line reads `N passed, M failed`. The tar
 | RGMII PHY | preamble, SFD, frame and FCS as DDR nibbles centred between RXC edges, gaps of at least 12 bytes, 125 MHz with its own offset. Its clock can be stopped in mid-frame. |
 | Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8. A lane that still holds a finished cell at its next K28.5, because the other lanes lost theirs in a cut, drops it and counts a framing error. It can destroy chosen cells by spoiling their header check, and the far end then discards them as lost. |
 | Far end | the rules of the specification's Credit control section, a buffer of `CREDIT_DEPTH` cells freed at a set rate, and credit messages back to back at 75 MHz with its own offset. A case can give it a smaller buffer than the configured depth, or make it ignore sequence gaps, to show that the checks catch it. |
-| USB host | an FT232H-style synchronous FIFO at 60 MHz that sends the register byte protocol, checks every answer and stalls TXE# for 3 of every 97 cycles |
-| SDRAM | 4 banks, CAS latency and burst length from the mode register |
+| USB host | an FT232H-style synchronous FIFO at 60 MHz that sends the register byte protocol and trace reads, checks every answer and stalls TXE# for 3 of every 97 cycles |
+| SDRAM | 4 banks, CAS latency and burst length from the mode register. Read data reaches the FPGA pins from 11.9 ns after the device clock edge and holds until 5.5 ns after the next one, with the inverse of the word in between. |
+
+The simulation gives the forwarded SDRAM clock no output delay, so the SDRAM model adds the assumed FPGA clock to output and both board flights of the trace unit's I/O budget to tAC and tOH. Read data that changed at the clock edge itself would be captured one word late by the input flop at 225 degrees.
 
 The link receiver needs the lane stable for the bit time less twice its deskew range of 417 ps around its sampling point. A transition inside that window gives a random bit, so a lane that lies more than 417 ps from the forwarded clock fails.
 
@@ -47,11 +49,18 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 | Restart | a symbol other than K28.0 ahead of the first K28.5 of a lane after its forwarded clock restarts, which shows a transmitter that started inside a cell |
 | Fragments | a completed frame that no PHY sent, anywhere except in the window after a word clock reset, where garbage can pass the header check |
 | Far end | more cells held than its depth |
+| Trace | a record read back through the bridge that differs from the one that `shaper_core` delivered at the same position, a read-back or `TRACE_WRITTEN` that holds more or fewer records than were delivered while capture was enabled, `TRACE_LOST` against the records that met `trace_ready` low, and a trace read of zero records, from record 2,097,152 or while capture is enabled that is not refused |
+| Trace store | a register request not answered in the cycle after the store takes it, and `TRACE_STATUS` other than 0 in the first request after an SDRAM reset |
+| Descriptor reads | a read that is not answered or never reaches its scheduler, and fewer reads near an enqueue or dequeue of the same queue than the case expects |
 | Credit | after the drain, a port whose `SENT_COUNT` differs from its far end's received or freed count |
 | Burst | a queue whose cells carry more bytes than its burst plus its rate times the time between the first and the last of them, for any run of its cells on its link |
 | ECC | `ECC_UNCORRECTABLE` and the cells with the error flag against the double errors injected. The flag is expected on the cell whose payload bits 0 and 1 were flipped. |
 | Halt | a cell that starts more than 2 us into a halt, or a port with waiting cells that sends nothing within 10 us of its credit clock returning |
 | Rate | a port whose latency grows by more than 1% of the window while another port is halted, or a link below 99% of its cell rate |
+
+A record that `shaper_core` delivers between the issue and the answer of the write that enables or disables capture may or may not be captured, so the read-back may start that many records late and end that many early. After an SDRAM reset in a case with trace capture the host enables capture again at once, and only the records from then on are expected. The readout after the drain reads `TRACE_WRITTEN` records from record 0, in trace reads of the case's size.
+
+A descriptor read is placed at the cycle before the scheduler answers its table command, and it meets an enqueue (an accepted commit response) or a dequeue (a pick) of the same queue that lies within 4 core cycles. The counts are printed as a note. The note on the first request after each reset gives its core cycle, and for the trace store its SDRAM cycle and the time from the release. A request from the USB host cannot reach either slave in cycle 0, because the bridge takes the next request only after it has answered the release write.
 
 The burst check takes every queue's configured rate and burst from the configuration library, and the time of a cell is the end of its last symbol at the link receiver. The specification measures the interval at `cell_sent` in core cycles, and the crossing of `cell_sent` can shift one cell against another by a core cycle, so each interval is stretched by 40 ns (half a byte at 100 Mb/s). The smallest margin of the case is printed as a note. The credit check reports a shortfall only as a note when the cells lost last on a link had no later cell behind them and left the port with credit, because the specification recovers such a loss only at the next cell. A frame with a destroyed cell is lost and counted apart, and the counter checks allow for it.
 
@@ -71,9 +80,12 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `skew <link> <ps> <ps> <ps> <ps>` | delay of each lane against the forwarded clock |
 | `event <us> rxc_stop <i> <us>` | PHY `i` unplugged for a time |
 | `event <us> credit_clock_stop <p> <us>` | credit clock `p` stopped for a time |
-| `event <us> domain_reset <bits> <us>` | `DOMAIN_RESET` bits set for a time, then a register request at once |
+| `event <us> domain_reset <bits> <us>` | `DOMAIN_RESET` bits set for a time, then a register request at once, to `SCRATCH` after a core reset, to `TRACE_STATUS` after an SDRAM reset and to `DOMAIN_STATUS` otherwise |
 | `event <us> ecc_inject <type>`, `far_end_restart <p>`, `free_stall <p> <us>`, `credit_corrupt <p> <us>` | error injection and far-end events |
 | `event <us> bucket_write <p> <queue> <bytes> <count> <us>` | the queue's bucket read through the table port and written back with the given tokens, `count` times at the given interval |
+| `event <us> descriptor_read <p> <queue> <count> <us>` | the queue's descriptor read through the table port and its three data registers, `count` times at the given interval |
+| `trace capture [<records>]` | capture enabled before traffic and read back after the drain, in trace reads of the given number of records (512 by default) |
+| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`) or see every trace store answer a cycle late (`store_answer_late`) |
 | `phy <i> ... train <frames> <us> [<us>]`, `forged_every <n>` | frames sent back to back at the start of every period, from an offset after the start of traffic, and every `n`-th frame with an identity that the scoreboard never issued |
 | `queue <p> <class> <dest> <Mb/s> <bytes> [slots <n> <entry>]` | the queue's rate and burst, and `n` evenly spaced calendar slots from the given entry |
 | `cap_at_burst` | queue caps at the burst itself instead of the specification's cap |
@@ -82,7 +94,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> phy_pause <i> <us>` | PHY `i` starts no frame for a time |
 | `event <us> far_end_restart <p> [<us>]` | a new epoch with both counts at zero, with the credit clock stopped for the given time |
 | `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
-| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `register <address> <value>`, `ecc_double_cells <n>`, `cut_cell_writes <n>` (transmit FIFO flushes that fall inside a cell being written), `held_at_restart <cells>` (far-end cells at every restart), `failure <text>` |
+| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `register <address> <value>`, `ecc_double_cells <n>`, `cut_cell_writes <n>` (transmit FIFO flushes that fall inside a cell being written), `held_at_restart <cells>` (far-end cells at every restart), `descriptor_meetings <enqueue> <dequeue>` (descriptor reads near an enqueue and near a dequeue of their queue), `failure <text>` |
 
 The drain ends 30 us after the last cell. While good frames are still missing it waits longer after the last cell, two cell times of the slowest queue plus 52 us, so that a queue that sends one cell a round can finish, and it never waits beyond `drain_us`.
 
@@ -118,5 +130,10 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `credit_count_fail` | a far end that ignores sequence gaps, which the credit check must catch |
 | `fragment_fail` | frames that no PHY sent, which the fragment check must catch |
 | `premise_fail` | a reset inside frames that short frames never allow, a far end that restarts empty and no cut cell write, each of which must be reported |
+| `trace_capture` | the trace of all four ports read back in reads of 256 records, while the host reads the descriptors of two busy queues 25 times each |
+| `trace_overflow` | an SDRAM reset cuts a capture under full load, and capture is enabled again at once, so about 1,200 records meet a full FIFO during the SDRAM initialization and must be counted in `TRACE_LOST` |
+| `trace_readback_fail`, `trace_corrupt_fail` | a read-back record dropped or corrupted, `TRACE_WRITTEN` and `TRACE_LOST` off by one, the refused trace reads sent as valid ones and descriptor reads of an idle queue, which the checks must catch |
+| `trace_store_reset_fail` | `TRACE_STATUS` seen as initialized after an SDRAM reset and trace store answers seen a cycle late |
+| `trace_premise_fail` | a capture without traffic and a descriptor read of queue 1,500, which the scheduler refuses |
 
 The far end never holds more than 14 of 16 cells while it frees, because the credit loop keeps cells in flight and freed counts in transit. A far end one cell smaller than the configured depth is therefore caught only while it stops freeing.
