@@ -173,6 +173,13 @@ The core instantiates library cells that the FPGA build maps as follows.
    * - ``lib_sync2``, ``lib_reset_sync``
      - two flip-flops
 
+With ``OUTPUT_REGISTER`` set, either RAM passes its read data through a
+register that is loaded in every cycle, so they appear one cycle later. A read
+that meets a write on the other port is still decided in the address cycle.
+The FPGA build makes this register of fabric flip-flops, because Yosys maps
+DP16KD with REGMODE NOREG only. The cell banks use it, at a cost of 648
+flip-flops.
+
 Resets
 ------
 

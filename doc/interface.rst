@@ -984,7 +984,10 @@ Requests that meet
        the cycle.
    * - Cell write and cell read on one index
      - Cannot happen, because a written index comes from the free list and a
-       read index belongs to a queue.
+       read index belongs to a queue. This also holds for the read address,
+       which reaches the banks one cycle before the read, because the index
+       belongs to its queue until it is pushed to the free list in cycle
+       ``r + 1``.
    * - Host write of ``ECC_INJECT`` in the cycle of an injection
      - The injection uses the earlier value, and the new write arms the next
        cell.

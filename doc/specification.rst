@@ -123,6 +123,8 @@ and the cycle of every access follows from the inputs alone.
      - segmenter ``i``
    * - Cell banks read port
      - cell reader ``p = i``
+   * - Cell banks read address
+     - cell reader ``p = (i + 1) mod 4``, for its read in the next cycle
    * - ``link_in`` and ``link_out`` read ports
      - scheduler ``p = (i + 1) mod 4`` (its slot cycle ``k + 3``)
    * - ``link_out`` write port
@@ -700,7 +702,11 @@ Cell reader and link
 
 The cell reader takes pick records into a queue of three. In a phase-``p``
 cycle ``r``, if its staging register is empty and a record is waiting, it
-reads all nine banks at the record's cell. In cycle ``r + 1`` the words are
+reads all nine banks at the record's cell. The banks register their read
+data, so the reader decides the read of cycle ``r`` in cycle ``r - 1`` from its
+next state, and the banks take the address at the end of cycle ``r - 1``. A
+read is addressed in cycle ``r - 1`` exactly when it takes place in cycle
+``r``. In cycle ``r + 1`` the words are
 decoded into the staging register, the index is pushed to the free list, the
 pair counter is decremented and the link header is built. The header word is
 offered (``tx_valid``) from cycle ``r + 2``, and each of the nine words moves

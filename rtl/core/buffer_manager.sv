@@ -28,6 +28,8 @@ module buffer_manager
   output logic                 inject_done,
 
   // cell readers
+  input  logic                 next_read_request [PORTS],
+  input  logic [CELL_BITS-1:0] next_read_index [PORTS],
   input  logic                 read_request [PORTS],
   input  logic [CELL_BITS-1:0] read_index [PORTS],
   output logic                 read_valid [PORTS],
@@ -56,7 +58,8 @@ module buffer_manager
   assign link_reader = phase + 2'd1;
   assign link_writer = phase + 2'd3;
 
-  // cell banks
+  // cell banks, addressed a cycle ahead of the read
+  // a cell being read is held by no segmenter, so a bank write never meets its read
   logic                 bank_write;
   logic [CELL_BITS-1:0] bank_write_index;
   logic [71:0]          bank_wdata [WORDS_PER_CELL];
@@ -66,8 +69,8 @@ module buffer_manager
 
   assign bank_write       = cell_write[phase];
   assign bank_write_index = cell_index[phase];
-  assign bank_read        = read_request[phase];
-  assign bank_read_index  = read_index[phase];
+  assign bank_read        = next_read_request[phase + 2'd1];
+  assign bank_read_index  = next_read_index[phase + 2'd1];
   assign inject_done      = bank_write && inject_armed;
 
   always_comb begin
@@ -80,7 +83,7 @@ module buffer_manager
 
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar b = 0; b < WORDS_PER_CELL; b++) begin : bank
-    lib_ram_2rw #(.WIDTH(72), .DEPTH(CELLS)) ram (
+    lib_ram_2rw #(.WIDTH(72), .DEPTH(CELLS), .OUTPUT_REGISTER(1'b1)) ram (
       .clk       (clk),
       .a_enable  (bank_write),
       .a_write   (1'b1),
@@ -95,7 +98,7 @@ module buffer_manager
     );
   end
 
-  // decode in the cycle after the bank read
+  // decode in the cycle after the read request
   logic                 read_pending;
   logic [1:0]           read_owner;
   logic [CELL_BITS-1:0] read_cell;
@@ -107,9 +110,9 @@ module buffer_manager
       read_owner   <= '0;
       read_cell    <= '0;
     end else begin
-      read_pending <= bank_read;
+      read_pending <= read_request[phase];
       read_owner   <= phase;
-      read_cell    <= bank_read_index;
+      read_cell    <= read_index[phase];
     end
 
   logic [WORDS_PER_CELL-1:0] corrected_flags;
@@ -176,8 +179,6 @@ module buffer_manager
     .b_rdata   (link_out_data)
   );
 
-  /* verilator lint_on PINCONNECTEMPTY */
-
   // free list push, the cell reader before any release
   /* verilator lint_off UNUSEDSIGNAL */
   stored_header_t       freed_header;
@@ -221,7 +222,6 @@ module buffer_manager
   assign pop       = pop_request[phase] && free_count != '0;
   assign pop_fresh = !fresh[11];
 
-  /* verilator lint_off PINCONNECTEMPTY */
   lib_ram_2rw #(.WIDTH(CELL_BITS), .DEPTH(CELLS)) free_list (
     .clk       (clk),
     .a_enable  (push),
@@ -285,5 +285,23 @@ module buffer_manager
           if (pair_up[i][f] && !pair_down[i][f]) pair_count[i][f] <= pair_count[i][f] + 12'd1;
           else if (pair_down[i][f] && !pair_up[i][f]) pair_count[i][f] <= pair_count[i][f] - 12'd1;
     end
+
+`ifndef SYNTHESIS
+  // the address issued a cycle ahead must be the cell that the reader then requests
+  logic                 issued;
+  logic [CELL_BITS-1:0] issued_index;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      issued       <= 1'b0;
+      issued_index <= '0;
+    end else begin
+      issued       <= bank_read;
+      issued_index <= bank_read_index;
+      if (read_request[phase] != issued || (issued && read_index[phase] != issued_index))
+        $error("buffer_manager: read of cell %0d by reader %0d was not issued a cycle ahead",
+               read_index[phase], phase);
+    end
+`endif
 
 endmodule

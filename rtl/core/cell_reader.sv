@@ -13,6 +13,8 @@ module cell_reader
   output logic [1:0]           reader_waiting,
 
   // cell banks
+  output logic                 next_read_request,
+  output logic [CELL_BITS-1:0] next_read_index,
   output logic                 read_request,
   output logic [CELL_BITS-1:0] read_index,
   input  logic                 read_valid,
@@ -30,23 +32,26 @@ module cell_reader
 
   pick_t       queue [OUTSTANDING_MAX];
   logic [1:0]  queue_count;
+  logic [1:0]  next_queue_count;
   logic        reading;
   logic        staged;
+  logic        next_staged;
   logic [3:0]  word_index;
+  logic [3:0]  next_word_index;
   logic [63:0] words [1:WORDS_PER_CELL-1];
   logic        move;
   logic        partial;
+  /* verilator lint_off UNUSEDSIGNAL */
+  pick_t       next_head;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // pick queue
-  assign read_request = phase == 2'(PORT) && !staged && queue_count != '0;
+  assign next_queue_count = queue_count + 2'(pick_valid) - 2'(read_request);
   assign read_index   = queue[0].cell_index;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + 2'(pick_valid) - 2'(read_request);
-    end
+    if (!rst_n) queue_count <= '0;
+    else queue_count <= next_queue_count;
 
   always_ff @(posedge clk) begin
     if (read_request) begin
@@ -55,6 +60,49 @@ module cell_reader
     end
     if (pick_valid) queue[queue_count - 2'(read_request)] <= pick;
   end
+
+  // bank read decided a cycle ahead, because the banks register their output
+  always_comb begin
+    next_head = read_request ? queue[1] : queue[0];
+    if (pick_valid && queue_count == 2'(read_request)) next_head = pick;
+  end
+
+  assign next_read_request = phase + 2'd1 == 2'(PORT) && !next_staged && next_queue_count != '0;
+  assign next_read_index   = next_head.cell_index;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) read_request <= 1'b0;
+    else read_request <= next_read_request;
+
+  // staging register
+  assign move    = tx_valid && tx_ready && !tx_flush;
+  assign partial = staged && word_index != '0;
+
+  always_comb begin
+    next_staged     = staged;
+    next_word_index = word_index;
+    if (read_valid) begin
+      next_staged     = 1'b1;
+      next_word_index = '0;
+    end else if (tx_flush && partial) begin
+      next_staged     = 1'b0;
+      next_word_index = '0;
+    end else if (move) begin
+      next_staged     = word_index != 4'd8;
+      next_word_index = word_index == 4'd8 ? 4'd0 : word_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reading    <= 1'b0;
+      staged     <= 1'b0;
+      word_index <= '0;
+    end else begin
+      reading    <= read_request;
+      staged     <= next_staged;
+      word_index <= next_word_index;
+    end
 
   // link header, its check added as the word leaves
   logic [15:0]  sequence_number;
@@ -88,29 +136,6 @@ module cell_reader
     check = '0;
     for (int b = 0; b < 7; b++) check = crc8_byte(check, staged_header[8*b +: 8]);
   end
-
-  // staging register
-  assign move    = tx_valid && tx_ready && !tx_flush;
-  assign partial = staged && word_index != '0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      reading    <= 1'b0;
-      staged     <= 1'b0;
-      word_index <= '0;
-    end else begin
-      reading <= read_request;
-      if (read_valid) begin
-        staged     <= 1'b1;
-        word_index <= '0;
-      end else if (tx_flush && partial) begin
-        staged     <= 1'b0;
-        word_index <= '0;
-      end else if (move) begin
-        staged     <= word_index != 4'd8;
-        word_index <= word_index == 4'd8 ? 4'd0 : word_index + 4'd1;
-      end
-    end
 
   always_ff @(posedge clk)
     if (read_valid) begin

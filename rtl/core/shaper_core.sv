@@ -111,6 +111,8 @@ module shaper_core
   logic                 event_cut [PORTS];
 
   // cell reader signals
+  logic                 next_read_request [PORTS];
+  logic [CELL_BITS-1:0] next_read_index [PORTS];
   logic                 read_request [PORTS];
   logic [CELL_BITS-1:0] read_index [PORTS];
   logic                 read_valid [PORTS];
@@ -268,6 +270,8 @@ module shaper_core
     .inject_armed        (inject_armed),
     .inject_double       (inject_double),
     .inject_done         (inject_done),
+    .next_read_request   (next_read_request),
+    .next_read_index     (next_read_index),
     .read_request        (read_request),
     .read_index          (read_index),
     .read_valid          (read_valid),
@@ -327,23 +331,25 @@ module shaper_core
     );
 
     cell_reader #(.PORT(p)) reader (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .phase          (phase),
-      .pick_valid     (pick_valid[p]),
-      .pick           (pick[p]),
-      .reader_waiting (reader_waiting[p]),
-      .read_request   (read_request[p]),
-      .read_index     (read_index[p]),
-      .read_valid     (read_valid[p]),
-      .read_words     (read_words),
-      .read_error     (read_error),
-      .tx_valid       (tx_valid[p]),
-      .tx_word        (tx_word[p]),
-      .tx_ready       (tx_ready[p]),
-      .tx_flush       (tx_flush[p]),
-      .cell_sent      (cell_sent[p]),
-      .cells_lost     (cells_lost[p])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .phase             (phase),
+      .pick_valid        (pick_valid[p]),
+      .pick              (pick[p]),
+      .reader_waiting    (reader_waiting[p]),
+      .next_read_request (next_read_request[p]),
+      .next_read_index   (next_read_index[p]),
+      .read_request      (read_request[p]),
+      .read_index        (read_index[p]),
+      .read_valid        (read_valid[p]),
+      .read_words        (read_words),
+      .read_error        (read_error),
+      .tx_valid          (tx_valid[p]),
+      .tx_word           (tx_word[p]),
+      .tx_ready          (tx_ready[p]),
+      .tx_flush          (tx_flush[p]),
+      .cell_sent         (cell_sent[p]),
+      .cells_lost        (cells_lost[p])
     );
   end
 

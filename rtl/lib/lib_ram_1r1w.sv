@@ -1,7 +1,9 @@
-// one write port and one read port on separate clocks, one-cycle read latency
+// one write port and one read port on separate clocks, read data one cycle after the
+// address, or two with OUTPUT_REGISTER
 module lib_ram_1r1w #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 512,
+  parameter bit OUTPUT_REGISTER = 1'b0,
   localparam int ABITS = $clog2(DEPTH)
 ) (
   input  logic             write_clk,
@@ -15,11 +17,19 @@ module lib_ram_1r1w #(
 );
 
   logic [WIDTH-1:0] memory [DEPTH];
+  logic [WIDTH-1:0] read_word;
 
   always_ff @(posedge write_clk)
     if (write_enable) memory[write_address] <= write_data;
 
   always_ff @(posedge read_clk)
-    if (read_enable) read_data <= memory[read_address];
+    if (read_enable) read_word <= memory[read_address];
+
+  // output register, loaded in every read cycle
+  if (OUTPUT_REGISTER) begin : output_register
+    always_ff @(posedge read_clk) read_data <= read_word;
+  end else begin : direct_output
+    assign read_data = read_word;
+  end
 
 endmodule

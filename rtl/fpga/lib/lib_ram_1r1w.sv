@@ -1,6 +1,7 @@
 module lib_ram_1r1w #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 512,
+  parameter bit OUTPUT_REGISTER = 1'b0,
   localparam int ABITS = $clog2(DEPTH)
 ) (
   input  logic             write_clk,
@@ -15,11 +16,19 @@ module lib_ram_1r1w #(
 
   (* syn_ramstyle = "block_ram" *)
   logic [WIDTH-1:0] memory [DEPTH];
+  logic [WIDTH-1:0] read_word;
 
   always_ff @(posedge write_clk)
     if (write_enable) memory[write_address] <= write_data;
 
   always_ff @(posedge read_clk)
-    if (read_enable) read_data <= memory[read_address];
+    if (read_enable) read_word <= memory[read_address];
+
+  // fabric output register, as in lib_ram_2rw
+  if (OUTPUT_REGISTER) begin : output_register
+    always_ff @(posedge read_clk) read_data <= read_word;
+  end else begin : direct_output
+    assign read_data = read_word;
+  end
 
 endmodule

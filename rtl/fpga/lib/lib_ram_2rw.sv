@@ -1,6 +1,7 @@
 module lib_ram_2rw #(
   parameter int WIDTH = 18,
   parameter int DEPTH = 1024,
+  parameter bit OUTPUT_REGISTER = 1'b0,
   localparam int ABITS = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -20,6 +21,8 @@ module lib_ram_2rw #(
   // its address on the other port then returns an undefined word, as in the asic cell
   (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [WIDTH-1:0] memory [DEPTH];
+  logic [WIDTH-1:0] a_read;
+  logic [WIDTH-1:0] b_read;
 
   // the ports write from separate processes, so synthesis sees no write
   // priority between them, which DP16KD does not have
@@ -27,14 +30,26 @@ module lib_ram_2rw #(
   always_ff @(posedge clk)
     if (a_enable) begin
       if (a_write) memory[a_address] <= a_wdata;
-      else a_rdata <= memory[a_address];
+      else a_read <= memory[a_address];
     end
 
   always_ff @(posedge clk)
     if (b_enable) begin
       if (b_write) memory[b_address] <= b_wdata;
-      else b_rdata <= memory[b_address];
+      else b_read <= memory[b_address];
     end
   /* verilator lint_on MULTIDRIVEN */
+
+  // Yosys maps DP16KD with REGMODE NOREG only, so the output register is built in
+  // fabric flip-flops behind the RAM. It has the same cycle behaviour as OUTREG.
+  if (OUTPUT_REGISTER) begin : output_register
+    always_ff @(posedge clk) begin
+      a_rdata <= a_read;
+      b_rdata <= b_read;
+    end
+  end else begin : direct_output
+    assign a_rdata = a_read;
+    assign b_rdata = b_read;
+  end
 
 endmodule
