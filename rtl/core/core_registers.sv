@@ -131,16 +131,17 @@ module core_registers
     end else begin
       ecc_corrected     <= ecc_corrected + 32'(corrected_words);
       ecc_uncorrectable <= ecc_uncorrectable + 32'(uncorrectable_words);
+      // an event only enables its counter, so the late event never enters the carry chain
       for (int i = 0; i < PORTS; i++) begin
-        frame_counter[i][0] <= frame_counter[i][0] + 32'(event_committed[i]);
-        frame_counter[i][1] <= frame_counter[i][1] + 32'(event_error[i]);
-        frame_counter[i][2] <= frame_counter[i][2] + 32'(event_admission[i]);
-        frame_counter[i][3] <= frame_counter[i][3] + 32'(event_queue_limit[i]);
-        frame_counter[i][4] <= frame_counter[i][4] + 32'(event_cut[i]);
-        port_counter[i][0]  <= port_counter[i][0] + 32'(event_picked[i]);
-        port_counter[i][1]  <= port_counter[i][1] + 32'(cells_lost[i]);
-        port_counter[i][2]  <= port_counter[i][2] + 32'(event_resync[i]);
-        port_counter[i][3]  <= port_counter[i][3] + 32'(event_halt[i]);
+        if (event_committed[i])   frame_counter[i][0] <= frame_counter[i][0] + 32'd1;
+        if (event_error[i])       frame_counter[i][1] <= frame_counter[i][1] + 32'd1;
+        if (event_admission[i])   frame_counter[i][2] <= frame_counter[i][2] + 32'd1;
+        if (event_queue_limit[i]) frame_counter[i][3] <= frame_counter[i][3] + 32'd1;
+        if (event_cut[i])         frame_counter[i][4] <= frame_counter[i][4] + 32'd1;
+        if (event_picked[i])      port_counter[i][0]  <= port_counter[i][0] + 32'd1;
+        if (cells_lost[i] != '0)  port_counter[i][1]  <= port_counter[i][1] + 32'(cells_lost[i]);
+        if (event_resync[i])      port_counter[i][2]  <= port_counter[i][2] + 32'd1;
+        if (event_halt[i])        port_counter[i][3]  <= port_counter[i][3] + 32'd1;
       end
     end
 

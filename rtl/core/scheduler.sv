@@ -269,7 +269,7 @@ module scheduler
   queue_word_t                 enqueue_word, enqueue_written;
   link_entry_t                 next_entry;
   logic [CELL_BITS-1:0]        remaining;
-  logic [CELL_BITS:0]          total;
+  logic [CELL_BITS-1:0]        total;
   logic                        accept;
   logic                        accept_k5;
   logic                        merge_k5;
@@ -848,11 +848,36 @@ module scheduler
 
   // enqueue decision in k + 4
   // a commit to the queue picked in the slot works on the dequeued word. its
-  // count and tail are known in k + 4, and the new head fields join in k + 5
-  assign merge = pick_k4 && pick_queue == slot_commit.queue;
+  // count and tail are known in k + 4, and the new head fields join in k + 5.
+  // the pick and the commit of the slot are both fixed in k + 3, so the merge
+  // and the merged total are registered there, and only the descriptor count
+  // read in k + 3 meets an adder in k + 4
+  logic                 merge_k4;
+  logic [CELL_BITS:0]   merged_total;
+  logic [CELL_BITS:0]   committed_total;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      merge_k4 <= 1'b0;
+      merged_total <= '0;
+    end else begin
+      merge_k4 <= pick_k3 && pick_queue == slot_commit.queue;
+      merged_total <= {1'b0, picked.descriptor.count - 11'd1} + (CELL_BITS + 1)'(slot_commit.cells);
+    end
+
+  assign merge = merge_k4;
   assign target_count = merge ? remaining : committed.descriptor.count;
-  assign total = {1'b0, target_count} + (CELL_BITS + 1)'(slot_commit.cells);
-  assign accept = total <= (CELL_BITS + 1)'(commit_limit);
+  assign committed_total = {1'b0, committed.descriptor.count} + (CELL_BITS + 1)'(slot_commit.cells);
+  assign total = merge ? merged_total[CELL_BITS-1:0] : committed_total[CELL_BITS-1:0];
+
+  // the room left under the limit is a subtraction, so that synthesis keeps
+  // the compare on a carry chain behind the adder
+  logic [CELL_BITS+1:0] merged_room;
+  logic [CELL_BITS+1:0] committed_room;
+
+  assign merged_room = (CELL_BITS + 2)'(commit_limit) - {1'b0, merged_total};
+  assign committed_room = (CELL_BITS + 2)'(commit_limit) - {1'b0, committed_total};
+  assign accept = merge ? !merged_room[CELL_BITS+1] : !committed_room[CELL_BITS+1];
 
   always_comb begin
     enqueued = merge ? picked : committed;
