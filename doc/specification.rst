@@ -720,13 +720,15 @@ the number of picked cells not yet started. Cells already in the transmit FIFO
 are lost with it and counted in ``CELLS_LOST``, and the far end accounts for
 them as a sequence gap.
 
-The link transmitter discards words until one with ``first`` set. It reads
-all nine words of a cell before sending its first symbol, so a clear of the
-transmit FIFO never cuts a cell on the lanes. It sends K28.0 on every lane
-while no complete cell is waiting. ``cell_sent`` pulses once for each cell
+The link transmitter discards words until one with ``first`` set. It starts a
+cell only when all nine of its words are in the transmit FIFO, and then reads
+one word for every two symbols. A clear of the FIFO inside a cell ends the cell
+with K28.0 at once, and the far end drops the short cell. It sends K28.0 on
+every lane while no complete cell is waiting. ``cell_sent`` pulses once for each cell
 after its last symbol.
 
-The transmit FIFO holds 512 words (56 cells), but at most 3 cells are
+The transmit FIFO holds 514 words (57 cells), 512 in its RAM and two in its
+read stages, but at most 3 cells are
 outstanding, so it never holds more than 27 words.
 
 Trace
@@ -737,7 +739,8 @@ schedulers deliver in different phases, so the merge needs no arbitration. A
 record that meets a low ``trace_ready`` is lost and counted in
 ``TRACE_LOST``, and the next delivered record has ``lost_before`` set.
 
-The trace FIFO holds 1,024 records and crosses to the SDRAM clock. While
+The trace FIFO holds 1,026 records (1,024 in its RAM and two in its read
+stages) and crosses to the SDRAM clock. While
 capture is enabled, records are written to the SDRAM in page bursts, record
 ``n`` at byte address ``16 n`` modulo 32 MB. The SDRAM holds 2,097,152
 records, which is 0.166 s at the full rate of 12.63 million records per

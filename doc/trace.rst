@@ -312,7 +312,7 @@ Resets
 A reset of the SDRAM domain returns the registers to their reset values,
 disables capture and starts a new initialization. It drops CKE, so a write in
 progress is cut and the contents of the SDRAM are not defined afterward.
-``trace_ready`` is low while either domain is in reset and for 2 core cycles
+``trace_ready`` is low while either domain is in reset and for 3 core cycles
 after both have left it, and the FIFO is cleared by either reset. A trace
 read in progress ends without its last word, and the bridge must end the
 host's request itself.

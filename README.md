@@ -33,14 +33,11 @@ register access. The core is written as the ASIC will have it and runs at
 The test command is `make test`. `.ci/run` installs the Debian packages it
 needs and calls it. It lints the RTL, checks the documents and the pin plan
 (and shows the pin check and the timing summary failing on bad inputs), runs
-the model's short conformance cases and its expected failure, runs the
-top-level testbench's short set, synthesizes the whole design and places,
-routes and packs it, and runs the planted-bug checks. Its last line gives the
-number of passed and failed steps.
-
-The place and route inside `make test` uses `--timing-allow-fail`, so that the
-image always packs. It is not the timing sign-off, which is `make seeds`
-without that option.
+the model's short conformance cases, runs the top-level testbench's short set
+and the planted-bug checks, and synthesizes the whole design. Its last line
+gives the number of passed and failed steps. Place, route and pack of the full
+image are not in CI (known issue 2). They run in `make bit`, which uses the
+committed seed without `--timing-allow-fail`, and in `make seeds`.
 
 | Target | Runs | In CI |
 |---|---|---|
@@ -49,6 +46,7 @@ without that option.
 | `make conformance-full` | the full conformance report of the model | no |
 | `make tb-full` | the testbench's full set, including the long rate runs | no |
 | `make ooc` | every unit placed and routed alone, a third above its clock | no |
+| `make bit` | the full image on the committed seed, place and route without `--timing-allow-fail`, and ecppack | no |
 | `make seeds` | the full image on four seeds side by side, with the timing summary | no |
 | `make fourstate`, `make coverage`, `make netlist-smoke` | four-state run, line coverage, netlist smoke test | no |
 | `make release` | every full-size result from a clean checkout | no |
