@@ -81,9 +81,10 @@ column are those of the cell shaper specification.
        the core (Resets).
      - Testbench case ``reset_misc`` and the scheduler write refused during
        initialization after ``reset_core``. The first request reaches the
-       core 8 cycles after a release, so an access in the very first cycle is
-       shown only by the register crossing's unit test, which is not in the
-       repository.
+       core 8 cycles after the power-on release and 11 to 13 cycles after a
+       ``DOMAIN_RESET`` release (the trace store 22 to 24 SDRAM cycles after
+       its release), as measured by the testbench, so an access in the very
+       first cycle is not shown.
    * - R7
      - Cumulative credit counts go wrong after a reset at either end. After
        10 s with 16-bit counts and depth 64, a core reset sets the sent count

@@ -602,7 +602,9 @@ Global registers (core)
      - ``TRACE_LOST``
      - RO
      - 0
-     - trace records lost
+     - trace records that met ``trace_ready`` low since the last core reset.
+       Records cleared from the trace FIFO by a reset are neither written nor
+       counted.
 
 Reset control (reference clock domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -214,8 +214,11 @@ controller drives it.
 I/O timing
 ~~~~~~~~~~
 
-``sdram_clk`` is forwarded with an ODDRX1F and must reach the pin 6.25 ns
+``sdram_clk`` is forwarded with an ODDRX1F whose output must change 6.25 ns
 (225 degrees) after the edge of ``sdram_ctrl_clk`` that launches the command.
+The clock then reaches its pin one clock-to-output delay later, like the
+command and data pins, so the budget below counts that delay once on each
+path.
 Two ways give that phase. One is an ODDRX1F with D0 low and D1 high on
 ``sdram_ctrl_clk`` (180 degrees) followed by an output DELAYG of 1.25 ns. The
 other is a spare output of the system PLL at 100 MHz and 225 degrees, which

@@ -57,6 +57,28 @@ The first combined run failed at 48.52 MHz with a 20.61 ns path. The error flag 
 | buffer_manager | 66.7 MHz | 68.19 MHz | 75.85 MHz |
 | buffer_manager with cell readers | 66.7 MHz | 48.52 MHz (fail) | 69.07 MHz |
 
+## Registered bank read
+
+The cell banks later took a registered read (commit ab03605): each cell
+reader addresses its read a cycle ahead, and the banks' read data pass through
+a register of fabric flip-flops, because Yosys maps DP16KD with REGMODE NOREG
+only. The buffer manager and the combined run were repeated at 66.7 MHz, seed
+1, with the same script and wrapper.
+
+| Run | Before | After | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| buffer_manager | 75.85 MHz | 111.31 MHz | 4,191 to 4,231 | 283 to 931 | 78 |
+| cell_reader | 262.47 MHz | 229.57 MHz | 615 to 634 | 657 to 658 | 0 |
+| buffer_manager with four cell readers | 69.07 MHz | 104.35 MHz | 6,548 to 6,631 | 3,171 to 3,823 | 78 |
+
+The worst combined path now starts at a bank output register (0.40 ns clock
+to output) and ends at a reader's word register after 9.58 ns, of which 7.75
+ns is routing. Before, it started at a DP16KD output (4.26 ns) and ended at
+`staged_header` after 14.48 ns. A repeat of the buffer manager gave 102.46
+MHz, so the figures move by about 5% between runs. The "before" column of
+this table was measured again with the same wrapper and differs slightly from
+the first table.
+
 ## Not checked
 
 Out of context, nextpnr times only paths between flip-flops and block RAMs inside the unit. Paths that cross units are left to the full build. These include the segmenter's payload registers through the write multiplexer into the cell banks, the pair counters into the segmenter's admission check, and the scheduler's link reads through link_in and link_out. The whole shaper_core was synthesized but not placed. The combined run has 3.4% margin at 66.7 MHz, so the decode path should be watched in the full build.
