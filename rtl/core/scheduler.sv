@@ -554,10 +554,13 @@ module scheduler
     end else begin
       {pick_k2, pick_k3, pick_k4, pick_k5} <= {pick_now, pick_k2, pick_k3, pick_k4};
       if (pick_now) begin
-        rr_pointer[pick_class] <= pick_dest + 7'd1;
         pick_queue <= {pick_class, pick_dest};
         pick_sequence <= sent_count;
       end
+
+      // the pointer moves in k + 2 from the registered pick, off the search
+      // path, and the next stage 1 reads it in k + 4
+      if (pick_k2) rr_pointer[pick_queue[QUEUE_BITS-1 -: 3]] <= pick_queue[6:0] + 7'd1;
     end
 
   // calendar
