@@ -62,8 +62,8 @@ The figures below come from the commits named with them. Each run record in
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Testbench short set, lockstep with the model on every core cycle | 31 passed, 0 failed | 53bbd40 | `make tb` |
-| Testbench full set (rates, long halts, sweeps, model-derived cases) | 53 passed, 2 failed (known issues 6 and 7) | 53bbd40 | `make tb-full` |
+| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | 9d1fdfd | `make tb` |
+| Testbench full set (rates, long halts, sweeps, model-derived cases) | 53 passed, 2 failed (known issues 6 and 7); the five trace cases added since were run one by one and pass | 53bbd40 | `make tb-full` |
 | Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
 | Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
 | One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 | | runs/conformance-full.md |
@@ -77,7 +77,7 @@ The figures below come from the commits named with them. Each run record in
 | Full image, utilization | 52,716 of 83,640 LUT4 (63%), 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 2dedf0f | runs/impl-full.md |
 | Full image, timing | not met, see the known issues | 2dedf0f | runs/impl-full.md |
 | Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 53bbd40 | `make planted` |
-| CI in a fresh clone with an empty HOME | 9 passed, 0 failed | 53bbd40 | `.ci/run` |
+| CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 12 min 17 s | 9d1fdfd | `.ci/run` |
 
 Built and under test: the four RGMII receive MACs with their ingress crossings,
 the classifiers and segmenters, the buffer manager with SECDED, link lists,
@@ -114,8 +114,11 @@ with an error.
    the per-class eligibility logic. The image uses 139 DP16KD against the
    requirements' estimate of 128: 9 per scheduler rather than 7, two link-list
    RAMs instead of one, and one more for the trace read crossing.
-4. **CI takes longer than twenty minutes**, mainly for the synthesis of the
-   whole design and the testbench builds of the planted-bug checks.
+4. **Two checks find their target by line number.** The four-state run drops
+   line 99 of `rtl/core/cell_reader.sv` and planted bug 2 changes line 241 of
+   `rtl/core/buffer_manager.sv`. Both compare the line's text first and fail
+   when it has moved, so an edit of either file can break them without a
+   design fault.
 5. **MDIO and PAUSE are not built.** Their registers answer with an error.
 6. **Word-clock reset with a small credit depth.** With `CREDIT_DEPTH` of 3 or
    less, a word-clock reset that flushes cells from the middle of a frame lets
@@ -132,16 +135,24 @@ with an error.
    of 512 when all four ingress ports feed it. Only the configuration prevents
    it, and no test covers it.
 9. **Register access in the first cycle after a reset** is not reachable
-    through the USB bridge, whose first request arrives 8 core cycles after a
-    release. It was shown only in the register crossing's unit test, which is
-    not in the repository.
-10. **The trace path is not in the top-level testbench.** No case enables
-    capture or reads the trace back; the unit testbench in tb/unit/trace
-    covers the store and the SDRAM controller, and the files of the trace read
-    path are below 90% line coverage.
-11. **No descriptor read while traffic runs** is in the testbench, so a fault
-    in the host-read bypass of the descriptor RAM is caught only by a local
-    case.
+    through the USB bridge. The testbench measures the first request at the
+    core 8 cycles after the power-on release and 11 to 13 cycles after a
+    `DOMAIN_RESET` release, and at the trace store 22 to 24 SDRAM cycles after
+    its release, because the bridge takes the next request only after it has
+    answered the release write. An access in cycle 0 is not shown.
+10. **Trace path coverage is partial.** `trace_capture` (short set) reads
+    every record back through the bridge and compares it with the core's
+    output, and `trace_overflow` checks `TRACE_LOST` after an SDRAM reset. The
+    cases that show these checks failing on spoiled records are in the full
+    set only, so CI never sees them fail. Wrap mode, stop-when-full, a trace
+    read cut by a reset and the first request after a USB reset are not
+    exercised, and line coverage was not measured again after these cases.
+11. **Descriptor reads while traffic runs** are in `trace_capture`: 13 of its
+    50 reads fall within 4 cycles of an enqueue of the same queue and 17
+    within 4 cycles of a dequeue, and the lockstep compares each answer. The
+    testbench does not count reads that meet a dequeue in the exact cycle of
+    the host-read bypass, so whether a fault there would be caught is not
+    known.
 12. **I/O timing is not constrained or checked by a tool.** The RGMII input
     budget, the SDRAM pins and the forwarded SDRAM clock phase (a DELAYG of 50
     taps of an assumed 25 ps), and the lane-skew split of 320 ps device
