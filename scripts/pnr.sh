@@ -6,7 +6,7 @@ out=$impl/seed$seed
 mkdir -p "$out"
 flags="--85k --package CABGA756 --speed 8 --placer static --seed $seed ${PNR_EXTRA:-}"
 [ "${ALLOW_FAIL:-0}" = 1 ] && flags="$flags --timing-allow-fail"
-stamp=$(python3 scripts/content_hash.py "$impl/fpga_top.json" constraints/fpga_top.lpf constraints/fpga_top_rams.txt scripts/place_rams.py "$flags" "$(nextpnr-ecp5 --version 2>&1)")
+stamp=$(python3 scripts/content_hash.py "$impl/fpga_top.json" constraints/fpga_top.lpf constraints/fpga_top_rams.txt scripts/place_rams.py scripts/dump_placement.py "$flags" "$(nextpnr-ecp5 --version 2>&1)")
 if [ -f "$out/fpga_top.config" ] && [ "$(cat "$out/pnr.stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "pnr: seed $seed is up to date"
   exit 0
@@ -14,8 +14,9 @@ fi
 rm -f "$out/pnr.stamp" "$out/fpga_top.config"
 echo "$flags" > "$out/flags.txt"
 status=0
-RAM_SITES=constraints/fpga_top_rams.txt nextpnr-ecp5 $flags --json "$impl/fpga_top.json" --lpf constraints/fpga_top.lpf \
-  --pre-place scripts/place_rams.py \
+RAM_SITES=constraints/fpga_top_rams.txt PLACE_DUMP="$out/placement.txt" \
+  nextpnr-ecp5 $flags --json "$impl/fpga_top.json" --lpf constraints/fpga_top.lpf \
+  --pre-place scripts/place_rams.py --pre-route scripts/dump_placement.py \
   --textcfg "$out/fpga_top.config" --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 || status=$?
 echo "$status" > "$out/exit_status"
