@@ -1,19 +1,24 @@
-# Full image, first place-and-route attempts
+# Full image, place-and-route attempts
 
 The whole design was synthesized with Yosys 0.69 (`synth_ecp5 -nowidelut`,
 later with `-abc9`) and placed and routed with nextpnr-ecp5 0.11.1 on the
 LFE5U-85F, speed grade 8, CABGA756, with the committed constraints and
 `--placer static`. No run reached a routed image, so no timing after routing,
-no hold check and no bitstream exist yet. The figures below are nextpnr's
-estimates after placement, which the guide's experience puts about a seventh
-below the routed figures.
+no hold check and no bitstream exist yet. The frequencies below are nextpnr's
+estimates after placement, not routed figures.
 
 ```
 make synth BUILD=...                       # scripts/synth.sh, scripts/synth_fpga.tcl
 scripts/pnr.sh IMPL SEED                   # nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed SEED
-PNR_EXTRA="--router router2 --threads 4" scripts/pnr.sh IMPL SEED
-python3 scripts/placement_picture.py IMPL/seed1/placed.svg runs/impl-full-placement.png 320
+                                           #   --pre-place scripts/place_rams.py --pre-route scripts/dump_placement.py
+PNR_EXTRA="--router router2 --threads 4 --router2-heatmap DIR/h" scripts/pnr.sh IMPL SEED
+PNR_EXTRA="--router router2 --threads 4 --no-tmdriv" scripts/pnr.sh IMPL SEED
+python3 scripts/placement_map.py IMPL/seedN/placement.txt runs/impl-full-placement.png DIR/h_congestion_by_coordinate_N.csv
+python3 scripts/path_estimate.py IMPL/fpga_top.json core_clk
 ```
+
+Attempts 1 to 3 ran before `pnr.sh` applied the block RAM plan and wrote
+the placement dump.
 
 ## Attempts
 
@@ -42,8 +47,6 @@ Info: 	          TRELLIS_FF:   29011/  83640    34%
 Info: 	        TRELLIS_COMB:   53934/  83640    64%
 ```
 
-![Placement of attempt 3, seed 1: shade shows the share of used sites per tile](impl-full-placement.png)
-
 ## Causes
 
 Attempt 1 filled 79.6% of the logic sites against the static placer's target
@@ -62,7 +65,93 @@ cycle. The core clock's paths between units (the link-list RAM into the
 schedulers' descriptor RAMs, the scheduler picks into the cell banks) are also
 outside every out-of-context run.
 
+## Attempts after the crossing and core changes
+
+The later attempts used the same tools, the committed constraints and router2
+with 3 or 4 threads. Each netlist below is the RTL of the named commit (or the
+working tree just before it) synthesized with `scripts/synth_fpga.tcl`. The
+block RAM plan is the file that `scripts/place_rams.py` applies before
+placement: "FIFO" fixes only the transmit FIFOs beside their pads, "rows"
+packs the cell banks into the middle of rows 46 and 70 with one scheduler in
+each quarter (commit c9ceeb5), "spread" leaves a free site in every three
+between the banks, and "band" puts the banks in columns 35 to 89 of rows 46,
+70 and 82 with the schedulers on the sides (commit df5ef09). Placement is
+`--placer static` unless named, and "timing" means timing-driven placement
+(the default) against `--no-tmdriv`. Frequencies are nextpnr's estimates after
+placement in MHz. The last column gives the fewest overused wires that router2
+reached and its iteration. No run finished routing: router2 reached its
+minimum between iterations 13 and 29 and then rose again in every run.
+Attempts 8, 10 and 11 ran nextpnr directly with the options of `pnr.sh` and
+the plan file named in the table, and attempt 8 with `--placer heap`.
+
+| Attempt | Netlist | RAM plan | Placement | Wire | Core 50 | Word 150 (left, right) | Overused wires |
+|---|---|---|---|---|---|---|---|
+| 4 | before ab03605 | FIFO | timing, seed 1 | 400,380 | 42.60 | 119.6, 185.9 | 12,295 (13) |
+| 5 | before 35a6fac | rows | timing, seed 1 | 390,546 | 44.04 | 152.3, 187.8 | 3,918 (22) |
+| 6 | 35a6fac | rows | timing, seeds 1 and 2 | 386,957 | 43.52, 46.15 | 153.8, 175.5 | 4,022 (22), 4,613 (20) |
+| 7 | 9d1fdfd | rows | `--no-tmdriv`, seeds 3 and 4 | 366,237 | 27.08, 27.73 | 151.5, 161.9 | 1,273 (16), 1,338 (17) |
+| 8 | 9d1fdfd | rows | heap, timing, seed 1 | 443,495 | 40.60 | 144.1, 161.9 | 5,555 (18) |
+| 9 | 9d1fdfd | spread | timing, seed 1; `--no-tmdriv`, seed 4 | 398,136 | 45.32, 30.08 | 146.8, 173.6 | 3,922 (21), 1,708 (16) |
+| 10 | 9d1fdfd | band | timing, seed 1 | 376,533 | 41.88 | 148.1, 181.7 | 1,022 (29) |
+| 11 | 9d1fdfd without `-nowidelut` | rows | timing, seed 1 | 397,961 | 39.87 | 170.0, 187.8 | 2,480 (22) |
+
+In every timing-driven run from attempt 5 on, the RXC domains (151 to 218
+MHz against 125), the SDRAM domain (104 to 122 MHz against 100), the credit
+clocks, the USB clock and the reference passed their targets in the placement
+estimate. The right word clock passed in all of them (162 to 188 MHz). The
+left one passed in attempts 5, 6 (seed 1) and 11 (152 to 170 MHz) and missed
+by up to 4% in the others (144 to 148 MHz). Placement without timing failed
+one RXC domain (94 and 96 MHz). router1 on the netlist of attempt 7
+(seed 1, timing-driven placement) still had 204,785 arcs to route after
+150,000 of its iterations and was stopped. router2 with
+`--router2-alt-weights` (seed 2) stayed above 8,400 overused wires.
+
+### Causes and fixes
+
+The block RAM placement was the first cause. Left to the placer, the 139
+DP16KD filled rows 22 and 46 completely and each cell bank was spread across
+the die, so one bank's address and data wires spanned it. Fixing the
+transmit FIFOs beside their pads raised the right word clock from 97 to 186
+MHz (attempt 4). The plan for every RAM, together with the registered bank
+read, brought both word clocks to 152 and 188 MHz and cut the overused wires
+from about 12,300 to about 3,900 (attempt 5).
+
+A pre-placement estimate of the core, which adds a fixed delay for each cell
+and net along every path of the netlist, found long paths between units, which
+the out-of-context runs do not contain. They were removed without changing the
+core's behaviour at its ports by a cycle, and the testbench's short set with
+the lockstep against the model passed after each change.
+
+| Path | Change | Commit |
+|---|---|---|
+| cell bank output (4.3 ns) through the SECDED decoder into the pair counters, the readers and the transmit FIFO stage | registered bank read, addressed a cycle ahead | ab03605 |
+| descriptor count through the commit's total and compare into the segmenters' list states | merge and merged total registered in k + 3, the compare as a subtraction on a carry chain | 35a6fac |
+| statistics events into 32-bit counter carry chains | events only enable the counters | 35a6fac |
+| search result into the round-robin pointers | pointer written in k + 2 from the registered pick | 9d1fdfd |
+
+The estimate (`scripts/path_estimate.py`) put the worst core path at 21.8 ns
+at commit f2f4073 and at 17.9 ns at commit 9d1fdfd, with 598 endpoints above
+15 ns. nextpnr's placement estimate of the core stayed between 39.9 and 46.2
+MHz in the timing-driven runs. nextpnr reports critical paths only after
+routing, so which paths set that figure and how much of it is wire is not
+known.
+
+The remaining congestion lies where the segmenters, the cell banks, the
+readers and the transmit FIFOs' write stages meet. A placement map drawn
+from the placement dump (`scripts/placement_map.py`) shows this datapath
+squeezed between the four schedulers, which take about 60% of the logic.
+Placing the banks in a band through the middle of the die (attempt 10) gave
+the datapath more room and the lowest count with timing-driven placement.
+Placement without timing (attempt 7) spreads the datapath further and
+reaches about 1,300 overused wires, but its core estimate falls to 27 MHz. The
+heap placer, the spread plan and synthesis with wide LUT multiplexers did not
+help.
+
+![Attempt 10: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey), black dots where router2 still had overused wires at its best iteration](impl-full-placement.png)
+
 ## Not checked
 
 No routed timing, no hold analysis and no routed delays between clocks exist
-for the full image. The sign-off target `make seeds` has not been run.
+for the full image, and no bitstream was packed. The sign-off target `make
+seeds` has not been run. The core's placement estimates were not broken down
+by path, because nextpnr reports critical paths only after routing.
