@@ -4,7 +4,7 @@ set -e
 impl=$1 seed=$2
 out=$impl/seed$seed
 mkdir -p "$out"
-flags="--85k --package CABGA756 --speed 8 --placer static --seed $seed ${PNR_EXTRA:-}"
+flags="--85k --package CABGA756 --speed 8 --placer static --router router2 --threads 4 --seed $seed ${PNR_EXTRA:-}"
 [ "${ALLOW_FAIL:-0}" = 1 ] && flags="$flags --timing-allow-fail"
 stamp=$(python3 scripts/content_hash.py "$impl/fpga_top.json" constraints/fpga_top.lpf constraints/fpga_top_rams.txt scripts/place_rams.py scripts/dump_placement.py "$flags" "$(nextpnr-ecp5 --version 2>&1)")
 if [ -f "$out/fpga_top.config" ] && [ "$(cat "$out/pnr.stamp" 2>/dev/null)" = "$stamp" ]; then

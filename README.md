@@ -74,8 +74,9 @@ The figures below come from the commits named with them. Each run record in
 | Line coverage by the testbench | 90.8% of the RTL's line points (target 90%), full set | d510b96 | runs/verify-coverage.md |
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
-| Full image, utilization | 52,716 of 83,640 LUT4 (63%), 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 2dedf0f | runs/impl-full.md |
-| Full image, timing | not met, see the known issues | 2dedf0f | runs/impl-full.md |
+| Full image, utilization | 52,970 of 83,640 LUT4 (63%), 31,308 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 9d1fdfd | runs/impl-full.md (attempt 10) |
+| Full image, routing | not completed; router2 stops improving at about 1,000 overused wires (known issue 1) | 9d1fdfd with the RAM plan of df5ef09 | runs/impl-full.md |
+| Full image, timing after placement | word, RXC, SDRAM, credit, USB and reference clocks met in most timing-driven runs; core 39.9 to 46.2 MHz against 50 | 9d1fdfd | runs/impl-full.md |
 | Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 53bbd40 | `make planted` |
 | CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 12 min 17 s | 9d1fdfd | `.ci/run` |
 
@@ -91,24 +92,22 @@ with an error.
 
 ## Known issues
 
-1. **Timing of the full image is not met.** The best placement estimates on
-   commit 2dedf0f are 41.7 MHz for the 50 MHz core clock, 68 to 98 MHz for the
-   150 MHz word clocks, 89 to 107 MHz for the 125 MHz RXC domains and 92 to
-   107 MHz for the 100 MHz SDRAM domain. Routing had not converged when these
-   figures were recorded. Three attempts were made (the first image, the
-   scheduler's single round-robin search, and abc9 mapping), each recorded in
-   runs/impl-full.md. The interface domains lost most of their margin in the
-   crossing FIFOs, which were not in the units' out-of-context runs; the FIFOs
-   now register their read data and write flags (runs/ooc-crossings.md, commit
-   5f1450d). A placement of the image with that change, made from a working
-   tree before the commit, estimated the RXC domains at 145 to 180 MHz and the
-   SDRAM domain at 125 MHz (both met), the word clocks at 114 and 97 MHz (each
-   link's transmit FIFO RAMs were placed far from its pins) and the core at
-   42 MHz. The core loses its margin in paths between units. No sign-off run on four seeds
-   exists yet.
-2. **The full image does not route within CI's time**, so CI synthesizes the
-   whole design but does not place, route and pack it. The requirement that CI
-   packs the image is not met.
+1. **The full image has not been routed, and its timing is not met.** Eleven
+   place-and-route attempts are recorded in runs/impl-full.md. With every
+   block RAM fixed by the plan in `constraints/fpga_top_rams.txt`, the
+   registered bank read and the other core path changes, router2 reaches
+   about 1,000 overused wires (attempt 10, commit 9d1fdfd with the RAM plan
+   of df5ef09, seed 1) and then stops improving, as it did at 1,300 to 12,300
+   in the other attempts. The remaining congestion lies where the segmenters,
+   the cell banks, the readers and the transmit FIFOs' write stages meet,
+   between the four schedulers. After placement nextpnr estimates the core at
+   39.9 to 46.2 MHz against 50 in the timing-driven runs, the left word clock
+   at 144 to 170 MHz against 150 and every other clock above its target. No
+   routed timing, hold check, bitstream or sign-off run on four seeds exists.
+   The design was neither padded nor cut to reach these figures.
+2. **The full image does not route, so CI cannot pack it.** CI synthesizes
+   the whole design but does not place, route and pack it. The requirement
+   that CI packs the image is not met.
 3. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
    3,500 estimated, mostly its two 1,024-bit bitmaps (about 2,100 LUT4) and
    the per-class eligibility logic. The image uses 139 DP16KD against the

@@ -9,16 +9,17 @@ estimates after placement, not routed figures.
 
 ```
 make synth BUILD=...                       # scripts/synth.sh, scripts/synth_fpga.tcl
-scripts/pnr.sh IMPL SEED                   # nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed SEED
+scripts/pnr.sh IMPL SEED                   # nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
+                                           #   --router router2 --threads 4 --seed SEED
                                            #   --pre-place scripts/place_rams.py --pre-route scripts/dump_placement.py
-PNR_EXTRA="--router router2 --threads 4 --router2-heatmap DIR/h" scripts/pnr.sh IMPL SEED
-PNR_EXTRA="--router router2 --threads 4 --no-tmdriv" scripts/pnr.sh IMPL SEED
+PNR_EXTRA="--router2-heatmap DIR/h" scripts/pnr.sh IMPL SEED
+PNR_EXTRA="--no-tmdriv" scripts/pnr.sh IMPL SEED
 python3 scripts/placement_map.py IMPL/seedN/placement.txt runs/impl-full-placement.png DIR/h_congestion_by_coordinate_N.csv
 python3 scripts/path_estimate.py IMPL/fpga_top.json core_clk
 ```
 
 Attempts 1 to 3 ran before `pnr.sh` applied the block RAM plan and wrote
-the placement dump.
+the placement dump, with router1 unless router2 is named.
 
 ## Attempts
 
