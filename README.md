@@ -146,6 +146,10 @@ with an error.
     set only, so CI never sees them fail. Wrap mode, stop-when-full, a trace
     read cut by a reset and the first request after a USB reset are not
     exercised, and line coverage was not measured again after these cases.
+    Some guards of the trace readout have never been seen to fail: a probe
+    that never samples, a commit answer for a commit never taken, a trace
+    read never answered, an answer with the wrong command or an error status,
+    and `TRACE_STATUS` not showing an initialized SDRAM within 400 us.
 11. **Descriptor reads while traffic runs** are in `trace_capture`: 13 of its
     50 reads fall within 4 cycles of an enqueue of the same queue and 17
     within 4 cycles of a dequeue, and the lockstep compares each answer. The
