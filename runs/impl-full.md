@@ -81,7 +81,7 @@ between the banks, and "band" puts the banks in columns 35 to 89 of rows 46,
 (the default) against `--no-tmdriv`. Frequencies are nextpnr's estimates after
 placement in MHz. The last column gives the fewest overused wires that router2
 reached and its iteration. No run finished routing: router2 reached its
-minimum between iterations 13 and 29 and then rose again in every run.
+minimum between iterations 13 and 31 and then rose again in every run.
 Attempts 8, 10 and 11 ran nextpnr directly with the options of `pnr.sh` and
 the plan file named in the table, and attempt 8 with `--placer heap`.
 
@@ -93,15 +93,15 @@ the plan file named in the table, and attempt 8 with `--placer heap`.
 | 7 | 9d1fdfd | rows | `--no-tmdriv`, seeds 3 and 4 | 366,237 | 27.08, 27.73 | 151.5, 161.9 | 1,273 (16), 1,338 (17) |
 | 8 | 9d1fdfd | rows | heap, timing, seed 1 | 443,495 | 40.60 | 144.1, 161.9 | 5,555 (18) |
 | 9 | 9d1fdfd | spread | timing, seed 1; `--no-tmdriv`, seed 4 | 398,136 | 45.32, 30.08 | 146.8, 173.6 | 3,922 (21), 1,708 (16) |
-| 10 | 9d1fdfd | band | timing, seed 1 | 376,533 | 41.88 | 148.1, 181.7 | 1,022 (29) |
-| 11 | 9d1fdfd without `-nowidelut` | rows | timing, seed 1 | 397,961 | 39.87 | 170.0, 187.8 | 2,480 (22) |
+| 10 | 9d1fdfd | band | timing, seeds 1, 2 and 3 | 376,533 | 41.88, 44.01, 45.76 | 148.1 to 155.3, 170.7 to 187.8 | 957 (29), 1,167 (31), 1,330 (28) |
+| 11 | 9d1fdfd without `-nowidelut` | rows; band | timing, seed 1 | 397,961; 391,982 | 39.87, 43.51 | 170.0, 187.8; 152.3, 181.7 | 2,480 (22); 3,588 (17) |
 
 In every timing-driven run from attempt 5 on, the RXC domains (151 to 218
 MHz against 125), the SDRAM domain (104 to 122 MHz against 100), the credit
 clocks, the USB clock and the reference passed their targets in the placement
 estimate. The right word clock passed in all of them (162 to 188 MHz). The
-left one passed in attempts 5, 6 (seed 1) and 11 (152 to 170 MHz) and missed
-by up to 4% in the others (144 to 148 MHz). Placement without timing failed
+left one passed in attempts 5, 6 (seed 1), 10 (seeds 2 and 3) and 11 (152
+to 170 MHz) and missed by up to 4% in the others (144 to 148 MHz). Placement without timing failed
 one RXC domain (94 and 96 MHz). router1 on the netlist of attempt 7
 (seed 1, timing-driven placement) still had 204,785 arcs to route after
 150,000 of its iterations and was stopped. router2 with
