@@ -75,7 +75,7 @@ The figures below come from the commits named with them. Each run record in
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
 | Full image, utilization | 52,970 of 83,640 LUT4 (63%), 31,308 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 9d1fdfd | runs/impl-full.md (attempt 10) |
-| Full image, routing | not completed; router2 stops improving at about 1,000 overused wires (known issue 1) | 9d1fdfd with the RAM plan of df5ef09 | runs/impl-full.md |
+| Full image, routing | not completed; router2 stops improving at 812 overused wires at best (known issue 1) | 9d1fdfd with the RAM plan of df5ef09 | runs/impl-full.md |
 | Full image, timing after placement | word, RXC, SDRAM, credit, USB and reference clocks met in most timing-driven runs; core 39.9 to 46.2 MHz against 50 | 9d1fdfd | runs/impl-full.md |
 | Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 9d1fdfd (in CI) | `make planted` |
 | CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 12 min 17 s | 9d1fdfd | `.ci/run` |
@@ -96,9 +96,9 @@ with an error.
    place-and-route attempts are recorded in runs/impl-full.md. With every
    block RAM fixed by the plan in `constraints/fpga_top_rams.txt`, the
    registered bank read and the other core path changes, router2 reaches
-   about 1,000 overused wires (attempt 10, commit 9d1fdfd with the RAM plan
-   of df5ef09, seed 1) and then stops improving, as it did between 1,167 and
-   12,295 in the other runs. The remaining congestion lies where the segmenters,
+   812 to 1,330 overused wires on four seeds (attempt 10, commit 9d1fdfd with
+   the RAM plan of df5ef09) and then stops improving, as it did between 1,273
+   and 12,295 in the other attempts. The remaining congestion lies where the segmenters,
    the cell banks, the readers and the transmit FIFOs' write stages meet,
    between the four schedulers. After placement nextpnr estimates the core at
    39.9 to 46.2 MHz against 50 in the timing-driven runs, the left word clock
