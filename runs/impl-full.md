@@ -83,7 +83,8 @@ placement in MHz. The last column gives the fewest overused wires that router2
 reached and its iteration. No run finished routing: router2 reached its
 minimum between iterations 13 and 31 and then rose again in every run.
 Attempts 8, 10 and 11 ran nextpnr directly with the options of `pnr.sh` and
-the plan file named in the table, and attempt 8 with `--placer heap`.
+the plan file named in the table, and attempt 8 with `--placer heap`. The
+FIFO and spread plans were never committed.
 
 | Attempt | Netlist | RAM plan | Placement | Wire | Core 50 | Word 150 (left, right) | Overused wires |
 |---|---|---|---|---|---|---|---|
