@@ -96,13 +96,14 @@ with an error.
    place-and-route attempts are recorded in runs/impl-full.md. With every
    block RAM fixed by the plan in `constraints/fpga_top_rams.txt`, the
    registered bank read and the other core path changes, router2 reaches
-   812 to 1,330 overused wires on four seeds (attempt 10, commit 9d1fdfd with
+   812 to 1,330 overused wires on seven seeds (attempt 10, commit 9d1fdfd with
    the RAM plan of df5ef09) and then stops improving, as it did between 1,273
    and 12,295 in the other attempts. The remaining congestion lies where the segmenters,
    the cell banks, the readers and the transmit FIFOs' write stages meet,
    between the four schedulers. After placement nextpnr estimates the core at
    39.9 to 46.2 MHz against 50 in the timing-driven runs, the left word clock
-   at 144 to 170 MHz against 150 and every other clock above its target. No
+   at 144 to 170 MHz against 150, the SDRAM domain at 96.8 to 122 MHz against
+   100, and every other clock above its target. No
    routed timing, hold check, bitstream or sign-off run on four seeds exists.
    The design was neither padded nor cut to reach these figures.
 2. **The full image does not route, so CI cannot pack it.** CI synthesizes

@@ -94,13 +94,13 @@ FIFO and spread plans were never committed.
 | 7 | 9d1fdfd | rows | `--no-tmdriv`, seeds 3 and 4 | 366,237 | 27.08, 27.73 | 151.5, 161.9 | 1,273 (16), 1,338 (17) |
 | 8 | 9d1fdfd | rows | heap, timing, seed 1 | 443,495 | 40.60 | 144.1, 161.9 | 5,555 (18) |
 | 9 | 9d1fdfd | spread | timing, seed 1; `--no-tmdriv`, seed 4 | 398,136 | 45.32, 30.08 | 146.8, 173.6 | 3,922 (21), 1,708 (16) |
-| 10 | 9d1fdfd | band | timing, seeds 1, 2, 3 and 5 | 376,082 to 377,365 | 41.56 to 45.76 | 148.1 to 155.3, 170.7 to 187.8 | 957 (29), 1,167 (31), 1,330 (28), 812 (30) |
+| 10 | 9d1fdfd | band | timing, seeds 1, 2, 3, 5, 6, 7 and 8 | 376,082 to 377,365 | 41.24 to 45.76 | 148.1 to 155.3, 170.7 to 187.8 | 957 (29), 1,167 (31), 1,330 (28), 812 (30), 1,029 (31), 905 (28), 1,125 (27) |
 | 11 | 9d1fdfd without `-nowidelut` | rows; band | timing, seed 1 | 397,961; 391,982 | 39.87, 43.51 | 170.0, 187.8; 152.3, 181.7 | 2,480 (22); 3,588 (17) |
 
 In every timing-driven run from attempt 5 on, the RXC domains (151 to 218
-MHz against 125), the SDRAM domain (104 to 122 MHz against 100), the credit
-clocks, the USB clock and the reference passed their targets in the placement
-estimate. The right word clock passed in all of them (162 to 188 MHz). The
+MHz against 125), the credit clocks, the USB clock and the reference passed
+their targets in the placement estimate. The SDRAM domain passed (104 to 122
+MHz against 100) except on seeds 6 and 8 of attempt 10 (98.7 and 96.8 MHz). The right word clock passed in all of them (162 to 188 MHz). The
 left one passed in attempts 5, 6 (seed 1), 10 (seeds 2 and 3) and 11 (152
 to 170 MHz) and missed by up to 4% in the others (144 to 148 MHz). Placement without timing failed
 one RXC domain (94 and 96 MHz). router1 on the netlist of attempt 7
@@ -144,7 +144,7 @@ from the placement dump (`scripts/placement_map.py`) shows this datapath
 squeezed between the four schedulers, which take about 60% of the logic.
 Placing the banks in a band through the middle of the die (attempt 10) gave
 the datapath more room and the lowest counts, 812 to 1,330 overused wires
-with timing-driven placement. Moving the lower schedulers' RAMs from row 70 to
+on seven seeds with timing-driven placement. Moving the lower schedulers' RAMs from row 70 to
 row 82 (seeds 1 and 3) was worse at the same iteration and was stopped.
 Placement without timing (attempt 7) spreads the datapath further and
 reaches about 1,300 overused wires, but its core estimate falls to 27 MHz. The
