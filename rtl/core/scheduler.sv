@@ -187,10 +187,13 @@ module scheduler
   logic [QUEUE_BITS-1:0]    nonempty_queue;
   logic                     nonempty_value;
   logic [QUEUES-1:0]        qtok;
+  logic [QUEUES-1:0]        qtok_next;
   logic [QUEUES-1:0]        eligible;
   logic                     bucket_write_request;
   logic [31:0]              exclude_row;
   logic [31:0]              exclude_column;
+  logic [31:0]              exclude_row_next;
+  logic [31:0]              exclude_column_next;
   logic [CLASSES-1:0][6:0]  rr_pointer;
   logic                     candidate_found;
   logic [2:0]               pick_class;
@@ -504,20 +507,46 @@ module scheduler
   assign bucket_write_request = reg_write && reg_offset == 8'hd0 && reg_wdata == 32'd2
                              && table_select == 2'd0 && !table_index[10];
 
+  always_comb begin
+    exclude_row_next = exclude_row;
+    exclude_column_next = exclude_column;
+    if (request_taken) begin
+      exclude_row_next = bucket_write_request && !refused ? 32'd1 << table_index[9:5] : '0;
+      exclude_column_next = 32'd1 << table_index[4:0];
+    end else if (host_write) begin
+      exclude_row_next = '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       exclude_row <= '0;
       exclude_column <= '0;
-    end else if (request_taken) begin
-      exclude_row <= bucket_write_request && !refused ? 32'd1 << table_index[9:5] : '0;
-      exclude_column <= 32'd1 << table_index[4:0];
-    end else if (host_write) begin
-      exclude_row <= '0;
+    end else begin
+      exclude_row <= exclude_row_next;
+      exclude_column <= exclude_column_next;
     end
 
-  for (genvar q = 0; q < QUEUES; q++) begin : eligibility
-    assign eligible[q] = nonempty[q] && qtok[q] && !(exclude_row[q / 32] && exclude_column[q % 32]);
-  end
+  // eligibility is registered a cycle ahead of stage 1. the nonempty bitmap is
+  // written only in k, k + 1 and k + 2 of a slot (its k + 4, k + 5 and k + 2
+  // writes), never in k - 1, so the bitmap of k - 1 is the one of k; qtok and
+  // the exclusion masks are taken at their next values. the register equals
+  // the combinational eligibility in every k, the only cycle that loads it
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) eligible <= '0;
+    else
+      for (int q = 0; q < QUEUES; q++)
+        eligible[q] <= nonempty[q] && qtok_next[q]
+                    && !(exclude_row_next[q / 32] && exclude_column_next[q % 32]);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (at_k)
+      for (int q = 0; q < QUEUES; q++)
+        if (eligible[q] != (nonempty[q] && qtok[q] && !(exclude_row[q / 32] && exclude_column[q % 32])))
+          $error("scheduler %0d: registered eligibility of queue %0d differs in k", PORT, q);
+`endif
 
   // find-first-set, stage 1 in cycle k and stage 2 in k + 1
   for (genvar c = 0; c < CLASSES; c++) begin : class_gate
@@ -709,9 +738,14 @@ module scheduler
   // ram-to-ram path. writes in k to k + 2 still reach S(m + 1), and the debit
   // in k + 3 reaches S(m + 2), which is harmless because its queue cannot be
   // picked in slot m + 1
+  always_comb begin
+    qtok_next = qtok;
+    if (bucket_written_valid) qtok_next[bucket_written_address] = covers_cell(bucket_written.tokens);
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) qtok <= '0;
-    else if (bucket_written_valid) qtok[bucket_written_address] <= covers_cell(bucket_written.tokens);
+    else qtok <= qtok_next;
 
   // class and port buckets, same order H, RA, RB, D
   assign refill_entry = at_k1 ? entry_first : entry_second;
