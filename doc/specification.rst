@@ -355,13 +355,13 @@ the pick saw. Without it, a write of zero tokens to a queue picked in the same
 slot would be debited below zero. The command is taken before cycle ``k``, so
 the queue is known when the search starts.
 
-The product of ``nonempty`` and ``qtok`` is registered for every queue at
-the end of cycle ``k - 1``, with ``qtok`` at the value it takes in that
-cycle. ``nonempty`` is written only in cycles ``k``, ``k + 1`` and ``k + 2``
-of a slot (its writes in ``k + 4``, ``k + 5`` and ``k + 2``), never in
-``k - 1``, so the register holds the bitmaps of ``S(m)``. The exclusion of a
-written bucket is applied behind it. A simulation assertion compares the
-register with the bitmaps in every cycle ``k``.
+The eligibility of every queue is registered at the end of cycle ``k - 1``,
+from ``nonempty`` and from the values that ``qtok`` and the exclusion of a
+written bucket take in that cycle. ``nonempty`` is written only in cycles
+``k``, ``k + 1`` and ``k + 2`` of a slot (its writes in ``k + 4``, ``k + 5``
+and ``k + 2``), never in ``k - 1``, so the register holds the eligibility of
+``S(m)``. A simulation assertion compares it with the eligibility of the
+bitmaps in every cycle ``k``.
 
 The port may pick when all of these hold in ``S(m)``:
 
@@ -405,8 +405,8 @@ Pipeline of slot m
    * - k - 2, k - 1
      -
      -
-     - calendar reads for RA and RB; ``nonempty`` and ``qtok`` registered
-       at the end of ``k - 1``
+     - calendar reads for RA and RB; eligibility registered at the end of
+       ``k - 1``
    * - k
      - port B: host write or read, port A: read RA
      -

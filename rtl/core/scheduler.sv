@@ -190,9 +190,12 @@ module scheduler
   logic [QUEUES-1:0]        qtok_next;
   logic [QUEUES-1:0]        eligible;
   logic                     bucket_write_request;
-  logic [QUEUES-1:0]        loaded;
   logic [31:0]              exclude_row;
   logic [31:0]              exclude_column;
+  // kept as nets, so that synthesis does not merge the register bus decode
+  // into every eligibility bit
+  (* keep *) logic [31:0]   exclude_row_next;
+  (* keep *) logic [31:0]   exclude_column_next;
   logic [CLASSES-1:0][6:0]  rr_pointer;
   logic                     candidate_found;
   logic [2:0]               pick_class;
@@ -506,35 +509,52 @@ module scheduler
   assign bucket_write_request = reg_write && reg_offset == 8'hd0 && reg_wdata == 32'd2
                              && table_select == 2'd0 && !table_index[10];
 
+  always_comb begin
+    exclude_row_next = exclude_row;
+    exclude_column_next = exclude_column;
+    if (request_taken) begin
+      exclude_row_next = bucket_write_request && initialized ? 32'd1 << table_index[9:5] : '0;
+      exclude_column_next = 32'd1 << table_index[4:0];
+    end else if (host_write) begin
+      exclude_row_next = '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       exclude_row <= '0;
       exclude_column <= '0;
-    end else if (request_taken) begin
-      exclude_row <= bucket_write_request && !refused ? 32'd1 << table_index[9:5] : '0;
-      exclude_column <= 32'd1 << table_index[4:0];
-    end else if (host_write) begin
-      exclude_row <= '0;
+    end else begin
+      exclude_row <= exclude_row_next;
+      exclude_column <= exclude_column_next;
     end
 
-  // nonempty and qtok are registered together a cycle ahead of stage 1. the
-  // nonempty bitmap is written only in k, k + 1 and k + 2 of a slot (its
-  // k + 4, k + 5 and k + 2 writes), never in k - 1, so the bitmap of k - 1 is
-  // the one of k, and qtok enters at its next value. the register equals
-  // nonempty and qtok in every k, the only cycle in which stage 1 loads
+  // eligibility is registered a cycle ahead of stage 1. the nonempty bitmap is
+  // written only in k, k + 1 and k + 2 of a slot (its k + 4, k + 5 and k + 2
+  // writes), never in k - 1, so the bitmap of k - 1 is the one of k; qtok and
+  // the exclusion masks enter at their next values. the register equals the
+  // eligibility of the bitmaps in every k, the only cycle in which stage 1 loads
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) loaded <= '0;
-    else loaded <= nonempty & qtok_next;
-
-  for (genvar q = 0; q < QUEUES; q++) begin : eligibility
-    assign eligible[q] = loaded[q] && !(exclude_row[q / 32] && exclude_column[q % 32]);
-  end
+    if (!rst_n) eligible <= '0;
+    else
+      for (int q = 0; q < QUEUES; q++)
+        eligible[q] <= nonempty[q] && qtok_next[q]
+                    && !(exclude_row_next[q / 32] && exclude_column_next[q % 32]);
 
 `ifndef SYNTHESIS
+  // a bucket write command is refused only before initialization, so the
+  // masks above take initialized in place of the whole write check
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-    end else if (at_k && loaded != (nonempty & qtok))
-      $error("scheduler %0d: registered nonempty and qtok differ from the bitmaps in k", PORT);
+    end else if (request_taken && bucket_write_request && refused != !initialized)
+      $error("scheduler %0d: a bucket write command was refused after initialization", PORT);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else if (at_k)
+      for (int q = 0; q < QUEUES; q++)
+        if (eligible[q] != (nonempty[q] && qtok[q] && !(exclude_row[q / 32] && exclude_column[q % 32])))
+          $error("scheduler %0d: registered eligibility of queue %0d differs from the bitmaps in k", PORT, q);
 `endif
 
   // find-first-set, stage 1 in cycle k and stage 2 in k + 1
