@@ -62,21 +62,21 @@ The figures below come from the commits named with them. Each run record in
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | 9d1fdfd | `make tb` |
-| Testbench full set (rates, long halts, sweeps, model-derived cases) | 53 passed, 2 failed (known issues 6 and 7); the five trace cases added since were run one by one and pass | 53bbd40 | `make tb-full` |
+| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | bc075b6 | `make tb` |
+| Testbench full set (rates, long halts, sweeps, model-derived and trace cases) | 59 passed, 2 failed (known issues 6 and 7) | bc075b6 | `make tb-full` |
 | Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
 | Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
-| One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 | | runs/conformance-full.md |
-| Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40 | `make tb-full` |
-| Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | 53bbd40 | `make tb` |
+| One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 and bc075b6 | | runs/conformance-full.md |
+| Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40, again at bc075b6 | `make tb-full` |
+| Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | bc075b6 | `make tb` |
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
-| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96 | runs/verify-fourstate.md |
+| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 | runs/verify-fourstate.md |
 | Line coverage by the testbench | 90.8% of the RTL's line points (target 90%), full set | d510b96 | runs/verify-coverage.md |
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
-| Full image, utilization | 52,970 of 83,640 LUT4 (63%), 31,308 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | 9d1fdfd | runs/impl-full.md (attempt 10) |
-| Full image, routing | not completed; router2 stops improving at 812 overused wires at best (known issue 1) | 9d1fdfd with the RAM plan of df5ef09 | runs/impl-full.md |
-| Full image, timing after placement | word, RXC, SDRAM, credit, USB and reference clocks met in most timing-driven runs; core 39.9 to 46.2 MHz against 50 | 9d1fdfd | runs/impl-full.md |
+| Full image, utilization | 53,378 of 83,640 LUT4 (63%), 35,404 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | bc075b6 | runs/impl-full.md (attempt 16) |
+| Full image, routing | not completed; router2 stops improving at 485 overused wires at best (known issue 1) | 1554d09 with the RAM plan of df5ef09 (attempt 14); 840 at bc075b6 (attempt 16) | runs/impl-full.md |
+| Full image, timing after placement | RXC, credit, USB and reference clocks met; word and SDRAM clocks met or missed by up to 6% depending on the seed; core 40.3 and 41.5 MHz against 50 | bc075b6 | runs/impl-full.md (attempt 16) |
 | Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 9d1fdfd (in CI) | `make planted` |
 | CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 12 min 17 s | 9d1fdfd | `.ci/run` |
 
@@ -92,26 +92,36 @@ with an error.
 
 ## Known issues
 
-1. **The full image has not been routed, and its timing is not met.** Eleven
-   place-and-route attempts are recorded in runs/impl-full.md. With every
-   block RAM fixed by the plan in `constraints/fpga_top_rams.txt`, the
-   registered bank read and the other core path changes, router2 reaches
-   812 to 1,330 overused wires on seven seeds (attempt 10, commit 9d1fdfd with
-   the RAM plan of df5ef09) and then stops improving, as it did between 1,273
-   and 12,295 in the other attempts. The remaining congestion lies where the segmenters,
-   the cell banks, the readers and the transmit FIFOs' write stages meet,
-   between the four schedulers. After placement nextpnr estimates the core at
-   39.9 to 46.2 MHz against 50 in the timing-driven runs, the left word clock
-   at 144 to 170 MHz against 150, the SDRAM domain at 96.8 to 122 MHz against
-   100, and every other clock above its target. No
-   routed timing, hold check, bitstream or sign-off run on four seeds exists.
-   The design was neither padded nor cut to reach these figures.
+1. **The full image has not been routed, and its timing is not met.** Sixteen
+   place-and-route attempts are recorded in runs/impl-full.md, in three
+   different lines of work: a plan that fixes every block RAM
+   (`constraints/fpga_top_rams.txt`, band plan of df5ef09); core paths
+   between units taken out without changing the core's ports by a cycle
+   (registered bank read, the commit's merge, statistics enables, the
+   round-robin pointer, and the registered eligibility of 1554d09 and
+   bc075b6); and routing the placed design again with other router2 settings
+   (no criticality weighting, a wider bounding box). The best figure is 485
+   overused wires (attempt 14, 1554d09, seed 7, router2 without criticality
+   and with a margin of 8), after which router2 rose again, as it did in every
+   run. At bc075b6 two seeds reached 840 and 931, and between seeds of one
+   netlist the lowest count differs by up to a factor of two. What limits it
+   is one area of about 25 by 25 tiles between the bank rows, where the four
+   readers' staging registers and output multiplexers, the transmit FIFOs'
+   write stages, the bank decode and parts of the segmenters meet; the
+   schedulers' find-first-set no longer adds to it since 1554d09. After
+   placement nextpnr estimates the core at 40.3 and 41.5 MHz against 50 at
+   bc075b6 (39.9 to 46.2 MHz at 9d1fdfd), one word clock at 140 to 172 MHz
+   against 150 and the SDRAM domain at 98.5 and 105 MHz against 100 depending
+   on the seed, and every other clock above its target. No routed timing,
+   hold check, bitstream or sign-off run on four seeds exists. The design was
+   neither padded nor cut to reach these figures.
 2. **The full image does not route, so CI cannot pack it.** CI synthesizes
    the whole design but does not place, route and pack it. The requirement
    that CI packs the image is not met.
 3. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
-   3,500 estimated, mostly its two 1,024-bit bitmaps (about 2,100 LUT4) and
-   the per-class eligibility logic. The image uses 139 DP16KD against the
+   3,500 estimated (at 9d1fdfd), mostly its two 1,024-bit bitmaps (about
+   2,100 LUT4) and the per-class eligibility logic; since 1554d09 its
+   eligibility register adds 1,024 flip-flops. The image uses 139 DP16KD against the
    requirements' estimate of 128: 9 per scheduler rather than 7, two link-list
    RAMs instead of one, and one more for the trace read crossing.
 4. **Two checks find their target by line number.** The four-state run drops

@@ -3,9 +3,10 @@
 The whole design was synthesized with Yosys 0.69 (`synth_ecp5 -nowidelut`,
 later with `-abc9`) and placed and routed with nextpnr-ecp5 0.11.1 on the
 LFE5U-85F, speed grade 8, CABGA756, with the committed constraints and
-`--placer static`. No run reached a routed image, so no timing after routing,
-no hold check and no bitstream exist yet. The frequencies below are nextpnr's
-estimates after placement, not routed figures.
+`--placer static`. No run of the 16 attempts reached a routed image, so no
+timing after routing, no hold check and no bitstream exist yet. The
+frequencies below are nextpnr's estimates after placement, not routed
+figures.
 
 ```
 make synth BUILD=...                       # scripts/synth.sh, scripts/synth_fpga.tcl
@@ -14,6 +15,8 @@ scripts/pnr.sh IMPL SEED                   # nextpnr-ecp5 --85k --package CABGA7
                                            #   --pre-place scripts/place_rams.py --pre-route scripts/dump_placement.py
 PNR_EXTRA="--router2-heatmap DIR/h" scripts/pnr.sh IMPL SEED
 PNR_EXTRA="--no-tmdriv" scripts/pnr.sh IMPL SEED
+ROUTE_SETTINGS="router=router2 timing_driven=00000000000000000000000000000000 \
+  router2/bbMargin/x=8 router2/bbMargin/y=8" scripts/pnr.sh IMPL SEED   # place, then route the placed design
 python3 scripts/placement_map.py IMPL/seedN/placement.txt runs/impl-full-placement.png DIR/h_congestion_by_coordinate_N.csv
 python3 scripts/path_estimate.py IMPL/fpga_top.json core_clk
 ```
@@ -138,10 +141,11 @@ MHz in the timing-driven runs. nextpnr reports critical paths only after
 routing, so which paths set that figure and how much of it is wire is not
 known.
 
-The remaining congestion lies where the segmenters, the cell banks, the
-readers and the transmit FIFOs' write stages meet. A placement map drawn
-from the placement dump (`scripts/placement_map.py`) shows this datapath
-squeezed between the four schedulers, which take about 60% of the logic.
+After attempt 10 the congestion lay where the segmenters, the cell banks,
+the readers and the transmit FIFOs' write stages meet. A placement map of
+attempt 10, seed 5, drawn from the placement dump
+(`scripts/placement_map.py`), showed this datapath squeezed between the four
+schedulers, which take about 60% of the logic.
 Placing the banks in a band through the middle of the die (attempt 10) gave
 the datapath more room and the lowest counts, 812 to 1,330 overused wires
 on seven seeds with timing-driven placement. Moving the lower schedulers' RAMs from row 70 to
@@ -151,7 +155,92 @@ reaches about 1,300 overused wires, but its core estimate falls to 27 MHz. The
 heap placer, the spread plan and synthesis with wide LUT multiplexers did not
 help.
 
-![Attempt 10, seed 5: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey), black dots where router2 still had overused wires at its best iteration](impl-full-placement.png)
+## Attempts with routing apart from placement
+
+From attempt 12 on, nextpnr placed the design once and wrote it with
+`--no-route --write`, and a second run routed that placed design with
+`--no-pack --no-place`. nextpnr takes the settings stored in a written design
+over its command line, so `scripts/design_settings.py` sets the router's
+settings in the design before the second run; `scripts/pnr.sh` does both runs
+when `ROUTE_SETTINGS` is given. "Timing" routing is router2 as nextpnr sets
+it; "plain" sets `timing_driven` to false, so router2 weighs no arc by its
+criticality; "margin 8" widens router2's bounding box around each net from 3
+to 8 tiles. All runs used the band RAM plan of df5ef09 and timing-driven
+static placement. Attempts 12 to 15 ran the same two nextpnr runs from a
+script outside the repository, before `pnr.sh` had `ROUTE_SETTINGS`;
+attempt 16 ran `pnr.sh`. With the same seed, the placement and its
+estimates came out the same in both of its runs. The last column gives the
+fewest overused wires and the iteration; every run rose again after it, as
+before, and was stopped.
+
+| Attempt | Netlist | LUT4 (with carry), FF | Seed | Core 50 (placement) | Routing | Overused wires |
+|---|---|---|---|---|---|---|
+| 12 | 9d1fdfd | 52,970, 31,308 | 5 | 41.56 | timing | 1,246 (32), 2,516 at iteration 42 |
+| 12 | 9d1fdfd | | 5 | | plain | 1,094 (21) |
+| 12 | 9d1fdfd | | 5 | | timing, margin 8 | 921 (27) |
+| 12 | 9d1fdfd | | 5 | | plain, margin 8 | 783 (22) |
+| 12 | 9d1fdfd | | 7 | 43.11 | plain | 959 (22) |
+| 13 | 9d1fdfd | | 5 | 43.34 (HeAP, density 0.7) | timing | 6,030 (14), stopped |
+| 14 | 1554d09 | 48,246 and carry, 35,523 | 5 | 37.94 | timing; plain, margin 8 | 1,165 (26); 779 (25) |
+| 14 | 1554d09 | | 7 | 34.53 | timing; plain, margin 8 | 556 (26); 485 (22) |
+| 15 | between a7de832 and bc075b6 | 48,335 and carry, 35,523 | 7 | 35.21 | timing; plain, margin 8 | 711 (26); 568 (26) |
+| 16 | bc075b6 | 53,378, 35,404 | 7 | 41.54 | timing; plain, margin 8 | 1,206 (23); 931 (21) |
+| 16 | bc075b6 | | 5 | 40.30 | timing; plain, margin 8 | 1,255 (21); 840 (21) |
+
+Attempt 13 also tried region constraints (`ctx.createRectangularRegion` and
+`ctx.constrainCellToRegion` in a pre-place script) to keep each scheduler in
+a quarter of the die and the datapath in the middle. The static placer did
+not finish its strict legalisation within 20 minutes with either of two
+plans, and with one region on the scheduler alone (out of context) its
+spreading penalty still grew at iteration 1,214, so regions were dropped.
+Synthesis with a delay target for abc9 (`abc9 -D 6600` and `-D 20000` in
+place of the default) gave 48,692 and 47,650 LUT4 against 47,884 for the
+same RTL, so it was not kept. Router2 with a margin of 16 on the placement
+of attempt 14, seed 7, reached 624 overused wires at iteration 21, fewer
+than with 3 but more than with 8.
+
+### Where the congestion was
+
+The router2 heat map of attempt 12 (seed 5, plain routing, iteration 21) was
+read against the placement dump. The tiles around the overused wires held
+5.86 LUT4 and 3.88 flip-flops per tile on average, against 6.07 and 3.41
+over all occupied tiles, so the congestion came from the wires that meet
+there, not from denser packing. The largest single area was the
+find-first-set stage 1 of scheduler 1 (519 of 2,191 overuse counted by tile),
+then the readers, the transmit FIFOs' write stages, the cell bank decode and
+the segmenters. Stage 1 took both 1,024-bit bitmaps and the 64 exclusion
+mask bits straight into its class selection and its 128-bit multiplexer.
+
+Commit 1554d09 registers the eligibility of every queue at the end of cycle
+`k - 1`. The nonempty bitmap is never written in that cycle, so the register
+equals the combinational eligibility in every `k`, and a simulation
+assertion checks this. Stage 1 then starts from 1,024 registers. In attempt
+14 the schedulers' share of the overuse fell from about 780 to about 60
+(seed 7, timing routing, iteration 26), and the lowest counts of all runs
+were reached (556 and 485). The rest lay in one area of about 25 by 25 tiles
+between the bank rows 46 and 70, where the four readers, their output
+multiplexers, the transmit FIFOs' write stages, the bank decode and parts of
+the segmenters meet. The nets with most overuse there were the readers'
+word-select nets into the transmit FIFOs' stage registers and the four
+`read_valid` nets, each the clock enable of a reader's 568 staging
+registers.
+
+nextpnr's placement estimate of the core fell to 34.5 to 37.9 MHz with
+1554d09. The pre-placement estimate put the register bus through the whole
+write check of the scheduler into all 1,024 eligibility registers at 17.9
+ns. Commit a7de832 moved the exclusion behind the register instead, which
+cost a LUT4 for each queue (51,931 LUT4), so it was not placed. Commit
+bc075b6 keeps the exclusion inside, keeps the masks' next values as nets,
+and takes only `initialized` as the refusal of a bucket write command, which
+is all the write check can refuse it for (a second assertion checks this).
+The core estimate came back to 40.3 and 41.5 MHz (attempt 16), but on those
+two seeds the overuse was higher again (840 to 1,255). Between seeds of the
+same netlist the lowest count differed by up to a factor of two (attempts 14
+and 16), so the effect of one change on the routing cannot be told from one
+or two seeds. Which paths set the placement estimates is not known, because
+nextpnr reports paths only after routing.
+
+![Attempt 14, seed 7: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey), black dots where router2 still had overused wires at iteration 26](impl-full-placement.png)
 
 ## Not checked
 

@@ -4,6 +4,8 @@
 
 `make -C verify fourstate` runs the design and the two bad copies, and it fails if the design fails or a bad copy passes. The three runs take about 45 s together with `-j3`.
 
+The run was repeated with `make fourstate` at commit bc075b6, after the scheduler's eligibility became a register: the design passed, and the bad copies failed on `usb_wr_n` and on `core.tx_valid[0]` to `[3]` as before, in 3 min 14 s while other jobs shared the machine.
+
 ## Setup
 
 The testbench (`verify/fourstate_tb.sv`) drives the 25 MHz reference clock, the four RXCs at 125 MHz, the four credit clocks at 75 MHz and the USB clock at 60 MHz, each with its own phase. The RGMII receive pins, the credit lanes and the USB status pins are held idle. The design has no reset pin, so reset ends when the system PLL has locked and the power-on count of the reset controller has run out. The testbench waits until every bit of `domain_rst_n` is high, lets 2 us pass, and then samples every checked signal every 997.3 ps for 30 us. The odd interval keeps the samples off the clock edges. The run ends with an error if the domains are not all out of reset within 60 us.
