@@ -71,7 +71,7 @@ The figures below come from the commits named with them. Each run record in
 | Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | bc075b6 | `make tb` |
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
 | Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 | runs/verify-fourstate.md |
-| Line coverage by the testbench | 90.8% of the RTL's line points (target 90%), full set | d510b96 | runs/verify-coverage.md |
+| Line coverage by the testbench | 98.2% of the RTL's line points (1,882 of 1,917, target 90%), full set | bc075b6 | runs/verify-coverage.md |
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
 | Full image, utilization | 53,378 of 83,640 LUT4 (63%), 35,404 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | bc075b6 | runs/impl-full.md (attempt 16) |
@@ -156,7 +156,7 @@ with an error.
     cases that show these checks failing on spoiled records are in the full
     set only, so CI never sees them fail. Wrap mode, stop-when-full, a trace
     read cut by a reset and the first request after a USB reset are not
-    exercised, and line coverage was not measured again after these cases.
+    exercised.
     Some guards of the trace readout have never been seen to fail: a probe
     that never samples, a commit answer for a commit never taken, a trace
     read never answered, an answer with the wrong command or an error status,

@@ -1,6 +1,6 @@
 # Line coverage of the RTL by the top-level testbench
 
-The top-level testbench was built with Verilator line coverage and run on its short and full case sets. The full set covers 1,657 of the 1,832 line points in `rtl/`, which is 90.4% against the target of 90%. Four files stay below the target, all in the trace capture and host read path, which no case exercises.
+The top-level testbench was built with Verilator line coverage and run on its short and full case sets. At commit d510b96 the full set covered 1,657 of the 1,832 line points in `rtl/`, which is 90.4% against the target of 90%. Four files stayed below the target, all in the trace capture and host read path, which no case exercised then. The rerun at bc075b6 is below.
 
 `make -C verify coverage` runs the short set and `make -C verify coverage-full` the full set. Both verilate the testbench's own sources and case files with `--coverage-line` added to the testbench's Verilator flags, into `build/verify/coverage`. The harness writes no coverage data, so the build compiles a copy of `tb/main.cpp` that writes `COVERAGE_DIR/<case>.dat` after the final blocks. The cases run through `tb/run_cases.sh`, and the data are merged with `verilator_coverage --write` and `--write-info`. `verify/coverage_report.py` then counts the line points of every file under `rtl/`.
 
@@ -8,7 +8,71 @@ The target fails if a case ends without its verdict line (a crash or a time-out)
 
 Verilator counts a line point for each statement block and branch of a procedural block. Continuous assignments and the functions of a package carry no point, so `shaper_pkg.sv`, `secded.sv`, `line_code_pkg.sv` and `encoder_8b10b.sv` do not appear in the figures, and neither do the pass-through FPGA mappings of `lib_clock_gate` and `lib_clock_divider`.
 
-## Results
+## Rerun at bc075b6
+
+`make coverage` (the full set) was run again at commit bc075b6, after the
+trace cases, the descriptor reads during traffic and the registered
+eligibility of the schedulers were added. It covers 1,882 of the 1,917 line
+points in `rtl/`, 98.2% against the target of 90%, in 8 min 32 s with 6 jobs
+while other jobs shared the machine. The two failing cases of the full set
+(the listed misses) ran to their verdicts and count, as above.
+
+```
+rtl/core/buffer_manager.sv               93     93  100.0%
+rtl/core/cdc/async_fifo.sv               45     45  100.0%
+rtl/core/cdc/message_crossing.sv         18     18  100.0%
+rtl/core/cdc/pulse_crossing.sv           10     10  100.0%
+rtl/core/cdc/reg_crossing.sv             58     54   93.1%
+rtl/core/cdc/trace_read_crossing.sv      68     62   91.2%
+rtl/core/cell_reader.sv                  69     69  100.0%
+rtl/core/core_registers.sv              124    120   96.8%
+rtl/core/scheduler.sv                   414    406   98.1%
+rtl/core/scheduler_calendar.sv           47     46   97.9%
+rtl/core/scheduler_credit.sv             53     53  100.0%
+rtl/core/scheduler_select.sv             35     35  100.0%
+rtl/core/segmenter.sv                   119    118   99.2%
+rtl/core/shaper_chip.sv                   4      4  100.0%
+rtl/core/shaper_core.sv                  27     27  100.0%
+rtl/fpga/credit_rx.sv                    75     75  100.0%
+rtl/fpga/decoder_8b10b.sv                28     28  100.0%
+rtl/fpga/fpga_top.sv                     27     27  100.0%
+rtl/fpga/lib/lib_ram_1r1w.sv              4      4  100.0%
+rtl/fpga/lib/lib_ram_2rw.sv              11     11  100.0%
+rtl/fpga/lib/lib_reset_sync.sv            3      3  100.0%
+rtl/fpga/lib/lib_sync2.sv                 3      3  100.0%
+rtl/fpga/link_tx.sv                      80     80  100.0%
+rtl/fpga/reset_control.sv                38     37   97.4%
+rtl/fpga/rgmii_rx.sv                    108    104   96.3%
+rtl/fpga/rgmii_tx_idle.sv                 3      3  100.0%
+rtl/fpga/sdram_controller.sv            132    132  100.0%
+rtl/fpga/trace_store.sv                 101     99   98.0%
+rtl/fpga/usb_bridge.sv                  120    116   96.7%
+rtl/core/secded.sv                   no line points
+rtl/core/shaper_pkg.sv               no line points
+rtl/fpga/encoder_8b10b.sv            no line points
+rtl/fpga/lib/lib_clock_divider.sv    no line points
+rtl/fpga/lib/lib_clock_gate.sv       no line points
+rtl/fpga/line_code_pkg.sv            no line points
+rtl/fpga/trace_capture.sv            no line points
+rtl/lib/lib_clock_divider.sv         not built
+rtl/lib/lib_clock_gate.sv            not built
+rtl/lib/lib_ram_1r1w.sv              not built
+rtl/lib/lib_ram_2rw.sv               not built
+rtl/lib/lib_reset_sync.sv            not built
+rtl/lib/lib_sync2.sv                 not built
+rtl/core/cdc/reg_crossing.sv missed lines: 109-112
+rtl/core/cdc/trace_read_crossing.sv missed lines: 127-129, 178-180
+rtl/core/core_registers.sv missed lines: 159, 181-183
+rtl/core/scheduler.sv missed lines: 375, 416, 455, 463, 775-776, 782, 784
+rtl/core/scheduler_calendar.sv missed lines: 80
+rtl/core/segmenter.sv missed lines: 325
+rtl/fpga/reset_control.sv missed lines: 96
+rtl/fpga/rgmii_rx.sv missed lines: 120, 132, 137-138
+rtl/fpga/trace_store.sv missed lines: 129, 132
+rtl/fpga/usb_bridge.sv missed lines: 134-137
+```
+
+## Results at d510b96
 
 The figures are those of the full set (20 cases, all passed) at commit 5e46eff with uncommitted changes to `scheduler.sv` and `scheduler_select.sv` in the working tree. The short set (17 cases, all passed), run a few minutes earlier on the previous `scheduler.sv`, covered 1,618 of 1,793 points (90.2%).
 
