@@ -37,7 +37,9 @@ the model's short conformance cases, runs the top-level testbench's short set
 and the planted-bug checks, and synthesizes the whole design. Its last line
 gives the number of passed and failed steps. Place, route and pack of the full
 image are not in CI (known issue 2). They run in `make bit`, which uses the
-committed seed without `--timing-allow-fail`, and in `make seeds`.
+committed seed without `--timing-allow-fail`, and in `make seeds`. With
+`ROUTE_SETTINGS` (see `scripts/pnr.sh`) the flow places first and routes the
+placed design in a second nextpnr run with the router settings given.
 
 | Target | Runs | In CI |
 |---|---|---|
