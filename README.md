@@ -78,9 +78,9 @@ The figures below come from the commits named with them. Each run record in
 | Units out of context, a third above their clocks | every unit meets its target | see records | runs/ooc-*.md |
 | Full image, utilization | 53,378 of 83,640 LUT4 (63%), 35,404 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | bc075b6 | runs/impl-full.md (attempt 16) |
 | Full image, routing | not completed; router2 stops improving at 485 overused wires at best (known issue 1) | 1554d09 with the RAM plan of df5ef09 (attempt 14); 840 at bc075b6 (attempt 16) | runs/impl-full.md |
-| Full image, timing after placement | RXC, credit, USB and reference clocks met; word and SDRAM clocks met or missed by up to 6% depending on the seed; core 40.3 and 41.5 MHz against 50 | bc075b6 | runs/impl-full.md (attempt 16) |
-| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 9d1fdfd (in CI) | `make planted` |
-| CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 12 min 17 s | 9d1fdfd | `.ci/run` |
+| Full image, timing after placement | RXC, credit, USB and reference clocks met; one word clock 134.5 to 171.8 MHz against 150 and the SDRAM clock 96.8 to 105.1 against 100 on five seeds; core 40.1 to 41.5 MHz against 50 | bc075b6 | runs/impl-full.md (attempt 16) |
+| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 79fd011 (in CI) | `make planted` |
+| CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 11 min 36 s | 79fd011 | `.ci/run` |
 
 Built and under test: the four RGMII receive MACs with their ingress crossings,
 the classifiers and segmenters, the buffer manager with SECDED, link lists,
@@ -105,16 +105,17 @@ with an error.
    (no criticality weighting, a wider bounding box). The best figure is 485
    overused wires (attempt 14, 1554d09, seed 7, router2 without criticality
    and with a margin of 8), after which router2 rose again, as it did in every
-   run. At bc075b6 two seeds reached 840 and 931, and between seeds of one
-   netlist the lowest count differs by up to a factor of two. What limits it
+   run. At bc075b6 five seeds reached 840 to 1,270 with the same routing, and
+   between seeds of one netlist the lowest count differs by up to a factor of
+   two. What limits it
    is one area of about 25 by 25 tiles between the bank rows, where the four
    readers' staging registers and output multiplexers, the transmit FIFOs'
    write stages, the bank decode and parts of the segmenters meet; the
    schedulers' find-first-set no longer adds to it since 1554d09. After
-   placement nextpnr estimates the core at 40.3 and 41.5 MHz against 50 at
-   bc075b6 (39.9 to 46.2 MHz at 9d1fdfd), one word clock at 140 to 172 MHz
-   against 150 and the SDRAM domain at 98.5 and 105 MHz against 100 depending
-   on the seed, and every other clock above its target. No routed timing,
+   placement nextpnr estimates the core at 40.1 to 41.5 MHz against 50 at
+   bc075b6 (39.9 to 46.2 MHz at 9d1fdfd), one word clock at 134.5 to 171.8
+   MHz against 150 and the SDRAM domain at 96.8 to 105.1 MHz against 100 on
+   five seeds, and every other clock above its target. No routed timing,
    hold check, bitstream or sign-off run on four seeds exists. The design was
    neither padded nor cut to reach these figures.
 2. **The full image does not route, so CI cannot pack it.** CI synthesizes

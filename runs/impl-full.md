@@ -186,6 +186,7 @@ before, and was stopped.
 | 15 | between a7de832 and bc075b6 | 48,335 and carry, 35,523 | 7 | 35.21 | timing; plain, margin 8 | 711 (26); 568 (26) |
 | 16 | bc075b6 | 53,378, 35,404 | 7 | 41.54 | timing; plain, margin 8 | 1,206 (23); 931 (21) |
 | 16 | bc075b6 | | 5 | 40.30 | timing; plain, margin 8 | 1,255 (21); 840 (21) |
+| 16 | bc075b6 | | 1, 2, 3 | 40.08, 41.43, 40.79 | plain, margin 8 | 1,075 (19), 1,270 (16), 1,076 (19) |
 
 Attempt 13 also tried region constraints (`ctx.createRectangularRegion` and
 `ctx.constrainCellToRegion` in a pre-place script) to keep each scheduler in
@@ -233,8 +234,11 @@ cost a LUT4 for each queue (51,931 LUT4), so it was not placed. Commit
 bc075b6 keeps the exclusion inside, keeps the masks' next values as nets,
 and takes only `initialized` as the refusal of a bucket write command, which
 is all the write check can refuse it for (a second assertion checks this).
-The core estimate came back to 40.3 and 41.5 MHz (attempt 16), but on those
-two seeds the overuse was higher again (840 to 1,255). Between seeds of the
+The core estimate came back to 40.1 to 41.5 MHz on five seeds (attempt 16),
+but their overuse was higher again (840 to 1,270 with the routing that did
+best). On those five seeds the left word clock was estimated at 134.5 to
+171.8 MHz against 150, the right one at 163.8 to 185.9 MHz and the SDRAM
+domain at 96.8 to 105.1 MHz against 100; every other clock passed. Between seeds of the
 same netlist the lowest count differed by up to a factor of two (attempts 14
 and 16), so the effect of one change on the routing cannot be told from one
 or two seeds. Which paths set the placement estimates is not known, because
