@@ -134,8 +134,12 @@ Info: Max frequency for clock 'clk': 72.35 MHz (PASS at 66.70 MHz)
 | Bitmaps | 7,166 | 266 | 3,520 | 9 | no change | no change | |
 | Registered pick and link entry, final | 7,174 | 266 | 3,636 | 9 | 75.34 | 72.35 | 1,456 s, 180 s |
 | Same, pointer holds the last destination | 7,253 | 254 | 3,636 | 9 | 70.87 | 68.70 | 363 s, 271 s |
+| Registered eligibility (bc075b6), `make ooc` | 7,262 | 280 | 4,673 | 9 | 73.49 | not run | |
 
-Frequencies are in MHz after routing, and every run meets 66.7 MHz. The final
+Frequencies are in MHz after routing, and every run meets 66.7 MHz. In the
+run at bc075b6, where the eligibility of every queue is a register loaded at
+the end of `k - 1`, stage 2 into the descriptor RAM address is the critical
+path (3.80 ns logic, 9.81 ns routing); stage 1 no longer sets it. The final
 netlist is 1,803 LUT4 smaller than before, about 7,200 LUT4 over four
 schedulers, and has 182 more flops, mostly the registered class vector and
 the descriptor words held for the dequeue.
