@@ -74,7 +74,7 @@ The figures below come from the commits named with them. Each run record in
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
 | Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 | runs/verify-fourstate.md |
 | Line coverage by the testbench | 98.2% of the RTL's line points (1,882 of 1,917, target 90%), full set | bc075b6 | runs/verify-coverage.md |
-| Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026 | runs/verify-netlist-smoke.md |
+| Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026; again at 79fd011 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target (scheduler 73.49 MHz against 66.7 at bc075b6) | see records; all nine again at bc075b6 (`make ooc`) | runs/ooc-*.md |
 | Full image, utilization | 53,378 of 83,640 LUT4 (63%), 35,404 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | bc075b6 | runs/impl-full.md (attempt 16) |
 | Full image, routing | not completed; router2 stops improving at 485 overused wires at best (known issue 1) | 1554d09 with the RAM plan of df5ef09 (attempt 14); 840 at bc075b6 (attempt 16) | runs/impl-full.md |

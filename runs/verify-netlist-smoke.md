@@ -81,6 +81,14 @@ Synthesis took 7 minutes, and Verilation and the C++ build of the 66 MB netlist 
 | `credit_clock_restart` | 173 | 173 | 0 | pass |
 | `unplug` | 179 | 175 | 2 | pass |
 
+## Rerun at 79fd011
+
+`make netlist-smoke` was run again at commit 79fd011 (the RTL of bc075b6,
+with the scheduler's registered eligibility): `ram-check` passed and its
+empty DP16KD failed as expected, `netlist_smoke` delivered 32 good frames of
+32 sent, and `unplug` and `credit_clock_restart` passed on the netlist. The
+whole target took 39 min 38 s on a machine shared with place-and-route runs.
+
 ## Not covered
 
 The `netlist_smoke` case itself stops no clock. The restart of the RXC and of each credit clock after synthesis is covered by `netlist-restart`, which `make netlist-smoke` and the release target do not run.
