@@ -196,9 +196,9 @@ plans, and with one region on the scheduler alone (out of context) its
 spreading penalty still grew at iteration 1,214, so regions were dropped.
 Synthesis with a delay target for abc9 (`abc9 -D 6600` and `-D 20000` in
 place of the default) gave 48,692 and 47,650 LUT4 against 47,884 for the
-same RTL, so it was not kept. Router2 with a margin of 16 on the placement
-of attempt 14, seed 7, reached 624 overused wires at iteration 21, fewer
-than with 3 but more than with 8.
+same RTL, so it was not kept. Plain routing with a margin of 16 on the
+placement of attempt 14, seed 7, reached 624 overused wires at iteration 21,
+more than the 485 with a margin of 8.
 
 ### Where the congestion was
 
