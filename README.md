@@ -105,9 +105,10 @@ with an error.
    (no criticality weighting, a wider bounding box). The best figure is 485
    overused wires (attempt 14, 1554d09, seed 7, router2 without criticality
    and with a margin of 8), after which router2 rose again, as it did in every
-   run. At bc075b6 five seeds reached 840 to 1,270 with the same routing, and
-   between seeds of one netlist the lowest count differs by up to a factor of
-   two. What limits it
+   run. 1554d09 reached 485 to 779 on five seeds with that routing and
+   bc075b6, whose core estimate is 4 to 6 MHz higher, 840 to 1,270 on the same
+   seeds; why the netlist with the better estimate routes worse was not
+   found. What limits it
    is one area of about 25 by 25 tiles between the bank rows, where the four
    readers' staging registers and output multiplexers, the transmit FIFOs'
    write stages, the bank decode and parts of the segmenters meet; the

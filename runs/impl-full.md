@@ -183,6 +183,7 @@ before, and was stopped.
 | 13 | 9d1fdfd | | 5 | 43.34 (HeAP, density 0.7) | timing | 6,030 (14), stopped |
 | 14 | 1554d09 | 48,246 and carry, 35,523 | 5 | 37.94 | timing; plain, margin 8 | 1,165 (26); 779 (25) |
 | 14 | 1554d09 | | 7 | 34.53 | timing; plain, margin 8 | 556 (26); 485 (22) |
+| 14 | 1554d09 | | 1, 2, 3 | 36.24, 34.77, 35.29 | plain, margin 8 | 691 (22), 588 (21), 609 (18) |
 | 15 | between a7de832 and bc075b6 | 48,335 and carry, 35,523 | 7 | 35.21 | timing; plain, margin 8 | 711 (26); 568 (26) |
 | 16 | bc075b6 | 53,378, 35,404 | 7 | 41.54 | timing; plain, margin 8 | 1,206 (23); 931 (21) |
 | 16 | bc075b6 | | 5 | 40.30 | timing; plain, margin 8 | 1,255 (21); 840 (21) |
@@ -235,11 +236,12 @@ bc075b6 keeps the exclusion inside, keeps the masks' next values as nets,
 and takes only `initialized` as the refusal of a bucket write command, which
 is all the write check can refuse it for (a second assertion checks this).
 The core estimate came back to 40.1 to 41.5 MHz on five seeds (attempt 16),
-but their overuse was higher again (840 to 1,270 with the routing that did
-best). On those five seeds the left word clock was estimated at 134.5 to
+but their overuse was higher again: 840 to 1,270 with the routing that did
+best, against 485 to 779 for 1554d09 on the same five seeds. The netlist
+with the better core estimate routed worse on every seed; why was not found. On those five seeds the left word clock was estimated at 134.5 to
 171.8 MHz against 150, the right one at 163.8 to 185.9 MHz and the SDRAM
 domain at 96.8 to 105.1 MHz against 100; every other clock passed. Between seeds of the
-same netlist the lowest count differed by up to a factor of two (attempts 14
+same netlist the lowest count differed by up to a factor of 1.6 (attempts 14
 and 16), so the effect of one change on the routing cannot be told from one
 or two seeds. Which paths set the placement estimates is not known, because
 nextpnr reports paths only after routing.
