@@ -79,8 +79,8 @@ The figures below come from the commits named with them. Each run record in
 | Full image, utilization | 53,378 of 83,640 LUT4 (63%), 35,404 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | bc075b6 | runs/impl-full.md (attempt 16) |
 | Full image, routing | not completed; router2 stops improving at 485 overused wires at best (known issue 1) | 1554d09 with the RAM plan of df5ef09 (attempt 14); 840 at bc075b6 (attempt 16) | runs/impl-full.md |
 | Full image, timing after placement | RXC, credit, USB and reference clocks met; one word clock 134.5 to 171.8 MHz against 150 and the SDRAM clock 96.8 to 105.1 against 100 on five seeds; core 40.1 to 41.5 MHz against 50 | bc075b6 | runs/impl-full.md (attempt 16) |
-| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 79fd011 (in CI) | `make planted` |
-| CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 11 min 36 s | 79fd011 | `.ci/run` |
+| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | beb4bb0 (in CI) | `make planted` |
+| CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 11 min 20 s | beb4bb0 | `.ci/run` |
 
 Built and under test: the four RGMII receive MACs with their ingress crossings,
 the classifiers and segmenters, the buffer manager with SECDED, link lists,
