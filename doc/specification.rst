@@ -720,7 +720,9 @@ decoded into the staging register, the index is pushed to the free list, the
 pair counter is decremented and the link header is built. The header word is
 offered (``tx_valid``) from cycle ``r + 2``, and each of the nine words moves
 in a cycle in which ``tx_ready`` is high. The staging register is empty from
-the cycle after its ninth word moves.
+the cycle after its ninth word moves. Its eight data words shift by one word
+towards the output each time a data word moves, so the word offered is either
+the header word or the first data word register.
 
 A cell counts as outstanding from its pick until the link transmitter reports
 it sent (``cell_sent``). While ``tx_flush`` is asserted, a cell partly written

@@ -137,17 +137,24 @@ module cell_reader
     for (int b = 0; b < 7; b++) check = crc8_byte(check, staged_header[8*b +: 8]);
   end
 
+  // the data words shift towards words[1] as they move, so the output selects
+  // between two registers, and each word's register takes its load from one bank
+  // and its shift from the next word's register
+  always_ff @(posedge clk)
+    if (read_valid) staged_header <= header;
+
   always_ff @(posedge clk)
     if (read_valid) begin
-      staged_header <= header;
       for (int w = 1; w < WORDS_PER_CELL; w++) words[w] <= read_words[w];
+    end else if (move && word_index != '0) begin
+      for (int w = 1; w < WORDS_PER_CELL - 1; w++) words[w] <= words[w + 1];
     end
 
   assign tx_valid = staged;
 
   always_comb begin
     tx_word       = '0;
-    tx_word.data  = word_index == '0 ? {check, staged_header[55:0]} : words[word_index];
+    tx_word.data  = word_index == '0 ? {check, staged_header[55:0]} : words[1];
     tx_word.first = word_index == '0;
   end
 
