@@ -2,14 +2,16 @@
 # usage: pnr.sh IMPL SEED; ALLOW_FAIL=1 adds --timing-allow-fail and marks the run as not for sign-off.
 # ROUTE_SETTINGS="NAME=VALUE ..." places first, writes the placed design, sets those nextpnr
 # settings in it (scripts/design_settings.py) and routes it in a second run; place.log is the
-# first run's log and nextpnr.log the second's
+# first run's log and nextpnr.log the second's. The placed design has lost the constraint
+# file's clock targets, so scripts/route_clocks.py gives the second run the targets that
+# place.log reports, and timing_summary.py checks that both runs used the same ones
 set -e
 impl=$1 seed=$2
 out=$impl/seed$seed
 mkdir -p "$out"
 flags="--85k --package CABGA756 --speed 8 --placer static --router router2 --threads 4 --seed $seed ${PNR_EXTRA:-}"
 [ "${ALLOW_FAIL:-0}" = 1 ] && flags="$flags --timing-allow-fail"
-stamp=$(python3 scripts/content_hash.py "$impl/fpga_top.json" constraints/fpga_top.lpf constraints/fpga_top_rams.txt scripts/place_rams.py scripts/dump_placement.py scripts/design_settings.py "$flags" "${ROUTE_SETTINGS:-}" "$(nextpnr-ecp5 --version 2>&1)")
+stamp=$(python3 scripts/content_hash.py "$impl/fpga_top.json" constraints/fpga_top.lpf constraints/fpga_top_rams.txt scripts/place_rams.py scripts/dump_placement.py scripts/design_settings.py scripts/route_clocks.py "$flags" "${ROUTE_SETTINGS:-}" "$(nextpnr-ecp5 --version 2>&1)")
 if [ -f "$out/fpga_top.config" ] && [ "$(cat "$out/pnr.stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "pnr: seed $seed is up to date"
   exit 0
@@ -33,9 +35,9 @@ else
     python3 scripts/design_settings.py "$out/placed.json" "$out/route_in.json" $ROUTE_SETTINGS || status=$?
   fi
   if [ "$status" = 0 ]; then
-    PLACE_DUMP="$out/placement.txt" \
+    PLACE_DUMP="$out/placement.txt" CLOCK_LOG="$out/place.log" \
       nextpnr-ecp5 $flags --json "$out/route_in.json" --lpf constraints/fpga_top.lpf --no-pack --no-place \
-      --pre-route scripts/dump_placement.py \
+      --pre-route scripts/route_clocks.py --pre-route scripts/dump_placement.py \
       --textcfg "$out/fpga_top.config" --report "$out/report.json" \
       --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 || status=$?
     rm -f "$out/route_in.json"

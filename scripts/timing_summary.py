@@ -33,6 +33,25 @@ def summarize(run):
     if holds:
         problems.append(f"{run}: hold violations reported ({holds[0]})")
 
+    # a design routed apart from its placement must be timed against the same
+    # clock targets as the placement run, whose log holds the constraint file's
+    place_path = os.path.join(run, "place.log")
+    if os.path.isfile(place_path):
+        placed = {}
+        with open(place_path) as handle:
+            for line in handle:
+                match = FREQUENCY.search(line)
+                if match:
+                    placed[match.group(1)] = float(match.group(4))
+        if not placed:
+            problems.append(f"{run}: no clock frequency lines in place.log")
+        for name, target in sorted(placed.items()):
+            if name not in clocks:
+                problems.append(f"{run}: clock {name} of the placement run is not timed after routing")
+            elif abs(clocks[name][2] - target) > 0.005:
+                problems.append(f"{run}: clock {name} timed against {clocks[name][2]:.2f} MHz after routing, "
+                                f"{target:.2f} MHz in placement")
+
     status_path = os.path.join(run, "exit_status")
     status = open(status_path).read().strip() if os.path.isfile(status_path) else "missing"
     if status != "0":
@@ -74,10 +93,16 @@ def self_test():
         (passing + "ERROR: Hold time violation for clock 'posedge clk':\n", "1", "", 1),
         ("Info: placement done\n", "0", "", 1),
         (passing, "0", "--timing-allow-fail", 1),
+        (passing, "0", "", 0, passing),
+        (passing, "0", "", 1, "Info: Max frequency for clock 'clk': 71.00 MHz (PASS at 66.00 MHz)\n"),
+        (passing, "0", "", 1, passing + "Info: Max frequency for clock 'b': 60.00 MHz (PASS at 50.00 MHz)\n"),
+        (passing, "0", "", 1, "Info: placement done\n"),
     ]
-    for index, (log, status, flags, expected) in enumerate(cases):
+    for index, (log, status, flags, expected, *place) in enumerate(cases):
         with tempfile.TemporaryDirectory() as run:
-            for name, text in (("nextpnr.log", log), ("exit_status", status), ("flags.txt", flags)):
+            files = [("nextpnr.log", log), ("exit_status", status), ("flags.txt", flags)]
+            files += [("place.log", text) for text in place]
+            for name, text in files:
                 with open(os.path.join(run, name), "w") as handle:
                     handle.write(text)
             result = main([run])
