@@ -17,9 +17,8 @@ with open(os.environ["CLOCK_LOG"]) as log:
 if not targets:
     raise RuntimeError(f"route_clocks: no clock targets in {os.environ['CLOCK_LOG']}")
 
-names = {name for name, _ in ctx.nets}
 for name, target in sorted(targets.items()):
-    if name not in names:
+    if name not in ctx.nets:
         raise RuntimeError(f"route_clocks: clock net {name} is not in the design")
     ctx.addClock(name, target)
 print(f"route_clocks: {len(targets)} clock targets from the placement run")
