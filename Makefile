@@ -2,11 +2,11 @@ SHELL := /bin/bash
 BUILD ?= build
 SEED ?= 5
 SEEDS ?= 1 2 3 5
-# the full image is placed, written and routed in a second run with router2
-# weighing no arc by criticality, an 8-tile margin around each net and a slower
-# rise of the congestion price, as runs/impl-full.md gives the reasons
-ROUTE_SETTINGS ?= router=router2 timing_driven=00000000000000000000000000000000 \
-  router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.3 router2/histCongWeight=2.0
+# the full image is placed, written and routed in a second run with router2,
+# an 8-tile margin around each net and a slower rise of the congestion price,
+# as runs/impl-full.md gives the reasons
+ROUTE_SETTINGS ?= router=router2 router2/bbMargin/x=8 router2/bbMargin/y=8 \
+  router2/currCongWeightMult=1.3 router2/histCongWeight=2.0
 export ROUTE_SETTINGS
 DEVICE_FLAGS = --85k --package CABGA756 --speed 8
 
