@@ -5,7 +5,12 @@ set out $::env(OUT)
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "fpga_top"}]
 
 read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-read_slang -D SYNTHESIS -v /usr/local/share/yosys/ecp5/cells_bb.v --top $top {*}$files
+read_slang --keep-hierarchy -D SYNTHESIS -v /usr/local/share/yosys/ecp5/cells_bb.v --top $top {*}$files
+# each scheduler stays a module of its own through synthesis, so that the four
+# do not share the decode of the one register bus that reaches them all, which
+# would route every scheduler's register path through the others' corners
+hierarchy -top $top
+setattr -mod -set keep_hierarchy 1 {scheduler$*.scheduler}
 
 synth_ecp5 -top $top -nowidelut -abc9 -json $out/$top.json
 tee -o $out/utilization.txt stat -width
