@@ -37,9 +37,10 @@ the model's short conformance cases, runs the top-level testbench's short set
 and the planted-bug checks, and synthesizes the whole design. Its last line
 gives the number of passed and failed steps. Place, route and pack of the full
 image are not in CI (known issue 2). They run in `make bit`, which uses the
-committed seed without `--timing-allow-fail`, and in `make seeds`. With
-`ROUTE_SETTINGS` (see `scripts/pnr.sh`) the flow places first and routes the
-placed design in a second nextpnr run with the router settings given.
+committed seed 5 without `--timing-allow-fail`, and in `make seeds`. Both
+place first, write the placed design and route it in a second nextpnr run
+with the router settings of the Makefile's `ROUTE_SETTINGS` (see
+`scripts/pnr.sh`).
 
 | Target | Runs | In CI |
 |---|---|---|
@@ -64,8 +65,8 @@ The figures below come from the commits named with them. Each run record in
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | bc075b6 | `make tb` |
-| Testbench full set (rates, long halts, sweeps, model-derived and trace cases) | 59 passed, 2 failed (known issues 6 and 7) | bc075b6 | `make tb-full` |
+| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | aa92fa8 | `make tb` |
+| Testbench full set (rates, long halts, sweeps, model-derived and trace cases) | 59 passed, 2 failed (known issues 6 and 7) | aa92fa8 | `make tb-full` |
 | Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
 | Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
 | One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 and bc075b6 | | runs/conformance-full.md |
@@ -76,9 +77,9 @@ The figures below come from the commits named with them. Each run record in
 | Line coverage by the testbench | 98.2% of the RTL's line points (1,882 of 1,917, target 90%), full set | bc075b6 | runs/verify-coverage.md |
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026; again at 79fd011 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target (scheduler 73.49 MHz against 66.7 at bc075b6) | see records; all nine again at bc075b6 (`make ooc`) | runs/ooc-*.md |
-| Full image, utilization | 53,378 of 83,640 LUT4 (63%), 35,404 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 of 16 primary clocks | bc075b6 | runs/impl-full.md (attempt 16) |
-| Full image, routing | not completed; router2 stops improving at 485 overused wires at best (known issue 1) | 1554d09 with the RAM plan of df5ef09 (attempt 14); 840 at bc075b6 (attempt 16) | runs/impl-full.md |
-| Full image, timing after placement | RXC, credit, USB and reference clocks met; one word clock 134.5 to 171.8 MHz against 150 and the SDRAM clock 96.8 to 105.1 against 100 on five seeds; core 40.1 to 41.5 MHz against 50 | bc075b6 | runs/impl-full.md (attempt 16) |
+| Full image, utilization | 53,669 of 83,640 LUT4 (64%), 35,414 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 DCCA | 0183915, seed 5 | runs/impl-full.md (attempt 19) |
+| Full image, routing | routed without overused wires on seeds 1, 2, 3 and 5 | 0183915 (`make seeds`) | runs/impl-full.md |
+| Full image, timing after routing | core 50.75 MHz on the committed seed 5 and 49.33 to 54.63 on the others (seed 1 misses); word clocks 115.93 to 136.35 MHz against 150 on every seed (known issue 1); SDRAM 106.10 to 112.33 against 100; RXC, credit, USB, Ethernet and reference clocks met; no hold violation reported | 0183915 (`make seeds`) | runs/impl-full.md |
 | Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | beb4bb0 (in CI) | `make planted` |
 | CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 11 min 20 s | beb4bb0 | `.ci/run` |
 
@@ -94,34 +95,28 @@ with an error.
 
 ## Known issues
 
-1. **The full image has not been routed, and its timing is not met.** Sixteen
-   place-and-route attempts are recorded in runs/impl-full.md, in three
-   different lines of work: a plan that fixes every block RAM
-   (`constraints/fpga_top_rams.txt`, band plan of df5ef09); core paths
-   between units taken out without changing the core's ports by a cycle
-   (registered bank read, the commit's merge, statistics enables, the
-   round-robin pointer, and the registered eligibility of 1554d09 and
-   bc075b6); and routing the placed design again with other router2 settings
-   (no criticality weighting, a wider bounding box). The best figure is 485
-   overused wires (attempt 14, 1554d09, seed 7, router2 without criticality
-   and with a margin of 8), after which router2 rose again, as it did in every
-   run. 1554d09 reached 485 to 779 on five seeds with that routing and
-   bc075b6, whose core estimate is 4 to 6 MHz higher, 840 to 1,270 on the same
-   seeds; why the netlist with the better estimate routes worse was not
-   found. What limits it
-   is one area of about 25 by 25 tiles between the bank rows, where the four
-   readers' staging registers and output multiplexers, the transmit FIFOs'
-   write stages, the bank decode and parts of the segmenters meet; the
-   schedulers' find-first-set no longer adds to it since 1554d09. After
-   placement nextpnr estimates the core at 40.1 to 41.5 MHz against 50 at
-   bc075b6 (39.9 to 46.2 MHz at 9d1fdfd), one word clock at 134.5 to 171.8
-   MHz against 150 and the SDRAM domain at 96.8 to 105.1 MHz against 100 on
-   five seeds, and every other clock above its target. No routed timing,
-   hold check, bitstream or sign-off run on four seeds exists. The design was
-   neither padded nor cut to reach these figures.
-2. **The full image does not route, so CI cannot pack it.** CI synthesizes
-   the whole design but does not place, route and pack it. The requirement
-   that CI packs the image is not met.
+1. **The word clocks miss 150 MHz.** The full image places and routes on
+   every seed tried (runs/impl-full.md, attempts 18 and 19), but after
+   routing at 0183915 the left word clock reaches 115.93 to 136.35 MHz and
+   the right one 129.37 to 134.97 MHz against 150 on seeds 1, 2, 3 and 5.
+   The left word clock's worst path passes nine LUT4 levels of the 8b/10b
+   encoder in the one cycle that the transmitter's schedule leaves the
+   symbol loaded in phase 0, and the right one's runs from the gearbox phase
+   through the FIFO read decision into the clock enable of the transmit
+   FIFO's 70 read-data registers. The transmitter alone meets 200 MHz out of
+   context. The core meets 50 MHz on the committed seed 5 (50.75 MHz) and on
+   seeds 2 and 3, and misses on seed 1 (49.33 MHz). Because timing fails,
+   `make bit` stops before ecppack and no sign-off bitstream exists. Routing
+   took three lines of work: the block RAM plan, core paths between units
+   taken out without moving a port by a cycle, and router settings; it was
+   reached with the readers' shifting output stage of aa92fa8 and the
+   router2 settings of 5c82d26, and the core's 50 MHz with the separate
+   scheduler modules of 0183915. The design was neither padded nor cut to
+   reach these figures.
+2. **CI does not place, route and pack the image.** CI synthesizes the whole
+   design. Place and route of one seed take about 20 minutes beside three
+   others, which with the rest of CI exceeds its twenty minutes, so the
+   requirement that CI packs the image is not met.
 3. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
    3,500 estimated (at 9d1fdfd), mostly its two 1,024-bit bitmaps (about
    2,100 LUT4) and the per-class eligibility logic; since 1554d09 its

@@ -3,10 +3,11 @@
 The whole design was synthesized with Yosys 0.69 (`synth_ecp5 -nowidelut`,
 later with `-abc9`) and placed and routed with nextpnr-ecp5 0.11.1 on the
 LFE5U-85F, speed grade 8, CABGA756, with the committed constraints and
-`--placer static`. No run of the 16 attempts reached a routed image, so no
-timing after routing, no hold check and no bitstream exist yet. The
-frequencies below are nextpnr's estimates after placement, not routed
-figures.
+`--placer static`. Attempts 1 to 17 did not finish routing, and their
+frequencies are nextpnr's estimates after placement. Attempt 18 (commit
+aa92fa8) was the first to route, on every seed tried. Attempt 19 (commit
+0183915) routed with every clock met except the two word clocks; its
+figures are in "Routed image" below.
 
 ```
 make synth BUILD=...                       # scripts/synth.sh, scripts/synth_fpga.tcl
@@ -17,6 +18,8 @@ PNR_EXTRA="--router2-heatmap DIR/h" scripts/pnr.sh IMPL SEED
 PNR_EXTRA="--no-tmdriv" scripts/pnr.sh IMPL SEED
 ROUTE_SETTINGS="router=router2 timing_driven=00000000000000000000000000000000 \
   router2/bbMargin/x=8 router2/bbMargin/y=8" scripts/pnr.sh IMPL SEED   # place, then route the placed design
+make seeds BUILD=...                       # since 5c82d26: seeds 1, 2, 3 and 5, placed, then routed with
+                                           #   the Makefile's ROUTE_SETTINGS, then scripts/timing_summary.py
 python3 scripts/placement_map.py IMPL/seedN/placement.txt runs/impl-full-placement.png DIR/h_congestion_by_coordinate_N.csv
 python3 scripts/path_estimate.py IMPL/fpga_top.json core_clk
 ```
@@ -173,6 +176,16 @@ estimates came out the same in both of its runs. The last column gives the
 fewest overused wires and the iteration; every run rose again after it, as
 before, and was stopped.
 
+The routing runs of attempts 12 to 18 timed every clock against nextpnr's
+default of 12 MHz. A design written after packing has lost the constraint
+file's clock targets, because its clock nets are renamed, and the second run
+gave only a warning. "Timing" routing there therefore weighed each arc by
+its criticality against 12 MHz, not against the real targets. This was found
+on the first routed image (attempt 18), whose second run passed every clock.
+Since 44f8c10 and 6ba6b3b `scripts/route_clocks.py` gives the second run the
+targets that the placement log reports, and `scripts/timing_summary.py`
+fails a run whose routed targets differ from its placement targets.
+
 | Attempt | Netlist | LUT4 (with carry), FF | Seed | Core 50 (placement) | Routing | Overused wires |
 |---|---|---|---|---|---|---|
 | 12 | 9d1fdfd | 52,970, 31,308 | 5 | 41.56 | timing | 1,246 (32), 2,516 at iteration 42 |
@@ -248,9 +261,170 @@ nextpnr reports paths only after routing.
 
 ![Attempt 14, seed 7: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey), black dots where router2 still had overused wires at iteration 26](impl-full-placement.png)
 
+## Attempts that routed
+
+### Attempt 17, the congestion price
+
+router2 multiplies the price of a shared wire by `currCongWeightMult` (2 by
+default) after every iteration and adds `histCongWeight` (1) times each
+wire's overuse to its history. By the iterations where every earlier run
+reached its minimum (16 to 32) the price had grown by 2^15 or more, so a net
+taken up again went round any used wire and pushed other nets off theirs,
+and the total wire use kept rising. A slower rise with more weight on the
+history was tried on two placed designs of attempts 14 and 16, with plain
+routing and a margin of 8. The runs used a script outside the repository
+that did what `pnr.sh` does with `ROUTE_SETTINGS`.
+
+| Placement | Rise, history weight | Fewest overused wires (iteration) | When stopped |
+|---|---|---|---|
+| 1554d09, seed 7 | 2.0, 1.0 (attempt 14) | 485 (22) | 643 at 30 |
+| | 1.5, 1.0 | 276 (32) | 600 at 48 |
+| | 1.3, 2.0 | 335 (32) | 2,022 at 55 |
+| | 1.2, 3.0 | 218 (35) | 1,528 at 56 |
+| bc075b6, seed 5 | 2.0, 1.0 (attempt 16) | 840 (21) | |
+| | 1.5, 1.0 | 671 (24) | 810 at 29 |
+| | 1.3, 2.0 | 499 (28) | 1,393 at 44 |
+
+Every slower rise reached a lower minimum, and every run rose again after
+it, so the price alone did not route these netlists.
+
+### Attempt 18, the readers' output multiplexers
+
+In the heat maps of attempts 14 and 16 the nets with most overuse were the
+readers' 9:1 multiplexers into the transmit FIFOs' stage registers and the
+readers' load enables. Each reader kept eight 64-bit data words, each loaded
+from one bank's decoder and all nine selected at its output, so the four
+readers sat in the middle of the bank band, where 4 x 64 output bits were
+selected from 2,048 registers. Commit aa92fa8 shifts the data words towards
+the output as they move. The output chooses between the header word and one
+register, and each word register takes its load from its own bank and its
+shift from the next word's register. The bank plan lays the banks in word
+order (0 to 2 from left to right in row 46, 3 to 5 from right to left in row
+70, 6 to 8 from left to right in row 82), so that neighbouring words lie
+side by side. The testbench's short set passed 32 of 32 with the lockstep,
+and the full set 59 of 61, the two failures being known issues 6 and 7.
+
+| aa92fa8 (48,514 LUT4, 35,523 FF) | Routing (rise 1.3, history 2, margin 8) | 0 overused wires at iteration | Core 50 after routing |
+|---|---|---|---|
+| seed 5 | plain, targets lost | 44 | 39.37 |
+| seed 7 | plain, targets lost | 52 | 36.71 |
+| seed 5 | plain | 31 | 35.31 |
+| seed 5 | timing | 48 | 42.40 |
+| seeds 1, 2, 3, 5 (`make seeds` at 5c82d26) | timing | 48, 42, 42, 71 | 43.32, 42.16, 44.73, 41.89 |
+
+Every seed routed, and the routing settings of 5c82d26 became the
+Makefile's. On these four seeds the core reached 41.89 to 44.73 MHz, the
+left word clock 124.97 to 137.04 MHz and the right one 119.40 to 143.20 MHz
+against 150, and the SDRAM domain 92.34 to 102.75 MHz against 100. Every
+other clock met its target.
+
+### Attempt 19, one module for each scheduler
+
+The routed critical path of the core ran from the register bus through logic
+that synthesis had shared between the four schedulers, because all four
+decode the same register bus (seed 5, timing routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source chip.core.registers.take_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  3.73 Source chip.core.fabric[0].scheduler.request_taken_LUT4_Z.F
+Info:    routing  5.63  9.36 Net chip.core.fabric[0].scheduler.cal_default_..._D[0] (84,52) -> (32,60)
+Info:      logic  0.18  9.54 Source chip.core.fabric[3].scheduler.exclude_column_next_..._LUT4_Z.F
+Info:    routing  2.11 11.65 Net chip.core.fabric[3].scheduler.exclude_column_next_..._D[2] (32,60) -> (82,60)
+Info:      logic  0.18 16.06 Source chip.core.fabric[2].scheduler.exclude_column_next_LUT4_Z_19.F
+Info:    routing  7.22 23.28 Net chip.core.fabric[2].scheduler.exclude_column_next[6] (84,59) -> (97,7)
+Info:      setup  0.00 23.58 Source chip.core.fabric[2].scheduler.select.chosen_vector_..._TRELLIS_FF_Q_1.DI
+Info: 2.56 ns logic, 21.03 ns routing
+```
+
+Commit 0183915 reads the design with `read_slang --keep-hierarchy` and gives
+the four scheduler modules the `keep_hierarchy` attribute, so that each
+keeps its own decode and the rest is flattened as before. The image took
+48,427 LUT4 and 35,533 flip-flops (48,514 and 35,523 before). On seed 5 the
+core reached 50.75 MHz and the SDRAM domain 108.38 MHz after routing, and
+only the two word clocks (125.22 and 132.75 MHz) missed.
+
+## Routed image
+
+`make seeds` at 0183915 placed and routed seeds 1, 2, 3 and 5, each in
+about 20 minutes with four runs side by side. Every seed routed without an
+overused wire (iterations 42, 58, 54 and 73). Each run still ends in error,
+as it must, because the word clocks miss, so `make bit` stops before ecppack
+and no sign-off bitstream exists. ecppack on the routed configuration of
+seed 5 packed it in 5 seconds (not kept, and not a sign-off image).
+Utilization on the committed seed 5 from the placement log:
+
+```
+Info:     Total LUT4s:     53669/83640    64%
+Info:         logic LUTs:  48427/83640    57%
+Info:         carry LUTs:   4906/83640     5%
+Info: 	          TRELLIS_IO:     151/    365    41%
+Info: 	                DCCA:      15/     56    26%
+Info: 	              DP16KD:     139/    208    66%
+Info: 	             EHXPLLL:       3/      4    75%
+Info: 	             CLKDIVF:       2/      4    50%
+Info: 	           ECLKSYNCB:       2/     10    20%
+Info: 	          TRELLIS_FF:   35414/  83640    42%
+Info: 	        TRELLIS_COMB:   55015/  83640    65%
+```
+
+Achieved frequency after routing in MHz (`scripts/timing_summary.py`), the
+targets being those of the constraint file and of the PLL outputs derived
+from them. The 300 MHz edge clocks drive only the ODDRX2F gearing, which
+nextpnr does not time.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
+|---|---|---|---|---|---|
+| core (`core_clk`) | 50 | 49.33 | 54.63 | 52.62 | 50.75 |
+| left word clock (`domain_clk[6]`) | 150 | 115.93 | 123.17 | 136.35 | 125.22 |
+| right word clock (`domain_clk[7]`) | 150 | 132.82 | 134.97 | 129.37 | 132.75 |
+| SDRAM (`domain_clk[12]`) | 100 | 109.15 | 106.10 | 112.33 | 108.38 |
+| Ethernet transmit (`domain_clk[1]`) | 125 | 1,406 | 1,282 | 1,406 | 1,416 |
+| RXC 0 to 3 | 125 | 147.4 to 171.9 | 142.3 to 167.7 | 143.3 to 156.7 | 140.3 to 160.8 |
+| credit clocks 0 to 3 | 75 | 111.7 to 126.9 | 114.4 to 122.7 | 110.4 to 128.6 | 116.1 to 126.8 |
+| USB | 60 | 128.7 | 111.5 | 121.2 | 126.4 |
+| reference | 25 | 116.7 | 125.5 | 135.4 | 102.0 |
+
+No run printed a hold or minimum-delay violation. In the nextpnr source
+read, the routed report lists that section only when it finds one, so its
+absence is taken as no violation; this was not confirmed with a design that
+has one.
+
+The worst paths of the two word clocks on seed 5:
+
+```
+Info: Critical path report for clock '$glbnet$domain_clk[6]' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source g_link[0].transmitter.symbol_..._TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.99 Source g_link[0].transmitter.symbol_TRELLIS_FF_Q_27.DI
+Info: 1.84 ns logic, 6.15 ns routing
+Info: Critical path report for clock '$glbnet$domain_clk[7]' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source g_link[3].transmitter.phase_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  7.53 Source chip.g_link[3].transmit_fifo.read_data_TRELLIS_FF_Q_64.CE
+Info: 1.12 ns logic, 6.42 ns routing
+```
+
+The left one passes nine LUT4 levels of the 8b/10b encoder, from the
+pending byte to the symbol register, in the one cycle that the schedule
+leaves the symbol loaded in phase 0. The right one runs from the gearbox
+phase through the read decision into the clock enable of the transmit FIFO's
+70 read-data registers. Both transmitters sit beside their pads (link 0 in
+columns 2 to 6, link 3 in columns 119 to 124), so the paths are long in
+logic, not in distance. The transmitter alone out of context reached 201.9
+MHz; the full image takes about a third of that back, as expected. The core's
+worst path on seed 5 (19.70 ns, 17.87 ns of it routing) runs from the core's
+cycle counter to the register crossing's acknowledge, and on seed 1 the core
+missed by 1.3%.
+
+![Attempt 19, seed 5, routed: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey)](impl-full-placement.png)
+
 ## Not checked
 
-No routed timing, no hold analysis and no routed delays between clocks exist
-for the full image, and no bitstream was packed. The sign-off target `make
-seeds` has not been run. The core's placement estimates were not broken down
-by path, because nextpnr reports critical paths only after routing.
+The routed delays between clocks (the report's "Max delay" lines, for
+example 4.93 ns from the core clock to the left word clock on seed 5) were
+not compared with the bounds of the clock plan. `make bit` was not run to a
+bitstream, because timing fails, and no image was loaded on hardware. The
+attempt 17 runs and the timing-driven run of seed 5 in attempt 18 ran
+nextpnr with the options of `scripts/pnr.sh` from a command line outside the
+repository. The two runs with lost targets ran `scripts/pnr.sh` of 7532892 on
+the working tree that became aa92fa8, and every other run ran the committed
+`scripts/pnr.sh`. The placement estimates of attempts 1 to 17 were not broken down by
+path.
