@@ -391,7 +391,11 @@ The transmit FIFO gives ``link_tx`` a flag that is set when at least nine words
 can be read. The level behind it never counts a word that has just been read
 and can lag new writes, so a cell that is started is always complete in the
 FIFO. Within a cell ``link_tx`` reads a word every fifth word clock cycle,
-and the two read stages refill the head word in time for each read.
+and the two read stages refill the head word in time for each read. Each
+symbol is encoded in two register stages in the two cycles after its load,
+and the load reads the word when the symbol needs one. Whether a load reads
+is registered in the cycle before, so ``read_ready`` is formed from registers
+alone.
 
 The register crossing counts slave cycles from the first cycle of its request.
 A request that the slave has not answered by the 256th cycle completes with an

@@ -8,9 +8,12 @@ read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 read_slang --keep-hierarchy -D SYNTHESIS -v /usr/local/share/yosys/ecp5/cells_bb.v --top $top {*}$files
 # each scheduler stays a module of its own through synthesis, so that the four
 # do not share the decode of the one register bus that reaches them all, which
-# would route every scheduler's register path through the others' corners
+# would route every scheduler's register path through the others' corners.
+# the link transmitters and the crossing fifos stay apart too, because abc9
+# deepens logic off the design's longest path up to that path's depth, and the
+# core's 20 ns paths would set it for the 150 MHz word clocks
 hierarchy -top $top
-setattr -mod -set keep_hierarchy 1 {scheduler$*.scheduler}
+setattr -mod -set keep_hierarchy 1 {scheduler$*.scheduler} {link_tx$*} {async_fifo$*}
 
 synth_ecp5 -top $top -nowidelut -abc9 -json $out/$top.json
 tee -o $out/utilization.txt stat -width

@@ -21,7 +21,59 @@ module link_tx
 
   localparam int LANES = 4;
   localparam int DATA_SYMBOLS = 18;
+
+  // code parts that do not depend on the running disparity, with the four-bit
+  // block after a negative and after a positive six-bit block
+  typedef struct packed {
+    logic [5:0] six_negative;
+    logic       six_alternates;
+    logic       six_unbalanced;
+    logic [3:0] four_after_negative;
+    logic [3:0] four_after_positive;
+    logic       four_unbalanced;
+  } code_parts_t;
+
+  // the same code as encode(), with k marking a K28 code, the only control codes sent
+  function automatic code_parts_t code_parts(input logic [7:0] data, input logic k);
+    logic [4:0]  low;
+    logic [2:0]  high;
+    code_parts_t parts;
+
+    low = data[4:0];
+    high = data[7:5];
+    parts.four_unbalanced = high == 3'd0 || high == 3'd4 || high == 3'd7;
+    if (k) begin
+      parts.six_negative = 6'b001111;
+      parts.six_alternates = 1'b1;
+      parts.six_unbalanced = 1'b1;
+      parts.four_after_negative = high == 3'd7 ? 4'b0111 : ~four_bit(high, 1'b1);
+      parts.four_after_positive = high == 3'd7 ? 4'b1000 : four_bit(high, 1'b1);
+    end else begin
+      parts.six_negative = six_bit_negative(low);
+      parts.six_alternates = six_bit_alternates(low);
+      parts.six_unbalanced = six_bit_alternates(low) && low != 5'd7;
+      parts.four_after_negative = high == 3'd7 && (low == 5'd17 || low == 5'd18 || low == 5'd20)
+                                  ? 4'b0111 : four_bit(high, 1'b0);
+      parts.four_after_positive = high == 3'd7 && (low == 5'd11 || low == 5'd13 || low == 5'd14)
+                                  ? 4'b1000 : four_bit(high, 1'b1);
+    end
+    return parts;
+  endfunction
+
+  // {disparity after the symbol, symbol}, as encode() returns them
+  function automatic logic [10:0] code_finish(input code_parts_t parts, input logic disparity);
+    logic       middle;
+    logic [5:0] six;
+    logic [3:0] four;
+
+    middle = disparity ^ parts.six_unbalanced;
+    six = disparity && parts.six_alternates ? ~parts.six_negative : parts.six_negative;
+    four = middle ? parts.four_after_positive : parts.four_after_negative;
+    return {middle ^ parts.four_unbalanced, reverse10({six, four})};
+  endfunction
+
   localparam logic [10:0] IDLE_NEGATIVE = encode(K28_0, 1'b1, 1'b0);
+  localparam code_parts_t IDLE_PARTS = code_parts(K28_0, 1'b1);
 
   logic [63:0] word_data;
 
@@ -33,29 +85,33 @@ module link_tx
   logic       pending_k;
   logic       pending_last;
 
-  logic       encode_now;
+  code_parts_t coded [LANES];
+  logic        coded_last;
+
   logic [9:0] symbol [LANES];
   logic       disparity [LANES];
   logic       symbol_last;
 
   logic [4:0] phase;
   logic       load;
+  logic       read_slot;
   logic [9:0] held [LANES];
   logic       held_last;
 
-  // two symbols every five cycles, taken in phases 0 and 2
-  assign load = phase[0] || phase[2];
+  // two symbols every five cycles, loaded in phases 4 and 1 and taken by the gearbox in phases 0 and 2
+  assign load = phase[4] || phase[1];
   assign word_data = fifo_word.data;
 
-  // cell sequencing, one decision per symbol taken by the gearbox
-  always_comb begin
-    fifo_read = 1'b0;
-    if (!in_cell && fifo_valid && !fifo_word.first)
-      fifo_read = 1'b1;
-    else if (load && in_cell && !data_index[0] && fifo_valid)
-      fifo_read = 1'b1;
-  end
+  // fifo read
+  // The read slot is registered in the cycle before its load, so the read
+  // enable of the fifo sees registers only and no phase decode.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) read_slot <= 1'b0;
+    else read_slot <= (phase[3] || phase[0]) && in_cell && !data_index[0];
 
+  assign fifo_read = fifo_valid && (read_slot || (!in_cell && !fifo_word.first));
+
+  // cell sequencing, one decision per symbol taken by the gearbox
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_cell <= 1'b0;
@@ -104,21 +160,18 @@ module link_tx
       end
     end
 
-  // encoding, the cycle after each load
-  // Both disparity forms are encoded and the running disparity selects one at
-  // the end, so the disparity loop passes one logic level instead of the tables.
-  logic [10:0] encoded_negative [LANES];
-  logic [10:0] encoded_positive [LANES];
-
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) begin
-      encoded_negative[lane] = encode(pending_data[lane], pending_k, 1'b0);
-      encoded_positive[lane] = encode(pending_data[lane], pending_k, 1'b1);
-    end
-
+  // encoding, in the two cycles after each load
+  // The first cycle registers the parts of each code that do not depend on the
+  // running disparity, and the second combines them with it, so that neither
+  // cycle holds the whole table and the disparity loop passes one logic level.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) encode_now <= 1'b0;
-    else encode_now <= load;
+    if (!rst_n) begin
+      coded_last <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) coded[lane] <= IDLE_PARTS;
+    end else if (phase[0] || phase[2]) begin
+      coded_last <= pending_last;
+      for (int lane = 0; lane < LANES; lane++) coded[lane] <= code_parts(pending_data[lane], pending_k);
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -127,10 +180,10 @@ module link_tx
         symbol[lane] <= IDLE_NEGATIVE[9:0];
         disparity[lane] <= 1'b0;
       end
-    end else if (encode_now) begin
-      symbol_last <= pending_last;
+    end else if (phase[1] || phase[3]) begin
+      symbol_last <= coded_last;
       for (int lane = 0; lane < LANES; lane++)
-        {disparity[lane], symbol[lane]} <= disparity[lane] ? encoded_positive[lane] : encoded_negative[lane];
+        {disparity[lane], symbol[lane]} <= code_finish(coded[lane], disparity[lane]);
     end
 
   // gearbox
@@ -141,7 +194,7 @@ module link_tx
       for (int lane = 0; lane < LANES; lane++) held[lane] <= '0;
     end else begin
       phase <= {phase[3:0], phase[4]};
-      if (load) begin
+      if (phase[0] || phase[2]) begin
         held_last <= symbol_last;
         for (int lane = 0; lane < LANES; lane++) held[lane] <= symbol[lane];
       end
