@@ -65,21 +65,21 @@ The figures below come from the commits named with them. Each run record in
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | aa92fa8 | `make tb` |
-| Testbench full set (rates, long halts, sweeps, model-derived and trace cases) | 59 passed, 2 failed (known issues 6 and 7) | aa92fa8 | `make tb-full` |
+| Testbench short set, lockstep with the model on every core cycle | 32 passed, 0 failed | ca0a508 | `make tb` |
+| Testbench full set (rates, long halts, sweeps, model-derived and trace cases) | 59 passed, 2 failed (known issues 6 and 7) | ca0a508 | `make tb-full` |
 | Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
 | Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
 | One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 and bc075b6 | | runs/conformance-full.md |
 | Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40, again at bc075b6 | `make tb-full` |
 | Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | bc075b6 | `make tb` |
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
-| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 | runs/verify-fourstate.md |
+| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 and 2aa9ba2 | runs/verify-fourstate.md |
 | Line coverage by the testbench | 98.2% of the RTL's line points (1,882 of 1,917, target 90%), full set | bc075b6 | runs/verify-coverage.md |
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026; again at 79fd011 | runs/verify-netlist-smoke.md |
-| Units out of context, a third above their clocks | every unit meets its target (scheduler 73.49 MHz against 66.7 at bc075b6) | see records; all nine again at bc075b6 (`make ooc`) | runs/ooc-*.md |
-| Full image, utilization | 53,669 of 83,640 LUT4 (64%), 35,414 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 DCCA | 0183915, seed 5 | runs/impl-full.md (attempt 19) |
-| Full image, routing | routed without overused wires on seeds 1, 2, 3 and 5 | 0183915 (`make seeds`) | runs/impl-full.md |
-| Full image, timing after routing | core 50.75 MHz on the committed seed 5 and 49.33 to 54.63 on the others (seed 1 misses); word clocks 115.93 to 136.35 MHz against 150 on every seed (known issue 1); SDRAM 106.10 to 112.33 against 100; RXC, credit, USB, Ethernet and reference clocks met; no hold violation reported | 0183915 (`make seeds`) | runs/impl-full.md |
+| Units out of context, a third above their clocks | every unit meets its target (scheduler 73.49 MHz against 66.7 at bc075b6; link_tx 323.10 against 200 and cell_reader 246.37 against 66.7 at ca0a508) | see records; all nine at bc075b6 (`make ooc`), link_tx and cell_reader again at ca0a508 | runs/ooc-*.md |
+| Full image, utilization | 54,005 of 83,640 LUT4 (64%), 35,952 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 DCCA | 2aa9ba2, seed 5 | runs/impl-full.md (attempt 21) |
+| Full image, routing and timing | routed on seeds 1, 2, 3 and 5; every clock met after routing on the committed seed 5 (core 54.04 MHz, word clocks 168.27 and 171.88, SDRAM 108.12) and on seeds 1 and 3; seed 2 misses the right word clock (known issue 1); no hold violation reported | 2aa9ba2 (`make seeds`) | runs/impl-full.md |
+| Full image, bitstream | `make bit` packs the committed seed 5 (not committed, not loaded on hardware) | 2aa9ba2 | runs/impl-full.md |
 | Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | beb4bb0 (in CI) | `make planted` |
 | CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 11 min 20 s | beb4bb0 | `.ci/run` |
 
@@ -95,28 +95,24 @@ with an error.
 
 ## Known issues
 
-1. **The word clocks miss 150 MHz.** The full image places and routes on
-   every seed tried (runs/impl-full.md, attempts 18 and 19), but after
-   routing at 0183915 the left word clock reaches 115.93 to 136.35 MHz and
-   the right one 129.37 to 134.97 MHz against 150 on seeds 1, 2, 3 and 5.
-   The left word clock's worst path passes nine LUT4 levels of the 8b/10b
-   encoder in the one cycle that the transmitter's schedule leaves the
-   symbol loaded in phase 0, and the right one's runs from the gearbox phase
-   through the FIFO read decision into the clock enable of the transmit
-   FIFO's 70 read-data registers. The transmitter alone meets 200 MHz out of
-   context. The core meets 50 MHz on the committed seed 5 (50.75 MHz) and on
-   seeds 2 and 3, and misses on seed 1 (49.33 MHz). Because timing fails,
-   `make bit` stops before ecppack and no sign-off bitstream exists. Routing
-   took three lines of work: the block RAM plan, core paths between units
-   taken out without moving a port by a cycle, and router settings; it was
-   reached with the readers' shifting output stage of aa92fa8 and the
-   router2 settings of 5c82d26, and the core's 50 MHz with the separate
-   scheduler modules of 0183915. The design was neither padded nor cut to
-   reach these figures.
+1. **Timing margin is thin, and one seed misses.** After routing at 2aa9ba2
+   every clock is met on the committed seed 5 and on seeds 1 and 3, but seed
+   2 reaches 140.51 MHz on the right word clock against 150, on the transmit
+   FIFO's read decision into its RAM enable. The core reaches 50.46 to 54.04
+   MHz against 50 on the four seeds, and the left word clock's worst path on
+   seed 5 is the DP16KD output of a transmit FIFO straight into its read
+   register (4.26 ns of 6.67). Routing and timing took the lines of work in
+   runs/impl-full.md: the block RAM plan, core paths between units taken out
+   without moving a port by a cycle, router settings, the readers' shifting
+   output stage (aa92fa8), separate modules for the schedulers, the link
+   transmitters, the crossing FIFOs and the trace store in synthesis, and
+   the link transmitter's two-stage encoding (ca0a508). The hold check rests
+   on nextpnr printing no hold violation, which it does only when it finds
+   one. The design was neither padded nor cut to reach these figures.
 2. **CI does not place, route and pack the image.** CI synthesizes the whole
-   design. Place and route of one seed take about 20 minutes beside three
-   others, which with the rest of CI exceeds its twenty minutes, so the
-   requirement that CI packs the image is not met.
+   design. Place and route of one seed take about 25 minutes, which with the
+   rest of CI exceeds its twenty minutes, so the requirement that CI packs
+   the image is not met. `make bit` and `make seeds` do it outside CI.
 3. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
    3,500 estimated (at 9d1fdfd), mostly its two 1,024-bit bitmaps (about
    2,100 LUT4) and the per-class eligibility logic; since 1554d09 its

@@ -5,9 +5,10 @@ later with `-abc9`) and placed and routed with nextpnr-ecp5 0.11.1 on the
 LFE5U-85F, speed grade 8, CABGA756, with the committed constraints and
 `--placer static`. Attempts 1 to 17 did not finish routing, and their
 frequencies are nextpnr's estimates after placement. Attempt 18 (commit
-aa92fa8) was the first to route, on every seed tried. Attempt 19 (commit
-0183915) routed with every clock met except the two word clocks; its
-figures are in "Routed image" below.
+aa92fa8) was the first to route, on every seed tried. At 2aa9ba2 (attempt
+21) every clock is met after routing on the committed seed 5 and on seeds 1
+and 3, and `make bit` packs the image; its figures are in "Routed image"
+below.
 
 ```
 make synth BUILD=...                       # scripts/synth.sh, scripts/synth_fpga.tcl
@@ -343,7 +344,7 @@ keeps its own decode and the rest is flattened as before. The image took
 core reached 50.75 MHz and the SDRAM domain 108.38 MHz after routing, and
 only the two word clocks (125.22 and 132.75 MHz) missed.
 
-## Routed image
+### Attempt 19 after routing
 
 `make seeds` at 0183915 placed and routed seeds 1, 2, 3 and 5, each in
 about 20 minutes with four runs side by side. Every seed routed without an
@@ -351,7 +352,7 @@ overused wire (iterations 42, 58, 54 and 73). Each run still ends in error,
 as it must, because the word clocks miss, so `make bit` stops before ecppack
 and no sign-off bitstream exists. ecppack on the routed configuration of
 seed 5 packed it in 5 seconds (not kept, and not a sign-off image).
-Utilization on the committed seed 5 from the placement log:
+Utilization on seed 5 from the placement log:
 
 ```
 Info:     Total LUT4s:     53669/83640    64%
@@ -414,17 +415,128 @@ worst path on seed 5 (19.70 ns, 17.87 ns of it routing) runs from the core's
 cycle counter to the register crossing's acknowledge, and on seed 1 the core
 missed by 1.3%.
 
-![Attempt 19, seed 5, routed: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey)](impl-full-placement.png)
+### Attempt 20, the link transmitter
+
+Both word clocks' worst paths lay in the transmitter and its FIFO read (see
+the 0183915 figures below). Commit ca0a508 loads each symbol a cycle earlier
+(phases 4 and 1), registers the parts of its code that do not depend on the
+running disparity in the next cycle and combines them with it in the cycle
+after, and registers the FIFO read slot a cycle ahead. Out of context the
+transmitter went from 210.13 to 323.10 MHz (runs/ooc-edge-units.md). The
+flattened synthesis still let abc9 deepen the transmitter's logic, because
+abc9 keeps the depth of the design's longest path and spends the slack of
+shorter paths on area, so `link_tx` and `async_fifo` now stay modules of
+their own as the schedulers do. The testbench's short set passed 32 of 32
+and the full set 59 of 61 (known issues 6 and 7) at ca0a508.
+
+| ca0a508, `make seeds` | Core 50 | Left word 150 | Right word 150 | SDRAM 100 | Iterations to 0 overused |
+|---|---|---|---|---|---|
+| seed 1 | 53.31 | 146.54 | 170.77 | 97.60 | 77 |
+| seed 2 | 53.25 | 154.80 | 160.82 | 109.55 | 47 |
+| seed 3 | 53.41 | 160.23 | 172.71 | 110.42 | 48 |
+| seed 5 | 52.85 | 152.37 | 172.71 | 98.06 | 62 |
+
+Seeds 2 and 3 met every clock, and every other clock met its target on all
+four seeds. Seed 1 missed the left word clock on the reset of the word
+domain, which runs from its synchronizer in the middle of the die (63,47)
+to the transmitter's flip-flops at the left edge (6.82 ns, 5.96 ns of it
+routing). Seeds 1 and 5 missed the SDRAM domain on the trace store's access
+decision, nine LUT4 levels from the trace read crossing into the SDRAM
+address register (10.20 ns on seed 5).
+
+### Attempt 21, the trace store
+
+Commit 2aa9ba2 keeps the trace store (with its SDRAM controller) and the
+trace read crossing as modules of their own as well. In `make seeds` the
+SDRAM domain rose to 108.12 to 133.05 MHz, and seeds 1, 3 and 5 met every
+clock. Seed 2 missed the right word clock on the transmit FIFO's read
+decision, from its read pointer through the compare with the synchronized
+write pointer into the enable of the RAM (7.12 ns, 5.75 ns of it routing).
+
+| 2aa9ba2, `make seeds` | Core 50 | Left word 150 | Right word 150 | SDRAM 100 | Iterations to 0 overused |
+|---|---|---|---|---|---|
+| seed 1 | 51.67 | 153.09 | 168.63 | 133.05 | 53 |
+| seed 2 | 50.46 | 152.81 | 140.51 | 129.38 | 46 |
+| seed 3 | 53.98 | 158.83 | 163.53 | 117.11 | 59 |
+| seed 5 | 54.04 | 168.27 | 171.88 | 108.12 | 54 |
+
+## Routed image
+
+At 2aa9ba2, `make seeds` placed and routed seeds 1, 2, 3 and 5 in about 25
+minutes with the four runs side by side (router2 took 487 to 514 s of it), and `make bit` then packed the committed seed 5 with ecppack in 7
+seconds. The bitstream is not committed and was not loaded on hardware.
+Utilization on seed 5 from the placement log:
+
+```
+Info:     Total LUT4s:     54005/83640    64%
+Info:         logic LUTs:  48577/83640    58%
+Info:         carry LUTs:   5092/83640     6%
+Info: 	          TRELLIS_IO:     151/    365    41%
+Info: 	                DCCA:      15/     56    26%
+Info: 	              DP16KD:     139/    208    66%
+Info: 	             EHXPLLL:       3/      4    75%
+Info: 	             CLKDIVF:       2/      4    50%
+Info: 	           ECLKSYNCB:       2/     10    20%
+Info: 	          TRELLIS_FF:   35952/  83640    42%
+Info: 	        TRELLIS_COMB:   55423/  83640    66%
+```
+
+Achieved frequency after routing in MHz (`scripts/timing_summary.py`). The
+targets are those of the constraint file and of the PLL outputs that nextpnr
+derives from them. The 300 MHz edge clocks drive only the ODDRX2F gearing,
+which nextpnr does not time.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 5 (committed) |
+|---|---|---|---|---|---|
+| core (`core_clk`) | 50 | 51.67 | 50.46 | 53.98 | 54.04 |
+| left word clock (`domain_clk[6]`) | 150 | 153.09 | 152.81 | 158.83 | 168.27 |
+| right word clock (`domain_clk[7]`) | 150 | 168.63 | 140.51 | 163.53 | 171.88 |
+| SDRAM (`domain_clk[12]`) | 100 | 133.05 | 129.38 | 117.11 | 108.12 |
+| Ethernet (`domain_clk[1]`) | 125 | 1,282 | 1,416 | 1,406 | 1,406 |
+| RXC 0 to 3 | 125 | 153.4 to 203.1 | 158.4 to 170.8 | 163.7 to 190.7 | 145.6 to 192.6 |
+| credit clocks 0 to 3 | 75 | 112.3 to 118.0 | 111.8 to 123.3 | 103.4 to 124.7 | 105.7 to 117.2 |
+| USB | 60 | 123.9 | 108.0 | 119.0 | 119.2 |
+| reference | 25 | 121.7 | 131.6 | 142.8 | 122.6 |
+
+Every clock is met on the committed seed and on seeds 1 and 3. No run printed
+a hold or minimum-delay violation. In the nextpnr source read, the routed
+report lists that section only when it finds one, so its absence is taken as
+no violation; this was not confirmed on a design that has one.
+
+The tightest paths on seed 5:
+
+```
+Info: Critical path report for clock '$glbnet$core_clk' (posedge -> posedge):
+Info:   clk-to-q  4.10  4.10 Source chip.core.fabric[0].scheduler.descriptor_ram.memory.0.1.DOA15
+Info:      setup  0.00 18.51 Source chip.core.ingress[1].segmenter.event_committed_..._TRELLIS_FF_CE.DI
+Info: 7.06 ns logic, 11.44 ns routing
+Info: Critical path report for clock '$glbnet$domain_clk[12]' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source store.req_wdata_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.25 Source chip.trace_fifo.read_data_TRELLIS_FF_Q_96.CE
+Info: 1.12 ns logic, 8.13 ns routing
+Info: Critical path report for clock '$glbnet$domain_clk[6]' (posedge -> posedge):
+Info:   clk-to-q  4.26  4.26 Source chip.g_link[1].transmit_fifo.storage.memory.0.1.DOB15
+Info:      setup  0.00  5.94 Source chip.g_link[1].transmit_fifo.read_data_TRELLIS_FF_Q_68.M
+Info: 4.26 ns logic, 1.68 ns routing
+```
+
+The left word clock's worst path is now the DP16KD output of a transmit
+FIFO straight into its read-data register, whose 4.26 ns clock to output
+leaves 2.41 ns at 150 MHz.
+
+![2aa9ba2, seed 5, routed: tiles coloured by unit (schedulers red, orange, magenta and violet, segmenters green, cell banks blue, readers light blue, links yellow, trace and bridge grey)](impl-full-placement.png)
 
 ## Not checked
 
 The routed delays between clocks (the report's "Max delay" lines, for
-example 4.93 ns from the core clock to the left word clock on seed 5) were
-not compared with the bounds of the clock plan. `make bit` was not run to a
-bitstream, because timing fails, and no image was loaded on hardware. The
+example 4.78 ns from the core clock to the left word clock on seed 5) were
+not compared with the bounds of the clock plan. No image was loaded on
+hardware. `make bit` and `make seeds` ran in a build folder of this machine,
+not from a clean checkout (`make release`). The
 attempt 17 runs and the timing-driven run of seed 5 in attempt 18 ran
 nextpnr with the options of `scripts/pnr.sh` from a command line outside the
 repository. The two runs with lost targets ran `scripts/pnr.sh` of 7532892 on
 the working tree that became aa92fa8, and every other run ran the committed
-`scripts/pnr.sh`. The placement estimates of attempts 1 to 17 were not broken down by
+`scripts/pnr.sh`. The synthesis for attempt 21 ran on the working tree just
+before 2aa9ba2, whose only change it then committed. The placement estimates of attempts 1 to 17 were not broken down by
 path.

@@ -11,6 +11,8 @@ The four clocked edge units were synthesized and placed alone on the LFE5U-85F, 
 
 Every unit meets its target. The margin of link_tx is small, so it was also placed with seeds 1 to 3, which gave 203.29, 201.25 and 210.00 MHz.
 
+In the routed full image the word clocks reached only 115.93 to 136.35 MHz, with nine LUT4 levels of the encoder on the left word clock's worst path (runs/impl-full.md). Commit ca0a508 encodes each symbol in two register stages and registers the FIFO read slot a cycle ahead. `scripts/ooc.sh`, run for these two units as `make ooc` runs it, then gave link_tx 323.10 MHz against 200, with 334 LUT4 and 243 flip-flops, and its worst path three LUT levels (3.10 ns, 0.94 ns of it logic). At that commit cell_reader, whose data words now shift towards its output (aa92fa8), gave 246.37 MHz against 66.7 with 694 LUT4 and 658 flip-flops.
+
 ## Commands
 
 Each unit was run as below, shown for link_tx. The other units differ only in the top module, the frequency and the source list (rgmii_rx.sv, decoder_8b10b.sv with credit_rx.sv, usb_bridge.sv).
