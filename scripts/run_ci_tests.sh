@@ -31,8 +31,9 @@ step pins-bad-input python3 scripts/check_pins.py --expect-fail tests/cases/pins
 step timing-summary-bad-input python3 scripts/timing_summary.py --self-test
 step conformance make conformance BUILD="$build"
 
-# synthesis runs beside the testbench; the full image does not yet route within
-# ci's time, so place, route and pack run only in the make targets outside ci
+# synthesis runs beside the testbench, and place, route and pack follow it on
+# the committed seed with timing failures allowed; make bit and make seeds give
+# the timing sign-off
 ( make synth BUILD="$build" > "$build/ci/synth.log" 2>&1
   echo $? > "$build/ci/impl.status" ) &
 impl=$!
@@ -42,6 +43,7 @@ step planted-bugs python3 scripts/planted_bugs.py run
 wait $impl
 step synthesis test "$(cat "$build/ci/impl.status" 2>/dev/null)" = 0
 cat "$build/ci/synth.log" >> "$build/ci/synthesis.log" 2>/dev/null
+step pack make ci-pack BUILD="$build"
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
