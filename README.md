@@ -34,12 +34,13 @@ The test command is `make test`. `.ci/run` installs the Debian packages it
 needs and calls it. It lints the RTL, checks the documents and the pin plan
 (and shows the pin check and the timing summary failing on bad inputs), runs
 the model's short conformance cases, runs the top-level testbench's short set
-and the planted-bug checks, and synthesizes the whole design. Its last line
-gives the number of passed and failed steps. Place, route and pack of the full
-image are not in CI (known issue 2). They run in `make bit`, which uses the
-committed seed 5 without `--timing-allow-fail`, and in `make seeds`. Both
-place first, write the placed design and route it in a second nextpnr run
-with the router settings of the Makefile's `ROUTE_SETTINGS` (see
+and the planted-bug checks, synthesizes the whole design, and places, routes
+and packs it on the committed seed 5 with timing failures allowed
+(`make ci-pack`). Its last line gives the number of passed and failed steps.
+The timing sign-off is `make bit`, which uses the committed seed without
+`--timing-allow-fail`, and `make seeds`. Every place-and-route target places
+first, writes the placed design and routes it in a second nextpnr run with
+the router settings of the Makefile's `ROUTE_SETTINGS` (see
 `scripts/pnr.sh`).
 
 | Target | Runs | In CI |
@@ -75,13 +76,13 @@ The figures below come from the commits named with them. Each run record in
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
 | Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 and 2aa9ba2 | runs/verify-fourstate.md |
 | Line coverage by the testbench | 98.2% of the RTL's line points (1,882 of 1,917, target 90%), full set | bc075b6 | runs/verify-coverage.md |
-| Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026; again at 79fd011 | runs/verify-netlist-smoke.md |
+| Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026; again at 79fd011 and 2aa9ba2 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target (scheduler 73.49 MHz against 66.7 at bc075b6; link_tx 323.10 against 200 and cell_reader 246.37 against 66.7 at ca0a508) | see records; all nine at bc075b6 (`make ooc`), link_tx and cell_reader again at ca0a508 | runs/ooc-*.md |
 | Full image, utilization | 54,005 of 83,640 LUT4 (64%), 35,952 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 DCCA | 2aa9ba2, seed 5 | runs/impl-full.md (attempt 21) |
 | Full image, routing and timing | routed on seeds 1, 2, 3 and 5; every clock met after routing on the committed seed 5 (core 54.04 MHz, word clocks 168.27 and 171.88, SDRAM 108.12) and on seeds 1 and 3; seed 2 misses the right word clock (known issue 1); no hold violation reported | 2aa9ba2 (`make seeds`) | runs/impl-full.md |
 | Full image, bitstream | `make bit` packs the committed seed 5 (not committed, not loaded on hardware) | 2aa9ba2 | runs/impl-full.md |
-| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | beb4bb0 (in CI) | `make planted` |
-| CI in a fresh clone with an empty HOME | 9 passed, 0 failed in 11 min 20 s | beb4bb0 | `.ci/run` |
+| Planted bugs | 3 of 3 caught, each check passing on the unchanged design first | 6c99768 (in CI) | `make planted` |
+| CI in a fresh clone with an empty HOME | 10 passed, 0 failed in 35 min 12 s, 24 min of it place, route and pack (known issue 2) | 6c99768 | `.ci/run` |
 
 Built and under test: the four RGMII receive MACs with their ingress crossings,
 the classifiers and segmenters, the buffer manager with SECDED, link lists,
@@ -108,11 +109,13 @@ with an error.
    transmitters, the crossing FIFOs and the trace store in synthesis, and
    the link transmitter's two-stage encoding (ca0a508). The hold check rests
    on nextpnr printing no hold violation, which it does only when it finds
-   one. The design was neither padded nor cut to reach these figures.
-2. **CI does not place, route and pack the image.** CI synthesizes the whole
-   design. Place and route of one seed take about 25 minutes, which with the
-   rest of CI exceeds its twenty minutes, so the requirement that CI packs
-   the image is not met. `make bit` and `make seeds` do it outside CI.
+   one. Two runs of seed 5 gave the core 54.04 and 50.82 MHz, so a run
+   does not repeat its figures exactly. The design was neither padded nor
+   cut to reach these figures.
+2. **CI takes longer than its twenty minutes.** CI in a fresh clone took 35
+   min 12 s at 6c99768, of which place, route and pack of the full image
+   took 24 minutes, on a machine that also ran the netlist smoke test for
+   most of that time. Without the pack step CI took 9 min 48 s at 2aa9ba2.
 3. **Size against the estimates.** A scheduler takes 7,174 LUT4 against the
    3,500 estimated (at 9d1fdfd), mostly its two 1,024-bit bitmaps (about
    2,100 LUT4) and the per-class eligibility logic; since 1554d09 its

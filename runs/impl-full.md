@@ -498,7 +498,11 @@ which nextpnr does not time.
 | USB | 60 | 123.9 | 108.0 | 119.0 | 119.2 |
 | reference | 25 | 121.7 | 131.6 | 142.8 | 122.6 |
 
-Every clock is met on the committed seed and on seeds 1 and 3. No run printed
+Every clock is met on the committed seed and on seeds 1 and 3. CI's pack
+step at 6c99768, the same netlist in a fresh clone with
+`--timing-allow-fail`, routed seed 5 again with every clock met but with
+other figures (core 50.82, word clocks 172.80 and 169.41, SDRAM 104.29 MHz),
+so two runs of one seed do not give the same routing. No run printed
 a hold or minimum-delay violation. In the nextpnr source read, the routed
 report lists that section only when it finds one, so its absence is taken as
 no violation; this was not confirmed on a design that has one.

@@ -89,6 +89,17 @@ empty DP16KD failed as expected, `netlist_smoke` delivered 32 good frames of
 32 sent, and `unplug` and `credit_clock_restart` passed on the netlist. The
 whole target took 39 min 38 s on a machine shared with place-and-route runs.
 
+## Rerun at 2aa9ba2
+
+Synthesis keeps the schedulers, the link transmitters, the crossing FIFOs,
+the trace store and the trace read crossing as modules of their own since
+0183915, ca0a508 and 2aa9ba2, so the netlist that `verify/simulation_netlist.tcl`
+writes is hierarchical. `make netlist-smoke` ran at 2aa9ba2: `ram-check`
+passed and its empty DP16KD failed as expected, `netlist_smoke` delivered 32
+good frames of 32 sent, and `credit_clock_restart` (173 of 173) and `unplug`
+(175 of 179, 2 excused) passed on the netlist. The target took about 43
+minutes on a machine shared with CI and place-and-route runs.
+
 ## Not covered
 
 The `netlist_smoke` case itself stops no clock. The restart of the RXC and of each credit clock after synthesis is covered by `netlist-restart`, which `make netlist-smoke` and the release target do not run.
