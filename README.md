@@ -75,7 +75,7 @@ The figures below come from the commits named with them. Each run record in
 | Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | bc075b6 | `make tb` |
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
 | Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 and 2aa9ba2 | runs/verify-fourstate.md |
-| Line coverage by the testbench | 98.2% of the RTL's line points (1,882 of 1,917, target 90%), full set | bc075b6 | runs/verify-coverage.md |
+| Line coverage by the testbench | 98.2% of the RTL's line points (1,912 of 1,947, target 90%), full set | 985523c (RTL of ca0a508) | runs/verify-coverage.md |
 | Netlist smoke test, and RXC and credit clock restarts on the netlist | 32 of 32 frames; restarts pass | 50fd34d with the verify flow of a61f026; again at 79fd011 and 2aa9ba2 | runs/verify-netlist-smoke.md |
 | Units out of context, a third above their clocks | every unit meets its target (scheduler 73.49 MHz against 66.7 at bc075b6; link_tx 323.10 against 200 and cell_reader 246.37 against 66.7 at ca0a508) | see records; all nine at bc075b6 (`make ooc`), link_tx and cell_reader again at ca0a508 | runs/ooc-*.md |
 | Full image, utilization | 54,005 of 83,640 LUT4 (64%), 35,952 FF, 139 of 208 DP16KD, 3 of 4 PLLs, 15 DCCA | 2aa9ba2, seed 5 | runs/impl-full.md (attempt 21) |

@@ -117,6 +117,18 @@ total 1657 of 1832 lines, 90.4% against a target of 90%
 | `rtl/fpga/usb_bridge.sv` | 120 | 81 | 67.5% |
 | total | 1,832 | 1,657 | 90.4% |
 
+## Rerun at 985523c
+
+`make coverage` ran again at commit 985523c, whose RTL is that of ca0a508
+(the readers' shifting data words and the transmitter's two-stage encoding).
+The bad-input runs failed as they must. Of the full set, 58 cases passed and
+the 2 listed misses failed, and the testbench covered 1,912 of 1,947 line
+points in `rtl/`, 98.2% against the target of 90%, in about 10 minutes with
+other jobs on the machine. `cell_reader.sv` (72 of 72) and `link_tx.sv` (107
+of 107) are covered in full, so the `link_tx.sv` row of the table below no
+longer applies. The other rows describe the lines still missed, some at new
+line numbers (`rgmii_rx.sv` 120, 132, 137 and 138).
+
 ## Lines not covered
 
 | Block | Reason |
