@@ -70,9 +70,9 @@ The figures below come from the commits named with them. Each run record in
 | Testbench full set (rates, long halts, sweeps, model-derived and trace cases) | 59 passed, 2 failed (known issues 6 and 7) | ca0a508 | `make tb-full` |
 | Model conformance, every backlogged queue within 1% | worst -0.387% (1 Mb/s, increment rounded down) | 50799ee | runs/conformance-full.md |
 | Model conformance, every queue under its burst bound | worst window 236 bytes under the bound; the wrong-cap run exceeds it by 219 bytes as it must | 50799ee | runs/conformance-full.md |
-| One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40 and bc075b6 | | runs/conformance-full.md |
-| Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40, again at bc075b6 | `make tb-full` |
-| Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | bc075b6 | `make tb` |
+| One queue at full link rate | 3,156,292 cells/s against 3,157,895 (-0.05%) in the model at 50799ee; 1.0000 of the link's cell rate in the testbench (`full_rate`) at 53bbd40, bc075b6 and ca0a508 | | runs/conformance-full.md |
+| Halted fabric port, other port's rate | 1.0000 and 1.0002 of their offered rates on two ports during a 2 ms halt (`halt_full`) | 53bbd40, again at bc075b6 and ca0a508 | `make tb-full` |
+| Lane skew | 320 + 97 ps decodes, 320 + 417 ps is flagged | bc075b6, again at ca0a508 | `make tb` |
 | Murphi credit and pick models | no error; every planted fault caught | see record | runs/murphi.md |
 | Four-state run in Icarus | no unknown control output after reset; both bad copies caught | d510b96, again at bc075b6 and 2aa9ba2 | runs/verify-fourstate.md |
 | Line coverage by the testbench | 98.2% of the RTL's line points (1,912 of 1,947, target 90%), full set | 985523c (RTL of ca0a508) | runs/verify-coverage.md |
