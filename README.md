@@ -110,7 +110,9 @@ with an error.
    the link transmitter's two-stage encoding (ca0a508). The hold check rests
    on nextpnr printing no hold violation, which it does only when it finds
    one. Two runs of seed 5 gave the core 54.04 and 50.82 MHz, so a run
-   does not repeat its figures exactly. The design was neither padded nor
+   does not repeat its figures exactly. `make seeds` and `make bit` ran in a
+   build folder of the working checkout, not from a clean checkout through
+   `make release`. The design was neither padded nor
    cut to reach these figures.
 2. **CI takes longer than its twenty minutes.** CI in a fresh clone took 35
    min 12 s at 6c99768, of which place, route and pack of the full image
