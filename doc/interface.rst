@@ -420,8 +420,8 @@ Trace record
      - ``port_tokens``
      - port tokens after the debit
    * - 127
-     - ``reserved``
-     - zero
+     - ``committed``
+     - the pick was made in the committed tier
 
 A record is delivered in cycle ``k + 4`` of its slot. If ``trace_ready`` is
 low then, the record is lost and counted, and the next delivered record has
@@ -544,7 +544,9 @@ at the bridge's 60 MB/s.
 
 A reset of the SDRAM domain while record bytes are still owed cuts the read.
 The bridge then sends 0xFF for every byte still owed, so the answer keeps its
-length. A stored record has bit 127 clear, so a record whose last byte is
+length. A stored record ends in 0xFF only when it is a pick of the committed
+tier with port tokens of at least 130,048 bytes after its debit, which needs a
+port cap of that size. With smaller port caps, a record whose last byte is
 0xFF was completed by the bridge. Because the bridge passes one request at a time,
 a ``DOMAIN_RESET`` write cannot reach the reset controller during a trace read,
 and only a loss of the system PLL lock can cut one. A reset of the USB domain
@@ -778,6 +780,9 @@ Counters are 32 bits, read-only, wrap, and are cleared by a core reset.
      - ``CELLS_RESTART[p]``
      - cells numbered before a far-end restart that the far end dropped,
        taken from the received count of the new epoch
+   * - 0x0900 + 32 p + 20
+     - ``CELLS_COMMITTED[p]``
+     - picks of the committed tier, also counted in ``CELLS_PICKED[p]``
 
 Trace capture (SDRAM domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,7 +923,7 @@ than a read of ``PORT_STATUS`` is answered with an error in cycle ``t + 1``.
      - ``TABLE_ADDRESS``
      - RW
      - 0
-     - 10:0 index, 13:12 table (0 queue bucket, 1 descriptor, 2 calendar)
+     - 10:0 index, 13:12 table (0 bucket, 1 descriptor, 2 calendar)
    * - 0xC4
      - ``TABLE_DATA0``
      - RW
@@ -933,21 +938,28 @@ than a read of ``PORT_STATUS`` is answered with an error in cycle ``t + 1``.
      - ``TABLE_DATA2``
      - RW
      - 0
-     - bucket 16:0 cap and 27:17 limit, descriptor 10:0 count, 16:11
-       head byte count minus one, 17 head last
+     - bucket 16:0 cap and 27:17 limit (zero for a committed bucket),
+       descriptor 10:0 count, 16:11 head byte count minus one, 17 head last
    * - 0xD0
      - ``TABLE_COMMAND``
      - WO
      -
      - 1 read, 2 write (descriptors are read-only)
 
-A table command is carried out in the scheduler's next slot, a queue bucket
-in cycle ``k`` on port B, a descriptor read in cycle ``k + 2`` on port B and a
-calendar entry in cycle ``k + 1`` on port B. The bus is answered in the cycle
-after the access, and a read leaves its result in the data registers. A
-command with table 3, a queue index above 1,023, a descriptor write or a
-command value other than 1 and 2 is answered with an error in cycle ``t + 1``
-and has no effect. So is a write of ``CAL_LENGTH`` with a value outside 2 to
+Bucket table entries 0 to 1,023 are the queue buckets, and entries 1,040 to
+1,047 the committed buckets of classes 0 to 7, as the calendar names them. A
+committed bucket has tokens, increment and cap in the layout of a queue bucket
+and no limit. A written limit is ignored, and a read returns it as zero.
+
+A table command is carried out in the scheduler's next slot, a bucket in cycle
+``k`` (a queue bucket on port B of its RAM, a committed bucket in its
+registers and register file), a descriptor read in cycle ``k + 2`` on port B
+and a calendar entry in cycle ``k + 1`` on port B. The bus is answered in the
+cycle after the access, so a bucket command is answered in cycle ``k + 1``,
+and a read leaves its result in the data registers. A command with table 3, a
+bucket index other than 0 to 1,023 and 1,040 to 1,047, a descriptor index
+above 1,023, a descriptor write or a command value other than 1 and 2 is
+answered with an error in cycle ``t + 1`` and has no effect. So is a write of ``CAL_LENGTH`` with a value outside 2 to
 2,048, which leaves the length unchanged.
 
 Requests that meet
@@ -969,6 +981,20 @@ Requests that meet
        its bucket is written. It can be picked from the next slot.
    * - Host read of a queue bucket while traffic runs
      - Returns the bucket in ``S(m)``, before the slot's refills and debit.
+   * - Host write of a committed bucket, refills and a debit of it in one
+       slot
+     - The host word is written in cycle ``k``, the slot's refills apply to
+       it with the written increment and cap, and the debit of a committed
+       pick of the slot is taken from the result and clamped at zero.
+   * - Host read of a committed bucket while traffic runs
+     - Returns the bucket in ``S(m)``, before the slot's refills and debit.
+       The refills use the register file's read port in cycles ``k + 1`` and
+       ``k + 2``, so the read in cycle ``k`` never waits for them.
+   * - Committed pick of a class and a refill of its class or committed bucket
+       in one slot
+     - Both apply, refills first. The pick was decided on ``S(m)``.
+   * - Excess pick of a class with committed tokens below a cell
+     - The committed tokens are not debited.
    * - Host write of a class or port bucket register, or of a scheduler
        control register, and a pick
      - The pick of the slot in which the write takes effect uses the old
@@ -1070,7 +1096,10 @@ Requests that meet
        reset write completes before any later request is passed.
    * - Request in the first cycle after a core reset ends
      - Taken in cycle 0. Registers outside the schedulers answer in cycle 1,
-       and scheduler registers answer with an error until initialized.
+       and scheduler registers answer with an error until initialized. From
+       then on every class and committed bucket reads as zero, because the
+       registers reset and the register file is cleared during
+       initialization.
    * - PAUSE request held through an Ethernet transmit reset
      - Seen as a rise in cycle 0. After a full gap the frame is decided in
        cycle 11, with the pause time that the MAC sees then, and starts in

@@ -445,8 +445,9 @@ of four cycles. Scheduler ``p`` starts slot ``m`` in cycle ``k = 1024 + 4m +
 p``. Cycles 0 to 1023 initialize the RAMs. The bucket RAM entry ``j`` is
 written in cycle ``j`` with tokens 0, increment 0, cap 0 and limit 2,047, the
 descriptor RAM entry ``j`` with zero, and calendar entries ``2j`` and ``2j + 1``
-with 2,047 (no bucket). During initialization the scheduler takes no commits
-and makes no picks, and ``PORT_STATUS.initialized`` is clear.
+with 2,047 (no bucket). Entry ``c`` of the committed register file is written
+with increment 0 and cap 0 in cycle ``c``. During initialization the scheduler
+takes no commits and makes no picks, and ``PORT_STATUS.initialized`` is clear.
 
 Slot state
 ~~~~~~~~~~
@@ -488,16 +489,23 @@ The port may pick when all of these hold in ``S(m)``:
 * ``tx_ready`` is high,
 * the port bucket holds at least 64 bytes.
 
-Classes are served in strict priority, class 7 first. A class takes part when
-its bucket holds at least 64 bytes and it has an eligible queue. Within the
-class, the destinations are searched round-robin from the class pointer. The
+Classes are chosen in two tiers. A class takes part in the committed tier
+when its committed bucket and its class bucket each hold at least 64 bytes and
+it has an eligible queue. It takes part in the excess tier when its class
+bucket holds at least 64 bytes and it has an eligible queue. The pick takes the
+highest class of the committed tier, and the highest class of the excess tier
+only when the committed tier is empty. Both choices and the tier are made in
+stage 1 of the find-first-set, and stage 2 is unchanged. Within the class, the
+destinations are searched round-robin from the class pointer, which both tiers
+share. The
 first eligible destination at or after the pointer, cyclically, is picked,
 and the pointer moves to the destination after it. The pointers are 0 after
 reset.
 
 A pick takes the head cell of the queue. The sent count gives the cell's
 sequence number, and the pick record goes to the cell reader in cycle
-``k + 3``, where it is also counted in ``CELLS_PICKED``. A disabled port
+``k + 3``, where it is also counted in ``CELLS_PICKED``, and a pick of the
+committed tier in ``CELLS_COMMITTED`` as well. A disabled port
 keeps taking commits, so its queues fill up to their limits.
 
 Pick loop
@@ -540,7 +548,7 @@ Pipeline of slot m
    * - k + 3
      - A: read limit of the commit's queue, B: write D
      - A: read commit queue, link lists read at ``head``
-     - class and port debit, pick record to the cell reader
+     - class, committed and port debit, pick record to the cell reader
    * - k + 4
      -
      - link list entry arrives and is registered
@@ -612,8 +620,14 @@ Tokens, increments and caps are fixed-point byte counts with 4 fraction bits
 
 The pick needs at least 64 bytes in ``S(m)``, and a queue whose bucket the
 host writes in the slot is not picked in it. The clamp therefore acts only
-when a refill of the slot cuts the tokens to a cap below 64 bytes. Class and
-port buckets follow the same rules in registers.
+when a refill of the slot cuts the tokens to a cap below 64 bytes, or when a
+host write of the slot lowers the tokens of a class, committed or port bucket.
+Class, committed and port buckets follow the same rules in registers.
+
+A pick of the committed tier debits the queue, class, committed and port
+buckets. A pick of the excess tier debits all but the committed bucket,
+because a committed bucket below one cell must keep its fraction of a cell
+for its next refill.
 
 .. list-table:: Bucket field ranges
    :header-rows: 1
@@ -667,8 +681,9 @@ read cyclically. Each visit reads the entry at a position ``P`` and then sets
 ``P`` is 0 after reset. A visit that finds ``P`` not below the length in use,
 after a shorter length was written or the default table was turned off, reads
 entry 0 instead, so no entry outside the table is ever used. An entry below
-1,024 names a queue, 1,024 to 1,031 a class, 1,032 the port, and any other
-value nothing.
+1,024 names a queue, 1,024 to 1,031 a class, 1,032 the port, 1,040 to
+1,047 the committed bucket of class ``entry - 1040``, and any other value
+nothing.
 
 With ``CAL_CONTROL.default`` set the table is computed rather than read, and
 has 1,280 entries whatever ``CAL_LENGTH`` holds. Entry ``s`` names the port
@@ -717,6 +732,102 @@ configuration library builds tables this way, checks the placement of every
 bucket's slots when a table is built, and computes the caps. Class and port
 buckets use ``B - I``, or ``B - 2 I`` when their slots are not evenly spaced.
 The hardware does not check a table written by hand.
+
+Committed buckets
+~~~~~~~~~~~~~~~~~
+
+Each class has a committed bucket beside its class bucket. The class bucket
+stays the class's ceiling, and the committed bucket gives the class a rate that
+strict priority among the classes cannot take from it. Committed buckets use
+the token format, the refill and debit rules and the cap rule of the class
+buckets. Calendar entries 1,040 to 1,047 refill them in the visits RA and RB
+through the refill logic of the class buckets, one bucket per visit.
+
+The committed tokens are registers, and a committed pick debits them in cycle
+``k + 3`` through a subtractor of their own, beside the class debit of the same
+cycle. Both covers-a-cell bits are therefore right in ``S(m + 1)``. The
+increments and caps are read one at a time, so they are held in a register
+file of 8 words of 35 bits with one write port and one asynchronous read port.
+The file has no reset and is cleared in the first 8 cycles of initialization.
+Its read port serves the refills in cycles ``k + 1`` and ``k + 2`` and the
+host's table command in cycle ``k``, so a host read never meets a refill on
+the port. The host reaches a committed bucket as bucket table entry
+``1040 + c`` (doc/interface.rst, scheduler registers).
+
+The order within a slot stays host write, refill RA, refill RB, debit. A
+host write of a committed bucket in cycle ``k`` replaces tokens, increment and
+cap, the slot's refills apply to the written word, and a debit of the slot is
+taken from the result and clamped at zero. The pick of the slot was decided on
+``S(m)``.
+
+The default table has no committed entries and every committed bucket resets
+to zero tokens, increment and cap, so no class ever enters the committed tier
+and the scheduler decides exactly as without committed buckets.
+
+Committed rate
+~~~~~~~~~~~~~~
+
+A class ``c`` with committed rate ``r_c`` and committed burst ``B_c`` is
+refilled by an increment ``I_c`` in each of its calendar slots, as a class
+bucket is. Its cap is ``B_c - I_c``, or ``B_c - 2 I_c`` when its slots are not
+evenly spaced. A backlogged class loses no committed tokens while it is served
+when the cap holds one increment above a cell, so the minimum committed burst
+is ``2 I_c + 64`` bytes, or ``3 I_c + 64`` with uneven slots.
+
+The committed tier serves classes in strict priority, so class ``c`` can wait
+while higher classes spend their committed tokens. In the worst case every
+higher class ``h`` starts backlogged with a full committed bucket of cap
+``K_h``. During a wait ``W`` those classes can spend at most ``K_h + I_h + r_h
+W`` bytes each, and the link serves them at least ``D`` bytes per second, the
+lesser of the port rate and 3.158 million cells per second times the least
+payload per cell of the higher classes. The longest wait of class ``c`` is
+therefore
+
+.. math::
+
+   W_c = \frac{\sum_{h > c} (K_h + I_h)}{D - \sum_{h > c} r_h}
+
+and class ``c`` keeps every refill of that wait only if its cap holds them on
+top of a cell and one increment. The committed cap must therefore be at least
+``r_c W_c + I_c + 64`` bytes, and the minimum committed burst is ``r_c W_c + 2
+I_c + 64`` bytes, or ``r_c W_c + 3 I_c + 64`` with uneven slots. Class 7 waits
+for no class, so its rule is the one above. The library computes the waits
+from class 7 downward, because each wait depends on the caps of the classes
+above.
+
+For example, with the link and the port at 202.1 MB/s and 64-byte frames, one
+slot per round for each committed bucket, class 7 at 180 MB/s with a burst of
+65,536 bytes (increment 9,216, cap 56,320) makes class 0 wait up to 65,536 /
+22.1 MB/s = 2.97 ms. Class 0 at 20 MB/s (increment 1,024) then needs a cap of
+at least 60,398 bytes, where its minimum burst without the wait would give
+1,088 bytes and lose about 59 KB of refills in each such wait.
+
+The least payload per cell of a class is 32.5 bytes, that of a 65-byte frame in
+two cells, unless the configuration gives the class's frame sizes. For sizes
+from ``a`` to ``b`` bytes it is the least of ``s / ceil(s / 64)`` over the
+sizes ``s`` in that range.
+
+The configuration library refuses a configuration that breaks any of these
+rules:
+
+* the committed rate of a class is at most its class rate,
+* on each port the committed rates, each divided by its class's least payload
+  per cell, add up to at most 3.158 million cells per second, and the committed
+  rates add up to at most the port rate,
+* every committed cap is at least ``r_c W_c + I_c + 64`` bytes.
+
+The second rule counts cells because the link carries cells. Two classes of
+80 MB/s, one in 1,518-byte frames (63.25 bytes per cell) and one in 65-byte
+frames (32.5 bytes per cell), stay below the port rate in bytes but need 3.726
+million cells per second.
+
+A class whose configuration passes these rules is guaranteed its committed
+rate within 1% whenever it is backlogged with an eligible queue in every slot,
+its class and port buckets hold the rates configured, and the far end frees
+cells at the link rate. The rate is measured as a queue's rate is, over windows
+of at least ``200 B_c / r_c``, which are long enough for a wait of ``W_c`` to
+cost at most 0.5%. No class ever exceeds its class bucket, and no queue its
+own.
 
 Credit control
 --------------
@@ -902,7 +1013,8 @@ outstanding, so it never holds more than 27 words.
 Trace
 -----
 
-Every pick produces one trace record in cycle ``k + 4`` of its slot. The four
+Every pick produces one trace record in cycle ``k + 4`` of its slot, with the
+tier of the pick in bit 127 (set for the committed tier). The four
 schedulers deliver in different phases, so the merge needs no arbitration. A
 record that meets a low ``trace_ready`` is lost and counted in
 ``TRACE_LOST``, and the next delivered record has ``lost_before`` set.
@@ -1162,6 +1274,39 @@ The buffer manager takes 72 + 4 + 2 = 78 EBRs and each scheduler 3 + 4 + 2 =
 the schedulers, whose 40-bit descriptor, 67-bit bucket word and 11-bit
 calendar entry fit no narrower organization, and 2 EBRs for the second link
 RAM.
+
+The committed buckets use no block RAM. Their increments and caps take a
+register file of 8 x 35 bits per scheduler, which the FPGA maps onto 9
+``TRELLIS_DPR16X4`` cells of distributed RAM.
+
+Scheduler growth
+~~~~~~~~~~~~~~~~
+
+The committed buckets may grow each scheduler by at most a tenth of its own
+size in the synthesized netlist of release 1.0, counting each ``CCU2C`` as two
+LUT4 and each ``TRELLIS_DPR16X4`` as the six LUT4 sites of its three slices,
+and may add no DP16KD. Flip-flops are reported beside them.
+
+.. list-table:: Growth limit per scheduler
+   :header-rows: 1
+
+   * - Scheduler
+     - Release 1.0, LUT4
+     - Limit of growth, LUT4
+   * - 0
+     - 7,934
+     - 793
+   * - 1
+     - 7,875
+     - 787
+   * - 2
+     - 7,888
+     - 788
+   * - 3
+     - 7,885
+     - 788
+
+Each scheduler had 4,710 flip-flops in release 1.0.
 
 Pins and banks
 ~~~~~~~~~~~~~~
