@@ -183,6 +183,14 @@ void configure_port0(Driver& d) {
   d.run(20000);
 }
 
+std::vector<shaper::TraceRecord> records_since(const Driver& d, size_t mark) {
+  std::vector<shaper::TraceRecord> records;
+  for (size_t j = mark; j < d.history.size(); ++j) {
+    if (d.history[j].trace_valid) records.push_back(d.history[j].trace_record);
+  }
+  return records;
+}
+
 void ecc_and_trace() {
   Driver d;
   configure_port0(d);
@@ -220,6 +228,10 @@ void ecc_and_trace() {
   }
   expect(marked, "next record after a loss has lost_before set");
   expect(d.read(0x001C) == 2044, "free list holds every cell but the four ready indices");
+
+  bool excess = true;
+  for (const auto& record : records_since(d, 0)) excess &= !record.committed;
+  expect(excess && d.read(0x0914) == 0, "default configuration makes no committed pick");
 }
 
 void halt_and_resume() {
@@ -293,6 +305,144 @@ void pause_requests() {
   expect(!others, "other ingress ports request nothing");
 }
 
+
+// bucket table access of scheduler 0
+uint64_t table_write(Driver& d, uint16_t index, uint32_t tokens, uint32_t increment, uint32_t word2) {
+  d.request(true, 0x10C0, index);
+  d.request(true, 0x10C4, tokens);
+  d.request(true, 0x10C8, increment);
+  d.request(true, 0x10CC, word2);
+  return d.request(true, 0x10D0, 2);
+}
+
+std::vector<uint32_t> table_read(Driver& d, uint16_t index, uint64_t* answer = nullptr) {
+  d.request(true, 0x10C0, index);
+  uint64_t cycle = d.request(true, 0x10D0, 1);
+  if (answer) *answer = cycle;
+  return {d.read(0x10C4), d.read(0x10C8), d.read(0x10CC)};
+}
+
+void committed_table() {
+  Driver d;
+  d.run(1100);
+  bool zero = true;
+  for (int c = 0; c < 8; ++c) zero &= table_read(d, static_cast<uint16_t>(1040 + c)) == std::vector<uint32_t>{0, 0, 0};
+  expect(zero, "committed buckets read zero after reset");
+  expect(d.read(0x0900 + 20) == 0, "CELLS_COMMITTED reads zero after reset");
+
+  // a committed bucket is reached in cycle k and answered in k + 1; a written limit is dropped
+  uint64_t answer = table_write(d, 1043, 0x1ABCDE, 0x2F00F, 0x1FFFF | (2047u << 17));
+  expect((answer - 1024) % 4 == 1, "committed bucket write answered at k + 1");
+  std::vector<uint32_t> value = table_read(d, 1043, &answer);
+  expect((answer - 1024) % 4 == 1, "committed bucket read answered at k + 1");
+  expect(value == std::vector<uint32_t>{0x1ABCDE, 0x2F00F, 0x1FFFF}, "committed bucket reads back with limit zero");
+  expect(table_read(d, 1042) == std::vector<uint32_t>{0, 0, 0}, "neighbouring committed bucket is untouched");
+
+  // every other index above the queue buckets is refused at once and has no effect
+  bool refused = true;
+  std::vector<uint16_t> indices;
+  for (uint16_t index = 1024; index < 1040; ++index) indices.push_back(index);
+  for (uint16_t index : {1048, 1049, 1100, 1536, 2046, 2047}) indices.push_back(static_cast<uint16_t>(index));
+  for (uint16_t index : indices) {
+    d.request(true, 0x10C0, index);
+    for (uint32_t command : {1u, 2u}) {
+      bool error = false;
+      uint64_t t = d.model.cycle();
+      answer = d.request(true, 0x10D0, command, nullptr, &error);
+      refused &= error && answer == t + 1;
+    }
+  }
+  expect(refused, "bucket entries 1,024 to 1,039 and above 1,047 are refused in t + 1");
+  expect(table_read(d, 1043)[0] == 0x1ABCDE, "refused commands leave the committed bucket alone");
+
+  // a core reset clears the committed buckets
+  d.model.reset();
+  d.run(1100);
+  expect(table_read(d, 1043) == std::vector<uint32_t>{0, 0, 0}, "committed bucket reads zero after a core reset");
+}
+
+// port 0 with classes 0 and 7, queues 0:0, 0:4 and 7:0, and no refills of the
+// class and port buckets, whose tokens are written instead
+void configure_tiers(Driver& d) {
+  d.run(1100);
+  d.request(true, 0x1020, 0);
+  d.request(true, 0x1024, 2);
+  d.request(true, 0x10C0, 2u << 12);
+  d.request(true, 0x10C4, 1040);
+  d.request(true, 0x10D0, 2);
+  d.request(true, 0x10C0, (2u << 12) | 1);
+  d.request(true, 0x10D0, 2);
+  d.request(true, 0x1030, 0x1FFFFF);
+  d.request(true, 0x1048, 0x1FFFFF);
+  d.request(true, 0x10B8, 0x1FFFFF);
+  for (uint16_t queue : {0, 4, 896}) table_write(d, queue, 0x1FFFFF, 0, 4096u | (2047u << 17));
+}
+
+void committed_tiers() {
+  Driver d;
+  configure_tiers(d);
+  send_frame(d, 0, 0, 1);
+  send_frame(d, 0, 0, 2);
+  send_frame(d, 7, 0, 3);
+  send_frame(d, 7, 0, 4);
+  d.run(200);
+
+  // one cell and five sixteenths of committed tokens for class 0
+  table_write(d, 1040, 1024 + 5, 0, 4096);
+  size_t mark = d.history.size();
+  d.request(true, 0x1000, 1);
+  d.run(400);
+  std::vector<shaper::TraceRecord> records = records_since(d, mark);
+  expect(records.size() == 4, "four picks");
+  if (records.size() == 4) {
+    expect(records[0].queue == 0 && records[0].committed, "class 0 is picked first in the committed tier");
+    expect(records[1].queue == 896 && !records[1].committed, "class 7 follows in the excess tier");
+    expect(records[2].queue == 0 && !records[2].committed, "class 0 below a cell of committed tokens is an excess pick");
+    expect(records[3].queue == 896 && !records[3].committed, "class 7 again in the excess tier");
+    expect(records[0].class_tokens == 0x1FFFFF - 1024, "committed pick debits the class bucket");
+  }
+  expect(table_read(d, 1040)[0] == 5, "only the committed pick debits the committed bucket");
+  expect(d.read(0x0900 + 20) == 1 && d.read(0x0900) == 4, "CELLS_COMMITTED counts the committed pick only");
+}
+
+// a host write, two refills of the same committed bucket and a committed pick in one slot
+void committed_slot_order() {
+  Driver d;
+  configure_tiers(d);
+  for (int j = 0; j < 24; ++j) send_frame(d, 0, j % 2 ? 4 : 0, 10 + j);
+  table_write(d, 1040, 4000 * 16, 0, 4000);
+  d.request(true, 0x1000, 1);
+  d.run(40);
+
+  // the write lands in a different phase of the picks in each attempt
+  bool met = false;
+  for (int attempt = 0; attempt < 8 && !met; ++attempt) {
+    d.run(1 + attempt);
+    size_t mark = d.history.size();
+    uint64_t k = table_write(d, 1040, 100 * 16, 10 * 16, 105) - 1;
+    uint64_t read_at = d.request(true, 0x10D0, 1);
+    uint32_t tokens = d.read(0x10C4);
+    bool picked = false;
+    bool committed = false;
+    for (const auto& record : records_since(d, mark)) {
+      if (record.timestamp == k) {
+        picked = true;
+        committed = record.committed;
+      }
+    }
+    expect(read_at == k + 5, "read of the next slot");
+    if (picked) {
+      met = true;
+      expect(committed, "pick of the written slot is decided on the old tokens");
+      expect(tokens == 1680 - 1024, "host write, two capped refills, then the debit");
+    } else {
+      expect(tokens == 1680, "host write and two capped refills");
+    }
+    table_write(d, 1040, 4000 * 16, 0, 4000);
+  }
+  expect(met, "a committed pick met the host write in its slot");
+}
+
 }  // namespace
 
 int main() {
@@ -300,6 +450,9 @@ int main() {
   ecc_and_trace();
   halt_and_resume();
   pause_requests();
+  committed_table();
+  committed_tiers();
+  committed_slot_order();
   if (failures) {
     std::printf("%d model checks failed\n", failures);
     return 1;

@@ -22,6 +22,7 @@ constexpr uint64_t kInitCycles = 1024;
 constexpr uint32_t kCellTokens = 64 << 4;
 constexpr uint16_t kDefaultCalLength = 1280;
 constexpr uint16_t kCalEmpty = 2047;
+constexpr uint16_t kCommittedBase = 1040;
 constexpr uint16_t kPairLimitReset = 127;
 constexpr uint32_t kCoreId = 0x48514F53;
 
@@ -137,6 +138,7 @@ enum class Sync { normal, drain, wait, halted };
 struct SlotWork {
   uint64_t k = 0;
   bool pick = false;
+  bool committed = false;
   uint16_t queue = 0;
   int class_id = 0;
   int dest = 0;
@@ -195,6 +197,9 @@ struct Scheduler {
   std::array<uint32_t, kClasses> class_increment{};
   std::array<uint32_t, kClasses> class_cap{};
   std::array<uint32_t, kClasses> class_tokens{};
+  std::array<uint32_t, kClasses> committed_increment{};
+  std::array<uint32_t, kClasses> committed_cap{};
+  std::array<uint32_t, kClasses> committed_tokens{};
   uint32_t table_address = 0;
   std::array<uint32_t, 3> table_data{};
 
@@ -240,6 +245,7 @@ struct Scheduler {
   uint32_t resyncs = 0;
   uint32_t halts = 0;
   uint32_t cells_restart = 0;
+  uint32_t cells_committed = 0;
 };
 
 struct Bus {
@@ -535,7 +541,8 @@ void ShaperModel::State::bus_request(const CycleInputs& inputs) {
       int table = (scheduler.table_address >> 12) & 3;
       uint16_t index = static_cast<uint16_t>(scheduler.table_address & 0x7FF);
       bool valid = (command == 1 && table <= 2) || (command == 2 && (table == 0 || table == 2));
-      if (table <= 1 && index >= kQueues) valid = false;
+      bool committed = table == 0 && index >= kCommittedBase && index < kCommittedBase + kClasses;
+      if (table <= 1 && index >= kQueues && !committed) valid = false;
       if (!valid) {
         bus.error = true;
         return;
@@ -630,6 +637,7 @@ bool ShaperModel::State::global_read(uint16_t address, uint32_t& value) const {
       case 8: value = scheduler.resyncs; return true;
       case 12: value = scheduler.halts; return true;
       case 16: value = scheduler.cells_restart; return true;
+      case 20: value = scheduler.cells_committed; return true;
       default: return false;
     }
   }
@@ -819,34 +827,48 @@ bool ShaperModel::State::decide(Scheduler& scheduler, SlotWork& work, int exclud
   if (!scheduler.tx_ready_sampled) return false;
   if (scheduler.port_tokens < kCellTokens) return false;
 
+  // highest class with class tokens and an eligible queue in each tier
+  bool committed_possible = false;
+  for (uint32_t tokens : scheduler.committed_tokens) committed_possible |= tokens >= kCellTokens;
+  std::array<std::array<uint64_t, 2>, kClasses> eligible{};
+  int excess_class = -1;
+  int committed_class = -1;
   for (int c = kClasses - 1; c >= 0; --c) {
     if (scheduler.class_tokens[c] < kCellTokens) continue;
-    uint64_t eligible[2];
+    uint64_t* bits = eligible[c].data();
     for (int half = 0; half < 2; ++half) {
       int index = 2 * c + half;
-      eligible[half] = scheduler.nonempty[index] & scheduler.has_tokens[index];
+      bits[half] = scheduler.nonempty[index] & scheduler.has_tokens[index];
     }
     if (scheduler.last_pick_valid && scheduler.last_pick_queue / kDests == c) {
       int d = scheduler.last_pick_queue % kDests;
-      eligible[d >> 6] &= ~(uint64_t{1} << (d & 63));
+      bits[d >> 6] &= ~(uint64_t{1} << (d & 63));
     }
     if (excluded >= 0 && excluded / kDests == c) {
       int d = excluded % kDests;
-      eligible[d >> 6] &= ~(uint64_t{1} << (d & 63));
+      bits[d >> 6] &= ~(uint64_t{1} << (d & 63));
     }
-    if (eligible[0] == 0 && eligible[1] == 0) continue;
-
-    // round-robin from the class pointer
-    int start = scheduler.round_robin[c];
-    int found = first_set(eligible, start);
-    if (found < 0) found = first_set(eligible, 0);
-    work.pick = true;
-    work.class_id = c;
-    work.dest = found;
-    work.queue = static_cast<uint16_t>(c * kDests + found);
-    return true;
+    if (bits[0] == 0 && bits[1] == 0) continue;
+    if (excess_class < 0) excess_class = c;
+    if (scheduler.committed_tokens[c] >= kCellTokens) {
+      committed_class = c;
+      break;
+    }
+    if (!committed_possible) break;
   }
-  return false;
+  int c = committed_class >= 0 ? committed_class : excess_class;
+  if (c < 0) return false;
+
+  // round-robin from the class pointer, which both tiers share
+  int start = scheduler.round_robin[c];
+  int found = first_set(eligible[c].data(), start);
+  if (found < 0) found = first_set(eligible[c].data(), 0);
+  work.pick = true;
+  work.committed = committed_class >= 0;
+  work.class_id = c;
+  work.dest = found;
+  work.queue = static_cast<uint16_t>(c * kDests + found);
+  return true;
 }
 
 void ShaperModel::State::update_tokens_bit(Scheduler& scheduler, int queue) {
@@ -859,6 +881,10 @@ void ShaperModel::State::refill_register(Scheduler& scheduler, int entry) {
     scheduler.class_tokens[c] = refill(scheduler.class_tokens[c], scheduler.class_increment[c], scheduler.class_cap[c]);
   } else if (entry == 1032) {
     scheduler.port_tokens = refill(scheduler.port_tokens, scheduler.port_increment, scheduler.port_cap);
+  } else if (entry >= kCommittedBase && entry < kCommittedBase + kClasses) {
+    int c = entry - kCommittedBase;
+    scheduler.committed_tokens[c] =
+        refill(scheduler.committed_tokens[c], scheduler.committed_increment[c], scheduler.committed_cap[c]);
   }
 }
 
@@ -876,7 +902,7 @@ void ShaperModel::State::slot_start(int port) {
 
   // a queue whose bucket the host writes in this slot sits the slot out
   const TableOp& op = scheduler.table_op;
-  bool bucket_written = op.valid && op.cycle == cycle && op.table == 0 && op.write;
+  bool bucket_written = op.valid && op.cycle == cycle && op.table == 0 && op.write && op.index < kQueues;
   decide(scheduler, work, bucket_written ? op.index : -1);
 
   // calendar entries read ahead of the slot
@@ -893,6 +919,21 @@ void ShaperModel::State::slot_start(int port) {
   if (scheduler.host_write.valid && scheduler.host_write.cycle == cycle) {
     scheduler_apply(scheduler, scheduler.host_write.offset, scheduler.host_write.data);
     scheduler.host_write.valid = false;
+  }
+
+  // a committed bucket is written and read in its registers in cycle k
+  if (op.valid && op.cycle == cycle && op.table == 0 && op.index >= kCommittedBase) {
+    int c = op.index - kCommittedBase;
+    if (op.write) {
+      scheduler.committed_tokens[c] = scheduler.table_data[0] & kTokenMask;
+      scheduler.committed_increment[c] = scheduler.table_data[1] & kIncrementMask;
+      scheduler.committed_cap[c] = scheduler.table_data[2] & kCapMask;
+    } else {
+      scheduler.table_data[0] = scheduler.committed_tokens[c];
+      scheduler.table_data[1] = scheduler.committed_increment[c];
+      scheduler.table_data[2] = scheduler.committed_cap[c];
+    }
+    scheduler.table_op.valid = false;
   }
 
   if (scheduler.table_op.valid && scheduler.table_op.cycle == cycle && scheduler.table_op.table == 0) {
@@ -984,6 +1025,10 @@ void ShaperModel::State::slot_finish(int port) {
     update_tokens_bit(scheduler, work.queue);
     scheduler.class_tokens[work.class_id] = debit(scheduler.class_tokens[work.class_id], bytes);
     scheduler.port_tokens = debit(scheduler.port_tokens, bytes);
+    if (work.committed) {
+      scheduler.committed_tokens[work.class_id] = debit(scheduler.committed_tokens[work.class_id], bytes);
+      ++scheduler.cells_committed;
+    }
 
     readers[port].queue.push_back(Pick{work.queue, work.head.head, work.sequence, scheduler.epoch_in_use});
     --scheduler.picks_in_flight;
@@ -1001,6 +1046,7 @@ void ShaperModel::State::slot_finish(int port) {
     record.queue_tokens = bucket.tokens;
     record.class_tokens = scheduler.class_tokens[work.class_id];
     record.port_tokens = scheduler.port_tokens;
+    record.committed = work.committed;
     scheduler.trace_pending = true;
     scheduler.trace_cycle = cycle + 1;
 

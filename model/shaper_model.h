@@ -40,6 +40,7 @@ struct TraceRecord {
   uint32_t queue_tokens = 0;
   uint32_t class_tokens = 0;
   uint32_t port_tokens = 0;
+  bool committed = false;
 };
 
 // inputs of shaper_core in one core cycle
