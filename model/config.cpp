@@ -1,6 +1,7 @@
 #include "config.h"
 
 #include <algorithm>
+#include <cmath>
 #include <fstream>
 #include <set>
 #include <sstream>
@@ -135,8 +136,9 @@ std::vector<std::string> split(const std::string& text, char separator) {
   return parts;
 }
 
-Bucket parse_bucket(LineReader& reader, bool queue) {
-  Bucket bucket;
+// rate and burst, and the settings that only some buckets have; committed is null
+// for a queue or class bucket
+void parse_bucket(LineReader& reader, Bucket& bucket, bool queue, CommittedBucket* committed) {
   bucket.configured = true;
   bool have_rate = false;
   bool have_burst = false;
@@ -150,11 +152,27 @@ Bucket parse_bucket(LineReader& reader, bool queue) {
       have_burst = true;
     } else if (key == "limit" && queue) {
       bucket.limit = static_cast<int>(reader.integer(1, 2047));
+    } else if (key == "frames" && committed) {
+      committed->smallest_frame = static_cast<int>(reader.integer(kSmallestFrame, kLargestFrame));
+      committed->largest_frame = static_cast<int>(reader.integer(committed->smallest_frame, kLargestFrame));
+    } else if (key == "full" && committed) {
+      committed->full = true;
     } else {
       reader.fail("unknown bucket setting '" + key + "'");
     }
   }
   if (!have_rate || !have_burst) reader.fail("a bucket needs a rate and a burst");
+}
+
+Bucket parse_bucket(LineReader& reader, bool queue) {
+  Bucket bucket;
+  parse_bucket(reader, bucket, queue, nullptr);
+  return bucket;
+}
+
+CommittedBucket parse_committed(LineReader& reader) {
+  CommittedBucket bucket;
+  parse_bucket(reader, bucket, false, &bucket);
   return bucket;
 }
 
@@ -187,12 +205,14 @@ void parse_slots(LineReader& reader, PortConfig& port) {
     code = kCalPort;
   } else if (kind == "class") {
     code = static_cast<uint16_t>(kCalClassBase + reader.integer(0, kClasses - 1));
+  } else if (kind == "committed") {
+    code = static_cast<uint16_t>(kCalCommittedBase + reader.integer(0, kClasses - 1));
   } else if (kind == "queue") {
     auto [classes, dests] = reader.queues();
     if (classes.low != classes.high || dests.low != dests.high) reader.fail("a slot names a single queue");
     code = static_cast<uint16_t>(classes.low * kDests + dests.low);
   } else {
-    reader.fail("a slot names 'port', 'class <c>' or 'queue <c>:<d>'");
+    reader.fail("a slot names 'port', 'class <c>', 'committed <c>' or 'queue <c>:<d>'");
   }
 
   int length = port.calendar.length;
@@ -284,6 +304,16 @@ void parse_check(LineReader& reader, Config& config) {
     check.class_id = static_cast<int>(reader.integer(0, kClasses - 1));
     reader.expect("rate");
     check.value = reader.real();
+  } else if (kind == "committed") {
+    check.kind = CheckKind::committed_rate;
+    check.port = static_cast<int>(reader.integer(0, kPorts - 1));
+    Range classes = reader.range(kClasses - 1);
+    reader.finish();
+    for (int c = classes.low; c <= classes.high; ++c) {
+      check.class_id = c;
+      config.checks.push_back(check);
+    }
+    return;
   } else if (kind == "port") {
     check.kind = CheckKind::port_rate;
     check.port = static_cast<int>(reader.integer(0, kPorts - 1));
@@ -334,6 +364,11 @@ void parse_line(LineReader& reader, Config& config) {
     Range classes = reader.range(kClasses - 1);
     Bucket bucket = parse_bucket(reader, false);
     for (int c = classes.low; c <= classes.high; ++c) port.classes[c] = bucket;
+  } else if (keyword == "committed") {
+    PortConfig& port = config.ports[reader.integer(0, kPorts - 1)];
+    Range classes = reader.range(kClasses - 1);
+    CommittedBucket bucket = parse_committed(reader);
+    for (int c = classes.low; c <= classes.high; ++c) port.committed[c] = bucket;
   } else if (keyword == "queue") {
     PortConfig& port = config.ports[reader.integer(0, kPorts - 1)];
     auto [classes, dests] = reader.queues();
@@ -456,8 +491,10 @@ std::vector<uint16_t> calendar_table(const PortConfig& port) {
   return table;
 }
 
+enum class Level { queue, class_or_port, committed };
+
 // one bucket's increment and cap; queue buckets keep room for the outstanding cells
-BucketSetting bucket_setting(const Bucket& bucket, const std::vector<int>& positions, int length, bool queue,
+BucketSetting bucket_setting(const Bucket& bucket, const std::vector<int>& positions, int length, Level level,
                              CapRule rule) {
   BucketSetting setting;
   if (!bucket.configured) return setting;
@@ -476,11 +513,14 @@ BucketSetting bucket_setting(const Bucket& bucket, const std::vector<int>& posit
 
   int64_t burst16 = bucket.burst * 16;
   int64_t cap16 = 0;
-  if (!queue) {
+  bool even = gaps.max_gap == gaps.min_gap;
+  if (level == Level::class_or_port) {
     cap16 = burst16 - increment;
+  } else if (level == Level::committed) {
+    cap16 = burst16 - (even ? 1 : 2) * increment;
   } else if (rule == CapRule::burst) {
     cap16 = burst16;
-  } else if (gaps.max_gap == gaps.min_gap) {
+  } else if (even) {
     cap16 = burst16 - increment - 192 * 16;
   } else {
     cap16 = burst16 - 2 * increment - 192 * 16;
@@ -490,7 +530,8 @@ BucketSetting bucket_setting(const Bucket& bucket, const std::vector<int>& posit
 }
 
 std::string bucket_errors(const std::string& label, const Bucket& bucket, const BucketSetting& setting,
-                          bool queue) {
+                          Level level) {
+  bool queue = level == Level::queue;
   std::ostringstream errors;
   if (bucket.rate_kbps < kMinRateKbps || bucket.rate_kbps > kMaxRateKbps) {
     errors << label << ": rate " << bucket.rate_kbps / 1000.0 << " Mb/s is outside 1 to 1616 Mb/s\n";
@@ -510,7 +551,7 @@ std::string bucket_errors(const std::string& label, const Bucket& bucket, const 
   if (increment >= (1 << 18)) errors << label << ": increment " << increment << " does not fit 18 bits\n";
   bool uneven = setting.max_gap != setting.min_gap;
   int64_t minimum16 = (queue && uneven ? 3 : 2) * increment + 256 * 16;
-  if (bucket.burst * 16 < minimum16) {
+  if (level != Level::committed && bucket.burst * 16 < minimum16) {
     errors << label << ": burst " << bucket.burst << " bytes is below the minimum of " << (minimum16 + 15) / 16
            << " bytes (" << (queue && uneven ? "3" : "2") << " increments of " << increment / 16.0
            << " bytes plus 256)\n";
@@ -527,6 +568,121 @@ std::vector<int> positions_of(const std::vector<uint16_t>& table, uint16_t code)
   return positions;
 }
 
+// least payload per cell as a fraction, bytes over cells
+std::pair<int64_t, int64_t> payload_fraction(int smallest, int largest) {
+  std::pair<int64_t, int64_t> least{smallest, (smallest + 63) / 64};
+  for (int size = smallest; size <= largest; ++size) {
+    int64_t cells = (size + 63) / 64;
+    if (size * least.second < least.first * cells) least = {size, cells};
+  }
+  return least;
+}
+
+// every committed bucket from class 7 downward, because a class waits at most for
+// what the committed buckets above it hold and refill
+void committed_settings(const PortConfig& port, PortSetting& setting, CapRule rule) {
+  double port_rate = static_cast<double>(port.port.rate_kbps) * 125.0;
+  double held = 0;
+  double higher_rates = 0;
+  double higher_payload = 0;
+  bool higher = false;
+  for (int c = kClasses - 1; c >= 0; --c) {
+    const CommittedBucket& bucket = port.committed[c];
+    CommittedSetting& committed = setting.committed[c];
+    std::vector<int> positions = positions_of(setting.table, static_cast<uint16_t>(kCalCommittedBase + c));
+    static_cast<BucketSetting&>(committed) =
+        bucket_setting(bucket, positions, setting.calendar_length, Level::committed, rule);
+    if (!bucket.configured) continue;
+
+    committed.payload = least_payload(bucket.smallest_frame, bucket.largest_frame);
+    double rate = static_cast<double>(bucket.rate_kbps) * 125.0;
+    double increment = committed.increment / 16.0;
+    if (higher) {
+      double served = std::min(port_rate, kLinkCellsPerSecond * higher_payload) - higher_rates;
+      committed.wait_bounded = served > 0;
+      committed.wait_seconds = served > 0 ? held / served : 0;
+    }
+    committed.needed_cap = rate * committed.wait_seconds + increment + 64;
+    int64_t reserve16 = (committed.max_gap == committed.min_gap ? 1 : 2) * int64_t{committed.increment};
+    committed.least_burst = static_cast<int64_t>(std::ceil(committed.needed_cap)) + (reserve16 + 15) / 16;
+
+    held += committed.cap + increment;
+    higher_rates += rate;
+    higher_payload = higher ? std::min(higher_payload, committed.payload) : committed.payload;
+    higher = true;
+  }
+}
+
+std::string committed_errors(const std::string& prefix, const PortConfig& port, const PortSetting& setting) {
+  std::ostringstream errors;
+  errors.setf(std::ios::fixed);
+  errors.precision(3);
+  bool any = false;
+  int64_t byte_sum_kbps = 0;
+  __int128 cells_numerator = 0;
+  __int128 cells_denominator = 1;
+  for (int c = 0; c < kClasses; ++c) {
+    const CommittedBucket& bucket = port.committed[c];
+    const CommittedSetting& committed = setting.committed[c];
+    if (!bucket.configured) continue;
+    any = true;
+    std::string label = prefix + " committed " + std::to_string(c);
+    errors << bucket_errors(label, bucket, committed, Level::committed);
+
+    // the committed rate stays within the class rate
+    const Bucket& class_bucket = port.classes[c];
+    if (!class_bucket.configured) {
+      errors << label << ": its class has no bucket\n";
+    } else if (bucket.rate_kbps > class_bucket.rate_kbps) {
+      errors << label << ": committed rate " << bucket.rate_kbps / 1000.0 << " Mb/s is above the class rate "
+             << class_bucket.rate_kbps / 1000.0 << " Mb/s\n";
+    }
+
+    // the cap holds every refill of the longest wait above a cell and one increment
+    if (!committed.wait_bounded) {
+      errors << label << ": the committed rates of the higher classes fill what the port and the link serve "
+             << "to them, so the wait of class " << c << " has no bound\n";
+    } else if (committed.slots > 0 && committed.cap < committed.needed_cap) {
+      errors << label << ": cap " << committed.cap << " bytes is below r W + I + 64 = " << committed.needed_cap
+             << " bytes for its longest wait of " << committed.wait_seconds * 1e6
+             << " us behind the higher classes; the least burst that passes is " << committed.least_burst
+             << " bytes\n";
+    }
+
+    // cells per second in the class's least payload, summed as an exact fraction
+    auto [bytes, cells] = payload_fraction(bucket.smallest_frame, bucket.largest_frame);
+    byte_sum_kbps += bucket.rate_kbps;
+    __int128 numerator = static_cast<__int128>(bucket.rate_kbps) * 125 * cells;
+    cells_numerator = cells_numerator * bytes + numerator * cells_denominator;
+    cells_denominator *= bytes;
+    __int128 a = cells_numerator;
+    __int128 b = cells_denominator;
+    while (b != 0) {
+      __int128 t = a % b;
+      a = b;
+      b = t;
+    }
+    cells_numerator /= a;
+    cells_denominator /= a;
+  }
+  if (!any) return errors.str();
+
+  // the link carries cells and the port bucket bytes
+  if (cells_numerator * 19 > cells_denominator * 60'000'000) {
+    double needed = static_cast<double>(cells_numerator) / static_cast<double>(cells_denominator);
+    errors.precision(0);
+    errors << prefix << ": committed rates need " << needed << " cells/s in their least payload per cell, above the "
+           << kLinkCellsPerSecond << " cells/s of the link\n";
+    errors.precision(3);
+  }
+  if (port.port.configured && byte_sum_kbps > port.port.rate_kbps) {
+    errors << prefix << ": committed rates add up to " << byte_sum_kbps / 1000.0 << " Mb/s, above the port rate "
+           << port.port.rate_kbps / 1000.0 << " Mb/s\n";
+  }
+  if (!port.port.configured) errors << prefix << ": committed buckets without a port bucket\n";
+  return errors.str();
+}
+
 }  // namespace
 
 Config::Config() {
@@ -539,6 +695,11 @@ uint16_t default_entry(int slot) {
   if (column == 9) return kCalPort;
   if (column == 4) return static_cast<uint16_t>(kCalClassBase + (slot / 10) % kClasses);
   return static_cast<uint16_t>((slot / 10) * 8 + column - (column > 4 ? 1 : 0));
+}
+
+double least_payload(int smallest, int largest) {
+  auto [bytes, cells] = payload_fraction(smallest, largest);
+  return static_cast<double>(bytes) / static_cast<double>(cells);
 }
 
 std::string queue_name(int port, int queue) {
@@ -585,18 +746,20 @@ std::vector<std::string> validate(const Config& config) {
     const PortSetting& setting = settings.ports[p];
     std::string prefix = "port " + std::to_string(p);
     if (port.enable && !port.port.configured) text << prefix << ": enabled without a port bucket\n";
-    if (port.port.configured) text << bucket_errors(prefix + " bucket", port.port, setting.port, false);
+    if (port.port.configured) text << bucket_errors(prefix + " bucket", port.port, setting.port, Level::class_or_port);
     for (int c = 0; c < kClasses; ++c) {
       if (!port.classes[c].configured) continue;
-      text << bucket_errors(prefix + " class " + std::to_string(c), port.classes[c], setting.classes[c], false);
+      text << bucket_errors(prefix + " class " + std::to_string(c), port.classes[c], setting.classes[c],
+                            Level::class_or_port);
     }
     for (const auto& [queue, bucket] : port.queues) {
-      text << bucket_errors("queue " + queue_name(p, queue), bucket, setting.queues.at(queue), true);
+      text << bucket_errors("queue " + queue_name(p, queue), bucket, setting.queues.at(queue), Level::queue);
       if (!port.classes[queue / kDests].configured) {
         text << "queue " << queue_name(p, queue) << ": its class has no bucket\n";
       }
     }
     if (!port.queues.empty() && !port.port.configured) text << prefix << ": queues without a port bucket\n";
+    text << committed_errors(prefix, port, setting);
   }
 
   std::set<std::pair<int, int>> reported;
@@ -642,11 +805,13 @@ Settings compute(const Config& config, CapRule rule) {
     setting.calendar_length = static_cast<int>(setting.table.size());
     int length = setting.calendar_length;
 
-    setting.port = bucket_setting(port.port, positions_of(setting.table, kCalPort), length, false, rule);
+    setting.port = bucket_setting(port.port, positions_of(setting.table, kCalPort), length, Level::class_or_port, rule);
     for (int c = 0; c < kClasses; ++c) {
       setting.classes[c] = bucket_setting(
-          port.classes[c], positions_of(setting.table, static_cast<uint16_t>(kCalClassBase + c)), length, false, rule);
+          port.classes[c], positions_of(setting.table, static_cast<uint16_t>(kCalClassBase + c)), length,
+          Level::class_or_port, rule);
     }
+    committed_settings(port, setting, rule);
 
     // queue slot positions in one pass, because the table can hold 1,024 queues
     std::vector<std::vector<int>> positions(kQueues);
@@ -654,7 +819,7 @@ Settings compute(const Config& config, CapRule rule) {
       if (setting.table[s] < kQueues) positions[setting.table[s]].push_back(s);
     }
     for (const auto& [queue, bucket] : port.queues) {
-      setting.queues[queue] = bucket_setting(bucket, positions[queue], length, true, rule);
+      setting.queues[queue] = bucket_setting(bucket, positions[queue], length, Level::queue, rule);
     }
   }
   return settings;
@@ -713,6 +878,12 @@ std::vector<RegisterWrite> register_writes(const Config& config, const Settings&
       const BucketSetting& queue_setting = setting.queues.at(queue);
       uint32_t word2 = queue_setting.cap | (static_cast<uint32_t>(bucket.limit) << 17);
       table_write(static_cast<uint32_t>(queue), {0, queue_setting.increment, word2}, 3);
+    }
+    for (int c = 0; c < kClasses; ++c) {
+      const CommittedSetting& committed = setting.committed[c];
+      if (!committed.configured) continue;
+      uint32_t tokens = port.committed[c].full ? committed.cap * 16 : 0;
+      table_write(kCalCommittedBase + static_cast<uint32_t>(c), {tokens, committed.increment, committed.cap}, 3);
     }
     if (!port.calendar.use_default) {
       for (int s = 0; s < setting.calendar_length; ++s) {

@@ -17,11 +17,17 @@ constexpr int kDefaultCalLength = 1280;
 constexpr int kMaxCalLength = 2048;
 constexpr uint16_t kCalPort = 1032;
 constexpr uint16_t kCalClassBase = 1024;
+constexpr uint16_t kCalCommittedBase = 1040;
 constexpr uint16_t kCalEmpty = 2047;
 
 // rates are kept in kb/s so that every increment is exact integer arithmetic
 constexpr int64_t kMinRateKbps = 1'000;
 constexpr int64_t kMaxRateKbps = 1'616'000;
+
+// the link carries 60 million symbols per second on each lane and 19 symbols per cell
+constexpr double kLinkCellsPerSecond = 60e6 / 19;
+constexpr int kSmallestFrame = 64;
+constexpr int kLargestFrame = 1522;
 
 class ParseError : public std::runtime_error {
  public:
@@ -33,6 +39,13 @@ struct Bucket {
   int64_t rate_kbps = 0;
   int64_t burst = 0;
   int limit = 2047;
+};
+
+// a committed bucket; the frame sizes give the class's least payload per cell
+struct CommittedBucket : Bucket {
+  int smallest_frame = kSmallestFrame;
+  int largest_frame = kLargestFrame;
+  bool full = false;
 };
 
 struct Calendar {
@@ -48,6 +61,7 @@ struct PortConfig {
   int stall_timeout = 1024;
   Bucket port;
   std::array<Bucket, kClasses> classes{};
+  std::array<CommittedBucket, kClasses> committed{};
   std::map<int, Bucket> queues;
   Calendar calendar;
 };
@@ -78,7 +92,7 @@ struct FarEnd {
   uint8_t epoch = 1;
 };
 
-enum class CheckKind { queue_rate, class_rate, port_rate, link_cells, delivered_all };
+enum class CheckKind { queue_rate, class_rate, port_rate, link_cells, delivered_all, committed_rate };
 
 struct Check {
   CheckKind kind = CheckKind::queue_rate;
@@ -125,11 +139,22 @@ struct BucketSetting {
   double programmed_kbps = 0;
 };
 
+// a committed bucket with its longest wait behind the higher classes' committed
+// buckets, the cap that the wait needs and the least burst that gives that cap
+struct CommittedSetting : BucketSetting {
+  double payload = 32.5;
+  bool wait_bounded = true;
+  double wait_seconds = 0;
+  double needed_cap = 0;
+  int64_t least_burst = 0;
+};
+
 struct PortSetting {
   int calendar_length = kDefaultCalLength;
   std::vector<uint16_t> table;
   BucketSetting port;
   std::array<BucketSetting, kClasses> classes{};
+  std::array<CommittedSetting, kClasses> committed{};
   std::map<int, BucketSetting> queues;
 };
 
@@ -146,6 +171,9 @@ Config parse(const std::string& text, const std::string& name);
 Config load(const std::string& path);
 
 uint16_t default_entry(int slot);
+
+// least payload bytes per cell over the frame sizes from smallest to largest
+double least_payload(int smallest, int largest);
 std::string queue_name(int port, int queue);
 
 // returns every rule that the configuration breaks, or nothing when it is valid

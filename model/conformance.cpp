@@ -46,7 +46,11 @@ constexpr double kRateTolerance = 0.01;
 struct Options {
   bool short_run = false;
   bool wrong_cap = false;
+  bool wrong_class_cap = false;
+  bool unchecked = false;
   bool expect_burst_violation = false;
+  bool expect_ceiling_violation = false;
+  bool expect_rate_miss = false;
   bool verbose = false;
   unsigned jobs = 0;
   std::vector<std::string> files;
@@ -55,6 +59,12 @@ struct Options {
 struct Departure {
   int64_t time = 0;
   uint16_t queue = 0;
+  uint8_t bytes = 0;
+};
+
+struct Pick {
+  int64_t cycle = 0;
+  uint8_t class_id = 0;
   uint8_t bytes = 0;
 };
 
@@ -124,6 +134,8 @@ struct Result {
   bool pass = true;
   bool rejected = false;
   bool burst_violation = false;
+  bool ceiling_violation = false;
+  bool rate_miss = false;
   std::vector<std::string> failures;
   std::vector<std::string> notes;
   int64_t cycles = 0;
@@ -134,6 +146,8 @@ struct Result {
   double worst_rate_error = 0;
   int burst_checks = 0;
   double worst_burst_excess = -1e18;
+  int ceiling_checks = 0;
+  double worst_ceiling_excess = -1e18;
   double seconds = 0;
 };
 
@@ -147,6 +161,28 @@ std::string format(const char* pattern, ...) {
   va_end(args);
   return buffer;
 }
+
+// largest value over all windows of the bytes in the window minus the burst and the
+// rate times the window length; times are in units and the rate in bytes per unit
+class WindowExcess {
+ public:
+  WindowExcess(double rate, double burst) : rate_(rate), burst_(burst) {}
+
+  void add(int64_t time, int bytes) {
+    lowest_ = std::min(lowest_, cumulative_ - rate_ * static_cast<double>(time));
+    cumulative_ += bytes;
+    worst_ = std::max(worst_, cumulative_ - rate_ * static_cast<double>(time) - lowest_ - burst_);
+  }
+
+  double worst() const { return worst_; }
+
+ private:
+  double rate_;
+  double burst_;
+  double cumulative_ = 0;
+  double lowest_ = 1e300;
+  double worst_ = -1e300;
+};
 
 class Bench {
  public:
@@ -166,6 +202,7 @@ class Bench {
   void depart(int port, SentCell& cell);
   void read_statistics();
   void evaluate();
+  void committed_rate(int port, int class_id, bool checked, double offered);
   void fail(const std::string& message) {
     result_.pass = false;
     result_.failures.push_back(message);
@@ -196,6 +233,7 @@ class Bench {
   std::array<FarEnd, kPorts> far_ends_;
   std::array<std::deque<TraceRecord>, kPorts> traces_;
   std::array<std::vector<Departure>, kPorts> departures_;
+  std::array<std::vector<Pick>, kPorts> picks_;
   std::unordered_map<uint64_t, Frame> frames_;
   std::unordered_map<int, Reassembly> reassembly_;
   std::map<std::pair<int, int>, uint64_t> last_serial_;
@@ -323,7 +361,12 @@ void Bench::collect(const CycleInputs& inputs, const CycleOutputs& outputs) {
     }
   }
 
-  if (outputs.trace_valid) traces_[outputs.trace_record.port].push_back(outputs.trace_record);
+  if (outputs.trace_valid) {
+    const TraceRecord& record = outputs.trace_record;
+    traces_[record.port].push_back(record);
+    picks_[record.port].push_back(
+        Pick{cycle_, static_cast<uint8_t>(record.queue / 128), static_cast<uint8_t>(record.count_m1 + 1)});
+  }
 
   if (!requests_.empty() && outputs.reg_ack) {
     Request request = requests_.front();
@@ -474,6 +517,14 @@ void Bench::run() {
 
   config::Settings settings =
       config::compute(config_, options_.wrong_cap ? config::CapRule::burst : config::CapRule::specification);
+  if (options_.wrong_class_cap) {
+    for (int p = 0; p < kPorts; ++p) {
+      for (int c = 0; c < config::kClasses; ++c) {
+        const config::Bucket& bucket = config_.ports[p].classes[c];
+        if (bucket.configured) settings.ports[p].classes[c].cap = static_cast<uint32_t>(std::min<int64_t>(bucket.burst, 0x1FFFF));
+      }
+    }
+  }
 
   // the schedulers refuse requests until their tables are initialized
   while (cycle_ < kInitCycles) step();
@@ -532,7 +583,7 @@ void Bench::evaluate() {
     if (check.kind == config::CheckKind::queue_rate) expected_queue[{check.port, check.queue}] = check.value;
   }
 
-  auto rate_check = [&](const std::string& label, const Measured& measured, double expected) {
+  auto rate_check = [&](const std::string& label, const Measured& measured, double expected, bool report = false) {
     ++result_.rate_checks;
     auto achieved = measured.mbps();
     if (!achieved) {
@@ -543,14 +594,25 @@ void Bench::evaluate() {
     if (std::fabs(error) > std::fabs(result_.worst_rate_error)) result_.worst_rate_error = error;
     std::string line = format("%s: %.3f Mb/s against %.3f Mb/s (%+.3f%%)", label.c_str(), *achieved, expected, 100 * error);
     if (std::fabs(error) > kRateTolerance) {
+      result_.rate_miss = true;
       fail(line);
-    } else if (options_.verbose) {
+    } else if (options_.verbose || report) {
       result_.notes.push_back(line);
     }
   };
 
+  for (const auto& check : config_.checks) {
+    if (check.kind == config::CheckKind::committed_rate && !config_.ports[check.port].committed[check.class_id].configured) {
+      fail(format("class %d/%d: committed check without a committed bucket", check.port, check.class_id));
+    }
+  }
+
   for (int p = 0; p < kPorts; ++p) {
     const auto& port = config_.ports[p];
+    bool report = std::any_of(port.committed.begin(), port.committed.end(),
+                              [](const config::CommittedBucket& bucket) { return bucket.configured; });
+    std::array<double, config::kClasses> class_offered{};
+    for (int q = 0; q < config::kQueues; ++q) class_offered[q / 128] += offered[p][q];
     std::unordered_map<int, Measured> queue_measured;
     std::array<Measured, config::kClasses> class_measured;
     Measured port_measured;
@@ -565,25 +627,28 @@ void Bench::evaluate() {
     for (const auto& [queue, bucket] : port.queues) {
       auto explicit_rate = expected_queue.find({p, queue});
       double expected = explicit_rate != expected_queue.end() ? explicit_rate->second : bucket.rate_kbps / 1000.0;
-      if (offered[p][queue] < expected * 1.02) continue;
-      rate_check("queue " + config::queue_name(p, queue), queue_measured[queue], expected);
+      if (offered[p][queue] < expected * 1.02) {
+        auto achieved = queue_measured[queue].mbps();
+        if (report) {
+          result_.notes.push_back(format("queue %s: %.3f Mb/s offered below its rate, %.3f Mb/s sent",
+                                         config::queue_name(p, queue).c_str(), offered[p][queue],
+                                         achieved ? *achieved : 0.0));
+        }
+        continue;
+      }
+      rate_check("queue " + config::queue_name(p, queue), queue_measured[queue], expected, report);
     }
 
     // sliding-window burst bound of every queue, at link departure
-    std::unordered_map<int, std::pair<double, double>> window;  // cumulative bytes before, lowest start term
-    std::unordered_map<int, double> worst;
+    std::map<int, WindowExcess> queue_windows;
     for (const auto& d : departures_[p]) {
       auto found = port.queues.find(d.queue);
       if (found == port.queues.end()) continue;
       double rate = found->second.rate_kbps * 125.0 / kUnitsPerSecond;
-      auto& [cumulative, lowest] = window.try_emplace(d.queue, 0.0, 1e300).first->second;
-      lowest = std::min(lowest, cumulative - rate * static_cast<double>(d.time));
-      cumulative += d.bytes;
-      double excess = cumulative - rate * static_cast<double>(d.time) - lowest - static_cast<double>(found->second.burst);
-      auto& w = worst.try_emplace(d.queue, -1e300).first->second;
-      w = std::max(w, excess);
+      queue_windows.try_emplace(d.queue, rate, static_cast<double>(found->second.burst)).first->second.add(d.time, d.bytes);
     }
-    for (const auto& [queue, excess] : worst) {
+    for (const auto& [queue, window] : queue_windows) {
+      double excess = window.worst();
       ++result_.burst_checks;
       result_.worst_burst_excess = std::max(result_.worst_burst_excess, excess);
       std::string line = format("queue %s: largest window excess over burst plus rate %.1f bytes",
@@ -591,9 +656,43 @@ void Bench::evaluate() {
       if (excess > 1e-6) {
         result_.burst_violation = true;
         fail(line);
-      } else if (options_.verbose) {
+      } else if (options_.verbose || report) {
         result_.notes.push_back(line);
       }
+    }
+
+    // class ceiling at the pick, from the trace, because a class cap keeps no room
+    // for the outstanding cells
+    std::map<int, WindowExcess> class_windows;
+    for (const auto& pick : picks_[p]) {
+      const config::Bucket& bucket = port.classes[pick.class_id];
+      if (!bucket.configured) continue;
+      double rate = bucket.rate_kbps * 125.0 / kUnitsPerSecond;
+      class_windows.try_emplace(pick.class_id, rate, static_cast<double>(bucket.burst))
+          .first->second.add(pick.cycle * kUnitsPerCycle, pick.bytes);
+    }
+    for (const auto& [class_id, window] : class_windows) {
+      double excess = window.worst();
+      ++result_.ceiling_checks;
+      result_.worst_ceiling_excess = std::max(result_.worst_ceiling_excess, excess);
+      std::string line = format("class %d/%d: largest window excess of its picks over burst plus rate %.1f bytes", p,
+                                class_id, excess);
+      if (excess > 1e-6) {
+        result_.ceiling_violation = true;
+        fail(line);
+      } else if (options_.verbose || report) {
+        result_.notes.push_back(line);
+      }
+    }
+
+    // committed rate of every class with a committed bucket, over windows of 200 B / r
+    for (int c = 0; c < config::kClasses; ++c) {
+      const config::CommittedBucket& committed = port.committed[c];
+      if (!committed.configured) continue;
+      bool checked = std::any_of(config_.checks.begin(), config_.checks.end(), [&](const config::Check& check) {
+        return check.kind == config::CheckKind::committed_rate && check.port == p && check.class_id == c;
+      });
+      committed_rate(p, c, checked, class_offered[c]);
     }
 
     for (const auto& check : config_.checks) {
@@ -664,6 +763,67 @@ void Bench::evaluate() {
   }
 }
 
+// The class must hold its committed rate in every window of at least 200 B / r
+// after the warm-up, so a run shorter than one window cannot make the check.
+void Bench::committed_rate(int port, int class_id, bool checked, double offered) {
+  const config::CommittedBucket& bucket = config_.ports[port].committed[class_id];
+  const config::CommittedSetting& setting = config::compute(config_).ports[port].committed[class_id];
+  double expected = bucket.rate_kbps / 1000.0;
+  double rate = bucket.rate_kbps * 125.0 / kUnitsPerSecond;
+  int64_t window = static_cast<int64_t>(std::ceil(200.0 * static_cast<double>(bucket.burst) / rate));
+  int64_t start = (traffic_start_ + config_.warmup_cycles) * kUnitsPerCycle;
+  int64_t end = traffic_end_ * kUnitsPerCycle;
+  int64_t windows = std::max<int64_t>(0, (end - start) / window);
+  std::string label = format("class %d/%d committed %.3f Mb/s", port, class_id, expected);
+  result_.notes.push_back(format("%s: wait %.1f us, cap %u bytes, least burst %lld bytes, burst %lld bytes", label.c_str(),
+                                 setting.wait_seconds * 1e6, setting.cap, (long long)setting.least_burst,
+                                 (long long)bucket.burst));
+
+  if (checked && offered < expected * 1.02) fail(format("%s: offered %.3f Mb/s, so not backlogged", label.c_str(), offered));
+  double window_ms = static_cast<double>(window) / kUnitsPerSecond * 1e3;
+  if (windows == 0) {
+    std::string line = format("%s: the run of %.2f ms after the warm-up is shorter than one window of %.2f ms",
+                              label.c_str(), static_cast<double>(end - start) / kUnitsPerSecond * 1e3, window_ms);
+    if (checked) {
+      fail(line);
+    } else {
+      result_.notes.push_back(line);
+    }
+    return;
+  }
+
+  std::vector<double> bytes(static_cast<size_t>(windows), 0.0);
+  for (const auto& d : departures_[port]) {
+    if (d.queue / 128 != class_id || d.time < start) continue;
+    int64_t index = (d.time - start) / window;
+    if (index < windows) bytes[static_cast<size_t>(index)] += d.bytes;
+  }
+  double lowest = 1e300;
+  double highest = 0;
+  double worst = 0;
+  for (double sent : bytes) {
+    double achieved = sent * 8.0 / (static_cast<double>(window) / kUnitsPerSecond) / 1e6;
+    lowest = std::min(lowest, achieved);
+    highest = std::max(highest, achieved);
+    double error = (achieved - expected) / expected;
+    if (std::fabs(error) > std::fabs(worst)) worst = error;
+  }
+  std::string line = format("%s: %lld windows of %.2f ms, from %.3f to %.3f Mb/s (worst %+.3f%%)", label.c_str(),
+                            (long long)windows, window_ms, lowest, highest, 100 * worst);
+  if (!checked) {
+    result_.notes.push_back(line + ", not checked");
+    return;
+  }
+  ++result_.rate_checks;
+  if (std::fabs(worst) > std::fabs(result_.worst_rate_error)) result_.worst_rate_error = worst;
+  if (std::fabs(worst) > kRateTolerance) {
+    result_.rate_miss = true;
+    fail(line);
+  } else {
+    result_.notes.push_back(line);
+  }
+}
+
 Result run_case(const std::string& path, const Options& options) {
   Result result;
   auto begin = std::chrono::steady_clock::now();
@@ -679,7 +839,8 @@ Result run_case(const std::string& path, const Options& options) {
   }
   result.name = config.name;
 
-  std::vector<std::string> errors = config::validate(config);
+  std::vector<std::string> errors = options.unchecked ? std::vector<std::string>{} : config::validate(config);
+  if (options.unchecked) config.expect_reject = false;
   if (!errors.empty()) {
     result.rejected = true;
     if (config.expect_reject) {
@@ -704,7 +865,8 @@ Result run_case(const std::string& path, const Options& options) {
 
 int usage() {
   std::fprintf(stderr,
-               "usage: conformance [--short] [--wrong-cap] [--expect-burst-violation] [--verbose] [--jobs=N] case...\n");
+               "usage: conformance [--short] [--wrong-cap] [--wrong-class-cap] [--unchecked] [--expect-burst-violation]\n"
+               "                   [--expect-ceiling-violation] [--expect-rate-miss] [--verbose] [--jobs=N] case...\n");
   return 2;
 }
 
@@ -718,8 +880,16 @@ int main(int argc, char** argv) {
       options.short_run = true;
     } else if (argument == "--wrong-cap") {
       options.wrong_cap = true;
+    } else if (argument == "--wrong-class-cap") {
+      options.wrong_class_cap = true;
+    } else if (argument == "--unchecked") {
+      options.unchecked = true;
     } else if (argument == "--expect-burst-violation") {
       options.expect_burst_violation = true;
+    } else if (argument == "--expect-ceiling-violation") {
+      options.expect_ceiling_violation = true;
+    } else if (argument == "--expect-rate-miss") {
+      options.expect_rate_miss = true;
     } else if (argument == "--verbose") {
       options.verbose = true;
     } else if (argument.rfind("--jobs=", 0) == 0) {
@@ -744,8 +914,9 @@ int main(int argc, char** argv) {
   }
   for (auto& worker : workers) worker.join();
 
-  std::printf("%-22s %10s %9s %9s %8s %6s %10s %6s %12s %7s  %s\n", "case", "cycles", "frames", "delivered",
-              "dropped", "rates", "worst rate", "bursts", "worst excess", "seconds", "result");
+  std::printf("%-22s %10s %9s %9s %8s %6s %10s %6s %12s %8s %12s %7s  %s\n", "case", "cycles", "frames",
+              "delivered", "dropped", "rates", "worst rate", "bursts", "worst excess", "ceilings", "worst excess",
+              "seconds", "result");
   int failed = 0;
   for (const Result& result : results) {
     bool pass = result.pass;
@@ -754,16 +925,24 @@ int main(int argc, char** argv) {
     if (options.expect_burst_violation) {
       pass = result.burst_violation;
       verdict = pass ? "burst violation seen as expected" : "FAIL: no burst violation";
+    } else if (options.expect_ceiling_violation) {
+      pass = result.ceiling_violation;
+      verdict = pass ? "class ceiling violation seen as expected" : "FAIL: no class ceiling violation";
+    } else if (options.expect_rate_miss) {
+      pass = result.rate_miss;
+      verdict = pass ? "rate miss seen as expected" : "FAIL: no rate miss";
     }
     if (result.rejected) {
-      std::printf("%-22s %10s %9s %9s %8s %6s %10s %6s %12s %7s  %s\n", result.name.c_str(), "-", "-", "-", "-", "-",
-                  "-", "-", "-", "-", verdict.c_str());
+      std::printf("%-22s %10s %9s %9s %8s %6s %10s %6s %12s %8s %12s %7s  %s\n", result.name.c_str(), "-", "-", "-",
+                  "-", "-", "-", "-", "-", "-", "-", "-", verdict.c_str());
     } else {
       std::string excess = result.burst_checks ? format("%.1f B", result.worst_burst_excess) : "-";
-      std::printf("%-22s %10lld %9llu %9llu %8llu %6d %9.3f%% %6d %12s %7.1f  %s\n", result.name.c_str(),
+      std::string ceiling = result.ceiling_checks ? format("%.1f B", result.worst_ceiling_excess) : "-";
+      std::printf("%-22s %10lld %9llu %9llu %8llu %6d %9.3f%% %6d %12s %8d %12s %7.1f  %s\n", result.name.c_str(),
                   (long long)result.cycles, (unsigned long long)result.frames_in,
                   (unsigned long long)result.frames_out, (unsigned long long)result.frames_dropped, result.rate_checks,
-                  100 * result.worst_rate_error, result.burst_checks, excess.c_str(), result.seconds, verdict.c_str());
+                  100 * result.worst_rate_error, result.burst_checks, excess.c_str(), result.ceiling_checks,
+                  ceiling.c_str(), result.seconds, verdict.c_str());
     }
     for (const auto& note : result.notes) std::printf("    %s\n", note.c_str());
     for (const auto& failure : result.failures) std::printf("    %s\n", failure.c_str());
