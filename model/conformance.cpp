@@ -763,8 +763,9 @@ void Bench::evaluate() {
   }
 }
 
-// The class must hold its committed rate in every window of at least 200 B / r
-// after the warm-up, so a run shorter than one window cannot make the check.
+// The class must get at least its committed rate, less 1%, in every window of
+// 200 B / r after the warm-up, so a run shorter than one window cannot make the
+// check. It can get more from the excess tier.
 void Bench::committed_rate(int port, int class_id, bool checked, double offered) {
   const config::CommittedBucket& bucket = config_.ports[port].committed[class_id];
   const config::CommittedSetting& setting = config::compute(config_).ports[port].committed[class_id];
@@ -800,15 +801,13 @@ void Bench::committed_rate(int port, int class_id, bool checked, double offered)
   }
   double lowest = 1e300;
   double highest = 0;
-  double worst = 0;
   for (double sent : bytes) {
     double achieved = sent * 8.0 / (static_cast<double>(window) / kUnitsPerSecond) / 1e6;
     lowest = std::min(lowest, achieved);
     highest = std::max(highest, achieved);
-    double error = (achieved - expected) / expected;
-    if (std::fabs(error) > std::fabs(worst)) worst = error;
   }
-  std::string line = format("%s: %lld windows of %.2f ms, from %.3f to %.3f Mb/s (worst %+.3f%%)", label.c_str(),
+  double worst = (lowest - expected) / expected;
+  std::string line = format("%s: %lld windows of %.2f ms, from %.3f to %.3f Mb/s (lowest %+.3f%%)", label.c_str(),
                             (long long)windows, window_ms, lowest, highest, 100 * worst);
   if (!checked) {
     result_.notes.push_back(line + ", not checked");
@@ -816,7 +815,7 @@ void Bench::committed_rate(int port, int class_id, bool checked, double offered)
   }
   ++result_.rate_checks;
   if (std::fabs(worst) > std::fabs(result_.worst_rate_error)) result_.worst_rate_error = worst;
-  if (std::fabs(worst) > kRateTolerance) {
+  if (worst < -kRateTolerance) {
     result_.rate_miss = true;
     fail(line);
   } else {

@@ -1,8 +1,10 @@
+#include <cmath>
 #include <cstdio>
 #include <functional>
 #include <string>
 #include <vector>
 
+#include "config.h"
 #include "shaper_model.h"
 #include "traffic.h"
 
@@ -443,6 +445,110 @@ void committed_slot_order() {
   expect(met, "a committed pick met the host write in its slot");
 }
 
+namespace config = shaper::config;
+
+bool mentions(const std::vector<std::string>& errors, const std::string& text) {
+  for (const auto& error : errors) {
+    if (error.find(text) != std::string::npos) return true;
+  }
+  return false;
+}
+
+std::string committed_case(const std::string& lines) {
+  return "port 0 enable\n"
+         "port 0 rate 1616 burst 8192\n"
+         "class 0 0-7 rate 1616 burst 80000\n"
+         "queue 0 7:0 rate 1616 burst 100000\n"
+         "queue 0 0:0 rate 1616 burst 100000\n"
+         "calendar 0 length 1280 base default\n"
+         "slot 0 committed 7 at 1\n"
+         "slot 0 committed 0 at 2\n" +
+         lines;
+}
+
+void committed_configuration() {
+  expect(config::least_payload(64, 1522) == 32.5 && config::least_payload(1518, 1518) == 63.25 &&
+             config::least_payload(64, 64) == 64 && config::least_payload(129, 192) == 43,
+         "least payload per cell");
+
+  // the wait behind class 7 sets class 0's least burst, and one byte less is refused
+  std::string base = committed_case("committed 0 7 rate 1440 burst 65536 frames 64 64 full\n");
+  config::Config refused = config::parse(base + "committed 0 0 rate 160 burst 2112 frames 64 64\n", "wait");
+  config::Settings settings = config::compute(refused);
+  const config::CommittedSetting& low = settings.ports[0].committed[0];
+  expect(low.cap == 1088 && low.increment == 1024 * 16 && settings.ports[0].committed[7].cap == 56320,
+         "committed caps are B - I");
+  expect(std::abs(low.wait_seconds - 65536 / 22e6) < 1e-9, "class 0 waits for class 7's cap and increment");
+  std::string least = std::to_string(low.least_burst);
+  expect(mentions(config::validate(refused), "least burst that passes is " + least + " bytes"),
+         "short committed cap refused with the least burst");
+  config::Config passing = config::parse(base + "committed 0 0 rate 160 burst " + least + " frames 64 64\n", "wait");
+  config::Config short_by_one =
+      config::parse(base + "committed 0 0 rate 160 burst " + std::to_string(low.least_burst - 1) + " frames 64 64\n", "wait");
+  expect(config::validate(passing).empty() && !config::validate(short_by_one).empty(), "least burst is exact");
+
+  // committed rate above the class rate, cells above the link and bytes above the port
+  config::Config above_class = config::parse(
+      base + "class 0 0 rate 100 burst 4096\ncommitted 0 0 rate 160 burst " + least + " frames 64 64\n", "class");
+  expect(mentions(config::validate(above_class), "above the class rate"), "committed rate above the class rate refused");
+  config::Config cells = config::parse(
+      committed_case("committed 0 7 rate 640 burst 30000 frames 1518 1518\ncommitted 0 0 rate 640 burst 30000\n"),
+      "cells");
+  expect(mentions(config::validate(cells), "cells/s of the link"), "committed cells above the link refused");
+  config::Config bytes = config::parse(
+      committed_case("port 0 rate 1000 burst 8192\ncommitted 0 7 rate 800 burst 30000 frames 1518 1518\n"
+                     "committed 0 0 rate 300 burst 30000 frames 1518 1518\n"),
+      "bytes");
+  std::vector<std::string> byte_errors = config::validate(bytes);
+  expect(mentions(byte_errors, "above the port rate") && !mentions(byte_errors, "cells/s"),
+         "committed bytes above the port rate refused");
+
+  // mixed payloads can leave a lower class no bound on its wait, although the cells fit
+  config::Config unbounded = config::parse(
+      committed_case("slot 0 committed 6 at 3\nslot 0 committed 5 at 5\n"
+                     "committed 0 7 rate 1520 burst 30000 frames 1518 1518\n"
+                     "committed 0 6 rate 32 burst 30000 frames 65 65\ncommitted 0 5 rate 8 burst 30000 frames 1518 1518\n"),
+      "unbounded");
+  std::vector<std::string> unbounded_errors = config::validate(unbounded);
+  expect(mentions(unbounded_errors, "committed 5: the committed rates of the higher classes") &&
+             !mentions(unbounded_errors, "cells/s"),
+         "a wait without bound is refused");
+
+  // uneven slots keep two increments
+  config::Config uneven = config::parse(
+      committed_case("calendar 0 length 1281 base default\nslot 0 committed 7 at 1 641\n"
+                     "committed 0 7 rate 1440 burst 65536\n"),
+      "uneven");
+  config::CommittedSetting two = config::compute(uneven).ports[0].committed[7];
+  expect(two.max_gap != two.min_gap && two.cap == (65536 * 16 - 2 * two.increment) / 16, "uneven committed cap is B - 2I");
+
+  // full buckets start at their cap through the bucket table
+  std::vector<config::RegisterWrite> writes = config::register_writes(passing, config::compute(passing));
+  std::vector<uint32_t> data(4, ~0u);
+  bool written = false;
+  bool address = false;
+  for (const auto& write : writes) {
+    if (write.address == 0x10C0) address = write.data == 1047;
+    if (write.address >= 0x10C4 && write.address <= 0x10CC) data[(write.address - 0x10C4) / 4] = write.data;
+    if (write.address == 0x10D0 && address) {
+      written = write.data == 2 && data[0] == 56320 * 16 && data[1] == 9216 * 16 && data[2] == 56320;
+    }
+  }
+  expect(written, "full committed bucket of class 7 written at entry 1,047 with tokens at its cap");
+
+  // syntax
+  bool parse_refused = true;
+  for (const char* line : {"committed 0 1 rate 10 burst 500 frames 100 90\n", "slot 0 committed 8 at 3\n",
+                           "committed 0 1 rate 10\n", "committed 0 1 rate 10 burst 500 limit 5\n", "check committed 0\n"}) {
+    try {
+      config::parse(committed_case(line), "syntax");
+      parse_refused = false;
+    } catch (const config::ParseError&) {
+    }
+  }
+  expect(parse_refused, "malformed committed lines are refused");
+}
+
 }  // namespace
 
 int main() {
@@ -453,6 +559,7 @@ int main() {
   committed_table();
   committed_tiers();
   committed_slot_order();
+  committed_configuration();
   if (failures) {
     std::printf("%d model checks failed\n", failures);
     return 1;

@@ -11,10 +11,18 @@ The Makefile writes everything to `BUILD` (default `../build/model`).
 | Target | Effect |
 |---|---|
 | `all` | builds `libshaper_model.a`, the `conformance` tool and `model_test` |
-| `test-short` | runs `model_test`, every case of `tests/cases/conformance` in its short length, and the wrong-cap run described below; about 3 s on 15 cores |
-| `test-full` | the same with the full lengths; about 40 s on 15 cores |
+| `test-short` | runs `model_test`, every case of `tests/cases/conformance` in its short length, and the three fault runs described below; about 5 s with `JOBS=2` |
+| `test-full` | the same with the full lengths, and the cases of `tests/cases/conformance/full` |
 
-`conformance [--short] [--wrong-cap] [--expect-burst-violation] [--verbose] [--jobs=N] case...` runs the named cases in parallel and exits nonzero if any fails. `--wrong-cap` makes the library program every queue cap as the burst itself, and `--expect-burst-violation` inverts the verdict so that a run passes only when the burst check fails. The pair is run on the 100 Mb/s sweep to show that the burst check catches a bucket that is wrong by one increment plus the outstanding-cell reserve.
+`JOBS` sets the number of cases run in parallel, and all cores are used when it is not given. The cases in `full` need a run longer than a short run can be, because their check windows are long.
+
+`conformance [--short] [--wrong-cap] [--wrong-class-cap] [--unchecked] [--expect-burst-violation] [--expect-ceiling-violation] [--expect-rate-miss] [--verbose] [--jobs=N] case...` runs the named cases in parallel and exits nonzero if any fails. The fault options plant a known fault, and the matching `--expect` option inverts the verdict so that a run passes only when its check fails.
+
+| Fault run | Case | Check that must fail |
+|---|---|---|
+| `--wrong-cap`, every queue cap programmed as the burst itself | `sweep_100m` | burst bound of the queue, wrong by one increment plus the outstanding-cell reserve |
+| `--wrong-class-cap`, every class cap programmed as the burst itself | `all_queues` | class ceiling, wrong by one increment |
+| `--unchecked`, the case run although the validator refuses it | `committed_reject_wait` | committed rate of class 0, whose cap loses its refills while class 7 spends its committed burst |
 
 ## Readings of the specification
 
@@ -23,7 +31,7 @@ The model takes the following readings where the specification leaves a choice.
 Scheduler:
 
 - `tx_ready` in `S(m)` is the value sampled in cycle `k - 1`.
-- Refills run from slot 0 whatever the state of the port. Class and port buckets change at `k` (host write), `k + 1` (RA), `k + 2` (RB) and `k + 3` (debit), which register reads can see.
+- Refills run from slot 0 whatever the state of the port. Class, committed and port buckets change at `k` (host write), `k + 1` (RA), `k + 2` (RB) and `k + 3` (debit). Register reads can see every step of the class and port buckets, and a table read of a committed bucket, taken in cycle `k`, sees it in `S(m)`.
 - The calendar pointer starts at entry 0 in slot 0 and moves by two entries per slot, modulo 1,280 with the default table and modulo `CAL_LENGTH` otherwise. It restarts at 0 if it lies beyond a shortened table. The calendar RAM holds 2,047 (no refill) after reset. The entries of slot `m` are taken with `CAL_CONTROL` and `CAL_LENGTH` as they are in `S(m)`, so writes to them act from slot `m + 1`.
 - A commit is accepted when the queue's cell count after the dequeue of the same slot, plus the frame's cells, is at most the queue's limit. The commit FIFO holds four records and is never full, because each segmenter waits for its response.
 - The trace bit `first` comes from one flag per queue that marks a head cell as the first of its frame. It is set when a commit enters an empty queue and otherwise copied from the `last` bit of the cell just dequeued. `descriptor_t` has no such bit.
@@ -39,6 +47,16 @@ Segmenters and buffer:
 - The word that would start a 25th cell is discarded with the rest of its frame.
 - `ECC_INJECT` bit 0 selects a double error. A double error counts as one uncorrectable word.
 - `FREE_CELLS` does not count the index that each segmenter holds ready, so an idle core reads 2,044.
+
+Committed buckets:
+
+- The committed check needs the class backlogged, so its offered rate must be at least 2% above its committed rate. It checks the guarantee, which is a floor, so the class must get at least 99% of its committed rate and may get more from the excess tier. A case that expects no excess service for the class adds a `check class` line.
+- The windows of the committed check are consecutive windows of exactly `200 B_c / r_c` from the end of the warm-up, and every whole window is checked. A run shorter than one window fails the check.
+- No class may exceed its class bucket. The check takes the picks from the trace records, because a class cap keeps no room for the picked cells that wait for the link, so the bound `B + r t` holds at the pick and not at link departure.
+- The longest wait `W_c` uses the configured rates of the higher classes and the configured rate of the port bucket. The least payload per cell in `D` is the least of the higher classes that have committed buckets.
+- When the committed rates of the higher classes are not below `D`, the wait of class `c` has no bound, and the library refuses the committed bucket of class `c`. This can happen although the cells fit the link, because `D` takes the least payload of all higher classes for all of them. For example, class 7 at 1,520 Mb/s in 1,518-byte frames and class 6 at 32 Mb/s in 65-byte frames leave no bound for class 5.
+- The library has no separate minimum committed burst. The cap rule with a wait of zero gives `2 I_c + 64` bytes, or `3 I_c + 64` with uneven slots.
+- A table command that writes a committed bucket excludes no queue from the pick of its slot.
 
 Register bus:
 
@@ -57,10 +75,11 @@ A case file holds one setting per line, and `#` starts a comment. Rates are in M
 | `port <p> credit_depth <n> resync_wait <n> stall_timeout <n>` | any of the three scheduler settings |
 | `port <p> rate <r> burst <b>` | port bucket |
 | `class <p> <c> rate <r> burst <b>` | class buckets |
+| `committed <p> <c> rate <r> burst <b> [frames <smallest> <largest>] [full]` | committed buckets; `frames` gives the class's frame sizes for its least payload per cell (64 to 1,522 bytes unless given), and `full` starts the bucket with tokens at its cap |
 | `queue <p> <c>:<d> rate <r> burst <b> [limit <cells>]` | queue buckets, limit 2,047 unless given |
 | `calendar <p> default` | computed default table (the reset state) |
 | `calendar <p> length <n> [base default]` | explicit table of `n` empty entries, or entries from the default pattern |
-| `slot <p> port\|class <c>\|queue <c>:<d> at <s>...` or `from <s> step <n>` | calendar entries of one bucket |
+| `slot <p> port\|class <c>\|committed <c>\|queue <c>:<d> at <s>...` or `from <s> step <n>` | calendar entries of one bucket |
 | `pcp <pcp> class <c>`, `untagged <i> class <c> dest <d>`, `dest <d> port <f>` | classifier maps |
 | `pair_limit <i> <f> <cells>` | admission limits, written only where given, so the others keep their reset value of 127 |
 | `traffic <i> [load <percent>] sizes <size>[*<weight>],... flows <c>:<d>,... [burst <frames> period <cycles> [short_period <cycles>]] [start <cycles>]` | one traffic source per ingress port |
@@ -68,6 +87,7 @@ A case file holds one setting per line, and `#` starts a comment. Rates are in M
 | `run <cycles> [short <cycles>] [warmup <cycles>]` | lengths of the full and short runs |
 | `check queue <p> <c>:<d> rate <r>`, `check class <p> <c> rate <r>`, `check port <p> rate <r>` | expected rate where another bucket binds |
 | `check link <p> cells <per second>`, `check delivered all` | link cell rate, and no frame lost |
+| `check committed <p> <c>` | the class gets at least 99% of its committed rate in every window of `200 B_c / r_c` |
 | `expect reject` | the validator must refuse the case |
 
 Frames are tagged with the priority that maps to the flow's class and a VLAN ID equal to the destination. Sizes are drawn at random by weight, and flows are taken in turn.
@@ -86,6 +106,11 @@ The validator refuses a configuration when any of these fail:
 | cap | below 2^17 bytes |
 | every queue | has a slot, a class bucket and a port bucket |
 | every traffic flow | reaches an enabled port and a configured queue through a mapped priority |
+| committed rate of a class | at most its class rate |
+| committed rates of a port | each divided by its class's least payload per cell, at most 60 million / 19 (3,157,894.7) cells/s, and in bytes at most the port rate |
+| committed cap | at least `r_c W_c + I_c + 64` bytes, with `W_c` derived from class 7 downward |
+
+A committed bucket needs an explicit calendar, a class bucket and a port bucket. Its cap is `B - I`, or `B - 2 I` when its slots are not evenly spaced. A committed cap that is too small is refused with the least burst that would pass, so a case can take that figure. The committed buckets are written through the bucket table at entries 1,040 to 1,047 (`TABLE_ADDRESS`, `TABLE_DATA0` to `TABLE_DATA2`, `TABLE_COMMAND` 2), with tokens 0, or the cap when `full` is given. `compute()` returns each committed bucket's increment, cap, least payload, longest wait, the cap that the wait needs and the least burst in `CommittedSetting`.
 
 ## Conformance bench
 
@@ -101,10 +126,13 @@ The bench runs the model with its own abstract ports, in time units of 1/3 ns so
 
 A queue has backlog when its offered rate, computed from the traffic lines, is at least 2% above its expected rate. Its achieved rate is measured at link departure after the warm-up, over the cells that follow the first one, and must lie within 1% of the configured rate or of the rate given by a `check` line. The estimate can be high by at most one cluster of cells released by one refill, divided by the window, so every case runs long enough for that to stay below 0.3%.
 
-For every configured queue the bench takes the departure time of each cell (its last symbol) and the cell's payload bytes, and finds the largest value over all windows of bytes sent minus the burst minus the configured rate times the window length. It must not be above zero. The bench also checks that every frame arrives whole, in order per ingress port and queue, with a correct header CRC, and that every trace record matches the next cell on its link. No far-end gap or overflow, ECC count, lost trace record, lost cell, halt, cut frame or error frame is allowed, and every port resynchronizes exactly once.
+For every configured queue the bench takes the departure time of each cell (its last symbol) and the cell's payload bytes, and finds the largest value over all windows of bytes sent minus the burst minus the configured rate times the window length. It must not be above zero. The same bound is checked for every configured class bucket over the picks of the class, timed by the cycle `k` of their trace records. The bench also checks that every frame arrives whole, in order per ingress port and queue, with a correct header CRC, and that every trace record matches the next cell on its link. No far-end gap or overflow, ECC count, lost trace record, lost cell, halt, cut frame or error frame is allowed, and every port resynchronizes exactly once.
 
 | Column | Meaning |
 |---|---|
 | `frames`, `delivered`, `dropped` | frames offered, frames that left whole, frames refused by admission or the queue limit |
-| `rates`, `worst rate` | rate checks made and the largest deviation |
+| `rates`, `worst rate` | rate checks made, committed checks included, and the largest deviation |
 | `bursts`, `worst excess` | queues checked against the burst bound and the largest window excess (negative is margin) |
+| `ceilings`, `worst excess` | classes checked against their class bucket at the pick and the largest window excess |
+
+For a port with committed buckets the report lists every queue's rate and window excess, every class's ceiling excess, and for every committed class its wait, cap, least burst and the lowest and highest rate over its windows, also when no check names the class.
