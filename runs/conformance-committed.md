@@ -1,12 +1,12 @@
 # Conformance of the committed-rate class bucket, full run
 
-The committed buckets were added to the bit-exact model and its configuration library, and the full conformance run was repeated with the committed cases. It was run from the repository root at commit a39a645 with
+The committed buckets were added to the bit-exact model and its configuration library, and the full conformance run was repeated with the committed cases. It was run from the repository root at commit e3c9afc with
 
 ```
 make conformance-full BUILD=build JOBS=2
 ```
 
-and took 73 s of wall time on two cores (111 s of processor time). The directed model checks passed, every case passed or was refused as expected, and each of the three fault runs failed its check as it must. The exit status was zero.
+and took 71 s of wall time on two cores (108 s of processor time). The directed model checks passed, every case passed or was refused as expected, and each of the three fault runs failed its check as it must. The exit status was zero.
 
 ## Unchanged behaviour
 
@@ -18,6 +18,7 @@ The committed buckets reset to zero and the default table has no committed entry
 |---|---|
 | `committed_low_class` | class 7 without a committed bucket, two queues fed from two ingress ports with 64-byte frames; class 1 commits 320 Mb/s with 16 slots per round and a burst of 512 bytes |
 | `committed_link_fill` | all eight classes commit in 65-byte frames, seven at 102.5 Mb/s and class 7 at 103.125 Mb/s, with 64 slots per round each and the least bursts that the library derives (100 to 1,624 bytes); two queues per class |
+| `committed_uneven` | as `committed_low_class` in a table of 1,281 entries, so the committed slots of class 1 have gaps of 80 and 81 entries and its cap is `B - 2 I` (255 bytes) |
 | `committed_queues` | port at 1,600 Mb/s; class 4 commits its class rate of 300 Mb/s to four 100 Mb/s queues, class 1 commits 100 Mb/s to two 100 Mb/s queues, and class 7 takes the rest with four 400 Mb/s queues |
 | `committed_reject_wait` | the example of the specification's section on the committed rate: class 7 at 180 MB/s with a burst of 65,536 bytes and a full bucket, class 0 at 20 MB/s with a burst of 2,112 bytes; must be refused |
 | `full/committed_wait` | the same with the least burst that the refusal gives for class 0, 61,691 bytes; the one committed window is 617 ms, so the case runs 31,000,000 cycles and only in the full set |
@@ -28,6 +29,7 @@ The link-fill case needs 3,156,250 cells/s against the link's 3,157,894.7 (99.94
 | Case | Committed checks | Lowest window | Rate checks | Worst rate | Worst burst excess | Worst class ceiling excess | Result |
 |---|---|---|---|---|---|---|---|
 | `committed_low_class` | 1 | +0.000% (38 windows of 2.56 ms) | 5 | +0.049% | -29,936.0 B | -8,080.2 B | pass |
+| `committed_uneven` | 1 | -0.125% (38 windows of 2.56 ms) | 3 | -0.125% | -29,935.9 B | -8,080.2 B | pass |
 | `committed_link_fill` | 8 | -0.311% (class 5, 139 windows of 1.86 ms) | 31 | +0.459% | -8,094.7 B | -8,112.5 B | pass |
 | `committed_queues` | 2 | -0.080% (class 4, 46 windows of 2.13 ms) | 15 | -0.080% | -4,023.4 B | -3,898.0 B | pass |
 | `full/committed_wait` | 1 | -0.008% (one window of 617 ms) | 1 | -0.008% | -99,935.8 B | -79,690.9 B | pass |
@@ -79,4 +81,4 @@ The committed check was first two-sided. Class 7 of the link-fill case gets the 
 
 ## Not checked
 
-Only fabric port 0 has committed buckets in these cases. No case writes a committed bucket while traffic runs, resets the core after committed writes, or places committed slots unevenly. The model tests cover the host write, two refills and the debit of one committed bucket in one slot, the table errors, the reset values, the trace bit and the counter, but nothing here has been compared with the RTL. The 1% tolerance of the committed check rests on windows of `200 B_c / r_c`, which for `full/committed_wait` gives a single window.
+Only fabric port 0 has committed buckets in these cases. No case writes a committed bucket while traffic runs or resets the core after committed writes. The model tests cover the host write, two refills and the debit of one committed bucket in one slot, the table errors, the reset values, the trace bit and the counter, but nothing here has been compared with the RTL. The 1% tolerance of the committed check rests on windows of `200 B_c / r_c`, which for `full/committed_wait` gives a single window.
