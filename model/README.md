@@ -14,7 +14,7 @@ The Makefile writes everything to `BUILD` (default `../build/model`).
 | `test-short` | runs `model_test`, every case of `tests/cases/conformance` in its short length, and the three fault runs described below; about 5 s with `JOBS=2` |
 | `test-full` | the same with the full lengths, and the cases of `tests/cases/conformance/full` |
 
-`JOBS` sets the number of cases run in parallel, and all cores are used when it is not given. The cases in `full` need a run longer than a short run can be, because their check windows are long.
+`JOBS` sets the number of cases run in parallel, and all cores are used when it is not given. A case in `full` runs only in the full set, because one window of its committed check is longer than a short run.
 
 `conformance [--short] [--wrong-cap] [--wrong-class-cap] [--unchecked] [--expect-burst-violation] [--expect-ceiling-violation] [--expect-rate-miss] [--verbose] [--jobs=N] case...` runs the named cases in parallel and exits nonzero if any fails. The fault options plant a known fault, and the matching `--expect` option inverts the verdict so that a run passes only when its check fails.
 
