@@ -787,7 +787,9 @@ therefore
 
    W_c = \frac{\sum_{h > c} (K_h + I_h)}{D - \sum_{h > c} r_h}
 
-and class ``c`` keeps every refill of that wait only if its cap holds them on
+where a denominator of zero or less leaves the wait without a bound, and the
+library then refuses the committed rate of class ``c``. Class ``c`` keeps every
+refill of the wait only if its cap holds them on
 top of a cell and one increment. The committed cap must therefore be at least
 ``r_c W_c + I_c + 64`` bytes, and the minimum committed burst is ``r_c W_c + 2
 I_c + 64`` bytes, or ``r_c W_c + 3 I_c + 64`` with uneven slots. Class 7 waits
@@ -795,12 +797,14 @@ for no class, so its rule is the one above. The library computes the waits
 from class 7 downward, because each wait depends on the caps of the classes
 above.
 
-For example, with the link and the port at 202.1 MB/s and 64-byte frames, one
+For example, with the link and the port at 202.1 MB/s, 64-byte frames, one
 slot per round for each committed bucket, class 7 at 180 MB/s with a burst of
 65,536 bytes (increment 9,216, cap 56,320) makes class 0 wait up to 65,536 /
 22.1 MB/s = 2.97 ms. Class 0 at 20 MB/s (increment 1,024) then needs a cap of
 at least 60,398 bytes, where its minimum burst without the wait would give
-1,088 bytes and lose about 59 KB of refills in each such wait.
+1,088 bytes and lose about 59 KB of refills in each such wait. The
+configuration library's highest rate is 1,616 Mb/s (202.0 MB/s), with which
+the same classes need a cap of 60,667 bytes and a burst of 61,691 bytes.
 
 The least payload per cell of a class is 32.5 bytes, that of a 65-byte frame in
 two cells, unless the configuration gives the class's frame sizes. For sizes
