@@ -514,9 +514,7 @@ BucketSetting bucket_setting(const Bucket& bucket, const std::vector<int>& posit
   int64_t burst16 = bucket.burst * 16;
   int64_t cap16 = 0;
   bool even = gaps.max_gap == gaps.min_gap;
-  if (level == Level::class_or_port) {
-    cap16 = burst16 - increment;
-  } else if (level == Level::committed) {
+  if (level == Level::class_or_port || level == Level::committed) {
     cap16 = burst16 - (even ? 1 : 2) * increment;
   } else if (rule == CapRule::burst) {
     cap16 = burst16;
