@@ -642,10 +642,13 @@ gives every queue one slot per round, so two refills of one queue never
 meet in a slot.
 
 Two counterparts depend on timing. ``murphi_credit_word_clock_reset`` and
-its mid-frame run place the reset in a window of about 0.08 us, found by
-stepping its time, and a change of the pipeline timing or of the number of
-configuration writes before the traffic moves the window.
-Their register checks then fail rather than pass on another scenario.
+its mid-frame runs force the word clock reset in the write of a chosen cell
+of the frame into the transmit FIFO, the last cell or cell 17 (cell 8 at
+depth 1), and the flush follows 80 ns after the write starts. The last two
+cells are both lost only while the cell before the last is still being
+sent, which on this RTL ends between 80 and 120 ns after the write of the
+last cell starts. A change of the pipeline timing that sends it sooner makes
+the register checks fail rather than pass on another scenario.
 ``murphi_credit_far_end_restart_stale`` runs 12.4 ms of traffic at the link
 rate and takes 2.5 to 4 minutes, so it is not suited to CI.
 

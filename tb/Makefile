@@ -32,7 +32,7 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   reset_core reset_rx reset_word reset_credit reset_misc halt_short unplug \
   credit_clock_restart far_end_restart bucket_write lane_skew_pass lane_skew_fail \
   cell_loss cell_loss_tail far_end_restart_busy reset_core_frames reset_rx_frames \
-  reset_word_cells burst_after_halt burst_phase \
+  reset_word_cells cell_write_fail cell_loss_fail burst_after_halt burst_phase \
   burst_cap_fail far_end_depth_fail credit_count_fail earlier_epoch_fail fragment_fail premise_fail trace_capture \
   trace_readback_fail trace_corrupt_fail trace_store_reset_fail trace_premise_fail \
   trace_full_rate_short trace_wrap trace_stop_full trace_cut_usb trace_cut_sdram trace_probe_fail \

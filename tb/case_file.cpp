@@ -228,7 +228,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
                                                   "sdram_status", "core_probe_silent", "scheduler_probe_silent",
                                                   "commit_unseen", "answer_command", "error_status",
                                                   "trace_read_unsent", "sdram_never_ready", "bypass", "first_cycle_late",
-                                                  "first_cycle_cut"};
+                                                  "first_cycle_cut", "cell_write_late"};
       if (with_record.count(words[1]) && words.size() == 3 && numbers[1] >= 0) {
         definition.faults.push_back({words[1], int(numbers[1])});
       } else if (alone.count(words[1]) && words.size() == 2) {
@@ -316,7 +316,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
   for (const auto& fault : definition.faults)
     if (!definition.trace_capture && fault.first != "store_answer_late" && fault.first != "sdram_status" &&
         fault.first != "scheduler_probe_silent" && fault.first != "commit_unseen" && fault.first != "bypass" &&
-        fault.first.rfind("first_cycle_", 0) != 0) {
+        fault.first.rfind("first_cycle_", 0) != 0 && fault.first != "cell_write_late") {
       error = path + ": fault " + fault.first + " needs trace capture";
       return false;
     }

@@ -365,9 +365,12 @@ void LinkReceiver::assemble() {
   bench_.cell_departed(link_, cell, bench_.now());
 
   // a destroyed cell reaches the far end with a bad header check, which discards it as lost
-  if (losses_left_ > 0 && ++loss_count_ >= loss_every_) {
+  bool counted = losses_left_ > 0 && ++loss_count_ >= loss_every_;
+  if (counted) {
     loss_count_ = 0;
     --losses_left_;
+  }
+  if (counted || bench_.chosen_for_loss(cell)) {
     ++destroyed;
     bench_.cell_destroyed(link_, cell, bench_.now());
     return;

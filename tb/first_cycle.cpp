@@ -96,6 +96,11 @@ void Testbench::arm_first_cycle(uint32_t bits) {
 // values: rst_n, release at this edge, offered, taken (or answered), error (or
 // cell_done, or the MAC's decision), answer (or the byte at the ODDRX1F inputs)
 int Testbench::first_cycle_drive(int domain, const uint64_t* values, uint64_t* data) {
+  bool low = !values[0];
+  if (domain >= 0 && domain < kDomains) {
+    if (low && !reset_low_[domain]) reset_asserted_[domain].push_back(now_);
+    reset_low_[domain] = low;
+  }
   FirstCycle* entry = nullptr;
   for (auto& item : first_cycle_)
     if (item.second.domain == domain && item.second.armed && !item.second.done) {

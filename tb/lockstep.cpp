@@ -49,9 +49,15 @@ void Lockstep::port(int port, const uint64_t* values) {
   in.credit_tick[port] = values[17];
 
   bool flush = values[11];
-  if (flush && !flushed_before_[port] && !state_->in_reset && words_in_cell_[port] > 0) ++cut_cell_writes;
+  if (flush && !flushed_before_[port] && !state_->in_reset) {
+    bool cut = words_in_cell_[port] > 0;
+    if (cut) ++cut_cell_writes;
+    if (flush_seen) flush_seen(port, cut);
+  }
   if (flush) words_in_cell_[port] = 0;
   if (values[7] && values[10] && !flush) words_in_cell_[port] = values[9] ? 1 : (words_in_cell_[port] + 1) % 9;
+  // the first word of a cell is its header
+  if (values[7] && values[10] && !flush && values[9] && cell_write_started) cell_write_started(port, values[8]);
   flushed_before_[port] = flush;
 }
 

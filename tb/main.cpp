@@ -72,6 +72,8 @@ extern "C" int tb_first_cycle(int domain, svBit rst_n, svBit releasing, svBit of
 
 extern "C" unsigned int tb_forced_resets() { return bench ? bench->forced_resets() : 0; }
 
+extern "C" unsigned int tb_forced_requests() { return bench ? bench->forced_requests() : 0; }
+
 extern "C" long long tb_store_preset() { return bench ? bench->store_preset() : -1; }
 
 extern "C" void tb_controller_command(svBit active, svBit refresh) {

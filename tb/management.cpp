@@ -19,6 +19,8 @@ constexpr Time kStandInStep = 5 * kNanosecond;
 constexpr int kRiseStep = 40;
 // the specification's rises of MDC with MDIO released before the first frame after a core reset
 constexpr int kSettleRises = 32;
+// receive resets placed at PAUSE frames until one spans the next frame
+constexpr int kReceiveResetTries = 4;
 
 std::string nanoseconds(Time value) { return std::to_string(value / kNanosecond) + " ns"; }
 
@@ -912,14 +914,9 @@ bool Testbench::board_event(Time at, const std::vector<std::string>& words) {
   if (inner == "rxc_stop") {
     Time hold = Time(args[1] * double(kMicrosecond));
     schedule(at, [this, port, hold](Time) {
-      transmitters_[size_t(port)]->at_next_pause([this, port, hold](Time start) {
-        // the next refresh is a known time away, so the unplug lands inside it
-        Time period = Time(transmitters_[size_t(port)]->quanta()) * 256 * kNanosecond;
-        Time unplug = start + period + 200 * kNanosecond;
-        schedule(unplug, [this, port, hold](Time now) {
-          if (!transmitters_[size_t(port)]->in_frame())
-            fail("port " + std::to_string(port) + " sent no PAUSE frame at the unplug at " +
-                 std::to_string(now / kNanosecond) + " ns");
+      // the quanta are seen 26 bytes into the frame, so the unplug falls inside it
+      transmitters_[size_t(port)]->at_next_pause([this, port, hold](Time) {
+        schedule(now_, [this, port, hold](Time now) {
           phys_[size_t(port)]->unplug(now);
           rx_reset_seen_[port] = true;
           excuses_.push_back({{now - kMicrosecond, now + hold + 10 * kMicrosecond}, port, -1, false, false});
@@ -975,31 +972,44 @@ bool Testbench::board_event(Time at, const std::vector<std::string>& words) {
     schedule(at, [attempt](Time) { (*attempt)(); });
     return true;
   }
-  // a receive reset spans the next PAUSE frame
-  schedule(at, [this, port, bits, hold](Time) {
-    transmitters_[size_t(port)]->at_next_pause([this, port, bits, hold](Time start) {
-      Time period = Time(transmitters_[size_t(port)]->quanta()) * 256 * kNanosecond;
-      Time frame = start + period;
-      schedule(frame + 300 * kNanosecond, [this, port, frame](Time now) {
-        if (!transmitters_[size_t(port)]->in_frame())
-          fail("port " + std::to_string(port) + " sent no PAUSE frame at " + std::to_string(now / kNanosecond) +
-               " ns for the receive reset to span");
-        else
-          notes_.push_back("a receive reset spans the PAUSE frame of port " + std::to_string(port) + " from " +
-                           std::to_string(transmitters_[size_t(port)]->last_start() / kNanosecond) + " ns");
-      });
-      schedule(frame - 1500 * kNanosecond, [this, port, bits, hold, frame](Time) {
-        domain_reset(bits, hold, false);
-        auto set = std::make_shared<Time>(kNever);
-        host_->read(0x0104, [this, set, frame, hold, port](int, uint32_t) {
-          *set = now_;
-          if (*set > frame)
-            fail("the receive reset was answered " + std::to_string((*set - frame) / kNanosecond) +
-                 " ns after the start of the PAUSE frame of port " + std::to_string(port) + " that it had to span");
+  // A receive reset is requested once the quanta of a PAUSE frame are seen and
+  // held for the refresh period and the hold, so that the refresh, or the frame
+  // with quanta 0 if the request falls, starts and ends inside it. A request
+  // that falls before the reset is in effect leaves no frame inside, and the
+  // next PAUSE frame with quanta starts another try.
+  auto tries = std::make_shared<int>(0);
+  auto attempt = std::make_shared<std::function<void()>>();
+  *attempt = [this, port, bits, hold, tries, attempt] {
+    transmitters_[size_t(port)]->at_next_pause([this, port, bits, hold, tries, attempt](Time) {
+      schedule(now_, [this, port, bits, hold, tries, attempt](Time start) {
+        Time period = Time(transmitters_[size_t(port)]->quanta()) * 256 * kNanosecond;
+        Time release = start + period + hold;
+        domain_reset(bits, period + hold, false);
+        schedule(release + 2 * kMicrosecond, [this, port, start, release, tries, attempt](Time) {
+          // from the first assertion of the receive reset that the probe of its domain saw
+          const std::vector<Time>& asserted = reset_asserted_[2 + port];
+          auto first = std::lower_bound(asserted.begin(), asserted.end(), start);
+          Time set = first == asserted.end() ? kNever : *first;
+          Time frame = set == kNever ? kNever : transmitters_[size_t(port)]->frame_within(set, release);
+          std::string from = set == kNever ? std::string("a request never seen asserted") : nanoseconds(set);
+          std::string span = "the receive reset from " + from + " to " + nanoseconds(release);
+          if (frame != kNever) {
+            notes_.push_back(span + " spans the PAUSE frame of port " + std::to_string(port) + " from " +
+                             std::to_string(frame / kNanosecond) + " ns at try " + std::to_string(*tries + 1));
+            return;
+          }
+          notes_.push_back("port " + std::to_string(port) + " sent no PAUSE frame inside " + span);
+          if (++*tries >= kReceiveResetTries) {
+            fail("no receive reset of " + std::to_string(kReceiveResetTries) + " spanned a PAUSE frame of port " +
+                 std::to_string(port));
+            return;
+          }
+          (*attempt)();
         });
       });
     });
-  });
+  };
+  schedule(at, [attempt](Time) { (*attempt)(); });
   return true;
 }
 

@@ -167,6 +167,8 @@ class RgmiiTransmitter {
   uint64_t frames_started() const { return frames_started_; }
   Time last_start() const { return last_start_; }
   bool in_frame() const { return in_frame_; }
+  // start of the first good PAUSE frame that starts and ends within the times, or kNever
+  Time frame_within(Time from, Time to) const;
   int quanta() const;
   const std::vector<ResetWindow>& resets() const { return resets_; }
 
@@ -222,6 +224,7 @@ class RgmiiTransmitter {
   bool set_before_reset_ = false;
   std::function<void(Time)> at_next_pause_;
   std::vector<ResetWindow> resets_;
+  std::vector<Window> good_frames_;
 };
 
 }  // namespace tb

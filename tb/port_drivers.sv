@@ -291,6 +291,21 @@ module forced_resets;
       else release reset_control.domain_hold_n[d];
   end
 
+  // A request is forced into the DOMAIN_RESET bits at a moment that a register
+  // write, with its uncertain latency, cannot hit. The host's write of zero at
+  // the release clears the bit, whichever value the release leaves.
+  import "DPI-C" function int unsigned tb_forced_requests();
+
+  logic [12:0] requested;
+
+  always @(posedge reset_control.ref_clk) requested <= 13'(tb_forced_requests());
+
+  for (genvar d = 0; d < 13; d++) begin : g_request
+    always @(requested[d])
+      if (requested[d]) force reset_control.domain_control[d] = 1'b1;
+      else release reset_control.domain_control[d];
+  end
+
 endmodule
 
 // record count forced into the trace store, and the row and refresh commands

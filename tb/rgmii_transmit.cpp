@@ -388,6 +388,13 @@ void RgmiiTransmitter::frame_end(Time end) {
   last_good_start_ = frame_start_;
   last_good_end_ = end;
   last_good_quanta_ = quanta;
+  good_frames_.push_back({frame_start_, end});
+}
+
+Time RgmiiTransmitter::frame_within(Time from, Time to) const {
+  for (const Window& frame : good_frames_)
+    if (frame.start >= from && frame.end <= to) return frame.start;
+  return kNever;
 }
 
 void RgmiiTransmitter::transmit_reset(int step, Time now) {

@@ -35,6 +35,15 @@ size_t id_offset(const std::vector<uint8_t>& bytes) {
   return bytes.size() > 13 && bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
 }
 
+// identity of a frame from the bytes of its first cell, 0 when they are too few
+uint64_t frame_id(const std::vector<uint8_t>& head) {
+  size_t offset = id_offset(head);
+  uint64_t id = 0;
+  if (head.size() >= offset + 8)
+    for (int i = 0; i < 8; ++i) id |= uint64_t(head[offset + i]) << (8 * i);
+  return id;
+}
+
 // registers that read back exactly what was written and that traffic does not change
 bool reads_back(uint16_t address) {
   if (address >= 0x0200 && address < 0x0640) return true;
@@ -61,6 +70,8 @@ Testbench::Testbench(const CaseDefinition& case_definition, Vtb_top* design)
   silent_core_probe = fault("core_probe_silent");
   silent_scheduler_probe = fault("scheduler_probe_silent");
   mdio_.reset(new MdioBus(*this));
+  lockstep->cell_write_started = [this](int port, uint64_t header) { cell_write(port, header); };
+  lockstep->flush_seen = [this](int port, bool cut) { transmit_flush(port, cut); };
 }
 
 Testbench::~Testbench() = default;
@@ -71,6 +82,15 @@ Frame* Testbench::new_frame(int ingress) {
   frame->id = next_frame_id_++;
   frame->ingress = ingress;
   frame_by_id_[frame->id] = frame;
+  // the frames that a link destroys, after the last of which the PHY pauses
+  if (lose_next_[ingress] > 0) {
+    frames_to_lose_.insert(frame->id);
+    chosen_frames_.push_back(frame->id);
+    if (--lose_next_[ingress] == 0) {
+      phys_[ingress]->pause(true);
+      schedule(now_ + pause_hold_[ingress], [this, ingress](Time) { phys_[ingress]->pause(false); });
+    }
+  }
   return frame;
 }
 
@@ -276,14 +296,17 @@ void Testbench::check_inside_frames(Time requested, uint32_t bits) {
   if (!positions.empty()) notes_.push_back("the reset held the frames on the ingress ports at bytes" + positions);
 }
 
-void Testbench::domain_reset(uint32_t bits, Time hold, bool placed) {
+void Testbench::domain_reset(uint32_t bits, Time hold, bool placed, bool forced) {
   Time start = now_;
   board_reset(bits, 0);
-  host_->write(kDomainReset, bits, [this, bits, start, placed](int status, uint32_t) {
-    board_reset(bits, 1);
-    if (status != 0) fail("DOMAIN_RESET write " + hex(bits) + " answered with status " + std::to_string(status));
-    if (placed) check_inside_frames(start, bits);
-  });
+  if (forced)
+    forced_requests_ |= bits;
+  else
+    host_->write(kDomainReset, bits, [this, bits, start, placed](int status, uint32_t) {
+      board_reset(bits, 1);
+      if (status != 0) fail("DOMAIN_RESET write " + hex(bits) + " answered with status " + std::to_string(status));
+      if (placed) check_inside_frames(start, bits);
+    });
   if (bits == 1u << 13) {
     // The USB reset clears itself once its answer has left, and the next request
     // waits in the USB FIFO through the reset, so it is the first after it.
@@ -308,6 +331,7 @@ void Testbench::domain_reset(uint32_t bits, Time hold, bool placed) {
     if (bits >> (2 + i) & 1) rx_reset_seen_[i] = true;
 
   schedule(release, [this, bits](Time) {
+    forced_requests_ &= ~bits;
     board_reset(bits, 2);
     host_->write(kDomainReset, 0, [this, bits](int status, uint32_t) {
       board_reset(bits, 3);
@@ -396,6 +420,67 @@ void Testbench::domain_reset(uint32_t bits, Time hold, bool placed) {
         framed_since_reset_[link].clear();
       }
     });
+}
+
+// A word clock reset forced into DOMAIN_RESET in the first cycle of the cell
+// write that the trigger names flushes the transmit FIFO 80 to 100 ns later,
+// inside the write of nine core cycles.
+void Testbench::reset_at_cell_write(uint32_t bits, Time hold, const CellWriteTrigger& trigger) {
+  CellWriteTrigger armed = trigger;
+  int link = trigger.link;
+  armed.action = [this, bits, hold, link] {
+    Time delay = fault("cell_write_late") ? kMicrosecond : 0;
+    schedule(now_ + delay, [this, bits, hold, link](Time) {
+      notes_.push_back("word clock reset " + hex(bits) + " forced at " + std::to_string(now_ / kNanosecond) +
+                       " ns in a cell write into transmit FIFO " + std::to_string(link));
+      forced_cuts_.push_back({link, now_});
+      domain_reset(bits, hold, false, true);
+    });
+  };
+  cell_write_triggers_.push_back(std::move(armed));
+}
+
+void Testbench::cell_write(int link, uint64_t header) {
+  bool first = header >> 12 & 1;
+  bool last = header >> 13 & 1;
+  // the cells of a frame follow one another in its queue, class and destination
+  int& index = cell_in_frame_[link][int(header & 0x3FF)];
+  index = first ? 0 : index + 1;
+  for (auto trigger = cell_write_triggers_.begin(); trigger != cell_write_triggers_.end(); ++trigger) {
+    if (trigger->link != link || (trigger->cell >= 0 && trigger->cell != index) || (trigger->last && !last)) continue;
+    schedule(now_, [action = std::move(trigger->action)](Time) { action(); });
+    cell_write_triggers_.erase(trigger);
+    return;
+  }
+}
+
+// The cells that a link carries last before a PHY pauses are those of the
+// frames that the PHY sent last, known by the frame identity in their payload
+// whatever the latency through the design.
+void Testbench::lose_next_frames(int ingress, int count, Time hold) {
+  lose_next_[ingress] = count;
+  pause_hold_[ingress] = hold;
+}
+
+bool Testbench::chosen_for_loss(const uint8_t* cell) {
+  uint64_t header = 0;
+  for (int i = 0; i < 8; ++i) header |= uint64_t(cell[i]) << (8 * i);
+  if (frames_to_lose_.empty() || !(header >> 12 & 1)) return false;
+  int count = int(header >> 14 & 0x3F) + 1;
+  return frames_to_lose_.erase(frame_id(std::vector<uint8_t>(cell + 8, cell + 8 + count))) > 0;
+}
+
+void Testbench::transmit_flush(int link, bool cut) {
+  for (auto forced = forced_cuts_.begin(); forced != forced_cuts_.end(); ++forced) {
+    if (forced->first != link) continue;
+    std::string what = "the word clock reset forced at " + std::to_string(forced->second / kNanosecond) +
+                       " ns flushed transmit FIFO " + std::to_string(link) + " " +
+                       std::to_string((now_ - forced->second) / kNanosecond) + " ns later";
+    if (cut) notes_.push_back(what + ", inside the cell write");
+    else fail(what + ", outside a cell write");
+    forced_cuts_.erase(forced);
+    return;
+  }
 }
 
 // reads a queue bucket through the table port and writes it back with new tokens
@@ -543,8 +628,9 @@ void Testbench::build_events() {
     }
     if (board_event(at, words)) continue;
     std::set<std::string> known;
-    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high"};
+    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last"};
     if (type == "descriptor_read") known = {"bypass"};
+    if (type == "phy_pause") known = {"after_lost_frames"};
     auto unknown = std::find_if(flags.begin(), flags.end(), [&](const std::string& flag) { return !known.count(flag); });
     if (unknown != flags.end()) {
       fail("event " + type + " has an unknown setting '" + *unknown + "'");
@@ -578,6 +664,19 @@ void Testbench::build_events() {
       bool inside = flags.count("inside_frames");
       bool first_cycle = flags.count("first_cycle");
       bool txe_high = flags.count("txe_high");
+      if (flags.count("cell_write")) {
+        CellWriteTrigger trigger;
+        trigger.link = args.size() > 2 ? int(args[2]) : -1;
+        trigger.cell = args.size() > 3 ? int(args[3]) : -1;
+        trigger.last = flags.count("last");
+        if (trigger.link < 0 || trigger.link >= kPorts || (bits & ~0xC0u) || !(bits >> (6 + trigger.link / 2) & 1) ||
+            (trigger.last && trigger.cell >= 0) || args.size() > 4) {
+          fail("a reset at a cell write takes word clock bits, a link of their side and a cell number or last");
+          continue;
+        }
+        schedule(at, [this, bits, hold, trigger](Time) { reset_at_cell_write(bits, hold, trigger); });
+        continue;
+      }
       schedule(at, [this, bits, hold, inside, first_cycle, txe_high](Time now) {
         if (first_cycle) arm_first_cycle(bits);
         // TXE# high for 5 us, longer than the 64 reference cycles of the former fixed delay
@@ -641,6 +740,11 @@ void Testbench::build_events() {
       int count = int(args[1]);
       int every = int(args[2]);
       schedule(at, [this, link, count, every](Time) { receivers_[link]->lose_cells(count, every); });
+    } else if (type == "phy_pause" && flags.count("after_lost_frames") && need(3)) {
+      int port = int(args[0]);
+      Time hold = microseconds(args[1]);
+      int count = int(args[2]);
+      schedule(at, [this, port, count, hold](Time) { lose_next_frames(port, count, hold); });
     } else if (type == "phy_pause" && need(2)) {
       int port = int(args[0]);
       schedule(at, [this, port](Time) { phys_[port]->pause(true); });
@@ -780,11 +884,7 @@ void Testbench::lose_cell(int link, const uint8_t* cell) {
 
 // a frame known by the bytes of its first cell is counted as lost on its link
 void Testbench::lose_frame(const std::vector<uint8_t>& head) {
-  size_t offset = id_offset(head);
-  uint64_t id = 0;
-  if (head.size() >= offset + 8)
-    for (int i = 0; i < 8; ++i) id |= uint64_t(head[offset + i]) << (8 * i);
-  auto found = frame_by_id_.find(id);
+  auto found = frame_by_id_.find(frame_id(head));
   if (found != frame_by_id_.end() && !found->second->lost_on_link) {
     found->second->lost_on_link = true;
     ++lost_frames_[found->second->ingress];
@@ -1174,6 +1274,17 @@ void Testbench::evaluate() {
     fail("only " + std::to_string(lockstep->cut_cell_writes) + " transmit FIFO flushes fell inside a cell write, " +
          std::to_string(expect.cut_cell_writes) + " expected");
 #endif
+  for (uint64_t id : chosen_frames_)
+    if (frame_by_id_.at(id)->bytes.size() > 64)
+      fail("frame " + std::to_string(id) + " chosen for loss before a PHY pause has " +
+           std::to_string(frame_by_id_.at(id)->bytes.size()) + " bytes, more than one cell");
+  if (!frames_to_lose_.empty())
+    fail(std::to_string(frames_to_lose_.size()) + " frames chosen for loss before a PHY pause never reached a link");
+  for (const CellWriteTrigger& trigger : cell_write_triggers_)
+    fail("an event that waits for a cell write into transmit FIFO " + std::to_string(trigger.link) + " never ran");
+  for (const auto& [link, forced] : forced_cuts_)
+    fail("the word clock reset forced at " + std::to_string(forced / kNanosecond) + " ns never flushed transmit FIFO " +
+         std::to_string(link));
   for (const auto& [link, held] : held_at_restart_) {
     notes_.push_back("far end " + std::to_string(link) + " held " + std::to_string(held) + " cells when it restarted");
     if (held < expect.held_at_restart)

@@ -335,6 +335,9 @@ class Lockstep {
   std::vector<std::pair<Time, uint64_t>> reset_ends;
   // transmit FIFO flushes that fell inside a cell being written
   uint64_t cut_cell_writes = 0;
+  // the first word of every cell written into a transmit FIFO, and every flush
+  std::function<void(int port, uint64_t header)> cell_write_started;
+  std::function<void(int port, bool cut)> flush_seen;
   std::vector<int64_t> first_access_after_reset;
   // first cycle and number of cycles of every field that differed
   std::map<std::string, std::pair<uint64_t, uint64_t>> differences;
@@ -484,6 +487,8 @@ class Testbench {
   void cell_received(int link, const uint8_t* cell, Time now);
   void cell_departed(int link, const uint8_t* cell, Time now);
   void cell_destroyed(int link, const uint8_t* cell, Time now);
+  // a cell of a frame that a cell_loss event chose by its identity
+  bool chosen_for_loss(const uint8_t* cell);
   void lose_cell(int link, const uint8_t* cell);
   void lose_frame(const std::vector<uint8_t>& head);
   void fail(const std::string& message);
@@ -495,6 +500,7 @@ class Testbench {
   // testbench hooks polled by the bound modules of port_drivers.sv
   int64_t store_preset();
   uint32_t forced_resets() const { return forced_resets_; }
+  uint32_t forced_requests() const { return forced_requests_; }
   void host_bypass_cycle(int port, uint64_t cycle);
   void controller_command(bool active, bool refresh);
   bool silent_core_probe = false;
@@ -520,7 +526,7 @@ class Testbench {
   void start_traffic();
   void build_events();
   void bucket_write(int port, uint32_t queue, uint32_t tokens);
-  void domain_reset(uint32_t bits, Time hold, bool placed);
+  void domain_reset(uint32_t bits, Time hold, bool placed, bool forced = false);
   void check_inside_frames(Time requested, uint32_t bits);
   bool inside_frames(uint32_t bits, size_t done, size_t left) const;
   void reset_inside_frames(uint32_t bits, Time hold, Time since);
@@ -600,6 +606,33 @@ class Testbench {
   bool command_spoiled_ = false;
   bool trace_read_lost_ = false;
   uint32_t forced_resets_ = 0;
+  uint32_t forced_requests_ = 0;
+
+  // times at which the reset of each domain was seen asserted at its probe
+  static constexpr int kDomains = 14;
+  bool reset_low_[kDomains] = {};
+  std::vector<Time> reset_asserted_[kDomains];
+
+  // word clock resets forced in a cell write into a transmit FIFO, and the
+  // flush of each, which must cut that write
+  struct CellWriteTrigger {
+    int link = 0;
+    int cell = -1;
+    bool last = false;
+    std::function<void()> action;
+  };
+  std::vector<CellWriteTrigger> cell_write_triggers_;
+  std::map<int, int> cell_in_frame_[kPorts];
+  std::vector<std::pair<int, Time>> forced_cuts_;
+  void cell_write(int link, uint64_t header);
+  void transmit_flush(int link, bool cut);
+  void reset_at_cell_write(uint32_t bits, Time hold, const CellWriteTrigger& trigger);
+  // frames whose cells a link destroys, chosen as a PHY sends them before it pauses
+  std::set<uint64_t> frames_to_lose_;
+  std::vector<uint64_t> chosen_frames_;
+  int lose_next_[kPorts] = {};
+  Time pause_hold_[kPorts] = {};
+  void lose_next_frames(int ingress, int count, Time hold);
   int trace_reads_done_ = 0;
   uint64_t controller_actives_ = 0;
   uint64_t controller_refreshes_ = 0;

@@ -121,24 +121,26 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `trace capture [<records>]` | capture enabled before traffic and read back after the drain, in trace reads of the given number of records (512 by default) |
 | `trace wrap`, `trace start <count>` | capture enabled with the wrap bit, and the store's record count forced to `count` after the enable, so the read-back starts at slot `count mod 2,097,152` |
 | `trace cut usb`, `trace cut sdram` | a reset of that domain forced 20 us into the second trace read of the readout |
-| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`), see every trace store answer a cycle late (`store_answer_late`), ignore the core probe or the scheduler probes (`core_probe_silent`, `scheduler_probe_silent`), miss the first commit (`commit_unseen`), see command 0x01 in the answer to the first refused trace read (`answer_command`), see status 0x01 in the readout's register answers (`error_status`), lose the readout's first trace read before the bridge (`trace_read_unsent`), never see the SDRAM initialized (`sdram_never_ready`), hold the host-read bypass register of every scheduler low (`bypass`), offer the word clock and Ethernet transmit transfers of `first_cycle` one cycle late (`first_cycle_late`), or offer a cell of eight words and drop the PAUSE request in cycle 5 (`first_cycle_cut`) |
+| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`), see every trace store answer a cycle late (`store_answer_late`), ignore the core probe or the scheduler probes (`core_probe_silent`, `scheduler_probe_silent`), miss the first commit (`commit_unseen`), see command 0x01 in the answer to the first refused trace read (`answer_command`), see status 0x01 in the readout's register answers (`error_status`), lose the readout's first trace read before the bridge (`trace_read_unsent`), never see the SDRAM initialized (`sdram_never_ready`), hold the host-read bypass register of every scheduler low (`bypass`), offer the word clock and Ethernet transmit transfers of `first_cycle` one cycle late (`first_cycle_late`), offer a cell of eight words and drop the PAUSE request in cycle 5 (`first_cycle_cut`), or force a reset of `cell_write` 1 us after its cell write (`cell_write_late`) |
 | `phy <i> ... train <frames> <us> [<us>]`, `forged_every <n>` | frames sent back to back at the start of every period, from an offset after the start of traffic, and every `n`-th frame with an identity that the scoreboard never issued |
 | `queue <p> <class> <dest> <Mb/s> <bytes> [slots <n> <entry>]` | the queue's rate and burst, and `n` evenly spaced calendar slots from the given entry |
 | `cap_at_burst` | queue caps at the burst itself instead of the specification's cap |
 | `far_end_depth <p> <cells>`, `far_end_ignores_gaps <p>` | a far end whose buffer differs from `CREDIT_DEPTH`, and one that does not raise its counts by a sequence gap |
 | `event <us> cell_loss <p> <count> <every>` | every `every`-th cell of link `p` destroyed from then on, `count` times |
 | `event <us> phy_pause <i> <us>` | PHY `i` starts no frame for a time |
+| `event <us> phy_pause <i> <us> after_lost_frames <n>` | PHY `i` sends `n` more frames, each of one cell, and then starts no frame for a time. The link receivers destroy the cells of those frames, which they know by the frame identity in the payload, so they are the last cells of PHY `i` before the pause at any latency through the design. |
 | `event <us> pll_unlock <left\|right> <us>` | LOCK of the side PLL held low for a time. The frames and link errors of the side's links are excused as for a word clock reset until 14 us after LOCK returns. |
 | `edge_stop_ignored` | STOP of both ECLKSYNCB taken as low from power-on, so the edge clocks never stop. The harness sets `tb_top.edge_stop_ignored`, which the ECLKSYNCB model reads, and the reset controller then releases the CLKDIVF and ODDRX2F resets while the edge clock runs. |
 | `event <us> far_end_restart <p> [<us>]` | a new epoch with both counts at zero, with the credit clock stopped for the given time |
 | `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
+| `event <us> domain_reset <bits> <us> cell_write <link> [<cell>\|last]` | a word clock reset forced into `DOMAIN_RESET` at the reset controller in the first cycle of the next cell write into the transmit FIFO of `link` after the time, of any cell, of cell `cell` of its frame (from 0) or of the last cell of a frame. A register write has a latency that moves by a reference clock cycle, so the harness forces the bit, and the flush reaches the FIFO 80 to 100 ns later, inside the write. The host's write of zero ends the reset. A flush of that FIFO outside a cell write and a trigger that never comes are reported. |
 | `event <us> domain_reset <bits> <us> first_cycle`, `txe_high` | a transfer driven at the port of each reset domain from the first cycle after its release, and TXE# held high for 5 us from the write |
 | `event <us> descriptor_read <p> <queue> <count> <us> bypass` | reads repeated at about the interval until `count` of them meet a dequeue in the bypass cycle, at most 40 per meeting |
 | `pause <i> <threshold> <quanta>` | `PAUSE_QUANTA[i]` and `PAUSE_CONTROL[i]` with the enable and the threshold in cells, written after the configuration and again after a core reset |
 | `mdio_delay <ns>` | the PHYs' output delay after the rising edge of MDC, 0 to 300 ns |
 | `event <us> mdio_write <phy> <reg> <value>`, `mdio_read <phy> <reg>` | a management command, polled on `MDIO_STATUS` every 2 us until busy clears. Commands run one at a time in the order of the case. |
 | `event <us> mdio_busy_write <phy> <reg> <value>`, `mdio_bad_op <op> <phy> <reg>` | a write followed at once by a write of `MDIO_COMMAND` for a read of PHY 2 register 3, and a write with operation 0 or 3 followed by a write of `MDIO_STATUS` |
-| `event <us> during_pause <i> rxc_stop <us>`, `during_pause <i> domain_reset <bits> <us>` | after the next PAUSE frame with quanta of port `i`, the unplug 200 ns into the refresh that follows it, a receive reset from 1.5 us before that refresh, or an Ethernet transmit reset placed again at each refresh until one cuts a frame (at most 15 tries) |
+| `event <us> during_pause <i> rxc_stop <us>`, `during_pause <i> domain_reset <bits> <us>` | at the next PAUSE frame with quanta of port `i` after the time, the unplug as soon as its quanta are seen, 26 bytes into the frame, or a receive reset requested then and held for the refresh period (quanta times 256 ns) and the given time, or an Ethernet transmit reset placed again at each refresh until one cuts a frame (at most 15 tries). A receive reset must see a good PAUSE frame start after the probe of its domain saw the reset asserted and end before its release, and is tried again at the next PAUSE frame with quanta, at most 4 times, because a request that falls before the reset holds leaves no frame inside it. |
 | `mdio_stand_in [<fault>@<frame>]...`, `rgmii_stand_in <i> [<fault>@<frame>]...` | a stand-in station or transmitter in place of the design at the checks, with the given faults |
 | `expect pause_frames <i> <min> <max>`, `pause_cuts <i> <n>`, `pause_quiet <i> <from> <to>`, `mdio_cuts <n>` | PAUSE frames with quanta from port `i`, PAUSE frames cut by a transmit reset, a window after the start of traffic without a PAUSE frame with quanta, and management frames cut by a core reset |
 | `fault <kind> [<command>]` | management faults, on the command of that number (from 0 in the order of the case) or on all: bit 0 of the data in `MDIO_STATUS` flipped (`mdio_read_data`) or of `MDIO_COMMAND` as read back (`mdio_command_read`), busy seen set in every read (`mdio_status_busy`) or clear in the first (`mdio_status_idle`), an error answer seen as good (`mdio_error_answer`), a write frame that the PHY does not store (`mdio_phy_write`), a core reset taken as effective from its write (`mdio_reset_early`), and MDC ignored after the last command (`mdc_stuck`) |
@@ -168,10 +170,11 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `full_rate` | one queue at the link rate fed by two ports |
 | `netlist_smoke` | a short mix for the synthesized netlist |
 | `cell_loss`, `cell_loss_full` | 24 and 120 cells destroyed on link 0 with a far-end depth of 16, each counted by the far end in a sequence gap, while the port keeps its offered rate within 1% |
-| `cell_loss_tail` | link 0 loses 16 cells in a row as its traffic pauses, so no later cell reports them and only the stall timeout restores the credit (`RESYNCS[0]` is 2), and link 1 loses its last 5 cells before a pause, which the first cell after it reports |
+| `cell_loss_tail` | link 0 loses 16 cells in a row as its traffic pauses, so no later cell reports them and only the stall timeout restores the credit (`RESYNCS[0]` is 2), and link 1 loses its last 5 cells before a pause, those of the five frames that PHY 1 sends before it (`after_lost_frames`), which the first cell after the pause reports |
 | `far_end_restart_busy` | far end 0 restarts four times while it holds 13 or 14 cells and picked cells are in flight, twice with its credit clock stopped for 3 and 20 us. Both ingress ports feed port 0 faster than its far end frees, so their pair limits toward it are raised to 512. |
 | `reset_core_frames`, `reset_rx_frames` | a core reset, and each receive reset alone, inside 1,518-byte frames on the ingress ports that they reach |
-| `reset_word_cells` | five word clock resets under full load, at least three of them flushing a cell being written into a transmit FIFO |
+| `reset_word_cells` | five word clock resets under full load, each forced in a cell write into a transmit FIFO of its side (`cell_write`), so that all five flush a cell being written |
+| `cell_write_fail`, `cell_loss_fail` | a word clock reset forced 1 us after the last cell write of a frame, which flushes outside a cell write and loses fewer cells than `murphi_credit_word_clock_reset` expects, and a reset that waits for a cell write of an idle link, and frames chosen for loss before a PHY pause that are longer than a cell or never reach a link, each of which must be reported |
 | `burst_after_halt`, `burst_after_halt_full` | four backlogged 10 Mb/s queues of port 0 with a burst of 704 bytes (cap 448) through a halt of 400 us and 1 ms |
 | `burst_phase`, `burst_phase_sweep` | one 100 Mb/s queue per port with trains of two 1,518-byte frames, landing 3.2 us (3 trains) and 1.6 us (32 trains) later against its slots each time. Ports 0 and 1 give it two slots and a burst of 1,522 bytes, ports 2 and 3 one slot and 1,536 bytes, the one-slot minimum. |
 | `burst_cap_fail` | the `burst_phase` queues with one slot each and caps at the burst, which the burst check must catch |
@@ -211,7 +214,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `pause_overload`, `pause_overload_full` | ingress ports at line rate into slow queues, carried by PAUSE below pair limits of 1.3 to 2 times the threshold with no admission drop (`FRAMES_ADMISSION` reads 0) |
 | `pause_halt` | the case of row R4 of the design review, with PAUSE on ingress 0 at 100 cells, which sends no PAUSE frame while fabric port 0 is halted and lets port 1 keep its rate |
 | `pause_unplug`, `pause_rx_reset`, `pause_tx_reset` | an unplug and a receive reset during a PAUSE frame, which leave the frame whole, and transmit resets until one cuts a PAUSE frame, after each of which the request still set starts a new frame |
-| `board_premise_fail` | an unplug and a receive reset that find no PAUSE frame, an event that waits for one in vain, and too few PAUSE frames, a PAUSE frame in a quiet window and no cut by a transmit reset or a core reset, each of which must be reported |
+| `board_premise_fail` | receive resets that find no PAUSE frame in 4 tries, an event that waits for one in vain, and too few PAUSE frames, a PAUSE frame in a quiet window and no cut by a transmit reset or a core reset, each of which must be reported |
 
 The line rate cases send each port to its own link, because a port spread over several links would offer each a random share, and the mix takes its sizes in turn, so the offered rate is exact. Their PHYs wait 60 us before the first frame, longer than the calendar round of 51.2 us in which every queue gets its first refill, because the queues start without tokens and a queue whose refill came late would otherwise enter the window with a backlog that it drains there. Every reachable queue has the default 0.95 of the link rate and the classes and port the highest supported rate, so the buckets never hold a port below its offered rate. A window of 1,100 us holds 1,630 to 3,240 cells per link, and the largest pattern in it, a train of 24 cells every 12.3 us, moves the least-squares slope by well under 0.1%.
 
