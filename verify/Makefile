@@ -22,12 +22,16 @@ fourstate: fourstate-design fourstate-bad-pin fourstate-bad-core
 fourstate-design:
 	@$(FOURSTATE) design
 
-# each bad copy loses the reset of one control flop and must fail on its signal
+# each bad copy loses the reset of one control flop and must fail on its signal. the
+# line is found from a line that occurs once in its file and an offset, with
+# its indentation, because the same statement stands in other branches
 fourstate-bad-pin:
-	@$(FOURSTATE) bad_pin --expect-fail usb_wr_n --drop-line "rtl/fpga/usb_bridge.sv:112:wr_n <= 1'b1;"
+	@$(FOURSTATE) bad_pin --expect-fail usb_wr_n \
+	  --drop-line rtl/fpga/usb_bridge.sv "      state <= RECEIVE;" 5 "      wr_n <= 1'b1;"
 
 fourstate-bad-core:
-	@$(FOURSTATE) bad_core --expect-fail "core.tx_valid" --drop-line "rtl/core/cell_reader.sv:99:staged     <= 1'b0;"
+	@$(FOURSTATE) bad_core --expect-fail "core.tx_valid" \
+	  --drop-line rtl/core/cell_reader.sv "      staged     <= 1'b0;" 0 "      staged     <= 1'b0;"
 
 # line coverage of the testbench cases
 COVERAGE := $(BUILD)/coverage

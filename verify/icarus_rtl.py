@@ -3,6 +3,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from line_anchor import locate  # noqa: E402
+
 
 def secded_constants():
     positions = [p for p in range(3, 72) if p & (p - 1)]
@@ -137,23 +140,25 @@ def apply(text, old, new, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
-    parser.add_argument("--drop-line", action="append", default=[],
-                        help="FILE:NUMBER:TEXT, delete that line, which must read TEXT")
+    parser.add_argument("--drop-line", action="append", nargs=4, default=[],
+                        metavar=("FILE", "ANCHOR", "OFFSET", "TEXT"),
+                        help="delete the line OFFSET lines after the one line that reads ANCHOR, which must read TEXT")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
     used = set()
-    drops = [entry.split(":", 2) for entry in args.drop_line]
+    drops = args.drop_line
     for name in args.files:
         with open(name) as source:
             text = source.read()
-        # line numbers are those of the design file, before any rewrite
-        for path, number, line in drops:
+        # found in the design file, before any rewrite
+        for path, anchor, offset, line in drops:
             if os.path.normpath(name).endswith(path):
                 lines = text.split("\n")
-                index = int(number) - 1
-                if index >= len(lines) or lines[index].strip() != line.strip():
-                    sys.exit("icarus_rtl: %s:%s does not read '%s'" % (name, number, line.strip()))
+                try:
+                    index = locate(lines, anchor, int(offset), line)
+                except ValueError as problem:
+                    sys.exit("icarus_rtl: %s: %s" % (name, problem))
                 del lines[index]
                 text = "\n".join(lines)
                 used.add(("drop", path))
@@ -167,7 +172,7 @@ def main():
             copy.write(text)
 
     missing = [REWRITES[n][0] for n in range(len(REWRITES)) if n not in used]
-    missing += [path for path, _, _ in drops if ("drop", path) not in used]
+    missing += [path for path, _, _, _ in drops if ("drop", path) not in used]
     if missing:
         sys.exit("icarus_rtl: no source given for %s" % ", ".join(sorted(set(missing))))
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: run_fourstate.sh BUILD MODELS FILES NAME [--expect-fail SIGNAL] [--drop-line FILE:LINE:TEXT]
+# usage: run_fourstate.sh BUILD MODELS FILES NAME [--expect-fail SIGNAL] [--drop-line FILE ANCHOR OFFSET TEXT]
 set -u
 build=$1
 models=$2
@@ -11,7 +11,9 @@ drops=()
 while [ $# -gt 0 ]; do
   case $1 in
     --expect-fail) expect=$2; shift 2 ;;
-    --drop-line) drops+=(--drop-line "$2"); shift 2 ;;
+    --drop-line)
+      [ $# -ge 5 ] || { echo "run_fourstate: --drop-line takes FILE ANCHOR OFFSET TEXT"; exit 2; }
+      drops+=(--drop-line "$2" "$3" "$4" "$5"); shift 5 ;;
     *) echo "run_fourstate: unknown argument $1"; exit 2 ;;
   esac
 done

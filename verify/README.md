@@ -15,6 +15,8 @@ Three release checks of the FPGA design run from this folder: a four-state run o
 
 Icarus cannot compile parts of the core as written, so `icarus_rtl.py` copies the sources and rewrites those constructs into equivalent forms. The run records in `runs/` list each rewrite with its Icarus message.
 
+Each bad copy of `fourstate` names the line that it drops by an anchor, a line that occurs exactly once in the file with its indentation, an offset from the anchor and the text that the line must read (`--drop-line FILE ANCHOR OFFSET TEXT`), so an edit elsewhere in the file does not move it. A missing or repeated anchor, or a line that reads otherwise, stops the run before the compile. The planted-bug table (`tests/cases/planted_bugs.csv`) finds each row's line the same way, with `scripts/line_anchor.py`.
+
 The testbench harness writes no coverage data. `coverage_main.py` therefore derives a copy of `tb/main.cpp` that writes one data file per case when `COVERAGE_DIR` is set.
 
 The simulation netlist is converted from the synthesis JSON by `simulation_netlist.tcl`, and `netlist_cells.v` supplies the cells that the Yosys ECP5 models lack or that Verilator cannot take. The bidirectional pads are renamed to `bidirectional_pad`, because Verilator rejects the tristate handling of the Yosys model of `TRELLIS_IO`. The generic `$_TBUF_` cell is left by `synth_ecp5` on the USB data pins. Every DP16KD is renamed to `dp16kd_model`, because the Yosys cell library declares DP16KD as an empty blackbox, whose outputs read as zero in Verilator.
