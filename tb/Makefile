@@ -39,7 +39,7 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   trace_answer_fail trace_init_fail descriptor_bypass descriptor_bypass_fail reset_usb_answer \
   reset_first_cycle reset_first_cycle_core halt_reset_admission murphi_credit_word_clock_reset_mid_frame_depth1 \
   line_rate_short line_rate_fail edge_start edge_start_fail lane_phase_fail \
-  mdio_stand_in mdio_pins_fail mdio_frame_fail mdio_traffic mdio_reset mdio_reset_read mdio_reset_turnaround mdio_busy mdio_read_data_fail mdio_command_fail \
+  mdio_stand_in mdio_pins_fail mdio_frame_fail mdio_traffic mdio_reset mdio_reset_read mdio_reset_turnaround mdio_busy mdio_read_data_fail mdio_command_fail mdio_bit_fail \
   rgmii_stand_in rgmii_frame_fail rgmii_timing_fail rgmii_disabled_fail rgmii_restart_fail \
   pause_overload pause_halt pause_unplug pause_rx_reset pause_tx_reset board_premise_fail \
   reset_first_cycle_word reset_first_cycle_eth reset_first_cycle_late_fail reset_first_cycle_cut_fail

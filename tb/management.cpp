@@ -458,6 +458,16 @@ void MdioBus::mdc_fall(Time now) {
   if (settle_rises_ == kSettleRises && settle_fall_ == kNever) settle_fall_ = now;
   if (station_index_ == 46 && current_.op == 2) released_part_ = true;
   if (station_index_ < 0) released_part_ = false;
+  if (at_bit_ && station_index_ == bit_wanted_ && current_.start != kNever) {
+    bench_.schedule(now, [action = std::move(at_bit_)](Time) { action(); });
+    at_bit_ = nullptr;
+    placed_reset_ = true;
+  }
+}
+
+void MdioBus::at_bit(int bit, std::function<void()> action) {
+  bit_wanted_ = bit;
+  at_bit_ = std::move(action);
 }
 
 // the frame as the station sends it
@@ -588,6 +598,7 @@ void MdioBus::core_reset(int step, Time now) {
     check_release_ = false;
   }
   if (step == 0) {
+    rises_at_request_ = rises_;
     resets_.push_back({now});
     if (harness_fault("mdio_reset_early", -1)) resets_.back().set_answered = now;
     if (busy_) command_cut_ = true;
@@ -597,6 +608,10 @@ void MdioBus::core_reset(int step, Time now) {
   ResetWindow& window = resets_.back();
   if (step == 1) {
     window.set_answered = now;
+    if (placed_reset_ && rises_ - rises_at_request_ != 1)
+      bench_.fail("the core reset requested at the fall of MDC in bit " + std::to_string(bit_wanted_) + " let MDC rise " +
+                  std::to_string(rises_ - rises_at_request_) + " times before its write was answered, once expected");
+    placed_reset_ = false;
     settle_rises_ = 0;
     settle_fall_ = kNever;
     last_command_ = 0;
@@ -606,6 +621,13 @@ void MdioBus::core_reset(int step, Time now) {
                   at_time(now));
   } else if (step == 2) {
     window.release_issued = now;
+    // commands that wait for the release are issued back to back with it
+    for (const Command& command : waiting_release_)
+      bench_.schedule(now + 10 * kNanosecond, [this, command](Time) {
+        queue_.push_back(command);
+        if (!busy_) run_next();
+      });
+    waiting_release_.clear();
   } else {
     window.release_answered = now;
   }
@@ -621,8 +643,9 @@ uint32_t MdioBus::command_word(const Command& command) const {
 bool MdioBus::event(Time at, const std::vector<std::string>& words) {
   const std::string& type = words[2];
   if (type != "mdio_write" && type != "mdio_read" && type != "mdio_busy_write" && type != "mdio_bad_op") return false;
+  bool after_release = words.back() == "after_release";
   std::vector<long> args;
-  for (size_t i = 3; i < words.size(); ++i) {
+  for (size_t i = 3; i < words.size() - (after_release ? 1 : 0); ++i) {
     long value = 0;
     if (!parse_integer(words[i], value)) {
       bench_.fail("event " + type + " has a bad number '" + words[i] + "'");
@@ -652,7 +675,11 @@ bool MdioBus::event(Time at, const std::vector<std::string>& words) {
   if (command.phy < 0 || command.phy > 31 || command.reg < 0 || command.reg > 31)
     bench_.fail("event " + type + " names PHY " + std::to_string(command.phy) + " register " +
                 std::to_string(command.reg));
-  bench_.schedule(at, [this, command](Time) {
+  bench_.schedule(at, [this, command, after_release](Time) {
+    if (after_release) {
+      waiting_release_.push_back(command);
+      return;
+    }
     queue_.push_back(command);
     if (!busy_) run_next();
   });
@@ -865,6 +892,9 @@ void MdioBus::check_frames(const Command& command, Time written, Time answered, 
 
 void MdioBus::evaluate() {
   for (const std::string& note : cuts_) bench_.notes_.push_back(note);
+  if (at_bit_) bench_.fail("an event that waits for bit " + std::to_string(bit_wanted_) + " of a management frame never ran");
+  if (!waiting_release_.empty())
+    bench_.fail(std::to_string(waiting_release_.size()) + " MDIO commands waited for the release of a core reset in vain");
   if (int(cuts_.size()) < bench_.definition.board.mdio_cuts)
     bench_.fail(std::to_string(cuts_.size()) + " management frames cut by a core reset, at least " +
                 std::to_string(bench_.definition.board.mdio_cuts) + " expected");

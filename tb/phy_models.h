@@ -36,6 +36,9 @@ class MdioBus {
   bool event(Time at, const std::vector<std::string>& words);
   // step 0 set issued, 1 set answered, 2 release issued, 3 release answered
   void core_reset(int step, Time now);
+  // runs once at the fall of MDC in bit `bit` of the next management frame, and
+  // the core reset that it requests must stop MDC before the rise that ends the next bit
+  void at_bit(int bit, std::function<void()> action);
   void evaluate();
   uint16_t phy_register(int address, int reg) const;
   bool idle() const { return !busy_ && queue_.empty(); }
@@ -96,6 +99,11 @@ class MdioBus {
   Time last_rise_ = kNever;
   Time last_fall_ = kNever;
   uint64_t rises_ = 0;
+  int bit_wanted_ = -1;
+  std::vector<Command> waiting_release_;
+  std::function<void()> at_bit_;
+  uint64_t rises_at_request_ = 0;
+  bool placed_reset_ = false;
   int phase_failures_ = 0;
   int timing_failures_ = 0;
   double least_setup_ns_ = 1e9;

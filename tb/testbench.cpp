@@ -628,7 +628,7 @@ void Testbench::build_events() {
     }
     if (board_event(at, words)) continue;
     std::set<std::string> known;
-    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last"};
+    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit"};
     if (type == "descriptor_read") known = {"bypass"};
     if (type == "phy_pause") known = {"after_lost_frames"};
     auto unknown = std::find_if(flags.begin(), flags.end(), [&](const std::string& flag) { return !known.count(flag); });
@@ -675,6 +675,17 @@ void Testbench::build_events() {
           continue;
         }
         schedule(at, [this, bits, hold, trigger](Time) { reset_at_cell_write(bits, hold, trigger); });
+        continue;
+      }
+      if (flags.count("mdio_bit")) {
+        int bit = args.size() == 3 ? int(args[2]) : -1;
+        if (bits != 1 || bit < 34 || bit > 63) {
+          fail("a reset at a management frame bit takes the core bit and a bit from 34 to 63");
+          continue;
+        }
+        schedule(at, [this, bits, hold, bit](Time) {
+          mdio_->at_bit(bit, [this, bits, hold] { domain_reset(bits, hold, false); });
+        });
         continue;
       }
       schedule(at, [this, bits, hold, inside, first_cycle, txe_high](Time now) {

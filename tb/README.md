@@ -43,7 +43,7 @@ The simulation gives the forwarded SDRAM clock no output delay, so the SDRAM mod
 
 A PHY needs 32 ones on MDIO before a start. Because only MDC clocks it, a frame cut by a core reset goes on with the idle line once MDC returns, and a PHY cut inside its read data drives the remaining bits then. A write whose turnaround reads 1, 1 because the line went idle is ignored and noted. The MDIO block keeps MDIO released for the rises of MDC that the specification gives after a core reset, so a cut read has ended before the next preamble. The harness counts those rises from the answer of the reset write.
 
-In `mdio_reset_turnaround` the reset is requested at 269.716 us, after the rise of MDC that ends bit 46 of a read of PHY 1, so PHY 1 drives the second turnaround bit from 269.960 us, and MDC stops with the core reset. The next read, of PHY 4 register 3, is written at once after the release. PHY 1 drives the 16 data bits that it owes on the MDC periods after the release and lets the line go at 278.720 us, and the read of PHY 4 starts its preamble at 284.770 us, after the last of the rises.
+In `mdio_reset_turnaround` the reset is requested at the fall of MDC in bit 46 of a read of PHY 1, so MDC rises once more at the end of that bit, PHY 1 drives the second turnaround bit from 150 ns after that rise, and MDC stops with the core reset. The next read, of PHY 4 register 3, is written at once after the release. PHY 1 drives the 16 data bits that it owes on the MDC periods after the release and then lets the line go, and the read of PHY 4 starts its preamble after the last of the rises.
 
 The link receiver needs the lane stable for the bit time less twice its deskew range of 417 ps around its sampling point. A transition inside that window gives a random bit, so a lane that lies more than 417 ps from the forwarded clock fails.
 
@@ -138,7 +138,8 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> descriptor_read <p> <queue> <count> <us> bypass` | reads repeated at about the interval until `count` of them meet a dequeue in the bypass cycle, at most 40 per meeting |
 | `pause <i> <threshold> <quanta>` | `PAUSE_QUANTA[i]` and `PAUSE_CONTROL[i]` with the enable and the threshold in cells, written after the configuration and again after a core reset |
 | `mdio_delay <ns>` | the PHYs' output delay after the rising edge of MDC, 0 to 300 ns |
-| `event <us> mdio_write <phy> <reg> <value>`, `mdio_read <phy> <reg>` | a management command, polled on `MDIO_STATUS` every 2 us until busy clears. Commands run one at a time in the order of the case. |
+| `event <us> mdio_write <phy> <reg> <value>`, `mdio_read <phy> <reg>` | a management command, polled on `MDIO_STATUS` every 2 us until busy clears. Commands run one at a time in the order of the case. With `after_release` at the end the command waits for the release of the next core reset and is queued 10 ns after it. |
+| `event <us> domain_reset 0x1 <us> mdio_bit <n>` | a core reset requested at the fall of MDC in bit `n` (34 to 63) of the next management frame after the time. MDC must rise exactly once more, at the end of bit `n`, before the write is answered, so the reset stops MDC in bit `n` + 1. A trigger that never comes is reported. |
 | `event <us> mdio_busy_write <phy> <reg> <value>`, `mdio_bad_op <op> <phy> <reg>` | a write followed at once by a write of `MDIO_COMMAND` for a read of PHY 2 register 3, and a write with operation 0 or 3 followed by a write of `MDIO_STATUS` |
 | `event <us> during_pause <i> rxc_stop <us>`, `during_pause <i> domain_reset <bits> <us>` | at the next PAUSE frame with quanta of port `i` after the time, the unplug as soon as its quanta are seen, 26 bytes into the frame, or a receive reset requested then and held for the refresh period (quanta times 256 ns) and the given time, or an Ethernet transmit reset placed again at each refresh until one cuts a frame (at most 15 tries). A receive reset must see a good PAUSE frame start after the probe of its domain saw the reset asserted and end before its release, and is tried again at the next PAUSE frame with quanta, at most 4 times, because a request that falls before the reset holds leaves no frame inside it. |
 | `mdio_stand_in [<fault>@<frame>]...`, `rgmii_stand_in <i> [<fault>@<frame>]...` | a stand-in station or transmitter in place of the design at the checks, with the given faults |
@@ -207,9 +208,10 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `mdio_pins_fail`, `mdio_frame_fail` | a short MDC high phase, a long period, a setup and a hold of 5 ns, and bad start bits, a preamble of 31 ones, a write turnaround of 1, 1, operation bits 1, 1, a released address bit, a drive into read data, no release after a write and read data taken late, each caught |
 | `rgmii_frame_fail`, `rgmii_timing_fail`, `rgmii_disabled_fail`, `rgmii_restart_fail` | a spoiled frame of every kind, a refresh with quanta 65 against 64, data on the idle line, 700 ps of skew, a TXC high phase of 3 ns, TXC periods of 9 and 7 ns, a late refresh, no release, PAUSE with the enable off and no frame after a transmit reset, each caught |
 | `mdio_traffic`, `mdio_traffic_full` | reads and writes of all four PHYs and of absent addresses while all ports run at line rate, with read data 300 ns after MDC, and every register of every PHY with read data at the edge itself |
-| `mdio_reset`, `mdio_reset_read`, `mdio_reset_turnaround` | a core reset requested in bit 36 of a write (its PHY address), in bit 57 of a read and in bit 46 of a read (its turnaround), each with the next commands after the release checked bit for bit. In the last two the next command is issued back to back with the release, and its frame waits for the MDC rises after the reset (see Management PHYs). |
+| `mdio_reset`, `mdio_reset_read`, `mdio_reset_turnaround` | a core reset requested at the fall of MDC in bit 37 of a write (its PHY address), in bit 56 of a read (its data) and in bit 46 of a read (its turnaround), each with the next commands after the release checked bit for bit. In the last two the next command waits for the release and is issued back to back with it, and its frame waits for the MDC rises after the reset (see Management PHYs). |
 | `mdio_busy` | a write of `MDIO_COMMAND` while busy, operations 0 and 3 and a write of `MDIO_STATUS` |
 | `mdio_read_data_fail` | spoiled read data, which the read check must catch |
+| `mdio_bit_fail` | a core reset placed in a bit of a write whose request waits behind 200 register requests, a reset that waits for a management frame in vain and a command that waits in vain for the release of a core reset, each of which must be reported |
 | `mdio_command_fail` | each management fault on one or two commands, which the command, error and MDC checks must catch |
 | `pause_overload`, `pause_overload_full` | ingress ports at line rate into slow queues, carried by PAUSE below pair limits of 1.3 to 2 times the threshold with no admission drop (`FRAMES_ADMISSION` reads 0) |
 | `pause_halt` | the case of row R4 of the design review, with PAUSE on ingress 0 at 100 cells, which sends no PAUSE frame while fabric port 0 is halted and lets port 1 keep its rate |
