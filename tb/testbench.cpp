@@ -483,6 +483,16 @@ void Testbench::transmit_flush(int link, bool cut) {
   }
 }
 
+void Testbench::far_end_restart(int link, Time stop) {
+  held_at_restart_.push_back({link, senders_[link]->held()});
+  senders_[link]->restart();
+  if (!stop) return;
+  senders_[link]->stop_clock();
+  top->link_credit_clk &= ~(1u << link);
+  schedule(now_ + stop, [this, link](Time now) { senders_[link]->start_clock(now); });
+  halts_[link].push_back({now_, now_ + stop});
+}
+
 // reads a queue bucket through the table port and writes it back with new tokens
 void Testbench::bucket_write(int port, uint32_t queue, uint32_t tokens) {
   uint16_t base = uint16_t(0x1000 + 0x100 * port);
@@ -631,6 +641,7 @@ void Testbench::build_events() {
     if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit"};
     if (type == "descriptor_read") known = {"bypass"};
     if (type == "phy_pause") known = {"after_lost_frames"};
+    if (type == "far_end_restart") known = {"at_held"};
     auto unknown = std::find_if(flags.begin(), flags.end(), [&](const std::string& flag) { return !known.count(flag); });
     if (unknown != flags.end()) {
       fail("event " + type + " has an unknown setting '" + *unknown + "'");
@@ -733,19 +744,17 @@ void Testbench::build_events() {
     } else if (type == "far_end_restart" && need(1)) {
       // with a time, the far end's credit clock stops for it, as in a power cycle
       int link = int(args[0]);
-      Time stop = args.size() > 1 ? microseconds(args[1]) : 0;
-      schedule(at, [this, link, stop](Time) {
-        held_at_restart_.push_back({link, senders_[link]->held()});
-        senders_[link]->restart();
-        if (stop) {
-          senders_[link]->stop_clock();
-          top->link_credit_clk &= ~(1u << link);
-        }
-      });
-      if (stop) {
-        schedule(at + stop, [this, link](Time now) { senders_[link]->start_clock(now); });
-        halts_[link].push_back({at, at + stop});
+      bool at_held = flags.count("at_held");
+      if (at_held && (args.size() < 2 || args.size() > 3)) {
+        fail("far_end_restart with at_held takes a far end, an optional stop and a number of cells");
+        continue;
       }
+      Time stop = args.size() > (at_held ? 2 : 1) ? microseconds(args[1]) : 0;
+      int held = at_held ? int(args.back()) : 0;
+      schedule(at, [this, link, stop, held](Time) {
+        if (held == 0) far_end_restart(link, stop);
+        else restart_when_held_[link] = {held, stop};
+      });
     } else if (type == "cell_loss" && need(3)) {
       int link = int(args[0]);
       int count = int(args[1]);
@@ -785,6 +794,12 @@ void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
   if (fabric_port != link)
     fail("link " + std::to_string(link) + " carries a cell for fabric port " + std::to_string(fabric_port));
   CreditSender::Outcome outcome = senders_[link]->receive(cell, now);
+  auto waiting = restart_when_held_.find(link);
+  if (waiting != restart_when_held_.end() && senders_[link]->held() >= waiting->second.first) {
+    Time stop = waiting->second.second;
+    restart_when_held_.erase(waiting);
+    schedule(now, [this, link, stop](Time) { far_end_restart(link, stop); });
+  }
   if (outcome == CreditSender::Outcome::kOtherEpoch) {
     if (std::getenv("TB_DEBUG"))
       std::printf("  link %d cell %llu of epoch %d dropped at %.3f us\n", link,
@@ -1291,6 +1306,8 @@ void Testbench::evaluate() {
            std::to_string(frame_by_id_.at(id)->bytes.size()) + " bytes, more than one cell");
   if (!frames_to_lose_.empty())
     fail(std::to_string(frames_to_lose_.size()) + " frames chosen for loss before a PHY pause never reached a link");
+  for (const auto& [link, waiting] : restart_when_held_)
+    fail("far end " + std::to_string(link) + " never held " + std::to_string(waiting.first) + " cells for its restart");
   for (const CellWriteTrigger& trigger : cell_write_triggers_)
     fail("an event that waits for a cell write into transmit FIFO " + std::to_string(trigger.link) + " never ran");
   for (const auto& [link, forced] : forced_cuts_)

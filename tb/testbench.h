@@ -633,6 +633,9 @@ class Testbench {
   int lose_next_[kPorts] = {};
   Time pause_hold_[kPorts] = {};
   void lose_next_frames(int ingress, int count, Time hold);
+  // far-end restarts that wait until the far end holds a number of cells, with their clock stop
+  std::map<int, std::pair<int, Time>> restart_when_held_;
+  void far_end_restart(int link, Time stop);
   int trace_reads_done_ = 0;
   uint64_t controller_actives_ = 0;
   uint64_t controller_refreshes_ = 0;

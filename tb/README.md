@@ -132,6 +132,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> pll_unlock <left\|right> <us>` | LOCK of the side PLL held low for a time. The frames and link errors of the side's links are excused as for a word clock reset until 14 us after LOCK returns. |
 | `edge_stop_ignored` | STOP of both ECLKSYNCB taken as low from power-on, so the edge clocks never stop. The harness sets `tb_top.edge_stop_ignored`, which the ECLKSYNCB model reads, and the reset controller then releases the CLKDIVF and ODDRX2F resets while the edge clock runs. |
 | `event <us> far_end_restart <p> [<us>]` | a new epoch with both counts at zero, with the credit clock stopped for the given time |
+| `event <us> far_end_restart <p> [<us>] at_held <n>` | the restart at the first cell that the far end receives after the time while it holds at least `n` cells. A far end that never holds them is reported. |
 | `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
 | `event <us> domain_reset <bits> <us> cell_write <link> [<cell>\|last]` | a word clock reset forced into `DOMAIN_RESET` at the reset controller in the first cycle of the next cell write into the transmit FIFO of `link` after the time, of any cell, of cell `cell` of its frame (from 0) or of the last cell of a frame. A register write has a latency that moves by a reference clock cycle, so the harness forces the bit, and the flush reaches the FIFO 80 to 100 ns later, inside the write. The host's write of zero ends the reset. A flush of that FIFO outside a cell write and a trigger that never comes are reported. |
 | `event <us> domain_reset <bits> <us> first_cycle`, `txe_high` | a transfer driven at the port of each reset domain from the first cycle after its release, and TXE# held high for 5 us from the write |
@@ -172,7 +173,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `netlist_smoke` | a short mix for the synthesized netlist |
 | `cell_loss`, `cell_loss_full` | 24 and 120 cells destroyed on link 0 with a far-end depth of 16, each counted by the far end in a sequence gap, while the port keeps its offered rate within 1% |
 | `cell_loss_tail` | link 0 loses 16 cells in a row as its traffic pauses, so no later cell reports them and only the stall timeout restores the credit (`RESYNCS[0]` is 2), and link 1 loses its last 5 cells before a pause, those of the five frames that PHY 1 sends before it (`after_lost_frames`), which the first cell after the pause reports |
-| `far_end_restart_busy` | far end 0 restarts four times while it holds 13 or 14 cells and picked cells are in flight, twice with its credit clock stopped for 3 and 20 us. Both ingress ports feed port 0 faster than its far end frees, so their pair limits toward it are raised to 512. |
+| `far_end_restart_busy` | far end 0 restarts four times at a cell that it receives while it holds at least 12 cells (`at_held`), with picked cells in flight, twice with its credit clock stopped for 3 and 20 us. Both ingress ports feed port 0 faster than its far end frees, so their pair limits toward it are raised to 512. |
 | `reset_core_frames`, `reset_rx_frames` | a core reset, and each receive reset alone, inside 1,518-byte frames on the ingress ports that they reach |
 | `reset_word_cells` | five word clock resets under full load, each forced in a cell write into a transmit FIFO of its side (`cell_write`), so that all five flush a cell being written |
 | `cell_write_fail`, `cell_loss_fail` | a word clock reset forced 1 us after the last cell write of a frame, which flushes outside a cell write and loses fewer cells than `murphi_credit_word_clock_reset` expects, and a reset that waits for a cell write of an idle link, and frames chosen for loss before a PHY pause that are longer than a cell or never reach a link, each of which must be reported |
@@ -183,7 +184,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `credit_count_fail` | a far end that ignores sequence gaps, which the credit check must catch |
 | `earlier_epoch_fail` | `far_end_restart` asking for cells of an earlier epoch on a link whose far end never restarts, which the check of `earlier_epoch_cells` must report |
 | `fragment_fail` | frames that no PHY sent, which the fragment check must catch |
-| `premise_fail` | a reset inside frames that short frames never allow, a far end that restarts empty and no cut cell write, each of which must be reported |
+| `premise_fail` | a reset inside frames that short frames never allow, a far end that restarts empty, no cut cell write and a restart that waits for a far end without traffic to fill, each of which must be reported |
 | `trace_capture` | the trace of all four ports read back in reads of 256 records, while the host reads the descriptors of two busy queues 25 times each |
 | `trace_overflow` | an SDRAM reset cuts a capture under full load, and capture is enabled again at once, so about 1,200 records meet a full FIFO during the SDRAM initialization and must be counted in `TRACE_LOST` |
 | `trace_readback_fail`, `trace_corrupt_fail` | a read-back record dropped or corrupted, `TRACE_WRITTEN` and `TRACE_LOST` off by one, the refused trace reads sent as valid ones and descriptor reads of an idle queue, which the checks must catch |
