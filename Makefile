@@ -27,7 +27,7 @@ CONSTRAINTS = constraints/fpga_top.lpf
 IMPL = $(BUILD)/impl
 
 .PHONY: all test lint pins model conformance conformance-full tb tb-full \
-        synth pnr bit ci-pack seeds io-budget hold-demo ooc fourstate coverage netlist-smoke release planted clean
+        synth pnr bit ci-pack seeds io-budget hold-demo ooc fourstate coverage netlist-smoke release planted unit clean
 
 all: test
 
@@ -58,6 +58,11 @@ tb:
 
 tb-full:
 	$(MAKE) -C tb test-full BUILD=$(abspath $(BUILD))/tb
+
+# unit tests of the MDIO block and the PAUSE transmitter, each with its planted faults
+unit:
+	$(MAKE) -C tb/unit/mdio test BUILD=$(abspath $(BUILD))/unit/mdio
+	$(MAKE) -C tb/unit/pause test BUILD=$(abspath $(BUILD))/unit/pause
 
 # implementation
 # stages rerun when the content of their inputs changes, not their dates
@@ -128,4 +133,4 @@ planted:
 	python3 scripts/planted_bugs.py run
 
 clean:
-	rm -rf $(BUILD)/impl $(BUILD)/tb $(BUILD)/model $(BUILD)/murphi
+	rm -rf $(BUILD)/impl $(BUILD)/tb $(BUILD)/model $(BUILD)/murphi $(BUILD)/unit

@@ -59,6 +59,7 @@ step io-budget-bad-input python3 scripts/io_budget.py --self-test
 step hold-bad-input make hold-demo BUILD="$build"
 step conformance make conformance BUILD="$build"
 step testbench make tb BUILD="$build"
+step unit make unit BUILD="$build"
 step planted-bugs python3 scripts/planted_bugs.py run
 
 wait $implementation

@@ -54,6 +54,7 @@ the router settings of the Makefile's `ROUTE_SETTINGS` (see
 | `make model` | both Murphi models and their planted faults (needs Debian's rumur) | no |
 | `make conformance-full` | the full conformance report of the model | no |
 | `make tb-full` | the testbench's full set, including the long rate runs | no |
+| `make unit` | the unit tests of the MDIO block and the PAUSE transmitter, each with its planted faults | yes |
 | `make ooc` | every unit placed and routed alone, a third above its clock | no |
 | `make bit` | the full image on the committed seed, place and route without `--timing-allow-fail`, and ecppack | no |
 | `make seeds` | the full image on four seeds side by side, with the timing summary and the crossing check | no |
