@@ -32,14 +32,14 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   reset_core reset_rx reset_word reset_credit reset_misc halt_short unplug \
   credit_clock_restart far_end_restart bucket_write lane_skew_pass lane_skew_fail \
   cell_loss cell_loss_tail far_end_restart_busy reset_core_frames reset_rx_frames \
-  reset_word_cells burst_after_halt burst_phase \
+  reset_word_cells cell_write_fail cell_loss_fail burst_after_halt burst_phase \
   burst_cap_fail far_end_depth_fail credit_count_fail earlier_epoch_fail fragment_fail premise_fail trace_capture \
   trace_readback_fail trace_corrupt_fail trace_store_reset_fail trace_premise_fail \
   trace_full_rate_short trace_wrap trace_stop_full trace_cut_usb trace_cut_sdram trace_probe_fail \
   trace_answer_fail trace_init_fail descriptor_bypass descriptor_bypass_fail reset_usb_answer \
   reset_first_cycle reset_first_cycle_core halt_reset_admission murphi_credit_word_clock_reset_mid_frame_depth1 \
   line_rate_short line_rate_fail edge_start edge_start_fail lane_phase_fail \
-  mdio_stand_in mdio_pins_fail mdio_frame_fail mdio_traffic mdio_reset mdio_reset_read mdio_reset_turnaround mdio_busy mdio_read_data_fail mdio_command_fail \
+  mdio_stand_in mdio_pins_fail mdio_frame_fail mdio_traffic mdio_reset mdio_reset_read mdio_reset_turnaround mdio_busy mdio_read_data_fail mdio_command_fail mdio_bit_fail \
   rgmii_stand_in rgmii_frame_fail rgmii_timing_fail rgmii_disabled_fail rgmii_restart_fail \
   pause_overload pause_halt pause_unplug pause_rx_reset pause_tx_reset board_premise_fail \
   reset_first_cycle_word reset_first_cycle_eth reset_first_cycle_late_fail reset_first_cycle_cut_fail

@@ -19,6 +19,8 @@ constexpr Time kStandInStep = 5 * kNanosecond;
 constexpr int kRiseStep = 40;
 // the specification's rises of MDC with MDIO released before the first frame after a core reset
 constexpr int kSettleRises = 32;
+// receive resets placed at PAUSE frames until one spans the next frame
+constexpr int kReceiveResetTries = 4;
 
 std::string nanoseconds(Time value) { return std::to_string(value / kNanosecond) + " ns"; }
 
@@ -456,6 +458,16 @@ void MdioBus::mdc_fall(Time now) {
   if (settle_rises_ == kSettleRises && settle_fall_ == kNever) settle_fall_ = now;
   if (station_index_ == 46 && current_.op == 2) released_part_ = true;
   if (station_index_ < 0) released_part_ = false;
+  if (at_bit_ && station_index_ == bit_wanted_ && current_.start != kNever) {
+    bench_.schedule(now, [action = std::move(at_bit_)](Time) { action(); });
+    at_bit_ = nullptr;
+    placed_reset_ = true;
+  }
+}
+
+void MdioBus::at_bit(int bit, std::function<void()> action) {
+  bit_wanted_ = bit;
+  at_bit_ = std::move(action);
 }
 
 // the frame as the station sends it
@@ -586,6 +598,7 @@ void MdioBus::core_reset(int step, Time now) {
     check_release_ = false;
   }
   if (step == 0) {
+    rises_at_request_ = rises_;
     resets_.push_back({now});
     if (harness_fault("mdio_reset_early", -1)) resets_.back().set_answered = now;
     if (busy_) command_cut_ = true;
@@ -595,6 +608,10 @@ void MdioBus::core_reset(int step, Time now) {
   ResetWindow& window = resets_.back();
   if (step == 1) {
     window.set_answered = now;
+    if (placed_reset_ && rises_ - rises_at_request_ != 1)
+      bench_.fail("the core reset requested at the fall of MDC in bit " + std::to_string(bit_wanted_) + " let MDC rise " +
+                  std::to_string(rises_ - rises_at_request_) + " times before its write was answered, once expected");
+    placed_reset_ = false;
     settle_rises_ = 0;
     settle_fall_ = kNever;
     last_command_ = 0;
@@ -604,6 +621,13 @@ void MdioBus::core_reset(int step, Time now) {
                   at_time(now));
   } else if (step == 2) {
     window.release_issued = now;
+    // commands that wait for the release are issued back to back with it
+    for (const Command& command : waiting_release_)
+      bench_.schedule(now + 10 * kNanosecond, [this, command](Time) {
+        queue_.push_back(command);
+        if (!busy_) run_next();
+      });
+    waiting_release_.clear();
   } else {
     window.release_answered = now;
   }
@@ -619,8 +643,9 @@ uint32_t MdioBus::command_word(const Command& command) const {
 bool MdioBus::event(Time at, const std::vector<std::string>& words) {
   const std::string& type = words[2];
   if (type != "mdio_write" && type != "mdio_read" && type != "mdio_busy_write" && type != "mdio_bad_op") return false;
+  bool after_release = words.back() == "after_release";
   std::vector<long> args;
-  for (size_t i = 3; i < words.size(); ++i) {
+  for (size_t i = 3; i < words.size() - (after_release ? 1 : 0); ++i) {
     long value = 0;
     if (!parse_integer(words[i], value)) {
       bench_.fail("event " + type + " has a bad number '" + words[i] + "'");
@@ -650,7 +675,11 @@ bool MdioBus::event(Time at, const std::vector<std::string>& words) {
   if (command.phy < 0 || command.phy > 31 || command.reg < 0 || command.reg > 31)
     bench_.fail("event " + type + " names PHY " + std::to_string(command.phy) + " register " +
                 std::to_string(command.reg));
-  bench_.schedule(at, [this, command](Time) {
+  bench_.schedule(at, [this, command, after_release](Time) {
+    if (after_release) {
+      waiting_release_.push_back(command);
+      return;
+    }
     queue_.push_back(command);
     if (!busy_) run_next();
   });
@@ -863,6 +892,9 @@ void MdioBus::check_frames(const Command& command, Time written, Time answered, 
 
 void MdioBus::evaluate() {
   for (const std::string& note : cuts_) bench_.notes_.push_back(note);
+  if (at_bit_) bench_.fail("an event that waits for bit " + std::to_string(bit_wanted_) + " of a management frame never ran");
+  if (!waiting_release_.empty())
+    bench_.fail(std::to_string(waiting_release_.size()) + " MDIO commands waited for the release of a core reset in vain");
   if (int(cuts_.size()) < bench_.definition.board.mdio_cuts)
     bench_.fail(std::to_string(cuts_.size()) + " management frames cut by a core reset, at least " +
                 std::to_string(bench_.definition.board.mdio_cuts) + " expected");
@@ -912,14 +944,9 @@ bool Testbench::board_event(Time at, const std::vector<std::string>& words) {
   if (inner == "rxc_stop") {
     Time hold = Time(args[1] * double(kMicrosecond));
     schedule(at, [this, port, hold](Time) {
-      transmitters_[size_t(port)]->at_next_pause([this, port, hold](Time start) {
-        // the next refresh is a known time away, so the unplug lands inside it
-        Time period = Time(transmitters_[size_t(port)]->quanta()) * 256 * kNanosecond;
-        Time unplug = start + period + 200 * kNanosecond;
-        schedule(unplug, [this, port, hold](Time now) {
-          if (!transmitters_[size_t(port)]->in_frame())
-            fail("port " + std::to_string(port) + " sent no PAUSE frame at the unplug at " +
-                 std::to_string(now / kNanosecond) + " ns");
+      // the quanta are seen 26 bytes into the frame, so the unplug falls inside it
+      transmitters_[size_t(port)]->at_next_pause([this, port, hold](Time) {
+        schedule(now_, [this, port, hold](Time now) {
           phys_[size_t(port)]->unplug(now);
           rx_reset_seen_[port] = true;
           excuses_.push_back({{now - kMicrosecond, now + hold + 10 * kMicrosecond}, port, -1, false, false});
@@ -975,31 +1002,44 @@ bool Testbench::board_event(Time at, const std::vector<std::string>& words) {
     schedule(at, [attempt](Time) { (*attempt)(); });
     return true;
   }
-  // a receive reset spans the next PAUSE frame
-  schedule(at, [this, port, bits, hold](Time) {
-    transmitters_[size_t(port)]->at_next_pause([this, port, bits, hold](Time start) {
-      Time period = Time(transmitters_[size_t(port)]->quanta()) * 256 * kNanosecond;
-      Time frame = start + period;
-      schedule(frame + 300 * kNanosecond, [this, port, frame](Time now) {
-        if (!transmitters_[size_t(port)]->in_frame())
-          fail("port " + std::to_string(port) + " sent no PAUSE frame at " + std::to_string(now / kNanosecond) +
-               " ns for the receive reset to span");
-        else
-          notes_.push_back("a receive reset spans the PAUSE frame of port " + std::to_string(port) + " from " +
-                           std::to_string(transmitters_[size_t(port)]->last_start() / kNanosecond) + " ns");
-      });
-      schedule(frame - 1500 * kNanosecond, [this, port, bits, hold, frame](Time) {
-        domain_reset(bits, hold, false);
-        auto set = std::make_shared<Time>(kNever);
-        host_->read(0x0104, [this, set, frame, hold, port](int, uint32_t) {
-          *set = now_;
-          if (*set > frame)
-            fail("the receive reset was answered " + std::to_string((*set - frame) / kNanosecond) +
-                 " ns after the start of the PAUSE frame of port " + std::to_string(port) + " that it had to span");
+  // A receive reset is requested once the quanta of a PAUSE frame are seen and
+  // held for the refresh period and the hold, so that the refresh, or the frame
+  // with quanta 0 if the request falls, starts and ends inside it. A request
+  // that falls before the reset is in effect leaves no frame inside, and the
+  // next PAUSE frame with quanta starts another try.
+  auto tries = std::make_shared<int>(0);
+  auto attempt = std::make_shared<std::function<void()>>();
+  *attempt = [this, port, bits, hold, tries, attempt] {
+    transmitters_[size_t(port)]->at_next_pause([this, port, bits, hold, tries, attempt](Time) {
+      schedule(now_, [this, port, bits, hold, tries, attempt](Time start) {
+        Time period = Time(transmitters_[size_t(port)]->quanta()) * 256 * kNanosecond;
+        Time release = start + period + hold;
+        domain_reset(bits, period + hold, false);
+        schedule(release + 2 * kMicrosecond, [this, port, start, release, tries, attempt](Time) {
+          // from the first assertion of the receive reset that the probe of its domain saw
+          const std::vector<Time>& asserted = reset_asserted_[2 + port];
+          auto first = std::lower_bound(asserted.begin(), asserted.end(), start);
+          Time set = first == asserted.end() ? kNever : *first;
+          Time frame = set == kNever ? kNever : transmitters_[size_t(port)]->frame_within(set, release);
+          std::string from = set == kNever ? std::string("a request never seen asserted") : nanoseconds(set);
+          std::string span = "the receive reset from " + from + " to " + nanoseconds(release);
+          if (frame != kNever) {
+            notes_.push_back(span + " spans the PAUSE frame of port " + std::to_string(port) + " from " +
+                             std::to_string(frame / kNanosecond) + " ns at try " + std::to_string(*tries + 1));
+            return;
+          }
+          notes_.push_back("port " + std::to_string(port) + " sent no PAUSE frame inside " + span);
+          if (++*tries >= kReceiveResetTries) {
+            fail("no receive reset of " + std::to_string(kReceiveResetTries) + " spanned a PAUSE frame of port " +
+                 std::to_string(port));
+            return;
+          }
+          (*attempt)();
         });
       });
     });
-  });
+  };
+  schedule(at, [attempt](Time) { (*attempt)(); });
   return true;
 }
 
