@@ -775,36 +775,48 @@ when the cap holds one increment above a cell, so the minimum committed burst
 is ``2 I_c + 64`` bytes, or ``3 I_c + 64`` with uneven slots.
 
 The committed tier serves classes in strict priority, so class ``c`` can wait
-while higher classes spend their committed tokens. In the worst case every
-higher class ``h`` starts backlogged with a full committed bucket of cap
-``K_h``. During a wait ``W`` those classes can spend at most ``K_h + I_h + r_h
-W`` bytes each, and the link serves them at least ``D`` bytes per second, the
-lesser of the port rate and 3.158 million cells per second times the least
-payload per cell of the higher classes. The longest wait of class ``c`` is
+while higher classes spend their committed tokens. It can also wait for its
+own class bucket and for the port bucket, which the excess tier can empty, and
+for cells picked before it. The port bounds the wait in bytes and the link in
+cells.
+
+In the worst case every higher class ``h`` starts backlogged with a full
+committed bucket of cap ``K_h``. In an interval ``t`` those classes spend at
+most ``K_h + I_h + r_h t`` bytes each, and because their cells carry at least
+their least payload per cell ``L_h`` on average, at most ``(K_h + I_h + r_h
+t) / L_h + 1`` cells each. The port bucket passes ``R_p`` bytes per second
+after a gap of at most ``G_p``. The link carries ``C`` = 3.158 million cells
+per second, of which up to 3 are cells picked ahead of class ``c``, and the
+cells of class ``c`` below 64 bytes can take up to ``63 / L_c`` more cell
+times before its tokens fall below a cell. The longest wait of class ``c`` is
 therefore
 
 .. math::
 
-   W_c = \frac{\sum_{h > c} (K_h + I_h)}{D - \sum_{h > c} r_h}
+   W_c = G_c + \max\left(G_p + \frac{\sum_{h > c} (K_h + I_h)}{R_p - \sum_{h > c} r_h},\;
+         \frac{\sum_{h > c} \left(\frac{K_h + I_h}{L_h} + 1\right) + 3 + \frac{63}{L_c}}
+              {C - \sum_{h > c} \frac{r_h}{L_h}}\right)
 
-where a denominator of zero or less leaves the wait without a bound, and the
-library then refuses the committed rate of class ``c``. Class ``c`` keeps every
-refill of the wait only if its cap holds them on
-top of a cell and one increment. The committed cap must therefore be at least
+where ``G_p`` is the longest time that the port bucket needs to refill a cell
+from empty, ``ceil(64 / I_p)`` times its largest gap between calendar slots
+at 40 ns per entry, and ``G_c`` the same for the class bucket of ``c``. A
+denominator of zero or less leaves the wait without a bound, and the library
+then refuses the committed rate of class ``c``.
+
+Class ``c`` keeps every refill of the wait only if its cap holds them on top
+of a cell and one increment. The committed cap must therefore be at least
 ``r_c W_c + I_c + 64`` bytes, and the minimum committed burst is ``r_c W_c + 2
 I_c + 64`` bytes, or ``r_c W_c + 3 I_c + 64`` with uneven slots. Class 7 waits
-for no class, so its rule is the one above. The library computes the waits
-from class 7 downward, because each wait depends on the caps of the classes
-above.
+for no higher class, but still for its class bucket, the port bucket and the
+cells ahead of it. The library computes the waits from class 7 downward,
+because each wait depends on the caps of the classes above.
 
 For example, with the link and the port at 202.1 MB/s, 64-byte frames, one
 slot per round for each committed bucket, class 7 at 180 MB/s with a burst of
-65,536 bytes (increment 9,216, cap 56,320) makes class 0 wait up to 65,536 /
-22.1 MB/s = 2.97 ms. Class 0 at 20 MB/s (increment 1,024) then needs a cap of
-at least 60,398 bytes, where its minimum burst without the wait would give
-1,088 bytes and lose about 59 KB of refills in each such wait. The
-configuration library's highest rate is 1,616 Mb/s (202.0 MB/s), with which
-the same classes need a cap of 60,667 bytes and a burst of 61,691 bytes.
+65,536 bytes (increment 9,216, cap 56,320) makes class 0 wait about 2.98 ms,
+set by the cells of class 7. Class 0 at 20 MB/s (increment 1,024) then needs a
+cap of about 60.7 KB, where its minimum burst without the wait would give
+1,088 bytes and lose about 59 KB of refills in each such wait.
 
 The least payload per cell of a class is 32.5 bytes, that of a 65-byte frame in
 two cells, unless the configuration gives the class's frame sizes. For sizes
