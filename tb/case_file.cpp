@@ -106,6 +106,46 @@ bool parse_phy(const std::vector<std::string>& words, TrafficProfile& profile, s
   return true;
 }
 
+// committed <p> <class> <Mb/s> <bytes|least> [slots <n> <entry>] [frames <a> <b>] [full]
+bool parse_committed(const std::vector<std::string>& words, CaseDefinition& definition, std::string& error) {
+  CommittedBucketSetting setting;
+  double value = 0;
+  setting.port = std::stoi(words[1]);
+  setting.class_id = std::stoi(words[2]);
+  setting.rate_mbps = std::stod(words[3]);
+  if (words[4] == "least") {
+    setting.least_burst = true;
+  } else if (parse_number(words[4], value) && value >= 1) {
+    setting.burst = int64_t(value);
+  } else {
+    error = "a burst in bytes or 'least' expected";
+    return false;
+  }
+  for (size_t i = 5; i < words.size();) {
+    double a = 0;
+    double b = 0;
+    if (words[i] == "slots" && i + 2 < words.size() && parse_number(words[i + 1], a) && parse_number(words[i + 2], b) &&
+        a >= 1 && b >= 0 && b < 2048) {
+      setting.slots = int(a);
+      setting.first_slot = int(b);
+      i += 3;
+    } else if (words[i] == "frames" && i + 2 < words.size() && parse_number(words[i + 1], a) &&
+               parse_number(words[i + 2], b) && a >= 64 && b >= a && b <= 1522) {
+      setting.smallest_frame = int(a);
+      setting.largest_frame = int(b);
+      i += 3;
+    } else if (words[i] == "full") {
+      setting.full = true;
+      ++i;
+    } else {
+      error = "unknown or incomplete setting '" + words[i] + "'";
+      return false;
+    }
+  }
+  definition.committed.push_back(setting);
+  return true;
+}
+
 }  // namespace
 
 bool load_case(const std::string& path, CaseDefinition& definition, std::string& error) {
@@ -197,6 +237,14 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
         error = "a queue line ends with its burst or with slots <count> <first entry>";
       }
       definition.queues.push_back(queue);
+    } else if (key == "committed" && need(3) && index(numbers[0], kPorts) && index(numbers[1], 8) &&
+               words.size() >= 5) {
+      ok = parse_committed(words, definition, error);
+    } else if (key == "calendar" && words.size() == 3 && need(2) && index(numbers[0], kPorts) && numbers[1] >= 2 &&
+               numbers[1] <= 2048) {
+      definition.calendar_length[size_t(numbers[0])] = int(numbers[1]);
+    } else if (key == "queue_limit" && words.size() == 2 && need(1) && numbers[0] >= 1 && numbers[0] <= 2047) {
+      definition.queue_limit = int(numbers[0]);
     } else if (key == "edge_stop_ignored" && words.size() == 1) {
       definition.edge_stop_ignored = true;
     } else if (key == "cap_at_burst" && words.size() == 1) {
@@ -228,7 +276,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
                                                   "sdram_status", "core_probe_silent", "scheduler_probe_silent",
                                                   "commit_unseen", "answer_command", "error_status",
                                                   "trace_read_unsent", "sdram_never_ready", "bypass", "first_cycle_late",
-                                                  "first_cycle_cut"};
+                                                  "first_cycle_cut", "committed_tier"};
       if (with_record.count(words[1]) && words.size() == 3 && numbers[1] >= 0) {
         definition.faults.push_back({words[1], int(numbers[1])});
       } else if (alone.count(words[1]) && words.size() == 2) {
@@ -287,6 +335,41 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
       } else if (what == "descriptor_meetings" && have(2)) {
         expect.descriptor_enqueue_meets = int(values[0]);
         expect.descriptor_dequeue_meets = int(values[1]);
+      } else if ((what == "committed_rate" || what == "class_rate") && have(6) && values[0] >= 0 &&
+                 values[0] < kPorts && values[1] >= 0 && values[1] < 8 && words.size() == 8) {
+        Expectations::ClassRate rate;
+        rate.port = int(values[0]);
+        rate.class_id = int(values[1]);
+        rate.start_us = values[2];
+        rate.end_us = values[3];
+        rate.low = values[4];
+        rate.high = values[5];
+        rate.committed = what == "committed_rate";
+        expect.class_rates.push_back(rate);
+      } else if (what == "class_backlog" && have(4) && values[0] >= 0 && values[0] < kPorts && values[1] >= 0 &&
+                 values[1] < 8 && (words.size() == 6 || (words.size() == 7 && have(5)))) {
+        Expectations::ClassBacklog backlog;
+        backlog.port = int(values[0]);
+        backlog.class_id = int(values[1]);
+        backlog.start_us = values[2];
+        backlog.end_us = values[3];
+        if (words.size() == 7) backlog.queues = int(values[4]);
+        expect.class_backlogs.push_back(backlog);
+      } else if (what == "committed_picks" && have(3) && values[0] >= 0 && values[0] < kPorts && values[1] >= 0 &&
+                 values[1] < 8 && (words.size() == 5 || (words.size() == 6 && have(4)) ||
+                                   (words.size() == 8 && have(6)))) {
+        Expectations::CommittedPicks picks;
+        picks.port = int(values[0]);
+        picks.class_id = int(values[1]);
+        picks.least = int64_t(values[2]);
+        if (words.size() >= 6) picks.most = int64_t(values[3]);
+        if (words.size() == 8) {
+          picks.start_us = values[4];
+          picks.end_us = values[5];
+        }
+        expect.committed_picks.push_back(picks);
+      } else if (what == "committed_meetings" && have(1) && words.size() == 3) {
+        expect.committed_write_meetings = int(values[0]);
       } else if (what == "failure" && words.size() >= 3) {
         std::string text = words[2];
         for (size_t w = 3; w < words.size(); ++w) text += " " + words[w];
@@ -316,6 +399,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
   for (const auto& fault : definition.faults)
     if (!definition.trace_capture && fault.first != "store_answer_late" && fault.first != "sdram_status" &&
         fault.first != "scheduler_probe_silent" && fault.first != "commit_unseen" && fault.first != "bypass" &&
+        fault.first != "committed_tier" &&
         fault.first.rfind("first_cycle_", 0) != 0) {
       error = path + ": fault " + fault.first + " needs trace capture";
       return false;

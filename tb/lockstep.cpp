@@ -75,6 +75,7 @@ shaper::TraceRecord unpack_trace(uint64_t low, uint64_t high) {
   record.queue_tokens = high & 0x1FFFFF;
   record.class_tokens = high >> 21 & 0x1FFFFF;
   record.port_tokens = high >> 42 & 0x1FFFFF;
+  record.committed = high >> 63 & 1;
   return record;
 }
 
@@ -166,6 +167,7 @@ void Lockstep::cycle(const uint64_t* values, Time now) {
     check("trace.queue_tokens", -1, a.queue_tokens, b.queue_tokens);
     check("trace.class_tokens", -1, a.class_tokens, b.class_tokens);
     check("trace.port_tokens", -1, a.port_tokens, b.port_tokens);
+    check("trace.committed", -1, a.committed, b.committed);
   }
   if (!field.str().empty() && report_all && ++extra_reports_ <= 40)
     std::printf("  lockstep cycle %llu: %s\n", (unsigned long long)cycle, field.str().c_str());

@@ -340,3 +340,14 @@ bind fpga_top first_cycle_drivers first_cycle_watch ();
 bind reset_control forced_resets forced_reset_watch ();
 bind trace_store trace_store_hooks store_hooks ();
 bind scheduler bypass_hooks bypass_watch (.clk, .port(2'(PORT)), .cycle, .host_bypass);
+
+// the tier of stage 1 held at the excess tier, as a planted fault
+module tier_hooks;
+
+  import "DPI-C" function bit tb_case_fault(input string kind);
+
+  initial if (tb_case_fault("committed_tier")) force scheduler_priority.committed_tier = 1'b0;
+
+endmodule
+
+bind scheduler_priority tier_hooks tier_watch ();

@@ -139,6 +139,13 @@ void Testbench::configure(std::function<void()> then, bool verify) {
     finished_ = true;
     return;
   }
+  if (std::getenv("TB_DEBUG"))
+    for (const auto& [port, table] : calendar_tables(definition)) {
+      std::printf("  calendar of port %d:", port);
+      for (size_t entry = 0; entry < table.size(); ++entry)
+        if (table[entry] != 2047) std::printf(" %zu:%u", entry, table[entry]);
+      std::printf("\n");
+    }
   for (size_t i = 0; i < writes.size(); ++i) {
     uint16_t address = writes[i].first;
     bool final_write = i + 1 == writes.size();
@@ -207,7 +214,7 @@ void Testbench::read_statistics() {
   for (int i = 0; i < kPorts; ++i)
     for (int offset = 0; offset < 20; offset += 4) addresses.push_back(frames_register(i, offset));
   for (int p = 0; p < kPorts; ++p)
-    for (int offset = 0; offset < 20; offset += 4) addresses.push_back(cells_register(p, offset));
+    for (int offset = 0; offset <= 20; offset += 4) addresses.push_back(cells_register(p, offset));
   for (int p = 0; p < kPorts; ++p) addresses.push_back(sent_count(p));
   for (int p = 0; p < kPorts; ++p) addresses.push_back(port_status(p));
   for (const auto& expected : definition.expect.registers) addresses.push_back(expected.first);
@@ -328,14 +335,22 @@ void Testbench::domain_reset(uint32_t bits, Time hold, bool placed) {
               if (write_status != 1)
                 fail("CREDIT_DEPTH write during initialization answered with status " + std::to_string(write_status));
             });
-            poll_initialized([this] {
-              configure(
-                  [this] {
-                    --reconfigurations_;
-                    notes_.push_back("configured again at " + std::to_string(now_ / kMicrosecond) + " us");
-                  },
-                  false);
-            });
+            auto configure_again = [this] {
+              poll_initialized([this] {
+                configure(
+                    [this] {
+                      --reconfigurations_;
+                      notes_.push_back("configured again at " + std::to_string(now_ / kMicrosecond) + " us");
+                    },
+                    false);
+              });
+            };
+            if (class_reads_after_reset_) {
+              waiting_class_read_ = true;
+              first_class_read([this, configure_again] { class_level_reads(true, configure_again); }, 0);
+            } else {
+              configure_again();
+            }
           } else if (*attempts < 64) {
             (*probe)();
           } else {
@@ -462,6 +477,13 @@ void Testbench::scheduler_cycle(int port, const uint64_t* values) {
     if (values[9] == 0xC0) table_address_[port] = uint32_t(values[10]);
     if (values[9] == 0xD0 && values[10] == 1 && (table_address_[port] >> 12 & 3) == 1)
       descriptor_accesses_.push_back({port, int(table_address_[port] & 0x7FF), when - 1});
+    // a bucket command is carried out in cycle k and answered in k + 1
+    if (values[9] == 0xD0 && (values[10] == 1 || values[10] == 2) && (table_address_[port] >> 12 & 3) == 0)
+      bucket_commands_.push_back({port, table_address_[port] & 0x7FF, int(values[10]), when - 1});
+  }
+  if (waiting_class_read_ && port == 0 && values[11] && !values[8] && !values[12] && values[9] == 0x40) {
+    first_class_read_cycle_ = int64_t(cycle);
+    waiting_class_read_ = false;
   }
 }
 
@@ -543,7 +565,7 @@ void Testbench::build_events() {
     }
     if (board_event(at, words)) continue;
     std::set<std::string> known;
-    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high"};
+    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "class_reads"};
     if (type == "descriptor_read") known = {"bypass"};
     auto unknown = std::find_if(flags.begin(), flags.end(), [&](const std::string& flag) { return !known.count(flag); });
     if (unknown != flags.end()) {
@@ -578,12 +600,25 @@ void Testbench::build_events() {
       bool inside = flags.count("inside_frames");
       bool first_cycle = flags.count("first_cycle");
       bool txe_high = flags.count("txe_high");
-      schedule(at, [this, bits, hold, inside, first_cycle, txe_high](Time now) {
+      bool class_reads = flags.count("class_reads");
+      if (class_reads && (bits != 1 || inside || first_cycle)) {
+        fail("class_reads goes with a core reset alone");
+        continue;
+      }
+      schedule(at, [this, bits, hold, inside, first_cycle, txe_high, class_reads](Time now) {
         if (first_cycle) arm_first_cycle(bits);
         // TXE# high for 5 us, longer than the 64 reference cycles of the former fixed delay
         if (txe_high) host_->hold_space(now + 5 * kMicrosecond);
-        if (inside) reset_inside_frames(bits, hold, now);
-        else domain_reset(bits, hold, false);
+        if (class_reads) {
+          class_level_reads(false, [this, bits, hold] {
+            class_reads_after_reset_ = true;
+            domain_reset(bits, hold, false);
+          });
+        } else if (inside) {
+          reset_inside_frames(bits, hold, now);
+        } else {
+          domain_reset(bits, hold, false);
+        }
       });
     } else if (type == "ecc_inject" && need(1)) {
       uint32_t kind = uint32_t(args[0]);
@@ -641,6 +676,51 @@ void Testbench::build_events() {
       int count = int(args[1]);
       int every = int(args[2]);
       schedule(at, [this, link, count, every](Time) { receivers_[link]->lose_cells(count, every); });
+    } else if (type == "register_write" && need(2)) {
+      uint16_t address = uint16_t(args[0]);
+      uint32_t data = uint32_t(args[1]);
+      schedule(at, [this, address, data](Time) { register_write(address, data); });
+    } else if (type == "calendar_write" && need(3) && args.size() % 2 == 1) {
+      int link = int(args[0]);
+      std::vector<std::pair<int, uint16_t>> entries;
+      for (size_t i = 1; i + 1 < args.size(); i += 2) entries.push_back({int(args[i]), uint16_t(args[i + 1])});
+      schedule(at, [this, link, entries](Time) {
+        for (const auto& [position, entry] : entries) calendar_write(link, position, entry);
+      });
+    } else if (type == "calendar_length" && need(2)) {
+      int link = int(args[0]);
+      uint32_t length = uint32_t(args[1]);
+      schedule(at, [this, link, length](Time) {
+        uint16_t address = uint16_t(0x1024 + 0x100 * link);
+        register_write(address, length);
+        host_->read(address, [this, link, length](int status, uint32_t value) {
+          if (status != 0 || value != length)
+            fail("CAL_LENGTH of port " + std::to_string(link) + " reads " + std::to_string(value) + " after a write of " +
+                 std::to_string(length));
+        });
+      });
+    } else if (type == "calendar_restore" && need(1)) {
+      int link = int(args[0]);
+      schedule(at, [this, link](Time) { calendar_restore(link); });
+    } else if (type == "committed_write" && need(7)) {
+      int link = int(args[0]);
+      int class_id = int(args[1]);
+      std::array<uint32_t, 3> word{uint32_t(std::lround(args[2] * 16)), uint32_t(std::lround(args[3] * 16)),
+                                   uint32_t(args[4])};
+      int count = int(args[5]);
+      Time interval = microseconds(args[6]);
+      schedule(at, [this, link, class_id, word, count, interval](Time) {
+        committed_write_until_pick(link, class_id, word, count, 40 * count, interval);
+      });
+    } else if (type == "committed_read_refill" && need(5)) {
+      int link = int(args[0]);
+      int class_id = int(args[1]);
+      int refills = int(args[2]);
+      int count = int(args[3]);
+      Time interval = microseconds(args[4]);
+      schedule(at, [this, link, class_id, refills, count, interval](Time) {
+        committed_read_refill(link, class_id, refills, count, interval);
+      });
     } else if (type == "phy_pause" && need(2)) {
       int port = int(args[0]);
       schedule(at, [this, port](Time) { phys_[port]->pause(true); });
@@ -1159,6 +1239,7 @@ void Testbench::evaluate() {
   }
 
   check_burst_bounds();
+  check_committed();
   check_credit_counts();
   check_offered_rates();
   check_lane_alignment();

@@ -393,6 +393,38 @@ struct Expectations {
   // least number of cells of an earlier epoch that the far end of one link drops
   int earlier_epoch_link = -1;
   int earlier_epoch_cells = 0;
+  // class rates on a link, as a fraction of the committed rate or in Mb/s
+  struct ClassRate {
+    int port = 0;
+    int class_id = 0;
+    double start_us = 0;
+    double end_us = 0;
+    double low = 0;
+    double high = 0;
+    bool committed = true;
+  };
+  std::vector<ClassRate> class_rates;
+  // windows in which a class has waiting frames in at least this many queues
+  struct ClassBacklog {
+    int port = 0;
+    int class_id = 0;
+    double start_us = 0;
+    double end_us = 0;
+    int queues = 1;
+  };
+  std::vector<ClassBacklog> class_backlogs;
+  // least committed picks of a class on a port, in the whole run or in a window
+  struct CommittedPicks {
+    int port = 0;
+    int class_id = 0;
+    int64_t least = 0;
+    int64_t most = -1;
+    double start_us = 0;
+    double end_us = -1;
+  };
+  std::vector<CommittedPicks> committed_picks;
+  // committed bucket writes that met a committed pick of their class in their slot
+  int committed_write_meetings = 0;
   // failures that a case on a bad input must produce, and nothing else
   std::vector<std::string> failures;
 };
@@ -404,6 +436,21 @@ struct QueueSetting {
   int64_t burst = 0;
   int slots = 0;
   int first_slot = 0;
+};
+
+// the committed bucket of one class, with its slots in the port's own table
+struct CommittedBucketSetting {
+  int port = 0;
+  int class_id = 0;
+  double rate_mbps = 0;
+  // the least burst that the configuration library allows, when the case gives none
+  int64_t burst = 0;
+  bool least_burst = false;
+  int slots = 1;
+  int first_slot = -1;
+  int smallest_frame = 64;
+  int largest_frame = 1522;
+  bool full = false;
 };
 
 // configured bucket of one queue, as the burst check uses it
@@ -431,6 +478,11 @@ struct CaseDefinition {
   std::array<int, kPorts> default_class{};
   std::array<int, kPorts> default_dest{};
   std::vector<QueueSetting> queues;
+  std::vector<CommittedBucketSetting> committed;
+  // length of a port's own table, 0 for the default length
+  std::array<int, kPorts> calendar_length{};
+  // limit of every queue in cells, 0 for the reset value
+  int queue_limit = 0;
   bool cap_at_burst = false;
   std::array<int, kPorts> far_end_depth{{-1, -1, -1, -1}};
   std::array<bool, kPorts> far_end_counts_gaps{{true, true, true, true}};
@@ -459,6 +511,20 @@ std::vector<std::pair<uint16_t, uint32_t>> configuration_writes(const CaseDefini
 
 // configured rate and burst of every queue, keyed by port * 1024 + queue
 std::map<int, QueueBound> queue_bounds(const CaseDefinition& definition);
+
+// committed bucket of one class as the library computes it
+struct CommittedBound {
+  bool configured = false;
+  int64_t rate_kbps = 0;
+  int64_t burst = 0;
+  uint32_t increment = 0;
+  uint32_t cap = 0;
+  double wait_us = 0;
+};
+
+// committed buckets keyed by port * 8 + class, and the calendar of every port that has its own
+std::map<int, CommittedBound> committed_bounds(const CaseDefinition& definition);
+std::map<int, std::vector<uint16_t>> calendar_tables(const CaseDefinition& definition);
 
 // a period in which frames or link symbols may be lost, and where
 struct Excuse {
@@ -610,6 +676,38 @@ class Testbench {
   std::vector<std::pair<int, uint64_t>> host_bypasses_;
   void descriptor_read_until_bypass(int port, uint32_t queue, int left, int attempts, Time interval);
   int bypass_meetings() const;
+
+  // committed buckets, calendar rewrites and class rates
+  struct BucketCommand {
+    int port = 0;
+    uint32_t index = 0;
+    int command = 0;
+    uint64_t k = 0;
+  };
+  std::vector<BucketCommand> bucket_commands_;
+  void register_write(uint16_t address, uint32_t data);
+  void table_access(int port, uint32_t address, int command, const std::array<uint32_t, 3>* data);
+  void calendar_write(int port, int position, uint16_t entry);
+  void calendar_restore(int port);
+  std::set<int> calendar_written_[kPorts];
+  const BucketCommand* last_bucket_command(int port, uint32_t index, int command) const;
+  void committed_write_until_pick(int port, int class_id, std::array<uint32_t, 3> word, int left, int attempts,
+                                  Time interval);
+  int committed_meetings() const;
+  void committed_read_refill(int port, int class_id, int refills, int count, Time interval);
+  void class_level_reads(bool after_reset, std::function<void()> then);
+  void first_class_read(std::function<void()> then, int attempts);
+  bool committed_case() const;
+  double class_rate_mbps(int link, int class_id, Time start, Time end, uint64_t& cells) const;
+  int least_backlogged_queues(int port, int class_id, Time start, Time end) const;
+  void check_committed();
+  bool class_reads_after_reset_ = false;
+  bool waiting_class_read_ = false;
+  int64_t first_class_read_cycle_ = -1;
+  uint64_t committed_read_back_ = 0;
+  int committed_refill_reads_expected_ = 0;
+  int committed_refill_reads_checked_ = 0;
+  uint64_t trace_read_back_ = 0;
 
   // transfers offered in the first cycle after a reset release
   struct FirstCycle {

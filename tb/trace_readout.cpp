@@ -265,7 +265,9 @@ void Testbench::trace_compare(const std::vector<uint8_t>& bytes, uint32_t writte
       record.high |= uint64_t(bytes[offset + 8 + i]) << (8 * i);
     }
     read_back.push_back(record);
+    committed_read_back_ += record.high >> 63;
   }
+  trace_read_back_ = read_back.size();
 
   // spoiled on purpose
   int index = 0;

@@ -51,7 +51,7 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 
 | Check | Failure |
 |---|---|
-| Lockstep | the first cycle in which any output of `shaper_core` differs from the model, with the field and both values. Words are compared while their valid bit is set. |
+| Lockstep | the first cycle in which any output of `shaper_core` differs from the model, with the field and both values. Words are compared while their valid bit is set, and a trace record field by field, its tier bit included. |
 | Delivery | a good frame that never arrives, arrives twice, arrives out of order within its queue, in the wrong queue or on the wrong link, or with wrong bytes |
 | Drops | a bad frame (FCS error, runt, oversize or cut) that arrives, `FRAMES_ERROR` that differs from the bad frames sent, or a good frame lost outside a reset or an unplug window and not counted as dropped |
 | Counters | `FRAMES_COMMITTED` against the frames delivered, `CELLS_PICKED` less `CELLS_LOST` and `CELLS_RESTART` against the cells received, `CELLS_RESTART` against the cells that the far end dropped for their epoch, and `FREE_CELLS` of 2,044 after the drain |
@@ -71,6 +71,10 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 | ECC | `ECC_UNCORRECTABLE` and the cells with the error flag against the double errors injected. The flag is expected on the cell whose payload bits 0 and 1 were flipped. |
 | Halt | a cell that starts more than 2 us into a halt, or a port with waiting cells that sends nothing within 10 us of its credit clock returning |
 | Rate | a port whose latency grows by more than 1% of the window while another port is halted, a link below 99% of its cell rate, or a link whose cell rate differs from the rate that its PHYs offer by more than the case's tolerance |
+| Committed | in a case without a committed bucket, a trace record that `shaper_core` delivers with the tier bit set or a nonzero `CELLS_COMMITTED`, and otherwise `CELLS_COMMITTED[p]` other than the delivered records of committed picks of port `p` (unless a core reset or a record that met `trace_ready` low leaves the count short), a trace read-back without a committed pick, and a bucket command answered in a cycle other than `k + 1` of a slot |
+| Committed rate | a class whose rate in a window lies outside the case's bounds, as a fraction of its committed rate or in Mb/s, a committed rate window shorter than `200 B / r` for the burst and rate that the library computes, a class that has waiting frames in fewer of its queues than the case expects at some moment of a window, and fewer or more committed picks of a class than the case expects |
+| Committed slot | fewer committed bucket writes than the case expects that land in a slot whose pick is a committed pick of the same class, and a committed bucket read whose tokens differ from the refills of the slots from its write up to the one before the read |
+| Class reads | after a core reset, a class or port bucket register or a committed bucket word other than zero, and a first class register read answered more than 128 cycles after initialization. Before the reset, a class or port increment or cap that reads zero and a committed increment or cap other than the one written. |
 | Lane alignment | a K28.5 whose comma does not end in the same bit time on all four lanes of its link, or whose first bit was sent while the forwarded clock was low, outside the window of a word clock reset or a loss of lock, and fewer starts of a link's forwarded clock followed by aligned cells than the case expects |
 | MDC | a high or low phase other than 200 ns or a period other than 400 ns (within 1 ns), except a phase that overlaps a core reset from its write to 1 us after the answer of its release. MDC high or MDIO driven between the answer of a core reset write and the release, and MDIO driven by the station after the release before the last of the rises of MDC that the specification gives. In a case with management traffic, MDC that never rises or stops outside a reset. |
 | MDIO timing | a change of the station's drive less than 10 ns before or after a rising edge of MDC at which it drives (IEEE 802.3 clause 22 setup and hold). The least setup and hold are printed as a note. |
@@ -125,6 +129,10 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `phy <i> ... train <frames> <us> [<us>]`, `forged_every <n>` | frames sent back to back at the start of every period, from an offset after the start of traffic, and every `n`-th frame with an identity that the scoreboard never issued |
 | `queue <p> <class> <dest> <Mb/s> <bytes> [slots <n> <entry>]` | the queue's rate and burst, and `n` evenly spaced calendar slots from the given entry |
 | `cap_at_burst` | queue caps at the burst itself instead of the specification's cap |
+| `committed <p> <class> <Mb/s> <bytes> [slots <n> <entry>] [frames <a> <b>] [full]` | the class's committed bucket with its rate and burst, or `least` for the least burst that the library allows, `n` slots at `entry + floor(j L / n)` (one slot at a free entry without `slots`), the class's frame sizes from `a` to `b` bytes for its least payload per cell, and tokens at the cap from the configuration on with `full` |
+| `calendar <p> <length>` | the port's own table with that length |
+| `queue_limit <cells>` | the limit of every queue |
+| `port_rate <p> <fraction>` | the port bucket's rate as a fraction of the link's payload rate, up to the highest supported rate, which the default of 1.1 gives |
 | `far_end_depth <p> <cells>`, `far_end_ignores_gaps <p>` | a far end whose buffer differs from `CREDIT_DEPTH`, and one that does not raise its counts by a sequence gap |
 | `event <us> cell_loss <p> <count> <every>` | every `every`-th cell of link `p` destroyed from then on, `count` times |
 | `event <us> phy_pause <i> <us>` | PHY `i` starts no frame for a time |
@@ -134,6 +142,12 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
 | `event <us> domain_reset <bits> <us> first_cycle`, `txe_high` | a transfer driven at the port of each reset domain from the first cycle after its release, and TXE# held high for 5 us from the write |
 | `event <us> descriptor_read <p> <queue> <count> <us> bypass` | reads repeated at about the interval until `count` of them meet a dequeue in the bypass cycle, at most 40 per meeting |
+| `event <us> register_write <address> <value>` | a register write |
+| `event <us> calendar_write <p> <entry> <value>...`, `calendar_length <p> <length>`, `calendar_restore <p>` | calendar entries written and read back, `CAL_LENGTH` written and read back, and the library's entries and length written again at every entry that the case wrote |
+| `event <us> committed_write <p> <class> <tokens> <increment> <cap> <count> <us>` | the class's committed bucket written, tokens and increment in bytes, and read back, repeated at about the interval until `count` writes have landed in a slot whose pick is a committed pick of the class, at most 40 per meeting. The library's increment and cap are written back at the end. |
+| `event <us> committed_read_refill <p> <class> <refills> <count> <us>` | the class's committed bucket written with no tokens, an increment of 1/16 byte and the largest cap, then read `count` times at the interval. Each read must return 1/16 byte for each of the `refills` refills of every slot from the write's up to the one before the read. |
+| `event <us> domain_reset 1 <us> class_reads` | before a core reset, every committed bucket of every scheduler written and read back and every class and port bucket register read, and after it `CLASS_INCREMENT[0]` of scheduler 0 read back to back until one is taken, then all of them read again, before the configuration |
+| `fault committed_tier` | the tier of stage 1 held at the excess tier in every scheduler (`scheduler_priority.committed_tier`) |
 | `pause <i> <threshold> <quanta>` | `PAUSE_QUANTA[i]` and `PAUSE_CONTROL[i]` with the enable and the threshold in cells, written after the configuration and again after a core reset |
 | `mdio_delay <ns>` | the PHYs' output delay after the rising edge of MDC, 0 to 300 ns |
 | `event <us> mdio_write <phy> <reg> <value>`, `mdio_read <phy> <reg>` | a management command, polled on `MDIO_STATUS` every 2 us until busy clears. Commands run one at a time in the order of the case. |
@@ -143,12 +157,14 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `expect pause_frames <i> <min> <max>`, `pause_cuts <i> <n>`, `pause_quiet <i> <from> <to>`, `mdio_cuts <n>` | PAUSE frames with quanta from port `i`, PAUSE frames cut by a transmit reset, a window after the start of traffic without a PAUSE frame with quanta, and management frames cut by a core reset |
 | `fault <kind> [<command>]` | management faults, on the command of that number (from 0 in the order of the case) or on all: bit 0 of the data in `MDIO_STATUS` flipped (`mdio_read_data`) or of `MDIO_COMMAND` as read back (`mdio_command_read`), busy seen set in every read (`mdio_status_busy`) or clear in the first (`mdio_status_idle`), an error answer seen as good (`mdio_error_answer`), a write frame that the PHY does not store (`mdio_phy_write`), a core reset taken as effective from its write (`mdio_reset_early`), and MDC ignored after the last command (`mdc_stuck`) |
 | `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `offered_rate <p> <from> <to> <tolerance>` (link `p` against the cell rate offered to it), `aligned_starts <link> <n>` (starts of the forwarded clock followed by aligned lanes), `register <address> <value>`, `ecc_double_cells <n>`, `cut_cell_writes <n>` (transmit FIFO flushes that fall inside a cell being written), `held_at_restart <cells>` (far-end cells at every restart), `earlier_epoch_cells <link> <n>` (at least `n` cells of an earlier epoch dropped by the far end of `link`), `descriptor_meetings <enqueue> <dequeue>` (descriptor reads near an enqueue and near a dequeue of their queue), `descriptor_bypass <reads>` (reads in the cycle of the host-read bypass), `failure <text>` |
+| `expect committed_rate <p> <class> <from> <to> <low> <high>`, `class_rate <p> <class> <from> <to> <Mb/s> <Mb/s>` | the class's rate on its link in the window, as a fraction of its committed rate or in Mb/s |
+| `expect class_backlog <p> <class> <from> <to> [<queues>]`, `committed_picks <p> <class> <least> [<most> [<from> <to>]]`, `committed_meetings <n>` | premises: waiting frames in at least that many queues of the class (1 by default) throughout the window, committed picks of the class in the run or the window (a most of -1 for no bound), and committed bucket writes that met a committed pick of their class in their slot |
 
 The drain ends 30 us after the last cell. While good frames are still missing it waits longer after the last cell, two cell times of the slowest queue plus 52 us, so that a queue that sends one cell a round can finish, and it never waits beyond `drain_us`. It also waits for the last management command to finish.
 
 A case with `expect failure` lines runs the design or the testbench on a bad input. It passes only when every expected text appears in a failure and no other failure is reported.
 
-The configuration is built by the configuration library (`model/config.h`) from the case. Every queue that a PHY can reach gets the case's queue rate with one slot per round and a burst of two increments plus 3,328 bytes, and every class and port bucket the highest supported rate. A `queue` line sets one queue's rate and burst. A port on which a queue is given slots gets a table of 1,280 entries in which that queue has its slots and every class and the port have one slot each. Only the entries that name a bucket are written, because the schedulers clear the calendar while they initialize. A pair limit is written only where the case has a `pair_limit` line, and the others keep their reset value.
+The configuration is built by the configuration library (`model/config.h`) from the case. Every queue that a PHY can reach gets the case's queue rate with one slot per round and a burst of two increments plus 3,328 bytes, and every class and port bucket the highest supported rate. A `queue` line sets one queue's rate and burst. A port on which a queue is given slots gets a table of 1,280 entries in which that queue has its slots and every class and the port have one slot each. A port with committed buckets or a `calendar` line gets its own table as well, of the given length or 1,280 entries. There the committed slots are placed after the queue slots that the case gives, every other reachable queue takes one slot at a free entry, and every class and the port take one slot each at the highest supported rate, with the increment that the table's length gives. Only the entries that name a bucket are written, because the schedulers clear the calendar while they initialize. A pair limit is written only where the case has a `pair_limit` line, and the others keep their reset value.
 
 | Case | What it shows |
 |---|---|
@@ -196,6 +212,16 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `reset_first_cycle_late_fail`, `reset_first_cycle_cut_fail` | the drivers of those cases offering one cycle late, and offering a cell of eight words and a PAUSE request that falls before the MAC decides, which the first cycle check must catch |
 | `line_rate_64` to `line_rate_1518`, `line_rate_mix` | all four ports at line rate with one frame size (64, 65, 66, 127, 128, 129, 256, 512, 1,024 and 1,518 bytes) or with those sizes in turn, each port to its own link over 8 classes and 4 destinations, and each link within 1% of its offered cell rate from 200 to 1,300 us |
 | `line_rate_short` | 65-byte frames as in `line_rate_65`, with the rate window from 160 to 420 us |
+| `committed_slot` | design review row C3. A two-entry table refills the committed bucket of class 3 in RA and its class bucket in RB in every slot, and host writes of that committed bucket are repeated until five land in a slot with a committed pick of class 3. Then both entries name the committed bucket and five more meet such a pick. Trace capture is on, and `CELLS_COMMITTED` is compared with the records. |
+| `committed_tier_fail` | the stage 1 tier held at the excess tier, which the lockstep scoreboard must catch |
+| `committed_overload_link` | strict-priority overload of ports 0 and 2, each fed by two ingress ports with 65-byte frames, where class 7 saturates the link in the excess tier and class 0 must hold its committed 325 Mb/s within 1% with the least burst of the library |
+| `committed_overload` | the same overload on all four ports, each fed by its own ingress port, with the port bucket at 485 Mb/s as the bottleneck and class 0 at a committed 250 Mb/s from eight slots of a 64-entry table |
+| `committed_wait`, `committed_wait_cap_fail` | design review row C1 at a scale that a run can measure. Class 7 starts at 300 us with a full committed bucket of 1,024 bytes, class 0 waits 7.2 us behind it and must hold its committed 240 Mb/s within 1% from then on with the burst that the library derives. The same configuration with the burst of class 0 at two increments and a cell must be refused by the library. |
+| `committed_cell_limit` | design review row C2. Four classes of 204.8 Mb/s each on ports 0 and 2, 99.8% of the link's cell rate in 65-byte frames, each within 1% of its committed rate with the least bursts of the library |
+| `committed_reset` | design review row C4. A core reset alone after writes of every committed bucket, then reads of every class and port bucket register and every committed bucket from cycle 1,027 on, all zero, and host reads of a committed bucket that meet two refills of it in their slot |
+| `committed_calendar_rewrite` | the four committed slots of class 0 removed from the table of port 0 and four others added 500 us later, while class 7 saturates the link. Class 0 holds its committed rate before and after and gets nothing between. |
+| `committed_credit_loss` | committed buckets in use on all four ports, and the credit clock of port 1 stopped for 100 us, while the other ports keep their offered rates and make committed picks, with trace capture |
+| `committed_line_rate_65` | the `line_rate_65` traffic with a committed 80 Mb/s for every class of every port, still within 1% of the offered 11.76 million cells per second |
 | `line_rate_fail` | a queue of 400 Mb/s fed with 1,518-byte frames at line rate, which the offered rate check must catch |
 | `edge_start` | word clock resets of the left side, the right side and both, and a loss of lock of each side PLL for 5 and 20 us, after each of which every link must show aligned lanes |
 | `edge_start_fail` | STOP held low (`edge_stop_ignored`), so that the ODDRX2F cells start on different ECLK edges, which the alignment check must catch |
@@ -214,6 +240,10 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `board_premise_fail` | an unplug and a receive reset that find no PAUSE frame, an event that waits for one in vain, and too few PAUSE frames, a PAUSE frame in a quiet window and no cut by a transmit reset or a core reset, each of which must be reported |
 
 The line rate cases send each port to its own link, because a port spread over several links would offer each a random share, and the mix takes its sizes in turn, so the offered rate is exact. Their PHYs wait 60 us before the first frame, longer than the calendar round of 51.2 us in which every queue gets its first refill, because the queues start without tokens and a queue whose refill came late would otherwise enter the window with a backlog that it drains there. Every reachable queue has the default 0.95 of the link rate and the classes and port the highest supported rate, so the buckets never hold a port below its offered rate. A window of 1,100 us holds 1,630 to 3,240 cells per link, and the largest pattern in it, a train of 24 cells every 12.3 us, moves the least-squares slope by well under 0.1%.
+
+A class's rate is the payload bytes of its cells that reach the link receiver in the window, divided by the window's length, as the specification measures a queue's rate, and its committed rate and burst are those of the library. A class counts as backlogged from the end of a frame at its PHY until the frame's last cell reaches the link, for every delivered frame, so the backlog premise is generous by the time that a frame spends in the ingress path. Committed picks are counted from the trace records that `shaper_core` delivers, whose tier bit the lockstep scoreboard compares with the model.
+
+The slot of a bucket command is taken from the scheduler probe, which sees its answer in cycle `k + 1`, and a committed bucket write meets a pick when a record of the same port carries the timestamp `k`. The refills of a slot cannot be seen outside the scheduler, so `committed_slot` makes them certain. Its table has two entries, read back after they are written, and every slot then refills both. The position that the shorter length leaves is even, so the first visit reads entry 0 and the committed bucket is refilled in RA. A committed bucket read that meets a refill is checked the same way in `committed_reset`, where both entries name the bucket and the class has no traffic, so its tokens count the refills.
 
 The far end never holds more than 14 of 16 cells while it frees, because the credit loop keeps cells in flight and freed counts in transit. A far end one cell smaller than the configured depth is therefore caught only while it stops freeing.
 
