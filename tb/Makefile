@@ -43,9 +43,12 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   mdio_stand_in mdio_pins_fail mdio_frame_fail mdio_traffic mdio_reset mdio_reset_read mdio_reset_turnaround mdio_busy mdio_read_data_fail mdio_command_fail \
   rgmii_stand_in rgmii_frame_fail rgmii_timing_fail rgmii_disabled_fail rgmii_restart_fail \
   pause_overload pause_halt pause_unplug pause_rx_reset pause_tx_reset board_premise_fail \
-  reset_first_cycle_word reset_first_cycle_eth reset_first_cycle_late_fail reset_first_cycle_cut_fail
+  reset_first_cycle_word reset_first_cycle_eth reset_first_cycle_late_fail reset_first_cycle_cut_fail \
+  committed_slot committed_tier_fail
 # the long cases first, so that the short ones fill the cores at the end
-FULL := trace_overflow trace_full_rate \
+FULL := trace_overflow trace_full_rate committed_cell_limit committed_wait committed_calendar_rewrite \
+  committed_overload committed_line_rate_65 committed_reset committed_credit_loss committed_overload_link \
+  committed_wait_cap_fail \
   mix_full halt_full full_rate cell_loss_full burst_after_halt_full burst_phase_sweep \
   murphi_credit_clock_loss_resync murphi_credit_clock_loss_resync_stall murphi_credit_far_end_full \
   murphi_credit_far_end_restart murphi_credit_far_end_restart_stale murphi_credit_halt_during_resync \
