@@ -71,7 +71,8 @@ coverage-bad: $(COVERAGE)/tb_sim
 
 # block ram model against the library rams, and the empty yosys DP16KD that must fail
 RAM_CHECK := $(BUILD)/ram_check
-RAM_FILES := rtl/fpga/lib/lib_ram_1r1w.sv rtl/fpga/lib/lib_ram_2rw.sv verify/ram_check_design.sv
+RAM_FILES := rtl/fpga/lib/lib_ram_1r1w.sv rtl/fpga/lib/lib_ram_2rw.sv rtl/fpga/lib/lib_register_file.sv \
+  verify/ram_check_design.sv
 NETLIST_CELLS := $(call query,$(ROOT)/tb,NETLIST_CELLS)
 RAM_SIMULATION := verilator --binary --timing -j $(JOBS) --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -I$(dir $(NETLIST_CELLS)) --top-module ram_check_tb

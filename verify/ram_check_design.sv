@@ -29,7 +29,13 @@ module ram_check_design (
   input  logic [1:0]   table_write,
   input  logic [19:0]  table_address,
   input  logic [35:0]  table_wdata,
-  output logic [35:0]  table_rdata
+  output logic [35:0]  table_rdata,
+
+  input  logic         rates_write,
+  input  logic [2:0]   rates_write_address,
+  input  logic [34:0]  rates_write_data,
+  input  logic [2:0]   rates_read_address,
+  output logic [34:0]  rates_read_data
 );
 
   // dual-clock storage as in the crossing fifos
@@ -84,6 +90,16 @@ module ram_check_design (
     .b_address(table_address[19:10]),
     .b_wdata(table_wdata[35:18]),
     .b_rdata(table_rdata[35:18])
+  );
+
+  // register file as in the schedulers
+  lib_register_file #(.WIDTH(35), .DEPTH(8)) rates (
+    .clk(clk),
+    .write_enable(rates_write),
+    .write_address(rates_write_address),
+    .write_data(rates_write_data),
+    .read_address(rates_read_address),
+    .read_data(rates_read_data)
   );
 
 endmodule

@@ -42,6 +42,11 @@ module ram_check_tb;
   logic [19:0]  table_address = '0;
   logic [35:0]  table_wdata = '0;
   logic [35:0]  table_rdata;
+  logic         rates_write = 1'b0;
+  logic [2:0]   rates_write_address = '0;
+  logic [34:0]  rates_write_data = '0;
+  logic [2:0]   rates_read_address = '0;
+  logic [34:0]  rates_read_data;
 
   ram_check_design netlist (.*);
 
@@ -69,12 +74,15 @@ module ram_check_tb;
   logic        cell_known [2048];
   logic [17:0] table_memory [1024];
   logic        table_known [1024];
+  logic [34:0] rates_memory [8];
+  logic        rates_known [8];
 
   initial begin
     ingress_known = '{default: 1'b0};
     trace_known = '{default: 1'b0};
     cell_known = '{default: 1'b0};
     table_known = '{default: 1'b0};
+    rates_known = '{default: 1'b0};
   end
 
   logic [71:0] ingress_fetched;
@@ -90,7 +98,7 @@ module ram_check_tb;
   logic [17:0] table_expected [2];
   logic        table_valid [2] = '{1'b0, 1'b0};
 
-  int compares [6] = '{default: 0};
+  int compares [7] = '{default: 0};
   int mismatches = 0;
 
   task automatic compare(input int index, input string name, input logic [71:0] seen,
@@ -189,6 +197,11 @@ module ram_check_tb;
         table_known[table_address[10 * p +: 10]] = 1'b1;
       end
     end
+
+    if (rates_write) begin
+      rates_memory[rates_write_address] = rates_write_data;
+      rates_known[rates_write_address] = 1'b1;
+    end
   end
 
   always @(negedge clk) begin
@@ -200,6 +213,11 @@ module ram_check_tb;
       if (cell_valid[p]) compare(2 + p, "cell", cell_rdata[72 * p +: 72], cell_expected[p]);
       if (table_valid[p]) compare(4 + p, "table", 72'(table_rdata[18 * p +: 18]), 72'(table_expected[p]));
     end
+
+    // the register file reads without a clock, so the word written at the
+    // last edge is already there
+    if (rates_known[rates_read_address])
+      compare(6, "register file", 72'(rates_read_data), 72'(rates_memory[rates_read_address]));
 
     // both ports never write one address in the same cycle
     cells = {pick_address(), pick_address()};
@@ -217,16 +235,22 @@ module ram_check_tb;
     table_write <= writes;
     table_address <= tables;
     table_wdata <= 36'(pick_data());
+
+    rates_write <= $urandom_range(0, 1) == 1;
+    rates_write_address <= 3'($urandom);
+    rates_write_data <= 35'(pick_data());
+    rates_read_address <= 3'($urandom);
   end
 
   // verdict
   initial begin
-    string names [6] = '{"ingress", "trace", "cell port a", "cell port b", "table port a", "table port b"};
+    string names [7] = '{"ingress", "trace", "cell port a", "cell port b", "table port a", "table port b",
+                          "register file"};
     int short_ports = 0;
 
     repeat (CYCLES) @(posedge read_clk);
 
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       $display("  note: %s, %0d reads compared", names[i], compares[i]);
       if (compares[i] < MINIMUM_COMPARES) begin
         $display("  FAIL: %s compared fewer than %0d reads", names[i], MINIMUM_COMPARES);
