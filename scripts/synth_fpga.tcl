@@ -16,9 +16,12 @@ read_slang --keep-hierarchy -D SYNTHESIS -v /usr/local/share/yosys/ecp5/cells_bb
 # core's 20 ns paths would set it for the 150 MHz word clocks
 hierarchy -top $top
 # every reset synchronizer stays apart as well, so that the local copies of a
-# domain's reset are not merged back into one net
+# domain's reset are not merged back into one net. the class priority of the
+# find-first-set stays apart because abc otherwise copies the tier and class
+# choice into each of the 128 bits of the class multiplexer (about 340 LUT4
+# per scheduler)
 setattr -mod -set keep_hierarchy 1 {scheduler$*.scheduler} {link_tx$*} {async_fifo$*} {trace_store$*} {trace_read_crossing$*} \
-  {lib_reset_sync$*}
+  {lib_reset_sync$*} {scheduler_priority$*}
 
 synth_ecp5 -top $top -nowidelut -abc9 -json $out/$top.json
 tee -o $out/utilization.txt stat -width

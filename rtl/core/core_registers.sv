@@ -48,6 +48,7 @@ module core_registers
   input  logic                 event_halt [PORTS],
   input  logic                 event_restart [PORTS],
   input  logic [15:0]          restart_cells [PORTS],
+  input  logic                 event_committed_pick [PORTS],
 
   // pause requests to the MACs
   input  logic                 port_halted [PORTS],
@@ -173,7 +174,7 @@ module core_registers
 
   // statistics
   logic [31:0] frame_counter [PORTS][5];
-  logic [31:0] port_counter [PORTS][5];
+  logic [31:0] port_counter [PORTS][6];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -181,7 +182,7 @@ module core_registers
       ecc_uncorrectable <= '0;
       for (int i = 0; i < PORTS; i++) begin
         for (int n = 0; n < 5; n++) frame_counter[i][n] <= '0;
-        for (int n = 0; n < 5; n++) port_counter[i][n] <= '0;
+        for (int n = 0; n < 6; n++) port_counter[i][n] <= '0;
       end
     end else begin
       ecc_corrected     <= ecc_corrected + 32'(corrected_words);
@@ -198,6 +199,7 @@ module core_registers
         if (event_resync[i])      port_counter[i][2]  <= port_counter[i][2] + 32'd1;
         if (event_halt[i])        port_counter[i][3]  <= port_counter[i][3] + 32'd1;
         if (event_restart[i])     port_counter[i][4]  <= port_counter[i][4] + 32'(restart_cells[i]);
+        if (event_committed_pick[i]) port_counter[i][5] <= port_counter[i][5] + 32'd1;
       end
     end
 
@@ -255,7 +257,7 @@ module core_registers
             end
         end
         14'b0000_1001_0?????: begin
-          if (reg_address[4:2] < 3'd5) begin
+          if (reg_address[4:2] < 3'd6) begin
             read_value = port_counter[reg_address[6:5]][reg_address[4:2]];
             hit = 1'b1;
             end

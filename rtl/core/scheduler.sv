@@ -51,6 +51,7 @@ module scheduler
   output logic                   event_halt,
   output logic                   event_restart,
   output logic [15:0]            restart_cells,
+  output logic                   event_committed_pick,
 
   // halt state for the PAUSE requests
   output logic                   port_halted
@@ -59,11 +60,17 @@ module scheduler
   localparam logic [1:0] PHASE = 2'(PORT);
   localparam int BUCKET_WIDTH = 72;
   localparam int QUEUE_WORD_WIDTH = $bits(descriptor_t) + 1;
+  localparam logic [7:0] COMMITTED_GROUP = CAL_COMMITTED_BASE[10:3];
 
   typedef struct packed {
     logic        head_first;
     descriptor_t descriptor;
   } queue_word_t;
+
+  typedef struct packed {
+    logic [CAP_BITS-1:0]       cap;
+    logic [INCREMENT_BITS-1:0] increment;
+  } rate_t;
 
   typedef enum logic [1:0] {
     TABLE_NONE,
@@ -168,6 +175,7 @@ module scheduler
   logic        write_known;
   logic        refused;
   logic        host_bucket;
+  logic        host_committed;
   table_operation_t table_operation;
   table_operation_t command_table;
   table_operation_t table_start;
@@ -217,6 +225,8 @@ module scheduler
   logic                     gate_seen;
   logic                     pick_now;
   logic                     pick_k2, pick_k3, pick_k4, pick_k5;
+  logic                     candidate_committed;
+  logic                     pick_committed;
   logic [QUEUE_BITS-1:0]    pick_queue;
   logic [15:0]              pick_sequence;
 
@@ -295,11 +305,21 @@ module scheduler
   logic [CELL_BITS-1:0]        append_tail;
   link_entry_t                 append_entry;
 
-  // class and port buckets
+  // class, committed and port buckets
   logic [10:0]           refill_entry;
-  logic                  class_refill, port_refill;
+  logic                  class_refill, committed_refill, port_refill;
   logic [2:0]            class_index;
+  logic [TOKEN_BITS-1:0] class_selected, committed_selected;
+  logic [TOKEN_BITS-1:0] refill_tokens;
+  rate_t                 refill_rate;
   logic [TOKEN_BITS-1:0] class_refilled, class_debited;
+  logic [TOKEN_BITS-1:0] committed_tokens [CLASSES];
+  logic [CLASSES-1:0]    committed_ok;
+  logic [TOKEN_BITS-1:0] committed_debited, committed_next;
+  logic                  committed_update;
+  logic                  rate_write;
+  logic [2:0]            rate_write_address;
+  rate_t                 rate_read;
   logic [TOKEN_BITS-1:0] port_refilled, port_debited;
   logic [TOKEN_BITS-1:0] queue_tokens_after;
 
@@ -381,7 +401,7 @@ module scheduler
     command_table = TABLE_NONE;
     if (reg_wdata == 32'd1 || reg_wdata == 32'd2)
       case (table_select)
-        2'd0: if (!table_index[10]) command_table = TABLE_BUCKET;
+        2'd0: if (!table_index[10] || table_index[10:3] == COMMITTED_GROUP) command_table = TABLE_BUCKET;
         2'd1: if (!table_index[10] && reg_wdata == 32'd1) command_table = TABLE_DESCRIPTOR;
         2'd2: command_table = TABLE_CALENDAR;
         default: command_table = TABLE_NONE;
@@ -392,6 +412,7 @@ module scheduler
   assign table_command = write_offset == 8'hd0;
   assign command_write = write_data == 32'd2;
   assign host_bucket = host_write && table_command && table_start == TABLE_BUCKET;
+  assign host_committed = host_bucket && table_index[10];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -457,9 +478,13 @@ module scheduler
       table_data1 <= write_data[INCREMENT_BITS-1:0];
     end else if (host_write && write_offset == 8'hcc) begin
       table_data2 <= write_data[27:0];
+    end else if (host_committed && !command_write) begin
+      table_data0 <= committed_selected;
+      table_data1 <= rate_read.increment;
+      table_data2 <= 28'(rate_read.cap);
     end else if (table_ack && !table_write) begin
       case (table_operation)
-        TABLE_BUCKET: begin
+        TABLE_BUCKET: if (!table_index[10]) begin
           table_data0 <= bucket_read.tokens;
           table_data1 <= bucket_read.increment;
           table_data2 <= {bucket_read.limit, bucket_read.cap};
@@ -580,15 +605,17 @@ module scheduler
   end
 
   scheduler_select select (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .load    (at_k),
-    .eligible(eligible),
-    .class_ok(class_ok),
-    .pointer (rr_pointer),
-    .found   (candidate_found),
-    .class_id(pick_class),
-    .dest    (pick_dest)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (at_k),
+    .eligible    (eligible),
+    .class_ok    (class_ok),
+    .committed_ok(committed_ok),
+    .pointer     (rr_pointer),
+    .found       (candidate_found),
+    .committed   (candidate_committed),
+    .class_id    (pick_class),
+    .dest        (pick_dest)
   );
 
   assign gate = port_enable && !halted && !resyncing && initialized && credit_positive
@@ -604,12 +631,14 @@ module scheduler
     if (!rst_n) begin
       rr_pointer <= '0;
       pick_queue <= '0;
+      pick_committed <= 1'b0;
       pick_sequence <= '0;
       {pick_k2, pick_k3, pick_k4, pick_k5} <= '0;
     end else begin
       {pick_k2, pick_k3, pick_k4, pick_k5} <= {pick_now, pick_k2, pick_k3, pick_k4};
       if (pick_now) begin
         pick_queue <= {pick_class, pick_dest};
+        pick_committed <= candidate_committed;
         pick_sequence <= sent_count;
       end
 
@@ -710,7 +739,7 @@ module scheduler
       bucket_b_address = cycle[QUEUE_BITS-1:0];
       bucket_b_word = {{LIMIT_BITS{1'b1}}, {$bits(bucket_t) - LIMIT_BITS{1'b0}}};
     end else if (at_k) begin
-      bucket_b_enable = host_bucket;
+      bucket_b_enable = host_bucket && !table_index[10];
       bucket_b_write = command_write;
       bucket_b_address = table_index[QUEUE_BITS-1:0];
       bucket_b_word = host_word;
@@ -773,14 +802,29 @@ module scheduler
     if (!rst_n) qtok <= '0;
     else qtok <= qtok_next;
 
-  // class and port buckets, same order H, RA, RB, D
+  // class, committed and port buckets, same order H, RA, RB, D
   assign refill_entry = at_k1 ? entry_first : entry_second;
   assign class_refill = (at_k1 || at_k2) && refill_entry[10:3] == CAL_CLASS_BASE[10:3];
+  assign committed_refill = (at_k1 || at_k2) && refill_entry[10:3] == COMMITTED_GROUP;
   assign port_refill = (at_k1 || at_k2) && refill_entry == CAL_PORT;
-  assign class_index = at_k3 ? pick_queue[QUEUE_BITS-1 -: 3] : refill_entry[2:0];
-  assign class_refilled = refill(class_tokens[class_index], class_increment[class_index],
-                                 class_cap[class_index]);
-  assign class_debited = debit(class_tokens[class_index], picked.descriptor.head_count_m1);
+
+  // the class of each cycle is registered a cycle ahead: the table command's
+  // in k, the refills' in k + 1 and k + 2 and the pick's in k + 3
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) class_index <= '0;
+    else if (calendar_second) class_index <= table_index[2:0];
+    else if (at_k) class_index <= entry_first[2:0];
+    else if (at_k1) class_index <= entry_second[2:0];
+    else if (at_k2) class_index <= pick_queue[QUEUE_BITS-1 -: 3];
+
+  // one refill for class and committed buckets
+  assign class_selected = class_tokens[class_index];
+  assign committed_selected = committed_tokens[class_index];
+  assign refill_tokens = committed_refill ? committed_selected : class_selected;
+  assign refill_rate = committed_refill ? rate_read : {class_cap[class_index], class_increment[class_index]};
+  assign class_refilled = refill(refill_tokens, refill_rate.increment, refill_rate.cap);
+  assign class_debited = debit(class_selected, picked.descriptor.head_count_m1);
+  assign committed_debited = debit(committed_selected, picked.descriptor.head_count_m1);
   assign port_refilled = refill(port_tokens, port_increment, port_cap);
   assign port_debited = debit(port_tokens, picked.descriptor.head_count_m1);
 
@@ -802,6 +846,50 @@ module scheduler
       else if (class_refill || (at_k3 && pick_k3))
         class_tokens[class_index] <= class_refill ? class_refilled : class_debited;
     end
+
+  // committed tokens, written by the table command in k, the refills and a
+  // committed pick in k + 3
+  assign committed_update = (host_committed && command_write) || committed_refill
+                         || (at_k3 && pick_k3 && pick_committed);
+
+  always_comb
+    if (at_k) committed_next = table_data0;
+    else if (at_k3) committed_next = committed_debited;
+    else committed_next = class_refilled;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) for (int c = 0; c < CLASSES; c++) committed_tokens[c] <= '0;
+    else if (committed_update) committed_tokens[class_index] <= committed_next;
+
+  // the whole bytes above 63 are tested bit by bit, which takes a few LUT4
+  // where the compare of covers_cell becomes a carry chain
+  for (genvar c = 0; c < CLASSES; c++) begin : committed_gate
+    assign committed_ok[c] = |committed_tokens[c][TOKEN_BITS-1:FRAC_BITS+6];
+  end
+
+  // committed increments and caps
+  // the clear in cycles 0 to 7 writes the table data registers, which keep
+  // their reset value of zero because every write is refused until initialized
+  assign rate_write = initialized ? host_committed && command_write : cycle[9:3] == '0;
+  assign rate_write_address = initialized ? table_index[2:0] : cycle[2:0];
+
+  lib_register_file #(
+    .WIDTH($bits(rate_t)),
+    .DEPTH(CLASSES)
+  ) committed_rates (
+    .clk          (clk),
+    .write_enable (rate_write),
+    .write_address(rate_write_address),
+    .write_data   ({table_data2[CAP_BITS-1:0], table_data1}),
+    .read_address (class_index),
+    .read_data    (rate_read)
+  );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rate_write && !initialized && {table_data2[CAP_BITS-1:0], table_data1} != '0)
+      $error("scheduler %0d: the committed rates were not cleared in initialization", PORT);
+`endif
 
   // descriptor ram port A
   // the pick is read in k + 1 straight from the search, so the head cell
@@ -886,6 +974,7 @@ module scheduler
   // pick record and link list read in k + 3. the epoch in use changes only
   // when no picked cell is outstanding, so it is still that of the pick
   assign pick_valid = at_k3 && pick_k3;
+  assign event_committed_pick = pick_valid && pick_committed;
   assign pick = {pick_queue, picked.descriptor.head, credit_epoch, pick_sequence};
   assign link_read_valid = pick_valid;
   assign link_read_cell = picked.descriptor.head;
@@ -1030,7 +1119,7 @@ module scheduler
   // trace record in k + 4
   assign trace_valid = at_k4 && pick_k4;
   assign trace_record = {
-    1'b0,
+    pick_committed,
     port_tokens,
     class_tokens[pick_queue[QUEUE_BITS-1 -: 3]],
     queue_tokens_after,

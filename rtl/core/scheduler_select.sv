@@ -6,8 +6,10 @@ module scheduler_select
   input  logic                      load,
   input  logic [QUEUES-1:0]         eligible,
   input  logic [CLASSES-1:0]        class_ok,
+  input  logic [CLASSES-1:0]        committed_ok,
   input  logic [CLASSES-1:0][6:0]   pointer,
   output logic                      found,
+  output logic                      committed,
   output logic [2:0]                class_id,
   output logic [6:0]                dest
 );
@@ -24,8 +26,9 @@ module scheduler_select
       if (bits[i]) lowest16 = 4'(i);
   endfunction
 
-  // stage 1, class by strict priority
+  // stage 1, tier and class by strict priority
   logic [CLASSES-1:0] takes_part;
+  logic               committed_tier;
   logic [CLASSES-1:0] chosen;
   logic [2:0]         chosen_id;
   logic [DESTS-1:0]   chosen_vector;
@@ -35,15 +38,14 @@ module scheduler_select
     assign takes_part[c] = class_ok[c] && |eligible[c*DESTS +: DESTS];
   end
 
-  always_comb begin
-    chosen = '0;
-    chosen_id = '0;
-    for (int c = 0; c < CLASSES; c++)
-      if (takes_part[c]) begin
-        chosen = CLASSES'(1) << c;
-        chosen_id = 3'(c);
-      end
-  end
+  // committed tier first, then the highest class within the tier
+  scheduler_priority class_priority (
+    .takes_part    (takes_part),
+    .committed_ok  (committed_ok),
+    .committed_tier(committed_tier),
+    .chosen        (chosen),
+    .chosen_id     (chosen_id)
+  );
 
   always_comb begin
     chosen_vector = '0;
@@ -60,11 +62,13 @@ module scheduler_select
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       found <= 1'b0;
+      committed <= 1'b0;
       class_id <= '0;
       request <= '0;
       start <= '0;
     end else if (load) begin
       found <= |takes_part;
+      committed <= committed_tier;
       class_id <= chosen_id;
       request <= chosen_vector;
       start <= chosen_pointer;

@@ -173,6 +173,7 @@ module shaper_core
   logic                 event_halt [PORTS];
   logic                 event_restart [PORTS];
   logic [15:0]          restart_cells [PORTS];
+  logic                 event_committed_pick [PORTS];
   logic                 port_halted [PORTS];
 
   core_registers registers (
@@ -213,6 +214,7 @@ module shaper_core
     .event_halt             (event_halt),
     .event_restart          (event_restart),
     .restart_cells          (restart_cells),
+    .event_committed_pick   (event_committed_pick),
     .port_halted            (port_halted),
     .pause_request          (pause_request),
     .pause_quanta           (pause_quanta),
@@ -364,6 +366,7 @@ module shaper_core
       .event_halt          (event_halt[p]),
       .event_restart       (event_restart[p]),
       .restart_cells       (restart_cells[p]),
+      .event_committed_pick(event_committed_pick[p]),
       .port_halted         (port_halted[p])
     );
 

@@ -128,7 +128,7 @@ package shaper_pkg;
 
   // trace record
   typedef struct packed {
-    logic                  reserved;
+    logic                  committed;
     logic [TOKEN_BITS-1:0] port_tokens;
     logic [TOKEN_BITS-1:0] class_tokens;
     logic [TOKEN_BITS-1:0] queue_tokens;
@@ -143,9 +143,10 @@ package shaper_pkg;
   } trace_record_t;
 
   // calendar entry codes
-  localparam logic [10:0] CAL_CLASS_BASE = 11'd1024;
-  localparam logic [10:0] CAL_PORT       = 11'd1032;
-  localparam logic [10:0] CAL_EMPTY      = 11'd2047;
+  localparam logic [10:0] CAL_CLASS_BASE     = 11'd1024;
+  localparam logic [10:0] CAL_PORT           = 11'd1032;
+  localparam logic [10:0] CAL_COMMITTED_BASE = 11'd1040;
+  localparam logic [10:0] CAL_EMPTY          = 11'd2047;
 
   // 8b/10b control symbols
   localparam logic [7:0] K28_5 = 8'hBC;
