@@ -287,7 +287,9 @@ A CCU2C is one carry cell of two LUT4.
 
 ``scripts/unit_report.py`` prints the table from the netlist
 (``fpga_top.json``) and the placement dump that ``scripts/dump_placement.py``
-writes before routing. The schedulers, link transmitters, crossing FIFOs, trace
+writes before routing. Without the dump it prints the cell counts alone, and
+it also counts each unit's ``TRELLIS_DPR16X4`` and the LUT4 sites that the
+unit takes. It stops on a cell type that it cannot count. The schedulers, link transmitters, crossing FIFOs, trace
 store and trace read crossing are modules of their own after synthesis, and
 their counts are exact. The rest of the design is flattened, and its cells are
 sorted by the instance path at the front of their names. Yosys and abc name a

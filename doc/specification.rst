@@ -1285,7 +1285,13 @@ Scheduler growth
 The committed buckets may grow each scheduler by at most a tenth of its own
 size in the synthesized netlist of release 1.0, counting each ``CCU2C`` as two
 LUT4 and each ``TRELLIS_DPR16X4`` as the six LUT4 sites of its three slices,
-and may add no DP16KD. Flip-flops are reported beside them.
+and may add no DP16KD. Flip-flops are reported beside them. nextpnr-ecp5
+places a ``TRELLIS_DPR16X4`` in two slices in RAM mode, whose four LUT4 hold
+its 64 bits, and in a third slice that takes the write port and whose two LUT4
+are blocked for logic. The release 1.0 figures count LUT4 and CCU2C alone, so
+the 12 ``TRELLIS_DPR16X4`` of the commit FIFO, which every scheduler had in
+release 1.0, are left out on both sides. ``scripts/unit_report.py`` with
+``--growth`` checks a synthesized netlist against this table.
 
 .. list-table:: Growth limit per scheduler
    :header-rows: 1

@@ -56,6 +56,7 @@ step pins-bad-input python3 scripts/check_pins.py --expect-fail tests/cases/pins
 step timing-summary-bad-input python3 scripts/timing_summary.py --self-test
 step crossing-check-bad-input python3 scripts/crossing_check.py --self-test
 step io-budget-bad-input python3 scripts/io_budget.py --self-test
+step unit-report-bad-input python3 scripts/unit_report.py --self-test
 step hold-bad-input make hold-demo BUILD="$build"
 step conformance make conformance BUILD="$build"
 step testbench make tb BUILD="$build"
@@ -71,6 +72,7 @@ for name in synthesis pack; do
     report "$name" 1 0
   fi
 done
+step scheduler-growth python3 scripts/unit_report.py "$build/impl/fpga_top.json" --growth doc/specification.rst
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
