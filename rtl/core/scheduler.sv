@@ -208,7 +208,9 @@ module scheduler
   logic                     nonempty_value;
   logic [QUEUES-1:0]        qtok;
   logic [QUEUES-1:0]        qtok_next;
+  logic [QUEUES-1:0]        eligible_next;
   logic [QUEUES-1:0]        eligible;
+  logic [CLASSES-1:0]       class_eligible;
   logic                     bucket_write_request;
   logic [31:0]              exclude_row;
   logic [31:0]              exclude_column;
@@ -576,12 +578,21 @@ module scheduler
   // writes), never in k - 1, so the bitmap of k - 1 is the one of k; qtok and
   // the exclusion masks enter at their next values. the register equals the
   // eligibility of the bitmaps in every k, the only cycle in which stage 1 loads
+  always_comb
+    for (int q = 0; q < QUEUES; q++)
+      eligible_next[q] = nonempty[q] && qtok_next[q]
+                      && !(exclude_row_next[q / 32] && exclude_column_next[q % 32]);
+
+  // the or of each class is registered with the bits, so that the 128-input
+  // or leaves stage 1, which the committed tier made longer
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) eligible <= '0;
-    else
-      for (int q = 0; q < QUEUES; q++)
-        eligible[q] <= nonempty[q] && qtok_next[q]
-                    && !(exclude_row_next[q / 32] && exclude_column_next[q % 32]);
+    if (!rst_n) begin
+      eligible <= '0;
+      class_eligible <= '0;
+    end else begin
+      eligible <= eligible_next;
+      for (int c = 0; c < CLASSES; c++) class_eligible[c] <= |eligible_next[c*DESTS +: DESTS];
+    end
 
 `ifndef SYNTHESIS
   // a bucket write command is refused only before initialization, so the
@@ -597,6 +608,11 @@ module scheduler
       for (int q = 0; q < QUEUES; q++)
         if (eligible[q] != (nonempty[q] && qtok[q] && !(exclude_row[q / 32] && exclude_column[q % 32])))
           $error("scheduler %0d: registered eligibility of queue %0d differs from the bitmaps in k", PORT, q);
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CLASSES; c++)
+      if (class_eligible[c] != |eligible[c*DESTS +: DESTS])
+        $error("scheduler %0d: registered eligibility of class %0d differs from its queues", PORT, c);
 `endif
 
   // find-first-set, stage 1 in cycle k and stage 2 in k + 1
@@ -605,17 +621,18 @@ module scheduler
   end
 
   scheduler_select select (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .load        (at_k),
-    .eligible    (eligible),
-    .class_ok    (class_ok),
-    .committed_ok(committed_ok),
-    .pointer     (rr_pointer),
-    .found       (candidate_found),
-    .committed   (candidate_committed),
-    .class_id    (pick_class),
-    .dest        (pick_dest)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .load          (at_k),
+    .eligible      (eligible),
+    .class_eligible(class_eligible),
+    .class_ok      (class_ok),
+    .committed_ok  (committed_ok),
+    .pointer       (rr_pointer),
+    .found         (candidate_found),
+    .committed     (candidate_committed),
+    .class_id      (pick_class),
+    .dest          (pick_dest)
   );
 
   assign gate = port_enable && !halted && !resyncing && initialized && credit_positive

@@ -5,6 +5,7 @@ module scheduler_select
   input  logic                      rst_n,
   input  logic                      load,
   input  logic [QUEUES-1:0]         eligible,
+  input  logic [CLASSES-1:0]        class_eligible,
   input  logic [CLASSES-1:0]        class_ok,
   input  logic [CLASSES-1:0]        committed_ok,
   input  logic [CLASSES-1:0][6:0]   pointer,
@@ -34,9 +35,7 @@ module scheduler_select
   logic [DESTS-1:0]   chosen_vector;
   logic [6:0]         chosen_pointer;
 
-  for (genvar c = 0; c < CLASSES; c++) begin : class_any
-    assign takes_part[c] = class_ok[c] && |eligible[c*DESTS +: DESTS];
-  end
+  assign takes_part = class_ok & class_eligible;
 
   // committed tier first, then the highest class within the tier
   scheduler_priority class_priority (
