@@ -48,7 +48,7 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
 # the long cases first, so that the short ones fill the cores at the end
 FULL := trace_overflow trace_full_rate committed_cell_limit committed_wait committed_calendar_rewrite \
   committed_overload committed_line_rate_65 committed_reset committed_credit_loss committed_overload_link \
-  committed_wait_cap_fail \
+  committed_wait_cap_fail own_table_queue_zero \
   mix_full halt_full full_rate cell_loss_full burst_after_halt_full burst_phase_sweep \
   murphi_credit_clock_loss_resync murphi_credit_clock_loss_resync_stall murphi_credit_far_end_full \
   murphi_credit_far_end_restart murphi_credit_far_end_restart_stale murphi_credit_halt_during_resync \
