@@ -100,55 +100,48 @@ int Testbench::committed_meetings() const {
 // against the picks, until enough writes have met a committed pick of the class
 // in their slot. Each write is read back, which the lockstep scoreboard compares.
 // The library's increment and cap are written back at the end.
-void Testbench::committed_write_until_pick(int port, int class_id, std::array<uint32_t, 3> word, int left,
-                                           int attempts, Time interval) {
-  uint32_t index = kCommittedBase + uint32_t(class_id);
-  auto writes = std::make_shared<int>(0);
-  auto met = std::make_shared<int>(0);
-  Time start = now_;
-  auto attempt = std::make_shared<std::function<void()>>();
-  *attempt = [this, port, class_id, index, word, left, attempts, interval, writes, met, start, attempt] {
-    std::string series = "writes of the committed bucket of class " + std::to_string(class_id) + " of port " +
-                         std::to_string(port) + " from " + std::to_string((start - traffic_start_) / kMicrosecond) +
-                         " us";
-    if (*met >= left) {
-      notes_.push_back(series + ": " + std::to_string(*met) + " of " + std::to_string(*writes) +
-                       " met a committed pick of the class in their slot, the last at " +
-                       std::to_string((now_ - traffic_start_) / kMicrosecond) + " us");
-      std::map<int, CommittedBound> bounds = committed_bounds(definition);
-      const CommittedBound& bound = bounds[port * kClasses + class_id];
-      std::array<uint32_t, 3> restored{0, bound.increment, bound.cap};
-      table_access(port, index, 2, &restored);
-      return;
-    }
-    if (*writes >= attempts) {
-      fail(series + ": only " + std::to_string(*met) + " of " + std::to_string(*writes) +
-           " met a committed pick of the class in their slot, " + std::to_string(left) + " expected");
-      return;
-    }
-    // the read back leaves the written increment and cap in the data registers,
-    // so a later write needs only the tokens
-    int before = committed_meetings();
-    uint16_t base = scheduler_base(port);
-    if (*writes == 0) {
-      table_access(port, index, 2, &word);
-    } else {
-      register_write(uint16_t(base + 0xC4), word[0]);
-      register_write(uint16_t(base + 0xD0), 2);
-    }
-    ++*writes;
-    register_write(uint16_t(base + 0xD0), 1);
-    for (int i = 0; i < 3; ++i)
-      host_->read(uint16_t(base + 0xC4 + 4 * i), [this](int status, uint32_t) {
-        if (status != 0) fail("committed bucket read answered with status " + std::to_string(status));
-      });
-    host_->read(0x0000, [this, interval, writes, met, before, attempt](int, uint32_t) {
-      *met += committed_meetings() - before;
-      Time shift = Time(*writes % 4) * 20 * kNanosecond;
-      schedule(now_ + interval + shift, [attempt](Time) { (*attempt)(); });
+void Testbench::committed_write_until_pick(std::shared_ptr<CommittedWrites> series) {
+  uint32_t index = kCommittedBase + uint32_t(series->class_id);
+  std::string what = "writes of the committed bucket of class " + std::to_string(series->class_id) + " of port " +
+                     std::to_string(series->port) + " from " +
+                     std::to_string((series->start - traffic_start_) / kMicrosecond) + " us";
+  if (series->met >= series->wanted) {
+    notes_.push_back(what + ": " + std::to_string(series->met) + " of " + std::to_string(series->writes) +
+                     " met a committed pick of the class in their slot, the last at " +
+                     std::to_string((now_ - traffic_start_) / kMicrosecond) + " us");
+    std::map<int, CommittedBound> bounds = committed_bounds(definition);
+    const CommittedBound& bound = bounds[series->port * kClasses + series->class_id];
+    std::array<uint32_t, 3> restored{0, bound.increment, bound.cap};
+    table_access(series->port, index, 2, &restored);
+    return;
+  }
+  if (series->writes >= 40 * series->wanted) {
+    fail(what + ": only " + std::to_string(series->met) + " of " + std::to_string(series->writes) +
+         " met a committed pick of the class in their slot, " + std::to_string(series->wanted) + " expected");
+    return;
+  }
+
+  // the read back leaves the written increment and cap in the data registers,
+  // so a later write needs only the tokens
+  int before = committed_meetings();
+  uint16_t base = scheduler_base(series->port);
+  if (series->writes == 0) {
+    table_access(series->port, index, 2, &series->word);
+  } else {
+    register_write(uint16_t(base + 0xC4), series->word[0]);
+    register_write(uint16_t(base + 0xD0), 2);
+  }
+  ++series->writes;
+  register_write(uint16_t(base + 0xD0), 1);
+  for (int i = 0; i < 3; ++i)
+    host_->read(uint16_t(base + 0xC4 + 4 * i), [this](int status, uint32_t) {
+      if (status != 0) fail("committed bucket read answered with status " + std::to_string(status));
     });
-  };
-  (*attempt)();
+  host_->read(0x0000, [this, series, before](int, uint32_t) {
+    series->met += committed_meetings() - before;
+    Time shift = Time(series->writes % 4) * 20 * kNanosecond;
+    schedule(now_ + series->interval + shift, [this, series](Time) { committed_write_until_pick(series); });
+  });
 }
 
 // A committed bucket written with no tokens, an increment of 1/16 byte and the

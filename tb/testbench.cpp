@@ -709,8 +709,15 @@ void Testbench::build_events() {
                                    uint32_t(args[4])};
       int count = int(args[5]);
       Time interval = microseconds(args[6]);
-      schedule(at, [this, link, class_id, word, count, interval](Time) {
-        committed_write_until_pick(link, class_id, word, count, 40 * count, interval);
+      schedule(at, [this, link, class_id, word, count, interval](Time now) {
+        auto series = std::make_shared<CommittedWrites>();
+        series->port = link;
+        series->class_id = class_id;
+        series->word = word;
+        series->wanted = count;
+        series->interval = interval;
+        series->start = now;
+        committed_write_until_pick(series);
       });
     } else if (type == "committed_read_refill" && need(5)) {
       int link = int(args[0]);

@@ -691,8 +691,17 @@ class Testbench {
   void calendar_restore(int port);
   std::set<int> calendar_written_[kPorts];
   const BucketCommand* last_bucket_command(int port, uint32_t index, int command) const;
-  void committed_write_until_pick(int port, int class_id, std::array<uint32_t, 3> word, int left, int attempts,
-                                  Time interval);
+  struct CommittedWrites {
+    int port = 0;
+    int class_id = 0;
+    std::array<uint32_t, 3> word{};
+    int wanted = 0;
+    Time interval = 0;
+    Time start = 0;
+    int writes = 0;
+    int met = 0;
+  };
+  void committed_write_until_pick(std::shared_ptr<CommittedWrites> series);
   int committed_meetings() const;
   void committed_read_refill(int port, int class_id, int refills, int count, Time interval);
   void class_level_reads(bool after_reset, std::function<void()> then);

@@ -222,7 +222,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `committed_calendar_rewrite` | the four committed slots of class 0 removed from the table of port 0 and four others added 500 us later, while class 7 saturates the link. Class 0 holds its committed rate before and after and gets nothing between. |
 | `committed_credit_loss` | committed buckets in use on all four ports, and the credit clock of port 1 stopped for 100 us, while the other ports keep their offered rates and make committed picks, with trace capture |
 | `committed_line_rate_65` | the `line_rate_65` traffic with a committed 80 Mb/s for every class of every port, still within 1% of the offered 11.76 million cells per second |
-| `own_table_queue_zero` | queue 0 with one slot in its port's own table, whose tokens at the first pick the design and the model must agree on |
+| `own_table_queue_zero` | queue 0 with one slot in its port's own table, whose other entries the schedulers must have cleared while they initialized, so queue 0 gets one refill a round and keeps its burst bound |
 | `line_rate_fail` | a queue of 400 Mb/s fed with 1,518-byte frames at line rate, which the offered rate check must catch |
 | `edge_start` | word clock resets of the left side, the right side and both, and a loss of lock of each side PLL for 5 and 20 us, after each of which every link must show aligned lanes |
 | `edge_start_fail` | STOP held low (`edge_stop_ignored`), so that the ODDRX2F cells start on different ECLK edges, which the alignment check must catch |
