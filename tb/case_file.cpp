@@ -243,6 +243,8 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
     } else if (key == "calendar" && words.size() == 3 && need(2) && index(numbers[0], kPorts) && numbers[1] >= 2 &&
                numbers[1] <= 2048) {
       definition.calendar_length[size_t(numbers[0])] = int(numbers[1]);
+    } else if (key == "fault" && words.size() == 2 && words[1] == "committed_tier") {
+      definition.committed_tier_fault = true;
     } else if (key == "queue_limit" && words.size() == 2 && need(1) && numbers[0] >= 1 && numbers[0] <= 2047) {
       definition.queue_limit = int(numbers[0]);
     } else if (key == "edge_stop_ignored" && words.size() == 1) {
@@ -276,7 +278,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
                                                   "sdram_status", "core_probe_silent", "scheduler_probe_silent",
                                                   "commit_unseen", "answer_command", "error_status",
                                                   "trace_read_unsent", "sdram_never_ready", "bypass", "first_cycle_late",
-                                                  "first_cycle_cut", "committed_tier"};
+                                                  "first_cycle_cut"};
       if (with_record.count(words[1]) && words.size() == 3 && numbers[1] >= 0) {
         definition.faults.push_back({words[1], int(numbers[1])});
       } else if (alone.count(words[1]) && words.size() == 2) {
@@ -399,7 +401,6 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
   for (const auto& fault : definition.faults)
     if (!definition.trace_capture && fault.first != "store_answer_late" && fault.first != "sdram_status" &&
         fault.first != "scheduler_probe_silent" && fault.first != "commit_unseen" && fault.first != "bypass" &&
-        fault.first != "committed_tier" &&
         fault.first.rfind("first_cycle_", 0) != 0) {
       error = path + ": fault " + fault.first + " needs trace capture";
       return false;

@@ -1,7 +1,9 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <map>
 #include <memory>
+#include <set>
 #include <tuple>
 
 #include "testbench.h"
@@ -30,6 +32,88 @@ std::string text(const char* format, double a, double b = 0, double c = 0, doubl
 }
 
 }  // namespace
+
+// case events of the committed buckets and the calendar
+bool Testbench::committed_event(Time at, const std::vector<std::string>& words) {
+  static const std::set<std::string> types = {"register_write", "calendar_write", "calendar_length",
+                                              "calendar_restore", "committed_write", "committed_read_refill",
+                                              "class_reads_reset"};
+  const std::string& type = words[2];
+  if (!types.count(type)) return false;
+  std::vector<double> args;
+  for (size_t i = 3; i < words.size(); ++i) {
+    char* end = nullptr;
+    double value = std::strtod(words[i].c_str(), &end);
+    if (!end || *end != 0 || end == words[i].c_str()) {
+      fail("event " + type + " has an unknown setting '" + words[i] + "'");
+      return true;
+    }
+    args.push_back(value);
+  }
+  static const std::map<std::string, size_t> counts = {{"register_write", 2}, {"calendar_length", 2},
+                                                       {"calendar_restore", 1}, {"committed_write", 7},
+                                                       {"committed_read_refill", 5}, {"class_reads_reset", 1}};
+  auto count = counts.find(type);
+  bool pairs = type == "calendar_write" && args.size() >= 3 && args.size() % 2 == 1;
+  if (count != counts.end() ? args.size() != count->second : !pairs) {
+    fail("event " + type + " has the wrong number of arguments");
+    return true;
+  }
+  int port = int(args[0]);
+  if (type == "register_write") {
+    uint16_t address = uint16_t(args[0]);
+    uint32_t data = uint32_t(args[1]);
+    schedule(at, [this, address, data](Time) { register_write(address, data); });
+  } else if (type == "calendar_write") {
+    std::vector<std::pair<int, uint16_t>> entries;
+    for (size_t i = 1; i + 1 < args.size(); i += 2) entries.push_back({int(args[i]), uint16_t(args[i + 1])});
+    schedule(at, [this, port, entries](Time) {
+      for (const auto& [position, entry] : entries) calendar_write(port, position, entry);
+    });
+  } else if (type == "calendar_length") {
+    uint32_t length = uint32_t(args[1]);
+    schedule(at, [this, port, length](Time) {
+      uint16_t address = uint16_t(scheduler_base(port) + 0x24);
+      register_write(address, length);
+      host_->read(address, [this, port, length](int status, uint32_t value) {
+        if (status != 0 || value != length)
+          fail("CAL_LENGTH of port " + std::to_string(port) + " reads " + std::to_string(value) +
+               " after a write of " + std::to_string(length));
+      });
+    });
+  } else if (type == "calendar_restore") {
+    schedule(at, [this, port](Time) { calendar_restore(port); });
+  } else if (type == "committed_write") {
+    auto series = std::make_shared<CommittedWrites>();
+    series->port = port;
+    series->class_id = int(args[1]);
+    series->word = {uint32_t(std::lround(args[2] * 16)), uint32_t(std::lround(args[3] * 16)), uint32_t(args[4])};
+    series->wanted = int(args[5]);
+    series->interval = Time(args[6] * double(kMicrosecond));
+    schedule(at, [this, series](Time now) {
+      series->start = now;
+      committed_write_until_pick(series);
+    });
+  } else if (type == "committed_read_refill") {
+    int class_id = int(args[1]);
+    int refills = int(args[2]);
+    int reads = int(args[3]);
+    Time interval = Time(args[4] * double(kMicrosecond));
+    schedule(at, [this, port, class_id, refills, reads, interval](Time) {
+      committed_read_refill(port, class_id, refills, reads, interval);
+    });
+  } else {
+    // a core reset alone, with the class-level reads before and after it
+    Time hold = Time(args[0] * double(kMicrosecond));
+    schedule(at, [this, hold](Time) {
+      class_level_reads(false, [this, hold] {
+        class_reads_after_reset_ = true;
+        domain_reset(1, hold, false);
+      });
+    });
+  }
+  return true;
+}
 
 void Testbench::register_write(uint16_t address, uint32_t data) {
   host_->write(address, data, [this, address](int status, uint32_t) {
@@ -264,8 +348,7 @@ void Testbench::first_class_read(std::function<void()> then, int attempts) {
 bool Testbench::committed_case() const {
   if (!definition.committed.empty()) return true;
   for (const auto& words : definition.events) {
-    if (words[2].rfind("committed", 0) == 0) return true;
-    if (std::find(words.begin(), words.end(), "class_reads") != words.end()) return true;
+    if (words[2].rfind("committed", 0) == 0 || words[2] == "class_reads_reset") return true;
     if (words[2] == "calendar_write")
       for (size_t i = 5; i < words.size(); i += 2) {
         double entry = std::strtod(words[i].c_str(), nullptr);

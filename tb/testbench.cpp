@@ -563,9 +563,9 @@ void Testbench::build_events() {
       pll_unlock(words, at);
       continue;
     }
-    if (board_event(at, words)) continue;
+    if (board_event(at, words) || committed_event(at, words)) continue;
     std::set<std::string> known;
-    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "class_reads"};
+    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high"};
     if (type == "descriptor_read") known = {"bypass"};
     auto unknown = std::find_if(flags.begin(), flags.end(), [&](const std::string& flag) { return !known.count(flag); });
     if (unknown != flags.end()) {
@@ -600,25 +600,12 @@ void Testbench::build_events() {
       bool inside = flags.count("inside_frames");
       bool first_cycle = flags.count("first_cycle");
       bool txe_high = flags.count("txe_high");
-      bool class_reads = flags.count("class_reads");
-      if (class_reads && (bits != 1 || inside || first_cycle)) {
-        fail("class_reads goes with a core reset alone");
-        continue;
-      }
-      schedule(at, [this, bits, hold, inside, first_cycle, txe_high, class_reads](Time now) {
+      schedule(at, [this, bits, hold, inside, first_cycle, txe_high](Time now) {
         if (first_cycle) arm_first_cycle(bits);
         // TXE# high for 5 us, longer than the 64 reference cycles of the former fixed delay
         if (txe_high) host_->hold_space(now + 5 * kMicrosecond);
-        if (class_reads) {
-          class_level_reads(false, [this, bits, hold] {
-            class_reads_after_reset_ = true;
-            domain_reset(bits, hold, false);
-          });
-        } else if (inside) {
-          reset_inside_frames(bits, hold, now);
-        } else {
-          domain_reset(bits, hold, false);
-        }
+        if (inside) reset_inside_frames(bits, hold, now);
+        else domain_reset(bits, hold, false);
       });
     } else if (type == "ecc_inject" && need(1)) {
       uint32_t kind = uint32_t(args[0]);
@@ -676,58 +663,6 @@ void Testbench::build_events() {
       int count = int(args[1]);
       int every = int(args[2]);
       schedule(at, [this, link, count, every](Time) { receivers_[link]->lose_cells(count, every); });
-    } else if (type == "register_write" && need(2)) {
-      uint16_t address = uint16_t(args[0]);
-      uint32_t data = uint32_t(args[1]);
-      schedule(at, [this, address, data](Time) { register_write(address, data); });
-    } else if (type == "calendar_write" && need(3) && args.size() % 2 == 1) {
-      int link = int(args[0]);
-      std::vector<std::pair<int, uint16_t>> entries;
-      for (size_t i = 1; i + 1 < args.size(); i += 2) entries.push_back({int(args[i]), uint16_t(args[i + 1])});
-      schedule(at, [this, link, entries](Time) {
-        for (const auto& [position, entry] : entries) calendar_write(link, position, entry);
-      });
-    } else if (type == "calendar_length" && need(2)) {
-      int link = int(args[0]);
-      uint32_t length = uint32_t(args[1]);
-      schedule(at, [this, link, length](Time) {
-        uint16_t address = uint16_t(0x1024 + 0x100 * link);
-        register_write(address, length);
-        host_->read(address, [this, link, length](int status, uint32_t value) {
-          if (status != 0 || value != length)
-            fail("CAL_LENGTH of port " + std::to_string(link) + " reads " + std::to_string(value) + " after a write of " +
-                 std::to_string(length));
-        });
-      });
-    } else if (type == "calendar_restore" && need(1)) {
-      int link = int(args[0]);
-      schedule(at, [this, link](Time) { calendar_restore(link); });
-    } else if (type == "committed_write" && need(7)) {
-      int link = int(args[0]);
-      int class_id = int(args[1]);
-      std::array<uint32_t, 3> word{uint32_t(std::lround(args[2] * 16)), uint32_t(std::lround(args[3] * 16)),
-                                   uint32_t(args[4])};
-      int count = int(args[5]);
-      Time interval = microseconds(args[6]);
-      schedule(at, [this, link, class_id, word, count, interval](Time now) {
-        auto series = std::make_shared<CommittedWrites>();
-        series->port = link;
-        series->class_id = class_id;
-        series->word = word;
-        series->wanted = count;
-        series->interval = interval;
-        series->start = now;
-        committed_write_until_pick(series);
-      });
-    } else if (type == "committed_read_refill" && need(5)) {
-      int link = int(args[0]);
-      int class_id = int(args[1]);
-      int refills = int(args[2]);
-      int count = int(args[3]);
-      Time interval = microseconds(args[4]);
-      schedule(at, [this, link, class_id, refills, count, interval](Time) {
-        committed_read_refill(link, class_id, refills, count, interval);
-      });
     } else if (type == "phy_pause" && need(2)) {
       int port = int(args[0]);
       schedule(at, [this, port](Time) { phys_[port]->pause(true); });

@@ -483,6 +483,8 @@ struct CaseDefinition {
   std::array<int, kPorts> calendar_length{};
   // limit of every queue in cells, 0 for the reset value
   int queue_limit = 0;
+  // the tier of stage 1 held at the excess tier, as a planted fault
+  bool committed_tier_fault = false;
   bool cap_at_burst = false;
   std::array<int, kPorts> far_end_depth{{-1, -1, -1, -1}};
   std::array<bool, kPorts> far_end_counts_gaps{{true, true, true, true}};
@@ -567,7 +569,9 @@ class Testbench {
   bool silent_scheduler_probe = false;
   bool spoil_answer_command();
   bool lose_trace_read();
-  bool case_fault(const std::string& kind) const { return fault(kind); }
+  bool case_fault(const std::string& kind) const {
+    return fault(kind) || (kind == "committed_tier" && definition.committed_tier_fault);
+  }
   // a port driven from the release of its domain reset until its transfer is taken
   int first_cycle_drive(int domain, const uint64_t* values, uint64_t* data);
 
@@ -685,6 +689,7 @@ class Testbench {
     uint64_t k = 0;
   };
   std::vector<BucketCommand> bucket_commands_;
+  bool committed_event(Time at, const std::vector<std::string>& words);
   void register_write(uint16_t address, uint32_t data);
   void table_access(int port, uint32_t address, int command, const std::array<uint32_t, 3>* data);
   void calendar_write(int port, int position, uint16_t entry);
