@@ -218,7 +218,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `committed_overload` | the same overload on all four ports, each fed by its own ingress port with 128-byte frames, with the port bucket at 485 Mb/s as the bottleneck and class 0 at a committed 250 Mb/s from eight slots of a 64-entry table |
 | `committed_wait`, `committed_wait_cap_fail` | design review row C1 at a scale that a run can measure. Class 7 starts at 300 us with a full committed bucket of 1,024 bytes, class 0 waits 7.2 us behind it and must hold its committed 240 Mb/s within 1% from then on with the burst that the library derives. The same configuration with the burst of class 0 at two increments and a cell must be refused by the library. |
 | `committed_cell_limit` | design review row C2. Four classes of 204.8 Mb/s each on ports 0 and 2, 99.8% of the link's cell rate in 65-byte frames, each within 1% of its committed rate with the least bursts of the library |
-| `committed_reset` | design review row C4. A core reset alone after writes of every committed bucket, then reads of every class and port bucket register and every committed bucket from cycle 1,027 on, all zero, and host reads of a committed bucket that meet two refills of it in their slot |
+| `committed_reset` | design review row C4. A core reset alone after writes of every committed bucket, then reads of every class and port bucket register and every committed bucket from the first cycles after initialization, all zero, and host reads of a committed bucket that meet two refills of it in their slot |
 | `committed_calendar_rewrite` | the four committed slots of class 0 removed from the table of port 0 and four others added 500 us later, while class 7 saturates the link. Class 0 holds its committed rate before and after and gets nothing between. |
 | `committed_credit_loss` | committed buckets in use on all four ports, and the credit clock of port 1 stopped for 100 us, while the other ports keep their offered rates and make committed picks, with trace capture |
 | `committed_line_rate_65` | the `line_rate_65` traffic with a committed 80 Mb/s for every class of every port, still within 1% of the offered 11.76 million cells per second |
