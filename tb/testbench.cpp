@@ -159,6 +159,13 @@ void Testbench::configure(std::function<void()> then, bool verify) {
     finished_ = true;
     return;
   }
+  if (std::getenv("TB_DEBUG"))
+    for (const auto& [port, table] : calendar_tables(definition)) {
+      std::printf("  calendar of port %d:", port);
+      for (size_t entry = 0; entry < table.size(); ++entry)
+        if (table[entry] != 2047) std::printf(" %zu:%u", entry, table[entry]);
+      std::printf("\n");
+    }
   for (size_t i = 0; i < writes.size(); ++i) {
     uint16_t address = writes[i].first;
     bool final_write = i + 1 == writes.size();
@@ -227,7 +234,7 @@ void Testbench::read_statistics() {
   for (int i = 0; i < kPorts; ++i)
     for (int offset = 0; offset < 20; offset += 4) addresses.push_back(frames_register(i, offset));
   for (int p = 0; p < kPorts; ++p)
-    for (int offset = 0; offset < 20; offset += 4) addresses.push_back(cells_register(p, offset));
+    for (int offset = 0; offset <= 20; offset += 4) addresses.push_back(cells_register(p, offset));
   for (int p = 0; p < kPorts; ++p) addresses.push_back(sent_count(p));
   for (int p = 0; p < kPorts; ++p) addresses.push_back(port_status(p));
   for (const auto& expected : definition.expect.registers) addresses.push_back(expected.first);
@@ -352,14 +359,22 @@ void Testbench::domain_reset(uint32_t bits, Time hold, bool placed, bool forced)
               if (write_status != 1)
                 fail("CREDIT_DEPTH write during initialization answered with status " + std::to_string(write_status));
             });
-            poll_initialized([this] {
-              configure(
-                  [this] {
-                    --reconfigurations_;
-                    notes_.push_back("configured again at " + std::to_string(now_ / kMicrosecond) + " us");
-                  },
-                  false);
-            });
+            auto configure_again = [this] {
+              poll_initialized([this] {
+                configure(
+                    [this] {
+                      --reconfigurations_;
+                      notes_.push_back("configured again at " + std::to_string(now_ / kMicrosecond) + " us");
+                    },
+                    false);
+              });
+            };
+            if (class_reads_after_reset_) {
+              waiting_class_read_ = true;
+              first_class_read([this, configure_again] { class_level_reads(true, configure_again); }, 0);
+            } else {
+              configure_again();
+            }
           } else if (*attempts < 64) {
             (*probe)();
           } else {
@@ -557,6 +572,13 @@ void Testbench::scheduler_cycle(int port, const uint64_t* values) {
     if (values[9] == 0xC0) table_address_[port] = uint32_t(values[10]);
     if (values[9] == 0xD0 && values[10] == 1 && (table_address_[port] >> 12 & 3) == 1)
       descriptor_accesses_.push_back({port, int(table_address_[port] & 0x7FF), when - 1});
+    // a bucket command is carried out in cycle k and answered in k + 1
+    if (values[9] == 0xD0 && (values[10] == 1 || values[10] == 2) && (table_address_[port] >> 12 & 3) == 0)
+      bucket_commands_.push_back({port, table_address_[port] & 0x7FF, int(values[10]), when - 1});
+  }
+  if (waiting_class_read_ && port == 0 && values[11] && !values[8] && !values[12] && values[9] == 0x40) {
+    first_class_read_cycle_ = int64_t(cycle);
+    waiting_class_read_ = false;
   }
 }
 
@@ -636,7 +658,7 @@ void Testbench::build_events() {
       pll_unlock(words, at);
       continue;
     }
-    if (board_event(at, words)) continue;
+    if (board_event(at, words) || committed_event(at, words)) continue;
     std::set<std::string> known;
     if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit"};
     if (type == "descriptor_read") known = {"bypass"};
@@ -1285,6 +1307,7 @@ void Testbench::evaluate() {
   }
 
   check_burst_bounds();
+  check_committed();
   check_credit_counts();
   check_offered_rates();
   check_lane_alignment();
