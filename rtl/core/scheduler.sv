@@ -674,6 +674,8 @@ module scheduler
     .length      (cal_length),
     .entry_first (entry_first),
     .entry_second(entry_second),
+    .clear       (!initialized),
+    .clear_index (cycle[9:0]),
     .host_enable (at_k1 && table_operation == TABLE_CALENDAR),
     .host_write  (table_write),
     .host_index  (table_index),

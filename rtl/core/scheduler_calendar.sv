@@ -12,6 +12,10 @@ module scheduler_calendar
   output logic [10:0] entry_first,
   output logic [10:0] entry_second,
 
+  // entries 2j and 2j + 1 cleared in cycle j of initialization
+  input  logic        clear,
+  input  logic [9:0]  clear_index,
+
   // host table access in cycle k + 1
   input  logic        host_enable,
   input  logic        host_write,
@@ -82,20 +86,22 @@ module scheduler_calendar
     else if (read_step == 4'd4) default_entry = CAL_CLASS_BASE | 11'(read_group[2:0]);
     else default_entry = {1'b0, read_group[6:0], queue_offset};
 
+  // the clear takes port A from the reads of slot 0 in cycles 1022 and 1023,
+  // whose entries come from the default table, which is on until initialized
   lib_ram_2rw #(
     .WIDTH(11),
     .DEPTH(CAL_SLOTS_MAX)
   ) table_ram (
     .clk      (clk),
-    .a_enable (advance),
-    .a_write  (1'b0),
-    .a_address(read_position),
-    .a_wdata  ('0),
+    .a_enable (advance || clear),
+    .a_write  (clear),
+    .a_address(clear ? {clear_index, 1'b0} : read_position),
+    .a_wdata  (CAL_EMPTY),
     .a_rdata  (ram_rdata),
-    .b_enable (host_enable),
-    .b_write  (host_write),
-    .b_address(host_index),
-    .b_wdata  (host_wdata),
+    .b_enable (host_enable || clear),
+    .b_write  (host_write || clear),
+    .b_address(clear ? {clear_index, 1'b1} : host_index),
+    .b_wdata  (clear ? CAL_EMPTY : host_wdata),
     .b_rdata  (host_rdata)
   );
 
