@@ -576,14 +576,23 @@ std::pair<int64_t, int64_t> payload_fraction(int smallest, int largest) {
   return least;
 }
 
-// every committed bucket from class 7 downward, because a class waits at most for
-// what the committed buckets above it hold and refill
+// time to refill a cell from empty, or infinity for a bucket without refills
+double refill_seconds(const BucketSetting& bucket) {
+  if (!bucket.configured || bucket.slots == 0 || bucket.increment == 0) return HUGE_VAL;
+  int64_t refills = (64 * 16 + bucket.increment - 1) / bucket.increment;
+  return static_cast<double>(refills) * bucket.max_gap * kSecondsPerEntry;
+}
+
+// every committed bucket from class 7 downward, because a class waits for what the
+// committed buckets above it hold and refill. The port passes its programmed rate,
+// which can lie below the configured one.
 void committed_settings(const PortConfig& port, PortSetting& setting, CapRule rule) {
-  double port_rate = static_cast<double>(port.port.rate_kbps) * 125.0;
-  double held = 0;
+  double port_rate = setting.port.programmed_kbps * 125.0;
+  double port_refill = refill_seconds(setting.port);
+  double held_bytes = 0;
+  double held_cells = 0;
   double higher_rates = 0;
-  double higher_payload = 0;
-  bool higher = false;
+  double higher_cell_rates = 0;
   for (int c = kClasses - 1; c >= 0; --c) {
     const CommittedBucket& bucket = port.committed[c];
     CommittedSetting& committed = setting.committed[c];
@@ -595,19 +604,28 @@ void committed_settings(const PortConfig& port, PortSetting& setting, CapRule ru
     committed.payload = least_payload(bucket.smallest_frame, bucket.largest_frame);
     double rate = static_cast<double>(bucket.rate_kbps) * 125.0;
     double increment = committed.increment / 16.0;
-    if (higher) {
-      double served = std::min(port_rate, kLinkCellsPerSecond * higher_payload) - higher_rates;
-      committed.wait_bounded = served > 0;
-      committed.wait_seconds = served > 0 ? held / served : 0;
+
+    // the port bounds the wait in bytes and the link in cells
+    committed.class_refill_seconds = refill_seconds(setting.classes[c]);
+    committed.port_refill_seconds = port_refill;
+    double byte_rate = port_rate - higher_rates;
+    double cell_rate = kLinkCellsPerSecond - higher_cell_rates;
+    committed.wait_bounded = byte_rate > 0 && cell_rate > 0 && std::isfinite(port_refill) &&
+                             std::isfinite(committed.class_refill_seconds);
+    if (committed.wait_bounded) {
+      committed.byte_wait_seconds = port_refill + held_bytes / byte_rate;
+      committed.cell_wait_seconds = (held_cells + 3 + 63 / committed.payload) / cell_rate;
+      committed.wait_seconds = committed.class_refill_seconds +
+                               std::max(committed.byte_wait_seconds, committed.cell_wait_seconds);
     }
     committed.needed_cap = rate * committed.wait_seconds + increment + 64;
     int64_t reserve16 = (committed.max_gap == committed.min_gap ? 1 : 2) * int64_t{committed.increment};
     committed.least_burst = static_cast<int64_t>(std::ceil(committed.needed_cap)) + (reserve16 + 15) / 16;
 
-    held += committed.cap + increment;
+    held_bytes += committed.cap + increment;
+    held_cells += (committed.cap + increment) / committed.payload + 1;
     higher_rates += rate;
-    higher_payload = higher ? std::min(higher_payload, committed.payload) : committed.payload;
-    higher = true;
+    higher_cell_rates += rate / committed.payload;
   }
 }
 
@@ -637,14 +655,20 @@ std::string committed_errors(const std::string& prefix, const PortConfig& port, 
     }
 
     // the cap holds every refill of the longest wait above a cell and one increment
-    if (!committed.wait_bounded) {
-      errors << label << ": the committed rates of the higher classes fill what the port and the link serve "
-             << "to them, so the wait of class " << c << " has no bound\n";
+    bool refilled = std::isfinite(committed.class_refill_seconds) && std::isfinite(committed.port_refill_seconds);
+    if (!committed.wait_bounded && !refilled) {
+      errors << label << ": its class bucket or the port bucket is never refilled, so the wait of class " << c
+             << " has no bound\n";
+    } else if (!committed.wait_bounded) {
+      errors << label << ": the committed rates of the higher classes fill what the port or the link passes, "
+             << "so the wait of class " << c << " has no bound\n";
     } else if (committed.slots > 0 && committed.cap < committed.needed_cap) {
       errors << label << ": cap " << committed.cap << " bytes is below r W + I + 64 = " << committed.needed_cap
-             << " bytes for its longest wait of " << committed.wait_seconds * 1e6
-             << " us behind the higher classes; the least burst that passes is " << committed.least_burst
-             << " bytes\n";
+             << " bytes for its longest wait of " << committed.wait_seconds * 1e6 << " us ("
+             << committed.class_refill_seconds * 1e6 << " us for its class bucket, then "
+             << committed.byte_wait_seconds * 1e6 << " us in bytes through the port or "
+             << committed.cell_wait_seconds * 1e6 << " us in cells on the link); the least burst that passes is "
+             << committed.least_burst << " bytes\n";
     }
 
     // cells per second in the class's least payload, summed as an exact fraction

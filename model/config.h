@@ -26,6 +26,8 @@ constexpr int64_t kMaxRateKbps = 1'616'000;
 
 // the link carries 60 million symbols per second on each lane and 19 symbols per cell
 constexpr double kLinkCellsPerSecond = 60e6 / 19;
+// a calendar entry is visited every two cycles of 20 ns
+constexpr double kSecondsPerEntry = 40e-9;
 constexpr int kSmallestFrame = 64;
 constexpr int kLargestFrame = 1522;
 
@@ -139,10 +141,15 @@ struct BucketSetting {
   double programmed_kbps = 0;
 };
 
-// a committed bucket with its longest wait behind the higher classes' committed
-// buckets, the cap that the wait needs and the least burst that gives that cap
+// a committed bucket with its longest wait, the cap that the wait needs and the
+// least burst that gives that cap. The wait is the class bucket's refill time
+// plus the longer of the port's bound in bytes and the link's bound in cells.
 struct CommittedSetting : BucketSetting {
   double payload = 32.5;
+  double class_refill_seconds = 0;
+  double port_refill_seconds = 0;
+  double byte_wait_seconds = 0;
+  double cell_wait_seconds = 0;
   bool wait_bounded = true;
   double wait_seconds = 0;
   double needed_cap = 0;

@@ -478,7 +478,22 @@ void committed_configuration() {
   const config::CommittedSetting& low = settings.ports[0].committed[0];
   expect(low.cap == 1088 && low.increment == 1024 * 16 && settings.ports[0].committed[7].cap == 56320,
          "committed caps are B - I");
-  expect(std::abs(low.wait_seconds - 65536 / 22e6) < 1e-9, "class 0 waits for class 7's cap and increment");
+  // class slots 80 entries apart and port slots 10 apart, each refilling a cell at once; the
+  // port's 128 increments of 1,292 sixteenths pass 201.875 MB/s
+  expect(low.class_refill_seconds == 80 * 40e-9 && low.port_refill_seconds == 10 * 40e-9,
+         "class and port refill gaps");
+  expect(std::abs(low.byte_wait_seconds - (0.4e-6 + 65536 / 21.875e6)) < 1e-12 &&
+             std::abs(low.cell_wait_seconds - (1024 + 1 + 3 + 63 / 64.0) / (60e6 / 19 - 180e6 / 64)) < 1e-12,
+         "class 0 waits for class 7's cap and increment in bytes and in cells");
+  expect(std::abs(low.wait_seconds - (3.2e-6 + low.byte_wait_seconds)) < 1e-12,
+         "the class refill adds to the longer bound");
+  const config::CommittedSetting& top = settings.ports[0].committed[7];
+  expect(std::abs(top.wait_seconds - (3.2e-6 + (3 + 63 / 64.0) / (60e6 / 19))) < 1e-12,
+         "class 7 waits for its class refill and the cells ahead");
+  config::Config slow = config::parse(
+      committed_case("class 0 0 rate 10 burst 4096\ncommitted 0 0 rate 10 burst 4096 frames 64 64\n"), "slow");
+  expect(config::compute(slow).ports[0].committed[0].class_refill_seconds == 16 * 80 * 40e-9,
+         "a class increment of 4 bytes takes 16 refills for a cell");
   std::string least = std::to_string(low.least_burst);
   expect(mentions(config::validate(refused), "least burst that passes is " + least + " bytes"),
          "short committed cap refused with the least burst");
@@ -503,16 +518,20 @@ void committed_configuration() {
   expect(mentions(byte_errors, "above the port rate") && !mentions(byte_errors, "cells/s"),
          "committed bytes above the port rate refused");
 
-  // mixed payloads can leave a lower class no bound on its wait, although the cells fit
+  // a port programmed below its configured rate can leave a lower class no bound on its
+  // wait, although the committed rates fit the configured rate
   config::Config unbounded = config::parse(
-      committed_case("slot 0 committed 6 at 3\nslot 0 committed 5 at 5\n"
-                     "committed 0 7 rate 1520 burst 30000 frames 1518 1518\n"
-                     "committed 0 6 rate 32 burst 30000 frames 65 65\ncommitted 0 5 rate 8 burst 30000 frames 1518 1518\n"),
+      committed_case("port 0 rate 1001 burst 8192\ncommitted 0 7 rate 1000 burst 30000 frames 1518 1518\n"
+                     "committed 0 0 rate 1 burst 30000\n"),
       "unbounded");
   std::vector<std::string> unbounded_errors = config::validate(unbounded);
-  expect(mentions(unbounded_errors, "committed 5: the committed rates of the higher classes") &&
-             !mentions(unbounded_errors, "cells/s"),
+  expect(mentions(unbounded_errors, "committed 0: the committed rates of the higher classes") &&
+             !mentions(unbounded_errors, "cells/s") && !mentions(unbounded_errors, "above the port rate"),
          "a wait without bound is refused");
+  config::Config unrefilled = config::parse(
+      committed_case("calendar 0 length 1280\ncommitted 0 7 rate 1000 burst 30000\n"), "unrefilled");
+  expect(mentions(config::validate(unrefilled), "committed 7: its class bucket or the port bucket is never refilled"),
+         "a wait without class or port refills is refused");
 
   // uneven slots keep two increments
   config::Config uneven = config::parse(

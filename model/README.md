@@ -53,9 +53,9 @@ Committed buckets:
 - The committed check needs the class backlogged, so its offered rate must be at least 2% above its committed rate. It checks the guarantee, which is a floor, so the class must get at least 99% of its committed rate and may get more from the excess tier. A case that expects no excess service for the class adds a `check class` line.
 - The windows of the committed check are consecutive windows of exactly `200 B_c / r_c` from the end of the warm-up, and every whole window is checked. A run shorter than one window fails the check.
 - No class may exceed its class bucket. The check takes the picks from the trace records, because a class cap keeps no room for the picked cells that wait for the link, so the bound `B + r t` holds at the pick and not at link departure.
-- The longest wait `W_c` uses the configured rates of the higher classes and the configured rate of the port bucket. The least payload per cell in `D` is the least of the higher classes that have committed buckets.
-- When the committed rates of the higher classes are not below `D`, the wait of class `c` has no bound, and the library refuses the committed bucket of class `c`. This can happen although the cells fit the link, because `D` takes the least payload of all higher classes for all of them. For example, class 7 at 1,520 Mb/s in 1,518-byte frames and class 6 at 32 Mb/s in 65-byte frames leave no bound for class 5.
-- The library has no separate minimum committed burst. The cap rule with a wait of zero gives `2 I_c + 64` bytes, or `3 I_c + 64` with uneven slots.
+- The longest wait `W_c` uses the configured committed rates of the higher classes with their programmed increments and caps. `R_p` is the rate that the port bucket's increments program, which can lie below its configured rate, because that is what the port passes. `G_p` and `G_c` take the largest gap between the bucket's slots in the table in use, and each higher class counts its cells in its own least payload per cell.
+- When a denominator of `W_c` is zero or less, or the class or port bucket has no slot or no increment, the wait of class `c` has no bound, and the library refuses the committed bucket of class `c`. The rules on the sums of the committed rates leave a denominator of zero or less only when the port is programmed below its configured rate by more than the committed rate of class `c`. For example, a port of 1,001 Mb/s with 128 slots is programmed at 1,000 Mb/s, which leaves no bound for class 0 at 1 Mb/s below class 7 at 1,000 Mb/s.
+- The library has no separate minimum committed burst. Every class waits at least `G_c` plus the longer of `G_p` and `(3 + 63 / L_c) / C`, so the cap rule always asks for more than `2 I_c + 64` bytes, or `3 I_c + 64` with uneven slots.
 - A table command that writes a committed bucket excludes no queue from the pick of its slot.
 
 Register bus:
@@ -110,7 +110,7 @@ The validator refuses a configuration when any of these fail:
 | committed rates of a port | each divided by its class's least payload per cell, at most 60 million / 19 (3,157,894.7) cells/s, and in bytes at most the port rate |
 | committed cap | at least `r_c W_c + I_c + 64` bytes, with `W_c` derived from class 7 downward |
 
-A committed bucket needs an explicit calendar, a class bucket and a port bucket. Its cap is `B - I`, or `B - 2 I` when its slots are not evenly spaced. A committed cap that is too small is refused with the least burst that would pass, so a case can take that figure. The committed buckets are written through the bucket table at entries 1,040 to 1,047 (`TABLE_ADDRESS`, `TABLE_DATA0` to `TABLE_DATA2`, `TABLE_COMMAND` 2), with tokens 0, or the cap when `full` is given. `compute()` returns each committed bucket's increment, cap, least payload, longest wait, the cap that the wait needs and the least burst in `CommittedSetting`.
+A committed bucket needs an explicit calendar, a class bucket and a port bucket. Its cap is `B - I`, or `B - 2 I` when its slots are not evenly spaced. A committed cap that is too small is refused with the least burst that would pass, so a case can take that figure. The committed buckets are written through the bucket table at entries 1,040 to 1,047 (`TABLE_ADDRESS`, `TABLE_DATA0` to `TABLE_DATA2`, `TABLE_COMMAND` 2), with tokens 0, or the cap when `full` is given. `compute()` returns each committed bucket's increment, cap, least payload, the refill times `G_c` and `G_p`, the port's bound on the wait in bytes and the link's in cells, the longest wait, the cap that the wait needs and the least burst in `CommittedSetting`. The refusal gives the wait and both bounds.
 
 ## Conformance bench
 
