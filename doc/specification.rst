@@ -812,12 +812,19 @@ for no higher class, but still for its class bucket, the port bucket and the
 cells ahead of it. The library computes the waits from class 7 downward,
 because each wait depends on the caps of the classes above.
 
-For example, with the link and the port at 202.1 MB/s, 64-byte frames, one
-slot per round for each committed bucket, class 7 at 180 MB/s with a burst of
-65,536 bytes (increment 9,216, cap 56,320) makes class 0 wait about 2.98 ms,
-set by the cells of class 7. Class 0 at 20 MB/s (increment 1,024) then needs a
-cap of about 60.7 KB, where its minimum burst without the wait would give
-1,088 bytes and lose about 59 KB of refills in each such wait.
+For example, take 64-byte frames, the port at the configuration library's
+highest rate of 1,616 Mb/s, and the slots of the default table for the class
+and port buckets, 16 and 128 per round, so that ``G_c`` is 3.2 us and ``G_p``
+0.4 us. Each committed bucket has one slot per round. The port's increment of
+1,292 sixteenths of a byte passes 201.875 MB/s. Class 7 at 180 MB/s with a
+burst of 65,536 bytes (increment 9,216, cap 56,320) then makes class 0 wait
+2,999.5 us. Of this, 3.2 us is for its class bucket and 2,996.3 us for the
+bytes of class 7 through the port, which exceeds the bound of 2,979.2 us for
+the cells of class 7 on the link. Class 0 at 20 MB/s (increment 1,024) needs a
+cap of 61,079 bytes and a burst of 62,103 bytes. A burst of two increments and
+a cell would give it a cap of 1,088 bytes and lose about 60 KB of refills in
+each such wait. These are the figures that the configuration library computes
+for this configuration.
 
 The least payload per cell of a class is 32.5 bytes, that of a 65-byte frame in
 two cells, unless the configuration gives the class's frame sizes. For sizes
