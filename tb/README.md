@@ -221,7 +221,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `committed_tier_fail` | the stage 1 tier held at the excess tier, which the lockstep scoreboard must catch |
 | `committed_overload_link` | strict-priority overload of ports 0 and 2, each fed by two ingress ports with 65-byte frames, where class 7 saturates the link in the excess tier and class 0 must hold its committed 325 Mb/s within 1% with the least burst of the library |
 | `committed_overload` | the same overload on all four ports, each fed by its own ingress port with 128-byte frames, with the port bucket at 485 Mb/s as the bottleneck and class 0 at a committed 250 Mb/s from eight slots of a 64-entry table |
-| `committed_wait`, `committed_wait_cap_fail` | design review row C1 at a scale that a run can measure. Class 7 starts at 300 us with a full committed bucket of 1,024 bytes, class 0 waits 7.2 us behind it and must hold its committed 240 Mb/s within 1% from then on with the burst that the library derives. The same configuration with the burst of class 0 at two increments and a cell must be refused by the library. |
+| `committed_wait`, `committed_wait_cap_fail` | design review row C1 at a scale that a run can measure. Class 7 starts at 300 us with a full committed bucket of 1,024 bytes, class 0 waits up to 12.3 us behind it and must hold its committed 240 Mb/s within 1% from then on with the burst that the library derives. The same configuration with the burst of class 0 at two increments and a cell must be refused by the library. |
 | `committed_cell_limit` | design review row C2. Four classes of 204.8 Mb/s each on ports 0 and 2, 99.8% of the link's cell rate in 65-byte frames, each within 1% of its committed rate with the least bursts of the library |
 | `committed_reset` | design review row C4. A core reset alone after writes of every committed bucket, then reads of every class and port bucket register and every committed bucket from the first cycles after initialization, all zero, and host reads of a committed bucket that meet two refills of it in their slot |
 | `committed_calendar_rewrite` | the four committed slots of class 0 removed from the table of port 0 and four others added 500 us later, while class 7 saturates the link. Class 0 holds its committed rate before and after and gets nothing between. |
