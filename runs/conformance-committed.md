@@ -8,11 +8,34 @@ make conformance-full BUILD=build JOBS=2
 
 and took 71 s of wall time on two cores (108 s of processor time). The directed model checks passed, every case passed or was refused as expected, and each of the three fault runs failed its check as it must. The exit status was zero.
 
+## Rerun with the corrected committed wait
+
+The longest committed wait `W_c` of the specification's section on the committed rate now adds the class bucket's refill time to the longer of the port's bound in bytes and the link's bound in cells. The configuration library was changed to match, and the committed cases were rerun at commit 2583ce9 with
+
+```
+make conformance BUILD=build JOBS=4
+make conformance-full BUILD=build JOBS=4
+```
+
+Both exited with status zero. The full run took 33 s of wall time (69 s of processor time). Every larger wait raises the least bursts, so four committed cases were changed. `committed_link_fill` takes the new least bursts, 3,606, 1,237, 643, 405, 286, 218, 175 and 147 bytes for classes 0 to 7, and its short run grows from 1,300,000 to 3,000,000 cycles, because one window of class 0 is now 56.29 ms. `committed_queues` (class 4 at 400 bytes, class 1 at 300) and `committed_uneven` (512 bytes) were refused by the new rule and take their least bursts, 483 and 314 bytes, and 642 bytes. `full/committed_wait` takes the new least burst of 62,103 bytes and runs 31,100,000 cycles for its window of 621.03 ms. `committed_low_class` keeps 512 bytes against a least burst of 511. `committed_reject_wait` is refused as before, now with a wait of 2,999.5 us, a needed cap of 61,078.6 bytes and a least burst of 62,103 bytes. The port's wait in bytes uses its programmed rate of 201.875 MB/s.
+
+| Case | Committed checks | Lowest window | Rate checks | Worst rate | Worst burst excess | Worst class ceiling excess | Result |
+|---|---|---|---|---|---|---|---|
+| `committed_low_class` | 1 | +0.000% (38 windows of 2.56 ms) | 5 | +0.049% | -29,936.0 B | -8,080.2 B | pass |
+| `committed_uneven` | 1 | -0.112% (31 windows of 3.21 ms) | 3 | -0.112% | -29,935.9 B | -8,080.2 B | pass |
+| `committed_link_fill` | 8 | -0.115% (class 5, 76 windows of 3.40 ms) | 31 | +0.419% | -8,094.7 B | -8,112.5 B | pass |
+| `committed_queues` | 2 | -0.025% (class 1, 19 windows of 5.02 ms, and class 4, 38 windows of 2.58 ms) | 15 | +0.049% | -4,023.4 B | -3,898.0 B | pass |
+| `full/committed_wait` | 1 | -0.012% (one window of 621.03 ms) | 1 | -0.012% | -99,935.8 B | -79,690.9 B | pass |
+| `committed_reject_wait` | | | | | | | rejected as expected |
+| `committed_reject_cells` | | | | | | | rejected as expected |
+
+The cases without committed buckets gave the figures of the table of earlier cases below, and the three fault runs failed their checks with the figures given below. The sections that follow give the run at e3c9afc, before the change of the cap rule.
+
 ## Unchanged behaviour
 
 The committed buckets reset to zero and the default table has no committed entry, so a configuration without committed buckets must decide exactly as before. Every output of every cycle (ingress ready, transmit words, register answers, trace records and PAUSE requests) was folded into one hash per case, in a copy of the bench built outside the repository, before and after the change. The hashes of all 13 earlier cases agree in both the short and the full lengths with those of the parent commit 6ce8f8b. Their figures in the table below are therefore those of 6ce8f8b, and the class ceiling column is the only addition.
 
-## Committed cases
+## Committed cases before the change of the cap rule
 
 | Case | Configuration |
 |---|---|
