@@ -816,11 +816,12 @@ For example, take 64-byte frames, the port at the configuration library's
 highest rate of 1,616 Mb/s, and the slots of the default table for the class
 and port buckets, 16 and 128 per round, so that ``G_c`` is 3.2 us and ``G_p``
 0.4 us. Each committed bucket has one slot per round. The port's increment of
-1,292 sixteenths of a byte passes 201.875 MB/s. Class 7 at 180 MB/s with a
-burst of 65,536 bytes (increment 9,216, cap 56,320) then makes class 0 wait
-2,999.5 us. Of this, 3.2 us is for its class bucket and 2,996.3 us for the
-bytes of class 7 through the port, which exceeds the bound of 2,979.2 us for
-the cells of class 7 on the link. Class 0 at 20 MB/s (increment 1,024) needs a
+1,292 sixteenths of a byte in each of its slots passes 201.875 MB/s, which the
+wait takes as ``R_p``. Class 7 at 180 MB/s with a burst of 65,536 bytes
+(increment 9,216, cap 56,320) then makes class 0 wait 2,999.5 us. Of this,
+3.2 us is for its class bucket and 2,996.3 us for the port, its gap of 0.4 us
+and the bytes of class 7, which exceeds the bound of 2,979.2 us in cells on
+the link. Class 0 at 20 MB/s (increment 1,024) needs a
 cap of 61,079 bytes and a burst of 62,103 bytes. A burst of two increments and
 a cell would give it a cap of 1,088 bytes and lose about 60 KB of refills in
 each such wait. These are the figures that the configuration library computes
