@@ -771,9 +771,10 @@ Committed rate
 A class ``c`` with committed rate ``r_c`` and committed burst ``B_c`` is
 refilled by an increment ``I_c`` in each of its calendar slots, as a class
 bucket is. Its cap is ``B_c - I_c``, or ``B_c - 2 I_c`` when its slots are not
-evenly spaced. A backlogged class loses no committed tokens while it is served
-when the cap holds one increment above a cell, so the minimum committed burst
-is ``2 I_c + 64`` bytes, or ``3 I_c + 64`` with uneven slots.
+evenly spaced. A backlogged class that is picked whenever it holds a cell
+loses no committed tokens when the cap holds one increment above a cell. A
+class can also wait, and its cap must then hold the refills of that wait as
+well.
 
 The committed tier serves classes in strict priority, so class ``c`` can wait
 while higher classes spend their committed tokens. It can also wait for its
