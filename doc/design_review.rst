@@ -4,8 +4,9 @@ Cell shaper design review
 Each row is a fault of the architecture or of this design, shown on a
 concrete failing case, with its fix and the test or run that covers it. Rows
 R1 to R9 were found in the architecture before design work, rows S1 to S5 in
-a second review of it, rows F1 to F10 in the design since, and rows M1 to M3 by
-the protocol models and their directed cases. The sections named in the fix
+a second review of it, rows F1 to F13 in the design since, rows M1 to M3 by
+the protocol models and their directed cases, and rows C1 to C5 in a review of
+the committed-rate class bucket before its design. The sections named in the fix
 column are those of the cell shaper specification.
 
 .. list-table::
@@ -271,6 +272,40 @@ column are those of the cell shaper specification.
      - Testbench case ``mdio_reset_turnaround`` (failed before the fix), the
        MDIO unit test with its planted faults ``no_settle`` and
        ``settle_short``.
+   * - F11
+     - The calendar RAM was never cleared. Every entry of a port's own table
+       that the host had not written named queue 0, so queue 0 was refilled
+       far above its rate and left the model, which holds 2,047 in every
+       entry after reset, and a core reset kept the old table.
+     - medium
+     - Entries ``2j`` and ``2j + 1`` are written with 2,047 in cycle ``j`` of
+       initialization on the two ports of the RAM (Scheduler).
+     - Testbench case ``own_table_queue_zero``, which failed in lockstep
+       before the fix.
+   * - F12
+     - The first committed cap rule counted only the higher classes'
+       committed bursts in the wait. With the port bucket as the bottleneck
+       and class 7 in the excess tier, class 0 waited for the port bucket
+       and reached 0.8008 of its committed 250 Mb/s with a 74-byte cap, and
+       with the link as the bottleneck its 1-byte cells left it 0.909 of
+       325 Mb/s.
+     - high
+     - The wait also counts the refill gaps of the class and port buckets,
+       the cells picked ahead and the class's own short cells, bounded in
+       bytes by the port and in cells by the link (Committed rate).
+     - Testbench cases ``committed_overload`` and
+       ``committed_overload_link``, which failed before the fix, and the
+       library's unit tests of both bounds.
+   * - F13
+     - A trace read cut by the bridge was told by a last byte of 0xFF,
+       because a stored record had bit 127 clear. With the tier in bit 127,
+       a committed pick with port tokens of at least 130,048 bytes also ends
+       in 0xFF.
+     - low
+     - None in the design. The interface specification states when the mark
+       is ambiguous, and only a loss of the system PLL lock can cut a trace
+       read.
+     - Not tested.
    * - M1
      - A resynchronization takes a stale received count. One credit clock
        loss with a cell in flight, and messages lost during the wait, let the
@@ -313,3 +348,70 @@ column are those of the cell shaper specification.
        Testbench case ``murphi_credit_far_end_restart_stale``, and the
        counter check of ``CELLS_RESTART`` against the far end in every case
        without a core or word clock reset.
+   * - C1
+     - A higher class's committed burst wipes out a lower class's committed
+       rate. With the link and port at 202.1 MB/s, class 7 committed at
+       180 MB/s with a burst of 65,536 bytes (cap 56,320) starts backlogged
+       with a full committed bucket and takes every cell for about 2.5 ms.
+       Class 0, committed at 20 MB/s with its minimum burst (cap 1,088
+       bytes), loses about 50 KB of refills to its cap.
+     - high
+     - The configuration library derives each class's longest wait and
+       refuses a committed cap that cannot hold the class's refills through
+       it. The guarantee is measured over windows of at least ``200 B_c /
+       r_c`` (Committed rate).
+     - Conformance case ``committed_reject_wait`` (refused as given) and its
+       full-length partner ``committed_wait`` with the least burst that the
+       library derives, and testbench cases ``committed_wait`` (class 7
+       starts with a full committed bucket) and ``committed_wait_cap_fail``.
+   * - C2
+     - The link check adds bytes, but the link carries cells. Class 2
+       committed at 80 MB/s in 1,518-byte frames and class 1 at 80 MB/s in
+       65-byte frames stay below the port rate in bytes, but need 3.726
+       million cells per second against the link's 3.158 million.
+     - medium
+     - The library also sums each committed rate over its class's least
+       payload per cell (32.5 bytes unless the class's frame sizes are
+       given) against the link's cell rate (Committed rate).
+     - Conformance cases ``committed_reject_cells`` (refused) and
+       ``committed_link_fill`` (eight classes at 99.95% of the link's cell
+       rate in 65-byte frames), and testbench case ``committed_cell_limit``.
+   * - C3
+     - A committed pick debits two class-level buckets in one cycle. With a
+       host write, a committed refill in RA and a class refill in RB in one
+       slot, one shared debit path would move the committed debit to the
+       next slot, which would then pick the class again on tokens it no
+       longer has.
+     - medium
+     - The committed tokens have a subtractor and clamp of their own, so
+       both debits land in cycle ``k + 3``. Only the refills share the class
+       buckets' logic (Committed buckets).
+     - Testbench case ``committed_slot`` in lockstep with the model (in
+       CI), its planted fault ``committed_tier_fail``, and the model's unit
+       tests of the slot order.
+   * - C4
+     - Class-level fields in distributed RAM lose their reset values and
+       their read timing. After a core reset alone, a RAM that keeps class
+       4's increment and cap refills the class again where the reset value
+       of zero keeps it idle, and a host read in the cycle of a refill needs
+       a second read port.
+     - medium
+     - Only the committed increments and caps move into a register file. It
+       is cleared in the first 8 cycles of initialization, and the host
+       reaches it through the bucket table in cycle ``k``, while the refills
+       read it in ``k + 1`` and ``k + 2``. A read is answered in ``k + 1``
+       (Committed buckets).
+     - Testbench case ``committed_reset`` (every class-level register and
+       committed bucket reads zero after a core reset, and reads that meet
+       refills return the value before them), the model's unit test of reset
+       values, and the register file's netlist check in ``ram-check``.
+   * - C5
+     - One growth figure does not fit all four schedulers. They differ by up
+       to 59 LUT4 in release 1.0, so one limit of about 730 LUT4 lets one
+       exceed its own tenth, and the carry cells of a new subtractor go
+       uncounted.
+     - low
+     - Each scheduler's limit is a tenth of its own release 1.0 figure,
+       counting each ``CCU2C`` as two LUT4 and each ``TRELLIS_DPR16X4`` by
+       its LUT4 sites, with no DP16KD (Scheduler growth).
+     - ``scripts/unit_report.py --growth`` in CI and in the release run.
