@@ -4,7 +4,11 @@ SEED ?= 5
 SEEDS ?= 1 2 3 5
 # the full image is placed, written and routed in a second run with router2,
 # an 8-tile margin around each net and a slower rise of the congestion price,
-# as runs/impl-full.md gives the reasons
+# as runs/impl-full.md gives the reasons. the placement does not depend on the
+# thread count, and router2 takes none (it always routes the quarters of the die
+# side by side). nextpnr's routing run reads memory that it has not set, so one
+# placed design routes alike only under the same file names, and pnr.sh runs
+# the routing in the seed's folder under fixed ones (runs/route-repeat.md)
 ROUTE_SETTINGS ?= router=router2 router2/bbMargin/x=8 router2/bbMargin/y=8 \
   router2/currCongWeightMult=1.3 router2/histCongWeight=2.0
 export ROUTE_SETTINGS
@@ -25,9 +29,10 @@ LINT_FLAGS = --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SYMRSVDWO
 CONSTRAINTS = constraints/fpga_top.lpf
 
 IMPL = $(BUILD)/impl
+REPEAT = $(BUILD)/repeat
 
 .PHONY: all test lint pins model conformance conformance-full tb tb-full \
-        synth pnr bit ci-pack seeds io-budget hold-demo ooc fourstate coverage netlist-smoke release planted clean
+        synth pnr bit ci-pack seeds repeat io-budget hold-demo ooc fourstate coverage netlist-smoke release planted clean
 
 all: test
 
@@ -92,6 +97,16 @@ seeds: synth
 	  python3 scripts/crossing_check.py doc/clocks.rst $(foreach seed,$(SEEDS),$(IMPL)/seed$(seed)) || status=1; \
 	  exit $$status
 
+# the placed design of the committed seed routed a second time in a folder of
+# its own, which must give the same configuration byte for byte
+repeat: synth
+	scripts/pnr.sh $(IMPL) $(SEED)
+	rm -rf $(REPEAT)/seed$(SEED)
+	mkdir -p $(REPEAT)/seed$(SEED)
+	cp $(IMPL)/seed$(SEED)/placed.json $(IMPL)/seed$(SEED)/place.log $(REPEAT)/seed$(SEED)/
+	ROUTE_ONLY=1 scripts/pnr.sh $(REPEAT) $(SEED)
+	python3 scripts/route_repeat.py $(IMPL)/seed$(SEED) $(REPEAT)/seed$(SEED)
+
 # the i/o timing budgets from the routed arcs of the committed seed
 io-budget: pnr
 	python3 scripts/io_budget.py $(IMPL)/seed$(SEED)
@@ -128,4 +143,4 @@ planted:
 	python3 scripts/planted_bugs.py run
 
 clean:
-	rm -rf $(BUILD)/impl $(BUILD)/tb $(BUILD)/model $(BUILD)/murphi
+	rm -rf $(IMPL) $(REPEAT) $(BUILD)/tb $(BUILD)/model $(BUILD)/murphi

@@ -34,16 +34,12 @@ step() {
   fi
 }
 
-# implementation first, in the background, since place and route takes longest
-# the committed seed is placed and routed a second time in a folder of its own,
-# from the same netlist, to show whether a run repeats
-repeat=$out/repeat
+# implementation first, in the background, since place and route takes longest.
+# after the seeds, the committed seed's placed design is routed a second time in
+# a folder of its own, which must write the same configuration
 ( make synth BUILD="$build" > "$out/synth.log" 2>&1; echo $? > "$out/synth.status"
-  mkdir -p "$repeat/impl"
-  cp "$build/impl/fpga_top.json" "$build/impl/synth.stamp" "$repeat/impl/"
-  ( make pnr BUILD="$repeat" > "$out/repeat.log" 2>&1; echo $? > "$out/repeat.status" ) &
   make seeds BUILD="$build" > "$out/seeds.log" 2>&1; echo $? > "$out/seeds.status"
-  wait ) &
+  make repeat BUILD="$build" REPEAT="$out/repeat" > "$out/repeat.log" 2>&1; echo $? > "$out/repeat.status" ) &
 implementation=$!
 
 # verification beside it on the remaining cores
@@ -67,11 +63,11 @@ for stage in synth seeds; do
   fi
 done
 seed=$(sed -n 's/^SEED ?= //p' Makefile)
-if [ "$(cat "$out/repeat.status" 2>/dev/null)" = 0 ] \
-  && cmp -s "$build/impl/seed$seed/fpga_top.config" "$repeat/impl/seed$seed/fpga_top.config"; then
-  echo "PASS repeat (seed $seed routed twice, same configuration)" | tee -a "$summary"
+cores=$(sed -n 's/.*: core \([0-9.]*\) MHz against.*/\1/p' "$out/repeat.log" 2>/dev/null | paste -sd '&' | sed 's/&/ and /g')
+if [ "$(cat "$out/repeat.status" 2>/dev/null)" = 0 ]; then
+  echo "PASS repeat (the placed design of seed $seed routed twice, same configuration, core $cores MHz)" | tee -a "$summary"
 else
-  echo "FAIL repeat (seed $seed routed twice, configurations differ or a run failed)" | tee -a "$summary"
+  echo "FAIL repeat (the placed design of seed $seed routed twice, configurations differ or a run failed, core ${cores:-unknown} MHz)" | tee -a "$summary"
   failed="$failed repeat"
 fi
 step bit make bit BUILD="$build"
@@ -90,8 +86,8 @@ step ooc make ooc BUILD="$build"
   echo "crossings:"
   grep -E "FAIL|within|crossing" "$out/seeds.log" | tail -12
   echo
-  echo "second run of the committed seed:"
-  grep -E "MHz|FAIL|PASS" "$out/repeat.log" | tail -12
+  echo "second route of the committed seed:"
+  grep -E "core|FAIL|PASS" "$out/repeat.log" | tail -12
   echo
   echo "testbench full set:"
   tail -1 "$out/tb-full.log"

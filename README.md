@@ -57,10 +57,11 @@ the router settings of the Makefile's `ROUTE_SETTINGS` (see
 | `make ooc` | every unit placed and routed alone, a third above its clock | no |
 | `make bit` | the full image on the committed seed, place and route without `--timing-allow-fail`, and ecppack | no |
 | `make seeds` | the full image on four seeds side by side, with the timing summary and the crossing check | no |
+| `make repeat` | the committed seed's placed design routed a second time in a folder of its own, which must write the same configuration byte for byte | no |
 | `make io-budget` | the I/O timing budgets from the routed arcs of the committed seed | no |
 | `make hold-demo` | a small design with a real hold violation, which the timing summary must fail | yes |
 | `make fourstate`, `make coverage`, `make netlist-smoke` | four-state run, line coverage, netlist smoke test | no |
-| `make release` | every full-size result from a clean checkout, which it refuses to run from a checkout with changes, and a second route of the committed seed; its summary is `build/release/summary.txt` | no |
+| `make release` | every full-size result from a clean checkout, which it refuses to run from a checkout with changes, and a second route of the committed seed's placed design (`make repeat`); its summary is `build/release/summary.txt` | no |
 
 Stages rerun when the content of their inputs changes, not their dates, so a
 build folder that outlives its checkout is reused safely. `build/` holds every
