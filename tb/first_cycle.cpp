@@ -31,7 +31,7 @@ struct PortOutcome {
 PortOutcome outcome_of(int domain) {
   if (domain == kCore) return {"register request at the core", 0};
   if (domain == kSdram) return {"register request at the trace store", 0};
-  if (domain == kUsb) return {"request byte at the USB FIFO", 2};
+  if (domain == kUsb) return {"request byte at the USB FIFO", 3};
   if (domain == kEthernet) return {"PAUSE request at MAC", 14};
   if (word_domain(domain)) return {"cell at link transmitter", 4};
   if (domain >= kCreditFirst && domain < kCreditFirst + kPorts) return {"credit message at its crossing", 0};

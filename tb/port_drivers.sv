@@ -266,7 +266,7 @@ module first_cycle_drivers
 
   // the host's next request waits in the USB FIFO through the reset, so it is
   // only watched here
-  always @(posedge fpga_top.usb_clk) begin
+  always @(posedge fpga_top.bridge_clk) begin
     automatic longint unsigned data = 0;
     automatic int action = tb_first_cycle(USB, fpga_top.resets.g_domain[USB].reset_sync.rst_n,
                                           fpga_top.resets.g_domain[USB].reset_sync.meta, !fpga_top.usb_rxf_n,

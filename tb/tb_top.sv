@@ -34,6 +34,15 @@ module tb_top (
 );
 
   tri   [7:0]  usb_data;
+  logic        usb_clk_at_fpga = 1'b0;
+  logic [7:0]  usb_host_data_at_fpga;
+  logic        usb_host_drives = 1'b0;
+  logic        usb_rxf_n_at_fpga = 1'b1;
+  logic        usb_txe_n_at_fpga = 1'b1;
+  logic        fpga_usb_rd_n;
+  logic        fpga_usb_wr_n;
+  logic        fpga_usb_oe_n;
+  logic        fpga_usb_siwu_n;
   tri   [31:0] sdram_dq;
   logic        sdram_clk;
   logic        sdram_cke;
@@ -99,19 +108,41 @@ module tb_top (
     .sdram_a,
     .sdram_dqm,
     .sdram_dq,
-    .usb_clk,
+    .usb_clk(usb_clk_at_fpga),
     .usb_data,
-    .usb_rxf_n,
-    .usb_txe_n,
-    .usb_rd_n,
-    .usb_wr_n,
-    .usb_oe_n,
-    .usb_siwu_n
+    .usb_rxf_n(usb_rxf_n_at_fpga),
+    .usb_txe_n(usb_txe_n_at_fpga),
+    .usb_rd_n(fpga_usb_rd_n),
+    .usb_wr_n(fpga_usb_wr_n),
+    .usb_oe_n(fpga_usb_oe_n),
+    .usb_siwu_n(fpga_usb_siwu_n)
   );
 
-  // the bridge drives the bus while output enable is low
-  assign usb_data = usb_oe_n ? 8'bz : usb_host_data;
-  assign usb_data_seen = usb_data;
+  // usb board and pin delays
+  // The FPGA clocks its bridge pins ahead of usb_clk at its pins, and only the
+  // delays of the board, the pins and the clock network put those edges after
+  // the bridge's own. The typical values of the assumed figures of the I/O
+  // timing budget are used: usb_clk reaches the FPGA's clock network 4.1 ns
+  // after the bridge sends it, an FPGA output reaches the bridge 3.25 ns after
+  // the FPGA's edge, and a bridge output reaches the FPGA's flop 1.7 ns after
+  // the bridge drives it.
+  localparam realtime USB_CLOCK_DELAY = 4100.0;
+  localparam realtime USB_OUTPUT_DELAY = 3250.0;
+  localparam realtime USB_INPUT_DELAY = 1700.0;
+
+  always @(usb_clk) usb_clk_at_fpga <= #(USB_CLOCK_DELAY) usb_clk;
+  always @(usb_rxf_n) usb_rxf_n_at_fpga <= #(USB_INPUT_DELAY) usb_rxf_n;
+  always @(usb_txe_n) usb_txe_n_at_fpga <= #(USB_INPUT_DELAY) usb_txe_n;
+  always @(usb_host_data) usb_host_data_at_fpga <= #(USB_INPUT_DELAY) usb_host_data;
+  always @(fpga_usb_rd_n) usb_rd_n <= #(USB_OUTPUT_DELAY) fpga_usb_rd_n;
+  always @(fpga_usb_wr_n) usb_wr_n <= #(USB_OUTPUT_DELAY) fpga_usb_wr_n;
+  always @(fpga_usb_oe_n) usb_oe_n <= #(USB_OUTPUT_DELAY) fpga_usb_oe_n;
+  always @(fpga_usb_siwu_n) usb_siwu_n <= #(USB_OUTPUT_DELAY) fpga_usb_siwu_n;
+  always @(usb_data) usb_data_seen <= #(USB_OUTPUT_DELAY) usb_data;
+
+  // the bridge drives the bus while output enable is low at its pin
+  always @(usb_oe_n) usb_host_drives <= #(USB_INPUT_DELAY) !usb_oe_n;
+  assign usb_data = usb_host_drives ? usb_host_data_at_fpga : 8'bz;
 
   sdram_model sdram (
     .clk(sdram_clk),

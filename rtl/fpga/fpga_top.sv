@@ -80,6 +80,7 @@ module fpga_top
   localparam int SDRAM = 12;
   localparam int USB = 13;
   localparam int DOMAINS = 14;
+  localparam int RX_DELAY_TAPS = 39;
 
   // pins as arrays
   logic       rxc [PORTS];
@@ -271,6 +272,56 @@ module fpga_top
     .CDIVX(word_clk_right)
   );
 
+  // usb pll, 600 MHz vco
+  // CLKOS runs 7 5/8 vco cycles (12.71 ns) behind usb_clk, which puts the edge
+  // of bridge_clk at the bridge's I/O cells 3.96 ns ahead of where the clock
+  // network alone would put it. The I/O timing budget of the USB bridge sets it.
+  logic bridge_clk;
+  logic usb_feedback;
+  logic usb_locked;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X124/Y94/EHXPLL_LR", FREQUENCY_PIN_CLKI = "60", FREQUENCY_PIN_CLKOP = "60",
+     FREQUENCY_PIN_CLKOS = "60",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(1),
+    .FEEDBK_PATH("INT_OP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(10),
+    .CLKOP_CPHASE(9),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(10),
+    .CLKOS_CPHASE(16),
+    .CLKOS_FPHASE(5)
+  ) usb_pll (
+    .CLKI(usb_clk),
+    .CLKFB(usb_feedback),
+    .PHASESEL1(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .STDBY(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .RST(1'b0),
+    .ENCLKOP(1'b0),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0),
+    .CLKOP(),
+    .CLKOS(bridge_clk),
+    .CLKOS2(),
+    .CLKOS3(),
+    .LOCK(usb_locked),
+    .INTLOCK(),
+    .REFCLK(),
+    .CLKINTFB(usb_feedback)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // resets
   logic [DOMAINS-1:0] domain_clk;
   logic [DOMAINS-1:0] domain_rst_n;
@@ -288,7 +339,7 @@ module fpga_top
   logic               control_error;
   logic               usb_reset_ready;
 
-  assign domain_clk = {usb_clk, sdram_ctrl_clk, credit_clk[3], credit_clk[2], credit_clk[1], credit_clk[0],
+  assign domain_clk = {bridge_clk, sdram_ctrl_clk, credit_clk[3], credit_clk[2], credit_clk[1], credit_clk[0],
                        word_clk_right, word_clk_left, rxc[3], rxc[2], rxc[1], rxc[0], eth_clk, core_clk};
 
   reset_control resets (
@@ -296,6 +347,7 @@ module fpga_top
     .system_locked(system_locked),
     .left_locked(left_locked),
     .right_locked(right_locked),
+    .usb_locked(usb_locked),
     .domain_clk(domain_clk),
     .rx_clock_lost(rx_clock_lost),
     .usb_reset_ready(usb_reset_ready),
@@ -347,12 +399,27 @@ module fpga_top
     logic [3:0] rxd_fall;
     logic       ctl_rise;
     logic       ctl_fall;
+    logic [3:0] rxd_held;
+    logic       ctl_held;
 
-    for (genvar b = 0; b < 4; b++) begin : g_rxd
-      IDDRX1F rxd_ddr (.D(rxd_pin[i][b]), .SCLK(rxc[i]), .RST(1'b0), .Q0(rxd_rise[b]), .Q1(rxd_fall[b]));
+    // Port 3's clock pin reaches its DCCA through general routing, which the
+    // other ports' pins do not, so its data pins get an input delay to match.
+    if (i == 3) begin : g_input_delay
+      for (genvar b = 0; b < 4; b++) begin : g_rxd
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (.A(rxd_pin[i][b]), .Z(rxd_held[b]));
+      end
+
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) ctl_delay (.A(rx_ctl_pin[i]), .Z(ctl_held));
+    end else begin : g_no_delay
+      assign rxd_held = rxd_pin[i];
+      assign ctl_held = rx_ctl_pin[i];
     end
 
-    IDDRX1F ctl_ddr (.D(rx_ctl_pin[i]), .SCLK(rxc[i]), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+    for (genvar b = 0; b < 4; b++) begin : g_rxd
+      IDDRX1F rxd_ddr (.D(rxd_held[b]), .SCLK(rxc[i]), .RST(1'b0), .Q0(rxd_rise[b]), .Q1(rxd_fall[b]));
+    end
+
+    IDDRX1F ctl_ddr (.D(ctl_held), .SCLK(rxc[i]), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
     /* verilator lint_off PINCONNECTEMPTY */
     rgmii_rx mac (
@@ -478,7 +545,8 @@ module fpga_top
 
   // usb bridge
   logic [7:0]  usb_data_out;
-  logic        usb_data_oe;
+  logic [7:0]  usb_data_release;
+  logic [7:0]  usb_data_pad;
   logic        req_valid;
   logic        req_write;
   logic [15:0] req_address;
@@ -496,14 +564,22 @@ module fpga_top
   logic        host_word_cut;
   logic        host_word_ready;
 
-  assign usb_data = usb_data_oe ? usb_data_out : 8'bz;
+  // the pads are instantiated for synthesis only, as for the SDRAM data pins
+  for (genvar b = 0; b < 8; b++) begin : g_usb_data
+`ifdef SYNTHESIS
+    BB usb_data_buffer (.I(usb_data_out[b]), .T(usb_data_release[b]), .O(usb_data_pad[b]), .B(usb_data[b]));
+`else
+    assign usb_data[b] = usb_data_release[b] ? 1'bz : usb_data_out[b];
+    assign usb_data_pad[b] = usb_data[b];
+`endif
+  end
 
   usb_bridge bridge (
-    .clk(usb_clk),
+    .clk(bridge_clk),
     .rst_n(domain_rst_n[USB]),
-    .data_in(usb_data),
+    .data_in(usb_data_pad),
     .data_out(usb_data_out),
-    .data_oe(usb_data_oe),
+    .data_release(usb_data_release),
     .rxf_n(usb_rxf_n),
     .txe_n(usb_txe_n),
     .rd_n(usb_rd_n),
@@ -595,7 +671,7 @@ module fpga_top
     .eth_por_n(domain_por_n[ETH_TX]),
     .eth_pause_request(eth_pause_request),
     .eth_pause_quanta(eth_pause_quanta),
-    .usb_clk(usb_clk),
+    .usb_clk(bridge_clk),
     .usb_rst_n(domain_rst_n[USB]),
     .usb_por_n(domain_por_n[USB]),
     .req_valid(req_valid),

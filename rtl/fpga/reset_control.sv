@@ -9,6 +9,7 @@ module reset_control
   input  logic               system_locked,
   input  logic               left_locked,
   input  logic               right_locked,
+  input  logic               usb_locked,
   input  logic [DOMAINS-1:0] domain_clk,
   input  logic               rx_clock_lost [PORTS],
   input  logic               usb_reset_ready,
@@ -48,10 +49,12 @@ module reset_control
   logic system_locked_synced;
   logic left_locked_synced;
   logic right_locked_synced;
+  logic usb_locked_synced;
 
   lib_sync2 system_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(system_locked), .q(system_locked_synced));
   lib_sync2 left_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(left_locked), .q(left_locked_synced));
   lib_sync2 right_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(right_locked), .q(right_locked_synced));
+  lib_sync2 usb_lock_sync (.clk(ref_clk), .rst_n(1'b1), .d(usb_locked), .q(usb_locked_synced));
 
   // power-on reset
   // these two registers have no reset and start from the zero that device
@@ -128,7 +131,7 @@ module reset_control
 
   always_comb begin
     domain_request = domain_reset;
-    domain_request[USB] = usb_count != '0;
+    domain_request[USB] = usb_count != '0 || !usb_locked_synced;
     for (int i = 0; i < PORTS; i++)
       if (rx_lost_synced[i]) domain_request[RX_FIRST + i] = 1'b1;
     if (!left_locked_synced) domain_request[WORD_LEFT] = 1'b1;
