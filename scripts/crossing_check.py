@@ -6,7 +6,7 @@ import sys
 
 # nextpnr clock nets by the domain names of the crossing table
 DOMAINS = {"ref_clk": "reference", "core_clk": "core", "eth_clk": "Ethernet transmit",
-           "sdram_ctrl_clk": "SDRAM", "usb_clk": "USB",
+           "sdram_ctrl_clk": "SDRAM", "usb_clk": "USB", "bridge_clk": "USB",
            "word_clk_left": "word clock left", "word_clk_right": "word clock right",
            "domain_clk[0]": "core", "domain_clk[1]": "Ethernet transmit",
            "domain_clk[6]": "word clock left", "domain_clk[7]": "word clock right",

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import json
 import os
 import re
 import sys
@@ -28,6 +27,8 @@ ASSUMED = {
     "sdram tAC": ((5.4, 5.4), "SDRAM access time at CAS latency 3, grade -6"),
     "sdram tOH": ((2.5, 2.5), "SDRAM output hold, grade -6"),
     "sdram clock phase": ((6.25, 6.25), "sdram_clk after the launching edge, ODDRX1F 180 degrees and 50 DELAYG taps of 25 ps"),
+    "input delay tap": ((0.020, 0.030), "FPGA DELAYG tap of an input, USER_DEFINED mode"),
+    "pll phase": ((-0.5, 0.5), "FPGA PLL output edge against its input edge, internal feedback, offset and jitter"),
     "bridge output": ((1.0, 7.15), "USB bridge, clock to data and flags"),
     "bridge board": ((-0.2, 0.2), "board skew between usb_clk and a bridge output at the FPGA"),
     "bridge setup, hold": ((8.0, 0.0), "USB bridge input setup and hold"),
@@ -55,11 +56,15 @@ def read_run(run):
     for path in (delays_path, log_path):
         if not os.path.isfile(path):
             raise Missing(f"{run}: no {os.path.basename(path)}")
-    pads, arcs = {}, []
+    pads, arcs, taps, plls = {}, [], {}, {}
     for number, line in enumerate(open(delays_path), 1):
         fields = line.split()
         if len(fields) == 3 and fields[0] == "pad":
             pads[fields[1]] = fields[2]
+        elif len(fields) == 3 and fields[0] == "delay" and fields[2].isdigit():
+            taps[fields[1]] = int(fields[2])
+        elif len(fields) > 2 and len(fields) % 2 == 0 and fields[0] == "pll":
+            plls[fields[1]] = dict(zip(fields[2::2], fields[3::2]))
         elif len(fields) == 9 and fields[0] == "arc":
             try:
                 arcs.append(tuple(fields[1:8]) + (float(fields[8]),))
@@ -75,26 +80,36 @@ def read_run(run):
         match = pattern.match(line.strip())
         if match and "<async>" in (match.group(1), match.group(2)):
             pad_paths[(match.group(1), match.group(2))] = float(match.group(3))
-    return pad_of, arcs, pad_paths
+    return pad_of, arcs, taps, plls, pad_paths
 
 
 class Figures:
     def __init__(self, run):
         self.run = run
-        self.pad_of, self.arcs, self.pad_paths = read_run(run)
-        self.report = None
+        self.pad_of, self.arcs, self.taps, self.plls, self.pad_paths = read_run(run)
 
     def pad(self, port):
         if port not in self.pad_of:
             raise Missing(f"{self.run}: no pad for port {port}")
         return self.pad_of[port]
 
+    # least and most delay from a pad to its input flip-flop, with the taps
+    # of an input delay in the I/O cell
     def into_io(self, port):
         pad = self.pad(port)
         arcs = [arc for arc in self.arcs if arc[1] == pad and arc[3] == "O" and arc[5] in ("IOLOGIC", "SIOLOGIC")]
         if not arcs:
             raise Missing(f"{self.run}: no routed arc from the pad of {port} to its I/O cell")
-        return arcs[0][7], arcs[0][4]
+        delay, cell = arcs[0][7], arcs[0][4]
+        through = [arc for arc in self.arcs if arc[1] == cell and arc[3] == "INDD" and arc[4] == cell]
+        taps = self.taps.get(cell, 0)
+        if taps and not through:
+            raise Missing(f"{self.run}: {cell} has an input delay of {taps} taps but no routed arc through it")
+        if through and not taps:
+            raise Missing(f"{self.run}: {cell} routes its input through a delay of no taps")
+        if through:
+            delay += through[0][7]
+        return delay + taps * least("input delay tap"), delay + taps * most("input delay tap"), cell
 
     def out_of_io(self, port):
         pad = self.pad(port)
@@ -116,41 +131,52 @@ class Figures:
             raise Missing(f"{self.run}: no routed clock arc into {cell}.{port}")
         return arcs[0][7]
 
-    def pad_path(self, launch, capture):
-        for (source, target), delay in self.pad_paths.items():
-            if source.startswith(launch) and target.startswith(capture):
-                return delay
-        raise Missing(f"{self.run}: no Max delay line for {launch} -> {capture}")
+    # arcs of the clock that a pin drives through a PLL: pin to CLKI, CLKOS to
+    # its DCCA, the DCCA's name and how far CLKOS runs behind the pin's clock
+    def pll_after(self, port, period):
+        pad = self.pad(port)
+        arcs = [arc for arc in self.arcs if arc[1] == pad and arc[3] == "O" and arc[5] == "EHXPLLL"]
+        if not arcs:
+            raise Missing(f"{self.run}: no routed arc from the clock pin {port} to a PLL")
+        cell = arcs[0][4]
+        outputs = [arc for arc in self.arcs if arc[1] == cell and arc[3] == "CLKOS" and arc[5] == "DCCA"]
+        if not outputs:
+            raise Missing(f"{self.run}: no routed arc from CLKOS of {cell} to a DCCA")
+        settings = self.plls.get(cell)
+        if settings is None:
+            raise Missing(f"{self.run}: no settings of the PLL {cell}")
+        try:
+            value = {key: int(settings[key]) for key in ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOP_CPHASE",
+                                                           "CLKOP_FPHASE", "CLKOS_DIV", "CLKOS_CPHASE", "CLKOS_FPHASE")}
+        except (KeyError, ValueError):
+            raise Missing(f"{self.run}: the settings of the PLL {cell} are incomplete")
+        if settings.get("FEEDBK_PATH") != "INT_OP" or value["CLKOS_DIV"] != value["CLKOP_DIV"]:
+            raise Missing(f"{self.run}: the PLL {cell} has no internal feedback from CLKOP or a CLKOS of another rate")
+        vco = period * value["CLKI_DIV"] / (value["CLKFB_DIV"] * value["CLKOP_DIV"])
+        steps = value["CLKOS_CPHASE"] - value["CLKOP_CPHASE"] + (value["CLKOS_FPHASE"] - value["CLKOP_FPHASE"]) / 8
+        return arcs[0][7], outputs[0][7], outputs[0][4], (steps * vco) % period
 
-    # shortest arrival at any endpoint between two clock events, from the
-    # report's detailed net timings
-    def least_arrival(self, launch, capture):
-        if self.report is None:
-            path = os.path.join(self.run, "report.json")
-            if not os.path.isfile(path):
-                raise Missing(f"{self.run}: no report.json")
-            try:
-                self.report = json.load(open(path))["detailed_net_timings"]
-            except (ValueError, KeyError) as error:
-                raise Missing(f"{self.run}: report.json has no detailed net timings ({error})")
-        delays = [endpoint["delay"][0] for net in self.report for endpoint in net["endpoints"]
-                  if net["event"].startswith(launch) and endpoint["event"].startswith(capture)]
-        if not delays:
-            raise Missing(f"{self.run}: no detailed net timing from {launch} to {capture}")
-        return min(delays)
+    def clock_from(self, cell, source):
+        arcs = [arc for arc in self.arcs if arc[4] == cell and arc[6] == "CLK" and arc[1] == source]
+        if not arcs:
+            raise Missing(f"{self.run}: no routed clock arc from {source} into {cell}.CLK")
+        return arcs[0][7]
 
 
 # budgets; each row is path, arrival, required and margin in ns
+USB_INPUTS = [f"usb_data[{bit}]" for bit in range(8)] + ["usb_rxf_n", "usb_txe_n"]
+USB_OUTPUTS = [f"usb_data[{bit}]" for bit in range(8)] + ["usb_rd_n", "usb_wr_n", "usb_oe_n"]
+
 def rgmii_receive(figures, n):
     ports = [f"rgmii{n}_rx_ctl"] + [f"rgmii{n}_rxd[{bit}]" for bit in range(4)]
     data = [figures.into_io(port) for port in ports]
     clock_pin = figures.clock_pin(f"rgmii{n}_rxc")
-    clocks = [figures.clock_at(cell) for _, cell in data]
-    late = clock_pin + max(clocks) + most("global") - min(delay for delay, _ in data)
-    early = clock_pin + min(clocks) + least("global") - max(delay for delay, _ in data)
+    clocks = [figures.clock_at(cell) for _, _, cell in data]
+    late = clock_pin + max(clocks) + most("global") - min(delay for delay, _, _ in data)
+    early = clock_pin + min(clocks) + least("global") - max(delay for _, delay, _ in data)
     skew = most("rgmii skew") + most("rgmii board")
     routed = {"clock pin to DCCA": clock_pin, "DCCA to IDDRX1F": max(clocks),
-              "data pad to IDDRX1F": max(delay for delay, _ in data)}
+              "data pad to IDDRX1F": max(delay for _, delay, _ in data)}
     rows = [
         ("setup, PHY clock delay off", f"clock {early:.2f} after the pins", f"{skew:.2f} + {least('input setup'):.2f}",
          early - skew - least("input setup"), True),
@@ -190,11 +216,11 @@ def link_lanes(figures, n):
 
 
 def credit_lane(figures, n):
-    delay, cell = figures.into_io(f"link{n}_credit")
+    shortest, delay, cell = figures.into_io(f"link{n}_credit")
     clock_pin = figures.clock_pin(f"link{n}_credit_clk")
     clock = figures.clock_at(cell)
     early = clock_pin + clock + least("global") - delay
-    late = clock_pin + clock + most("global") - delay
+    late = clock_pin + clock + most("global") - shortest
     skew = most("credit skew") + most("credit board")
     bit = 1000.0 / 150
     routed = {"clock pin to DCCA": clock_pin, "DCCA to IDDRX1F": clock, "lane pad to IDDRX1F": delay}
@@ -210,7 +236,7 @@ def sdram(figures):
     outputs = [figures.out_of_io(port) for port in ["sdram_cs_n", "sdram_ras_n", "sdram_a[0]", "sdram_dqm[0]"]]
     spread = max(abs(delay + figures.clock_at(cell) - clock_out - figures.clock_at(clock_cell))
                  for delay, cell in outputs)
-    into = max(figures.into_io(f"sdram_dq[{bit}]")[0] for bit in range(32))
+    into = max(figures.into_io(f"sdram_dq[{bit}]")[1] for bit in range(32))
     phase = least("sdram clock phase")
     setup, hold = ASSUMED["sdram tIS, tIH"][0]
     skew = most("sdram skew") + spread
@@ -232,29 +258,42 @@ def sdram(figures):
 
 
 def usb(figures):
-    clock_pin = figures.clock_pin("usb_clk")
-    clock = "posedge $glbnet$usb_clk"
-    into = figures.pad_path("<async>", clock)
-    out = figures.pad_path(clock, "<async>")
-    into_least = figures.least_arrival("<async>", clock)
-    out_least = figures.least_arrival(clock, "<async>")
     period = 1000.0 / 60
+    pin_arc, pll_arc, buffer, behind = figures.pll_after("usb_clk", period)
+    lead = period - behind
+    inputs = [figures.into_io(port) for port in USB_INPUTS]
+    outputs = [figures.out_of_io(port) for port in USB_OUTPUTS]
+    clocks = [figures.clock_from(cell, buffer) for cell in [entry[2] for entry in inputs] + [entry[1] for entry in outputs]]
     setup, hold = ASSUMED["bridge setup, hold"][0]
     board = most("bridge board")
 
-    # the clock and the bridge outputs share the board and the input buffers
-    input_late = most("bridge output") + board + into
-    input_early = least("bridge output") - board + into_least
-    capture_early = period + clock_pin + least("global")
-    capture_late = clock_pin + most("global")
+    # a bridge pin that reaches a fabric flop would be timed by nothing here
+    nets = {arc[0] for arc in figures.arcs if arc[1] == buffer and arc[3] == "CLKO"}
+    for pair in figures.pad_paths:
+        if "<async>" in pair and any(event.endswith(" " + net) for event in pair for net in nets):
+            raise Missing(f"{figures.run}: a path between a pin and a fabric flop of the bridge clock ({pair[0]} -> {pair[1]})")
 
-    # the outputs leave on the clock received from the bridge
-    output_late = (most("flight") + most("input buffer") + clock_pin + most("global") + out
+    # the bridge clock at the I/O cells, from usb_clk at the FPGA's pin
+    early = pin_arc + least("pll phase") + pll_arc + min(clocks) + least("global") - lead
+    late = pin_arc + most("pll phase") + pll_arc + max(clocks) + most("global") - lead
+
+    # the bridge's outputs and its clock share the board and the input buffers
+    input_late = most("bridge output") + board + max(entry[1] for entry in inputs)
+    input_early = least("bridge output") - board + min(entry[0] for entry in inputs)
+    capture_early = period + early - least("input setup")
+    capture_late = late + most("input hold")
+
+    # the outputs leave on a clock that came from the bridge
+    out_most = max(delay for delay, _ in outputs)
+    out_least = min(delay for delay, _ in outputs)
+    output_late = (most("flight") + most("input buffer") + late + most("clock to output") + out_most
                    + most("output buffer") + most("flight"))
-    output_early = (least("flight") + least("input buffer") + clock_pin + least("global") + out_least
+    output_early = (least("flight") + least("input buffer") + early + least("clock to output") + out_least
                     + least("output buffer") + least("flight"))
-    routed = {"clock pin to DCCA": clock_pin, "pad to register, longest": into, "pad to register, shortest": into_least,
-              "register to pad, longest": out, "register to pad, shortest": out_least}
+    routed = {"clock pin to PLL": pin_arc, "PLL to DCCA": pll_arc, "DCCA to I/O cells, largest": max(clocks),
+              "pads to input flip-flops, longest": max(entry[1] for entry in inputs),
+              "output flip-flops to pads, longest": out_most,
+              "CLKOS ahead of usb_clk (PLL setting)": lead}
     rows = [("bridge to FPGA, setup", f"{input_late:.2f}", f"{capture_early:.2f}", capture_early - input_late, True),
             ("bridge to FPGA, hold", f"{input_early:.2f}", f"{capture_late:.2f}", input_early - capture_late, True),
             ("FPGA to bridge, setup", f"{output_late:.2f}", f"{period:.2f} - {setup:.2f}",
@@ -266,7 +305,7 @@ def usb(figures):
 def mdio(figures):
     mdc_out, mdc_cell = figures.out_of_io("mdc")
     mdio_out, mdio_cell = figures.out_of_io("mdio")
-    mdio_in, input_cell = figures.into_io("mdio")
+    mdio_in_least, mdio_in, input_cell = figures.into_io("mdio")
     clocks = [figures.clock_at(cell) for cell in (mdc_cell, mdio_cell, input_cell)]
     spread = abs(mdc_out + clocks[0] - mdio_out - clocks[1])
     half, sample, period = 200.0, 380.0, 400.0
@@ -278,7 +317,7 @@ def mdio(figures):
     launch_late = most("clock to output") + mdc_out + most("output buffer") + most("flight")
     launch_early = least("clock to output") + mdc_out + least("output buffer") + least("flight")
     read_late = launch_late + most("mdio output") + most("flight") + most("input buffer") + mdio_in
-    read_early = launch_early + period + least("mdio output") + least("flight") + least("input buffer") + mdio_in
+    read_early = launch_early + period + least("mdio output") + least("flight") + least("input buffer") + mdio_in_least
     network = max(clocks) - min(clocks)
     routed = {"MDC I/O cell to pad": mdc_out, "MDIO I/O cell to pad": mdio_out, "MDIO pad to input flip-flop": mdio_in,
               "core clock into the three I/O cells, largest difference": network}
@@ -299,7 +338,7 @@ def untimed(figures):
     rows = {}
     for arc in figures.arcs:
         net, driver, driver_type, driver_port, sink, sink_type, sink_port, delay = arc
-        if driver in ("$PACKER_GND", "$PACKER_VCC"):
+        if driver in ("$PACKER_GND", "$PACKER_VCC") or driver == sink:
             continue
         if sink_type in ("IOLOGIC", "SIOLOGIC") and sink_port not in clocks and driver_type != "TRELLIS_IO":
             key = ("into the I/O cells", "from logic" if driver_type == "TRELLIS_COMB" else "from flip-flops")
@@ -366,15 +405,13 @@ def main(arguments):
     return 1 if failed else 0
 
 
-# each case folder holds the files that differ from the routed one, and the
-# other bad inputs are edits of the routed files
+# the bad inputs are edits of the routed files in tests/cases/io_budget/routed
 def self_test():
     import contextlib
     import io
     import shutil
     import tempfile
-    folder = "tests/cases/io_budget"
-    good = os.path.join(folder, "routed")
+    good = "tests/cases/io_budget/routed"
     rxc = "rgmii0_rxc$tr_io TRELLIS_IO O $gbuf$rgmii0_rxc$TRELLIS_IO_IN DCCA CLKI 0.250"
 
     def edit(name, text):
@@ -389,39 +426,74 @@ def self_test():
             if old not in content:
                 raise RuntimeError(f"self-test: '{old}' is not in {name}")
             with open(path, "w") as handle:
-                handle.write(content.replace(old, new))
+                handle.write(content.replace(old, new, 1))
         return change
 
+    def drop(name, start):
+        def change(run):
+            path = os.path.join(run, name)
+            lines = open(path).readlines()
+            kept = [line for line in lines if not line.startswith(start)]
+            if len(kept) == len(lines):
+                raise RuntimeError(f"self-test: no line of {name} starts with '{start}'")
+            open(path, "w").writelines(kept)
+        return change
+
+    def later(name, start, extra):
+        def change(run):
+            path = os.path.join(run, name)
+            lines = open(path).readlines()
+            found = [index for index, line in enumerate(lines) if line.startswith(start)]
+            if not found:
+                raise RuntimeError(f"self-test: no line of {name} starts with '{start}'")
+            fields = lines[found[0]].split()
+            fields[-1] = f"{float(fields[-1]) + extra:.3f}"
+            lines[found[0]] = " ".join(fields) + "\n"
+            open(path, "w").writelines(lines)
+        return change
+
+    def append(name, text):
+        def change(run):
+            with open(os.path.join(run, name), "a") as handle:
+                handle.write(text + "\n")
+        return change
+
+    bridge_path = "Info: Max delay <async>                                        -> posedge $glbnet$bridge_clk : 4.00 ns"
     cases = [
-        ("routed", None, None, ["RGMII receive 0: hold"]),
-        ("missing_clock", None, "FAIL: ", ["no routed arc from the clock pin rgmii2_rxc"]),
+        ("routed", None, None, []),
+        ("missing_clock", drop("io_delays.txt", "arc rgmii2_rxc$TRELLIS_IO_IN "), "FAIL: ",
+         ["no routed arc from the clock pin rgmii2_rxc"]),
         ("late_clock", edit("io_delays.txt", (rxc, rxc.replace("0.250", "1.250"))), "MISS: ",
          ["RGMII receive 0: hold, PHY clock delay off misses"]),
         ("garbled", edit("io_delays.txt", (rxc, rxc.replace("0.250", "0,250"))), "FAIL: ", ["cannot parse"]),
         ("no_arcs", edit("io_delays.txt", None), "FAIL: ", ["no io_delays.txt"]),
-        ("no_net_timings", edit("report.json", ("detailed_net_timings", "net_timings")), "FAIL: ",
-         ["no detailed net timings"]),
+        ("delay_without_arc", drop("io_delays.txt", "arc rgmii3_rx_ctl$TRELLIS_IO_IN rgmii3_rx_ctl$tr_io$IOL SIOLOGIC INDD"),
+         "FAIL: ", ["has an input delay of 39 taps but no routed arc through it"]),
+        ("no_pll_settings", drop("io_delays.txt", "pll usb_pll "), "FAIL: ", ["no settings of the PLL usb_pll"]),
+        ("no_io_cell", drop("io_delays.txt", "arc usb_rxf_n$TRELLIS_IO_IN usb_rxf_n$tr_io TRELLIS_IO O"), "FAIL: ",
+         ["no routed arc from the pad of usb_rxf_n to its I/O cell"]),
+        ("late_bridge_clock", later("io_delays.txt", "arc bridge_clk usb_pll EHXPLLL CLKOS", 1.5), "MISS: ",
+         ["USB bridge: bridge to FPGA, hold misses"]),
+        ("fabric_path", append("nextpnr.log", bridge_path), "FAIL: ", ["a path between a pin and a fabric flop"]),
     ]
     for name, change, expected, texts in cases:
         output = io.StringIO()
         with tempfile.TemporaryDirectory() as run:
-            sources = [good] + ([os.path.join(folder, name)] if os.path.isdir(os.path.join(folder, name)) else [])
-            for source in sources:
-                for file in os.listdir(source):
-                    shutil.copy(os.path.join(source, file), run)
+            for file in os.listdir(good):
+                shutil.copy(os.path.join(good, file), run)
             if change:
                 change(run)
             with contextlib.redirect_stdout(output):
                 status = main([run])
         text = output.getvalue()
         if expected is None:
-            # the routed case must find every figure; its known misses are not asked for
-            correct = "FAIL: " not in text and not any(f"MISS: {line}" in text for line in texts)
+            # the routed run must find every figure and meet every budget
+            correct = status == 0 and "FAIL: " not in text and "MISS: " not in text
         else:
             correct = status != 0 and all(line in text for line in texts) and expected in text
         if not correct:
             print(text)
-            print(f"self-test {name}: expected {expected or 'every figure found'} with {texts}")
+            print(f"self-test {name}: expected {expected or 'every budget met'} with {texts}")
             return 1
     print("self-test passed")
     return 0
