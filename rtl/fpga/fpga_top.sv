@@ -544,8 +544,11 @@ module fpga_top
   end
 
   // usb bridge
-  logic [7:0]  usb_data_out;
-  logic [7:0]  usb_data_release;
+  logic [7:0]  usb_data_next;
+  logic        usb_release_next;
+  logic        usb_rd_next;
+  logic        usb_wr_next;
+  logic        usb_oe_next;
   logic [7:0]  usb_data_pad;
   logic        req_valid;
   logic        req_write;
@@ -564,12 +567,53 @@ module fpga_top
   logic        host_word_cut;
   logic        host_word_ready;
 
+  // usb I/O flops, in bridge_clk and the USB reset
+  // Each flop is kept so that it stays in its I/O cell, and the eight
+  // releases are kept apart. The bridge counts exactly one stage each way.
+  (* syn_useioff *) logic [7:0] usb_data_sample;
+  (* syn_useioff *) logic       usb_rxf_sample;
+  (* syn_useioff *) logic       usb_txe_sample;
+  (* syn_useioff *) logic       pin_usb_rd_n;
+  (* syn_useioff *) logic       pin_usb_wr_n;
+  (* syn_useioff *) logic       pin_usb_oe_n;
+  (* syn_useioff *) logic [7:0] pin_usb_data;
+  (* syn_useioff *) logic [7:0] pin_usb_release;
+
+  (* keep *)
+  always_ff @(posedge bridge_clk or negedge domain_rst_n[USB])
+    if (!domain_rst_n[USB]) begin
+      usb_data_sample <= '0;
+      usb_rxf_sample <= 1'b1;
+      usb_txe_sample <= 1'b1;
+      pin_usb_rd_n <= 1'b1;
+      pin_usb_wr_n <= 1'b1;
+      pin_usb_oe_n <= 1'b1;
+      pin_usb_data <= '0;
+    end else begin
+      usb_data_sample <= usb_data_pad;
+      usb_rxf_sample <= usb_rxf_n;
+      usb_txe_sample <= usb_txe_n;
+      pin_usb_rd_n <= usb_rd_next;
+      pin_usb_wr_n <= usb_wr_next;
+      pin_usb_oe_n <= usb_oe_next;
+      pin_usb_data <= usb_data_next;
+    end
+
+  assign usb_rd_n = pin_usb_rd_n;
+  assign usb_wr_n = pin_usb_wr_n;
+  assign usb_oe_n = pin_usb_oe_n;
+
   // the pads are instantiated for synthesis only, as for the SDRAM data pins
   for (genvar b = 0; b < 8; b++) begin : g_usb_data
+    (* keep *)
+    always_ff @(posedge bridge_clk or negedge domain_rst_n[USB])
+      if (!domain_rst_n[USB]) pin_usb_release[b] <= 1'b1;
+      else pin_usb_release[b] <= usb_release_next;
+
 `ifdef SYNTHESIS
-    BB usb_data_buffer (.I(usb_data_out[b]), .T(usb_data_release[b]), .O(usb_data_pad[b]), .B(usb_data[b]));
+    BB usb_data_buffer (.I(pin_usb_data[b]), .T(pin_usb_release[b]), .O(usb_data_pad[b]), .B(usb_data[b]));
 `else
-    assign usb_data[b] = usb_data_release[b] ? 1'bz : usb_data_out[b];
+    assign usb_data[b] = pin_usb_release[b] ? 1'bz : pin_usb_data[b];
     assign usb_data_pad[b] = usb_data[b];
 `endif
   end
@@ -577,14 +621,14 @@ module fpga_top
   usb_bridge bridge (
     .clk(bridge_clk),
     .rst_n(domain_rst_n[USB]),
-    .data_in(usb_data_pad),
-    .data_out(usb_data_out),
-    .data_release(usb_data_release),
-    .rxf_n(usb_rxf_n),
-    .txe_n(usb_txe_n),
-    .rd_n(usb_rd_n),
-    .wr_n(usb_wr_n),
-    .oe_n(usb_oe_n),
+    .data_sample(usb_data_sample),
+    .rxf_sample(usb_rxf_sample),
+    .txe_sample(usb_txe_sample),
+    .data_next(usb_data_next),
+    .release_next(usb_release_next),
+    .rd_next(usb_rd_next),
+    .wr_next(usb_wr_next),
+    .oe_next(usb_oe_next),
     .siwu_n(usb_siwu_n),
     .req_valid(req_valid),
     .req_write(req_write),

@@ -2,15 +2,16 @@ module usb_bridge (
   input  logic        clk,
   input  logic        rst_n,
 
-  // synchronous FIFO of the bridge chip, every pin through a flop of its I/O cell
-  input  logic [7:0]  data_in,
-  output logic [7:0]  data_out,
-  output logic [7:0]  data_release,
-  input  logic        rxf_n,
-  input  logic        txe_n,
-  output logic        rd_n,
-  output logic        wr_n,
-  output logic        oe_n,
+  // synchronous FIFO of the bridge chip, through the pin flops in fpga_top:
+  // the pins as sampled at the last edge, and the pins for the next edge
+  input  logic [7:0]  data_sample,
+  input  logic        rxf_sample,
+  input  logic        txe_sample,
+  output logic [7:0]  data_next,
+  output logic        release_next,
+  output logic        rd_next,
+  output logic        wr_next,
+  output logic        oe_next,
   output logic        siwu_n,
 
   // register requests
@@ -83,16 +84,6 @@ module usb_bridge (
   logic        read_at_sample;
   logic        write_at_sample;
 
-  // pin flops, which must stay in the I/O cells
-  (* syn_useioff *) logic [7:0] data_sample;
-  (* syn_useioff *) logic       rxf_sample;
-  (* syn_useioff *) logic       txe_sample;
-  (* syn_useioff *) logic       rd_pin;
-  (* syn_useioff *) logic       wr_pin;
-  (* syn_useioff *) logic       oe_pin;
-  (* syn_useioff *) logic [7:0] data_pin;
-  (* syn_useioff *) logic [7:0] release_pin;
-
   // next state
   state_t      state_next;
   logic [2:0]  position_next;
@@ -135,11 +126,11 @@ module usb_bridge (
 
   assign siwu_n = 1'b1;
   assign reset_ready = state == HOLD;
-  assign rd_n = rd_pin;
-  assign wr_n = wr_pin;
-  assign oe_n = oe_pin;
-  assign data_out = data_pin;
-  assign data_release = release_pin;
+  assign rd_next = read_next;
+  assign wr_next = write_next;
+  assign oe_next = enable_next;
+  assign data_next = offer_byte;
+  assign release_next = !driving_next;
 
   // the five argument bytes of a trace read are parsed into the address and
   // data registers, so the first record is {address, wdata[23:16]}
@@ -391,6 +382,9 @@ module usb_bridge (
     if (word_cut) padding_next = 1'b1;
   end
 
+  // The state flops are kept, since synthesis would otherwise merge the copy
+  // of a strobe here, even an inverted one, with its pin flop in fpga_top, and
+  // a merged flop fits no I/O cell.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -450,37 +444,5 @@ module usb_bridge (
       offered_count <= offered_count_next;
       ignore_outcome <= ignore_next;
     end
-
-  // pin flops
-  // The pin flops and the state flops are kept, since synthesis would
-  // otherwise merge a strobe's pin flop with its copy above, even an inverted
-  // one, or the eight releases into one, and a merged flop fits no I/O cell.
-  // The output byte is the one that the state after the edge offers.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      data_sample <= '0;
-      rxf_sample <= 1'b1;
-      txe_sample <= 1'b1;
-      rd_pin <= 1'b1;
-      wr_pin <= 1'b1;
-      oe_pin <= 1'b1;
-      data_pin <= '0;
-    end else begin
-      data_sample <= data_in;
-      rxf_sample <= rxf_n;
-      txe_sample <= txe_n;
-      rd_pin <= read_next;
-      wr_pin <= write_next;
-      oe_pin <= enable_next;
-      data_pin <= offer_byte;
-    end
-
-  for (genvar b = 0; b < 8; b++) begin : g_release
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) release_pin[b] <= 1'b1;
-      else release_pin[b] <= !driving_next;
-  end
 
 endmodule
