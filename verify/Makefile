@@ -24,7 +24,7 @@ fourstate-design:
 
 # each bad copy loses the reset of one control flop and must fail on its signal
 fourstate-bad-pin:
-	@$(FOURSTATE) bad_pin --expect-fail usb_wr_n --drop-line "rtl/fpga/fpga_top.sv:589:pin_usb_wr_n <= 1'b1;"
+	@$(FOURSTATE) bad_pin --expect-fail usb_wr_n --drop-line "rtl/fpga/usb_bridge.sv:409:writing <= 1'b0;"
 
 fourstate-bad-core:
 	@$(FOURSTATE) bad_core --expect-fail "core.tx_valid" --drop-line "rtl/core/cell_reader.sv:99:staged     <= 1'b0;"
