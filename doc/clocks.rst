@@ -4,7 +4,8 @@ Clock and reset plan
 The prototype runs in fifteen clock domains. Three PLLs make the core,
 Ethernet transmit, SDRAM, edge and word clocks from the 25 MHz reference, and
 nine clocks come from outside: four RGMII receive clocks, four credit clocks
-and the USB bridge clock. Each domain has its own reset, asserted
+and the USB bridge clock, which a fourth PLL passes on with a phase lead.
+Each domain has its own reset, asserted
 asynchronously and released in its own clock, and every signal that passes
 from one domain to another goes through one of the crossings listed below.
 
@@ -67,11 +68,11 @@ Clocks
      - port ``link<n>_credit_clk``
    * - USB
      - 60 MHz
-     - USB bridge, on ``usb_clk``
+     - USB bridge, on ``usb_clk``, through the USB PLL, CLKOS
      - primary
-     - port ``usb_clk``
+     - port ``usb_clk``, net ``bridge_clk`` from the PLL
 
-The design uses 3 of the 4 PLLs and 15 primary clock networks. The edge clocks
+The design uses all 4 PLLs and 15 primary clock networks. The edge clocks
 use the edge clock network of their bank only. The left word clock serves
 links 0 and 1 and the right word clock links 2 and 3.
 
@@ -83,8 +84,8 @@ the CLKOP frequency is the input frequency times ``CLKFB_DIV`` divided by
 ``CLKI_DIV``. The VCO runs at the CLKOP frequency times ``CLKOP_DIV``, and
 every other output divides the VCO by its own divider. Each output's
 ``CPHASE`` is its divider minus one and its ``FPHASE`` is zero, which gives
-outputs in phase with each other. nextpnr checks that the VCO lies in the
-legal range of 400 to 800 MHz.
+outputs in phase with each other, except CLKOS of the USB PLL. nextpnr checks
+that the VCO lies in the legal range of 400 to 800 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -113,10 +114,25 @@ legal range of 400 to 800 MHz.
      - 12
      - 600 MHz
      - CLKOP 2, 300 MHz
+   * - USB
+     - EHXPLL_LR
+     - 1
+     - 1
+     - 600 MHz
+     - CLKOP 10, 60 MHz, feedback only; CLKOS 10, 60 MHz, ``CPHASE`` 16,
+       ``FPHASE`` 5
 
 The sites are fixed with ``BEL`` attributes, because nextpnr ignores ``LOC``
 on a PLL. The left PLL takes the reference on its dedicated input pin, and the
-other two take it from the primary network.
+other two take it from the primary network. The USB PLL takes ``usb_clk``
+from its pin (PCLKT3_1) over a dedicated route.
+
+CLKOS of the USB PLL runs 61 eighths of a VCO cycle (12.71 ns) behind
+CLKOP, which follows ``usb_clk`` at the PLL, so ``bridge_clk`` reaches the
+bridge's I/O cells 3.96 ns earlier than a clock taken from the pin through a
+DCCA alone.
+The I/O timing budget of the USB bridge sets this lead. ``bridge_clk`` clocks
+the whole USB domain, and ``usb_clk`` itself clocks no flop.
 
 Each side PLL drives an ECLKSYNCB, which drives the edge clock of its bank and
 a CLKDIVF with ``DIV = "2.0"``. The ODDRX2F cells of the five pairs of a link
@@ -252,8 +268,8 @@ stays in reset until the clock returns.
      - ``DOMAIN_RESET``
    * - 13
      - USB
-     - ``usb_clk``
-     - ``DOMAIN_RESET``, cleared by hardware
+     - ``bridge_clk``
+     - ``DOMAIN_RESET``, cleared by hardware, the USB PLL not locked
 
 The bit numbers are those of ``DOMAIN_RESET`` and ``DOMAIN_STATUS`` in the
 interface specification, section Reset control. A status bit is the domain's

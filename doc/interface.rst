@@ -538,6 +538,11 @@ domain, and the status byte is sent once the trace store has accepted or
 refused it. The record bytes follow as they are read from the SDRAM, and the
 host may stall them with TXE# for any time.
 
+The bridge reads no byte beyond the last one of a request before it has
+answered. It offers answer bytes on consecutive edges before it sees whether
+the edge before took its byte, so the bridge chip must hold TXE# high for at
+least two edges whenever it raises it. A refused byte is offered again.
+
 The bridge takes no other request until the last byte of a trace read has
 left. A read of 65,535 records is 1,048,560 bytes, which takes about 17.5 ms
 at the bridge's 60 MB/s.
@@ -1094,8 +1099,8 @@ Requests that meet
        operation no cell waits there in cycle 0.
    * - Request byte waiting in the USB FIFO in the first cycle after a USB
        reset ends
-     - OE# falls in cycle 1 and RD# in cycle 2, and the byte is read in
-       cycle 2.
+     - OE# falls in cycle 2 and RD# in cycle 3, and the byte is read in
+       cycle 3.
    * - Trace register request or ``DOMAIN_RESET`` write during a trace read
      - Cannot meet, because the bridge takes the next request only after the
        last byte of the trace read.

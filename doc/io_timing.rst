@@ -5,75 +5,93 @@ Every external interface has a timing budget below, from the FPGA's clock
 at its clock buffer to the pins of the device at the other end. The delays
 that nextpnr routes come from a routed seed. ``scripts/io_delays.py``, which
 ``scripts/pnr.sh`` runs after routing, writes the routed arcs from each pad to
-its I/O cell and back, from each clock pin to its DCCA and from each clock
-network into each I/O cell. The USB bridge's registers are in the fabric, so
-its budget takes the timed paths between its pads and registers from
-nextpnr's log and report instead. ``scripts/io_budget.py`` reads these from a
+its I/O cell and back, from each clock pin to its DCCA or PLL and from each
+clock network into each I/O cell, together with the taps of every input or
+output delay and the dividers and phases of every PLL. Every interface,
+the USB bridge included, has its flops in the I/O cells, so no budget rests
+on a path through the fabric. ``scripts/io_budget.py`` reads these from a
 seed's folder, adds the assumed figures below and prints every budget with its
-margin. It fails when a figure it needs is missing or cannot be read, and
-when a budget in use misses. ``make io-budget`` runs it on the committed seed.
-Its self-test runs it on the inputs in ``tests/cases/io_budget`` and on
-spoiled copies of them, and must see it fail on a missing clock-pin arc, an
-unreadable arc, a missing arc file, a report without net timings and a clock
-arc made 1 ns later, which costs RGMII port 0 its hold margin.
+margin. It fails when a figure it needs is missing or cannot be read, when a
+bridge pin reaches a fabric flop, and when a budget in use misses.
+``make io-budget`` runs it on the committed seed. Its self-test runs it on
+the inputs in ``tests/cases/io_budget/routed``, the arc file and the
+``Max delay`` lines of the log of the run at commit 0409599, which must meet every
+budget, and on spoiled copies of them. It must see the script fail on a
+missing clock-pin arc, an unreadable arc, a missing arc file, an input delay
+without its routed arc, a PLL without its settings, a bridge pin without its
+I/O cell and a fabric path from a bridge pin, and must see a clock arc made
+1 ns later cost RGMII port 0 its hold margin and a PLL arc made 1.5 ns later
+cost the USB bridge its input hold margin.
 
 The release run at commit 48a5112 ran ``make io-budget`` on the committed
-seed 5 after ``make bit``. Its margins, in ns, are below, and it failed on
-the three misses in bold. The detailed tables further down keep the figures of
-the earlier run described after this table, and differ from the release only
-in the routed arcs of RGMII port 3's clock pin (0.934 against 0.779 ns) and
-the USB bridge's paths through the fabric.
+seed 5 after ``make bit`` and failed on the three misses in bold below. The
+run at commit 0409599 (``make pnr``, then ``make io-budget``, seed 5 with the
+sign-off settings) meets every budget, and every figure further down is from
+that run. It met every clock and reported no hold violation. Margins in ns:
 
-.. list-table:: Margins in the release run
+.. list-table:: Margins in the release run and at commit 0409599
    :header-rows: 1
 
    * - Interface
-     - Setup
-     - Hold
+     - Setup, release
+     - Hold, release
+     - Setup, 0409599
+     - Hold, 0409599
    * - RGMII receive 0 to 2, PHY clock delay off
+     - 1.00
+     - 0.40
      - 1.00
      - 0.40
    * - RGMII receive 3, PHY clock delay off
      - 1.68
      - **-0.28**
+     - 0.41
+     - 0.60
    * - RGMII transmit 0 to 3, TXC to data skew
+     - 0.20
+     - 0.20
      - 0.20
      - 0.20
    * - LVDS lanes and forwarded clock, skew
      - 0.00
      - 0.00
+     - 0.00
+     - 0.00
    * - credit lanes 0 to 3
+     - 1.00
+     - 3.07
      - 1.00
      - 3.07
    * - SDRAM command and write data, at the SDRAM
      - 4.25
      - 2.45
+     - 4.25
+     - 2.45
    * - SDRAM read data, at the FPGA
+     - 0.90
+     - 1.05
      - 0.90
      - 1.05
    * - USB bridge to FPGA
      - 2.53
      - **-1.09**
+     - 6.61
+     - 1.11
    * - FPGA to USB bridge
      - **-3.89**
      - 6.45
+     - 2.93
+     - 1.04
    * - MDIO write, at the PHY
+     - 189.10
+     - 189.10
      - 189.10
      - 189.10
    * - MDIO read, at the FPGA
      - 73.55
      - 23.35
-
-The figures in this document are from the pack step of one CI run on the RTL
-of commit 0655a94 with the changes of attempt 23 (``make ci-pack``, seed 5, placed as for sign-off, routed
-without timing weights and with ``--timing-allow-fail``), which wrote the arc
-file. The seeds of ``make seeds`` on the same RTL were routed by a
-``scripts/pnr.sh`` without the post-route script and have no arc file. The
-routing differs from run to run (this one missed the core clock at 48.29 MHz),
-but the arcs that the budgets use lie in the I/O cells, their pads and the
-clock pins, where they change little. Each of them has the same value as in
-a routing of seed 5 at commit 2aa9ba2, and only the USB bridge's paths
-through the fabric differ.
+     - 73.55
+     - 23.35
 
 Model
 -----
@@ -95,12 +113,19 @@ budgets.
      - Routed delay
    * - pad to its I/O cell (``PADDI``), every input
      - 0.050 ns
+   * - through the input delay of an I/O cell (``INDD`` to ``DI``), RGMII
+       port 3
+     - 0.100 ns
    * - I/O cell to its pad (``IOLDO``), every output
      - 0.100 ns
-   * - clock pin to its DCCA, RXC 0 to 2, credit clocks, USB clock
+   * - clock pin to its DCCA, RXC 0 to 2, credit clocks
      - 0.250 ns
    * - clock pin to its DCCA, ``rgmii3_rxc``
-     - 0.779 ns
+     - 0.934 ns
+   * - ``usb_clk`` pin to the USB PLL
+     - 0.250 ns
+   * - PLL output to its DCCA
+     - 0.150 ns
    * - DCCA or edge clock buffer to an I/O cell
      - 0.000 ns
 
@@ -125,6 +150,10 @@ budgets.
      - plus or minus 0.2 ns
    * - FPGA ODDRX2F output, LVDS, from the edge clock
      - plus or minus 0.16 ns
+   * - FPGA DELAYG tap of an input, ``USER_DEFINED`` mode
+     - 20 to 30 ps
+   * - FPGA PLL output edge against its input edge, internal feedback, offset and jitter
+     - plus or minus 0.5 ns
    * - RGMII data against its clock at the sender's pins, clock delay off (TskewT)
      - plus or minus 0.5 ns
    * - RGMII data valid before and after the clock, sender's clock delay on (TsetupT, TholdT)
@@ -157,13 +186,17 @@ budgets.
      - plus or minus 0.2 ns
    * - USB bridge input setup and hold
      - 8 ns, 0 ns
+   * - USB bridge, edges for which TXE# stays high once it rises
+     - at least 2
    * - PHY MDIO output delay after MDC rises (IEEE 802.3 clause 22)
      - 0 to 300 ns
    * - PHY MDIO setup and hold to MDC (IEEE 802.3 clause 22)
      - 10 ns, 10 ns
 
 Every figure in the last table is assumed, to be confirmed from the data sheet
-of its device or, for the board, from the board's layout.
+of its device or, for the board, from the board's layout. The SDRAM clock
+phase takes its 50 taps at a single 25 ps, while the input delay of RGMII
+port 3 takes the range above.
 
 RGMII receive
 -------------
@@ -196,6 +229,19 @@ must therefore run with their receive clock delay off.
      - 2.70 + 0.30
      - -1.90 ns
 
+The clock pin of port 3, PCLKT1_1 (E17), has no dedicated route to a DCCA in
+the routing that nextpnr uses: a search of its routing graph reaches the
+nearest top DCCA from E17 in seven steps, through general routing, against
+four from the other three RXC pins. Its arc to the DCCA therefore depends on
+the routing: 0.934 ns in the release run and in the run at 0409599, 0.779 ns
+in a CI pack run at 0655a94 and 1.474 ns in a run at 79d63c6. Its data and
+RX_CTL pins pass an
+input delay of 39 DELAYG taps (0.78 to 1.17 ns with the assumed tap) in their
+I/O cells, which holds the data back by about what the clock pin loses. With
+an arc of ``c`` ns the setup margin is
+``c - 0.52`` ns and the hold margin ``1.53 - c`` ns, so both stay positive
+for any arc from 0.52 to 1.53 ns.
+
 .. list-table:: RGMII receive, port 3
    :header-rows: 1
 
@@ -204,22 +250,17 @@ must therefore run with their receive clock delay off.
      - Required, ns
      - Margin
    * - setup, PHY clock delay off
-     - clock 2.23 after the pins
+     - clock 1.11 after the pins
      - 0.60 + 0.10
-     - 1.53 ns
+     - 0.41 ns
    * - hold, PHY clock delay off
      - next change 3.40
-     - 3.23 + 0.30
-     - -0.13 ns
+     - 2.50 + 0.30
+     - 0.60 ns
    * - hold, PHY clock delay on (not used)
      - next change 1.10
-     - 3.23 + 0.30
-     - -2.43 ns
-
-Port 3's clock pin reaches its DCCA through general routing in 0.779 ns
-against 0.250 ns for the other ports, and with the assumed network delay its
-hold margin is negative. An input delay on the data pins of port 3 (DELAYG) or the confirmed network
-delay must close it.
+     - 2.50 + 0.30
+     - -1.70 ns
 
 RGMII transmit
 --------------
@@ -342,9 +383,15 @@ USB bridge
 
 The bridge sends ``usb_clk`` and changes its data and flags 1.0 to 7.15 ns
 after each rising edge. It samples the FPGA's strobes and data 8.0 ns before
-its next rising edge. The FPGA clocks its bridge registers from ``usb_clk``
-through a DCCA and the primary network, and its outputs leave fabric
-flip-flops through logic to their pads.
+its next rising edge. Every bridge pin passes a flop in its I/O cell, clocked
+by ``bridge_clk``, which the USB PLL makes from ``usb_clk`` 3.96 ns ahead of
+the edge that a DCCA and the primary network alone would give (Clock and reset
+plan, section PLL settings). With the routed arcs of the pin to the PLL
+(0.250 ns) and of the PLL to its DCCA (0.150 ns), the network and the PLL's
+offset, ``bridge_clk`` reaches the I/O flops from 2.56 ns before to 0.56 ns
+before the edge of ``usb_clk`` reaches the FPGA's pin. The input flops
+therefore take the byte and flags that the bridge holds for its coming edge,
+and the output flops launch what the bridge takes at the edge after.
 
 .. list-table:: USB bridge at 60 MHz
    :header-rows: 1
@@ -354,39 +401,45 @@ flip-flops through logic to their pads.
      - Required, ns
      - Margin
    * - bridge to FPGA, setup
-     - 15.87
-     - 18.42
-     - 2.55 ns
+     - 7.40
+     - 14.01
+     - 6.61 ns
    * - bridge to FPGA, hold
-     - 1.41
-     - 2.75
-     - -1.34 ns
+     - 0.85
+     - -0.26
+     - 1.11 ns
    * - FPGA to bridge, setup
-     - 11.95
+     - 5.74
      - 16.67 - 8.00
-     - -3.28 ns
+     - 2.93 ns
    * - FPGA to bridge, hold
-     - 6.20
+     - 1.04
      - 0.00
-     - 6.20 ns
+     - 1.04 ns
 
-The input setup adds the bridge's output delay, the board skew and the longest
-routed path from a pad to a register (8.52 ns, through logic), against the next
-edge plus the clock's pin arc and least network delay. The input hold takes the
-earliest change and the shortest routed path from a pad to a register
-(0.612 ns) against the clock's pin arc and largest network delay. The output
-setup adds the clock's flight and input buffer, its pin arc and network delay,
-the longest routed path from a register to a pad (3.50 ns), the output buffer
-and the flight back, against the period less the bridge's setup.
+The input setup adds the bridge's output delay, the board skew and the pad
+arc, against the next edge of ``bridge_clk`` at the input flop, at its
+earliest, less the flop's setup. The input hold takes the earliest change and
+the pad arc against the latest edge plus the flop's hold. The input buffers of
+``usb_clk`` and the bridge's outputs cancel. The output setup adds the clock's
+flight and input buffer, the latest ``bridge_clk`` edge at the I/O cells, the
+flop's clock to output, the pad arc, the output buffer and the flight back,
+against the period less the bridge's setup, and the output hold takes the
+least of each against the bridge's hold. The lead was chosen so that the input
+hold and the output hold, the two margins that it trades, come out about
+equal.
 
-The output setup misses with the assumed figures, because the FPGA's outputs
-start on a clock that has come from the bridge through an input buffer and the
-clock network, and then pass fabric logic and an output buffer. Output
-flip-flops in the I/O cells and a PLL that cancels the network delay of
-``usb_clk`` would each shorten that path. The input hold misses as well,
-because the bridge may change its outputs 1.0 ns after its clock while the
-FPGA's clock reaches the registers up to 2.75 ns after its pin. Both results
-rest on the assumed figures of the clock network and the bridge.
+Because the inputs arrive a cycle later than at the pins, the bridge acts on
+a byte or flag one cycle after the bridge chip's edge that carried it. It
+asks for no byte beyond those that the request being read still certainly
+owes, counting the read in flight, so it never reads into the next request
+before answering. It offers answer bytes on consecutive edges before it sees
+whether TXE# let the byte before go, which keeps the bridge's 60 MB/s. This
+relies on the assumed figure that TXE#, once high, stays high for at least two
+edges: a refused byte's successor, offered to the next edge, is then refused
+too. The refused byte is offered again alone and the two are held until taken.
+A bridge chip that raised TXE# for a single edge could take a byte ahead of the
+one before it, and no budget covers that.
 
 MDIO
 ----
@@ -452,25 +505,27 @@ run, without the resets and the constant inputs:
    * - into the I/O cells
      - from flip-flops
      - 169
-     - 6.670 ns
+     - 6.853 ns
    * - into the I/O cells
      - from logic
-     - 33
-     - 6.500 ns
+     - 52
+     - 6.220 ns
    * - out of the I/O cells
      - into flip-flops
-     - 77
-     - 6.478 ns
+     - 93
+     - 6.000 ns
    * - out of the I/O cells
      - into logic
-     - 44
-     - 1.961 ns
+     - 83
+     - 2.118 ns
 
-The three longest arcs are those of MDIO (output, enable and input), whose
-block sits next to the USB bridge far from its pins, and they have a core
-clock period of 20 ns. The longest of the other interfaces are 2.95 ns from
-a credit lane's IDDRX1F (13.3 ns), 2.52 ns into an SDRAM pin (10 ns), 2.20
-ns from an RGMII receive IDDRX1F (8 ns), 1.98 ns into an RGMII transmit
-ODDRX1F (8 ns) and 1.67 ns into a lane's ODDRX2F (6.67 ns). The full paths,
-and whether each stays within one clock domain, are checked by no timing
-report.
+The longest arcs are those of MDIO and MDC, whose block sits next to the USB
+bridge far from their pins, and they have a core clock period of 20 ns. The
+longest of the other interfaces are 2.71 ns into an SDRAM command pin
+(10 ns), 2.41 ns from an RGMII receive IDDRX1F (8 ns), 2.11 ns from a USB
+bridge input flop (16.7 ns), 2.03 ns into an RGMII transmit ODDRX1F (8 ns),
+1.90 ns into a USB bridge output flop (16.7 ns), 1.82 ns from a credit
+lane's IDDRX1F (13.3 ns) and 1.57 ns into a lane's ODDRX2F (6.67 ns). The bridge's input flops feed its request parser and its offer
+logic, which computes the next byte and strobes for the output flops within
+one cycle. The full paths, and whether each stays within one clock domain,
+are checked by no timing report.
