@@ -91,6 +91,12 @@ run with `bridge_clk` in the USB domain.
 
 Every other budget has the figures of the release.
 
+Seed 1 at the same commit (`make pnr BUILD=build/run3 SEED=1`) also met every
+clock (core 52.10 MHz, USB 91.77 MHz, no hold section) and every budget.
+Its RGMII port 3 clock pin arc was 0.779 ns, which gives 0.26 ns setup and
+0.75 ns hold; the USB bridge figures equal those of seed 5.
+`scripts/crossing_check.py` passed on seeds 5 and 1 together.
+
 ## What failed on the way
 
 - The first placement failed to pack the flop of OE# into its I/O cell,
@@ -128,7 +134,7 @@ Every other budget has the figures of the release.
 Run on the final RTL: `make lint`, `make pins`, `make tb` (short set, JOBS=2,
 82 of 82 passed), `make fourstate` (design, bad pin and bad core as
 required), `python3 scripts/io_budget.py --self-test`,
-`python3 scripts/crossing_check.py --self-test` and `scripts/check_docs.py`. Not run: seeds 1, 2 and 3 (`make seeds`), the full
+`python3 scripts/crossing_check.py --self-test` and `scripts/check_docs.py`. Not run: seeds 2 and 3 (`make seeds` as a whole), the full
 testbench set, line coverage, the netlist smoke test, `make ooc` for the other
 units and a release run. The assumed figures of the PLL phase (plus or minus
 0.5 ns), the DELAYG tap (20 to 30 ps) and TXE# staying high for two edges are
