@@ -27,7 +27,7 @@ fourstate-design:
 # its indentation, because the same statement stands in other branches
 fourstate-bad-pin:
 	@$(FOURSTATE) bad_pin --expect-fail usb_wr_n \
-	  --drop-line rtl/fpga/usb_bridge.sv "      state <= RECEIVE;" 5 "      wr_n <= 1'b1;"
+	  --drop-line rtl/fpga/usb_bridge.sv "      writing <= 1'b0;" 0 "      writing <= 1'b0;"
 
 fourstate-bad-core:
 	@$(FOURSTATE) bad_core --expect-fail "core.tx_valid" \
