@@ -283,14 +283,19 @@ two-cell frame joining a queue of one cell, a refused commit, a dequeue from
 a queue of one cell, a dequeue across a frame boundary, and an eligible
 queue held back by the credit or the outstanding count.
 
-The model leaves out the class and port buckets and the strict priority
-between classes (registers, which cover a cell in every slot here), the
+The model leaves out the class, committed and port buckets, the tiers and
+the strict priority between classes (registers, which cover a cell in every
+slot here), the
 trace record, the calendar table itself (any pair RA, RB can occur), the
 commit FIFO (at most one commit per slot), the segmenter's release timing (a
 refused frame's cells return in cycle ``k + 4``), the cell reader (a picked
 cell leaves the model when it is sent, and sending and credit returns
 happen only in cycle ``k + 3``), writes of the increment, cap and limit,
-and enable, halt and resynchronization.
+and enable, halt and resynchronization. The committed buckets were not added,
+because the model holds no class-level bucket for them to sit beside. Their
+debit in the slot of the pick and the order host write, refill RA, refill RB,
+debit are covered by the testbench case ``committed_slot`` in lockstep with
+the bit-exact model, and by that model's unit tests.
 
 Results
 -------
