@@ -171,6 +171,10 @@ array port for each.
      - in
      - 1, 1, 16, 32
      - register request
+   * - ``reg_table_write``
+     - in
+     - 1
+     - the request is a write of 2 to a scheduler's ``TABLE_COMMAND``
    * - ``reg_ack``, ``reg_rdata``, ``reg_error``
      - out
      - 1, 32, 1
@@ -190,7 +194,10 @@ array port for each.
 
 ``reg_valid`` is high from the cycle in which a request is taken to the cycle
 of its ``reg_ack``, with the other request signals steady, and is low in at
-least the cycle after ``reg_ack``.
+least the cycle after ``reg_ack``. ``reg_table_write`` is the decode of
+``reg_write``, ``reg_address`` and ``reg_wdata`` for a table write command,
+registered beside them, so that the scheduler's eligibility registers do not
+wait for the decode. It must agree with them in every cycle.
 
 Every output of ``shaper_core`` is taken from registers, so no output depends
 on an input of the same cycle. ``in_ready`` does not fall with ``in_flush``,

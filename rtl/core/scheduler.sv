@@ -37,6 +37,7 @@ module scheduler
 
   // registers at base 0x1000 + 0x100 * PORT
   input  logic                   reg_valid,
+  input  logic                   reg_table_write,
   input  logic                   reg_write,
   input  logic [7:0]             reg_offset,
   input  logic [31:0]            reg_wdata,
@@ -549,20 +550,33 @@ module scheduler
   // a queue whose bucket the host writes in cycle k sits out the slot, so the
   // debit never meets tokens the pick did not see. the queue is decoded into
   // row and column masks when the command is taken, to keep the decode out of
-  // stage 1
-  assign bucket_write_request = reg_write && reg_offset == 8'hd0 && reg_wdata == 32'd2
-                             && table_select == 2'd0 && !table_index[10];
+  // stage 1. the command itself comes decoded with the request
+  // (reg_table_write), because the eligibility and the class ors of every queue
+  // wait for the row mask. no other request is taken while the command waits,
+  // so the row is clear whenever another request is taken, and table_index
+  // cannot change before host_write
+  assign bucket_write_request = reg_table_write && table_select == 2'd0 && !table_index[10];
 
   always_comb begin
     exclude_row_next = exclude_row;
-    exclude_column_next = exclude_column;
-    if (request_taken) begin
-      exclude_row_next = bucket_write_request && initialized ? 32'd1 << table_index[9:5] : '0;
-      exclude_column_next = 32'd1 << table_index[4:0];
+    exclude_column_next = 32'd1 << table_index[4:0];
+    if (bucket_write_request && !busy) begin
+      exclude_row_next = initialized ? 32'd1 << table_index[9:5] : '0;
     end else if (host_write) begin
       exclude_row_next = '0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+    end else begin
+      if (reg_table_write != (reg_valid && reg_write && reg_offset == 8'hd0 && reg_wdata == 32'd2))
+        $error("scheduler %0d: reg_table_write differs from the request's decode", PORT);
+      if (request_taken && !(bucket_write_request && initialized) && exclude_row != '0)
+        $error("scheduler %0d: a request was taken while a bucket write still excluded its queue", PORT);
+    end
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -116,6 +116,7 @@ module shaper_chip
   credit_message_t credit_message [PORTS];
   logic            credit_tick [PORTS];
   logic            reg_valid;
+  logic            reg_table_write;
   logic            reg_write;
   logic [15:0]     reg_address;
   logic [31:0]     reg_wdata;
@@ -284,11 +285,14 @@ module shaper_chip
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       reg_valid <= 1'b0;
+      reg_table_write <= 1'b0;
       reg_write <= 1'b0;
       reg_address <= '0;
       reg_wdata <= '0;
     end else begin
       reg_valid <= crossing_valid && !reg_ack;
+      reg_table_write <= crossing_write && crossing_address[15:10] == 6'b0001_00
+                      && crossing_address[7:0] == 8'hd0 && crossing_wdata == 32'd2;
       reg_write <= crossing_write;
       reg_address <= crossing_address;
       reg_wdata <= crossing_wdata;
@@ -473,6 +477,7 @@ module shaper_chip
     .credit_message(credit_message),
     .credit_tick(credit_tick),
     .reg_valid(reg_valid),
+    .reg_table_write(reg_table_write),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_wdata(reg_wdata),

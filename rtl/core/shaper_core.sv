@@ -26,6 +26,7 @@ module shaper_core
 
   // register bus
   input  logic                 reg_valid,
+  input  logic                 reg_table_write,
   input  logic                 reg_write,
   input  logic [15:0]          reg_address,
   input  logic [31:0]          reg_wdata,
@@ -354,6 +355,7 @@ module shaper_core
       .credit_message      (credit_message[p]),
       .credit_tick         (credit_tick[p]),
       .reg_valid           (scheduler_reg_valid[p]),
+      .reg_table_write     (reg_valid && reg_table_write && reg_address[9:8] == 2'(p)),
       .reg_write           (reg_write),
       .reg_offset          (reg_address[7:0]),
       .reg_wdata           (reg_wdata),
