@@ -57,6 +57,7 @@ step timing-summary-bad-input python3 scripts/timing_summary.py --self-test
 step crossing-check-bad-input python3 scripts/crossing_check.py --self-test
 step io-budget-bad-input python3 scripts/io_budget.py --self-test
 step unit-report-bad-input python3 scripts/unit_report.py --self-test
+step route-repeat-bad-input python3 scripts/route_repeat.py --self-test
 step hold-bad-input make hold-demo BUILD="$build"
 step conformance make conformance BUILD="$build"
 step testbench make tb BUILD="$build"

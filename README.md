@@ -38,9 +38,11 @@ needs and calls it. It starts synthesis of the whole design and then place,
 route and pack on the committed seed 5 with timing failures allowed
 (`make ci-pack`) in the background, and meanwhile lints the RTL, checks the
 documents and the pin plan, shows the pin check, the timing summary, the
-crossing check, the I/O budget script and the hold check failing on bad
-inputs, runs the model's short conformance cases, the top-level testbench's
-short set and the planted-bug checks. Its last line gives the number of
+crossing check, the I/O budget script, the unit report, the route comparison
+and the hold check failing on bad inputs, runs the model's short conformance
+cases, the top-level testbench's short set, the MDIO and PAUSE unit tests and
+the planted-bug checks, and after synthesis checks each scheduler's growth
+against the specification's limit. Its last line gives the number of
 passed and failed steps and the total time.
 The timing sign-off is `make bit`, which uses the committed seed without
 `--timing-allow-fail`, and `make seeds`. Every place-and-route target places
