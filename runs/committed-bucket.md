@@ -81,6 +81,27 @@ cycle. This gave the 76.25 MHz above for 12 LUT4 sites and 8 flip-flops more.
 | Kept class priority, bit test (dcfb69e) | 302, 381, 373, 383 | 64.46 MHz, fail |
 | Registered class ORs (1da2777) | 364, 425, 369, 351 | 76.25 MHz |
 
+## Full image
+
+The image of 1da2777 was placed and routed with `make pnr` on seeds 5, 1 and
+2, with the Makefile's router2 settings and one thread each. Placement
+estimated the core at 42.11, 42.89 and 44.54 MHz, in the range of the
+release 1.0 attempts. Routing did not converge on any seed. The overused
+wires fell to a least count near iteration 25 and then rose again, and the
+runs were stopped.
+
+| Seed | Wires, iteration 1 | Least overused wires | Last iteration | Overused wires there |
+|---|---|---|---|---|
+| 5 | 1,089,762 | 1,655 at iteration 22 | 68 | 9,973 |
+| 1 | 1,090,780 | 2,041 at iteration 26 | 52 | 6,185 |
+| 2 | 1,092,096 | 1,892 at iteration 24 | 50 | 6,354 |
+
+Release 1.0 routed seed 5 in 44 iterations with 1,040,429 wires in its
+first iteration, so the committed buckets ask about 5% more wires of the
+router. The image therefore does not close with the committed buckets at this
+commit. Where the congestion lies was not analysed, and no placement region
+was tried.
+
 ## Distributed RAM count
 
 Nine TRELLIS_DPR16X4 alone (the library register file of 8 x 35 bits in a
@@ -107,4 +128,5 @@ passes in lockstep with the model. No committed configuration is part of the
 testbench set at this commit, so the committed tier, its debit, the refills
 of committed buckets and the table access to them are not yet covered by a
 committed case. The four-state run, the netlist smoke test, the full
-testbench set and the release runs were not run for this change.
+testbench set and the release runs were not run for this change, and the
+image was not routed (section Full image).
