@@ -96,11 +96,33 @@ runs were stopped.
 | 1 | 1,090,780 | 2,041 at iteration 26 | 52 | 6,185 |
 | 2 | 1,092,096 | 1,892 at iteration 24 | 50 | 6,354 |
 
-Release 1.0 routed seed 5 in 44 iterations with 1,040,429 wires in its
-first iteration, so the committed buckets ask about 5% more wires of the
-router. The image therefore does not close with the committed buckets at this
-commit. Where the congestion lies was not analysed, and no placement region
-was tried.
+As a control, the release 1.0 netlist (synthesized from 6ce8f8b) was placed
+and routed the same way on seed 5. It took 1,040,493 wires in the first
+iteration, routed in 53 iterations, and the core reached 54.47 MHz after
+routing with a placement estimate of 51.27 MHz. The committed buckets
+therefore ask about 5% more wires of the router in the first iteration, and
+the image does not close with them at this commit.
+
+The placement estimate of the core on seed 5 falls from 51.27 MHz (release
+1.0) to 46.76 MHz with the netlist of dcfb69e and to 42.11 MHz with that of
+1da2777. nextpnr writes no path report without routing, so the paths behind
+these estimates are not known. Out of context the ports are not timed, and
+in 1da2777 the registered class ORs lie behind the exclusion of a written
+bucket, which the register bus sets in the same cycle, so the register bus
+now reaches those flops through the 128-input ORs. No placement region was
+tried.
+
+Two probes, synthesized from copies in the build folder and placed on seed 5
+without routing, point at the register bus. With the class ORs taken from the
+exclusion registered one cycle earlier, which misses a bucket write command
+taken in cycle `k - 1` and is therefore not a correct design, the placement
+estimate of the core is 53.14 MHz. With the netlist of dcfb69e and the class
+priority written as two parallel choices and a final selection, it is 47.27
+MHz. An exact design needs the exclusion to enter the class OR after the
+128-input OR, for example as a selection between the OR of every queue and
+the OR without the queue that the table address names, which takes a second
+set of ORs of roughly the same size, or placement regions for the
+schedulers.
 
 ## Distributed RAM count
 
