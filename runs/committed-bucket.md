@@ -81,6 +81,49 @@ cycle. This gave the 76.25 MHz above for 12 LUT4 sites and 8 flip-flops more.
 | Kept class priority, bit test (dcfb69e) | 302, 381, 373, 383 | 64.46 MHz, fail |
 | Registered class ORs (1da2777) | 364, 425, 369, 351 | 76.25 MHz |
 
+## Full image
+
+The image of 1da2777 was placed and routed with `make pnr` on seeds 5, 1 and
+2, with the Makefile's router2 settings and one thread each. Placement
+estimated the core at 42.11, 42.89 and 44.54 MHz, in the range of the
+release 1.0 attempts. Routing did not converge on any seed. The overused
+wires fell to a least count near iteration 25 and then rose again, and the
+runs were stopped.
+
+| Seed | Wires, iteration 1 | Least overused wires | Last iteration | Overused wires there |
+|---|---|---|---|---|
+| 5 | 1,089,762 | 1,655 at iteration 22 | 68 | 9,973 |
+| 1 | 1,090,780 | 2,041 at iteration 26 | 52 | 6,185 |
+| 2 | 1,092,096 | 1,892 at iteration 24 | 50 | 6,354 |
+
+As a control, the release 1.0 netlist (synthesized from 6ce8f8b) was placed
+and routed the same way on seed 5. It took 1,040,493 wires in the first
+iteration, routed in 53 iterations, and the core reached 54.47 MHz after
+routing with a placement estimate of 51.27 MHz. The committed buckets
+therefore ask about 5% more wires of the router in the first iteration, and
+the image does not close with them at this commit.
+
+The placement estimate of the core on seed 5 falls from 51.27 MHz (release
+1.0) to 46.76 MHz with the netlist of dcfb69e and to 42.11 MHz with that of
+1da2777. nextpnr writes no path report without routing, so the paths behind
+these estimates are not known. Out of context the ports are not timed, and
+in 1da2777 the registered class ORs lie behind the exclusion of a written
+bucket, which the register bus sets in the same cycle, so the register bus
+now reaches those flops through the 128-input ORs. No placement region was
+tried.
+
+Two probes, synthesized from copies in the build folder and placed on seed 5
+without routing, point at the register bus. With the class ORs taken from the
+exclusion registered one cycle earlier, which misses a bucket write command
+taken in cycle `k - 1` and is therefore not a correct design, the placement
+estimate of the core is 53.14 MHz. With the netlist of dcfb69e and the class
+priority written as two parallel choices and a final selection, it is 47.27
+MHz. An exact design needs the exclusion to enter the class OR after the
+128-input OR, for example as a selection between the OR of every queue and
+the OR without the queue that the table address names, which takes a second
+set of ORs of roughly the same size, or placement regions for the
+schedulers.
+
 ## Distributed RAM count
 
 Nine TRELLIS_DPR16X4 alone (the library register file of 8 x 35 bits in a
@@ -107,4 +150,5 @@ passes in lockstep with the model. No committed configuration is part of the
 testbench set at this commit, so the committed tier, its debit, the refills
 of committed buckets and the table access to them are not yet covered by a
 committed case. The four-state run, the netlist smoke test, the full
-testbench set and the release runs were not run for this change.
+testbench set and the release runs were not run for this change, and the
+image was not routed (section Full image).
