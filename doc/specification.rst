@@ -479,8 +479,7 @@ written bucket take in that cycle. ``nonempty`` is written only in cycles
 ``k``, ``k + 1`` and ``k + 2`` of a slot (its writes in ``k + 4``, ``k + 5``
 and ``k + 2``), never in ``k - 1``, so the register holds the eligibility of
 ``S(m)``. A simulation assertion compares it with the eligibility of the
-bitmaps in every cycle ``k``. The OR of each class's 128 eligibility bits is
-registered beside them, and stage 1 of the find-first-set starts from it.
+bitmaps in every cycle ``k``.
 
 The port may pick when all of these hold in ``S(m)``:
 

@@ -361,7 +361,7 @@ module tier_hooks;
 
   import "DPI-C" function bit tb_case_fault(input string kind);
 
-  initial if (tb_case_fault("committed_tier")) force scheduler_priority.committed_tier = 1'b0;
+  initial if (tb_case_fault("committed_tier")) force scheduler_priority.committed_part = '0;
 
 endmodule
 

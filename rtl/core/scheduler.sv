@@ -597,16 +597,12 @@ module scheduler
       eligible_next[q] = nonempty[q] && qtok_next[q]
                       && !(exclude_row_next[q / 32] && exclude_column_next[q % 32]);
 
-  // the or of each class is registered with the bits, so that the 128-input
-  // or leaves stage 1, which the committed tier made longer
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      eligible <= '0;
-      class_eligible <= '0;
-    end else begin
-      eligible <= eligible_next;
-      for (int c = 0; c < CLASSES; c++) class_eligible[c] <= |eligible_next[c*DESTS +: DESTS];
-    end
+    if (!rst_n) eligible <= '0;
+    else eligible <= eligible_next;
+
+  always_comb
+    for (int c = 0; c < CLASSES; c++) class_eligible[c] = |eligible[c*DESTS +: DESTS];
 
 `ifndef SYNTHESIS
   // a bucket write command is refused only before initialization, so the
@@ -622,11 +618,6 @@ module scheduler
       for (int q = 0; q < QUEUES; q++)
         if (eligible[q] != (nonempty[q] && qtok[q] && !(exclude_row[q / 32] && exclude_column[q % 32])))
           $error("scheduler %0d: registered eligibility of queue %0d differs from the bitmaps in k", PORT, q);
-
-  always_ff @(posedge clk)
-    for (int c = 0; c < CLASSES; c++)
-      if (class_eligible[c] != |eligible[c*DESTS +: DESTS])
-        $error("scheduler %0d: registered eligibility of class %0d differs from its queues", PORT, c);
 `endif
 
   // find-first-set, stage 1 in cycle k and stage 2 in k + 1
