@@ -124,6 +124,50 @@ the OR without the queue that the table address names, which takes a second
 set of ORs of roughly the same size, or placement regions for the
 schedulers.
 
+## Closing the image again
+
+Five netlists were placed and routed after 1da2777, on seeds 5 and 1 unless
+the table says otherwise, with `scripts/pnr.sh` and `--timing-allow-fail` so
+that every run reports. The first three rows were routed in one nextpnr run
+with router2's own settings, because `ROUTE_SETTINGS` was not set when
+`pnr.sh` was called directly; the others were placed and routed in two runs
+with the Makefile's settings, as `make pnr` does.
+
+A router2 heat map of 350003e (seed 5, iteration 10) was read against the
+placement dump. Of 14,085 overused wire counts by tile, 9,810 lay in tiles
+held mostly by the schedulers (4,047 in scheduler 3 alone), 1,399 by the
+segmenters and 1,082 by the buffer manager.
+
+| Netlist | Change | Core estimate after placement | Routing |
+|---|---|---|---|
+| 350003e | as 1da2777, with the calendar clear | not kept | no timing weights: least 3,405 overused wires (iteration 17), rising after |
+| 350003e + keep | the next eligibility kept as nets, so the class ORs take it whole | 40.81, 42.99 MHz | least 783 (seed 1, iteration 20), rising after |
+| 220ac06 | the table write command decoded in the request stage (`reg_table_write`) | 49.98, 49.23 MHz | least 813 and 1,033; with the Makefile's settings rising from about 1,100 to over 6,000 |
+| 220ac06 + keep | both | 50.15, 47.22 MHz | over 3,000 at iteration 42, rising; seeds 2 and 3 of 220ac06 alone over 4,400 at iteration 48 |
+| 220ac06, class ORs in stage 1 | the ORs taken from the registered eligibility again | 43.50, 46.11 MHz | routes (85 and 74 iterations), core 43.94 and 46.26 MHz |
+| 5d313f1 | as the row above, with the class of both tiers chosen in one step | 52.71, 51.30 MHz | routes (76 and 53 iterations), core 52.08 and 50.33 MHz, every clock met |
+
+Every netlist that registers the class ORs from the next eligibility failed
+to route, whatever fed them, and every one that forms them in stage 1 from
+the registered eligibility routed, as the release 1.0 netlist does. Where the
+registered ORs take their wires was not found. With the ORs in stage 1, the
+critical path of 220ac06 ran through the 128-input OR, the tier, the class
+priority and the class multiplexer in 17 LUT4 levels (21.5 ns on seed 1, 5.71
+ns of it on the one-hot class select). The priority of 5d313f1 forms each
+class's choice from the classes above it in both tiers at once, so the tier
+no longer waits in front of the priority, and out of context the scheduler
+reaches 66.56 MHz against its target of 66.7 MHz (220ac06 with the ORs in
+stage 1: 59.49 MHz; 220ac06 with registered ORs: 70.55 MHz).
+
+```
+Info: Max frequency for clock                       '$glbnet$core_clk': 52.08 MHz (PASS at 50.00 MHz)   (5d313f1, seed 5)
+Info: Max frequency for clock                       '$glbnet$core_clk': 50.33 MHz (PASS at 50.00 MHz)   (5d313f1, seed 1)
+Info:     iter=76 wires=1167128 overused=0 overuse=0 archfail=0                                         (5d313f1, seed 5)
+```
+
+No placement region was tried, because the image routed and met every clock
+without one.
+
 ## Distributed RAM count
 
 Nine TRELLIS_DPR16X4 alone (the library register file of 8 x 35 bits in a
