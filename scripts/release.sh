@@ -52,6 +52,7 @@ step tb-full make tb-full BUILD="$build" JOBS=8
 step fourstate make fourstate BUILD="$build"
 step coverage make coverage BUILD="$build" JOBS=8
 step netlist-smoke make netlist-smoke BUILD="$build" JOBS=8
+step unit make unit BUILD="$build"
 
 wait $implementation
 for stage in synth seeds; do
@@ -70,6 +71,7 @@ else
   echo "FAIL repeat (the placed design of seed $seed routed twice, configurations differ or a run failed, core ${cores:-unknown} MHz)" | tee -a "$summary"
   failed="$failed repeat"
 fi
+step growth python3 scripts/unit_report.py "$build/impl/fpga_top.json" --growth doc/specification.rst
 step bit make bit BUILD="$build"
 step io-budget make io-budget BUILD="$build"
 step ooc make ooc BUILD="$build"
