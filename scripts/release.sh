@@ -101,6 +101,12 @@ step ooc make ooc BUILD="$build"
   echo "netlist smoke:"
   grep -E "passed, .* failed" "$out/netlist-smoke.log"
   echo
+  echo "scheduler growth:"
+  grep -E "^\| [0-3] \|" "$out/growth.log"
+  echo
+  echo "out of context:"
+  grep -E "PASS|FAIL" "$out/ooc.log" | tail -12
+  echo
   echo "finished $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
   [ -n "$failed" ] && echo "failed steps:$failed"
 } >> "$summary" 2>&1
