@@ -93,3 +93,27 @@ The foreground steps ended after about 18 minutes, and synthesis and the
 pack step together, 1,231 s, set the total. A run on 4 cores or beside
 other jobs takes longer, as the second run shows. An idle machine of another
 kind was not tried.
+
+## Fourth run, with the committed buckets
+
+`.ci/run` ran once in a new clone of commit 60b7731 with an empty build
+folder and an empty `HOME`. Two routing experiments of the full image were
+still running on the machine for its first minutes. It took 18 min 11 s,
+and its last line was:
+
+```
+17 passed, 0 failed in 1090 s
+```
+
+| Step | Time |
+|---|---|
+| lint, docs, pins and the seven bad-input checks | 17 s |
+| conformance | 14 s |
+| testbench short set (87 cases) | 256 s |
+| unit tests of the MDIO block and the PAUSE transmitter | 63 s |
+| planted-bugs | 742 s |
+| synthesis (background, from the start) | 232 s |
+| pack (background, after synthesis; router2 converged in 33 iterations) | 700 s |
+| scheduler growth against the specification's limits | 2 s |
+
+The foreground steps (1,088 s) set the total this time, by a few seconds.
