@@ -97,8 +97,8 @@ kind was not tried.
 ## Fourth run, with the committed buckets
 
 `.ci/run` ran once in a new clone of commit 60b7731 with an empty build
-folder and an empty `HOME`. Two routing experiments of the full image were
-still running on the machine for its first minutes. It took 18 min 11 s,
+folder and an empty `HOME`, on the shared machine, whose load was not
+recorded. It took 18 min 11 s,
 and its last line was:
 
 ```
