@@ -111,36 +111,38 @@ clocks and the I/O cells.
 
 ## Known issues
 
-1. **Timing margin is thin, and a route does not repeat.** In the release
-   every clock is met on all four seeds, but the core has 1.7% to spare on
-   the committed seed (50.86 MHz) and 4.6% to 12.5% on the others, and its
-   worst paths are long routes between or inside units (inside scheduler 1
-   on seed 5, 16.93 of 19.66 ns routing). Two routes of one placed design
-   (byte for byte the same `placed.json`) differ from the first router2
-   iteration: seed 5 reached 50.86, 53.82 and 54.24 MHz on the core in three
-   routes. The netlist and the placement repeat; the cause lies in the router
-   and was not isolated further. Attempts 23 to 27 (runs/impl-full.md) took
-   the worst paths one by one. The design was neither padded nor cut to reach
-   these figures.
-2. **Size against the estimates.** A scheduler takes 7,267 to 7,326 LUT4 in
-   the release (doc/floorplan.rst) against the 3,500 estimated, mostly its two
-   1,024-bit bitmaps and the per-class eligibility logic. The image uses 139
-   DP16KD against the requirements' estimate of 128: 9 per scheduler rather
-   than 7, two link-list RAMs instead of one, and one more for the trace read
-   crossing.
-3. **Two checks find their target by line number.** The four-state run drops
-   line 112 of `rtl/fpga/usb_bridge.sv` and line 99 of
-   `rtl/core/cell_reader.sv`, and planted bug 2 changes line 241 of
-   `rtl/core/buffer_manager.sv`. Each compares the line's text first and fails
-   when it has moved, so an edit can break them without a design fault.
-4. **Three I/O budgets miss** with the assumed figures in the release run
-   (doc/io_timing.rst): the USB bridge's input hold (-1.09 ns) and output
-   setup (-3.89 ns), because its registers sit in the fabric behind the clock
-   network, and RGMII port 3's receive hold (-0.28 ns), because its clock pin
-   reaches its DCCA through general routing (0.934 ns). The lane skew budget
-   has no margin left. nextpnr times no path into or out of an I/O cell, so
-   the budgets rest on the routed arcs and on assumed figures. No fix was
-   tried.
+1. **Timing margin is thin, and a route rests on memory that nextpnr does
+   not set.** The core has the least margin of every clock (release figures
+   in the status table). nextpnr 0.11.1 reads heap memory in its routing run
+   that it has not written, and what it finds there follows the file and
+   folder names that it is given (runs/route-repeat.md). `scripts/pnr.sh`
+   therefore routes under fixed names in the seed's folder, and a route of
+   one placed design repeats byte for byte on this machine. Another glibc,
+   nextpnr build or machine can still give another route of the same placed
+   design, and with every allocation zeroed seed 5 of the release 1.0
+   netlist reached only 49.24 MHz on the core.
+2. **Size against the estimates.** A scheduler takes about 8,400 LUT4 sites
+   against the 3,500 LUT estimated, mostly its two 1,024-bit bitmaps and the
+   per-class eligibility logic, and within the specification's growth limit
+   for the committed buckets. The image uses 139 DP16KD against the
+   requirements' estimate of 128: 9 per scheduler rather than 7, two
+   link-list RAMs instead of one, and one more for the trace read crossing.
+3. **The scheduler misses its out-of-context target by 0.2%.** Alone at a
+   third above its clock it reaches 66.56 MHz against 66.7 MHz. Its critical
+   path is stage 1 of the find-first-set (the 128-input OR of a class's
+   eligibility, the class choice of both tiers and the class multiplexer).
+   Registering the class ORs ahead of stage 1 reached 70.55 and 73.49 MHz
+   alone, but no image with them routed (runs/committed-bucket.md, Closing
+   the image again). The full image meets the core clock with the netlist
+   that forms the ORs in stage 1.
+4. **I/O budgets rest on new assumed figures.** Every budget has a margin of
+   zero or more (doc/io_timing.rst), but the USB bridge's full-rate answers
+   assume that the bridge chip holds TXE# high for at least two edges once it
+   rises, the DELAYG tap is taken as 20 to 30 ps and the USB PLL's phase as
+   plus or minus 0.5 ns. RGMII port 3's clock arc varied from 0.779 to 1.474
+   ns between routes, and its margins stay positive only between 0.52 and
+   1.53 ns. The lane skew budget has no margin left. nextpnr times no path
+   into or out of an I/O cell, so the budgets rest on the routed arcs.
 5. **The hold check rests on nextpnr.** It prints a hold section only when it
    finds a violation, which `make hold-demo` shows on a small design. The same
    design placed freely is given a clock skew that hides the violation, so a
@@ -152,27 +154,28 @@ clocks and the I/O cells.
    logic before its first flip-flop is bounded only when it is the worst of
    its pair, and on most pairs the worst path is a reset into a FIFO's clear.
    Rows that share a pair show one figure. Paths into cells that nextpnr does
-   not time (ECLKSYNCB `STOP`, CLKDIVF `RST`, the MDIO block's I/O arcs) are
-   not bounded by a tool. The release's `make seeds` failed on the check's
-   earlier rule, which held a reset path to a FIFO's bound, and passed with
-   the corrected check on the same reports.
+   not time (ECLKSYNCB `STOP`, CLKDIVF `RST`, the MDIO block's and the USB
+   bridge's I/O cell flops) are not bounded by a tool.
 7. **Credit protocol gaps.** Two far-end restarts before one resynchronization
    undercount `CELLS_RESTART`. The loss of a full credit at a depth of 3 or
    more is shown only in the Murphi model. The testbench's allowance for the
    skipped sequence number of a resynchronization has not been seen failing.
-8. **Some cases depend on timing windows.** `reset_word_cells` needs its word
-   clock resets inside cell writes (moved by 0.2 us after the edge clock
-   start-up), `pause_unplug` and `pause_rx_reset` need a PAUSE refresh at the
-   time of their event (moved from 150 to 130 us after the core request
-   stage), and several credit cases are placed in windows of 0.08 us. A
-   change of timing can make them fail, or miss what they test, without a
-   design fault.
+8. **Some cases still rest on timing.** The cases that needed an event in a
+   fixed window now take it from an observed event, but
+   `murphi_credit_clock_loss_resync` does not check that its bad messages
+   land in the resynchronization wait, `murphi_credit_new_epoch_during_resync`
+   and `murphi_credit_halt_during_resync` place their event 4 us after a
+   stall timeout, `pause_tx_reset` predicts its refresh, and `unplug` does not
+   check that the FIFO pointers are away from zero. Several cases depend on
+   how long configuration through the bridge takes (`reset_first_cycle_core`
+   has about 14 us to spare). The word clock resets of `reset_word_cells` are
+   forced into the reset controller's register rather than written over the
+   bus.
 9. **PAUSE limits.** A request shorter than 4 core cycles can be missed, a
     rise and fall within one frame collapse into one, and no zero-quanta frame
     follows an Ethernet transmit reset if the request fell during it. The
-    testbench accepts a refresh from 8 ns early to 200 ns late, checks PAUSE
-    under overload through `FRAMES_ADMISSION` only, and the unit tests of the
-    PAUSE and MDIO blocks are not in CI.
+    testbench accepts a refresh from 8 ns early to 200 ns late and checks
+    PAUSE under overload through `FRAMES_ADMISSION` only.
 10. **MDIO limits.** Clause 22 has no abort, so a write cut by a core reset is
     finished by the PHYs with ones (the specification states it). The
     testbench allows the settle window after a core reset only for resets
@@ -181,10 +184,27 @@ clocks and the I/O cells.
     never rising, busy held or cleared early, a frame after a refused
     operation, MDIO driven during a reset, and a frame without an SFD.
 11. **The USB reset bit stays set** if the USB clock stops before the bridge
-    has sent the answer to the write that set it.
+    has sent the answer to the write that set it. No status bit shows the
+    lock of the USB bridge's PLL.
 12. **First cycle in the word clock and Ethernet transmit domains.** The
     transmit FIFO is empty after a word clock reset, so the testbench forces
     the cell at the transmitter's input, and the `cell_sent` crossing is not
     exercised by it. A late offer in either domain is caught only by the
     check of the offered cycle.
-13. **Not loaded on hardware.** No bitstream was loaded on a board.
+13. **Committed-rate limits.** The guarantee holds for configurations that
+    the configuration library accepts, and the library takes the port's
+    programmed rate as the rate of the port bucket. A calendar written by
+    hand is not checked against the cap rule. The testbench scales design
+    review C1 down (a wait of 12.3 us against about 3 ms), because the
+    window of the full case is 0.6 s, and reaches the cell limit of C2 on two
+    ports only, because four ingress ports cannot load four links with
+    65-byte frames. The two refills in the slot of C3 are not observed
+    directly. A stored trace record ends in 0xFF, the mark of a trace read
+    cut by the bridge, if it is a committed pick with port tokens of 130,048
+    bytes or more; this is not tested. The planted tier fault forces a net by
+    its name. The Murphi pick model holds no class-level bucket, so the
+    committed buckets are not in it.
+14. **The per-unit counts of flattened units are approximate.** Only the
+    modules kept through synthesis, the schedulers among them, are counted
+    exactly by `scripts/unit_report.py`.
+15. **Not loaded on hardware.** No bitstream was loaded on a board.

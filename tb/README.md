@@ -150,7 +150,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> committed_write <p> <class> <tokens> <increment> <cap> <count> <us>` | the class's committed bucket written, tokens and increment in bytes, and read back, repeated at about the interval until `count` writes have landed in a slot whose pick is a committed pick of the class, at most 40 per meeting. The library's increment and cap are written back at the end. |
 | `event <us> committed_read_refill <p> <class> <refills> <count> <us>` | the class's committed bucket written with no tokens, an increment of 1/16 byte and the largest cap, then read `count` times at the interval. Each read must return 1/16 byte for each of the `refills` refills of every slot from the write's up to the one before the read. |
 | `event <us> class_reads_reset <us>` | a core reset alone held for the time. Before it, every committed bucket of every scheduler written and read back and every class and port bucket register read, and after it `CLASS_INCREMENT[0]` of scheduler 0 read back to back until one is taken, then all of them read again before the configuration. |
-| `fault committed_tier` | the tier of stage 1 held at the excess tier in every scheduler (`scheduler_priority.committed_tier`) |
+| `fault committed_tier` | the committed candidates of stage 1 held at zero in every scheduler (`scheduler_priority.committed_part`), so every pick is made in the excess tier |
 | `pause <i> <threshold> <quanta>` | `PAUSE_QUANTA[i]` and `PAUSE_CONTROL[i]` with the enable and the threshold in cells, written after the configuration and again after a core reset |
 | `mdio_delay <ns>` | the PHYs' output delay after the rising edge of MDC, 0 to 300 ns |
 | `event <us> mdio_write <phy> <reg> <value>`, `mdio_read <phy> <reg>` | a management command, polled on `MDIO_STATUS` every 2 us until busy clears. Commands run one at a time in the order of the case. With `after_release` at the end the command waits for the release of the next core reset and is queued 10 ns after it. |
