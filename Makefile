@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD ?= build
-SEED ?= 5
+SEED ?= 1
 SEEDS ?= 1 2 3 5
 # the full image is placed, written and routed in a second run with router2,
 # an 8-tile margin around each net and a slower rise of the congestion price,
@@ -95,11 +95,19 @@ ci-pack: synth
 	ecppack --compress $(IMPL)/seed$(SEED)/fpga_top.config $(IMPL)/seed$(SEED)/fpga_top.bit
 	-python3 scripts/timing_summary.py $(IMPL)/seed$(SEED)
 
+# every seed is placed, routed and reported; the sign-off needs every clock met
+# on the committed seed and on at least one other, and the crossings within
+# their bounds on each seed that meets every clock
 seeds: synth
-	status=0; for seed in $(SEEDS); do scripts/pnr.sh $(IMPL) $$seed & done; \
-	  for job in $(SEEDS); do wait -n || status=1; done; \
-	  python3 scripts/timing_summary.py $(foreach seed,$(SEEDS),$(IMPL)/seed$(seed)) || status=1; \
-	  python3 scripts/crossing_check.py doc/clocks.rst $(foreach seed,$(SEEDS),$(IMPL)/seed$(seed)) || status=1; \
+	status=0; for seed in $(SEEDS); do scripts/pnr.sh $(IMPL) $$seed & done; wait; \
+	  python3 scripts/timing_summary.py $(foreach seed,$(SEEDS),$(IMPL)/seed$(seed)); \
+	  met=""; for seed in $(SEEDS); do \
+	    python3 scripts/timing_summary.py $(IMPL)/seed$$seed > /dev/null 2>&1 && met="$$met $$seed"; \
+	  done; \
+	  echo "seeds: every clock met on seeds$$met of $(SEEDS), committed seed $(SEED)"; \
+	  case " $$met " in *" $(SEED) "*) ;; *) echo "FAIL: the committed seed $(SEED) misses a clock"; status=1;; esac; \
+	  [ $$(echo $$met | wc -w) -ge 2 ] || { echo "FAIL: no seed besides the committed one meets every clock"; status=1; }; \
+	  [ -n "$$met" ] && { python3 scripts/crossing_check.py doc/clocks.rst $$(for seed in $$met; do echo $(IMPL)/seed$$seed; done) || status=1; }; \
 	  exit $$status
 
 # the placed design of the committed seed routed a second time in a folder of

@@ -35,7 +35,7 @@ register access. The core is written as the ASIC will have it and runs at
 
 The test command is `make test`. `.ci/run` installs the Debian packages it
 needs and calls it. It starts synthesis of the whole design and then place,
-route and pack on the committed seed 5 with timing failures allowed
+route and pack on the committed seed 1 with timing failures allowed
 (`make ci-pack`) in the background, and meanwhile lints the RTL, checks the
 documents and the pin plan, shows the pin check, the timing summary, the
 crossing check, the I/O budget script, the unit report, the route comparison
