@@ -60,10 +60,11 @@ Units on the die
 ----------------
 
 The table gives the cells of each unit in the synthesized netlist and where
-seed 5, the committed seed, placed them in the release run at commit 48a5112
-(Release 1.0 run record). The columns and rows hold the middle 90% of the unit's
+seed 1, the committed seed, placed them in the release run at commit 2ec3a44
+(Release 1.1 run record). The columns and rows hold the middle 90% of the unit's
 logic cells, flip-flops and block RAMs, and the centre is their mean position.
-A CCU2C is one carry cell of two LUT4.
+A CCU2C is one carry cell of two LUT4, and a ``TRELLIS_DPR16X4`` takes six LUT4
+sites. The LUT4 sites count both.
 
 .. list-table::
    :header-rows: 1
@@ -71,215 +72,269 @@ A CCU2C is one carry cell of two LUT4.
    * - Unit
      - LUT4
      - CCU2C
+     - TRELLIS_DPR16X4
+     - LUT4 sites
      - Flip-flops
      - DP16KD
      - Columns
      - Rows
      - Centre
    * - scheduler 0
-     - 7,326
-     - 304
-     - 4,710
+     - 7,646
+     - 313
+     - 21
+     - 8,398
+     - 4,851
      - 9
-     - 4 to 41
-     - 3 to 48
-     - 21, 21
+     - 4 to 39
+     - 3 to 49
+     - 21, 22
    * - scheduler 1
-     - 7,267
-     - 304
-     - 4,710
+     - 7,625
+     - 313
+     - 21
+     - 8,377
+     - 4,851
      - 9
-     - 3 to 43
-     - 57 to 93
-     - 22, 78
+     - 3 to 42
+     - 59 to 92
+     - 22, 77
    * - scheduler 2
-     - 7,280
-     - 304
-     - 4,710
+     - 7,645
+     - 313
+     - 21
+     - 8,397
+     - 4,851
      - 9
-     - 89 to 122
-     - 3 to 47
-     - 105, 21
+     - 88 to 122
+     - 3 to 48
+     - 105, 22
    * - scheduler 3
-     - 7,277
-     - 304
-     - 4,710
+     - 7,619
+     - 313
+     - 21
+     - 8,371
+     - 4,851
      - 9
-     - 66 to 121
-     - 57 to 93
-     - 96, 79
+     - 70 to 119
+     - 56 to 93
+     - 98, 78
    * - cell readers
-     - 1,123
-     - 6
-     - 2,806
+     - 3,219
+     - 24
      - 0
-     - 30 to 93
-     - 47 to 88
-     - 51, 65
+     - 3,267
+     - 2,824
+     - 0
+     - 38 to 85
+     - 52 to 91
+     - 54, 73
    * - cell buffer manager
-     - 7,514
-     - 231
-     - 1,298
+     - 6,314
+     - 411
+     - 0
+     - 7,136
+     - 1,585
      - 78
-     - 39 to 81
-     - 18 to 85
-     - 58, 53
+     - 38 to 86
+     - 16 to 77
+     - 64, 43
    * - segmenters
-     - 4,375
-     - 256
-     - 5,086
+     - 3,588
+     - 60
      - 0
-     - 35 to 85
-     - 15 to 75
-     - 61, 39
+     - 3,708
+     - 4,885
+     - 0
+     - 35 to 78
+     - 11 to 74
+     - 59, 38
    * - core registers, statistics and commit
-     - 1,259
-     - 488
-     - 1,221
+     - 623
+     - 40
      - 0
-     - 53 to 84
-     - 21 to 68
-     - 67, 52
+     - 703
+     - 645
+     - 0
+     - 44 to 82
+     - 9 to 57
+     - 63, 32
    * - RGMII port 0, MACs and ingress FIFO
+     - 459
+     - 72
+     - 0
+     - 603
+     - 554
+     - 2
+     - 51 to 61
+     - 2 to 20
+     - 55, 10
+   * - RGMII port 1, MACs and ingress FIFO
+     - 462
+     - 72
+     - 0
+     - 606
+     - 554
+     - 2
+     - 42 to 51
+     - 2 to 21
+     - 47, 12
+   * - RGMII port 2, MACs and ingress FIFO
      - 461
      - 72
+     - 0
+     - 605
      - 554
      - 2
-     - 54 to 65
-     - 2 to 23
-     - 60, 12
-   * - RGMII port 1, MACs and ingress FIFO
-     - 467
-     - 72
-     - 554
-     - 2
-     - 43 to 56
-     - 2 to 21
-     - 48, 11
-   * - RGMII port 2, MACs and ingress FIFO
-     - 469
-     - 72
-     - 554
-     - 2
-     - 67 to 79
-     - 2 to 20
-     - 74, 11
+     - 70 to 83
+     - 2 to 24
+     - 79, 14
    * - RGMII port 3, MACs and ingress FIFO
-     - 464
+     - 463
      - 72
+     - 0
+     - 607
      - 554
      - 2
-     - 74 to 88
-     - 2 to 23
-     - 83, 12
+     - 80 to 93
+     - 3 to 30
+     - 87, 19
    * - link 0, transmitter, transmit FIFO and credit receiver
-     - 635
+     - 622
      - 54
-     - 711
+     - 0
+     - 730
+     - 699
      - 2
-     - 2 to 32
-     - 24 to 56
-     - 12, 38
+     - 2 to 34
+     - 24 to 55
+     - 11, 38
    * - link 1, transmitter, transmit FIFO and credit receiver
-     - 751
+     - 726
      - 54
-     - 835
+     - 0
+     - 834
+     - 814
      - 2
-     - 2 to 83
-     - 39 to 67
-     - 25, 53
+     - 2 to 73
+     - 40 to 64
+     - 20, 51
    * - link 2, transmitter, transmit FIFO and credit receiver
-     - 663
-     - 54
-     - 753
+     - 1,499
+     - 522
+     - 0
+     - 2,543
+     - 1,261
      - 2
-     - 81 to 124
-     - 26 to 62
-     - 112, 38
+     - 35 to 123
+     - 28 to 66
+     - 78, 48
    * - link 3, transmitter, transmit FIFO and credit receiver
-     - 899
-     - 54
-     - 835
+     - 804
+     - 102
+     - 0
+     - 1,008
+     - 961
      - 2
-     - 73 to 124
-     - 26 to 65
-     - 107, 48
+     - 65 to 124
+     - 39 to 64
+     - 103, 51
    * - trace capture and trace FIFO
-     - 551
+     - 554
      - 45
-     - 441
+     - 0
+     - 644
+     - 439
      - 8
-     - 24 to 124
-     - 54 to 89
-     - 95, 73
+     - 27 to 124
+     - 54 to 92
+     - 95, 75
    * - trace store and SDRAM controller
      - 499
      - 66
+     - 8
+     - 679
      - 564
      - 0
-     - 90 to 123
+     - 78 to 122
      - 72 to 84
-     - 105, 78
+     - 102, 78
    * - trace read crossing
      - 145
      - 39
+     - 0
+     - 223
      - 246
      - 1
-     - 115 to 124
-     - 73 to 86
+     - 118 to 124
+     - 73 to 85
      - 121, 79
    * - USB bridge
-     - 245
+     - 385
      - 9
-     - 270
      - 0
-     - 86 to 124
-     - 59 to 73
-     - 103, 66
+     - 403
+     - 328
+     - 0
+     - 79 to 124
+     - 62 to 78
+     - 106, 69
    * - MDIO block, its divider and register crossing
-     - 163
+     - 166
      - 20
+     - 0
+     - 206
      - 254
      - 0
-     - 77 to 95
-     - 62 to 75
-     - 86, 66
+     - 73 to 91
+     - 56 to 76
+     - 83, 66
    * - PAUSE crossing
      - 5
      - 0
+     - 0
+     - 5
      - 74
      - 0
-     - 57 to 74
-     - 4 to 12
-     - 65, 7
+     - 52 to 77
+     - 3 to 9
+     - 66, 7
    * - register crossings and chip glue
-     - 698
+     - 650
      - 8
-     - 329
      - 0
-     - 26 to 117
-     - 47 to 78
-     - 73, 56
+     - 666
+     - 301
+     - 0
+     - 30 to 97
+     - 51 to 68
+     - 70, 58
    * - resets and clocks
-     - 156
+     - 157
      - 20
-     - 200
      - 0
-     - 31 to 112
+     - 197
+     - 202
+     - 0
+     - 41 to 106
      - 35 to 71
-     - 83, 54
-   * - nets named at the top level
+     - 78, 54
+   * - top-level nets
      - 1
      - 20
-     - 97
+     - 0
+     - 41
+     - 113
      - 0
      - 6 to 123
-     - 7 to 77
-     - 66, 46
+     - 9 to 78
+     - 66, 47
    * - total
-     - 50,693
-     - 2,928
-     - 37,076
+     - 52,337
+     - 3,034
+     - 92
+     - 58,957
+     - 37,815
      - 139
      -
      -
@@ -301,14 +356,15 @@ of the core is counted with the core registers, and only the crossing's held
 words are on their own row.
 
 The LUT4 and CCU2C totals match the synthesis statistics. nextpnr packs them
-into 56,885 LUT4 of 83,640 (68%, of which 5,856 are carry LUT4), 36,952
-flip-flops (44%), 139 of the 208 DP16KD and 151 of the 365 I/O sites. The
-other 124 flip-flops of the netlist carry ``syn_useioff`` and are packed into
-the I/O cells of the SDRAM and MDIO pins.
+into 60,611 of the 83,640 LUT4 sites (72%, of which 6,068 are carry LUT4 and
+368 distributed RAM, beside 92 write slices), 37,662 flip-flops (45%), 139 of
+the 208 DP16KD and 151 of the 365 I/O sites. The other 153 flip-flops of the
+netlist are packed into the I/O cells of the SDRAM, MDIO and USB bridge
+pins.
 
-.. figure:: ../runs/release-1.0-placement.png
+.. figure:: ../runs/release-1.1-placement.png
 
-   Seed 5 of the release run at commit 48a5112, placed. Each tile is
+   Seed 1 of the release run at commit 2ec3a44, placed. Each tile is
    coloured by the unit with most cells in it (schedulers red, orange, magenta
    and violet, segmenters green, cell banks blue, readers light blue, RGMII
    MACs light green, links yellow, trace, MDIO and bridge grey). The picture is
@@ -325,4 +381,4 @@ top left (column 13).
 Its flip-flops reach the I/O cells of MDC and MDIO over arcs that nextpnr does
 not time (I/O timing, section Paths not timed). To draw it again,
 ``python3 scripts/placement_map.py SEED_DIR/placement.txt
-runs/release-1.0-placement.png`` is run on the seed's folder.
+runs/release-1.1-placement.png`` is run on the seed's folder.
