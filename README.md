@@ -72,48 +72,53 @@ generated file and is not committed.
 
 ## Status
 
-Release 1.0 is commit 48a5112. Its figures come from one `make release` run
-from a new clone of that commit with an empty build folder (runs/release-1.0.md).
-Later commits changed documents, the crossing check and one testbench case,
-as the table says. Each run record in `runs/` gives its commands, report lines
-and what failed.
+Release 1.1 is commit 2ec3a44. Its figures come from one `make release` run
+from a new clone of that commit with an empty build folder
+(runs/release-1.1.md). Later commits add the run record, the floorplan and
+this status, and change no design file. Each run record in `runs/` gives its
+commands, report lines and what failed.
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Full image, timing after routing | every clock met on seeds 1, 2, 3 and 5, no hold violation reported, no allow-fail option (core 56.26, 53.99, 52.28 and 50.86 MHz; Ethernet transmit 144.34 to 175.93; word clocks 162.52 to 196.16; SDRAM 108.48 to 118.20) | 48a5112 (release) | runs/release-1.0.md |
-| Full image, repeatability | a second route of seed 5 from the same placed design reached core 54.24 MHz against 50.86; the netlist and the placement repeat, the routing does not (known issue 1) | 48a5112 (release) | runs/release-1.0.md |
-| Full image, utilization | 56,885 of 83,640 LUT4 (68%), 36,952 FF, 139 of 208 DP16KD, 151 of 365 I/O, 3 of 4 PLLs | 48a5112 (release) | doc/floorplan.rst |
-| Crossings in the routed design | every crossing within its bound on the four seeds, least margin 3.09 ns (trace read words); `make seeds` failed the release on a reset path that the check then misjudged, corrected in bc7d5c2 and run again on the same reports | 48a5112 (routing), bc7d5c2 (check) | runs/release-1.0.md |
-| Bitstream | `make bit` packs the committed seed 5 with ecppack (not committed, not loaded on hardware) | 48a5112 (release) | runs/release-1.0.md |
-| I/O timing budgets | a budget for every interface; three miss with the assumed figures: RGMII port 3 receive hold -0.28 ns, USB bridge input hold -1.09 ns and output setup -3.89 ns, and the lane skew has no margin left (known issue 4) | 48a5112 (release) | doc/io_timing.rst |
-| Units out of context, a third above their clocks | all ten units meet their targets (scheduler 74.59 MHz against 66.7, credit receiver 127.80 against 100, trace store 149.52 against 133) | 48a5112 (release) | runs/release-1.0.md |
-| Testbench full set (line rate at every size, long halts, sweeps, model-derived, trace, MDIO, PAUSE and first-cycle cases), lockstep with the model on every core cycle | 119 passed, 1 failed (`murphi_credit_far_end_restart_stale` on a fixed count of in-flight cells; the case was changed in 8bea290 and passes alone there) | 48a5112 (release) | runs/release-1.0.md |
-| Line rate, all four ports from 64 to 1,518 bytes and a mix | every link at 0.9999 to 1.0000 of its offered cell rate, no frame lost; 11.765 M cells/s into the four links with 65-byte frames | 48a5112 (release) | runs/release-1.0.md |
-| Trace at full rate | 111,504 records in 10.06 ms (11.085 M records/s), every one read back, `TRACE_LOST` 0 | 48a5112 (release) | runs/release-1.0.md |
-| Line coverage by the testbench | 98.7% of the RTL's line points (2,167 of 2,196, target 90%), full set | 48a5112 (release) | runs/release-1.0.md |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist, and so do the RXC and credit clock restarts | 48a5112 (release) | runs/release-1.0.md |
-| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | 48a5112 (release) | runs/release-1.0.md |
-| Murphi credit and pick models | no error; all 23 planted faults caught | 48a5112 (release) | runs/release-1.0.md |
-| Model conformance, every backlogged queue within 1% | worst -0.387%; the wrong-cap run exceeds its burst bound as it must | 48a5112 (release) | runs/release-1.0.md |
-| Testbench full set after the case change | 121 passed, 0 failed in 14 min 22 s on 12 jobs | 7eef1ee | `make tb-full` |
-| Testbench short set | 82 passed, 0 failed (in CI) | e27a6e5 | `.ci/run` |
-| CI in a fresh clone with an empty HOME | 13 passed, 0 failed in 20 min 38 s, set by synthesis and the pack step in the background | e27a6e5 | runs/ci-time.md |
+| Full image, timing after routing | every clock met, setup and hold, on the committed seed 1 and on seeds 2 and 3, no allow-fail option (core 51.54, 50.53 and 51.73 MHz; word clocks 159.72 to 191.83; Ethernet transmit 151.70 to 159.97; SDRAM 108.26 to 112.56; USB bridge 84.27 to 90.47); seed 5 misses the core clock at 49.68 MHz (known issue 1) | 2ec3a44 (release) | runs/release-1.1.md |
+| Full image, repeatability | the committed seed's placed design routed a second time in another folder wrote the same configuration byte for byte (core 51.54 MHz both times), and a release run from another clone routed all four seeds alike | 2ec3a44 (release) | runs/release-1.1.md, runs/route-repeat.md |
+| Full image, utilization | 60,611 of 83,640 LUT4 sites (72%), 37,662 FF and 153 flip-flops in I/O cells, 139 of 208 DP16KD, 151 of 365 I/O, 4 of 4 PLLs | 2ec3a44 (release) | doc/floorplan.rst |
+| Committed buckets, growth of each scheduler | 392, 430, 437 and 414 LUT4 sites (LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4) against limits of 793, 787, 788 and 788, no DP16KD added, 4,851 flip-flops each against 4,710 | 2ec3a44 (release) | runs/committed-bucket.md |
+| Crossings in the routed design | every crossing within its bound on seeds 1, 2 and 3, least margin 4.49 ns (core into the left word clock) | 2ec3a44 (release) | runs/release-1.1.md |
+| Bitstream | `make bit` packs the committed seed 1 with ecppack (not committed, not loaded on hardware) | 2ec3a44 (release) | runs/release-1.1.md |
+| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 (0.06 ns) (known issue 4) | 2ec3a44 (release) | doc/io_timing.rst |
+| Units out of context, a third above their clocks | all ten units meet their targets (scheduler 69.39 MHz against 66.7, credit receiver 127.80 against 100, trace store 149.52 against 133) | 2ec3a44 (release) | runs/release-1.1.md |
+| Testbench full set (line rate at every size, committed rates, long halts, sweeps, model-derived, trace, MDIO, PAUSE and first-cycle cases), lockstep with the model on every core cycle | 136 passed, 0 failed | 2ec3a44 (release) | runs/release-1.1.md |
+| Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate, no frame lost; 11.765 M cells/s into the four links with 65-byte frames | 2ec3a44 (release) | runs/release-1.1.md |
+| Committed guarantee at the top level | 0.9995 to 1.0115 of the committed rate in every committed case (strict-priority overload on four ports, link bottleneck, a full higher committed bucket, the cell limit, a calendar rewrite) | 2ec3a44 (release) | runs/release-1.1.md |
+| Trace at full rate | 111,472 records in 10.06 ms (11.082 M records/s), every one read back, `TRACE_LOST` 0 | 2ec3a44 (release) | runs/release-1.1.md |
+| Line coverage by the testbench | 99.1% of the RTL's line points (2,332 of 2,354, target 90%), full set | 2ec3a44 (release) | runs/release-1.1.md |
+| Netlist smoke test | **fails**: every USB answer of `netlist_smoke` begins with 0x00 instead of 0x5A on the synthesized netlist, while its 32 frames are delivered (known issue 16) | 2ec3a44 (release) | runs/release-1.1.md |
+| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | 2ec3a44 (release) | runs/release-1.1.md |
+| Murphi credit and pick models | no error; every planted fault caught | 2ec3a44 (release) | runs/release-1.1.md |
+| Model conformance, every backlogged queue within 1%, every committed class at least 99% | pass, full length; C1's and C2's configurations refused | 2ec3a44 (release) | runs/conformance-committed.md |
+| MDIO and PAUSE unit tests | both pass, every planted fault caught | 2ec3a44 (release) | runs/release-1.1.md |
+| CI in a fresh clone with an empty HOME | 17 passed, 0 failed in 18 min 11 s | 60b7731 | runs/ci-time.md |
 
 Built and under test: the four RGMII receive MACs with their ingress
 crossings, the classifiers and segmenters, the buffer manager with SECDED,
-link lists, free list and admission, the four schedulers, the cell readers,
+link lists, free list and admission, the four schedulers with their
+committed-rate class buckets, the cell readers,
 the four link transmitters with the edge clock start-up and credit receivers
 with the clock watchdogs, the register bus and statistics, the MDIO block,
 the PAUSE requests and the four RGMII transmit MACs that send PAUSE frames,
 the USB bridge with register access and trace read, the trace capture with
-its SDR SDRAM controller, the reset controller, the three PLLs, the edge
+its SDR SDRAM controller, the reset controller, the four PLLs, the edge
 clocks and the I/O cells.
 
 ## Known issues
 
 1. **Timing margin is thin, and a route rests on memory that nextpnr does
-   not set.** The core has the least margin of every clock (release figures
-   in the status table). nextpnr 0.11.1 reads heap memory in its routing run
+   not set.** The core has the least margin of every clock, 3.1% on the
+   committed seed 1 (51.54 MHz), and seed 5 misses it at 49.68 MHz, so the
+   release meets every clock on three of its four seeds. Seed 5 was the
+   committed seed until the release's first run showed the miss
+   (runs/release-1.1.md). nextpnr 0.11.1 reads heap memory in its routing run
    that it has not written, and what it finds there follows the file and
    folder names that it is given (runs/route-repeat.md). `scripts/pnr.sh`
    therefore routes under fixed names in the seed's folder, and a route of
@@ -127,14 +132,14 @@ clocks and the I/O cells.
    for the committed buckets. The image uses 139 DP16KD against the
    requirements' estimate of 128: 9 per scheduler rather than 7, two
    link-list RAMs instead of one, and one more for the trace read crossing.
-3. **The scheduler misses its out-of-context target by 0.2%.** Alone at a
-   third above its clock it reaches 66.56 MHz against 66.7 MHz. Its critical
-   path is stage 1 of the find-first-set (the 128-input OR of a class's
-   eligibility, the class choice of both tiers and the class multiplexer).
-   Registering the class ORs ahead of stage 1 reached 70.55 and 73.49 MHz
-   alone, but no image with them routed (runs/committed-bucket.md, Closing
-   the image again). The full image meets the core clock with the netlist
-   that forms the ORs in stage 1.
+3. **The scheduler's out-of-context margin is thin.** Alone at a third above
+   its clock it reached 69.39 MHz against 66.7 MHz in the release, and 66.56
+   MHz for the same netlist in an earlier run from another folder. Its
+   critical path is stage 1 of the find-first-set (the 128-input OR of a
+   class's eligibility, the class choice of both tiers and the class
+   multiplexer). Registering the class ORs ahead of stage 1 reached 70.55 and
+   73.49 MHz alone, but no image with them routed (runs/committed-bucket.md,
+   Closing the image again).
 4. **I/O budgets rest on new assumed figures.** Every budget has a margin of
    zero or more (doc/io_timing.rst), but the USB bridge's full-rate answers
    assume that the bridge chip holds TXE# high for at least two edges once it
@@ -208,3 +213,10 @@ clocks and the I/O cells.
     modules kept through synthesis, the schedulers among them, are counted
     exactly by `scripts/unit_report.py`.
 15. **Not loaded on hardware.** No bitstream was loaded on a board.
+16. **The netlist smoke test fails on the USB bridge.** On the synthesized
+    netlist of the release, `netlist_smoke` delivers all of its 32 frames, but
+    every USB answer begins with 0x00 instead of 0x5A, and the RXC and credit
+    clock restarts that follow it in `make netlist-smoke` did not run. The
+    RTL passes every testbench case. The bridge's pins moved into I/O cell
+    flops on a PLL copy of `usb_clk` since release 1.0, whose netlist passed,
+    and the cause was not found.
