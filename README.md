@@ -98,7 +98,7 @@ commands, report lines and what failed.
 | Murphi credit and pick models | no error; every planted fault caught | 2ec3a44 (release) | runs/release-1.1.md |
 | Model conformance, every backlogged queue within 1%, every committed class at least 99% | pass, full length; C1's and C2's configurations refused | 2ec3a44 (release) | runs/conformance-committed.md |
 | MDIO and PAUSE unit tests | both pass, every planted fault caught | 2ec3a44 (release) | runs/release-1.1.md |
-| CI in a fresh clone with an empty HOME | 17 passed, 0 failed in 18 min 11 s | 60b7731 | runs/ci-time.md |
+| CI in a fresh clone with an empty HOME | 17 passed, 0 failed in 17 min 9 s, the committed seed 1 packed | e0b3891 | runs/ci-time.md |
 
 Built and under test: the four RGMII receive MACs with their ingress
 crossings, the classifiers and segmenters, the buffer manager with SECDED,

@@ -117,3 +117,21 @@ and its last line was:
 | scheduler growth against the specification's limits | 2 s |
 
 The foreground steps (1,088 s) set the total this time, by a few seconds.
+
+## Fifth run, release 1.1
+
+`.ci/run` ran once more in a new clone of e0b3891, which holds the RTL of
+release 1.1 and packs the committed seed 1, with an empty build folder and an
+empty `HOME`, while nothing else ran on the machine. It took 17 min 9 s:
+
+```
+17 passed, 0 failed in 1029 s
+```
+
+| Step | Time |
+|---|---|
+| testbench short set (87 cases) | 239 s |
+| unit tests of the MDIO block and the PAUSE transmitter | 61 s |
+| planted-bugs | 706 s |
+| synthesis (background, from the start) | 192 s |
+| pack (background, after synthesis; router2 converged in 64 iterations) | 611 s |
