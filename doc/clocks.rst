@@ -194,6 +194,10 @@ The core instantiates library cells that the FPGA build maps as follows.
    * - ``lib_sync2``, ``lib_reset_sync``
      - two flip-flops
 
+In the ASIC ``lib_clock_gate`` is an integrated clock gate. Its latch is open
+while ``clk`` is low and takes ``enable`` or ``test_enable``, so ``gated_clk``
+passes whole pulses of ``clk`` only.
+
 With ``OUTPUT_REGISTER`` set, either RAM passes its read data through a
 register, so they appear one cycle later. The register of ``lib_ram_2rw`` is
 loaded in every cycle, and that of ``lib_ram_1r1w`` in cycles with
@@ -662,9 +666,10 @@ PLL, an ECLKSYNCB or a CLKDIVF.
 Open points
 -----------
 
-* The RGMII inputs are captured without an input delay. Their budget in I/O
-  timing, section RGMII receive, holds only with the PHYs' receive clock delay
-  off, and port 3 misses its hold margin with the assumed clock network delay.
+* The margins of RGMII port 3 in I/O timing, section RGMII receive, rest on
+  the input delay of its RXD and RX_CTL pins, with the DELAYG tap assumed at
+  20 to 30 ps, and on the routed arc from its clock pin to the DCCA, which
+  varies between routes.
 * nextpnr times the fabric side of the I/O cells with fixed figures of its
   own and leaves out the arcs between a pad and its I/O cell, so no timing
   report checks the budgets in I/O timing. They rest on the routed arcs, the

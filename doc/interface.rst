@@ -2,9 +2,9 @@ Cell shaper interface specification
 ===================================
 
 This document lists what is seen at the pins, on the links, at the ports of
-the synchronous core and in the registers. Bit 0 is the least significant bit
-of every field, and multi-byte fields are sent least significant byte first
-unless stated. Behaviour and timing are defined in the cell shaper
+the synchronous core and of the ASIC boundary, and in the registers. Bit 0 is
+the least significant bit of every field, and multi-byte fields are sent least
+significant byte first unless stated. Behaviour and timing are defined in the cell shaper
 specification.
 
 Top-level ports
@@ -204,6 +204,214 @@ on an input of the same cycle. ``in_ready`` does not fall with ``in_flush``,
 and ``tx_valid`` does not fall with ``tx_flush``. The crossing FIFO holds
 ``in_valid`` and ``tx_ready`` low while it is flushed, and the core takes no
 ingress word and moves no transmit word in a flushed cycle.
+
+Ports of the ASIC boundary
+--------------------------
+
+``shaper_chip`` is the ASIC boundary around the core and its crossings. Each
+group of its ports belongs to one clock domain, and its ``_rst_n`` and
+``_por_n`` inputs are the domain and power-on resets of the clock and reset
+plan. ``<n>`` runs over the four RGMII ports and links, and link ``n`` takes
+``word_clk[n / 2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Type
+     - Clock
+     - Reset
+     - Transfer
+   * - ``ref_clk``, ``core_clk``, ``eth_clk``, ``usb_clk``, ``sdram_clk``,
+       ``rx_clk[n]``, ``word_clk[2]``, ``credit_clk[n]``
+     - in
+     - 1 each
+     -
+     -
+     - clock of each domain, ``usb_clk`` being ``bridge_clk``
+   * - ``core_rst_n``, ``usb_rst_n``, ``sdram_rst_n``, ``rx_rst_n[n]``,
+       ``word_rst_n[2]``
+     - in
+     - 1 each
+     -
+     -
+     - domain resets
+   * - ``ref_por_n``, ``core_por_n``, ``eth_por_n``, ``usb_por_n``,
+       ``sdram_por_n``, ``word_por_n[2]``, ``credit_por_n[n]``
+     - in
+     - 1 each
+     -
+     -
+     - power-on resets
+   * - ``req_valid``, ``req_write``, ``req_address``, ``req_wdata``
+     - in
+     - 1, 1, 16, 32
+     - ``usb_clk``
+     - ``usb_por_n``
+     - register request, held until ``resp_valid`` and low in the cycle
+       after it
+   * - ``resp_valid``, ``resp_rdata``, ``resp_error``
+     - out
+     - 1, 32, 1
+     - ``usb_clk``
+     - ``usb_por_n``
+     - one-cycle answer
+   * - ``control_valid``, ``control_write``, ``control_address``,
+       ``control_wdata``
+     - out
+     - 1, 1, 16, 32
+     - ``ref_clk``
+     - ``ref_por_n``
+     - request to the reset controller, held until ``control_ack`` and low
+       in the cycle after it
+   * - ``control_ack``, ``control_rdata``, ``control_error``
+     - in
+     - 1, 32, 1
+     - ``ref_clk``
+     - ``ref_por_n``
+     - one-cycle answer
+   * - ``trace_reg_valid``, ``trace_reg_write``, ``trace_reg_address``,
+       ``trace_reg_wdata``
+     - out
+     - 1, 1, 16, 32
+     - ``sdram_clk``
+     - ``sdram_por_n``
+     - request to the trace store, held until ``trace_reg_ack`` and low in
+       the cycle after it
+   * - ``trace_reg_ack``, ``trace_reg_rdata``, ``trace_reg_error``
+     - in
+     - 1, 32, 1
+     - ``sdram_clk``
+     - ``sdram_por_n``
+     - one-cycle answer
+   * - ``host_read_valid``, ``host_read_first_record``, ``host_read_count``
+     - in
+     - 1, 21, 16
+     - ``usb_clk``
+     - ``usb_por_n``
+     - trace read from the bridge, held until ``host_read_ack`` and low in
+       the cycle after it
+   * - ``host_read_ack``, ``host_read_error``
+     - out
+     - 1, 1
+     - ``usb_clk``
+     - ``usb_por_n``
+     - one-cycle answer, ahead of any word
+   * - ``host_word_valid``, ``host_word_data``, ``host_word_ready``
+     - out, out, in
+     - 1, 32, 1
+     - ``usb_clk``
+     - ``usb_rst_n``
+     - record words of the read, a word moves when valid and ready are high
+   * - ``host_word_cut``
+     - out
+     - 1
+     - ``usb_clk``
+     - ``usb_por_n``
+     - one-cycle pulse when a reset cuts the read
+   * - ``trace_read_valid``, ``trace_read_first_record``,
+       ``trace_read_count``
+     - out
+     - 1, 21, 16
+     - ``sdram_clk``
+     - ``sdram_por_n``
+     - trace read to the trace store, held until ``trace_read_ack`` and low
+       in the cycle after it
+   * - ``trace_read_ack``, ``trace_read_error``
+     - in
+     - 1, 1
+     - ``sdram_clk``
+     - ``sdram_por_n``
+     - one-cycle answer, ahead of any word
+   * - ``trace_word_valid``, ``trace_word_data``, ``trace_word_last``,
+       ``trace_word_ready``
+     - in, in, in, out
+     - 1, 32, 1, 1
+     - ``sdram_clk``
+     - ``sdram_rst_n``
+     - record words from the trace store, a word moves when valid and ready
+       are high, and ``trace_word_last`` marks the final word of the read
+   * - ``trace_out_valid``, ``trace_out_record``, ``trace_out_ready``
+     - out, out, in
+     - 1, ``trace_record_t``, 1
+     - ``sdram_clk``
+     - ``sdram_rst_n``
+     - trace FIFO read side, a record moves when valid and ready are high
+   * - ``rx_write[n]``, ``rx_word[n]``, ``rx_ready[n]``
+     - in, in, out
+     - 1, ``ingress_word_t``, 1
+     - ``rx_clk[n]``
+     - ``rx_rst_n[n]``
+     - ingress FIFO write side, the word is taken in a cycle in which
+       ``rx_write`` and ``rx_ready`` are high
+   * - ``link_valid[n]``, ``link_word[n]``, ``link_read[n]``
+     - out, out, in
+     - 1, ``tx_word_t``, 1
+     - ``word_clk[n / 2]``
+     - ``word_rst_n[n / 2]``
+     - first-word-fall-through read of the transmit FIFO, the word moves in
+       a cycle in which ``link_valid`` and ``link_read`` are high
+   * - ``link_cell_ready[n]``
+     - out
+     - 1
+     - ``word_clk[n / 2]``
+     - ``word_rst_n[n / 2]``
+     - high while at least nine words, a whole cell, can be read
+   * - ``link_cell_done[n]``
+     - in
+     - 1
+     - ``word_clk[n / 2]``
+     - ``word_por_n[n / 2]``
+     - one-cycle pulse after the last symbol of a cell
+   * - ``credit_received[n]``, ``credit_received_message[n]``
+     - in
+     - 1, ``credit_message_t``
+     - ``credit_clk[n]``
+     - ``credit_por_n[n]``
+     - one-cycle pulse with each valid credit message
+   * - ``rx_toggle[n]``, ``credit_toggle[n]``
+     - in
+     - 1, 1
+     - ``rx_clk[n]``, ``credit_clk[n]``
+     - power-on only, at the source
+     - clock watchdog toggle flops of the MAC and the credit receiver,
+       synchronized into ``core_clk``
+   * - ``rx_clock_lost[n]``
+     - out
+     - 1
+     - ``core_clk``
+     - ``core_rst_n``
+     - as in the core's table
+   * - ``eth_pause_request[n]``, ``eth_pause_quanta[n]``
+     - out
+     - 1, 16
+     - ``eth_clk``
+     - ``eth_por_n``
+     - ``pause_request[n]`` and ``pause_quanta[n]`` of the core, carried
+       into ``eth_clk`` as one word for all four ports
+   * - ``mdc``, ``mdio_out``, ``mdio_enable``, ``mdio_in``
+     - out, out, out, in
+     - 1 each
+     - ``core_clk``
+     - ``core_rst_n``
+     - management interface, with ``mdc`` at 2.5 MHz and ``mdio_out``
+       driven while ``mdio_enable`` is high
+
+A request on ``req_*`` or ``host_read_*`` is taken only while ``usb_rst_n``
+is high. The crossing passes it on only while the slave's domain is out of
+reset and withdraws it when the slave enters reset or leaves it unanswered for
+256 cycles, as the USB byte protocol states. The ``link_cell_done`` pulses of
+one link must be at least three core cycles apart, which the 19 symbol times
+of a cell always give. A credit message that arrives while the one before is
+still crossing is dropped, which only delays credit because every message
+carries cumulative counts.
+
+A USB reset abandons the request in flight, and its crossing drops the answer
+(Clock and reset plan, section Transfers in reset). Because ``resp_valid``
+and ``host_read_ack`` are reset only at power-on, an answer registered in the
+last cycle before the reset still pulses in the reset's first cycle. The
+bridge then has no request outstanding and ignores it.
 
 Word formats
 ------------
@@ -442,7 +650,9 @@ Symbols
 ~~~~~~~
 
 Symbols are standard 8b/10b with running disparity kept per lane and starting
-negative after reset. Bit ``a`` of a symbol is sent first.
+negative after reset. Bit ``a`` of a symbol is sent first. At the ports of
+``encoder_8b10b`` and ``decoder_8b10b`` a symbol word holds bit ``a`` in
+bit 0, and a disparity flag of 1 means a positive running disparity.
 
 .. list-table:: Control symbols
    :header-rows: 1
@@ -479,7 +689,9 @@ Credit lane
 
 The far end sends credit messages back to back on the credit lane, two bits
 per credit clock cycle (rising edge first), 8b/10b coded with bit ``a``
-first. A message is seven symbols (467 ns).
+first. A symbol may begin on either edge of the credit clock, because the
+receiver aligns on K28.5 at either bit of a cycle. A message is seven symbols
+(467 ns).
 
 .. list-table:: Credit message
    :header-rows: 1
@@ -995,12 +1207,12 @@ than a read of ``PORT_STATUS`` is answered with an error in cycle ``t + 1``.
      - ``TABLE_DATA0``
      - RW
      - 0
-     - bucket tokens, descriptor head, calendar entry
+     - 20:0 bucket tokens, descriptor head, calendar entry
    * - 0xC8
      - ``TABLE_DATA1``
      - RW
      - 0
-     - bucket increment, descriptor tail
+     - 17:0 bucket increment, descriptor tail
    * - 0xCC
      - ``TABLE_DATA2``
      - RW
@@ -1025,9 +1237,11 @@ and a calendar entry in cycle ``k + 1`` on port B. The bus is answered in the
 cycle after the access, so a bucket command is answered in cycle ``k + 1``,
 and a read leaves its result in the data registers. A command with table 3, a
 bucket index other than 0 to 1,023 and 1,040 to 1,047, a descriptor index
-above 1,023, a descriptor write or a command value other than 1 and 2 is
-answered with an error in cycle ``t + 1`` and has no effect. So is a write of ``CAL_LENGTH`` with a value outside 2 to
-2,048, which leaves the length unchanged.
+above 1,023, a descriptor write or a command word other than 1 and 2 is
+answered with an error in cycle ``t + 1`` and has no effect. So is a write of
+``CAL_LENGTH`` with a word outside 2 to 2,048, which leaves the length
+unchanged. Both checks compare the whole 32-bit word and not the field, so a
+write of 0x1005 to ``CAL_LENGTH`` is refused.
 
 Requests that meet
 ------------------
