@@ -193,6 +193,8 @@ The core instantiates library cells that the FPGA build maps as follows.
        enable and never clock on ``divided_clk``.
    * - ``lib_sync2``, ``lib_reset_sync``
      - two flip-flops
+   * - ``lib_reset_view``
+     - a flip-flop that ``rst_n`` clears, and ``lib_sync2`` on its output
 
 In the ASIC ``lib_clock_gate`` is an integrated clock gate. Its latch is open
 while ``clk`` is low and takes ``enable`` or ``test_enable``, so ``gated_clk``
@@ -227,8 +229,12 @@ again. The power-on reset is released in each domain through its own
 * both ends of the PAUSE crossing,
 * the clock watchdog toggle flops in the MACs and the credit receivers.
 
-A write that resets a domain is therefore neither lost nor replayed, and a
-watchdog toggle runs again as soon as its clock returns. ``PLL_LOCK_LOST``
+These crossing ends see their own domain's reset only through
+``lib_reset_view``, which is low from the second or third edge after the
+reset asserts until the third edge after it is released. No flip-flop that a
+reset does not clear reads the reset itself. A write that resets a domain is
+therefore neither lost nor replayed, and a watchdog toggle runs again as soon
+as its clock returns. ``PLL_LOCK_LOST``
 and the previous lock levels that it is compared with have no reset, like the
 power-on counter, and start from the zero that device configuration loads, so
 a loss of the system PLL lock still reads there after the power-on reset that
@@ -348,7 +354,9 @@ Transfers in reset
 No crossing accepts a transfer while the logic behind it is in reset:
 
 * a crossing FIFO clears both pointers when either side is reset, and neither
-  side is ready until both sides are out of reset. ``in_flush`` and
+  side is ready until both sides are out of reset. Each side is cleared at
+  once by its own reset and two of its edges after it samples the other
+  side's, never at an arbitrary point of its cycle. ``in_flush`` and
   ``tx_flush`` are the core side of that clear.
 * a register request to a slave whose domain is in reset completes with an
   error, and so does a request whose slave enters reset while it waits.
@@ -361,13 +369,15 @@ No crossing accepts a transfer while the logic behind it is in reset:
   request is taken once the old one has completed at the slave.
 * a trace read to the SDRAM domain in reset completes with an error. A reset of
   the SDRAM domain during a trace read clears the word FIFO, and the bridge
-  completes the answer itself. After a reset of the USB domain the words of
-  the abandoned read are dropped at the USB end of the word FIFO, because each
-  word carries the request toggle of its read.
+  completes the answer itself. The USB end of the word FIFO is reset only at
+  power-on. After a reset of the USB domain the words of the abandoned read
+  are dropped there, because each word carries the request toggle of its
+  read.
 
-The register crossings are reset only at power-on, so a request made while the
-core or SDRAM reset is being released leaves its crossing in the first cycle
-after the release. The crossing to the core sits by the bridge, so its request
+The register crossings are reset only at power-on and see the slave's reset
+through ``lib_reset_view``, so a request that reaches the slave end by the
+third cycle after the release completes with an error, and a later one leaves
+its crossing in the next cycle. The crossing to the core sits by the bridge, so its request
 passes one more register in the core clock beside the core and reaches
 ``shaper_core`` a cycle later. That register drops the request in the cycle
 after the core's answer, as the crossing does.
@@ -382,8 +392,20 @@ either clock at the first synchronizer flop, and for a handshake it makes the
 held data arrive before the synchronized toggle that announces it. The bound
 column gives the value of that rule for each crossing. A crossing whose paths
 run both ways (a FIFO's two pointers and its clear, a handshake's request and
-acknowledge) is bounded the same way in both directions. Every FIFO is cleared
-through ``lib_reset_sync`` in each of its clocks.
+acknowledge) is bounded the same way in both directions. Each side of a FIFO is cleared
+at once by its own reset and by the other side's through ``lib_sync2`` in its
+own clock. The sample is taken from a flip-flop that the other side's reset
+clears, ahead of that side's pointers, and a pointer sample reaches no
+output flip-flop before the third edge after it. A clear whose route stays
+within the FIFO's bound is therefore sampled at most one edge after the
+pointer, and it holds every output before a pointer that dropped to zero
+reaches one.
+
+The end of a cell sent just before a word clock reset reaches the core through
+its ``pulse_crossing`` at most two cycles after the transmit FIFO's flush
+begins, while both routes stay within their bounds. The cell reader counts
+``CELLS_LOST`` when no cell end can still arrive, three cycles after the
+flush (cell shaper specification, section Cell reader and link).
 
 The domain resets are bounded by one reference period instead. They enter
 ``lib_reset_sync`` at its asynchronous clear, whose two stages resolve a
@@ -406,29 +428,32 @@ its order in each domain.
      - RGMII receive ``i``
      - core
      - both ways
-     - ``async_fifo``, Gray pointers through ``lib_sync2``
+     - ``async_fifo``, Gray pointers and the other side's reset through
+       ``lib_sync2``
      - 8.0 ns
      - 2.20 ns, margin 5.80 ns
    * - transmit FIFO ``p``, 512 x 72
      - core
      - word clock left, word clock right
      - both ways
-     - ``async_fifo``, Gray pointers through ``lib_sync2``
+     - ``async_fifo``, Gray pointers and the other side's reset through
+       ``lib_sync2``
      - 6.67 ns
      - 2.14 ns, margin 4.53 ns
    * - trace FIFO, 1,024 x 128
      - core
      - SDRAM
      - both ways
-     - ``async_fifo``, Gray pointers through ``lib_sync2``
+     - ``async_fifo``, Gray pointers and the other side's reset through
+       ``lib_sync2``
      - 10.0 ns
      - 1.92 ns, margin 8.08 ns
    * - trace read words, 512 x 34
      - SDRAM
      - USB
      - both ways
-     - ``async_fifo`` in ``trace_read_crossing``, Gray pointers through
-       ``lib_sync2``
+     - ``async_fifo`` in ``trace_read_crossing``, Gray pointers and the
+       other side's reset through ``lib_sync2``
      - 10.0 ns
      - 6.91 ns, margin 3.09 ns
    * - ``cell_sent[p]``
@@ -509,13 +534,13 @@ its order in each domain.
      - ``lib_reset_sync`` in the domain clock
      - 40.0 ns
      - 5.55 ns, margin 34.45 ns
-   * - crossing FIFO clears, each side's reset into the other side's clear
+   * - domain reset into the crossing ends that it does not clear
      - each domain
-     - each domain
-     - both ways
-     - ``lib_reset_sync`` of the other side, at its asynchronous clear
-     - 40.0 ns
-     - 8.39 ns, margin 31.61 ns
+     - the same domain
+     - one way
+     - ``lib_reset_view`` in the domain clock
+     - none, one clock
+     -
    * - ``STOP``, CLKDIVF and ODDRX2F reset of each side
      - reference
      - edge and word clock of the side

@@ -138,7 +138,8 @@ array port for each.
    * - ``in_flush[i]``
      - in
      - 1
-     - ingress FIFO in reset
+     - ingress FIFO in reset, asserted at once by the core reset and in the
+       core clock by the receive domain's reset
    * - ``rx_tick[i]``
      - in
      - 1
@@ -154,7 +155,8 @@ array port for each.
    * - ``tx_flush[p]``
      - in
      - 1
-     - transmit FIFO in reset
+     - transmit FIFO in reset, asserted at once by the core reset and in the
+       core clock by the word clock domain's reset
    * - ``cell_sent[p]``
      - in
      - 1
@@ -398,20 +400,23 @@ plan. ``<n>`` runs over the four RGMII ports and links, and link ``n`` takes
      - management interface, with ``mdc`` at 2.5 MHz and ``mdio_out``
        driven while ``mdio_enable`` is high
 
-A request on ``req_*`` or ``host_read_*`` is taken only while ``usb_rst_n``
-is high. The crossing passes it on only while the slave's domain is out of
-reset and withdraws it when the slave enters reset or leaves it unanswered for
-256 cycles, as the USB byte protocol states. The ``link_cell_done`` pulses of
+A request on ``req_*`` or ``host_read_*`` is taken only while the USB domain
+is out of reset. The crossing passes it on only while the slave's domain is
+out of reset and withdraws it when the slave enters reset or leaves it
+unanswered for 256 cycles, as the USB byte protocol states. The crossings see
+each domain reset through ``lib_reset_view``, from the second or third cycle
+of the reset until the third cycle after it (Clock and reset plan, section
+Transfers in reset). The ``link_cell_done`` pulses of
 one link must be at least three core cycles apart, which the 19 symbol times
 of a cell always give. A credit message that arrives while the one before is
 still crossing is dropped, which only delays credit because every message
 carries cumulative counts.
 
-A USB reset abandons the request in flight, and its crossing drops the answer
-(Clock and reset plan, section Transfers in reset). Because ``resp_valid``
-and ``host_read_ack`` are reset only at power-on, an answer registered in the
-last cycle before the reset still pulses in the reset's first cycle. The
-bridge then has no request outstanding and ignores it.
+A USB reset abandons the request in flight, and its crossing drops the
+answer. Because ``resp_valid`` and ``host_read_ack`` are reset only at
+power-on, an answer that completes in the first three cycles of the reset
+still pulses while the bridge has no request outstanding, and the bridge,
+being in reset, ignores it.
 
 Word formats
 ------------

@@ -301,8 +301,10 @@ def self_test():
     import tempfile
     folder = "tests/cases/crossing"
     good = os.path.join(folder, "routed")
+    table = os.path.join(folder, "table.rst")
+    read_table("doc/clocks.rst")
     cases = [
-        ("doc/clocks.rst", [good], None),
+        (table, [good], None),
         (os.path.join(folder, "tight_bound.rst"), [good], "over its bound"),
     ]
     with tempfile.TemporaryDirectory() as scratch:
@@ -329,12 +331,12 @@ def self_test():
         def no_nets(nets):
             nets.clear()
         cases += [
-            ("doc/clocks.rst", [variant("garbled", lambda t: t.replace(": 8.39 ns", ": 8.39ns"))], "cannot parse"),
-            ("doc/clocks.rst", [variant("no_section", lambda t: t.replace("Max delay", "Delay"))], "no Max delay"),
-            ("doc/clocks.rst", [variant("no_report", report=False)], "no report.json"),
-            ("doc/clocks.rst", [variant("disagree", lambda t: t.replace(": 8.39 ns", ": 8.69 ns"))], "in report.json"),
-            ("doc/clocks.rst", [variant("unlisted", nets=unlisted)], "not in the crossing table"),
-            ("doc/clocks.rst", [variant("no_nets", nets=no_nets)], "no detailed net timings"),
+            (table, [variant("garbled", lambda t: t.replace(": 8.39 ns", ": 8.39ns"))], "cannot parse"),
+            (table, [variant("no_section", lambda t: t.replace("Max delay", "Delay"))], "no Max delay"),
+            (table, [variant("no_report", report=False)], "no report.json"),
+            (table, [variant("disagree", lambda t: t.replace(": 8.39 ns", ": 8.69 ns"))], "in report.json"),
+            (table, [variant("unlisted", nets=unlisted)], "not in the crossing table"),
+            (table, [variant("no_nets", nets=no_nets)], "no detailed net timings"),
         ]
         for index, (table, runs, expected) in enumerate(cases):
             output = io.StringIO()

@@ -222,7 +222,7 @@ module shaper_chip
     .source_data(pause_core),
     .target_clk(eth_clk),
     .target_por_n(eth_por_n),
-    .target_rst_n(eth_por_n),
+    .target_rst_n(1'b1),
     .target_valid(),
     .target_data(pause_eth)
   );
@@ -311,7 +311,7 @@ module shaper_chip
     .resp_error(control_resp_error),
     .slave_clk(ref_clk),
     .slave_por_n(ref_por_n),
-    .slave_rst_n(ref_por_n),
+    .slave_rst_n(1'b1),
     .reg_valid(control_valid),
     .reg_write(control_write),
     .reg_address(control_address),

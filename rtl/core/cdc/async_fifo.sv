@@ -30,17 +30,28 @@ module async_fifo #(
     return binary;
   endfunction
 
-  // shared clear
-  // either side's reset clears both pointers, and the and of the two resets only
-  // releases through a synchronizer in each clock, so a glitch on it is harmless
-  logic clear_n;
+  // clears
+  // Each side is cleared at once by its own reset and by the other side's
+  // reset only through a synchronizer in its own clock, so that the logic
+  // around the FIFO never sees a clear at an arbitrary point of its cycle. The
+  // other side's pointer drops to zero after its mark, and a pointer sample
+  // reaches no output flop before the third edge after it, so the clear holds
+  // every output first while the mark's route stays within one period.
+  logic write_mark_n;
+  logic read_mark_n;
   logic write_clear_n;
   logic read_clear_n;
 
-  assign clear_n = write_rst_n & read_rst_n;
+  always_ff @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) write_mark_n <= 1'b0;
+    else write_mark_n <= 1'b1;
 
-  lib_reset_sync write_reset (.clk(write_clk), .arst_n(clear_n), .rst_n(write_clear_n));
-  lib_reset_sync read_reset (.clk(read_clk), .arst_n(clear_n), .rst_n(read_clear_n));
+  always_ff @(posedge read_clk or negedge read_rst_n)
+    if (!read_rst_n) read_mark_n <= 1'b0;
+    else read_mark_n <= 1'b1;
+
+  lib_sync2 write_clear (.clk(write_clk), .rst_n(write_rst_n), .d(read_mark_n), .q(write_clear_n));
+  lib_sync2 read_clear (.clk(read_clk), .rst_n(read_rst_n), .d(write_mark_n), .q(read_clear_n));
 
   assign write_flush = !write_clear_n;
   assign read_flush = !read_clear_n;

@@ -18,6 +18,7 @@ module message_crossing #(
   logic             done_synced;
   logic             send_synced;
   logic [WIDTH-1:0] hold;
+  logic             target_view_n;
 
   // source end
   // a message that arrives while the previous one is still crossing is dropped,
@@ -34,6 +35,7 @@ module message_crossing #(
     end
 
   // target end
+  lib_reset_view target_reset (.clk(target_clk), .por_n(target_por_n), .rst_n(target_rst_n), .rst_view_n(target_view_n));
   lib_sync2 send_sync (.clk(target_clk), .rst_n(target_por_n), .d(send_toggle), .q(send_synced));
 
   always_ff @(posedge target_clk or negedge target_por_n)
@@ -45,7 +47,7 @@ module message_crossing #(
       target_valid <= 1'b0;
       if (send_synced != done_toggle) begin
         done_toggle <= !done_toggle;
-        target_valid <= target_rst_n;
+        target_valid <= target_view_n;
         target_data <= hold;
       end
     end

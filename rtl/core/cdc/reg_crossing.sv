@@ -40,9 +40,12 @@ module reg_crossing #(
   logic [31:0] answer_rdata;
   logic        answer_error;
 
+  logic        master_view_n;
+
+  lib_reset_view master_reset (.clk(master_clk), .por_n(master_por_n), .rst_n(master_rst_n), .rst_view_n(master_view_n));
   lib_sync2 ack_sync (.clk(master_clk), .rst_n(master_por_n), .d(ack_toggle), .q(ack_synced));
 
-  assign accept = req_valid && master_rst_n && !pending && !resp_valid;
+  assign accept = req_valid && master_view_n && !pending && !resp_valid;
   assign finish = pending && ack_synced == request_toggle;
 
   always_ff @(posedge master_clk or negedge master_por_n)
@@ -68,12 +71,12 @@ module reg_crossing #(
       end
 
       // a reset of the master domain drops the answer of the request in flight
-      if (pending && !master_rst_n) discard <= 1'b1;
+      if (pending && !master_view_n) discard <= 1'b1;
 
       if (finish) begin
         pending <= 1'b0;
         discard <= 1'b0;
-        resp_valid <= !discard && master_rst_n;
+        resp_valid <= !discard && master_view_n;
         resp_rdata <= answer_rdata;
         resp_error <= answer_error;
       end
@@ -83,7 +86,9 @@ module reg_crossing #(
   logic                  request_synced;
   logic                  issued;
   logic [COUNT_BITS-1:0] wait_count;
+  logic                  slave_view_n;
 
+  lib_reset_view slave_reset (.clk(slave_clk), .por_n(slave_por_n), .rst_n(slave_rst_n), .rst_view_n(slave_view_n));
   lib_sync2 request_sync (.clk(slave_clk), .rst_n(slave_por_n), .d(request_toggle), .q(request_synced));
 
   always_ff @(posedge slave_clk or negedge slave_por_n)
@@ -99,7 +104,7 @@ module reg_crossing #(
       answer_error <= 1'b0;
     end else if (!issued) begin
       if (request_synced != ack_toggle) begin
-        if (slave_rst_n) begin
+        if (slave_view_n) begin
           issued <= 1'b1;
           wait_count <= '0;
           reg_valid <= 1'b1;
@@ -114,7 +119,7 @@ module reg_crossing #(
       end
     end else begin
       wait_count <= wait_count + 1'b1;
-      if (reg_ack || !slave_rst_n || wait_count == COUNT_BITS'(TIMEOUT - 1)) begin
+      if (reg_ack || !slave_view_n || wait_count == COUNT_BITS'(TIMEOUT - 1)) begin
         issued <= 1'b0;
         reg_valid <= 1'b0;
         answer_rdata <= reg_ack ? reg_rdata : '0;

@@ -39,6 +39,8 @@ module trace_read_crossing #(
   logic        fifo_flush;
   logic        stream_tag;
 
+  // a usb reset leaves the words in the FIFO, and the master end drops the
+  // words of the read that it abandoned
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(34), .DEPTH(DEPTH)) word_fifo (
     .write_clk(slave_clk),
@@ -48,7 +50,7 @@ module trace_read_crossing #(
     .write_ready(fifo_write_ready),
     .write_flush(),
     .read_clk(master_clk),
-    .read_rst_n(master_rst_n),
+    .read_rst_n(master_por_n),
     .read_valid(fifo_valid),
     .read_data(fifo_word),
     .read_ready(fifo_ready),
@@ -73,10 +75,12 @@ module trace_read_crossing #(
   logic        answer_error;
   logic        current;
   logic        pop;
+  logic        master_view_n;
 
+  lib_reset_view master_reset (.clk(master_clk), .por_n(master_por_n), .rst_n(master_rst_n), .rst_view_n(master_view_n));
   lib_sync2 ack_sync (.clk(master_clk), .rst_n(master_por_n), .d(ack_toggle), .q(ack_synced));
 
-  assign accept = read_valid && master_rst_n && !pending && !streaming && !read_ack;
+  assign accept = read_valid && master_view_n && !pending && !streaming && !read_ack;
   assign finish = pending && ack_synced == request_toggle;
 
   // words of an abandoned or earlier read are popped and dropped here
@@ -119,9 +123,9 @@ module trace_read_crossing #(
       if (finish) begin
         pending <= 1'b0;
         discard <= 1'b0;
-        read_ack <= !discard && master_rst_n;
+        read_ack <= !discard && master_view_n;
         read_error <= answer_error;
-        streaming <= !discard && master_rst_n && !answer_error;
+        streaming <= !discard && master_view_n && !answer_error;
       end
 
       if (streaming && (flushed || fifo_flush)) begin
@@ -131,7 +135,7 @@ module trace_read_crossing #(
         streaming <= 1'b0;
       end
 
-      if (!master_rst_n) begin
+      if (!master_view_n) begin
         if (pending) discard <= 1'b1;
         if (pending || streaming) abandoned <= 1'b1;
         streaming <= 1'b0;
@@ -145,7 +149,9 @@ module trace_read_crossing #(
   logic                  issued;
   logic                  draining;
   logic [COUNT_BITS-1:0] wait_count;
+  logic                  slave_view_n;
 
+  lib_reset_view slave_reset (.clk(slave_clk), .por_n(slave_por_n), .rst_n(slave_rst_n), .rst_view_n(slave_view_n));
   lib_sync2 request_sync (.clk(slave_clk), .rst_n(slave_por_n), .d(request_toggle), .q(request_synced));
 
   always_ff @(posedge slave_clk or negedge slave_por_n)
@@ -162,7 +168,7 @@ module trace_read_crossing #(
 
       if (issued) begin
         wait_count <= wait_count + 1'b1;
-        if (store_ack || !slave_rst_n || wait_count == COUNT_BITS'(TIMEOUT - 1)) begin
+        if (store_ack || !slave_view_n || wait_count == COUNT_BITS'(TIMEOUT - 1)) begin
           issued <= 1'b0;
           store_valid <= 1'b0;
           answer_error <= !store_ack || store_error;
@@ -171,7 +177,7 @@ module trace_read_crossing #(
           ack_toggle <= !ack_toggle;
         end
       end else if (request_synced != ack_toggle && !draining) begin
-        if (slave_rst_n) begin
+        if (slave_view_n) begin
           issued <= 1'b1;
           store_valid <= 1'b1;
           wait_count <= '0;
@@ -182,7 +188,7 @@ module trace_read_crossing #(
       end
 
       // a reset of the sdram domain ends the read inside trace_store
-      if (!slave_rst_n) draining <= 1'b0;
+      if (!slave_view_n) draining <= 1'b0;
     end
 
 endmodule

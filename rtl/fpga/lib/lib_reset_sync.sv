@@ -1,11 +1,8 @@
+// asserts asynchronously, releases two edges after arst_n rises
 module lib_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  // rst_n may also be read as data in clk, which is safe because it is
-  // released in clk
-  /* verilator lint_off SYNCASYNCNET */
   output logic rst_n
-  /* verilator lint_on SYNCASYNCNET */
 );
 
   (* keep *) logic meta;
