@@ -16,6 +16,7 @@ constexpr int kCells = 2048;
 constexpr int kCellWords = 9;
 constexpr int kMaxFrameCells = 24;
 constexpr int kOutstandingMax = 3;
+constexpr int kFlushHold = 3;
 constexpr int kWatchdogCycles = 32;
 constexpr int kCommitDepth = 4;
 constexpr uint64_t kInitCycles = 1024;
@@ -131,6 +132,12 @@ struct Reader {
   bool staged = false;
   std::array<uint64_t, kCellWords> words{};
   int next = 0;
+  int unsent = 0;
+  int flush_hold = 0;
+  bool flushing = false;
+  bool window = false;
+  bool sent_counted = false;
+  int lost = 0;
 };
 
 enum class Sync { normal, drain, wait, halted };
@@ -769,10 +776,30 @@ void ShaperModel::State::reader_cycle(int port, const CycleInputs& inputs) {
   bool staged_at_start = reader.staged;
   bool reading_at_start = reader.reading;
 
+  // flush window, which ends three cycles after the flush, and started cells
+  // not yet sent
+  bool flush = inputs.tx_flush[port];
+  bool window = flush || reader.flush_hold > 0;
+  bool flush_end = reader.flushing && !window;
+  bool sent = inputs.cell_sent[port] && reader.unsent > 0;
+  bool start = !window && reader.staged && inputs.tx_ready[port] && reader.next == 0;
+  reader.window = window;
+  reader.sent_counted = sent && !reader.flushing && !window;
+  reader.lost = flush_end ? reader.unsent : 0;
+  if (window) {
+    reader.unsent -= sent ? 1 : 0;
+  } else if (flush_end) {
+    reader.unsent = start ? 1 : 0;
+  } else {
+    reader.unsent += (start ? 1 : 0) - (sent ? 1 : 0);
+  }
+  reader.flushing = window;
+  reader.flush_hold = flush ? kFlushHold : std::max(reader.flush_hold - 1, 0);
+
   // transmit words
-  if (inputs.tx_flush[port]) {
+  if (flush) {
     if (reader.staged && reader.next > 0) reader.staged = false;
-  } else if (reader.staged && inputs.tx_ready[port]) {
+  } else if (!window && reader.staged && inputs.tx_ready[port]) {
     if (++reader.next == kCellWords) reader.staged = false;
   }
 
@@ -1137,16 +1164,15 @@ void ShaperModel::State::scheduler_cycle(int port, const CycleInputs& inputs) {
   }
 
   // outstanding cells
-  int outstanding = scheduler.outstanding + (pick_applied ? 1 : 0) - (inputs.cell_sent[port] ? 1 : 0);
+  const Reader& reader = readers[port];
+  int outstanding = scheduler.outstanding + (pick_applied ? 1 : 0) - (reader.sent_counted ? 1 : 0);
   if (outstanding < 0) outstanding = 0;
-  if (inputs.tx_flush[port]) {
-    const Reader& reader = readers[port];
-    int not_started = scheduler.picks_in_flight + static_cast<int>(reader.queue.size()) + (reader.reading ? 1 : 0) +
-                      (reader.staged && reader.next == 0 ? 1 : 0);
-    if (outstanding > not_started) scheduler.cells_lost += static_cast<uint32_t>(outstanding - not_started);
-    outstanding = not_started;
+  if (reader.window) {
+    outstanding = scheduler.picks_in_flight + static_cast<int>(reader.queue.size()) + (reader.reading ? 1 : 0) +
+                  (reader.staged && reader.next == 0 ? 1 : 0);
   }
   scheduler.outstanding = outstanding;
+  scheduler.cells_lost += static_cast<uint32_t>(reader.lost);
 
   // halt, stall and resynchronization, all decided on the state at the start of the cycle
   bool halted = scheduler.sync == Sync::halted;

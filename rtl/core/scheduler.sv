@@ -29,8 +29,8 @@ module scheduler
 
   // transmit side and credits
   input  logic                   tx_ready,
-  input  logic                   tx_flush,
-  input  logic                   cell_sent,
+  input  logic                   reader_flush,
+  input  logic                   reader_sent,
   input  logic                   credit_valid,
   input  credit_message_t        credit_message,
   input  logic                   credit_tick,
@@ -550,8 +550,8 @@ module scheduler
     .credit_tick    (credit_tick),
     .pick           (pick_now),
     .pick_in_flight (pick_now || pick_k2 || pick_k3),
-    .cell_sent      (cell_sent),
-    .tx_flush       (tx_flush),
+    .reader_sent    (reader_sent),
+    .reader_flush   (reader_flush),
     .reader_waiting (reader_waiting),
     .credit_depth   (credit_depth),
     .resync_wait    (resync_wait),

@@ -164,6 +164,8 @@ module shaper_core
   logic                 pick_valid [PORTS];
   pick_t                pick [PORTS];
   logic [1:0]           reader_waiting [PORTS];
+  logic                 reader_flush [PORTS];
+  logic                 reader_sent [PORTS];
   logic                 scheduler_reg_valid [PORTS];
   logic                 scheduler_reg_ack [PORTS];
   logic [31:0]          scheduler_reg_rdata [PORTS];
@@ -349,8 +351,8 @@ module shaper_core
       .pick                (pick[p]),
       .reader_waiting      (reader_waiting[p]),
       .tx_ready            (tx_ready[p]),
-      .tx_flush            (tx_flush[p]),
-      .cell_sent           (cell_sent[p]),
+      .reader_flush        (reader_flush[p]),
+      .reader_sent         (reader_sent[p]),
       .credit_valid        (credit_valid[p]),
       .credit_message      (credit_message[p]),
       .credit_tick         (credit_tick[p]),
@@ -391,6 +393,8 @@ module shaper_core
       .tx_ready          (tx_ready[p]),
       .tx_flush          (tx_flush[p]),
       .cell_sent         (cell_sent[p]),
+      .flush_window      (reader_flush[p]),
+      .sent_counted      (reader_sent[p]),
       .cells_lost        (cells_lost[p])
     );
   end
