@@ -154,8 +154,9 @@ FPGA build both halves of each byte pass a stage of plain flops before the
 MAC's input register, so a byte reaches the frame logic two RXC cycles after
 the IDDRX1F presents it. Only 1000 Mb/s is supported, and the PHY provides the
 RGMII clock delay. A frame
-starts after a preamble of 0x55 bytes and the SFD 0xD5, and ends when RX_DV
-falls. Every byte from the destination address through the FCS is passed to
+starts after the SFD 0xD5, which any number of 0x55 preamble bytes may
+precede, none included, and ends when RX_DV falls. A byte other than 0x55 or
+0xD5 before the SFD discards the frame. Every byte from the destination address through the FCS is passed to
 the core, so a 64-byte frame fills one cell and a 65-byte frame two.
 
 The MAC packs bytes into ingress words, first byte in bits 7:0, and writes one
@@ -167,7 +168,7 @@ is also set, and bytes after the 1,522nd are not written).
 
 If a word cannot be written, because the FIFO is full or its write side is in
 reset, the MAC writes nothing more of that frame and waits for the next
-preamble. The reader detects the cut frame by the ``first`` flag of the next
+frame. The reader detects the cut frame by the ``first`` flag of the next
 frame.
 
 The transmit side of each MAC sends idle, and sends IEEE 802.3x PAUSE frames

@@ -122,11 +122,8 @@ module rgmii_rx
       fifo_write <= 1'b0;
 
       case (state)
-        IDLE:
-          if (rx_dv && rx_preamble) state <= PREAMBLE_BYTES;
-          else if (rx_dv) state <= DISCARD;
-
-        PREAMBLE_BYTES:
+        // the sfd may come with no preamble byte before it
+        IDLE, PREAMBLE_BYTES:
           if (!rx_dv) state <= IDLE;
           else if (rx_sfd) begin
             state <= FRAME;
@@ -138,7 +135,9 @@ module rgmii_rx
             word_data <= '0;
             word_bytes <= '0;
             first_pending <= 1'b1;
-          end else if (!rx_preamble)
+          end else if (rx_preamble)
+            state <= PREAMBLE_BYTES;
+          else
             state <= DISCARD;
 
         FRAME:
