@@ -33,7 +33,7 @@ REPEAT = $(BUILD)/repeat
 
 .PHONY: all test lint pins model conformance conformance-full tb tb-full host host-test \
         synth pnr bit ci-pack seeds repeat io-budget io-paths hold-demo ooc fourstate coverage netlist-smoke release planted unit \
-        register-header clean host-selftest host-session host-cases
+        register-header reset-check clean host-selftest host-session host-cases
 
 all: test
 
@@ -48,6 +48,12 @@ lint:
 
 pins:
 	python3 scripts/check_pins.py $(CONSTRAINTS)
+
+# the asic top flattened by yosys, in which a flop cleared by another domain's
+# reset may feed only its own crossing fifo, and no reset may be read as data.
+# the report is $(BUILD)/reset_check/report.txt
+reset-check:
+	python3 scripts/reset_check.py --top shaper_chip --out $(BUILD)/reset_check $(ASIC_FILES)
 
 # protocol models, outside ci
 model:

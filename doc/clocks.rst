@@ -381,6 +381,13 @@ run both ways (a FIFO's two pointers and its clear, a handshake's request and
 acknowledge) is bounded the same way in both directions. Every FIFO is cleared
 through ``lib_reset_sync`` in each of its clocks.
 
+``make reset-check`` checks the resets of the crossings in the flattened
+netlist of ``shaper_chip``. A flip-flop that the reset of another domain can
+clear, directly or through a reset synchronizer, may feed only pins inside its
+own ``async_fifo``, and a reset input may reach no pin but an asynchronous
+clear or set. ``scripts/reset_domains.txt`` gives the clock of each reset
+input.
+
 The domain resets are bounded by one reference period instead. They enter
 ``lib_reset_sync`` at its asynchronous clear, whose two stages resolve a
 release that meets the clock edge, so the delay decides only in which domain

@@ -55,6 +55,8 @@ step register-header make register-header BUILD="$build"
 step register-header-bad-input python3 scripts/register_header.py --self-test
 step pins make pins BUILD="$build"
 step pins-bad-input python3 scripts/check_pins.py --expect-fail tests/cases/pins/bad_assignment.lpf
+step reset-check make reset-check BUILD="$build"
+step reset-check-bad-input python3 scripts/reset_check.py --self-test --out "$build/reset_check"
 step timing-summary-bad-input python3 scripts/timing_summary.py --self-test
 step crossing-check-bad-input python3 scripts/crossing_check.py --self-test
 step io-budget-bad-input python3 scripts/io_budget.py --self-test

@@ -40,9 +40,9 @@ The test command is `make test`. `.ci/run` installs the Debian packages it
 needs and calls it. It starts synthesis of the whole design and then place,
 route and pack on the committed seed 1 with timing failures allowed
 (`make ci-pack`) in the background, and meanwhile lints the RTL, checks the
-documents, the register header and the pin plan, shows the register header
-generator, the pin check, the timing summary, the crossing check, the I/O
-budget script, the I/O path check, the unit report, the route comparison and
+documents, the register header, the pin plan and the resets of the ASIC top
+level, shows the register header generator, the pin check, the reset check,
+the timing summary, the crossing check, the I/O budget script, the I/O path check, the unit report, the route comparison and
 the hold check failing on bad inputs, runs the model's short conformance
 cases, the top-level testbench's short set, the MDIO, PAUSE and USB bridge unit
 tests, the host software's unit tests and the planted-bug checks, with the host
@@ -66,6 +66,7 @@ the router settings of the Makefile's `ROUTE_SETTINGS` (see
 | `make host-cases` | `host-selftest` and every host-mode case | no |
 | `make unit` | the unit tests of the MDIO block, the PAUSE transmitter and the USB bridge, each with its planted faults | yes |
 | `make register-header` | the committed register header against one generated from the specification, and a name lookup built from it as C and as C++ with `-Wall -Werror` | yes |
+| `make reset-check` | the resets of `shaper_chip` in its flattened Yosys netlist: a flop that another domain's reset can clear feeds nothing outside its own `async_fifo`, and no reset reaches a pin other than an asynchronous clear or set; the report is `build/reset_check/report.txt` | yes |
 | `make host`, `make host-test` | the host library and `shaperctl`, and its unit tests against a fake bridge and a fake of libftdi1, each with its planted faults | `host-test` |
 | `make ooc` | every unit placed and routed alone, a third above its clock | no |
 | `make bit` | the full image on the committed seed, place and route without `--timing-allow-fail`, and ecppack | no |
@@ -272,3 +273,11 @@ the interface specification.
     at its reset value, so before the resets take hold the RTL sends two bytes
     to the USB host that the netlist does not.
 17. **Not loaded on hardware.** No bitstream was loaded on a board.
+18. **Resets of the ASIC top level.** `make reset-check` fails on the RTL as it
+    stands, with 799 violations. Each `async_fifo` clears the flops of both
+    sides from the and of both resets, so `read_valid`, `write_ready`,
+    `read_level` and the flush outputs reach logic that the other domain's
+    reset does not reset (710 violations in all ten FIFOs). The register,
+    trace read, `cell_sent`, credit and PAUSE crossings read `core_rst_n`,
+    `usb_rst_n`, `sdram_rst_n`, `ref_por_n` or `eth_por_n` as data (89). The CI
+    step `reset-check` fails until the RTL is mended.
