@@ -43,6 +43,7 @@ test:
 
 lint:
 	verilator $(LINT_FLAGS) --top-module shaper_core $(ASIC_FILES)
+	verilator $(LINT_FLAGS) --top-module shaper_chip $(ASIC_FILES)
 	verilator $(LINT_FLAGS) --top-module fpga_top scripts/lint.vlt \
 	  /usr/local/share/yosys/ecp5/cells_bb.v $(FPGA_FILES)
 

@@ -279,5 +279,8 @@ the interface specification.
     `read_level` and the flush outputs reach logic that the other domain's
     reset does not reset (710 violations in all ten FIFOs). The register,
     trace read, `cell_sent`, credit and PAUSE crossings read `core_rst_n`,
-    `usb_rst_n`, `sdram_rst_n`, `ref_por_n` or `eth_por_n` as data (89). The CI
-    step `reset-check` fails until the RTL is mended.
+    `usb_rst_n`, `sdram_rst_n`, `ref_por_n` or `eth_por_n` as data (89). The
+    lint of `shaper_chip` fails with SYNCASYNCNET on `core_rst_n` for the same
+    reason, and `make lint` then stops before the lint of `fpga_top`, which
+    passes when run alone. The CI steps `lint` and `reset-check` fail until the
+    RTL is mended.
