@@ -407,6 +407,13 @@ begins, while both routes stay within their bounds. The cell reader counts
 ``CELLS_LOST`` when no cell end can still arrive, three cycles after the
 flush (cell shaper specification, section Cell reader and link).
 
+``make reset-check`` checks the resets of the crossings in the flattened
+netlist of ``shaper_chip``. A flip-flop that the reset of another domain can
+clear, directly or through a reset synchronizer, may feed only pins inside its
+own ``async_fifo``, and a reset input may reach no pin but an asynchronous
+clear or set. ``scripts/reset_domains.txt`` gives the clock of each reset
+input.
+
 The domain resets are bounded by one reference period instead. They enter
 ``lib_reset_sync`` at its asynchronous clear, whose two stages resolve a
 release that meets the clock edge, so the delay decides only in which domain
