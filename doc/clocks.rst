@@ -382,6 +382,14 @@ passes one more register in the core clock beside the core and reaches
 ``shaper_core`` a cycle later. That register drops the request in the cycle
 after the core's answer, as the crossing does.
 
+``make reset-check`` checks the resets of the crossings in the flattened
+netlist of ``shaper_chip``. A flip-flop that the reset of another domain can
+clear, directly or through a reset synchronizer, may feed only pins inside its
+own ``async_fifo``, and a reset input may reach no pin but an asynchronous
+clear or set. ``scripts/reset_domains.txt`` gives the clock of each reset
+input. CI runs it, and its self-test on the designs in
+``tests/cases/reset_check``.
+
 Clock-domain crossings
 ----------------------
 
@@ -392,27 +400,9 @@ either clock at the first synchronizer flop, and for a handshake it makes the
 held data arrive before the synchronized toggle that announces it. The bound
 column gives the value of that rule for each crossing. A crossing whose paths
 run both ways (a FIFO's two pointers and its clear, a handshake's request and
-acknowledge) is bounded the same way in both directions. Each side of a FIFO is cleared
-at once by its own reset and by the other side's through ``lib_sync2`` in its
-own clock. The sample is taken from a flip-flop that the other side's reset
-clears, ahead of that side's pointers, and a pointer sample reaches no
-output flip-flop before the third edge after it. A clear whose route stays
-within the FIFO's bound is therefore sampled at most one edge after the
-pointer, and it holds every output before a pointer that dropped to zero
-reaches one.
-
-The end of a cell sent just before a word clock reset reaches the core through
-its ``pulse_crossing`` at most two cycles after the transmit FIFO's flush
-begins, while both routes stay within their bounds. The cell reader counts
-``CELLS_LOST`` when no cell end can still arrive, three cycles after the
-flush (cell shaper specification, section Cell reader and link).
-
-``make reset-check`` checks the resets of the crossings in the flattened
-netlist of ``shaper_chip``. A flip-flop that the reset of another domain can
-clear, directly or through a reset synchronizer, may feed only pins inside its
-own ``async_fifo``, and a reset input may reach no pin but an asynchronous
-clear or set. ``scripts/reset_domains.txt`` gives the clock of each reset
-input.
+acknowledge) is bounded the same way in both directions. Each side of a FIFO
+is cleared at once by its own reset and by the other side's through
+``lib_sync2`` in its own clock.
 
 The domain resets are bounded by one reference period instead. They enter
 ``lib_reset_sync`` at its asynchronous clear, whose two stages resolve a
@@ -598,6 +588,19 @@ word received. The delay that results is given in the cell shaper
 specification, section PAUSE transmitter. Neither end sees a domain reset, so
 after a reset of the Ethernet transmit domain the MAC sees the current value
 at once.
+
+Each side of a FIFO samples the other side's reset from a flip-flop that the
+reset clears ahead of that side's pointers, and a pointer sample reaches no
+output flip-flop before the third edge after it. A clear whose route stays
+within the FIFO's bound is therefore sampled at most one edge after the
+pointer, and it holds every output before a pointer that dropped to zero
+reaches one.
+
+The end of a cell sent just before a word clock reset reaches the core through
+its ``pulse_crossing`` at most two cycles after the transmit FIFO's flush
+begins, while both routes stay within their bounds. The cell reader counts
+``CELLS_LOST`` when no cell end can still arrive, three cycles after the
+flush (cell shaper specification, section Cell reader and link).
 
 Each ``async_fifo`` keeps its RAM ports away from the logic around it. A
 written word waits one write cycle in a stage register ahead of the RAM, and

@@ -42,7 +42,8 @@ route and pack on the committed seed 1 with timing failures allowed
 (`make ci-pack`) in the background, and meanwhile lints the RTL, checks the
 documents, the register header, the pin plan and the resets of the ASIC top
 level, shows the register header generator, the pin check, the reset check,
-the timing summary, the crossing check, the I/O budget script, the I/O path check, the unit report, the route comparison and
+the timing summary, the crossing check, the I/O budget script, the I/O path
+check, the unit report, the route comparison and
 the hold check failing on bad inputs, runs the model's short conformance
 cases, the top-level testbench's short set, the MDIO, PAUSE and USB bridge unit
 tests, the host software's unit tests and the planted-bug checks, with the host
@@ -273,14 +274,3 @@ the interface specification.
     at its reset value, so before the resets take hold the RTL sends two bytes
     to the USB host that the netlist does not.
 17. **Not loaded on hardware.** No bitstream was loaded on a board.
-18. **Resets of the ASIC top level.** `make reset-check` fails on the RTL as it
-    stands, with 799 violations. Each `async_fifo` clears the flops of both
-    sides from the and of both resets, so `read_valid`, `write_ready`,
-    `read_level` and the flush outputs reach logic that the other domain's
-    reset does not reset (710 violations in all ten FIFOs). The register,
-    trace read, `cell_sent`, credit and PAUSE crossings read `core_rst_n`,
-    `usb_rst_n`, `sdram_rst_n`, `ref_por_n` or `eth_por_n` as data (89). The
-    lint of `shaper_chip` fails with SYNCASYNCNET on `core_rst_n` for the same
-    reason, and `make lint` then stops before the lint of `fpga_top`, which
-    passes when run alone. The CI steps `lint` and `reset-check` fail until the
-    RTL is mended.
