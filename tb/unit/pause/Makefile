@@ -3,7 +3,8 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/pause
 JOBS ?= 4
 
-LIBRARY := $(ROOT)/rtl/fpga/ethernet_pkg.sv $(ROOT)/rtl/fpga/lib/lib_sync2.sv $(ROOT)/rtl/core/cdc/message_crossing.sv
+LIBRARY := $(ROOT)/rtl/fpga/ethernet_pkg.sv $(ROOT)/rtl/fpga/lib/lib_sync2.sv $(ROOT)/rtl/fpga/lib/lib_reset_view.sv \
+  $(ROOT)/rtl/core/cdc/message_crossing.sv
 UNIT := rgmii_tx.sv
 UNIT_FILES := $(addprefix $(ROOT)/rtl/fpga/,$(UNIT))
 SOURCES := $(abspath main.cpp)
