@@ -52,6 +52,7 @@ implementation=$!
 # verification beside it on the remaining cores
 step lint make lint BUILD="$build"
 step pins make pins BUILD="$build"
+step reset-check make reset-check BUILD="$build"
 step docs python3 scripts/check_docs.py doc README.md
 step model make model BUILD="$build"
 step conformance-full make conformance-full BUILD="$build"
