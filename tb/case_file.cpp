@@ -89,6 +89,20 @@ bool parse_phy(const std::vector<std::string>& words, TrafficProfile& profile, s
         error = "a train needs at least one frame and a period";
         return false;
       }
+    } else if (key == "preamble") {
+      profile.preambles.clear();
+      while (i < words.size() && parse_number(words[i], a)) {
+        if (a < 0 || a > 7 || a != int(a)) {
+          error = "a preamble has 0 to 7 bytes ahead of the SFD";
+          return false;
+        }
+        profile.preambles.push_back(int(a));
+        ++i;
+      }
+      if (profile.preambles.empty()) {
+        error = "preamble needs at least one length";
+        return false;
+      }
     } else if (key == "forged_every") {
       if (!number(a)) return false;
       profile.forged_every = int(a);
@@ -289,7 +303,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
       definition.usb.count_requests = true;
     } else if (key == "fault" && words.size() >= 2) {
       static const std::set<std::string> with_record = {"drop", "corrupt", "duplicate", "usb_swap", "usb_no_status",
-                                                        "usb_marked", "usb_repeat_swap"};
+                                                        "usb_marked", "usb_repeat_swap", "cells_picked"};
       static const std::set<std::string> alone = {"written", "lost", "refused_requests_valid", "store_answer_late",
                                                   "sdram_status", "core_probe_silent", "scheduler_probe_silent",
                                                   "commit_unseen", "answer_command", "error_status",
@@ -440,7 +454,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
   for (const auto& fault : definition.faults)
     if (!definition.trace_capture && fault.first != "store_answer_late" && fault.first != "sdram_status" &&
         fault.first != "scheduler_probe_silent" && fault.first != "commit_unseen" && fault.first != "bypass" &&
-        fault.first.rfind("first_cycle_", 0) != 0 && fault.first != "cell_write_late" &&
+        fault.first.rfind("first_cycle_", 0) != 0 && fault.first != "cell_write_late" && fault.first != "cells_picked" &&
         fault.first.rfind("usb_", 0) != 0) {
       error = path + ": fault " + fault.first + " needs trace capture";
       return false;

@@ -101,8 +101,8 @@ void RgmiiPhy::next_byte(Time now) {
   byte_ = wire_[position_++];
   if (position_ == wire_.size()) {
     frame_->end = now + 8 * kNanosecond;
+    int size = int(frame_->bytes.size());
     frame_ = nullptr;
-    int size = int(wire_.size()) - 8;
     gap_left_ = 12 + int(std::lround((size + 20) * (1.0 / profile_.load - 1.0)));
   }
 }
@@ -165,7 +165,9 @@ void RgmiiPhy::begin_frame(Time now) {
   frame->fcs_bad = fcs_bad;
   frame->good = !fcs_bad && !receive_error && size >= 64 && size <= 1522;
   frame->start = now;
-  wire_.assign(7, 0x55);
+  if (!profile_.preambles.empty())
+    frame->preamble = profile_.preambles[(frame_count_ - 1) % profile_.preambles.size()];
+  wire_.assign(size_t(frame->preamble), 0x55);
   wire_.push_back(0xD5);
   wire_.insert(wire_.end(), bytes.begin(), bytes.end());
   position_ = 0;

@@ -54,6 +54,7 @@ void Lockstep::port(int port, const uint64_t* values) {
     if (cut) ++cut_cell_writes;
     if (flush_seen) flush_seen(port, cut);
   }
+  if (values[12] && cell_sent_seen) cell_sent_seen(port);
   if (flush) words_in_cell_[port] = 0;
   if (values[7] && values[10] && !flush) words_in_cell_[port] = values[9] ? 1 : (words_in_cell_[port] + 1) % 9;
   // the first word of a cell is its header

@@ -71,6 +71,10 @@ extern "C" int tb_first_cycle(int domain, svBit rst_n, svBit releasing, svBit of
   return action;
 }
 
+extern "C" void tb_cell_done(int link) {
+  if (bench && link >= 0 && link < tb::kPorts) bench->cell_done(link);
+}
+
 extern "C" unsigned int tb_forced_resets() { return bench ? bench->forced_resets() : 0; }
 
 extern "C" unsigned int tb_forced_requests() { return bench ? bench->forced_requests() : 0; }

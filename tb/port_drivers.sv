@@ -282,12 +282,18 @@ module forced_resets;
   import "DPI-C" function int unsigned tb_forced_resets();
 
   logic [13:0] forced;
+  logic [13:0] held;
 
   always @(posedge reset_control.ref_clk) forced <= 14'(tb_forced_resets());
 
+  // A word clock domain can also be held from an exact instant between
+  // reference clock edges, which the harness sets against the rise of a link's
+  // cell_done. The release still waits for the next reference clock edge.
+  assign held = forced | {6'b0, tb_top.word_hold_forced, 6'b0};
+
   for (genvar d = 0; d < 14; d++) begin : g_domain
-    always @(forced[d])
-      if (forced[d]) force reset_control.domain_hold_n[d] = 1'b0;
+    always @(held[d])
+      if (held[d]) force reset_control.domain_hold_n[d] = 1'b0;
       else release reset_control.domain_hold_n[d];
   end
 
@@ -351,7 +357,21 @@ module bypass_hooks (
 
 endmodule
 
+// the rise of cell_done of every link transmitter at the input of shaper_chip
+module cell_done_hooks
+  import shaper_pkg::*;
+;
+
+  import "DPI-C" function void tb_cell_done(input int link);
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link
+    always @(posedge fpga_top.link_cell_done[p]) tb_cell_done(p);
+  end
+
+endmodule
+
 bind fpga_top first_cycle_drivers first_cycle_watch ();
+bind fpga_top cell_done_hooks cell_done_watch ();
 bind reset_control forced_resets forced_reset_watch ();
 bind trace_store trace_store_hooks store_hooks ();
 bind scheduler bypass_hooks bypass_watch (.clk, .port(2'(PORT)), .cycle, .host_bypass);

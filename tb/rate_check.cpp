@@ -7,9 +7,10 @@
 
 namespace tb {
 
-// A PHY at full load sends one frame of s bytes every s + 8 + 12 byte times, and a
-// lower load stretches the gap as the PHY model does. Sizes are taken with equal
-// weight, at random or in turn, and destinations at random with equal weight.
+// A PHY at full load sends one frame of s bytes every s + 8 + 12 byte times, less
+// the preamble bytes that it leaves out, and a lower load stretches the gap as the
+// PHY model does. Sizes are taken with equal weight, at random or in turn, and
+// destinations at random with equal weight.
 double offered_cell_rate(const CaseDefinition& definition, int link) {
   double total = 0;
   for (int i = 0; i < kPorts; ++i) {
@@ -35,12 +36,18 @@ double offered_cell_rate(const CaseDefinition& definition, int link) {
     std::vector<int> sizes = profile.sizes;
     if (sizes.empty())
       for (int size = profile.min_size; size <= profile.max_size; ++size) sizes.push_back(size);
+    double preamble = 7;
+    if (!profile.preambles.empty()) {
+      preamble = 0;
+      for (int bytes : profile.preambles) preamble += bytes;
+      preamble /= double(profile.preambles.size());
+    }
     double cells = 0;
     double byte_times = 0;
     for (int size : sizes) {
       if (size < 64 || size > 1522) throw std::runtime_error("PHY " + std::to_string(i) + " sends bad frame sizes");
       cells += (size + 63) / 64;
-      byte_times += size + 8 + 12 + std::lround((size + 20) * (1.0 / profile.load - 1.0));
+      byte_times += size + preamble + 1 + 12 + std::lround((size + 20) * (1.0 / profile.load - 1.0));
     }
     double byte_rate = 125e6 * (1.0 + definition.phy_ppm[i] * 1e-6);
     total += share * cells * byte_rate / byte_times;

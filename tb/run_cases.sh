@@ -35,7 +35,9 @@ run_one() {
   else
     local reason
     local count
-    reason=$(grep -m1 -E "FAIL:|error|Error" "$log" | sed 's/^ *FAIL: //' | cut -c1-160)
+    # a finding first, because notes can also mention errors
+    reason=$(grep -m1 "FAIL:" "$log" || grep -m1 -E "error|Error" "$log")
+    reason=$(echo "$reason" | sed 's/^ *FAIL: //' | cut -c1-160)
     count=$(grep -c "FAIL:" "$log")
     echo "FAIL $name (${elapsed} s, $count findings) ${reason:-exit status $status}"
   fi

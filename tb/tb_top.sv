@@ -32,6 +32,9 @@ module tb_top (
   input  logic [1:0]  side_lock_lost,
   input  logic        edge_stop_ignored,
 
+  // word clock domains held in reset from an exact instant, read by the bound reset hooks
+  input  logic [1:0]  word_hold_forced,
+
   // the USB pins of the FPGA passed to the host on change only
   input  logic        usb_pins_on_change
 );

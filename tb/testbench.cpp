@@ -78,6 +78,11 @@ Testbench::Testbench(const CaseDefinition& case_definition, Vtb_top* design, con
   mdio_.reset(new MdioBus(*this));
   lockstep->cell_write_started = [this](int port, uint64_t header) { cell_write(port, header); };
   lockstep->flush_seen = [this](int port, bool cut) { transmit_flush(port, cut); };
+  lockstep->cell_sent_seen = [this](int port) {
+    if (!cell_done_resets_ || port != cell_done_resets_->link || cell_done_resets_->counts.size() < 2) return;
+    CellCounts& counts = cell_done_resets_->counts.back();
+    if (counts.cell_sent == kNever) counts.cell_sent = now_;
+  };
 }
 
 Testbench::~Testbench() = default;
@@ -289,7 +294,7 @@ bool Testbench::inside_frames(uint32_t bits, size_t done, size_t left) const {
     if (!phys_[i]->enabled()) continue;
     if ((bits & 0x3C) && !(bits >> (2 + i) & 1)) continue;
     const Frame* frame = phys_[i]->frame();
-    if (!frame || phys_[i]->bytes_left() < left || frame->bytes.size() + 8 - phys_[i]->bytes_left() < done)
+    if (!frame || phys_[i]->bytes_left() < left || phys_[i]->bytes_sent() < done)
       return false;
   }
   return true;
@@ -320,7 +325,7 @@ void Testbench::check_inside_frames(Time requested, uint32_t bits) {
            " ns did not fall inside a frame on ingress " + std::to_string(i));
       continue;
     }
-    positions += " " + std::to_string(frame->bytes.size() + 8 - phys_[i]->bytes_left()) + " of " +
+    positions += " " + std::to_string(phys_[i]->bytes_sent()) + " of " +
                  std::to_string(frame->bytes.size());
   }
   if (!positions.empty()) notes_.push_back("the reset held the frames on the ingress ports at bytes" + positions);
@@ -482,6 +487,7 @@ void Testbench::reset_at_cell_write(uint32_t bits, Time hold, const CellWriteTri
 }
 
 void Testbench::cell_write(int link, uint64_t header) {
+  if (cell_done_resets_ && link == cell_done_resets_->link) cell_done_resets_->written.push_back(uint16_t(header >> 24));
   bool first = header >> 12 & 1;
   bool last = header >> 13 & 1;
   // the cells of a frame follow one another in its queue, class and destination
@@ -512,6 +518,10 @@ bool Testbench::chosen_for_loss(const uint8_t* cell) {
 }
 
 void Testbench::transmit_flush(int link, bool cut) {
+  if (cell_done_resets_ && link == cell_done_resets_->link && cell_done_resets_->counts.size() > 1) {
+    CellCounts& counts = cell_done_resets_->counts.back();
+    if (counts.flushed == kNever) counts.flushed = now_;
+  }
   for (auto forced = forced_cuts_.begin(); forced != forced_cuts_.end(); ++forced) {
     if (forced->first != link) continue;
     std::string what = "the word clock reset forced at " + std::to_string(forced->second / kNanosecond) +
@@ -593,7 +603,10 @@ void Testbench::scheduler_cycle(int port, const uint64_t* values) {
       if (values[4]) enqueues_[port * 1024 + queue].push_back(when);
     }
   }
-  if (values[5]) dequeues_[port * 1024 + int(values[6])].push_back(when);
+  if (values[5]) {
+    dequeues_[port * 1024 + int(values[6])].push_back(when);
+    ++picks_seen_[port];
+  }
   if (values[11] && values[8] && !values[12]) {
     if (values[9] == 0xC0) table_address_[port] = uint32_t(values[10]);
     if (values[9] == 0xD0 && values[10] == 1 && (table_address_[port] >> 12 & 3) == 1)
@@ -686,7 +699,8 @@ void Testbench::build_events() {
     }
     if (board_event(at, words) || committed_event(at, words) || bridge_->event(at, words)) continue;
     std::set<std::string> known;
-    if (type == "domain_reset") known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit"};
+    if (type == "domain_reset")
+      known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit", "cell_done"};
     if (type == "descriptor_read") known = {"bypass"};
     if (type == "phy_pause") known = {"after_lost_frames"};
     if (type == "far_end_restart") known = {"at_held"};
@@ -734,6 +748,30 @@ void Testbench::build_events() {
           continue;
         }
         schedule(at, [this, bits, hold, trigger](Time) { reset_at_cell_write(bits, hold, trigger); });
+        continue;
+      }
+      if (flags.count("cell_done")) {
+        int link = args.size() == 6 ? int(args[2]) : -1;
+        if (link < 0 || link >= kPorts || bits != 0x40u << (link / 2) || args[3] < 0 || args[4] < 0 || args[5] < 1 ||
+            cell_done_resets_) {
+          fail("a reset at cell_done takes the word clock bit of the link's side, the link, a first offset and a "
+               "step in ns and a count, once in a case");
+          continue;
+        }
+        cell_done_resets_.reset(new CellDoneResets);
+        cell_done_resets_->link = link;
+        cell_done_resets_->bits = bits;
+        cell_done_resets_->hold = hold;
+        cell_done_resets_->first_ns = args[3];
+        cell_done_resets_->step_ns = args[4];
+        cell_done_resets_->count = int(args[5]);
+        cell_done_resets_->counts.emplace_back();
+        schedule(at, [this](Time) {
+          read_cell_counts(0, [this] {
+            cell_done_resets_->written.clear();
+            cell_done_resets_->armed = true;
+          });
+        });
         continue;
       }
       if (flags.count("mdio_bit")) {
@@ -842,6 +880,14 @@ void Testbench::cell_received(int link, const uint8_t* cell, Time now) {
   if (fabric_port != link)
     fail("link " + std::to_string(link) + " carries a cell for fabric port " + std::to_string(fabric_port));
   CreditSender::Outcome outcome = senders_[link]->receive(cell, now);
+  if (cell_done_resets_ && link == cell_done_resets_->link &&
+      (outcome == CreditSender::Outcome::kAccepted || outcome == CreditSender::Outcome::kAfterGap)) {
+    uint16_t sequence = uint16_t(header >> 24);
+    cell_done_resets_->accepted.insert(sequence);
+    if (outcome == CreditSender::Outcome::kAfterGap)
+      for (uint16_t gap = senders_[link]->last_gap; gap > 0; --gap)
+        cell_done_resets_->missing.insert(uint16_t(sequence - gap));
+  }
   auto waiting = restart_when_held_.find(link);
   if (waiting != restart_when_held_.end() && senders_[link]->held() >= waiting->second.first) {
     Time stop = waiting->second.second;
@@ -1217,6 +1263,21 @@ void Testbench::evaluate() {
     }
   }
   for (int i = 0; i < kPorts; ++i) {
+    if (definition.traffic[i].preambles.empty()) continue;
+    std::map<int, std::pair<int, int>> by_preamble;
+    for (const auto& frame : frames_)
+      if (frame->good && frame->ingress == i) {
+        ++by_preamble[frame->preamble].second;
+        by_preamble[frame->preamble].first += frame->delivered;
+      }
+    std::string counts;
+    for (const auto& [bytes, delivered] : by_preamble)
+      counts += (counts.empty() ? " " : ", ") + std::to_string(bytes) + ": " + std::to_string(delivered.first) +
+                " of " + std::to_string(delivered.second);
+    notes_.push_back("ingress " + std::to_string(i) + ", good frames delivered by preamble bytes ahead of the SFD:" +
+                     counts);
+  }
+  for (int i = 0; i < kPorts; ++i) {
     uint32_t counted = reg(frames_register(i, 8)) + reg(frames_register(i, 12)) + reg(frames_register(i, 16));
     // counters restart at a core reset, which also excuses every frame in flight then
     if (missing[i] && (!expect.counted_drops || missing[i] > counted))
@@ -1338,6 +1399,7 @@ void Testbench::evaluate() {
   check_credit_counts();
   check_offered_rates();
   check_lane_alignment();
+  check_cell_done_resets();
 
   // premises of the cases
   if (lockstep->cut_cell_writes)

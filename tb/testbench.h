@@ -54,6 +54,7 @@ struct Frame {
   Time delivered_at = 0;
   bool ecc_marked = false;
   bool lost_on_link = false;
+  int preamble = 7;
 };
 
 struct TrafficProfile {
@@ -75,6 +76,8 @@ struct TrafficProfile {
   double train_period_us = 0;
   double train_offset_us = 0;
   int forged_every = 0;
+  // 0x55 bytes ahead of the SFD, taken in turn frame by frame
+  std::vector<int> preambles;
 };
 
 // clock with four evenly spaced events per cycle: rise, quarter, fall, three quarters
@@ -113,6 +116,8 @@ class RgmiiPhy {
   bool enabled() const { return profile_.enabled; }
   const Frame* frame() const { return frame_; }
   size_t bytes_left() const { return frame_ ? wire_.size() - position_ : 0; }
+  // bytes of the frame on the wire so far, its preamble and SFD included
+  size_t bytes_sent() const { return frame_ ? position_ : 0; }
 
  private:
   void next_byte(Time now);
@@ -407,6 +412,7 @@ class Lockstep {
   // the first word of every cell written into a transmit FIFO, and every flush
   std::function<void(int port, uint64_t header)> cell_write_started;
   std::function<void(int port, bool cut)> flush_seen;
+  std::function<void(int port)> cell_sent_seen;
   std::vector<int64_t> first_access_after_reset;
   // first cycle and number of cycles of every field that differed
   std::map<std::string, std::pair<uint64_t, uint64_t>> differences;
@@ -704,6 +710,8 @@ class Testbench {
   }
   // a port driven from the release of its domain reset until its transfer is taken
   int first_cycle_drive(int domain, const uint64_t* values, uint64_t* data);
+  // the rise of cell_done of a link transmitter, at the input of shaper_chip
+  void cell_done(int link);
 
  private:
   friend class MdioBus;
@@ -824,6 +832,42 @@ class Testbench {
   void cell_write(int link, uint64_t header);
   void transmit_flush(int link, bool cut);
   void reset_at_cell_write(uint32_t bits, Time hold, const CellWriteTrigger& trigger);
+  // Word clock resets placed an exact time after the rise of cell_done of one
+  // link, each followed by reads of the link's cell counters. The first entry
+  // holds the reads before the first reset. Each reset owns the sequence
+  // numbers of the cells written into the transmit FIFO since the reset before.
+  struct CellCounts {
+    double offset_ns = 0;
+    Time edge = 0;
+    Time flushed = kNever;
+    Time cell_sent = kNever;
+    bool read = false;
+    bool moved = false;
+    uint32_t picked = 0;
+    uint32_t lost = 0;
+    uint32_t restart = 0;
+    uint64_t received = 0;
+    std::vector<uint16_t> written;
+  };
+  struct CellDoneResets {
+    int link = 0;
+    uint32_t bits = 0;
+    Time hold = 0;
+    double first_ns = 0;
+    double step_ns = 0;
+    int count = 0;
+    bool armed = false;
+    std::vector<CellCounts> counts;
+    std::vector<uint16_t> written;
+    // sequence numbers that the far end accepted, and those that it counted in gaps
+    std::set<uint16_t> accepted;
+    std::set<uint16_t> missing;
+  };
+  std::unique_ptr<CellDoneResets> cell_done_resets_;
+  uint64_t picks_seen_[kPorts] = {};
+  void reset_after_cell_done(size_t index);
+  void read_cell_counts(size_t index, std::function<void()> then);
+  void check_cell_done_resets();
   // frames whose cells a link destroys, chosen as a PHY sends them before it pauses
   std::set<uint64_t> frames_to_lose_;
   std::vector<uint64_t> chosen_frames_;

@@ -30,7 +30,7 @@ Each case prints one line, and the last line reads `N passed, M failed`. The tar
 | `ODDRX2F` | sends the word captured at the previous SCLK rise, D0 first, on both ECLK edges, starting at an ECLK rise. A release of RST while ECLK is stopped starts the gearing on the rise on which CLKDIVF raises SCLK. A release while ECLK runs (an ECLK rise less than 5 ns before it) reaches each cell after a delay of 0 to 6.5 ns, from an FNV-1a hash of the instance name and the number of the release, and the gearing starts at the first ECLK rise after that. When that rise is not a CLKDIVF rise, the cell sends every word one ECLK cycle (two bits) late until its next reset. `tb_sim CASE +gearing` prints where every cell started. |
 | `ODDRX1F`, `IDDRX1F` | one bit per edge, the rising-edge bit first. IDDRX1F presents both bits of a cycle at the next rising edge. |
 | I/O buffers, `DELAYG`, `DELAYF` | wires, and a delay of 25 ps per tap |
-| RGMII PHY | preamble, SFD, frame and FCS as DDR nibbles centred between RXC edges, gaps of at least 12 bytes, 125 MHz with its own offset. Sizes are drawn at random from the case's list or range, or taken from the list in turn. Its clock can be stopped in mid-frame. |
+| RGMII PHY | preamble, SFD, frame and FCS as DDR nibbles centred between RXC edges, gaps of at least 12 bytes, 125 MHz with its own offset. The preamble has seven 0x55 bytes unless the case gives 0 to 7, so RX_DV can rise with the SFD itself, as IEEE 802.3 clause 35 allows. Sizes are drawn at random from the case's list or range, or taken from the list in turn. Its clock can be stopped in mid-frame. |
 | Link receiver | samples each lane at the centre of the forwarded clock's bit after the lane's configured delay, aligns on K28.5, decodes 8b/10b with disparity, rebuilds the 72-byte cell from lanes `j mod 4` and checks the header CRC-8. A lane that still holds a finished cell at its next K28.5, because the other lanes lost theirs in a cut, drops it and counts a framing error. It can destroy chosen cells by spoiling their header check, and the far end then discards them as lost. At every K28.5 it notes the bit time in which the comma ends on each lane and the level of the forwarded clock in the comma's first bit. |
 | Far end | the rules of the specification's Credit control section (it drops a cell whose header carries an epoch other than its own and counts it as lost), a buffer of `CREDIT_DEPTH` cells freed at a set rate, and credit messages back to back at 75 MHz with its own offset. A case can give it a smaller buffer than the configured depth, or make it ignore sequence gaps, to show that the checks catch it. |
 | USB host | an FT232H-style synchronous FIFO at 60 MHz that sends the register byte protocol and trace reads, checks every answer and stalls TXE# for 4 of every 97 cycles, the shortest stall that the bridge passes without reordering an answer. A case can hold TXE# high for longer, and the host gives up an answer that a reset of the bridge has cut. A case can also turn the stall off, hold TXE# low, and draw single-edge pulses of TXE# (high on exactly one rising edge, with a low edge on each side) and of RXF# (high on one edge while the FIFO holds bytes) from a generator seeded by the case. The host can send bytes outside its request queue and keep answer bytes with the number of the edge that took each, instead of checking them as it goes. `tb_top` delays `usb_clk` into the FPGA by 4.1 ns, the FPGA's bridge outputs by 3.25 ns and the host's outputs by 1.7 ns, the typical values of the assumed figures of the USB bridge's I/O budget, because the FPGA's `bridge_clk` runs ahead of `usb_clk` and only these delays put its edges after the host's, as on the board. The FPGA's outputs are delayed by continuous assignments, so a pin that keeps its power-up level through reset reaches the host as well. |
@@ -38,7 +38,7 @@ Each case prints one line, and the last line reads `N passed, M failed`. The tar
 | Management PHYs | four clause 22 PHYs at addresses 1 to 4, the straps assumed for the board's PHYs of ports 0 to 3, each with 32 registers of 16 bits and clocked by MDC alone. A read answers with 0 in the second turnaround bit and the 16 data bits, each driven `mdio_delay` after the rising edge of MDC (150 ns by default), and the PHY releases MDIO the same delay after bit 63. A write is taken when its turnaround bits are 1, 0. Other addresses leave the line to the board's pull-up. |
 | RGMII PHY, transmit side | takes TXD[3:0] and TX_EN in the half cycle after each rising TXC edge and TXD[7:4] and TX_EN xor TX_ER after each falling edge, as a PHY that adds the clock delay does. It drops a frame with a bad FCS, and after a good PAUSE frame with quanta q the PHY's traffic starts no new frame for q x 512 ns from the end of the PAUSE frame. Quanta 0 lets it go on at once. |
 
-The clock models read the conditions that a case imposes (`side_lock_lost` and `edge_stop_ignored`) from inputs of `tb_top` by their hierarchical names, under Verilator only, so the four-state run in Icarus sees none of them.
+The clock models read the conditions that a case imposes (`side_lock_lost` and `edge_stop_ignored`) from inputs of `tb_top` by their hierarchical names, under Verilator only, so the four-state run in Icarus sees none of them. The bound reset hooks of `tb/port_drivers.sv` read `word_hold_forced` the same way.
 
 The pin flops of a synthesized netlist start at the level that their reset then holds (the Yosys model of `TRELLIS_FF` loads its set or reset value at time zero), so WR#, RD# and OE# make no event until the bridge first moves them. A delay written as an always block on a change of the pin therefore leaves the host reading each of them as low, while the RTL, whose flops start at zero, shows no difference. With `usb_pins_on_change` the host sees the pins through such always blocks, and the netlist smoke case then fails on the first byte of every answer (`netlist_usb_pins_fail`, run on the netlist only).
 
@@ -62,6 +62,7 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 | Counters | `FRAMES_COMMITTED` against the frames delivered, `CELLS_PICKED` less `CELLS_LOST` and `CELLS_RESTART` against the cells received, `CELLS_RESTART` against the cells that the far end dropped for their epoch, and `FREE_CELLS` of 2,044 after the drain |
 | Link | any code, disparity, framing or header check error, a stale sequence number or a sequence gap outside a reset window or a destroyed cell |
 | Restart | a symbol other than K28.0 ahead of the first K28.5 of a lane after its forwarded clock restarts, which shows a transmitter that started inside a cell |
+| Cells lost at cell_done | for each word clock reset placed after the rise of `cell_done`, a rise of `CELLS_LOST[p]` from the reads before it other than the cells that the far end counted in sequence gaps among those written into the transmit FIFO since the reset before, and a change of `CELLS_PICKED[p]` less `CELLS_LOST[p]` and `CELLS_RESTART[p]` against the cells that the far end received. Also a reset that flushes no transmit FIFO, reads that meet a pick or an arriving cell, a written cell that neither arrives nor falls in a gap, a gap that no written cell explains, and fewer resets than the case gives. |
 | Fragments | a completed frame that no PHY sent, anywhere except in the window after a word clock reset, where garbage can pass the header check |
 | Far end | more cells held than its depth |
 | Trace | a record read back through the bridge that differs from the one that `shaper_core` delivered at the same position, a read-back or `TRACE_WRITTEN` that holds more or fewer records than were delivered while capture was enabled and the SDRAM could hold, `TRACE_LOST` against the records that met `trace_ready` low, `TRACE_STATUS` after the capture other than initialized, stopped full exactly when the count reached 2,097,152 without the wrap bit, and wrapped exactly when a record was written over an earlier one, and a trace read of zero records, from record 2,097,152, while capture is enabled or while it is stopped full that is not refused |
@@ -109,7 +110,7 @@ The note on the first request after each reset gives its core cycle, and for the
 
 An offer one cycle late gives the same outcome in both of these domains, because the link transmitter's first symbol decision is in cycle 1 and the MAC waits out a full gap after the release. Only the check of the offered cycle catches it, which `reset_first_cycle_late_fail` shows.
 
-A reset that the host cannot request, such as one inside a trace read, is forced by the harness through the reset controller's hold register of the domain (`domain_hold_n`) for 16 reference cycles, so that it is asserted and released as a `DOMAIN_RESET` bit would be. The record count of the trace store (`trace_store.written`, read as `TRACE_WRITTEN`) is forced with `trace start` once, in the SDRAM cycle after the host has seen the answer to the enable and before traffic starts, and then released, so that every record of the capture lies behind it and the store's own comparison at the 2,097,152-record boundary decides when to stop or wrap. The host reads `TRACE_WRITTEN` back to confirm the forced count.
+A reset that the host cannot request, such as one inside a trace read, is forced by the harness through the reset controller's hold register of the domain (`domain_hold_n`) for 16 reference cycles, so that it is asserted and released as a `DOMAIN_RESET` bit would be. A word clock reset placed against `cell_done` (`domain_reset ... cell_done`) holds the same register low from an exact instant after the rise of `link_cell_done` at the input of `shaper_chip`, through the input `word_hold_forced` of `tb_top`, so that the reset synchronizers of the domain and of both link transmitters of the side are asserted between reference clock edges. The hold ends at the first reference clock edge after the given time, as the controller's own would, and the edge clock keeps running. `cells_lost_after_cell_done` places its resets a sixth, a half and five sixths of the 6.667 ns word clock period after the rising edges, so that no assertion meets an edge in the same time step. The link's counters are read 3 us after the release. A cell lost to a reset shows only in the gap before the next cell that arrives, so the far end's gaps are placed by their sequence numbers, and each reset owns the cells written into the FIFO since the reset before. The record count of the trace store (`trace_store.written`, read as `TRACE_WRITTEN`) is forced with `trace start` once, in the SDRAM cycle after the host has seen the answer to the enable and before traffic starts, and then released, so that every record of the capture lies behind it and the store's own comparison at the 2,097,152-record boundary decides when to stop or wrap. The host reads `TRACE_WRITTEN` back to confirm the forced count.
 
 The burst check takes every queue's configured rate and burst from the configuration library, and the time of a cell is the end of its last symbol at the link receiver. The specification measures the interval at `cell_sent` in core cycles, and the crossing of `cell_sent` can shift one cell against another by a core cycle, so each interval is stretched by 40 ns (half a byte at 100 Mb/s). The smallest margin of the case is printed as a note. The credit check reports a shortfall only as a note when the cells lost last on a link had no later cell behind them and left the port with credit, because the specification recovers such a loss only at the next cell. A frame with a destroyed cell, or with a cell that the far end dropped for its epoch, is lost and counted apart, and the counter checks allow for it.
 
@@ -122,7 +123,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | Line | Meaning |
 |---|---|
 | `name`, `seed`, `traffic_us`, `drain_us` | name, random seed, traffic time and the longest wait for the last frames |
-| `phy <i> ...` | enables PHY `i` with `sizes <n>...` (taken in turn with `in_order`) or `range <min> <max>`, `load <fraction>`, `pcp <first> <count>`, `dests <d>...`, `untagged`, `fcs_error_every <n>`, `rx_error_every <n>`, `runt_every <n>`, `oversize_every <n>` |
+| `phy <i> ...` | enables PHY `i` with `sizes <n>...` (taken in turn with `in_order`) or `range <min> <max>`, `load <fraction>`, `pcp <first> <count>`, `dests <d>...`, `untagged`, `fcs_error_every <n>`, `rx_error_every <n>`, `runt_every <n>`, `oversize_every <n>`, `preamble <n>...` (0x55 bytes ahead of the SFD, 0 to 7, taken in turn frame by frame) |
 | `phy_ppm`, `credit_ppm <i> <ppm>` | clock offsets, by default 40, -60, 95, -100 and -30, 70, 0, 100 |
 | `default <i> <class> <dest>`, `pcp_class`, `dest_port`, `pair_limit <i> <f> <cells>` | classification and admission |
 | `depth`, `free_rate`, `queue_rate <p> <value>` | far-end depth, freeing rate and queue rate, both as fractions of the link's cell rate |
@@ -136,7 +137,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `trace capture [<records>]` | capture enabled before traffic and read back after the drain, in trace reads of the given number of records (512 by default) |
 | `trace wrap`, `trace start <count>` | capture enabled with the wrap bit, and the store's record count forced to `count` after the enable, so the read-back starts at slot `count mod 2,097,152` |
 | `trace cut usb`, `trace cut sdram` | a reset of that domain forced 20 us into the second trace read of the readout |
-| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`), see every trace store answer a cycle late (`store_answer_late`), ignore the core probe or the scheduler probes (`core_probe_silent`, `scheduler_probe_silent`), miss the first commit (`commit_unseen`), see command 0x01 in the answer to the first refused trace read (`answer_command`), see status 0x01 in the readout's register answers (`error_status`), lose the readout's first trace read before the bridge (`trace_read_unsent`), never see the SDRAM initialized (`sdram_never_ready`), hold the host-read bypass register of every scheduler low (`bypass`), offer the word clock and Ethernet transmit transfers of `first_cycle` one cycle late (`first_cycle_late`), offer a cell of eight words and drop the PAUSE request in cycle 5 (`first_cycle_cut`), or force a reset of `cell_write` 1 us after its cell write (`cell_write_late`) |
+| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`), see every trace store answer a cycle late (`store_answer_late`), ignore the core probe or the scheduler probes (`core_probe_silent`, `scheduler_probe_silent`), miss the first commit (`commit_unseen`), see command 0x01 in the answer to the first refused trace read (`answer_command`), see status 0x01 in the readout's register answers (`error_status`), lose the readout's first trace read before the bridge (`trace_read_unsent`), never see the SDRAM initialized (`sdram_never_ready`), hold the host-read bypass register of every scheduler low (`bypass`), offer the word clock and Ethernet transmit transfers of `first_cycle` one cycle late (`first_cycle_late`), offer a cell of eight words and drop the PAUSE request in cycle 5 (`first_cycle_cut`), force a reset of `cell_write` 1 us after its cell write (`cell_write_late`), or see `CELLS_PICKED` one high in the reads after the `record`-th reset at `cell_done` and all later ones (`cells_picked`) |
 | `phy <i> ... train <frames> <us> [<us>]`, `forged_every <n>` | frames sent back to back at the start of every period, from an offset after the start of traffic, and every `n`-th frame with an identity that the scoreboard never issued |
 | `queue <p> <class> <dest> <Mb/s> <bytes> [slots <n> <entry>]` | the queue's rate and burst, and `n` evenly spaced calendar slots from the given entry |
 | `cap_at_burst` | queue caps at the burst itself instead of the specification's cap |
@@ -167,6 +168,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> far_end_restart <p> [<us>] at_held <n>` | the restart at the first cell that the far end receives after the time while it holds at least `n` cells. A far end that never holds them is reported. |
 | `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
 | `event <us> domain_reset <bits> <us> cell_write <link> [<cell>\|last]` | a word clock reset forced into `DOMAIN_RESET` at the reset controller in the first cycle of the next cell write into the transmit FIFO of `link` after the time, of any cell, of cell `cell` of its frame (from 0) or of the last cell of a frame. A register write has a latency that moves by a reference clock cycle, so the harness forces the bit, and the flush reaches the FIFO 80 to 100 ns later, inside the write. The host's write of zero ends the reset. A flush of that FIFO outside a cell write and a trigger that never comes are reported. |
+| `event <us> domain_reset <bits> <us> cell_done <link> <ns> <ns> <count>` | `count` word clock resets of the side of `link`, each held for the given time. Reset `n` (from 0) is asserted the first offset plus `n` steps, in ns, after the rise of `cell_done` of `link` for the first cell after the counters of the reset before have been read. The counters are also read at the event, before the first reset. |
 | `event <us> domain_reset <bits> <us> first_cycle`, `txe_high` | a transfer driven at the port of each reset domain from the first cycle after its release, and TXE# held high for 5 us from the write |
 | `event <us> descriptor_read <p> <queue> <count> <us> bypass` | reads repeated at about the interval until `count` of them meet a dequeue in the bypass cycle, at most 40 per meeting |
 | `event <us> register_write <address> <value>` | a register write |
@@ -217,6 +219,9 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `far_end_restart_busy` | far end 0 restarts four times at a cell that it receives while it holds at least 12 cells (`at_held`), with picked cells in flight, twice with its credit clock stopped for 3 and 20 us. Both ingress ports feed port 0 faster than its far end frees, so their pair limits toward it are raised to 512. |
 | `reset_core_frames`, `reset_rx_frames` | a core reset, and each receive reset alone, inside 1,518-byte frames on the ingress ports that they reach |
 | `reset_word_cells` | five word clock resets under full load, each forced in a cell write into a transmit FIFO of its side (`cell_write`), so that all five flush a cell being written |
+| `cells_lost_after_cell_done` | 36 right word clock resets from 1.1 to 78.9 ns after the rise of `cell_done` of link 3, in steps of a third of a word clock period, each after the only cell on the link (one 64-byte frame to one open queue every 12 us), each followed by the reads of its counters |
+| `cells_lost_after_cell_done_fail` | the same resets from 61.1 ns with the cell of the second destroyed by the link receiver, `CELLS_PICKED` seen one high from the fourth and a sixth reset that no cell brings, each of which must be reported |
+| `rx_preamble_lengths` | frames of 64 to 363 bytes without a preamble byte, whose first byte with RX_DV is the SFD, on ingress ports 0 to 2, and with one to seven preamble bytes on ports 1 to 3, every one delivered with lockstep on |
 | `cell_write_fail`, `cell_loss_fail` | a word clock reset forced 1 us after the last cell write of a frame, which flushes outside a cell write and loses fewer cells than `murphi_credit_word_clock_reset` expects, and a reset that waits for a cell write of an idle link, and frames chosen for loss before a PHY pause that are longer than a cell or never reach a link, each of which must be reported |
 | `burst_after_halt`, `burst_after_halt_full` | four backlogged 10 Mb/s queues of port 0 with a burst of 704 bytes (cap 448) through a halt of 400 us and 1 ms |
 | `burst_phase`, `burst_phase_sweep` | one 100 Mb/s queue per port with trains of two 1,518-byte frames, landing 3.2 us (3 trains) and 1.6 us (32 trains) later against its slots each time. Ports 0 and 1 give it two slots and a burst of 1,522 bytes, ports 2 and 3 one slot and 1,536 bytes, the one-slot minimum. |
