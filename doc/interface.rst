@@ -365,7 +365,7 @@ plan. ``<n>`` runs over the four RGMII ports and links, and link ``n`` takes
      - 1
      - ``word_clk[n / 2]``
      - ``word_por_n[n / 2]``
-     - one-cycle pulse after the last symbol of a cell
+     - one-cycle pulse after the last symbol of a cell, in the cycle before the ODDRX2F takes its last bits
    * - ``credit_received[n]``, ``credit_received_message[n]``
      - in
      - 1, ``credit_message_t``
@@ -1405,7 +1405,7 @@ Requests that meet
      - The transmitter decides to start it in cycle 1, its first symbol
        decision, reads the header word in cycle 4 and each later word 5
        cycles after the one before, the ninth in cycle 44, and pulses
-       ``cell_done`` in cycle 53. The reset empties the transmit FIFO, so in
+       ``cell_done`` in cycle 54. The reset empties the transmit FIFO, so in
        operation no cell waits there in cycle 0.
    * - Request byte waiting in the USB FIFO in the first cycle after a USB
        reset ends

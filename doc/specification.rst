@@ -1072,7 +1072,10 @@ cell only when all nine of its words are in the transmit FIFO, and then reads
 one word for every two symbols. A clear of the FIFO inside a cell ends the cell
 with K28.0 at once, and the far end drops the short cell. It sends K28.0 on
 every lane while no complete cell is waiting. ``cell_sent`` pulses once for each cell
-after its last symbol.
+after its last symbol. The transmitter raises ``cell_done`` in the cycle after
+its output stage takes the last bits, and the crossing takes it at the edge at
+which the ODDRX2F takes those bits, so a word clock reset before that edge
+loses both the cell and its ``cell_sent``, and a reset after it neither.
 
 The transmit FIFO holds 514 words (57 cells), 512 in its RAM and two in its
 read stages, but at most 3 cells are

@@ -256,7 +256,7 @@ void Testbench::check_first_cycles() {
                     (long long)entry.taken_cycle);
     notes_.push_back(text);
 
-    // a word read every 5 cycles from cycle 4, and cell_done 9 cycles after the last
+    // a word read every 5 cycles from cycle 4, and cell_done 10 cycles after the last
     if (word) {
       std::string reads;
       bool right = entry.reads.size() == size_t(kCellWords);
@@ -268,7 +268,7 @@ void Testbench::check_first_cycles() {
         fail(where + ": words read in cycles " + (reads.empty() ? "none" : reads) + ", expected in cycles " +
              std::to_string(outcome.taken) + " to " + std::to_string(outcome.taken + 5 * (kCellWords - 1)) +
              " every 5 cycles");
-      int64_t done = outcome.taken + 5 * (kCellWords - 1) + 9;
+      int64_t done = outcome.taken + 5 * (kCellWords - 1) + 10;
       if (entry.end_cycle != done)
         fail(where + ": cell_done in cycle " + std::to_string(entry.end_cycle) + ", expected in cycle " +
              std::to_string(done));

@@ -201,13 +201,20 @@ module link_tx
     end
 
   // output stage
+  // The ODDRX2F takes this stage's bits at the second edge after it, and the
+  // cell_sent crossing takes cell_done at that same edge, so a reset before it
+  // drops both the cell's last bits and the pulse, and a reset after it neither.
+  logic done_delay;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      done_delay <= 1'b0;
       cell_done <= 1'b0;
       clock_bits <= '0;
       for (int lane = 0; lane < LANES; lane++) lane_bits[lane] <= '0;
     end else begin
-      cell_done <= (phase[2] || phase[4]) && held_last;
+      done_delay <= (phase[2] || phase[4]) && held_last;
+      cell_done <= done_delay;
       clock_bits <= 4'b0101;
       for (int lane = 0; lane < LANES; lane++)
         lane_bits[lane] <= ({4{phase[0]}} & symbol[lane][3:0])

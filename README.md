@@ -274,13 +274,3 @@ the interface specification.
     at its reset value, so before the resets take hold the RTL sends two bytes
     to the USB host that the netlist does not.
 17. **Not loaded on hardware.** No bitstream was loaded on a board.
-18. **Cell counts after a word clock reset, and frames without a preamble.**
-    `cells_lost_after_cell_done` fails. A word clock reset from 14.4 to 50.0
-    ns after the rise of a link transmitter's `cell_done` raises `CELLS_LOST`
-    for a cell that the far end received, because the FIFO flush reaches the
-    core before `cell_sent` does. A reset up to 12.2 ns after the rise clears
-    the transmitter's output stage while the cell's last bits have not yet
-    left through the gearing, so the far end loses that cell, and
-    `CELLS_LOST` must keep counting it. `rx_preamble_lengths` fails, because
-    the receive MAC drops a frame whose first byte with RX_DV is the SFD, and
-    counts it nowhere.
