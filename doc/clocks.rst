@@ -597,10 +597,10 @@ pointer, and it holds every output before a pointer that dropped to zero
 reaches one.
 
 The end of a cell sent just before a word clock reset reaches the core through
-its ``pulse_crossing`` at most two cycles after the transmit FIFO's flush
-begins, while both routes stay within their bounds. The cell reader counts
-``CELLS_LOST`` when no cell end can still arrive, three cycles after the
-flush (cell shaper specification, section Cell reader and link).
+its ``pulse_crossing`` at most two cycles after the transmit FIFO's clear,
+while both routes stay within their bounds. ``tx_flush`` therefore lasts
+until three cycles after the clear, and the cell reader counts ``CELLS_LOST``
+when it falls (cell shaper specification, section Cell reader and link).
 
 Each ``async_fifo`` keeps its RAM ports away from the logic around it. A
 written word waits one write cycle in a stage register ahead of the RAM, and

@@ -155,8 +155,8 @@ array port for each.
    * - ``tx_flush[p]``
      - in
      - 1
-     - transmit FIFO in reset, asserted at once by the core reset and in the
-       core clock by the word clock domain's reset
+     - transmit FIFO in reset and the three cycles after, asserted at once by
+       the core reset and in the core clock by the word clock domain's reset
    * - ``cell_sent[p]``
      - in
      - 1

@@ -1055,16 +1055,16 @@ towards the output each time a data word moves, so the word offered is either
 the header word or the first data word register.
 
 A cell counts as outstanding from its pick until the link transmitter reports
-it sent (``cell_sent``). A flush window lasts while ``tx_flush`` is asserted
-and for three cycles after it. No word moves in the window, a cell partly
-written to the transmit FIFO is dropped while ``tx_flush`` is asserted, and
-the outstanding count is the number of picked cells not yet started. Cells
-already in the transmit FIFO are lost with it, and the far end accounts for
-them as a sequence gap. A cell whose last symbol left before the reset is not
-lost, and its ``cell_sent`` reaches the core through its crossing at most two
-cycles after ``tx_flush`` rises. The reader therefore counts a started cell
-as sent when its ``cell_sent`` arrives in the window, and in the first cycle
-after the window adds the started cells still unsent to ``CELLS_LOST``. A
+it sent (``cell_sent``). While ``tx_flush`` is asserted no word moves, a cell
+partly written to the transmit FIFO is dropped, and the outstanding count is
+the number of picked cells not yet started. Cells already in the transmit
+FIFO are lost with it, and the far end accounts for them as a sequence gap. A
+cell whose last bits left before the reset is not lost. Its ``cell_sent``
+reaches the core at most two cycles after the FIFO's clear, and ``tx_flush``
+lasts until three cycles after the clear (Clock and reset plan, section
+Clock-domain crossings). The reader takes a started cell off its unsent count
+when its ``cell_sent`` arrives during the flush, and in the first cycle after
+the flush adds the started cells still unsent to ``CELLS_LOST``. A
 ``cell_sent`` that then finds no started cell unsent is ignored.
 
 The link transmitter discards words until one with ``first`` set. It starts a

@@ -16,7 +16,6 @@ constexpr int kCells = 2048;
 constexpr int kCellWords = 9;
 constexpr int kMaxFrameCells = 24;
 constexpr int kOutstandingMax = 3;
-constexpr int kFlushHold = 3;
 constexpr int kWatchdogCycles = 32;
 constexpr int kCommitDepth = 4;
 constexpr uint64_t kInitCycles = 1024;
@@ -133,9 +132,8 @@ struct Reader {
   std::array<uint64_t, kCellWords> words{};
   int next = 0;
   int unsent = 0;
-  int flush_hold = 0;
   bool flushing = false;
-  bool window = false;
+  bool flush = false;
   bool sent_counted = false;
   int lost = 0;
 };
@@ -776,30 +774,27 @@ void ShaperModel::State::reader_cycle(int port, const CycleInputs& inputs) {
   bool staged_at_start = reader.staged;
   bool reading_at_start = reader.reading;
 
-  // flush window, which ends three cycles after the flush, and started cells
-  // not yet sent
+  // started cells not yet sent, counted as lost when a flush ends
   bool flush = inputs.tx_flush[port];
-  bool window = flush || reader.flush_hold > 0;
-  bool flush_end = reader.flushing && !window;
+  bool flush_end = reader.flushing && !flush;
   bool sent = inputs.cell_sent[port] && reader.unsent > 0;
-  bool start = !window && reader.staged && inputs.tx_ready[port] && reader.next == 0;
-  reader.window = window;
-  reader.sent_counted = sent && !reader.flushing && !window;
+  bool start = !flush && reader.staged && inputs.tx_ready[port] && reader.next == 0;
+  reader.flush = flush;
+  reader.sent_counted = sent && !reader.flushing && !flush;
   reader.lost = flush_end ? reader.unsent : 0;
-  if (window) {
+  if (flush) {
     reader.unsent -= sent ? 1 : 0;
   } else if (flush_end) {
     reader.unsent = start ? 1 : 0;
   } else {
     reader.unsent += (start ? 1 : 0) - (sent ? 1 : 0);
   }
-  reader.flushing = window;
-  reader.flush_hold = flush ? kFlushHold : std::max(reader.flush_hold - 1, 0);
+  reader.flushing = flush;
 
   // transmit words
   if (flush) {
     if (reader.staged && reader.next > 0) reader.staged = false;
-  } else if (!window && reader.staged && inputs.tx_ready[port]) {
+  } else if (reader.staged && inputs.tx_ready[port]) {
     if (++reader.next == kCellWords) reader.staged = false;
   }
 
@@ -1167,7 +1162,7 @@ void ShaperModel::State::scheduler_cycle(int port, const CycleInputs& inputs) {
   const Reader& reader = readers[port];
   int outstanding = scheduler.outstanding + (pick_applied ? 1 : 0) - (reader.sent_counted ? 1 : 0);
   if (outstanding < 0) outstanding = 0;
-  if (reader.window) {
+  if (reader.flush) {
     outstanding = scheduler.picks_in_flight + static_cast<int>(reader.queue.size()) + (reader.reading ? 1 : 0) +
                   (reader.staged && reader.next == 0 ? 1 : 0);
   }

@@ -27,7 +27,6 @@ module cell_reader
   input  logic                 tx_ready,
   input  logic                 tx_flush,
   input  logic                 cell_sent,
-  output logic                 flush_window,
   output logic                 sent_counted,
   output logic [1:0]           cells_lost
 );
@@ -77,7 +76,7 @@ module cell_reader
     else read_request <= next_read_request;
 
   // staging register
-  assign move    = tx_valid && tx_ready && !flush_window;
+  assign move    = tx_valid && tx_ready && !tx_flush;
   assign partial = staged && word_index != '0;
 
   always_comb begin
@@ -166,39 +165,30 @@ module cell_reader
   end
 
   // cells not yet started, and started cells not yet sent
-  // The end of a cell sent just before a word clock reset crosses to the core
-  // up to two cycles after the FIFO's flush begins, so no cell starts from the
-  // flush until three cycles after it, and the cells still unsent then are the
-  // lost ones. A cell end after the count belongs to no started cell.
-  localparam logic [1:0] FLUSH_HOLD = 2'd3;
-
+  // A cell end that arrives during a flush takes its cell off the unsent
+  // count, and the cells still unsent when the flush ends are the lost ones. A
+  // cell end after that belongs to no started cell and is not passed on.
   logic [2:0] waiting;
   logic [1:0] unsent;
   logic [1:0] unsent_after_sent;
-  logic [1:0] flush_hold;
   logic       flushing;
   logic       flush_end;
 
   assign waiting        = 3'(queue_count) + 3'(reading) + 3'(staged && word_index == '0);
   assign reader_waiting = waiting > 3'd3 ? 2'd3 : waiting[1:0];
 
-  assign flush_window      = tx_flush || flush_hold != '0;
-  assign flush_end         = flushing && !flush_window;
+  assign flush_end         = flushing && !tx_flush;
   assign unsent_after_sent = unsent - 2'(cell_sent && unsent != '0);
-  assign sent_counted      = cell_sent && unsent != '0 && !flushing && !flush_window;
+  assign sent_counted      = cell_sent && unsent != '0 && !flushing && !tx_flush;
   assign cells_lost        = flush_end ? unsent : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      unsent     <= '0;
-      flushing   <= 1'b0;
-      flush_hold <= '0;
+      unsent   <= '0;
+      flushing <= 1'b0;
     end else begin
-      flushing <= flush_window;
-      if (tx_flush) flush_hold <= FLUSH_HOLD;
-      else if (flush_hold != '0) flush_hold <= flush_hold - 2'd1;
-
-      if (flush_window) unsent <= unsent_after_sent;
+      flushing <= tx_flush;
+      if (tx_flush) unsent <= unsent_after_sent;
       else if (flush_end) unsent <= 2'(move && word_index == '0);
       else unsent <= unsent_after_sent + 2'(move && word_index == '0);
     end

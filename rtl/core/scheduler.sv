@@ -29,7 +29,7 @@ module scheduler
 
   // transmit side and credits
   input  logic                   tx_ready,
-  input  logic                   reader_flush,
+  input  logic                   tx_flush,
   input  logic                   reader_sent,
   input  logic                   credit_valid,
   input  credit_message_t        credit_message,
@@ -551,7 +551,7 @@ module scheduler
     .pick           (pick_now),
     .pick_in_flight (pick_now || pick_k2 || pick_k3),
     .reader_sent    (reader_sent),
-    .reader_flush   (reader_flush),
+    .tx_flush       (tx_flush),
     .reader_waiting (reader_waiting),
     .credit_depth   (credit_depth),
     .resync_wait    (resync_wait),

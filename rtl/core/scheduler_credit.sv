@@ -12,7 +12,7 @@ module scheduler_credit
   input  logic            pick,
   input  logic            pick_in_flight,
   input  logic            reader_sent,
-  input  logic            reader_flush,
+  input  logic            tx_flush,
   input  logic [1:0]      reader_waiting,
 
   input  logic [15:0]     credit_depth,
@@ -72,11 +72,11 @@ module scheduler_credit
   assign credit_positive = !credit[15] && credit != 16'd0;
 
   // outstanding cells
-  // through the reader's flush window only the cells not yet started stay
-  // outstanding, and the reader passes no cell end that the flush has counted
+  // through a flush only the cells not yet started stay outstanding, and the
+  // reader passes no cell end that the flush has counted
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) outstanding <= '0;
-    else if (reader_flush) outstanding <= reader_waiting + 2'(pick_in_flight);
+    else if (tx_flush) outstanding <= reader_waiting + 2'(pick_in_flight);
     else if (pick && !reader_sent) outstanding <= outstanding + 2'd1;
     else if (!pick && reader_sent && outstanding != 2'd0) outstanding <= outstanding - 2'd1;
 

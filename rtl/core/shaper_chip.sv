@@ -110,6 +110,7 @@ module shaper_chip
   logic            tx_valid [PORTS];
   tx_word_t        tx_word [PORTS];
   logic            tx_ready [PORTS];
+  logic            tx_clear [PORTS];
   logic            tx_flush [PORTS];
   logic            cell_sent [PORTS];
   logic            credit_valid [PORTS];
@@ -162,7 +163,7 @@ module shaper_chip
       .write_valid(tx_valid[p]),
       .write_data(tx_word[p]),
       .write_ready(tx_ready[p]),
-      .write_flush(tx_flush[p]),
+      .write_flush(tx_clear[p]),
       .read_clk(word_clk[p / 2]),
       .read_rst_n(word_rst_n[p / 2]),
       .read_valid(link_valid[p]),
@@ -174,6 +175,18 @@ module shaper_chip
     /* verilator lint_on PINCONNECTEMPTY */
 
     assign link_cell_ready[p] = link_level[p] >= 10'(WORDS_PER_CELL);
+
+    // The cell_sent of a cell that ended before a word clock reset reaches the
+    // core up to two cycles after the FIFO's clear, so the core sees the flush
+    // until three cycles after the clear, and every such cell end within it.
+    logic [1:0] flush_tail;
+
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) flush_tail <= '0;
+      else if (tx_clear[p]) flush_tail <= 2'd3;
+      else if (flush_tail != '0) flush_tail <= flush_tail - 2'd1;
+
+    assign tx_flush[p] = tx_clear[p] || flush_tail != '0;
 
     pulse_crossing cell_sent_crossing (
       .source_clk(word_clk[p / 2]),

@@ -164,7 +164,6 @@ module shaper_core
   logic                 pick_valid [PORTS];
   pick_t                pick [PORTS];
   logic [1:0]           reader_waiting [PORTS];
-  logic                 reader_flush [PORTS];
   logic                 reader_sent [PORTS];
   logic                 scheduler_reg_valid [PORTS];
   logic                 scheduler_reg_ack [PORTS];
@@ -351,7 +350,7 @@ module shaper_core
       .pick                (pick[p]),
       .reader_waiting      (reader_waiting[p]),
       .tx_ready            (tx_ready[p]),
-      .reader_flush        (reader_flush[p]),
+      .tx_flush            (tx_flush[p]),
       .reader_sent         (reader_sent[p]),
       .credit_valid        (credit_valid[p]),
       .credit_message      (credit_message[p]),
@@ -393,7 +392,6 @@ module shaper_core
       .tx_ready          (tx_ready[p]),
       .tx_flush          (tx_flush[p]),
       .cell_sent         (cell_sent[p]),
-      .flush_window      (reader_flush[p]),
       .sent_counted      (reader_sent[p]),
       .cells_lost        (cells_lost[p])
     );

@@ -36,7 +36,7 @@ Scheduler:
 - A commit is accepted when the queue's cell count after the dequeue of the same slot, plus the frame's cells, is at most the queue's limit. The commit FIFO holds four records and is never full, because each segmenter waits for its response.
 - The trace bit `first` comes from one flag per queue that marks a head cell as the first of its frame. It is set when a commit enters an empty queue and otherwise copied from the `last` bit of the cell just dequeued. `descriptor_t` has no such bit.
 - The stall counter runs in cycles in which the port is neither halted nor resynchronizing, the credit is zero or below, no cell is outstanding, and no message changes `R` or `F`.
-- A flush window lasts while `tx_flush` is high and three cycles after it. In the window no word moves, a staged cell that has sent a word is dropped in a cycle with `tx_flush` high, the outstanding count is the number of picks not yet started, and a `cell_sent` takes a started cell off the unsent count without lowering the outstanding count. In the first cycle after the window `CELLS_LOST` grows by the started cells still unsent, and a `cell_sent` that finds no unsent cell is ignored.
+- While `tx_flush` is high no word moves, a staged cell that has sent a word is dropped, the outstanding count is the number of picks not yet started, and a `cell_sent` takes a started cell off the unsent count without lowering the outstanding count. In the first cycle after `tx_flush` falls `CELLS_LOST` grows by the started cells still unsent, and a `cell_sent` that finds no unsent cell is ignored.
 
 Segmenters and buffer:
 
