@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -177,55 +178,68 @@ def copy_tree(destination):
         shutil.copy2(path, target)
 
 
+def check_unchanged(check, timeout):
+    with tempfile.TemporaryDirectory(prefix="planted") as copy:
+        copy_tree(copy)
+        command = check.split() + [f"BUILD={os.path.join(copy, 'build')}"]
+        result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=timeout)
+        if result.returncode != 0:
+            return False, f"check '{check}' fails on the unchanged design:\n" + result.stdout[-2000:] + result.stderr[-2000:]
+        return True, f"check '{check}' passes on the unchanged design"
+
+
+def check_row(row, timeout):
+    if row["status"] in ("equivalent",):
+        return True, f"row {row['id']}: {row['status']}, listed and not run"
+    with tempfile.TemporaryDirectory(prefix="planted") as copy:
+        copy_tree(copy)
+        path = os.path.join(copy, row["file"])
+        if not os.path.isfile(path):
+            return False, f"row {row['id']}: {row['file']} is gone"
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        # a gone or ambiguous anchor, or a target that no longer reads the
+        # original, counts as a miss rather than a silent skip
+        try:
+            number = locate(lines, row["anchor"], int(row["offset"]), row["original"]) + 1
+        except (KeyError, TypeError, ValueError) as problem:
+            return False, f"row {row['id']}: not found in {row['file']}: {problem}"
+        lines[number - 1] = row["mutant"]
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        command = row["check"].split() + [f"BUILD={os.path.join(copy, 'build')}"]
+        # the testbench stops at the first failing case of a planted fault
+        environment = dict(os.environ, STOP_AT_FAIL="1")
+        result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=timeout,
+                                env=environment)
+        where = f"({row['file']}:{number} {row['operator']})"
+        if result.returncode != 0:
+            return True, f"row {row['id']}: caught by '{row['check']}' {where}"
+        return False, f"row {row['id']}: MISSED by '{row['check']}' {where}"
+
+
 def run(arguments):
     rows = read_rows()
     if not rows:
         print(f"{TABLE} has no rows")
         return 1
-    # every check must pass on the unchanged design, or a catch means nothing
-    for check in sorted({row["check"] for row in rows}):
-        with tempfile.TemporaryDirectory(prefix="planted") as copy:
-            copy_tree(copy)
-            command = check.split() + [f"BUILD={os.path.join(copy, 'build')}"]
-            result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=arguments.timeout)
-            if result.returncode != 0:
-                print(f"check '{check}' fails on the unchanged design:")
-                print(result.stdout[-2000:] + result.stderr[-2000:])
-                return 1
-            print(f"check '{check}' passes on the unchanged design")
+    # every check must pass on the unchanged design, or a catch means nothing.
+    # the unchanged checks and the planted rows run side by side, each in its
+    # own copy, and the rows count only when every unchanged check passes
+    checks = sorted({row["check"] for row in rows})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(checks) + len(rows)) as pool:
+        unchanged = [pool.submit(check_unchanged, check, arguments.timeout) for check in checks]
+        planted = [pool.submit(check_row, row, arguments.timeout) for row in rows]
+        unchanged = [future.result() for future in unchanged]
+        planted = [future.result() for future in planted]
+    for passed, text in unchanged:
+        print(text)
+    if not all(passed for passed, _ in unchanged):
+        return 1
     missed = 0
-    for row in rows:
-        if row["status"] in ("equivalent",):
-            print(f"row {row['id']}: {row['status']}, listed and not run")
-            continue
-        with tempfile.TemporaryDirectory(prefix="planted") as copy:
-            copy_tree(copy)
-            path = os.path.join(copy, row["file"])
-            if not os.path.isfile(path):
-                print(f"row {row['id']}: {row['file']} is gone")
-                missed += 1
-                continue
-            with open(path) as handle:
-                lines = handle.read().split("\n")
-            # a gone or ambiguous anchor, or a target that no longer reads the
-            # original, counts as a miss rather than a silent skip
-            try:
-                number = locate(lines, row["anchor"], int(row["offset"]), row["original"]) + 1
-            except (KeyError, TypeError, ValueError) as problem:
-                print(f"row {row['id']}: not found in {row['file']}: {problem}")
-                missed += 1
-                continue
-            lines[number - 1] = row["mutant"]
-            with open(path, "w") as handle:
-                handle.write("\n".join(lines))
-            build = os.path.join(copy, "build")
-            command = row["check"].split() + [f"BUILD={build}"]
-            result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=arguments.timeout)
-            if result.returncode != 0:
-                print(f"row {row['id']}: caught by '{row['check']}' ({row['file']}:{number} {row['operator']})")
-            else:
-                missed += 1
-                print(f"row {row['id']}: MISSED by '{row['check']}' ({row['file']}:{number} {row['operator']})")
+    for caught, text in planted:
+        print(text)
+        missed += 0 if caught else 1
     print(f"{len(rows) - missed} caught, {missed} missed")
     return 1 if missed else 0
 

@@ -40,7 +40,10 @@ run_one() {
     reason=$(echo "$reason" | sed 's/^ *FAIL: //' | cut -c1-160)
     count=$(grep -c "FAIL:" "$log")
     echo "FAIL $name (${elapsed} s, $count findings) ${reason:-exit status $status}"
+    # a planted fault needs one failing case, so xargs starts no more
+    [ "${STOP_AT_FAIL:-0}" = 1 ] && exit 255
   fi
+  return 0
 }
 export -f run_one
 

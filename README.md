@@ -47,8 +47,11 @@ check, the unit report, the route comparison and
 the hold check failing on bad inputs, runs the model's short conformance
 cases, the top-level testbench's short set, the MDIO, PAUSE and USB bridge unit
 tests, the host software's unit tests and the planted-bug checks, with the host
-session of `shaperctl` against the simulated top level beside them, and after synthesis
-checks each scheduler's growth against the specification's limit. Its last line gives the number of
+session of `shaperctl` against the simulated top level beside them, and after
+synthesis checks each scheduler's growth against the specification's limit.
+The planted-bug checks run every planted row and the checks of the unchanged
+design side by side, each in its own copy, and a row's testbench run stops at
+its first failing case. Its last line gives the number of
 passed and failed steps and the total time.
 The timing sign-off is `make bit`, which uses the committed seed without
 `--timing-allow-fail`, and `make seeds`. Every place-and-route target places

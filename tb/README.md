@@ -18,7 +18,7 @@ The Makefile writes everything to `BUILD` (default `../build/tb`) and builds the
 | `host-session` | `host-selftest` and the CI host session of `shaperctl` (`TOP_BUILD/host/shaperctl`, from the top-level `make host`) |
 | `host-cases` | `host-selftest` and every host-mode case, `JOBS` at a time |
 
-Each case prints one line, and the last line reads `N passed, M failed`. The target fails if any case fails or cannot run. A case log is kept in `BUILD/logs`. `tb_sim CASE [--seed N] [--timeout-us N]` runs one case, and `tb_sim CASE --host SOCKET_PATH [--model-trace FILE]` runs it against a host program (see Host mode). With `TB_LOCKSTEP_ALL` set in the environment, the lockstep scoreboard reports its first 40 mismatching cycles instead of stopping at the first, and `TB_DEBUG` prints every byte that the USB host receives.
+Each case prints one line, and the last line reads `N passed, M failed`. The target fails if any case fails or cannot run. A case log is kept in `BUILD/logs`. `tb_sim CASE [--seed N] [--timeout-us N]` runs one case, and `tb_sim CASE --host SOCKET_PATH [--model-trace FILE]` runs it against a host program (see Host mode). With `STOP_AT_FAIL=1` the targets start no case after the first failure, as the planted-bug runs use them. With `TB_LOCKSTEP_ALL` set in the environment, the lockstep scoreboard reports its first 40 mismatching cycles instead of stopping at the first, and `TB_DEBUG` prints every byte that the USB host receives.
 
 ## Models
 
