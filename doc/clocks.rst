@@ -428,7 +428,7 @@ its order in each domain.
      - ``async_fifo``, Gray pointers and the other side's reset through
        ``lib_sync2``
      - 8.0 ns
-     - 2.20 ns, margin 5.80 ns
+     - 2.12 ns, margin 5.88 ns
    * - transmit FIFO ``p``, 512 x 72
      - core
      - word clock left, word clock right
@@ -436,7 +436,7 @@ its order in each domain.
      - ``async_fifo``, Gray pointers and the other side's reset through
        ``lib_sync2``
      - 6.67 ns
-     - 2.14 ns, margin 4.53 ns
+     - 1.77 ns, margin 4.90 ns
    * - trace FIFO, 1,024 x 128
      - core
      - SDRAM
@@ -444,7 +444,7 @@ its order in each domain.
      - ``async_fifo``, Gray pointers and the other side's reset through
        ``lib_sync2``
      - 10.0 ns
-     - 1.92 ns, margin 8.08 ns
+     - 1.72 ns, margin 8.28 ns
    * - trace read words, 512 x 34
      - SDRAM
      - USB
@@ -452,21 +452,21 @@ its order in each domain.
      - ``async_fifo`` in ``trace_read_crossing``, Gray pointers and the
        other side's reset through ``lib_sync2``
      - 10.0 ns
-     - 6.91 ns, margin 3.09 ns
+     - 6.77 ns, margin 3.23 ns
    * - ``cell_sent[p]``
      - word clock left, word clock right
      - core
      - one way
      - ``pulse_crossing``, toggle through ``lib_sync2``
      - 6.67 ns
-     - 1.92 ns, margin 4.75 ns
+     - 1.83 ns, margin 4.84 ns
    * - credit message ``p``, 40 bits
      - credit ``p``
      - core
      - both ways
      - ``message_crossing``, toggle handshake with a held word
      - 13.3 ns
-     - 2.11 ns, margin 11.19 ns
+     - 2.71 ns, margin 10.59 ns
    * - PAUSE requests and pause times, 4 x 17 bits
      - core
      - Ethernet transmit
@@ -474,63 +474,63 @@ its order in each domain.
      - ``message_crossing`` with its valid input held high, toggle handshake
        with a held word, started again as each one completes
      - 8.0 ns
-     - 2.03 ns, margin 5.97 ns
+     - 2.56 ns, margin 5.44 ns
    * - ``credit_tick[p]``
      - credit ``p``
      - core
      - one way
      - ``lib_sync2`` on the watchdog toggle
      - 13.3 ns
-     - 2.51 ns, margin 10.79 ns
+     - 3.11 ns, margin 10.19 ns
    * - ``rx_tick[i]``
      - RGMII receive ``i``
      - core
      - one way
      - ``lib_sync2`` on the watchdog toggle
      - 8.0 ns
-     - 1.93 ns, margin 6.07 ns
+     - 2.03 ns, margin 5.97 ns
    * - register requests to the core
      - USB
      - core
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
-     - 2.36 ns, margin 14.34 ns
+     - 3.18 ns, margin 13.52 ns
    * - register requests to the MDIO block
      - USB
      - core
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
-     - 2.76 ns, margin 13.94 ns
+     - 3.58 ns, margin 13.12 ns
    * - register requests to the reset controller
      - USB
      - reference
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
-     - 1.99 ns, margin 14.71 ns
+     - 2.93 ns, margin 13.77 ns
    * - register requests to the trace store
      - USB
      - SDRAM
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 10.0 ns
-     - 6.91 ns, margin 3.09 ns
+     - 6.77 ns, margin 3.23 ns
    * - trace read request
      - USB
      - SDRAM
      - both ways
      - ``trace_read_crossing``, toggle handshake with held request and answer
      - 10.0 ns
-     - 6.91 ns, margin 3.09 ns
+     - 6.77 ns, margin 3.23 ns
    * - domain resets and power-on reset
      - reference
      - each domain
      - one way
      - ``lib_reset_sync`` in the domain clock
      - 40.0 ns
-     - 5.55 ns, margin 34.45 ns
+     - 6.08 ns, margin 33.92 ns
    * - domain reset into the crossing ends that it does not clear
      - each domain
      - the same domain
@@ -544,28 +544,28 @@ its order in each domain.
      - one way
      - none, each falls only while the edge clock is stopped
      - none
-     - 3.16 ns, not bounded
+     - 4.70 ns, not bounded
    * - ``DOMAIN_STATUS``
      - each domain
      - reference
      - one way
      - ``lib_sync2``, quasi-static
      - period of the faster clock
-     - 2.76 ns, margin 4.92 ns
+     - 2.52 ns, margin 5.13 ns
    * - ``rx_clock_lost[i]``
      - core
      - reference
      - one way
      - ``lib_sync2``, quasi-static
      - 20.0 ns
-     - 2.41 ns, margin 17.59 ns
+     - 2.52 ns, margin 17.48 ns
    * - ``reset_ready`` of the bridge
      - USB
      - reference
      - one way
      - ``lib_sync2``, held until the USB reset
      - 16.7 ns
-     - 1.92 ns, margin 14.78 ns
+     - 1.93 ns, margin 14.77 ns
    * - PLL lock
      - PLL
      - reference
@@ -658,21 +658,21 @@ that cannot be parsed. ``make seeds`` runs it after the frequency summary,
 and CI runs its self-test on the inputs in ``tests/cases/crossing``, cut from
 seed 5 of the release run by ``tests/cases/crossing/cut_report.py``.
 
-On most pairs of the release run the worst path is a reset into a FIFO's
-clear, so the synchronized paths of those pairs are bounded through their
-direct nets, and a synchronized path that passes logic before its first
-flip-flop is bounded only when it is the worst of its pair. The routed column
+A synchronized path that passes logic before its first flip-flop is bounded
+only when it is the worst of its pair. The routed column
 gives for each row the largest figure of its pairs and the least margin
 against the row's bound, over seeds 1, 2, 3 and 5 of the release run at
-commit 48a5112. Rows that share a pair of clocks, such as the register
-requests to the core and to the MDIO block, show the same figure.
+commit e634187, all four of which the check passed. Rows that share a pair of
+clocks can show the same figure.
 
 Paths that start or end at a pad, or at a cell that nextpnr does not time,
 appear as ``<async>`` in the reports. They are not crossings, and the script
 lists them apart. The pads are covered by the I/O timing budgets. The only
 other such pair runs from the reference clock to the untimed edge clock cells,
-``STOP`` of an ECLKSYNCB or ``RST`` of a CLKDIVF, at 2.61 to 3.16 ns on the four
-seeds of the release run, which the start-up sequence leaves unbounded.
+``STOP`` of an ECLKSYNCB or ``RST`` of a CLKDIVF, at 2.00 to 4.70 ns on the four
+seeds of the release run, which the start-up sequence leaves unbounded. The
+core clock's path to ``<async>`` (6.43 to 6.85 ns) is the MDIO release into
+its pad's tristate, which the MDIO write budget covers.
 
 Hold check
 ~~~~~~~~~~

@@ -192,8 +192,7 @@ the interface specification.
    every net from a flip-flop straight into a flip-flop of another clock and
    the worst path of each pair of clocks. A synchronized path that passes
    logic before its first flip-flop is bounded only when it is the worst of
-   its pair, and on most pairs the worst path is a reset into a FIFO's clear.
-   Rows that share a pair show one figure. Paths into ECLKSYNCB `STOP` and
+   its pair. Rows that share a pair show one figure. Paths into ECLKSYNCB `STOP` and
    CLKDIVF `RST`, which nextpnr does not time, are not bounded by a tool.
 7. **Credit protocol gaps.** Two far-end restarts before one resynchronization
    undercount `CELLS_RESTART`. The loss of a full credit at a depth of 3 or
@@ -236,7 +235,8 @@ the interface specification.
 12. **First cycle in the word clock and Ethernet transmit domains.** The
     transmit FIFO is empty after a word clock reset, so the testbench forces
     the cell at the transmitter's input, and the `cell_sent` crossing is not
-    exercised by it. A late offer in either domain is caught only by the check
+    exercised by it (`cells_lost_after_cell_done` exercises it under word
+    clock resets). A late offer in either domain is caught only by the check
     of the offered cycle.
 13. **Committed-rate limits.** The guarantee holds for configurations that the
     configuration library accepts, and the library takes the port's programmed
@@ -277,3 +277,17 @@ the interface specification.
     at its reset value, so before the resets take hold the RTL sends two bytes
     to the USB host that the netlist does not.
 17. **Not loaded on hardware.** No bitstream was loaded on a board.
+18. **Reset crossings rest on bounds and reasoning.** `make reset-check` reads
+    the netlist before technology mapping. That each FIFO side's clear holds
+    its outputs before a pointer that dropped to zero reaches one, and that a
+    `cell_sent` reaches the core within the three cycles that `tx_flush` is
+    held after the clear, rest on the crossing bounds and were not simulated
+    with routed delays. `cells_lost_after_cell_done` forces the reset
+    controller's hold of the word clock domain; a `DOMAIN_RESET` write, which
+    also stops the edge clock and asserts only on reference clock edges, was
+    not swept. The crossing ends that the power-on reset alone clears still
+    read signals of their own domain that its reset clears at once (the
+    bridge's `req_valid`, for example). The bridge cannot offer a new request
+    at a USB reset, so this was left, by reasoning and without a test. The
+    testbench's end-of-run counter check skips every case with a word clock
+    reset, which is why the `CELLS_LOST` fault went unseen before the sweep.
