@@ -60,11 +60,11 @@ Units on the die
 ----------------
 
 The table gives the cells of each unit in the synthesized netlist and where
-seed 1, the committed seed, placed them in the release run at commit 74d6b21.
-The columns and rows hold the middle 90% of the unit's logic cells, flip-flops
-and block RAMs, and the centre is their mean position. A CCU2C is one carry
-cell of two LUT4, and a ``TRELLIS_DPR16X4`` takes six LUT4 sites. The LUT4
-sites count both.
+seed 1, the committed seed, placed them in the release 1.3 run at commit
+e634187. The columns and rows hold the middle 90% of the unit's logic cells,
+flip-flops and block RAMs, and the centre is their mean position. A CCU2C is
+one carry cell of two LUT4, and a ``TRELLIS_DPR16X4`` takes six LUT4 sites.
+The LUT4 sites count both.
 
 .. list-table::
    :header-rows: 1
@@ -80,175 +80,175 @@ sites count both.
      - Rows
      - Centre
    * - scheduler 0
-     - 7,887
+     - 7,890
      - 305
      - 21
-     - 8,623
+     - 8,626
      - 5,049
      - 9
-     - 5 to 41
+     - 5 to 42
      - 3 to 47
      - 22, 21
    * - scheduler 1
-     - 7,885
+     - 7,875
      - 305
      - 21
-     - 8,621
+     - 8,611
      - 5,049
      - 9
      - 3 to 43
-     - 57 to 92
-     - 22, 77
+     - 59 to 92
+     - 22, 78
    * - scheduler 2
-     - 7,892
+     - 7,874
      - 305
      - 21
-     - 8,628
+     - 8,610
      - 5,049
      - 9
-     - 90 to 123
-     - 3 to 47
-     - 105, 22
+     - 89 to 123
+     - 3 to 45
+     - 104, 22
    * - scheduler 3
-     - 7,899
+     - 7,897
      - 305
      - 21
-     - 8,635
+     - 8,633
      - 5,049
      - 9
-     - 73 to 120
-     - 56 to 93
-     - 99, 78
+     - 71 to 121
+     - 55 to 92
+     - 100, 77
    * - cell readers
-     - 697
+     - 3,848
+     - 27
      - 0
+     - 3,902
+     - 2,834
      - 0
-     - 697
-     - 2,810
-     - 0
-     - 30 to 90
-     - 50 to 90
-     - 56, 70
+     - 36 to 88
+     - 51 to 91
+     - 56, 72
    * - cell buffer manager
-     - 9,524
-     - 749
+     - 6,766
+     - 1,012
      - 0
-     - 11,022
-     - 2,354
+     - 8,790
+     - 2,333
      - 78
-     - 36 to 82
-     - 24 to 86
-     - 61, 54
+     - 34 to 82
+     - 26 to 76
+     - 61, 49
    * - segmenters
-     - 4,441
-     - 256
+     - 3,828
+     - 36
      - 0
-     - 4,953
-     - 5,173
+     - 3,900
+     - 4,986
      - 0
-     - 33 to 77
-     - 6 to 72
-     - 57, 38
+     - 32 to 79
+     - 8 to 73
+     - 58, 39
    * - core registers, statistics and commit
-     - 509
+     - 1,117
      - 40
      - 0
-     - 589
-     - 411
+     - 1,197
+     - 729
      - 0
-     - 43 to 91
-     - 12 to 57
-     - 63, 35
+     - 44 to 83
+     - 8 to 64
+     - 65, 37
    * - RGMII port 0, MACs and ingress FIFO
-     - 461
-     - 72
-     - 0
-     - 605
-     - 564
-     - 2
-     - 50 to 58
-     - 3 to 24
-     - 54, 14
-   * - RGMII port 1, MACs and ingress FIFO
      - 464
      - 72
      - 0
      - 608
-     - 564
+     - 566
      - 2
-     - 41 to 51
-     - 2 to 23
-     - 47, 13
-   * - RGMII port 2, MACs and ingress FIFO
+     - 51 to 65
+     - 2 to 21
+     - 56, 12
+   * - RGMII port 1, MACs and ingress FIFO
      - 466
      - 72
      - 0
      - 610
-     - 564
+     - 566
      - 2
-     - 76 to 84
-     - 2 to 24
-     - 81, 14
-   * - RGMII port 3, MACs and ingress FIFO
-     - 463
+     - 41 to 53
+     - 2 to 23
+     - 48, 13
+   * - RGMII port 2, MACs and ingress FIFO
+     - 469
      - 72
      - 0
-     - 607
-     - 564
+     - 613
+     - 566
      - 2
-     - 84 to 91
-     - 3 to 27
-     - 87, 16
+     - 72 to 83
+     - 2 to 24
+     - 79, 13
+   * - RGMII port 3, MACs and ingress FIFO
+     - 467
+     - 72
+     - 0
+     - 611
+     - 566
+     - 2
+     - 80 to 90
+     - 3 to 26
+     - 86, 15
    * - link 0, transmitter, transmit FIFO and credit receiver
-     - 627
-     - 54
+     - 621
+     - 38
      - 0
-     - 735
-     - 699
+     - 697
+     - 702
      - 2
-     - 2 to 33
-     - 15 to 54
-     - 11, 34
+     - 2 to 28
+     - 18 to 53
+     - 9, 35
    * - link 1, transmitter, transmit FIFO and credit receiver
-     - 652
-     - 54
+     - 617
+     - 38
      - 0
-     - 760
-     - 705
+     - 693
+     - 702
      - 2
-     - 2 to 61
-     - 39 to 62
-     - 13, 50
+     - 2 to 34
+     - 39 to 61
+     - 9, 50
    * - link 2, transmitter, transmit FIFO and credit receiver
-     - 766
-     - 54
+     - 633
+     - 38
      - 0
-     - 874
-     - 753
+     - 709
+     - 701
      - 2
-     - 64 to 124
-     - 26 to 62
-     - 108, 42
+     - 95 to 124
+     - 25 to 50
+     - 114, 38
    * - link 3, transmitter, transmit FIFO and credit receiver
-     - 772
-     - 54
+     - 627
+     - 38
      - 0
-     - 880
-     - 768
+     - 703
+     - 701
      - 2
-     - 64 to 124
-     - 41 to 62
-     - 109, 50
+     - 95 to 124
+     - 40 to 55
+     - 116, 47
    * - trace capture and trace FIFO
-     - 552
+     - 574
      - 45
      - 0
-     - 642
-     - 444
+     - 664
+     - 458
      - 8
-     - 27 to 105
-     - 56 to 93
-     - 76, 75
+     - 26 to 108
+     - 56 to 92
+     - 88, 74
    * - trace store and SDRAM controller
      - 505
      - 66
@@ -256,69 +256,69 @@ sites count both.
      - 685
      - 564
      - 0
-     - 68 to 122
-     - 71 to 92
-     - 97, 78
+     - 68 to 121
+     - 72 to 92
+     - 94, 79
    * - trace read crossing
-     - 145
+     - 141
      - 39
      - 0
-     - 223
-     - 246
+     - 219
+     - 254
      - 1
-     - 117 to 124
-     - 74 to 87
-     - 120, 81
+     - 92 to 124
+     - 75 to 83
+     - 119, 78
    * - USB bridge
-     - 528
+     - 518
      - 19
      - 0
-     - 566
-     - 399
+     - 556
+     - 391
      - 0
      - 82 to 124
-     - 61 to 78
-     - 111, 68
+     - 61 to 79
+     - 110, 70
    * - MDIO block, its divider and register crossing
-     - 168
+     - 174
      - 20
      - 0
-     - 208
-     - 254
+     - 214
+     - 260
      - 0
-     - 81 to 95
-     - 52 to 67
-     - 86, 61
+     - 73 to 95
+     - 56 to 73
+     - 85, 64
    * - PAUSE crossing
      - 5
      - 0
      - 0
      - 5
-     - 74
+     - 75
      - 0
-     - 50 to 83
-     - 6 to 12
-     - 66, 9
+     - 54 to 78
+     - 2 to 8
+     - 66, 6
    * - register crossings and chip glue
-     - 681
+     - 637
      - 8
      - 0
-     - 697
-     - 312
+     - 653
+     - 282
      - 0
-     - 30 to 97
-     - 49 to 65
-     - 71, 55
+     - 29 to 99
+     - 49 to 67
+     - 70, 56
    * - resets and clocks
-     - 174
+     - 198
      - 20
      - 0
-     - 214
-     - 210
+     - 238
+     - 246
      - 0
-     - 34 to 107
-     - 45 to 76
-     - 82, 54
+     - 20 to 113
+     - 11 to 83
+     - 80, 49
    * - top-level nets
      - 0
      - 20
@@ -326,15 +326,15 @@ sites count both.
      - 40
      - 113
      - 0
-     - 5 to 122
-     - 11 to 79
-     - 66, 46
+     - 6 to 122
+     - 11 to 78
+     - 67, 45
    * - total
-     - 54,163
-     - 3,006
+     - 54,211
+     - 3,012
      - 92
-     - 60,727
-     - 38,741
+     - 60,787
+     - 38,791
      - 139
      - -
      - -
@@ -359,19 +359,19 @@ transmit MACs of the port. The PAUSE logic of the core is counted with the core
 registers, and only the crossing's held words are on their own row.
 
 The LUT4, CCU2C, ``TRELLIS_DPR16X4``, flip-flop and DP16KD totals match the
-synthesis statistics, and the 60,727 LUT4 sites match nextpnr's count before
-packing. nextpnr packs them into 62,361 of the 83,640 LUT4 sites (74%, of
-which 6,012 are the carry LUT4 of the netlist and 368 distributed RAM, beside
-92 write slices), 38,589 flip-flops (46%), 139 of the 208 DP16KD and 151 of
-the 365 I/O sites. The packed count is 1,634 above the count before packing
-because the packer adds 1,632 carry LUT4 to the carry chains (the placement
-dump holds 7,644 in all) and two constant drivers. The other 152 flip-flops of
+synthesis statistics, and the 60,787 LUT4 sites match nextpnr's count before
+packing. nextpnr packs them into 62,429 of the 83,640 LUT4 sites (74%, of
+which 6,024 are the carry LUT4 of the netlist and 368 distributed RAM, beside
+92 write slices), 38,639 flip-flops (46%), 139 of the 208 DP16KD and 151 of
+the 365 I/O sites. The packed count is 1,642 above the count before packing
+because the packer adds 1,640 carry LUT4 to the carry chains (the placement
+dump holds 7,664 in all) and two constant drivers. The other 152 flip-flops of
 the netlist are packed into the I/O cells of the SDRAM, MDIO and USB bridge
 pins.
 
-.. figure:: ../runs/release-1.2-placement.png
+.. figure:: ../runs/release-1.3-placement.png
 
-   Seed 1 of the release run at commit 74d6b21, placed. Each tile is
+   Seed 1 of the release 1.3 run at commit e634187, placed. Each tile is
    coloured by the unit with most cells in it (schedulers red, orange, magenta
    and violet, segmenters green, cell banks blue, readers light blue, RGMII
    MACs light green, links yellow, trace, MDIO and bridge grey). The picture is
@@ -380,21 +380,24 @@ pins.
 
 The four schedulers take the corners, and the datapath (segmenters, cell banks
 and readers) runs down the middle between them, as the block RAM plan intends.
-Links 0 and 1 sit on the left edge beside schedulers 0 and 1, and links 2 and 3
-on the right edge beside schedulers 2 and 3. The segmenters lie in the upper
+Links 0 and 1 lie on the left edge in rows 18 to 61, and links 2 and 3 on the
+right edge in rows 25 to 55, each pair between the two schedulers of its side
+and no more than 34 columns in from its edge. The segmenters lie in the upper
 part of the middle band, with the cell buffer manager and the readers below
-them. The RGMII MACs sit under their pads on the top edge, and the trace store
-and the trace read crossing at the lower right beside the SDRAM pins. The USB
-bridge lies along the right edge from row 61 to 78, just below its pins (column
-126, rows 47 to 62). The MDIO block sits above and to the left of the bridge,
-with its centre 73 columns and 61 rows from its pins at the top left (column
-13, row 0). The arcs between its flip-flops and the I/O cells of MDC and MDIO
-are bare arcs of ``core_clk``, which nextpnr times and ``make io-paths`` bounds
-(I/O timing, section Paths between fabric and the I/O cells). The arc of the
-MDIO release to its pad is in the MDIO write budget (I/O timing, section MDIO).
-``scripts/io_paths.py`` run on this seed passed, with a least MDIO margin of
-12.84 ns for setup and 2.25 ns for hold in the 20 ns period. To draw the
-picture again, ``python3 scripts/placement_map.py SEED_DIR/placement.txt
-runs/release-1.2-placement.png`` is run on the seed's folder. The picture of
-the release 1.1 run, ``runs/release-1.1-placement.png``, stays with that run's
+them. The RGMII MACs sit on the top edge, ports 0 and 2 under their pads and
+ports 1 and 3 next to their ingress FIFOs, which lie a few columns nearer the
+middle than their pads. The trace store and the trace read crossing lie at the
+lower right beside the SDRAM pins. The USB bridge lies along the right edge
+from row 61 to 79, just below its pins (column 126, rows 47 to 62). The MDIO
+block sits above and to the left of the bridge, with its centre 72 columns and
+64 rows from its pins at the top left (column 13, row 0). The arcs between its
+flip-flops and the I/O cells of MDC and MDIO are bare arcs of ``core_clk``,
+which nextpnr times and ``make io-paths`` bounds (I/O timing, section Paths
+between fabric and the I/O cells). The arc of the MDIO release to its pad is in
+the MDIO write budget (I/O timing, section MDIO). ``scripts/io_paths.py`` run
+on this seed passed, with a least MDIO margin of 12.66 ns for setup and 2.47 ns
+for hold in the 20 ns period. To draw the picture again,
+``python3 scripts/placement_map.py SEED_DIR/placement.txt
+runs/release-1.3-placement.png`` is run on the seed's folder. The picture of
+the release 1.2 run, ``runs/release-1.2-placement.png``, stays with that run's
 record.
