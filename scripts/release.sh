@@ -133,7 +133,8 @@ step ooc make ooc BUILD="$build"
   grep -E "^\| [0-3] \|" "$out/growth.log"
   echo
   echo "out of context:"
-  awk -F'|' '/^## /{n=split($0,part,"/"); unit=part[n]} /^\| clk \|/{print unit ": " $3 "MHz against" $4 "MHz," $5}' "$out/ooc.log"
+  awk -F'|' '/^## /{n=split($0,part,"/"); unit=part[n]; if ($0 ~ /^## every run/) unit=""}
+    unit != "" && /^\| clk \|/{print unit ": " $3 "MHz against" $4 "MHz," $5}' "$out/ooc.log"
   grep -E "^FAIL" "$out/ooc.log"
   echo
   echo "finished $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
