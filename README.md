@@ -93,40 +93,42 @@ generated file and is not committed.
 
 ## Status
 
-Release 1.2 is commit 74d6b21. Its figures come from one `make release` run
+Release 1.3 is commit e634187. Its figures come from one `make release` run
 from a new clone of that commit with an empty build folder and an empty
-`HOME` (runs/release-1.2.md). Later commits add the run records, the
-floorplan, the design review's results and this status, correct the release
-summary's printing, and move the conformance bench into the model library so
-that the host's trace tests share it instead of a copy. None of them changes a
-design file, and CI passes on the last of them. Each run record in `runs/`
-gives its commands, report lines and what failed.
+`HOME` (runs/release-1.3.md). Later commits add the run records, the
+floorplan, the routed crossing figures and this status, correct the release
+summary's printing, and let the planted-bug step of CI run its copies side by
+side. None of them changes a design file. Each run record in `runs/` gives its
+commands, report lines and what failed. The mends of this release, with the
+checks that failed before them, are in runs/reset-crossings.md.
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Full image, timing after routing | every clock met, setup and hold, on all four seeds with no allow-fail option (core 51.16 on the committed seed 1, 54.62, 59.88 and 54.46 MHz on seeds 2, 3 and 5; word clocks 176.99 to 193.09; Ethernet transmit 139.72 to 166.22; SDRAM 103.39 to 117.32; USB bridge 86.27 to 102.12); least margins 2.32% (core, seed 1) and 3.39% (SDRAM, seed 2) | 74d6b21 (release) | runs/release-1.2.md, runs/closure-every-seed.md |
-| Full image, repeatability | the committed seed's placed design routed a second time in another folder wrote the same configuration byte for byte (core 51.16 MHz both times), and all four seeds routed as in an earlier run of the same netlist from another worktree | 74d6b21 (release) | runs/release-1.2.md, runs/route-repeat.md |
-| Full image, utilization | 62,361 of 83,640 LUT4 sites (74%), 38,589 FF and 152 flip-flops in I/O cells, 139 of 208 DP16KD, 151 of 365 I/O, 4 of 4 PLLs | 74d6b21 (release) | doc/floorplan.rst |
-| Committed buckets, growth of each scheduler | 617, 674, 668 and 678 LUT4 sites against limits of 793, 787, 788 and 788, no DP16KD added | 74d6b21 (release) | runs/release-1.2.md |
-| Crossings in the routed design | every crossing within its bound on all four seeds, least margin 3.19 ns (register requests and trace reads into the trace store) | 74d6b21 (release) | runs/release-1.2.md |
-| Bitstream | `make bit` packs the committed seed 1 with ecppack (not committed, not loaded on hardware) | 74d6b21 (release) | runs/release-1.2.md |
-| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 (0.05 ns) (known issue 4) | 74d6b21 (release) | doc/io_timing.rst |
-| Paths between fabric and I/O cells | 490 arcs on seed 1, each between an I/O cell and a fabric flop or a named exception, none through logic; least bare-arc margins 4.080 ns setup and 0.163 ns hold (`make io-paths`) | 74d6b21 (release) | runs/io-paths.md, doc/io_timing.rst |
-| Units out of context, a third above their clocks | all ten units meet their targets (scheduler 75.09 MHz against 66.7 in the release and again from another folder, credit receiver 127.80 against 100, trace store 148.61 against 133) | 74d6b21 (release) | runs/release-1.2.md |
-| Testbench full set (line rate at every size, committed rates, long halts, sweeps, model-derived, trace, MDIO, PAUSE, first-cycle and USB bridge cases), lockstep with the model on every core cycle | 147 passed, 0 failed | 74d6b21 (release) | runs/release-1.2.md |
-| Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate, no frame lost; 2.9409 to 2.9415 M cells/s a link with 65-byte frames | 74d6b21 (release) | runs/release-1.2.md |
-| Committed guarantee at the top level | 0.9976 to 1.0115 of the committed rate in every committed case | 74d6b21 (release) | runs/release-1.2.md |
-| Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back, `TRACE_LOST` 0 | 74d6b21 (release) | runs/release-1.2.md |
-| USB bridge under single-edge TXE# and RXF# pulses, request time-out | every reordered answer marked in `BRIDGE_STATUS` and repeated, none unmarked (477 refused bytes in 86 batches and an 11,768-record trace read); full rate with TXE# low; a cut request dropped after 2^20 cycles and the next request carried out | 74d6b21 (release) | runs/release-1.2.md, runs/usb-bridge-pipeline.md |
-| Host software against the simulated top level | `shaperctl` in 9 host-mode cases (CI session, reload of a running port and its stand-in, cut request and drain, domain reset, wrapped and lossy traces, reset values, calendar rewrite), all pass; unit tests with 33 planted faults caught | 74d6b21 (release) | runs/release-1.2.md, host/README.md |
-| Register header | generated from the interface specification (409 registers), checked in CI | 74d6b21 (release) | host/shaper_registers.h |
-| Line coverage by the testbench | 99.1% of the RTL's line points (2,435 of 2,458, target 90%), full set | 74d6b21 (release) | runs/release-1.2.md |
-| Netlist smoke test | pass on the synthesized netlist, with the restart cases, and the old USB pin model fails as it must | 74d6b21 (release) | runs/netlist-smoke.md, runs/release-1.2.md |
-| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | 74d6b21 (release) | runs/release-1.2.md |
-| Murphi credit and pick models | no error; every planted fault caught | 74d6b21 (release) | runs/release-1.2.md |
-| Model conformance, every backlogged queue within 1%, every committed class at least 99% | pass, full length; C1's and C2's configurations refused | 74d6b21 (release) | runs/conformance-committed.md |
-| MDIO, PAUSE and USB bridge unit tests | all pass, every planted fault caught | 74d6b21 (release) | runs/release-1.2.md |
-| CI in a fresh clone with an empty HOME | 22 passed, 0 failed in 23 min 4 s, while four place-and-route runs and testbench runs shared the machine | 597bea8 | runs/ci-time.md |
+| Full image, timing after routing | every clock met, setup and hold, with no allow-fail option on the committed seed 1 (core 56.32 MHz) and on seed 5 (core 55.13 MHz); seeds 2 and 3 miss the SDRAM clock at 91.77 and 96.41 MHz against 100 (known issue 3). Over the four seeds: core 55.13 to 57.31, word clocks 168.83 to 189.04, Ethernet transmit 159.08 to 176.52, USB bridge 94.70 to 97.42 MHz; least margins of the seeds that meet every clock 3.5% (SDRAM, seed 5) and 6.3% (SDRAM, seed 1) | e634187 (release) | runs/release-1.3.md |
+| Full image, repeatability | the committed seed's placed design routed a second time in another folder wrote the same configuration byte for byte (core 56.32 MHz both times), and all four seeds routed as in a `make seeds` of the same netlist from another worktree | e634187 (release) | runs/release-1.3.md, runs/route-repeat.md |
+| Full image, utilization | 62,429 of 83,640 LUT4 sites (74%), 38,639 FF and 152 flip-flops in I/O cells, 139 of 208 DP16KD, 151 of 365 I/O, 4 of 4 PLLs | e634187 (release) | doc/floorplan.rst |
+| Committed buckets, growth of each scheduler | 620, 664, 650 and 676 LUT4 sites against limits of 793, 787, 788 and 788, no DP16KD added | e634187 (release) | runs/release-1.3.md |
+| Crossings in the routed design | every crossing within its bound on all four seeds, least margin 3.23 ns (register requests and trace reads into the trace store) | e634187 (release) | runs/release-1.3.md, doc/clocks.rst |
+| Resets of the ASIC top level | `make reset-check`: no flop that another domain's reset clears feeds logic outside its FIFO, and no reset is read as data (0 violations, 799 before the mend); `shaper_chip` and `fpga_top` lint with no SYNCASYNCNET waiver | e634187 (release) | runs/reset-crossings.md |
+| Bitstream | `make bit` packs the committed seed 1 with ecppack (not committed, not loaded on hardware) | e634187 (release) | runs/release-1.3.md |
+| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 (0.05 ns) (known issue 4) | e634187 (release) | doc/io_timing.rst |
+| Paths between fabric and I/O cells | 490 arcs on seed 1, each between an I/O cell and a fabric flop or a named exception, none through logic; least bare-arc margins 4.078 ns setup and 0.330 ns hold (`make io-paths`) | e634187 (release) | runs/release-1.3.md, doc/io_timing.rst |
+| Units out of context, a third above their clocks | all ten units meet their targets (scheduler 79.15 MHz against 66.7, credit receiver 127.80 against 100, trace store 148.61 against 133) | e634187 (release) | runs/release-1.3.md |
+| Testbench full set (line rate at every size, committed rates, long halts, sweeps, model-derived, trace, MDIO, PAUSE, first-cycle, USB bridge, reset-after-cell-end and preamble cases), lockstep with the model on every core cycle | 150 passed, 0 failed | e634187 (release) | runs/release-1.3.md |
+| CELLS_LOST after a word clock reset | at each of 36 offsets from 1.1 to 78.9 ns after a cell's end the rise of `CELLS_LOST` equals the far end's gap count (17 of 36 wrong before the mend) | e634187 (release) | runs/reset-crossings.md |
+| Frames with no to seven preamble bytes | every good frame delivered (none without a preamble byte before the mend) | e634187 (release) | runs/reset-crossings.md |
+| Host software against the simulated top level | `shaperctl` in 9 host-mode cases (CI session, reload of a running port and its stand-in, cut request and drain, domain reset, wrapped and lossy traces, reset values, calendar rewrite), all pass; unit tests with their planted faults caught | e634187 (release) | runs/release-1.3.md, host/README.md |
+| Register header | generated from the interface specification, checked in CI | e634187 (release) | host/shaper_registers.h |
+| Line coverage by the testbench | 99.2% of the RTL's line points (2,451 of 2,472, target 90%), full set | e634187 (release) | runs/release-1.3.md |
+| Netlist smoke test | pass on the synthesized netlist, with the restart cases, and the old USB pin model fails as it must | e634187 (release) | runs/release-1.3.md, runs/netlist-smoke.md |
+| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | e634187 (release) | runs/release-1.3.md |
+| Murphi credit and pick models | no error; every planted fault caught | e634187 (release) | runs/release-1.3.md |
+| Model conformance, every backlogged queue within 1%, every committed class at least 99% | pass, full length | e634187 (release) | runs/release-1.3.md, runs/conformance-committed.md |
+| MDIO, PAUSE and USB bridge unit tests | all pass, every planted fault caught | e634187 (release) | runs/release-1.3.md |
+| Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate in every full-length case, no frame lost; 2.9409 to 2.9414 M cells/s a link with 65-byte frames | e634187 (release) | runs/release-1.3.md |
+| Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back and compared, `TRACE_LOST` 0 | e634187 (release) | runs/release-1.3.md |
+| Committed guarantee and USB bridge pulses at the top level | every committed and USB bridge case of the full set passes; their ratios and counts were collected for release 1.2 only (0.9976 to 1.0115 of the committed rate, every reordered answer marked and repeated) | e634187, 74d6b21 | runs/release-1.3.md, runs/release-1.2.md |
+| CI in a fresh clone with an empty HOME | CI_RESULT | CI_COMMIT | runs/ci-time.md |
 
 Built and under test: the four RGMII receive MACs with their ingress
 crossings, the classifiers and segmenters, the buffer manager with SECDED,
@@ -144,45 +146,43 @@ the interface specification.
 
 ## Known issues
 
-1. **Timing margin is thin on the committed seed, and a route rests on memory
-   that nextpnr does not set.** In the release every clock is met on all four
-   seeds, but the core reaches 51.16 MHz on the committed seed 1 (2.3%),
-   against 54.62, 59.88 and 54.46 MHz on seeds 2, 3 and 5. Seed 3 has the
-   widest core margin and the same I/O budget margins as seed 1, and would be
-   the better committed seed. Release 1.2 kept seed 1, because its run had
-   started before seed 3's budgets were read. The core's worst paths lie in
-   different units on each seed (runs/closure-every-seed.md), and a netlist
-   that differs by a few hundred LUTs moved seeds by up to 10 MHz, so a later
-   change must again be judged on all four seeds. nextpnr 0.11.1 reads heap
-   memory in its routing run that it has not written, and what it finds there
-   follows the file and folder names that it is given (runs/route-repeat.md).
-   `scripts/pnr.sh` therefore routes under fixed names in the seed's folder,
-   and a route of one placed design repeats byte for byte on this machine.
-   Another glibc, nextpnr build or machine can still give another route of
-   the same placed design.
+1. **The image routes near its limit, and a route rests on memory that
+   nextpnr does not set.** A first netlist of this release, 161 LUT4 larger
+   than release 1.2 in the core, routed on no seed (runs/reset-crossings.md),
+   and a netlist that differs by a few hundred LUTs has moved seeds by up to
+   10 MHz before, so every change must again be judged on all four seeds. In
+   the release the core reaches 55.13 to 57.31 MHz on the four seeds. nextpnr
+   0.11.1 reads heap memory in its routing run that it has not written, and
+   what it finds there follows the file and folder names that it is given
+   (runs/route-repeat.md). `scripts/pnr.sh` therefore routes under fixed names
+   in the seed's folder, and a route of one placed design repeats byte for
+   byte on this machine. Another glibc, nextpnr build or machine can still give
+   another route of the same placed design.
 2. **Size against the estimates.** A scheduler takes about 8,630 LUT4 sites
    against the 3,500 LUT estimated, mostly its two 1,024-bit bitmaps and the
    per-class eligibility logic, and within the specification's growth limit
    for the committed buckets. The image uses 139 DP16KD against the
    requirements' estimate of 128: 9 per scheduler rather than 7, two link-list
    RAMs instead of one, and one more for the trace read crossing.
-3. **The scheduler's out-of-context margin.** Alone at a third above its clock
-   it reached 70.49 MHz against 66.7 MHz in five folders with different names
-   (runs/closure-every-seed.md). Its critical path is still stage 1 of the
-   find-first-set. Registering the class ORs ahead of stage 1 reached 70.55
-   and 73.49 MHz alone, but no image with them routed, because the placer then
-   groups the eligibility flops by class and the class multiplexer's wire
-   length triples.
+3. **Seeds 2 and 3 miss the SDRAM clock.** In the release they reach 91.77
+   and 96.41 MHz against 100 MHz, while the committed seed 1 (106.34) and
+   seed 5 (103.51) meet it, so the sign-off's committed seed and one other
+   hold. On both missing seeds the worst path runs from the trace store's
+   `word_last` flip-flop through the SDRAM controller's request and
+   initialization logic into `issue_access`, with 1.48 ns of logic and about
+   9 ns of routing, so the controller's cells lie far apart on those
+   placements. No fix was tried. The scheduler alone reached 79.15 MHz against
+   its 66.7 MHz target in the release.
 4. **I/O budgets rest on assumed figures.** Every budget has a margin of zero
    or more (doc/io_timing.rst), but the DELAYG tap is taken as 20 to 30 ps and
    the USB PLL's phase as plus or minus 0.5 ns. RGMII port 3 keeps 0.05 ns of
-   setup on seeds 1 and 3, and its clock arc has varied between routes. The
+   setup on seed 1, and its clock arc has varied between routes. The
    lane skew budget has no margin left. nextpnr times the fabric side of the
    I/O cells with fixed figures of its own and not the pad side, so every I/O
    cell now meets a fabric flop with no logic between, and `make io-paths`
    bounds each bare arc with the Trellis flop figures and an assumed 0.3 ns of
-   clock network skew. The least hold margin, 0.163 ns into a lane's ODDRX2F,
-   rests on that skew.
+   clock network skew. The least hold margin, 0.330 ns from an SDRAM data input
+   cell, rests on that skew.
 5. **The hold check rests on nextpnr.** It prints a hold section only when it
    finds a violation, which `make hold-demo` shows on a small design. The same
    design placed freely is given a clock skew that hides the violation, so a

@@ -84,6 +84,8 @@ the trace store (the routed column of the clock and reset plan).
 | Step | Result |
 |---|---|
 | Testbench full set, lockstep with the model | 150 passed, 0 failed in 1192 s on 8 jobs, `cells_lost_after_cell_done` and `rx_preamble_lengths` among them |
+| Line rate, 64 to 1,518 bytes and a mix | every link at 1.0000 of its offered cell rate in every full-length case, no frame lost; 2.9409 to 2.9414 M cells/s a link with 65-byte frames |
+| Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back through the bridge in 32.42 ms and compared, `TRACE_LOST` 0 |
 | Reset check of `shaper_chip` | 2,246 flops, 0 of them cleared by another domain's reset, 0 violations |
 | Lint | `shaper_core` and `shaper_chip` with the ASIC library, `fpga_top` with the FPGA library, no waiver of SYNCASYNCNET |
 | Line coverage | 99.2% of the line points (2,451 of 2,472, target 90%), full set |
