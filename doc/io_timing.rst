@@ -26,20 +26,23 @@ LUT, and must see a clock arc made
 1 ns later cost RGMII port 0 its hold margin and a PLL arc made 1.5 ns later
 cost the USB bridge its input hold margin.
 
-The release run at commit 48a5112 ran ``make io-budget`` on the committed
-seed 5 after ``make bit`` and failed on the three misses in bold below. The
-run at commit 0409599 (``make pnr``, then ``make io-budget``, seed 5 with the
-sign-off settings) meets every budget, and every figure further down is from
-that run. It met every clock and reported no hold violation. Margins in ns:
+The release 1.0 run at commit 48a5112 ran ``make io-budget`` on the
+committed seed 5 after ``make bit`` and failed on the three misses in bold
+below. The run at commit 0409599 met every budget. The current figures are
+from release 1.3 at commit e634187, where ``make io-budget`` on the committed
+seed 1, after ``make bit``, met every budget. Every routed figure further
+down is from that seed, which met every clock and reported no hold violation.
+``scripts/io_budget.py`` on seeds 2, 3 and 5 of the same run gives the same
+margins except the MDIO write (section MDIO). Margins in ns:
 
-.. list-table:: Margins in the release run and at commit 0409599
+.. list-table:: Margins in release 1.0 and release 1.3
    :header-rows: 1
 
    * - Interface
-     - Setup, release
-     - Hold, release
-     - Setup, 0409599
-     - Hold, 0409599
+     - Setup, release 1.0
+     - Hold, release 1.0
+     - Setup, release 1.3
+     - Hold, release 1.3
    * - RGMII receive 0 to 2, PHY clock delay off
      - 1.00
      - 0.40
@@ -48,8 +51,8 @@ that run. It met every clock and reported no hold violation. Margins in ns:
    * - RGMII receive 3, PHY clock delay off
      - 1.68
      - **-0.28**
-     - 0.41
-     - 0.60
+     - 0.05
+     - 0.96
    * - RGMII transmit 0 to 3, TXC to data skew
      - 0.20
      - 0.20
@@ -88,8 +91,8 @@ that run. It met every clock and reported no hold violation. Margins in ns:
    * - MDIO write, at the PHY
      - 189.10
      - 189.10
-     - 189.10
-     - 189.10
+     - 182.74
+     - 182.74
    * - MDIO read, at the FPGA
      - 73.55
      - 23.35
@@ -126,7 +129,7 @@ budgets.
    * - clock pin to its DCCA, RXC 0 to 2, credit clocks
      - 0.250 ns
    * - clock pin to its DCCA, ``rgmii3_rxc``
-     - 0.934 ns
+     - 0.574 ns
    * - ``usb_clk`` pin to the USB PLL
      - 0.250 ns
    * - PLL output to its DCCA
@@ -236,14 +239,16 @@ The clock pin of port 3, PCLKT1_1 (E17), has no dedicated route to a DCCA in
 the routing that nextpnr uses: a search of its routing graph reaches the
 nearest top DCCA from E17 in seven steps, through general routing, against
 four from the other three RXC pins. Its arc to the DCCA therefore depends on
-the routing: 0.934 ns in the release run and in the run at 0409599, 0.779 ns
-in a CI pack run at 0655a94 and 1.474 ns in a run at 79d63c6. Its data and
-RX_CTL pins pass an
+the routing: 0.574 ns on all four seeds of release 1.3, 0.934 ns in release
+1.0 and in the run at 0409599, 0.779 ns in a CI pack run at 0655a94 and
+1.474 ns in a run at 79d63c6. Its data and RX_CTL pins pass an
 input delay of 39 DELAYG taps (0.78 to 1.17 ns with the assumed tap) in their
 I/O cells, which holds the data back by about what the clock pin loses. With
 an arc of ``c`` ns the setup margin is
 ``c - 0.52`` ns and the hold margin ``1.53 - c`` ns, so both stay positive
-for any arc from 0.52 to 1.53 ns.
+for any arc from 0.52 to 1.53 ns. The arc of release 1.3 lies 0.05 ns above
+the lower bound, and a route of the clock pin shorter by more than that would
+cost the setup margin.
 
 .. list-table:: RGMII receive, port 3
    :header-rows: 1
@@ -253,17 +258,17 @@ for any arc from 0.52 to 1.53 ns.
      - Required, ns
      - Margin
    * - setup, PHY clock delay off
-     - clock 1.11 after the pins
+     - clock 0.75 after the pins
      - 0.60 + 0.10
-     - 0.41 ns
+     - 0.05 ns
    * - hold, PHY clock delay off
      - next change 3.40
-     - 2.50 + 0.30
-     - 0.60 ns
+     - 2.14 + 0.30
+     - 0.96 ns
    * - hold, PHY clock delay on (not used)
      - next change 1.10
-     - 2.50 + 0.30
-     - -1.70 ns
+     - 2.14 + 0.30
+     - -1.34 ns
 
 RGMII transmit
 --------------
@@ -478,13 +483,13 @@ their flights.
      - Required, ns
      - Margin
    * - MDIO write, setup at the PHY
-     - MDIO 200 before MDC, less 0.90
+     - MDIO 200 before MDC, less 7.26
      - 10.00
-     - 189.10 ns
+     - 182.74 ns
    * - MDIO write, hold at the PHY
-     - MDIO 200 after MDC, less 0.90
+     - MDIO 200 after MDC, less 7.26
      - 10.00
-     - 189.10 ns
+     - 182.74 ns
    * - MDIO read, setup at the FPGA
      - 306.35
      - 380.00 - 0.10
@@ -500,10 +505,11 @@ buffer and the pad arc of MDIO, against the sampling edge less the input
 setup. The read hold starts one MDC period later with the least of each
 figure, because the PHY changes the bit only after the next rising edge.
 
-The table is from the run at commit 0409599, where the release left a flop in
-the I/O cell. Since commit 7abde26 the release leaves a fabric flop, and its
-routed arc counts in the write skew: 6.435 ns on seed 1 and 4.103 ns on seed
-2 of the run at that commit, which leaves 182.76 and 185.10 ns of write
+Before commit 7abde26 the release left a flop in the I/O cell, and the write
+lost only 0.90 ns (189.10 ns of margin at commit 0409599). The release now
+leaves a fabric flop, and its routed arc of 6.456 ns on seed 1 of release 1.3
+counts in the write skew. The arc is 6.229 ns on seed 2, 6.246 ns on seed 3
+and 6.036 ns on seed 5, which leaves 182.97, 182.95 and 183.16 ns of write
 setup and hold margin.
 
 Paths between fabric and the I/O cells
@@ -615,10 +621,11 @@ the USB bridge. RGMII receive now passes a stage of plain flops first (Cell
 shaper specification, section MAC), the SDRAM controller drives
 ``sdram_dq_release`` from a flop of the tristate's polarity (Trace capture and
 SDRAM controller, section Ports), and the MDIO release stays in a
-fabric flop. The run at commit 7abde26 (``make pnr``, then
-``scripts/io_paths.py``, seeds 1 and 2 with the sign-off settings) met every
-clock and has no arc through logic outside the USB bridge. Its least margins
-of the bare arcs, in ns for seeds 1 and 2:
+fabric flop. The USB bridge has since lost its arcs through logic as well
+(section USB bridge). In release 1.3 at commit e634187, ``make io-paths`` on
+the committed seed 1 and ``scripts/io_paths.py`` on seeds 2, 3 and 5 find
+490 arcs on each seed and none through logic. The least margins of the bare
+arcs, in ns for seeds 1 and 5, which met every clock:
 
 .. list-table:: Arcs through logic and least margins of the bare arcs
    :header-rows: 1
@@ -626,54 +633,56 @@ of the bare arcs, in ns for seeds 1 and 2:
    * - Interface
      - Period, ns
      - Arcs through logic, release 1.1
-     - Arcs through logic, 7abde26
+     - Arcs through logic, release 1.3
      - Least setup margin
      - Least hold margin
    * - RGMII receive 0 to 3
      - 8.00
      - 44
      - 0
-     - 5.49, 5.38
-     - 0.75, 0.72
+     - 5.607, 5.550
+     - 0.690, 0.772
    * - RGMII transmit 0 to 3
      - 8.00
      - 0
      - 0
-     - 5.53, 5.57
-     - 0.72, 0.62
+     - 5.548, 5.603
+     - 0.623, 0.741
    * - links 0 to 3, lanes and clock
      - 6.67
      - 0
      - 0
-     - 4.16, 4.33
-     - 0.16, 0.57
+     - 4.078, 4.155
+     - 0.569, 0.542
    * - credit lanes 0 to 3
      - 13.33
      - 0
      - 0
-     - 10.51, 10.90
-     - 0.55, 0.61
+     - 11.045, 10.896
+     - 0.751, 0.870
    * - SDRAM
      - 10.00
      - 32
      - 0
-     - 6.01, 5.93
-     - 0.46, 0.26
+     - 5.787, 5.622
+     - 0.330, 0.261
    * - MDIO
      - 20.00
      - 1
      - 0
-     - 12.50, 12.36
-     - 2.33, 2.52
+     - 12.658, 12.164
+     - 2.471, 2.244
    * - USB bridge
      - 16.67
      - 58
-     - 58
-     - 13.62, 12.95
-     - 0.89, 1.22
+     - 0
+     - 13.690, 14.006
+     - 0.546, 0.597
 
-The least hold margin, 0.16 ns on seed 1, is a lane flop of link 1 placed
-0.134 ns from its ODDRX2F. The USB bridge's margins in the run of that table
-cover only its 16 arcs from input flops into fabric flops, because its other
-58 arcs then passed logic. Since then every bridge pin flop feeds, or is fed
-by, a fabric flop of the bridge with no logic between (section USB bridge).
+The least hold margin on seed 1, 0.330 ns, is the arc of 0.581 ns from the
+input flop of ``sdram_dq[23]`` to a flop of the controller's read word. On
+seed 5 the same kind of arc leaves 0.261 ns. Seed 2, which misses the SDRAM
+clock, has the least of the four seeds, 0.163 ns, from a lane flop of link 0
+placed 0.134 ns from its ODDRX2F. The USB bridge's margins now cover all of
+its 29 arcs between flops. In the run at commit 7abde26 they covered only its
+16 arcs from input flops, because its other 58 arcs then passed logic.
