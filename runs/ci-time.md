@@ -135,3 +135,71 @@ empty `HOME`, while nothing else ran on the machine. It took 17 min 9 s:
 | planted-bugs | 706 s |
 | synthesis (background, from the start) | 192 s |
 | pack (background, after synthesis; router2 converged in 64 iterations) | 611 s |
+
+## Sixth run, before release 1.2
+
+`.ci/run` ran in a new clone of 597bea8 with an empty `HOME` while four place
+and route runs and testbench runs shared the machine. It passed 22 of 22
+steps in 23 min 4 s:
+
+```
+22 passed, 0 failed in 1384 s
+```
+
+The step times of that run were not kept.
+
+## Seventh run, after release 1.2
+
+`.ci/run` ran in a new clone of 39262b8 with an empty `HOME`, on another
+machine of the same kind with slower cores (Intel Xeon at 2.00 GHz, 15 cores),
+with nothing else running. It passed every step and took 41 min 36 s, twice
+the twenty minutes that CI aims at:
+
+```
+22 passed, 0 failed in 2485 s
+```
+
+| Step | Time |
+|---|---|
+| testbench short set (94 cases) | 689 s |
+| host software unit tests | 102 s |
+| planted-bugs | 1,618 s |
+| host session (background) | 306 s |
+| MDIO, PAUSE and USB bridge unit tests (background) | 436 s |
+| synthesis (background, from the start) | 424 s |
+| pack (background, after synthesis) | 1,118 s |
+
+The serial chain of the testbench, the host tests and the planted bugs
+(2,409 s) set the total. The planted-bug step ran the unchanged design's
+lint and short set and then each row in turn, every row through the whole
+short set.
+
+## Eighth run, release 1.3
+
+After the seventh run the planted-bug step runs its rows and the unchanged
+design's checks side by side, each in its own copy, and a planted row's
+testbench stops at its first failing case. `.ci/run` ran in a new clone of
+5c93a36 (the release 1.3 design at e634187 with that change) with an empty
+`HOME`, on a machine with 15 AMD EPYC cores and nothing else running. It took
+19 min 56 s:
+
+```
+24 passed, 0 failed in 1196 s
+```
+
+| Step | Time |
+|---|---|
+| lint, docs, register header, pins, reset check and the bad-input checks | 33 s |
+| conformance | 18 s |
+| testbench short set (97 cases) | 405 s |
+| host software unit tests | 52 s |
+| planted-bugs (3 of 3 caught) | 380 s |
+| host session (background) | 189 s |
+| MDIO, PAUSE and USB bridge unit tests (background) | 268 s |
+| synthesis (background, from the start) | 270 s |
+| pack (background, after synthesis; router2 converged in 80 iterations) | 923 s |
+| scheduler growth against the specification's limits | 3 s |
+
+Synthesis and pack (1,193 s) set the total. The seventh run's machine was not
+available again, so the effect of the change there was not measured.
+
