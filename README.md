@@ -128,7 +128,7 @@ checks that failed before them, are in runs/reset-crossings.md.
 | Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate in every full-length case, no frame lost; 2.9409 to 2.9414 M cells/s a link with 65-byte frames | e634187 (release) | runs/release-1.3.md |
 | Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back and compared, `TRACE_LOST` 0 | e634187 (release) | runs/release-1.3.md |
 | Committed guarantee and USB bridge pulses at the top level | every committed and USB bridge case of the full set passes; their ratios and counts were collected for release 1.2 only (0.9976 to 1.0115 of the committed rate, every reordered answer marked and repeated) | e634187, 74d6b21 | runs/release-1.3.md, runs/release-1.2.md |
-| CI in a fresh clone with an empty HOME | 24 passed, 0 failed in 19 min 56 s on 15 AMD EPYC cores with nothing else running; on a machine with slower cores, before the planted-bug step ran its copies side by side, 41 min 36 s (known issue 19) | 5c93a36 | runs/ci-time.md |
+| CI in a fresh clone with an empty HOME | 24 passed, 0 failed in 19 min 56 s at 5c93a36 and in 20 min 1 s at 7bbc1dc, on 15 AMD EPYC cores with nothing else running; on a machine with slower cores, before the planted-bug step ran its copies side by side, 41 min 36 s (known issue 19) | 5c93a36, 7bbc1dc | runs/ci-time.md |
 
 Built and under test: the four RGMII receive MACs with their ingress
 crossings, the classifiers and segmenters, the buffer manager with SECDED,

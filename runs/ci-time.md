@@ -203,3 +203,6 @@ testbench stops at its first failing case. `.ci/run` ran in a new clone of
 Synthesis and pack (1,193 s) set the total. The seventh run's machine was not
 available again, so the effect of the change there was not measured.
 
+A second fresh clone, of 7bbc1dc, which adds only documents and run records
+to 5c93a36, passed 24 of 24 steps in 20 min 1 s on the same machine
+(`24 passed, 0 failed in 1201 s`).
