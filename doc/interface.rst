@@ -300,12 +300,19 @@ plan. ``<n>`` runs over the four RGMII ports and links, and link ``n`` takes
      - ``usb_clk``
      - ``usb_por_n``
      - one-cycle answer, ahead of any word
-   * - ``host_word_valid``, ``host_word_data``, ``host_word_ready``
-     - out, out, in
-     - 1, 32, 1
+   * - ``host_word_valid``, ``host_word_data``
+     - out
+     - 1, 32
+     - ``usb_clk``
+     - ``usb_por_n``, and ``host_word_valid`` low from the third or fourth
+       cycle of a USB reset
+     - record words of the read, a word moves when valid and ready are high
+   * - ``host_word_ready``
+     - in
+     - 1
      - ``usb_clk``
      - ``usb_rst_n``
-     - record words of the read, a word moves when valid and ready are high
+     - the bridge takes the word offered
    * - ``host_word_cut``
      - out
      - 1
@@ -1381,8 +1388,11 @@ Requests that meet
      - Cannot meet, because the bridge passes one request at a time. The
        reset write completes before any later request is passed.
    * - Request in the first cycle after a core reset ends
-     - Taken in cycle 0. Registers outside the schedulers answer in cycle 1,
-       and scheduler registers answer with an error until initialized. From
+     - Taken in cycle 0. A request through the register crossing that
+       reaches its slave end by the third cycle after the release completes
+       with an error instead. Registers outside the schedulers answer in
+       cycle 1, and scheduler registers answer with an error until
+       initialized. From
        then on every class and committed bucket reads as zero, because the
        registers reset and the register file is cleared during
        initialization.
@@ -1392,7 +1402,9 @@ Requests that meet
        cycle 14.
    * - Request to the trace store in the first cycle after an SDRAM reset
        ends
-     - Taken in cycle 0 and answered in cycle 1. ``TRACE_STATUS`` reads 0
+     - Taken in cycle 0 and answered in cycle 1. A request through the
+       register crossing that reaches its slave end by the third cycle after
+       the release completes with an error instead. ``TRACE_STATUS`` reads 0
        until the SDRAM is initialized again.
    * - Ingress FIFO write offered in the first cycle after a receive reset
        ends
