@@ -20,7 +20,7 @@ MODELS := $(sort $(wildcard ecp5/*.sv)) sdram_model.sv
 NETLIST_MODELS := $(filter-out ecp5/ecp5_buffers.sv,$(MODELS))
 SOURCES := main.cpp testbench.cpp components.cpp lockstep.cpp line_code.cpp case_file.cpp configuration.cpp \
   trace_readout.cpp first_cycle.cpp rate_check.cpp link_alignment.cpp management.cpp rgmii_transmit.cpp \
-  committed.cpp usb_session.cpp host_mode.cpp cell_done_reset.cpp
+  committed.cpp usb_session.cpp host_mode.cpp cell_done_reset.cpp transmit_cells.cpp
 HEADERS := testbench.h line_code.h board.h phy_models.h usb_session.h host_mode.h
 
 VERILATOR_FLAGS := --cc --build --timing -j $(JOBS) --timescale 1ps/1fs --pins-inout-enables \
@@ -46,7 +46,8 @@ SHORT := selftest mix_short fcs_errors credit_stall ecc_single ecc_double \
   reset_first_cycle_word reset_first_cycle_eth reset_first_cycle_late_fail reset_first_cycle_cut_fail \
   committed_slot committed_tier_fail \
   usb_txe_pulse_short usb_txe_pulse_fail usb_rxf_pulse usb_rxf_pulse_fail usb_status_bits usb_status_bits_fail \
-  usb_request_timeout_short_fail cells_lost_after_cell_done cells_lost_after_cell_done_fail rx_preamble_lengths
+  usb_request_timeout_short_fail cells_lost_after_cell_done cells_lost_after_cell_done_fail \
+  word_reset_staged_cell transmit_cell_fail rx_preamble_lengths
 # the long cases first, so that the short ones fill the cores at the end
 FULL := usb_request_timeout usb_request_timeout_resume usb_request_timeout_late_fail usb_txe_pulse \
   trace_overflow trace_full_rate committed_cell_limit committed_wait committed_calendar_rewrite \

@@ -66,3 +66,30 @@ bind scheduler scheduler_probe scheduler_watch (
 );
 
 bind trace_store trace_store_probe store_watch (.*);
+
+// the read side of every transmit FIFO at the link transmitter, with the
+// resets that clear it
+module transmit_fifo_probe
+  import shaper_pkg::*;
+(
+  input logic     word_clk [2],
+  input logic     word_rst_n [2],
+  input logic     core_rst_n,
+  input logic     link_valid [PORTS],
+  input tx_word_t link_word [PORTS],
+  input logic     link_read [PORTS]
+);
+
+  import "DPI-C" function void tb_transmit_read(
+    input int link, input bit cleared, input bit moved, input longint unsigned data, input bit first);
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link
+    always @(posedge word_clk[p / 2])
+      if ((link_valid[p] && link_read[p]) || !word_rst_n[p / 2] || !core_rst_n)
+        tb_transmit_read(p, !word_rst_n[p / 2] || !core_rst_n, link_valid[p] && link_read[p],
+                         link_word[p].data, link_word[p].first);
+  end
+
+endmodule
+
+bind shaper_chip transmit_fifo_probe transmit_fifo_watch (.*);

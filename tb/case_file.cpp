@@ -303,7 +303,8 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
       definition.usb.count_requests = true;
     } else if (key == "fault" && words.size() >= 2) {
       static const std::set<std::string> with_record = {"drop", "corrupt", "duplicate", "usb_swap", "usb_no_status",
-                                                        "usb_marked", "usb_repeat_swap", "cells_picked"};
+                                                        "usb_marked", "usb_repeat_swap", "cells_picked",
+                                                        "transmit_header_twice", "transmit_bit_flip"};
       static const std::set<std::string> alone = {"written", "lost", "refused_requests_valid", "store_answer_late",
                                                   "sdram_status", "core_probe_silent", "scheduler_probe_silent",
                                                   "commit_unseen", "answer_command", "error_status",
@@ -364,6 +365,8 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
         expect.ecc_double = int(values[0]);
       } else if (what == "cut_cell_writes" && have(1)) {
         expect.cut_cell_writes = int(values[0]);
+      } else if (what == "staged_flushes" && have(2) && values[0] >= 0 && values[0] < kPorts && words.size() == 4) {
+        expect.staged_flushes[int(values[0])] = int(values[1]);
       } else if (what == "earlier_epoch_cells" && have(2) && values[0] >= 0 && values[0] < kPorts) {
         expect.earlier_epoch_link = int(values[0]);
         expect.earlier_epoch_cells = int(values[1]);
@@ -455,6 +458,7 @@ bool load_case(const std::string& path, CaseDefinition& definition, std::string&
     if (!definition.trace_capture && fault.first != "store_answer_late" && fault.first != "sdram_status" &&
         fault.first != "scheduler_probe_silent" && fault.first != "commit_unseen" && fault.first != "bypass" &&
         fault.first.rfind("first_cycle_", 0) != 0 && fault.first != "cell_write_late" && fault.first != "cells_picked" &&
+        fault.first.rfind("transmit_", 0) != 0 &&
         fault.first.rfind("usb_", 0) != 0) {
       error = path + ": fault " + fault.first + " needs trace capture";
       return false;

@@ -25,6 +25,7 @@ extern "C" void tb_core_port(int port, svBit in_valid, unsigned long long in_dat
                              rx_clock_lost, tx_valid, tx_data, tx_first, tx_ready,        tx_flush,
                              cell_sent, credit_valid, credit_epoch, credit_received, credit_freed, credit_tick};
   bench->lockstep->port(port, values);
+  bench->transmit_write(port, values);
 }
 
 extern "C" void tb_core_pause(int port, svBit pause_request, unsigned int pause_quanta) {
@@ -73,6 +74,10 @@ extern "C" int tb_first_cycle(int domain, svBit rst_n, svBit releasing, svBit of
 
 extern "C" void tb_cell_done(int link) {
   if (bench && link >= 0 && link < tb::kPorts) bench->cell_done(link);
+}
+
+extern "C" void tb_transmit_read(int link, svBit cleared, svBit moved, unsigned long long data, svBit first) {
+  if (bench && link >= 0 && link < tb::kPorts) bench->transmit_read(link, cleared, moved, data, first);
 }
 
 extern "C" unsigned int tb_forced_resets() { return bench ? bench->forced_resets() : 0; }

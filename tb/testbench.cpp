@@ -37,15 +37,6 @@ size_t id_offset(const std::vector<uint8_t>& bytes) {
   return bytes.size() > 13 && bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
 }
 
-// identity of a frame from the bytes of its first cell, 0 when they are too few
-uint64_t frame_id(const std::vector<uint8_t>& head) {
-  size_t offset = id_offset(head);
-  uint64_t id = 0;
-  if (head.size() >= offset + 8)
-    for (int i = 0; i < 8; ++i) id |= uint64_t(head[offset + i]) << (8 * i);
-  return id;
-}
-
 // registers that read back exactly what was written and that traffic does not change
 bool reads_back(uint16_t address) {
   if (address >= 0x0200 && address < 0x0640) return true;
@@ -57,6 +48,14 @@ bool reads_back(uint16_t address) {
 }
 
 }  // namespace
+
+uint64_t frame_id(const std::vector<uint8_t>& head) {
+  size_t offset = id_offset(head);
+  uint64_t id = 0;
+  if (head.size() >= offset + 8)
+    for (int i = 0; i < 8; ++i) id |= uint64_t(head[offset + i]) << (8 * i);
+  return id;
+}
 
 Testbench::Testbench(const CaseDefinition& case_definition, Vtb_top* design, const HostOptions& host)
     : top(design), definition(case_definition), lockstep(new Lockstep), host_options_(host) {
@@ -606,6 +605,11 @@ void Testbench::scheduler_cycle(int port, const uint64_t* values) {
   if (values[5]) {
     dequeues_[port * 1024 + int(values[6])].push_back(when);
     ++picks_seen_[port];
+    for (size_t i = 0; i < pick_resets_.size(); ++i)
+      if (pick_resets_[i].armed && pick_resets_[i].link == port) {
+        pick_resets_[i].armed = false;
+        schedule(now_ + pick_resets_[i].offset, [this, i](Time) { reset_after_pick(i); });
+      }
   }
   if (values[11] && values[8] && !values[12]) {
     if (values[9] == 0xC0) table_address_[port] = uint32_t(values[10]);
@@ -700,7 +704,7 @@ void Testbench::build_events() {
     if (board_event(at, words) || committed_event(at, words) || bridge_->event(at, words)) continue;
     std::set<std::string> known;
     if (type == "domain_reset")
-      known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit", "cell_done"};
+      known = {"inside_frames", "first_cycle", "txe_high", "cell_write", "last", "mdio_bit", "cell_done", "pick"};
     if (type == "descriptor_read") known = {"bypass"};
     if (type == "phy_pause") known = {"after_lost_frames"};
     if (type == "far_end_restart") known = {"at_held"};
@@ -772,6 +776,23 @@ void Testbench::build_events() {
             cell_done_resets_->armed = true;
           });
         });
+        continue;
+      }
+      if (flags.count("pick")) {
+        int link = args.size() == 5 ? int(args[2]) : -1;
+        if (link < 0 || link >= kPorts || bits != 0x40u << (link / 2) || args[3] < 0 || args[4] < 1) {
+          fail("a reset at a pick takes the word clock bit of the link's side, the link, an offset in ns and a count");
+          continue;
+        }
+        PickResets resets;
+        resets.link = link;
+        resets.bits = bits;
+        resets.hold = hold;
+        resets.offset = Time(args[3] * double(kNanosecond));
+        resets.count = int(args[4]);
+        size_t index = pick_resets_.size();
+        pick_resets_.push_back(resets);
+        schedule(at, [this, index](Time) { pick_resets_[index].armed = true; });
         continue;
       }
       if (flags.count("mdio_bit")) {
@@ -1400,6 +1421,7 @@ void Testbench::evaluate() {
   check_offered_rates();
   check_lane_alignment();
   check_cell_done_resets();
+  check_transmit_fifos();
 
   // premises of the cases
   if (lockstep->cut_cell_writes)

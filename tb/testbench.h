@@ -468,6 +468,8 @@ struct Expectations {
   bool resume_check = false;
   int ecc_double = 0;
   int cut_cell_writes = 0;
+  // flushes of each transmit FIFO that end with a staged cell's header offered
+  std::array<int, kPorts> staged_flushes{};
   int held_at_restart = 0;
   // starts of the forwarded clock after which the lanes were seen word-aligned
   std::array<int, kPorts> aligned_starts{};
@@ -626,6 +628,9 @@ struct CaseDefinition {
 
 std::string hex(uint64_t value);
 
+// identity of a frame from the bytes of its first cell, 0 when they are too few
+uint64_t frame_id(const std::vector<uint8_t>& head);
+
 bool load_case(const std::string& path, CaseDefinition& definition, std::string& error);
 
 // why a case cannot run in host mode, empty when it can
@@ -712,6 +717,9 @@ class Testbench {
   int first_cycle_drive(int domain, const uint64_t* values, uint64_t* data);
   // the rise of cell_done of a link transmitter, at the input of shaper_chip
   void cell_done(int link);
+  // words moved into each transmit FIFO by the core, and read from it by the link transmitter
+  void transmit_write(int port, const uint64_t* values);
+  void transmit_read(int link, bool cleared, bool moved, uint64_t data, bool first);
 
  private:
   friend class MdioBus;
@@ -868,6 +876,61 @@ class Testbench {
   void reset_after_cell_done(size_t index);
   void read_cell_counts(size_t index, std::function<void()> then);
   void check_cell_done_resets();
+  // Every cell that leaves a transmit FIFO against the cells written into it.
+  // A flush numbers the cells that it meets in the FIFO, so that a cell that
+  // does not arrive can be excused as lost to that flush.
+  struct WrittenCell {
+    std::array<uint64_t, 9> words{};
+    int count = 0;
+    int flush = 0;
+    Time time = 0;
+  };
+  struct PayloadCursor {
+    const Frame* frame = nullptr;
+    size_t offset = 0;
+  };
+  struct TransmitFifo {
+    std::deque<WrittenCell> written;
+    bool writing = false;
+    bool flushing = false;
+    int flushes = 0;
+    bool header_held = false;
+    bool header_offered = false;
+    int staged_flushes = 0;
+    struct ReadWord {
+      uint64_t data = 0;
+      bool first = false;
+    };
+    std::vector<ReadWord> reading;
+    Time read_started = 0;
+    bool discarding = false;
+    bool clearing = false;
+    uint64_t core_samples = 0;
+    uint64_t read_samples = 0;
+    uint64_t cells = 0;
+    uint64_t lost = 0;
+    uint64_t cut = 0;
+    uint64_t failed = 0;
+    uint64_t tied = 0;
+    std::map<int, PayloadCursor> frames;
+  };
+  TransmitFifo transmit_fifos_[kPorts];
+  // word clock resets forced through the hold of the side an exact time after a pick of one link
+  struct PickResets {
+    int link = 0;
+    uint32_t bits = 0;
+    Time hold = 0;
+    Time offset = 0;
+    int count = 0;
+    int done = 0;
+    bool armed = false;
+  };
+  std::vector<PickResets> pick_resets_;
+  void reset_after_pick(size_t index);
+  void transmit_cell_left(int link);
+  void transmit_payload(int link, const std::array<uint64_t, 9>& words, Time at);
+  void transmit_failure(int link, const std::string& message);
+  void check_transmit_fifos();
   // frames whose cells a link destroys, chosen as a PHY sends them before it pauses
   std::set<uint64_t> frames_to_lose_;
   std::vector<uint64_t> chosen_frames_;

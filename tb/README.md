@@ -63,6 +63,7 @@ The link receiver needs the lane stable for the bit time less twice its deskew r
 | Link | any code, disparity, framing or header check error, a stale sequence number or a sequence gap outside a reset window or a destroyed cell |
 | Restart | a symbol other than K28.0 ahead of the first K28.5 of a lane after its forwarded clock restarts, which shows a transmitter that started inside a cell |
 | Cells lost at cell_done | for each word clock reset placed after the rise of `cell_done`, a rise of `CELLS_LOST[p]` from the reads before it other than the cells that the far end counted in sequence gaps among those written into the transmit FIFO since the reset before, and a change of `CELLS_PICKED[p]` less `CELLS_LOST[p]` and `CELLS_RESTART[p]` against the cells that the far end received. Also a reset that flushes no transmit FIFO, reads that meet a pick or an arriving cell, a written cell that neither arrives nor falls in a gap, a gap that no written cell explains, and fewer resets than the case gives. |
+| Transmit cells | a cell read from a transmit FIFO by its link transmitter (`link_valid` and `link_read` of `shaper_chip`) with `first` on a word other than its first, or with nine words other than those that the core moved into that FIFO for the next cell (`tx_valid` and `tx_ready` with `tx_flush` low), except whole cells that a flush met in the FIFO. Also a word read outside a cell, a written cell that never leaves and that no flush met, a payload other than 64 bytes of the PHY's frame whose identity the frame's first cell carries, and fewer flushes ending with a staged cell's header offered than the case expects. |
 | Fragments | a completed frame that no PHY sent, anywhere except in the window after a word clock reset, where garbage can pass the header check |
 | Far end | more cells held than its depth |
 | Trace | a record read back through the bridge that differs from the one that `shaper_core` delivered at the same position, a read-back or `TRACE_WRITTEN` that holds more or fewer records than were delivered while capture was enabled and the SDRAM could hold, `TRACE_LOST` against the records that met `trace_ready` low, `TRACE_STATUS` after the capture other than initialized, stopped full exactly when the count reached 2,097,152 without the wrap bit, and wrapped exactly when a record was written over an earlier one, and a trace read of zero records, from record 2,097,152, while capture is enabled or while it is stopped full that is not refused |
@@ -112,6 +113,8 @@ An offer one cycle late gives the same outcome in both of these domains, because
 
 A reset that the host cannot request, such as one inside a trace read, is forced by the harness through the reset controller's hold register of the domain (`domain_hold_n`) for 16 reference cycles, so that it is asserted and released as a `DOMAIN_RESET` bit would be. A word clock reset placed against `cell_done` (`domain_reset ... cell_done`) holds the same register low from an exact instant after the rise of `link_cell_done` at the input of `shaper_chip`, through the input `word_hold_forced` of `tb_top`, so that the reset synchronizers of the domain and of both link transmitters of the side are asserted between reference clock edges. The hold ends at the first reference clock edge after the given time, as the controller's own would, and the edge clock keeps running. `cells_lost_after_cell_done` places its resets a sixth, a half and five sixths of the 6.667 ns word clock period after the rising edges, so that no assertion meets an edge in the same time step. The link's counters are read 3 us after the release. A cell lost to a reset shows only in the gap before the next cell that arrives, so the far end's gaps are placed by their sequence numbers, and each reset owns the cells written into the FIFO since the reset before. The record count of the trace store (`trace_store.written`, read as `TRACE_WRITTEN`) is forced with `trace start` once, in the SDRAM cycle after the host has seen the answer to the enable and before traffic starts, and then released, so that every record of the capture lies behind it and the store's own comparison at the 2,097,152-record boundary decides when to stop or wrap. The host reads `TRACE_WRITTEN` back to confirm the forced count.
 
+The transmit cell check takes the core's side from the core probe and the read side from a probe bound into `shaper_chip`, which samples each link at its word clock. A read cell starts at a word with `first` and takes the next eight words, as the link transmitter frames it. A reset of the core or of the side clears the FIFO, and a cell still being read when that reset ends was cut by the clear. A flush marks the cells written before it that are still in the FIFO, the cell being written included. Once a read cell differs from the oldest of them, every cell that flush marked is lost, because the clear empties the FIFO, and the frames in progress on the link are no longer tied to their PHY's frames until their next first cell. A flush counts as staged when a header was offered with `tx_ready` low in one of its cycles and is still offered in its last. A word clock reset at a pick (`domain_reset ... pick`) holds the side's domain through `word_hold_forced`, as a reset at `cell_done` does, an exact time after the core cycle in which the scheduler probe of the link sees a pick. The pick's slot saw `tx_ready` high, and its header is offered 3 core cycles after the pick, so the flush must start in between. `word_reset_staged_cell` places the reset 10 ns after the pick. In a sweep of the offset with resets at picks of links 0 and 2, offsets of 0 to 15 ns held the picked cell's header through every flush, and 20 ns or more let it move first. The netlist has no `shaper_core` boundary, so the check is not run on it.
+
 The burst check takes every queue's configured rate and burst from the configuration library, and the time of a cell is the end of its last symbol at the link receiver. The specification measures the interval at `cell_sent` in core cycles, and the crossing of `cell_sent` can shift one cell against another by a core cycle, so each interval is stretched by 40 ns (half a byte at 100 Mb/s). The smallest margin of the case is printed as a note. The credit check reports a shortfall only as a note when the cells lost last on a link had no later cell behind them and left the port with credit, because the specification recovers such a loss only at the next cell. A frame with a destroyed cell, or with a cell that the far end dropped for its epoch, is lost and counted apart, and the counter checks allow for it.
 
 Frames that are in flight when a core or word clock reset starts, and frames that overlap a receive reset or an unplug (up to 10 us after the clock returns), may be lost. After a word clock reset, a frame in flight on one of its links can end early or go on without its first cells at any later time, at the rate of its queue, and the link receiver decodes garbage from the release until the next good cell, because the lanes restart on a new symbol boundary and idles carry no comma. The stop of the forwarded clock counts as a link error, which must fall in the reset window, and the errors after it are reported in a note. When the cells lost to a word clock reset took the whole credit, the gap that shows them comes after the stall timeout, outside the reset window. The first gap on the link after the reset is then taken as theirs, and the frames in reassembly at that gap count as lost. Statistics are not compared in a case with a core reset, because the reset clears them.
@@ -137,7 +140,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `trace capture [<records>]` | capture enabled before traffic and read back after the drain, in trace reads of the given number of records (512 by default) |
 | `trace wrap`, `trace start <count>` | capture enabled with the wrap bit, and the store's record count forced to `count` after the enable, so the read-back starts at slot `count mod 2,097,152` |
 | `trace cut usb`, `trace cut sdram` | a reset of that domain forced 20 us into the second trace read of the readout |
-| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`), see every trace store answer a cycle late (`store_answer_late`), ignore the core probe or the scheduler probes (`core_probe_silent`, `scheduler_probe_silent`), miss the first commit (`commit_unseen`), see command 0x01 in the answer to the first refused trace read (`answer_command`), see status 0x01 in the readout's register answers (`error_status`), lose the readout's first trace read before the bridge (`trace_read_unsent`), never see the SDRAM initialized (`sdram_never_ready`), hold the host-read bypass register of every scheduler low (`bypass`), offer the word clock and Ethernet transmit transfers of `first_cycle` one cycle late (`first_cycle_late`), offer a cell of eight words and drop the PAUSE request in cycle 5 (`first_cycle_cut`), force a reset of `cell_write` 1 us after its cell write (`cell_write_late`), or see `CELLS_PICKED` one high in the reads after the `record`-th reset at `cell_done` and all later ones (`cells_picked`) |
+| `fault <kind> [<record>]` | the harness spoils what it sees: `drop`, `duplicate` or `corrupt` (bit 44) a read-back record, add one to `written` (`TRACE_WRITTEN`) or `lost` (`TRACE_LOST`), send the refused trace reads as valid ones (`refused_requests_valid`), set bit 0 of `TRACE_STATUS` after an SDRAM reset (`sdram_status`), see every trace store answer a cycle late (`store_answer_late`), ignore the core probe or the scheduler probes (`core_probe_silent`, `scheduler_probe_silent`), miss the first commit (`commit_unseen`), see command 0x01 in the answer to the first refused trace read (`answer_command`), see status 0x01 in the readout's register answers (`error_status`), lose the readout's first trace read before the bridge (`trace_read_unsent`), never see the SDRAM initialized (`sdram_never_ready`), hold the host-read bypass register of every scheduler low (`bypass`), offer the word clock and Ethernet transmit transfers of `first_cycle` one cycle late (`first_cycle_late`), offer a cell of eight words and drop the PAUSE request in cycle 5 (`first_cycle_cut`), force a reset of `cell_write` 1 us after its cell write (`cell_write_late`), see `CELLS_PICKED` one high in the reads after the `record`-th reset at `cell_done` and all later ones (`cells_picked`), or see the header of the `record`-th cell read from each transmit FIFO twice (`transmit_header_twice`) or bit 0 of its first payload word flipped (`transmit_bit_flip`) |
 | `phy <i> ... train <frames> <us> [<us>]`, `forged_every <n>` | frames sent back to back at the start of every period, from an offset after the start of traffic, and every `n`-th frame with an identity that the scoreboard never issued |
 | `queue <p> <class> <dest> <Mb/s> <bytes> [slots <n> <entry>]` | the queue's rate and burst, and `n` evenly spaced calendar slots from the given entry |
 | `cap_at_burst` | queue caps at the burst itself instead of the specification's cap |
@@ -169,6 +172,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `event <us> domain_reset <bits> <us> inside_frames` | the reset requested once every ingress port that it reaches is 250 bytes into a frame with 500 left, and still inside those frames when the write is answered |
 | `event <us> domain_reset <bits> <us> cell_write <link> [<cell>\|last]` | a word clock reset forced into `DOMAIN_RESET` at the reset controller in the first cycle of the next cell write into the transmit FIFO of `link` after the time, of any cell, of cell `cell` of its frame (from 0) or of the last cell of a frame. A register write has a latency that moves by a reference clock cycle, so the harness forces the bit, and the flush reaches the FIFO 80 to 100 ns later, inside the write. The host's write of zero ends the reset. A flush of that FIFO outside a cell write and a trigger that never comes are reported. |
 | `event <us> domain_reset <bits> <us> cell_done <link> <ns> <ns> <count>` | `count` word clock resets of the side of `link`, each held for the given time. Reset `n` (from 0) is asserted the first offset plus `n` steps, in ns, after the rise of `cell_done` of `link` for the first cell after the counters of the reset before have been read. The counters are also read at the event, before the first reset. |
+| `event <us> domain_reset <bits> <us> pick <link> <ns> <count>` | `count` word clock resets of the side of `link`, each held for the given time and forced the given time after a pick of the link's scheduler, the first pick after the event and then the first pick 5 us after each release |
 | `event <us> domain_reset <bits> <us> first_cycle`, `txe_high` | a transfer driven at the port of each reset domain from the first cycle after its release, and TXE# held high for 5 us from the write |
 | `event <us> descriptor_read <p> <queue> <count> <us> bypass` | reads repeated at about the interval until `count` of them meet a dequeue in the bypass cycle, at most 40 per meeting |
 | `event <us> register_write <address> <value>` | a register write |
@@ -186,7 +190,7 @@ A case file in `tests/cases/tb` holds one setting per line, and `#` starts a com
 | `mdio_stand_in [<fault>@<frame>]...`, `rgmii_stand_in <i> [<fault>@<frame>]...` | a stand-in station or transmitter in place of the design at the checks, with the given faults |
 | `expect pause_frames <i> <min> <max>`, `pause_cuts <i> <n>`, `pause_quiet <i> <from> <to>`, `mdio_cuts <n>` | PAUSE frames with quanta from port `i`, PAUSE frames cut by a transmit reset, a window after the start of traffic without a PAUSE frame with quanta, and management frames cut by a core reset |
 | `fault <kind> [<command>]` | management faults, on the command of that number (from 0 in the order of the case) or on all: bit 0 of the data in `MDIO_STATUS` flipped (`mdio_read_data`) or of `MDIO_COMMAND` as read back (`mdio_command_read`), busy seen set in every read (`mdio_status_busy`) or clear in the first (`mdio_status_idle`), an error answer seen as good (`mdio_error_answer`), a write frame that the PHY does not store (`mdio_phy_write`), a core reset taken as effective from its write (`mdio_reset_early`), and MDC ignored after the last command (`mdc_stuck`) |
-| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `offered_rate <p> <from> <to> <tolerance>` (link `p` against the cell rate offered to it), `aligned_starts <link> <n>` (starts of the forwarded clock followed by aligned lanes), `register <address> <value>`, `ecc_double_cells <n>`, `cut_cell_writes <n>` (transmit FIFO flushes that fall inside a cell being written), `held_at_restart <cells>` (far-end cells at every restart), `earlier_epoch_cells <link> <n>` (at least `n` cells of an earlier epoch dropped by the far end of `link`), `descriptor_meetings <enqueue> <dequeue>` (descriptor reads near an enqueue and near a dequeue of their queue), `descriptor_bypass <reads>` (reads in the cycle of the host-read bypass), `failure <text>` |
+| `expect ...` | `lane_failure <link>`, `counted_drops`, `rate <p> <from> <to> <min>`, `link_rate <p> <from> <to> <min>`, `offered_rate <p> <from> <to> <tolerance>` (link `p` against the cell rate offered to it), `aligned_starts <link> <n>` (starts of the forwarded clock followed by aligned lanes), `register <address> <value>`, `ecc_double_cells <n>`, `cut_cell_writes <n>` (transmit FIFO flushes that fall inside a cell being written), `staged_flushes <link> <n>` (flushes of the link's transmit FIFO that end with a staged cell's header offered), `held_at_restart <cells>` (far-end cells at every restart), `earlier_epoch_cells <link> <n>` (at least `n` cells of an earlier epoch dropped by the far end of `link`), `descriptor_meetings <enqueue> <dequeue>` (descriptor reads near an enqueue and near a dequeue of their queue), `descriptor_bypass <reads>` (reads in the cycle of the host-read bypass), `failure <text>` |
 | `expect committed_rate <p> <class> <from> <to> <low> <high>`, `class_rate <p> <class> <from> <to> <Mb/s> <Mb/s>` | the class's rate on its link in the window, as a fraction of its committed rate or in Mb/s |
 | `expect class_backlog <p> <class> <from> <to> [<queues>]`, `committed_picks <p> <class> <least> [<most> [<from> <to>]]`, `committed_meetings <n>` | premises: waiting frames in at least that many queues of the class (1 by default) throughout the window, committed picks of the class in the run or the window (a most of -1 for no bound), and committed bucket writes that met a committed pick of their class in their slot |
 
@@ -221,6 +225,8 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `reset_word_cells` | five word clock resets under full load, each forced in a cell write into a transmit FIFO of its side (`cell_write`), so that all five flush a cell being written |
 | `cells_lost_after_cell_done` | 36 right word clock resets from 1.1 to 78.9 ns after the rise of `cell_done` of link 3, in steps of a third of a word clock period, each after the only cell on the link (one 64-byte frame to one open queue every 12 us), each followed by the reads of its counters |
 | `cells_lost_after_cell_done_fail` | the same resets from 61.1 ns with the cell of the second destroyed by the link receiver, `CELLS_PICKED` seen one high from the fourth and a sixth reset that no cell brings, each of which must be reported |
+| `word_reset_staged_cell` | word clock resets of each side, three at a pick of each link, held for 1 to 3 us while every link carries 64-byte frames at line rate, each placed so that the picked cell's header waits through the flush with `tx_ready` low (`staged_flushes` of 3 on every link) |
+| `transmit_cell_fail` | the header of one cell of links 0 and 2 seen twice and the first payload bit of another flipped, each of which the transmit cell check must report |
 | `rx_preamble_lengths` | frames of 64 to 363 bytes without a preamble byte, whose first byte with RX_DV is the SFD, on ingress ports 0 to 2, and with one to seven preamble bytes on ports 1 to 3, every one delivered with lockstep on |
 | `cell_write_fail`, `cell_loss_fail` | a word clock reset forced 1 us after the last cell write of a frame, which flushes outside a cell write and loses fewer cells than `murphi_credit_word_clock_reset` expects, and a reset that waits for a cell write of an idle link, and frames chosen for loss before a PHY pause that are longer than a cell or never reach a link, each of which must be reported |
 | `burst_after_halt`, `burst_after_halt_full` | four backlogged 10 Mb/s queues of port 0 with a burst of 704 bytes (cap 448) through a halt of 400 us and 1 ms |
@@ -230,7 +236,7 @@ The configuration is built by the configuration library (`model/config.h`) from 
 | `credit_count_fail` | a far end that ignores sequence gaps, which the credit check must catch |
 | `earlier_epoch_fail` | `far_end_restart` asking for cells of an earlier epoch on a link whose far end never restarts, which the check of `earlier_epoch_cells` must report |
 | `fragment_fail` | frames that no PHY sent, which the fragment check must catch |
-| `premise_fail` | a reset inside frames that short frames never allow, a far end that restarts empty, no cut cell write and a restart that waits for a far end without traffic to fill, each of which must be reported |
+| `premise_fail` | a reset inside frames that short frames never allow, a far end that restarts empty, no cut cell write, a restart that waits for a far end without traffic to fill and a staged flush expected of an idle link, each of which must be reported |
 | `trace_capture` | the trace of all four ports read back in reads of 256 records, while the host reads the descriptors of two busy queues 25 times each |
 | `trace_overflow` | an SDRAM reset cuts a capture under full load, and capture is enabled again at once, so about 1,200 records meet a full FIFO during the SDRAM initialization and must be counted in `TRACE_LOST` |
 | `trace_readback_fail`, `trace_corrupt_fail` | a read-back record dropped or corrupted, `TRACE_WRITTEN` and `TRACE_LOST` off by one, the refused trace reads sent as valid ones and descriptor reads of an idle queue, which the checks must catch |
