@@ -600,7 +600,9 @@ The end of a cell sent just before a word clock reset reaches the core through
 its ``pulse_crossing`` at most two cycles after the transmit FIFO's clear,
 while both routes stay within their bounds. ``tx_flush`` therefore lasts
 until three cycles after the clear, and the cell reader counts ``CELLS_LOST``
-when it falls (cell shaper specification, section Cell reader and link).
+when it falls (cell shaper specification, section Cell reader and link). The
+FIFO is ready again within those three cycles, so ``shaper_chip`` holds both
+the FIFO's write and the core's ``tx_ready`` off until ``tx_flush`` falls.
 
 Each ``async_fifo`` keeps its RAM ports away from the logic around it. A
 written word waits one write cycle in a stage register ahead of the RAM, and

@@ -156,13 +156,16 @@ module shaper_chip
 
   // fabric links
   for (genvar p = 0; p < PORTS; p++) begin : g_link
+    logic write_ready;
+    logic write_hold;
+
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH($bits(tx_word_t)), .DEPTH(512)) transmit_fifo (
       .write_clk(core_clk),
       .write_rst_n(core_rst_n),
-      .write_valid(tx_valid[p]),
+      .write_valid(tx_valid[p] && !write_hold),
       .write_data(tx_word[p]),
-      .write_ready(tx_ready[p]),
+      .write_ready(write_ready),
       .write_flush(tx_clear[p]),
       .read_clk(word_clk[p / 2]),
       .read_rst_n(word_rst_n[p / 2]),
@@ -179,14 +182,24 @@ module shaper_chip
     // The cell_sent of a cell that ended before a word clock reset reaches the
     // core up to two cycles after the FIFO's clear, so the core sees the flush
     // until three cycles after the clear, and every such cell end within it.
+    // The FIFO is ready again during the hold, so the core's ready and the
+    // FIFO's write are held off too. write_hold equals flush_tail != 0 as a
+    // flop of its own, which keeps the FIFO's write enable apart from the
+    // reader's word enables.
     logic [1:0] flush_tail;
 
     always_ff @(posedge core_clk or negedge core_rst_n)
-      if (!core_rst_n) flush_tail <= '0;
-      else if (tx_clear[p]) flush_tail <= 2'd3;
-      else if (flush_tail != '0) flush_tail <= flush_tail - 2'd1;
+      if (!core_rst_n) begin
+        flush_tail <= '0;
+        write_hold <= 1'b0;
+      end else begin
+        if (tx_clear[p]) flush_tail <= 2'd3;
+        else if (flush_tail != '0) flush_tail <= flush_tail - 2'd1;
+        write_hold <= tx_clear[p] || flush_tail > 2'd1;
+      end
 
     assign tx_flush[p] = tx_clear[p] || flush_tail != '0;
+    assign tx_ready[p] = write_ready && !tx_flush[p];
 
     pulse_crossing cell_sent_crossing (
       .source_clk(word_clk[p / 2]),
