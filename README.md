@@ -93,41 +93,41 @@ generated file and is not committed.
 
 ## Status
 
-Release 1.3 is commit e634187. Its figures come from one `make release` run
+Release 1.4 is commit bc7078e. Its figures come from one `make release` run
 from a new clone of that commit with an empty build folder and an empty
-`HOME` (runs/release-1.3.md). Later commits add the run records, the
-floorplan, the routed crossing figures and this status, correct the release
-summary's printing, and let the planted-bug step of CI run its copies side by
-side. None of them changes a design file. Each run record in `runs/` gives its
-commands, report lines and what failed. The mends of this release, with the
-checks that failed before them, are in runs/reset-crossings.md.
+`HOME` (runs/release-1.4.md). Later commits add the run records, the
+floorplan, the I/O timing and routed crossing figures and this status. None
+of them changes a design file. Each run record in `runs/` gives its commands,
+report lines and what failed. The mend of this release, with the checks that
+failed before it and the layouts tried, is in runs/transmit-flush.md.
 
 | Item | Result | Commit | Record |
 |---|---|---|---|
-| Full image, timing after routing | every clock met, setup and hold, with no allow-fail option on the committed seed 1 (core 56.32 MHz) and on seed 5 (core 55.13 MHz); seeds 2 and 3 miss the SDRAM clock at 91.77 and 96.41 MHz against 100 (known issue 3). Over the four seeds: core 55.13 to 57.31, word clocks 168.83 to 189.04, Ethernet transmit 159.08 to 176.52, USB bridge 94.70 to 97.42 MHz; least margins of the seeds that meet every clock 3.5% (SDRAM, seed 5) and 6.3% (SDRAM, seed 1) | e634187 (release) | runs/release-1.3.md |
-| Full image, repeatability | the committed seed's placed design routed a second time in another folder wrote the same configuration byte for byte (core 56.32 MHz both times), and all four seeds routed as in a `make seeds` of the same netlist from another worktree | e634187 (release) | runs/release-1.3.md, runs/route-repeat.md |
-| Full image, utilization | 62,429 of 83,640 LUT4 sites (74%), 38,639 FF and 152 flip-flops in I/O cells, 139 of 208 DP16KD, 151 of 365 I/O, 4 of 4 PLLs | e634187 (release) | doc/floorplan.rst |
-| Committed buckets, growth of each scheduler | 620, 664, 650 and 676 LUT4 sites against limits of 793, 787, 788 and 788, no DP16KD added | e634187 (release) | runs/release-1.3.md |
-| Crossings in the routed design | every crossing within its bound on all four seeds, least margin 3.23 ns (register requests and trace reads into the trace store) | e634187 (release) | runs/release-1.3.md, doc/clocks.rst |
-| Resets of the ASIC top level | `make reset-check`: no flop that another domain's reset clears feeds logic outside its FIFO, and no reset is read as data (0 violations, 799 before the mend); `shaper_chip` and `fpga_top` lint with no SYNCASYNCNET waiver | e634187 (release) | runs/reset-crossings.md |
-| Bitstream | `make bit` packs the committed seed 1 with ecppack (not committed, not loaded on hardware) | e634187 (release) | runs/release-1.3.md |
-| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 (0.05 ns) (known issue 4) | e634187 (release) | doc/io_timing.rst |
-| Paths between fabric and I/O cells | 490 arcs on seed 1, each between an I/O cell and a fabric flop or a named exception, none through logic; least bare-arc margins 4.078 ns setup and 0.330 ns hold (`make io-paths`) | e634187 (release) | runs/release-1.3.md, doc/io_timing.rst |
-| Units out of context, a third above their clocks | all ten units meet their targets (scheduler 79.15 MHz against 66.7, credit receiver 127.80 against 100, trace store 148.61 against 133) | e634187 (release) | runs/release-1.3.md |
-| Testbench full set (line rate at every size, committed rates, long halts, sweeps, model-derived, trace, MDIO, PAUSE, first-cycle, USB bridge, reset-after-cell-end and preamble cases), lockstep with the model on every core cycle | 150 passed, 0 failed | e634187 (release) | runs/release-1.3.md |
-| CELLS_LOST after a word clock reset | at each of 36 offsets from 1.1 to 78.9 ns after a cell's end the rise of `CELLS_LOST` equals the far end's gap count (17 of 36 wrong before the mend) | e634187 (release) | runs/reset-crossings.md |
-| Frames with no to seven preamble bytes | every good frame delivered (none without a preamble byte before the mend) | e634187 (release) | runs/reset-crossings.md |
-| Host software against the simulated top level | `shaperctl` in 9 host-mode cases (CI session, reload of a running port and its stand-in, cut request and drain, domain reset, wrapped and lossy traces, reset values, calendar rewrite), all pass; unit tests with their planted faults caught | e634187 (release) | runs/release-1.3.md, host/README.md |
-| Register header | generated from the interface specification, checked in CI | e634187 (release) | host/shaper_registers.h |
-| Line coverage by the testbench | 99.2% of the RTL's line points (2,451 of 2,472, target 90%), full set | e634187 (release) | runs/release-1.3.md |
-| Netlist smoke test | pass on the synthesized netlist, with the restart cases, and the old USB pin model fails as it must | e634187 (release) | runs/release-1.3.md, runs/netlist-smoke.md |
-| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | e634187 (release) | runs/release-1.3.md |
-| Murphi credit and pick models | no error; every planted fault caught | e634187 (release) | runs/release-1.3.md |
-| Model conformance, every backlogged queue within 1%, every committed class at least 99% | pass, full length | e634187 (release) | runs/release-1.3.md, runs/conformance-committed.md |
-| MDIO, PAUSE and USB bridge unit tests | all pass, every planted fault caught | e634187 (release) | runs/release-1.3.md |
-| Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate in every full-length case, no frame lost; 2.9409 to 2.9414 M cells/s a link with 65-byte frames | e634187 (release) | runs/release-1.3.md |
-| Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back and compared, `TRACE_LOST` 0 | e634187 (release) | runs/release-1.3.md |
-| Committed guarantee and USB bridge pulses at the top level | every committed and USB bridge case of the full set passes; their ratios and counts were collected for release 1.2 only (0.9976 to 1.0115 of the committed rate, every reordered answer marked and repeated) | e634187, 74d6b21 | runs/release-1.3.md, runs/release-1.2.md |
+| Full image, timing after routing | every clock met, setup and hold, with no allow-fail option, on all four seeds. Committed seed 1: core 52.61 MHz. Over the four seeds: core 52.61 to 57.92, word clocks 163.61 to 193.61, Ethernet transmit 152.00 to 169.26, SDRAM 104.30 to 110.90, USB bridge 81.63 to 92.82 MHz; least margins 4.30% (SDRAM) and 5.22% (core), both on seed 1 (known issues 1 and 3) | bc7078e (release) | runs/release-1.4.md |
+| Full image, repeatability | the committed seed's placed design routed a second time in another folder wrote the same configuration byte for byte (core 52.61 MHz both times), and all four seeds wrote the configurations of a `make seeds` of the same netlist from another worktree | bc7078e (release) | runs/release-1.4.md, runs/route-repeat.md |
+| Full image, utilization | 62,349 of 83,640 LUT4 sites (74%), 38,643 FF and 152 flip-flops in I/O cells, 139 of 208 DP16KD, 151 of 365 I/O, 4 of 4 PLLs | bc7078e (release) | doc/floorplan.rst |
+| Committed buckets, growth of each scheduler | 620, 664, 650 and 676 LUT4 sites against limits of 793, 787, 788 and 788, no DP16KD added | bc7078e (release) | runs/release-1.4.md |
+| Crossings in the routed design | every crossing within its bound on all four seeds, least margin 1.82 ns (register requests and trace reads into the trace store, seed 1) | bc7078e (release) | runs/release-1.4.md, doc/clocks.rst |
+| Resets of the ASIC top level | `make reset-check`: no flop that another domain's reset clears feeds logic outside its FIFO, and no reset is read as data (0 violations, 799 at 39262b8); `shaper_chip` and `fpga_top` lint with no SYNCASYNCNET waiver | bc7078e (release) | runs/release-1.4.md, runs/reset-crossings.md |
+| Bitstream | `make bit` packs the committed seed 1 with ecppack (not committed, not loaded on hardware) | bc7078e (release) | runs/release-1.4.md |
+| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 (0.06 ns) (known issue 4) | bc7078e (release) | doc/io_timing.rst |
+| Paths between fabric and I/O cells | 490 arcs on seed 1, each between an I/O cell and a fabric flop or a named exception, none through logic; least bare-arc margins 3.946 ns setup and 0.344 ns hold (`make io-paths`) | bc7078e (release) | runs/release-1.4.md, doc/io_timing.rst |
+| Units out of context, a third above their clocks | all ten units meet their targets (scheduler 79.15 MHz against 66.7, credit receiver 127.80 against 100, trace store 148.61 against 133) | bc7078e (release) | runs/release-1.4.md |
+| Testbench full set (line rate at every size, committed rates, long halts, sweeps, model-derived, trace, MDIO, PAUSE, first-cycle, USB bridge, reset-after-cell-end, preamble and staged-cell reset cases), lockstep with the model on every core cycle, and every cell leaving a transmit FIFO against the words that the core moved | 152 passed, 0 failed | bc7078e (release) | runs/release-1.4.md |
+| CELLS_LOST after a word clock reset | at each of 36 offsets from 1.1 to 78.9 ns after a cell's end the rise of `CELLS_LOST` equals the far end's gap count (17 of 36 wrong at 39262b8) | bc7078e (release) | runs/reset-crossings.md |
+| Cells after a word clock reset with a staged header | every cell that leaves a transmit FIFO is the nine words that the reader sent (15 cells with repeated headers at the release 1.3 design, and six other CI cases failing on the same fault) | bc7078e (release) | runs/transmit-flush.md |
+| Frames with no to seven preamble bytes | every good frame delivered (none without a preamble byte at 39262b8) | bc7078e (release) | runs/reset-crossings.md |
+| Host software against the simulated top level | `shaperctl` in 9 host-mode cases (CI session, reload of a running port and its stand-in, cut request and drain, domain reset, wrapped and lossy traces, reset values, calendar rewrite), all pass; unit tests with their planted faults caught | bc7078e (release) | runs/release-1.4.md, host/README.md |
+| Register header | generated from the interface specification, checked in CI | bc7078e (release) | host/shaper_registers.h |
+| Line coverage by the testbench | 99.2% of the RTL's line points (2,455 of 2,476, target 90%), full set | bc7078e (release) | runs/release-1.4.md |
+| Netlist smoke test | pass on the synthesized netlist, with the restart cases, and the old USB pin model fails as it must | bc7078e (release) | runs/release-1.4.md, runs/netlist-smoke.md |
+| Four-state run in Icarus | no unknown control output after reset; both bad copies caught | bc7078e (release) | runs/release-1.4.md |
+| Murphi credit and pick models | no error; every planted fault caught | bc7078e (release) | runs/release-1.4.md |
+| Model conformance, every backlogged queue within 1%, every committed class at least 99% | pass, full length | bc7078e (release) | runs/release-1.4.md, runs/conformance-committed.md |
+| MDIO, PAUSE and USB bridge unit tests | all pass, every planted fault caught | bc7078e (release) | runs/release-1.4.md |
+| Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate in every full-length case, no frame lost; 2.9409 to 2.9414 M cells/s a link with 65-byte frames | bc7078e (release) | runs/release-1.4.md |
+| Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back and compared, `TRACE_LOST` 0 | bc7078e (release) | runs/release-1.4.md |
+| Committed guarantee and USB bridge pulses at the top level | every committed and USB bridge case of the full set passes; their ratios and counts were collected for release 1.2 only (0.9976 to 1.0115 of the committed rate, every reordered answer marked and repeated) | bc7078e, 74d6b21 | runs/release-1.4.md, runs/release-1.2.md |
 | CI in a fresh clone with an empty HOME | 24 passed, 0 failed in 19 min 56 s at 5c93a36 and in 20 min 1 s at 7bbc1dc, on 15 AMD EPYC cores with nothing else running; on a machine with slower cores, before the planted-bug step ran its copies side by side, 41 min 36 s (known issue 19) | 5c93a36, 7bbc1dc | runs/ci-time.md |
 
 Built and under test: the four RGMII receive MACs with their ingress
@@ -147,11 +147,17 @@ the interface specification.
 ## Known issues
 
 1. **The image routes near its limit, and a route rests on memory that
-   nextpnr does not set.** A first netlist of this release, 161 LUT4 larger
-   than release 1.2 in the core, routed on no seed (runs/reset-crossings.md),
-   and a netlist that differs by a few hundred LUTs has moved seeds by up to
-   10 MHz before, so every change must again be judged on all four seeds. In
-   the release the core reaches 55.13 to 57.31 MHz on the four seeds. nextpnr
+   nextpnr does not set.** The first form of this release's mend, 10 LUT4
+   smaller than release 1.3, routed on no seed and a second form on one
+   (runs/transmit-flush.md), as the first netlist of release 1.3 routed on
+   none (runs/reset-crossings.md). In each the congestion lay between the bank
+   rows, where the readers' word enables run, and the form that routed keeps
+   those enables as they were. A netlist that differs by a few hundred LUTs
+   has moved seeds by up to 10 MHz before, so every change must again be
+   judged on all four seeds. In the release the core reaches 52.61 to 57.92
+   MHz on the four seeds, with 5.22% of margin on the committed seed 1, and
+   seed 1 routes neither without the block RAM plan nor without the route
+   settings. nextpnr
    0.11.1 reads heap memory in its routing run that it has not written, and
    what it finds there follows the file and folder names that it is given
    (runs/route-repeat.md). `scripts/pnr.sh` therefore routes under fixed names
@@ -164,15 +170,13 @@ the interface specification.
    for the committed buckets. The image uses 139 DP16KD against the
    requirements' estimate of 128: 9 per scheduler rather than 7, two link-list
    RAMs instead of one, and one more for the trace read crossing.
-3. **Seeds 2 and 3 miss the SDRAM clock.** In the release they reach 91.77
-   and 96.41 MHz against 100 MHz, while the committed seed 1 (106.34) and
-   seed 5 (103.51) meet it, so the sign-off's committed seed and one other
-   hold. On both missing seeds the worst path runs from the trace store's
-   `word_last` flip-flop through the SDRAM controller's request and
-   initialization logic into `issue_access`, with 1.48 ns of logic and about
-   9 ns of routing, so the controller's cells lie far apart on those
-   placements. No fix was tried. The scheduler alone reached 79.15 MHz against
-   its 66.7 MHz target in the release.
+3. **The SDRAM clock's margin rests on the placement.** Every seed of the
+   release meets it, the least being seed 1 at 104.30 MHz against 100 (4.30%).
+   In release 1.3 seeds 2 and 3 missed it at 91.77 and 96.41 MHz, on a path
+   from the trace store's `word_last` flip-flop through the SDRAM controller's
+   request and initialization logic into `issue_access`, with 1.48 ns of logic
+   and about 9 ns of routing. That path was not changed, so another placement
+   can miss the clock again.
 4. **I/O budgets rest on assumed figures.** Every budget has a margin of zero
    or more (doc/io_timing.rst), but the DELAYG tap is taken as 20 to 30 ps and
    the USB PLL's phase as plus or minus 0.5 ns. RGMII port 3 keeps 0.05 ns of
@@ -291,8 +295,23 @@ the interface specification.
     at a USB reset, so this was left, by reasoning and without a test. The
     testbench's end-of-run counter check skips every case with a word clock
     reset, which is why the `CELLS_LOST` fault went unseen before the sweep.
+    The transmit FIFO's write is held by `write_hold`, a flop that equals
+    `flush_tail != 0`. No assertion compares the two, and a difference in a
+    cycle with a write would show only through the transmit cell check.
 19. **CI time depends on the machine.** In a fresh clone CI took 19 min 56 s on
     the release 1.3 machine, set by synthesis and the pack step in the
     background (1,193 s). Synthesis and pack took 1,542 s alone on the slower
     machine of the seventh run in runs/ci-time.md, so CI cannot reach twenty
     minutes there while it packs the full image.
+20. **Limits of the transmit cell check.** It takes the cells that a flush
+    met in the FIFO as lost without telling a correct clear from a FIFO that
+    drops such a cell, as long as no later cell of that flush arrives. After a
+    lost or cut cell the rest of its frame is not compared with the PHY's
+    frame until the next first cell, forged frames are never compared, and of
+    the header only the ingress port, `last` and the byte count are checked
+    there. A cell cut in the read is recognized only through a core or side
+    reset seen at a word clock edge. The core side is taken from `tx_ready`
+    at `shaper_core`, so a FIFO write that the core does not count shows only
+    as wrong words at the read side. `word_reset_staged_cell` places its
+    resets 10 ns after a pick and relies on the three cycles from a pick to
+    its header, and the check does not run on the netlist.
