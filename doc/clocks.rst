@@ -428,7 +428,7 @@ its order in each domain.
      - ``async_fifo``, Gray pointers and the other side's reset through
        ``lib_sync2``
      - 8.0 ns
-     - 2.12 ns, margin 5.88 ns
+     - 1.78 ns, margin 6.22 ns
    * - transmit FIFO ``p``, 512 x 72
      - core
      - word clock left, word clock right
@@ -436,7 +436,7 @@ its order in each domain.
      - ``async_fifo``, Gray pointers and the other side's reset through
        ``lib_sync2``
      - 6.67 ns
-     - 1.77 ns, margin 4.90 ns
+     - 2.01 ns, margin 4.66 ns
    * - trace FIFO, 1,024 x 128
      - core
      - SDRAM
@@ -452,21 +452,21 @@ its order in each domain.
      - ``async_fifo`` in ``trace_read_crossing``, Gray pointers and the
        other side's reset through ``lib_sync2``
      - 10.0 ns
-     - 6.77 ns, margin 3.23 ns
+     - 8.18 ns, margin 1.82 ns
    * - ``cell_sent[p]``
      - word clock left, word clock right
      - core
      - one way
      - ``pulse_crossing``, toggle through ``lib_sync2``
      - 6.67 ns
-     - 1.83 ns, margin 4.84 ns
+     - 1.73 ns, margin 4.94 ns
    * - credit message ``p``, 40 bits
      - credit ``p``
      - core
      - both ways
      - ``message_crossing``, toggle handshake with a held word
      - 13.3 ns
-     - 2.71 ns, margin 10.59 ns
+     - 3.14 ns, margin 10.16 ns
    * - PAUSE requests and pause times, 4 x 17 bits
      - core
      - Ethernet transmit
@@ -474,63 +474,63 @@ its order in each domain.
      - ``message_crossing`` with its valid input held high, toggle handshake
        with a held word, started again as each one completes
      - 8.0 ns
-     - 2.56 ns, margin 5.44 ns
+     - 2.71 ns, margin 5.29 ns
    * - ``credit_tick[p]``
      - credit ``p``
      - core
      - one way
      - ``lib_sync2`` on the watchdog toggle
      - 13.3 ns
-     - 3.11 ns, margin 10.19 ns
+     - 3.54 ns, margin 9.76 ns
    * - ``rx_tick[i]``
      - RGMII receive ``i``
      - core
      - one way
      - ``lib_sync2`` on the watchdog toggle
      - 8.0 ns
-     - 2.03 ns, margin 5.97 ns
+     - 2.06 ns, margin 5.94 ns
    * - register requests to the core
      - USB
      - core
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
-     - 3.18 ns, margin 13.52 ns
+     - 2.16 ns, margin 14.54 ns
    * - register requests to the MDIO block
      - USB
      - core
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
-     - 3.58 ns, margin 13.12 ns
+     - 2.56 ns, margin 14.14 ns
    * - register requests to the reset controller
      - USB
      - reference
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 16.7 ns
-     - 2.93 ns, margin 13.77 ns
+     - 2.37 ns, margin 14.33 ns
    * - register requests to the trace store
      - USB
      - SDRAM
      - both ways
      - ``reg_crossing``, toggle handshake with held request and answer
      - 10.0 ns
-     - 6.77 ns, margin 3.23 ns
+     - 8.18 ns, margin 1.82 ns
    * - trace read request
      - USB
      - SDRAM
      - both ways
      - ``trace_read_crossing``, toggle handshake with held request and answer
      - 10.0 ns
-     - 6.77 ns, margin 3.23 ns
+     - 8.18 ns, margin 1.82 ns
    * - domain resets and power-on reset
      - reference
      - each domain
      - one way
      - ``lib_reset_sync`` in the domain clock
      - 40.0 ns
-     - 6.08 ns, margin 33.92 ns
+     - 5.46 ns, margin 34.54 ns
    * - domain reset into the crossing ends that it does not clear
      - each domain
      - the same domain
@@ -544,28 +544,28 @@ its order in each domain.
      - one way
      - none, each falls only while the edge clock is stopped
      - none
-     - 4.70 ns, not bounded
+     - 3.00 ns, not bounded
    * - ``DOMAIN_STATUS``
      - each domain
      - reference
      - one way
      - ``lib_sync2``, quasi-static
      - period of the faster clock
-     - 2.52 ns, margin 5.13 ns
+     - 2.53 ns, margin 5.29 ns
    * - ``rx_clock_lost[i]``
      - core
      - reference
      - one way
      - ``lib_sync2``, quasi-static
      - 20.0 ns
-     - 2.52 ns, margin 17.48 ns
+     - 2.53 ns, margin 17.47 ns
    * - ``reset_ready`` of the bridge
      - USB
      - reference
      - one way
      - ``lib_sync2``, held until the USB reset
      - 16.7 ns
-     - 1.93 ns, margin 14.77 ns
+     - 1.98 ns, margin 14.72 ns
    * - PLL lock
      - PLL
      - reference
@@ -661,20 +661,24 @@ and CI runs its self-test on the inputs in ``tests/cases/crossing``, cut from
 seed 5 of the release run by ``tests/cases/crossing/cut_report.py``.
 
 A synchronized path that passes logic before its first flip-flop is bounded
-only when it is the worst of its pair. The routed column
-gives for each row the largest figure of its pairs and the least margin
-against the row's bound, over seeds 1, 2, 3 and 5 of the release run at
-commit e634187, all four of which the check passed. Rows that share a pair of
-clocks can show the same figure.
+only when it is the worst of its pair. The routed column gives for each row
+the largest figure of its pairs and the least margin against the row's bound,
+over seeds 1, 2, 3 and 5 of the release 1.4 run at commit bc7078e, all four of
+which met every clock and passed the check. Rows that share a pair of clocks
+can show the same figure. The least margin, 1.82 ns on seed 1, is on such a
+path, in which the record count held by ``trace_read_crossing`` passes five
+LUT4 of the trace store before it reaches a flip-flop of the SDRAM clock. The
+same path took 4.97 to 6.77 ns on the four seeds of release 1.3 and 6.90 to
+8.18 ns on those of release 1.4.
 
 Paths that start or end at a pad, or at a cell that nextpnr does not time,
 appear as ``<async>`` in the reports. They are not crossings, and the script
 lists them apart. The pads are covered by the I/O timing budgets. The only
 other such pair runs from the reference clock to the untimed edge clock cells,
-``STOP`` of an ECLKSYNCB or ``RST`` of a CLKDIVF, at 2.00 to 4.70 ns on the four
-seeds of the release run, which the start-up sequence leaves unbounded. The
-core clock's path to ``<async>`` (6.43 to 6.85 ns) is the MDIO release into
-its pad's tristate, which the MDIO write budget covers.
+``STOP`` of an ECLKSYNCB or ``RST`` of a CLKDIVF, at 2.20 to 3.00 ns on the
+four seeds of the release 1.4 run, which the start-up sequence leaves
+unbounded. The core clock's path to ``<async>`` (6.33 to 6.71 ns) is the MDIO
+release into its pad's tristate, which the MDIO write budget covers.
 
 Hold check
 ~~~~~~~~~~

@@ -60,8 +60,8 @@ Units on the die
 ----------------
 
 The table gives the cells of each unit in the synthesized netlist and where
-seed 1, the committed seed, placed them in the release 1.3 run at commit
-e634187. The columns and rows hold the middle 90% of the unit's logic cells,
+seed 1, the committed seed, placed them in the release 1.4 run at commit
+bc7078e. The columns and rows hold the middle 90% of the unit's logic cells,
 flip-flops and block RAMs, and the centre is their mean position. A CCU2C is
 one carry cell of two LUT4, and a ``TRELLIS_DPR16X4`` takes six LUT4 sites.
 The LUT4 sites count both.
@@ -86,9 +86,9 @@ The LUT4 sites count both.
      - 8,626
      - 5,049
      - 9
-     - 5 to 42
-     - 3 to 47
-     - 22, 21
+     - 5 to 39
+     - 3 to 49
+     - 21, 22
    * - scheduler 1
      - 7,875
      - 305
@@ -96,9 +96,9 @@ The LUT4 sites count both.
      - 8,611
      - 5,049
      - 9
-     - 3 to 43
-     - 59 to 92
-     - 22, 78
+     - 3 to 42
+     - 57 to 92
+     - 22, 77
    * - scheduler 2
      - 7,874
      - 305
@@ -106,9 +106,9 @@ The LUT4 sites count both.
      - 8,610
      - 5,049
      - 9
-     - 89 to 123
-     - 3 to 45
-     - 104, 22
+     - 90 to 123
+     - 3 to 47
+     - 105, 23
    * - scheduler 3
      - 7,897
      - 305
@@ -116,139 +116,139 @@ The LUT4 sites count both.
      - 8,633
      - 5,049
      - 9
-     - 71 to 121
-     - 55 to 92
-     - 100, 77
+     - 70 to 120
+     - 55 to 93
+     - 99, 77
    * - cell readers
-     - 3,848
-     - 27
+     - 2,168
+     - 12
      - 0
-     - 3,902
-     - 2,834
+     - 2,192
+     - 2,837
      - 0
-     - 36 to 88
-     - 51 to 91
-     - 56, 72
+     - 35 to 91
+     - 50 to 91
+     - 55, 69
    * - cell buffer manager
-     - 6,766
-     - 1,012
+     - 9,253
+     - 893
      - 0
-     - 8,790
-     - 2,333
+     - 11,039
+     - 2,817
      - 78
-     - 34 to 82
-     - 26 to 76
+     - 36 to 81
+     - 17 to 86
      - 61, 49
    * - segmenters
-     - 3,828
+     - 3,613
      - 36
      - 0
-     - 3,900
-     - 4,986
+     - 3,685
+     - 4,773
      - 0
      - 32 to 79
-     - 8 to 73
-     - 58, 39
+     - 6 to 74
+     - 58, 38
    * - core registers, statistics and commit
-     - 1,117
-     - 40
+     - 486
+     - 168
      - 0
-     - 1,197
-     - 729
+     - 822
+     - 462
      - 0
-     - 44 to 83
-     - 8 to 64
-     - 65, 37
+     - 45 to 83
+     - 11 to 68
+     - 65, 44
    * - RGMII port 0, MACs and ingress FIFO
-     - 464
+     - 465
      - 72
      - 0
-     - 608
+     - 609
      - 566
      - 2
-     - 51 to 65
+     - 52 to 61
      - 2 to 21
      - 56, 12
    * - RGMII port 1, MACs and ingress FIFO
+     - 465
+     - 72
+     - 0
+     - 609
+     - 566
+     - 2
+     - 42 to 52
+     - 3 to 20
+     - 47, 10
+   * - RGMII port 2, MACs and ingress FIFO
+     - 465
+     - 72
+     - 0
+     - 609
+     - 566
+     - 2
+     - 76 to 86
+     - 2 to 24
+     - 81, 14
+   * - RGMII port 3, MACs and ingress FIFO
      - 466
      - 72
      - 0
      - 610
      - 566
      - 2
-     - 41 to 53
-     - 2 to 23
-     - 48, 13
-   * - RGMII port 2, MACs and ingress FIFO
-     - 469
-     - 72
-     - 0
-     - 613
-     - 566
-     - 2
-     - 72 to 83
-     - 2 to 24
-     - 79, 13
-   * - RGMII port 3, MACs and ingress FIFO
-     - 467
-     - 72
-     - 0
-     - 611
-     - 566
-     - 2
-     - 80 to 90
-     - 3 to 26
-     - 86, 15
+     - 82 to 91
+     - 3 to 28
+     - 87, 16
    * - link 0, transmitter, transmit FIFO and credit receiver
-     - 621
+     - 628
      - 38
      - 0
-     - 697
-     - 702
-     - 2
-     - 2 to 28
-     - 18 to 53
-     - 9, 35
-   * - link 1, transmitter, transmit FIFO and credit receiver
-     - 617
-     - 38
-     - 0
-     - 693
-     - 702
-     - 2
-     - 2 to 34
-     - 39 to 61
-     - 9, 50
-   * - link 2, transmitter, transmit FIFO and credit receiver
-     - 633
-     - 38
-     - 0
-     - 709
-     - 701
-     - 2
-     - 95 to 124
-     - 25 to 50
-     - 114, 38
-   * - link 3, transmitter, transmit FIFO and credit receiver
-     - 627
-     - 38
-     - 0
+     - 704
      - 703
-     - 701
+     - 2
+     - 2 to 31
+     - 21 to 54
+     - 10, 36
+   * - link 1, transmitter, transmit FIFO and credit receiver
+     - 620
+     - 38
+     - 0
+     - 696
+     - 703
+     - 2
+     - 2 to 37
+     - 39 to 61
+     - 10, 50
+   * - link 2, transmitter, transmit FIFO and credit receiver
+     - 620
+     - 38
+     - 0
+     - 696
+     - 702
+     - 2
+     - 94 to 124
+     - 25 to 50
+     - 114, 39
+   * - link 3, transmitter, transmit FIFO and credit receiver
+     - 618
+     - 38
+     - 0
+     - 694
+     - 702
      - 2
      - 95 to 124
      - 40 to 55
-     - 116, 47
+     - 116, 48
    * - trace capture and trace FIFO
-     - 574
+     - 551
      - 45
      - 0
-     - 664
-     - 458
+     - 641
+     - 447
      - 8
-     - 26 to 108
-     - 56 to 92
-     - 88, 74
+     - 27 to 106
+     - 57 to 92
+     - 87, 75
    * - trace store and SDRAM controller
      - 505
      - 66
@@ -256,9 +256,9 @@ The LUT4 sites count both.
      - 685
      - 564
      - 0
-     - 68 to 121
-     - 72 to 92
-     - 94, 79
+     - 67 to 123
+     - 72 to 93
+     - 97, 79
    * - trace read crossing
      - 141
      - 39
@@ -266,29 +266,29 @@ The LUT4 sites count both.
      - 219
      - 254
      - 1
-     - 92 to 124
-     - 75 to 83
-     - 119, 78
+     - 116 to 124
+     - 75 to 89
+     - 120, 83
    * - USB bridge
-     - 518
+     - 541
      - 19
      - 0
-     - 556
-     - 391
+     - 579
+     - 398
      - 0
-     - 82 to 124
-     - 61 to 79
-     - 110, 70
+     - 81 to 124
+     - 62 to 80
+     - 111, 70
    * - MDIO block, its divider and register crossing
-     - 174
+     - 167
      - 20
      - 0
-     - 214
-     - 260
+     - 207
+     - 259
      - 0
-     - 73 to 95
-     - 56 to 73
-     - 85, 64
+     - 81 to 97
+     - 57 to 68
+     - 86, 63
    * - PAUSE crossing
      - 5
      - 0
@@ -296,29 +296,29 @@ The LUT4 sites count both.
      - 5
      - 75
      - 0
-     - 54 to 78
-     - 2 to 8
-     - 66, 6
+     - 51 to 80
+     - 5 to 8
+     - 66, 7
    * - register crossings and chip glue
      - 637
      - 8
      - 0
      - 653
-     - 282
+     - 280
      - 0
-     - 29 to 99
-     - 49 to 67
+     - 35 to 97
+     - 50 to 67
      - 70, 56
    * - resets and clocks
-     - 198
+     - 201
      - 20
      - 0
-     - 238
+     - 241
      - 246
      - 0
-     - 20 to 113
-     - 11 to 83
-     - 80, 49
+     - 22 to 115
+     - 21 to 75
+     - 84, 49
    * - top-level nets
      - 0
      - 20
@@ -326,15 +326,15 @@ The LUT4 sites count both.
      - 40
      - 113
      - 0
-     - 6 to 122
-     - 11 to 78
-     - 67, 45
+     - 5 to 122
+     - 8 to 81
+     - 67, 46
    * - total
-     - 54,211
-     - 3,012
+     - 54,151
+     - 3,006
      - 92
-     - 60,787
-     - 38,791
+     - 60,715
+     - 38,795
      - 139
      - -
      - -
@@ -354,24 +354,28 @@ the design is flattened, and its cells are sorted by the instance path at the
 front of their names. Yosys and abc name a LUT or flip-flop after the net it
 drives, so logic fed by a unit can carry that unit's name, and the split
 between the cell buffer manager, the readers and the segmenters in particular
-follows the names rather than the modules. The RGMII rows hold the receive and
-transmit MACs of the port. The PAUSE logic of the core is counted with the core
-registers, and only the crossing's held words are on their own row.
+follows the names rather than the modules. From release 1.3 to release 1.4
+the flattened part of the netlist shrank by 60 LUT4, yet about 2,500 LUT4 moved
+into the row of the cell buffer manager, most of them from the readers and the
+core registers, only because they were named differently. The RGMII rows hold
+the receive and transmit MACs of the port. The PAUSE logic of the core is
+counted with the core registers, and only the crossing's held words are on
+their own row.
 
 The LUT4, CCU2C, ``TRELLIS_DPR16X4``, flip-flop and DP16KD totals match the
-synthesis statistics, and the 60,787 LUT4 sites match nextpnr's count before
-packing. nextpnr packs them into 62,429 of the 83,640 LUT4 sites (74%, of
-which 6,024 are the carry LUT4 of the netlist and 368 distributed RAM, beside
-92 write slices), 38,639 flip-flops (46%), 139 of the 208 DP16KD and 151 of
-the 365 I/O sites. The packed count is 1,642 above the count before packing
-because the packer adds 1,640 carry LUT4 to the carry chains (the placement
-dump holds 7,664 in all) and two constant drivers. The other 152 flip-flops of
-the netlist are packed into the I/O cells of the SDRAM, MDIO and USB bridge
-pins.
+synthesis statistics, and the 60,715 LUT4 sites match nextpnr's count before
+packing. nextpnr packs them into 62,349 of the 83,640 LUT4 sites (74%, of
+which 6,012 are the carry LUT4 of the netlist and 368 distributed RAM, beside
+92 write slices), 38,643 flip-flops (46%), 139 of the 208 DP16KD, 151 of the
+365 I/O sites and all 4 PLLs. The packed count is 1,634 above the count before
+packing because the packer adds 1,632 carry LUT4 to the carry chains (the
+placement dump holds 7,644 in all) and two constant drivers. The other 152
+flip-flops of the netlist are packed into the I/O cells of the SDRAM, MDIO and
+USB bridge pins.
 
-.. figure:: ../runs/release-1.3-placement.png
+.. figure:: ../runs/release-1.4-placement.png
 
-   Seed 1 of the release 1.3 run at commit e634187, placed. Each tile is
+   Seed 1 of the release 1.4 run at commit bc7078e, placed. Each tile is
    coloured by the unit with most cells in it (schedulers red, orange, magenta
    and violet, segmenters green, cell banks blue, readers light blue, RGMII
    MACs light green, links yellow, trace, MDIO and bridge grey). The picture is
@@ -380,24 +384,24 @@ pins.
 
 The four schedulers take the corners, and the datapath (segmenters, cell banks
 and readers) runs down the middle between them, as the block RAM plan intends.
-Links 0 and 1 lie on the left edge in rows 18 to 61, and links 2 and 3 on the
+Links 0 and 1 lie on the left edge in rows 21 to 61, and links 2 and 3 on the
 right edge in rows 25 to 55, each pair between the two schedulers of its side
-and no more than 34 columns in from its edge. The segmenters lie in the upper
+and no more than 37 columns in from its edge. The segmenters lie in the upper
 part of the middle band, with the cell buffer manager and the readers below
 them. The RGMII MACs sit on the top edge, ports 0 and 2 under their pads and
 ports 1 and 3 next to their ingress FIFOs, which lie a few columns nearer the
 middle than their pads. The trace store and the trace read crossing lie at the
 lower right beside the SDRAM pins. The USB bridge lies along the right edge
-from row 61 to 79, just below its pins (column 126, rows 47 to 62). The MDIO
-block sits above and to the left of the bridge, with its centre 72 columns and
-64 rows from its pins at the top left (column 13, row 0). The arcs between its
+from row 62 to 80, just below its pins (column 126, rows 47 to 62). The MDIO
+block sits above and to the left of the bridge, with its centre 73 columns and
+63 rows from its pins at the top left (column 13, row 0). The arcs between its
 flip-flops and the I/O cells of MDC and MDIO are bare arcs of ``core_clk``,
 which nextpnr times and ``make io-paths`` bounds (I/O timing, section Paths
 between fabric and the I/O cells). The arc of the MDIO release to its pad is in
 the MDIO write budget (I/O timing, section MDIO). ``scripts/io_paths.py`` run
-on this seed passed, with a least MDIO margin of 12.66 ns for setup and 2.47 ns
+on this seed passed, with a least MDIO margin of 13.05 ns for setup and 2.56 ns
 for hold in the 20 ns period. To draw the picture again,
 ``python3 scripts/placement_map.py SEED_DIR/placement.txt
-runs/release-1.3-placement.png`` is run on the seed's folder. The picture of
-the release 1.2 run, ``runs/release-1.2-placement.png``, stays with that run's
-record.
+runs/release-1.4-placement.png`` is run on the seed's folder. The pictures of
+earlier releases, such as ``runs/release-1.3-placement.png``, stay in
+``runs/`` beside those releases' records.

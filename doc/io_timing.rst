@@ -29,20 +29,20 @@ cost the USB bridge its input hold margin.
 The release 1.0 run at commit 48a5112 ran ``make io-budget`` on the
 committed seed 5 after ``make bit`` and failed on the three misses in bold
 below. The run at commit 0409599 met every budget. The current figures are
-from release 1.3 at commit e634187, where ``make io-budget`` on the committed
+from release 1.4 at commit bc7078e, where ``make io-budget`` on the committed
 seed 1, after ``make bit``, met every budget. Every routed figure further
 down is from that seed, which met every clock and reported no hold violation.
 ``scripts/io_budget.py`` on seeds 2, 3 and 5 of the same run gives the same
 margins except the MDIO write (section MDIO). Margins in ns:
 
-.. list-table:: Margins in release 1.0 and release 1.3
+.. list-table:: Margins in release 1.0 and release 1.4
    :header-rows: 1
 
    * - Interface
      - Setup, release 1.0
      - Hold, release 1.0
-     - Setup, release 1.3
-     - Hold, release 1.3
+     - Setup, release 1.4
+     - Hold, release 1.4
    * - RGMII receive 0 to 2, PHY clock delay off
      - 1.00
      - 0.40
@@ -51,8 +51,8 @@ margins except the MDIO write (section MDIO). Margins in ns:
    * - RGMII receive 3, PHY clock delay off
      - 1.68
      - **-0.28**
-     - 0.05
-     - 0.96
+     - 0.95
+     - 0.06
    * - RGMII transmit 0 to 3, TXC to data skew
      - 0.20
      - 0.20
@@ -91,8 +91,8 @@ margins except the MDIO write (section MDIO). Margins in ns:
    * - MDIO write, at the PHY
      - 189.10
      - 189.10
-     - 182.74
-     - 182.74
+     - 183.17
+     - 183.17
    * - MDIO read, at the FPGA
      - 73.55
      - 23.35
@@ -129,7 +129,7 @@ budgets.
    * - clock pin to its DCCA, RXC 0 to 2, credit clocks
      - 0.250 ns
    * - clock pin to its DCCA, ``rgmii3_rxc``
-     - 0.574 ns
+     - 1.474 ns
    * - ``usb_clk`` pin to the USB PLL
      - 0.250 ns
    * - PLL output to its DCCA
@@ -239,16 +239,17 @@ The clock pin of port 3, PCLKT1_1 (E17), has no dedicated route to a DCCA in
 the routing that nextpnr uses: a search of its routing graph reaches the
 nearest top DCCA from E17 in seven steps, through general routing, against
 four from the other three RXC pins. Its arc to the DCCA therefore depends on
-the routing: 0.574 ns on all four seeds of release 1.3, 0.934 ns in release
-1.0 and in the run at 0409599, 0.779 ns in a CI pack run at 0655a94 and
-1.474 ns in a run at 79d63c6. Its data and RX_CTL pins pass an
-input delay of 39 DELAYG taps (0.78 to 1.17 ns with the assumed tap) in their
+the routing: 1.474 ns on all four seeds of release 1.4 and in a run at
+79d63c6, 0.574 ns on all four seeds of release 1.3, 0.934 ns in release 1.0
+and in the run at 0409599 and 0.779 ns in a CI pack run at 0655a94. Its data
+and RX_CTL pins pass an input delay of 39 DELAYG taps (0.78 to 1.17 ns with the assumed tap) in their
 I/O cells, which holds the data back by about what the clock pin loses. With
 an arc of ``c`` ns the setup margin is
 ``c - 0.52`` ns and the hold margin ``1.53 - c`` ns, so both stay positive
-for any arc from 0.52 to 1.53 ns. The arc of release 1.3 lies 0.05 ns above
-the lower bound, and a route of the clock pin shorter by more than that would
-cost the setup margin.
+for any arc from 0.52 to 1.53 ns. The arc of release 1.4 lies 0.06 ns below
+the upper bound, and a route of the clock pin longer by more than that would
+cost the hold margin. Release 1.3 lay 0.05 ns above the lower bound, so the
+margin can move to either end of the range from one netlist to the next.
 
 .. list-table:: RGMII receive, port 3
    :header-rows: 1
@@ -258,17 +259,17 @@ cost the setup margin.
      - Required, ns
      - Margin
    * - setup, PHY clock delay off
-     - clock 0.75 after the pins
+     - clock 1.65 after the pins
      - 0.60 + 0.10
-     - 0.05 ns
+     - 0.95 ns
    * - hold, PHY clock delay off
      - next change 3.40
-     - 2.14 + 0.30
-     - 0.96 ns
+     - 3.04 + 0.30
+     - 0.06 ns
    * - hold, PHY clock delay on (not used)
      - next change 1.10
-     - 2.14 + 0.30
-     - -1.34 ns
+     - 3.04 + 0.30
+     - -2.24 ns
 
 RGMII transmit
 --------------
@@ -483,13 +484,13 @@ their flights.
      - Required, ns
      - Margin
    * - MDIO write, setup at the PHY
-     - MDIO 200 before MDC, less 7.26
+     - MDIO 200 before MDC, less 6.83
      - 10.00
-     - 182.74 ns
+     - 183.17 ns
    * - MDIO write, hold at the PHY
-     - MDIO 200 after MDC, less 7.26
+     - MDIO 200 after MDC, less 6.83
      - 10.00
-     - 182.74 ns
+     - 183.17 ns
    * - MDIO read, setup at the FPGA
      - 306.35
      - 380.00 - 0.10
@@ -507,9 +508,9 @@ figure, because the PHY changes the bit only after the next rising edge.
 
 Before commit 7abde26 the release left a flop in the I/O cell, and the write
 lost only 0.90 ns (189.10 ns of margin at commit 0409599). The release now
-leaves a fabric flop, and its routed arc of 6.456 ns on seed 1 of release 1.3
-counts in the write skew. The arc is 6.229 ns on seed 2, 6.246 ns on seed 3
-and 6.036 ns on seed 5, which leaves 182.97, 182.95 and 183.16 ns of write
+leaves a fabric flop, and its routed arc of 6.032 ns on seed 1 of release 1.4
+counts in the write skew. The arc is 5.936 ns on seed 2, 5.962 ns on seed 3
+and 6.311 ns on seed 5, which leaves 183.26, 183.24 and 182.89 ns of write
 setup and hold margin.
 
 Paths between fabric and the I/O cells
@@ -622,10 +623,11 @@ shaper specification, section MAC), the SDRAM controller drives
 ``sdram_dq_release`` from a flop of the tristate's polarity (Trace capture and
 SDRAM controller, section Ports), and the MDIO release stays in a
 fabric flop. The USB bridge has since lost its arcs through logic as well
-(section USB bridge). In release 1.3 at commit e634187, ``make io-paths`` on
+(section USB bridge). In release 1.4 at commit bc7078e, ``make io-paths`` on
 the committed seed 1 and ``scripts/io_paths.py`` on seeds 2, 3 and 5 find
 490 arcs on each seed and none through logic. The least margins of the bare
-arcs, in ns for seeds 1 and 5, which met every clock:
+arcs, in ns for seeds 1, 2, 3 and 5 in that order, all of which met every
+clock:
 
 .. list-table:: Arcs through logic and least margins of the bare arcs
    :header-rows: 1
@@ -633,56 +635,58 @@ arcs, in ns for seeds 1 and 5, which met every clock:
    * - Interface
      - Period, ns
      - Arcs through logic, release 1.1
-     - Arcs through logic, release 1.3
+     - Arcs through logic, release 1.4
      - Least setup margin
      - Least hold margin
    * - RGMII receive 0 to 3
      - 8.00
      - 44
      - 0
-     - 5.607, 5.550
-     - 0.690, 0.772
+     - 5.405, 5.565, 5.515, 5.515
+     - 0.682, 0.690, 0.689, 0.795
    * - RGMII transmit 0 to 3
      - 8.00
      - 0
      - 0
-     - 5.548, 5.603
-     - 0.623, 0.741
+     - 5.572, 5.705, 5.533, 5.551
+     - 0.663, 0.642, 0.644, 0.719
    * - links 0 to 3, lanes and clock
      - 6.67
      - 0
      - 0
-     - 4.078, 4.155
-     - 0.569, 0.542
+     - 3.946, 4.166, 4.198, 4.136
+     - 0.542, 0.706, 0.651, 0.594
    * - credit lanes 0 to 3
      - 13.33
      - 0
      - 0
-     - 11.045, 10.896
-     - 0.751, 0.870
+     - 11.099, 10.865, 11.055, 10.993
+     - 0.813, 0.795, 0.734, 0.880
    * - SDRAM
      - 10.00
      - 32
      - 0
-     - 5.787, 5.622
-     - 0.330, 0.261
+     - 5.957, 5.988, 5.930, 4.387
+     - 0.344, 0.385, 0.265, 0.344
    * - MDIO
      - 20.00
      - 1
      - 0
-     - 12.658, 12.164
-     - 2.471, 2.244
+     - 13.054, 12.336, 12.684, 12.494
+     - 2.560, 2.572, 2.667, 2.400
    * - USB bridge
      - 16.67
      - 58
      - 0
-     - 13.690, 14.006
-     - 0.546, 0.597
+     - 13.835, 13.942, 14.056, 14.062
+     - 0.809, 0.948, 0.877, 0.907
 
-The least hold margin on seed 1, 0.330 ns, is the arc of 0.581 ns from the
-input flop of ``sdram_dq[23]`` to a flop of the controller's read word. On
-seed 5 the same kind of arc leaves 0.261 ns. Seed 2, which misses the SDRAM
-clock, has the least of the four seeds, 0.163 ns, from a lane flop of link 0
-placed 0.134 ns from its ODDRX2F. The USB bridge's margins now cover all of
-its 29 arcs between flops. In the run at commit 7abde26 they covered only its
-16 arcs from input flops, because its other 58 arcs then passed logic.
+The least hold margin on seed 1, 0.344 ns, is the arc of 0.595 ns from the
+input flop of ``sdram_dq[22]`` to a flop of the controller's read word, and
+the same kind of arc gives the least of the four seeds, 0.265 ns on seed 3.
+The least setup margin on seed 1, 3.946 ns, is the arc of 1.870 ns from a
+lane flop of the link 2 transmitter to its ODDRX2F, and an arc of a link 2
+lane has the least setup margin on every seed. The USB bridge's margins now
+cover all of its 29 arcs between flops. In the run at commit 7abde26 they
+covered only its 16 arcs from input flops, because its other 58 arcs then
+passed logic.
