@@ -110,7 +110,7 @@ failed before it and the layouts tried, is in runs/transmit-flush.md.
 | Crossings in the routed design | every crossing within its bound on all four seeds, least margin 1.82 ns (register requests and trace reads into the trace store, seed 1) | bc7078e (release) | runs/release-1.4.md, doc/clocks.rst |
 | Resets of the ASIC top level | `make reset-check`: no flop that another domain's reset clears feeds logic outside its FIFO, and no reset is read as data (0 violations, 799 at 39262b8); `shaper_chip` and `fpga_top` lint with no SYNCASYNCNET waiver | bc7078e (release) | runs/release-1.4.md, runs/reset-crossings.md |
 | Bitstream | `make bit` packs the committed seed 1 with ecppack (not committed, not loaded on hardware) | bc7078e (release) | runs/release-1.4.md |
-| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 (0.06 ns) (known issue 4) | bc7078e (release) | doc/io_timing.rst |
+| I/O timing budgets | a budget for every interface, each with a margin of zero or more with its assumed figures marked; the least are the lane skew (0.00 ns) and RGMII port 3 hold (0.06 ns) (known issue 4) | bc7078e (release) | doc/io_timing.rst |
 | Paths between fabric and I/O cells | 490 arcs on seed 1, each between an I/O cell and a fabric flop or a named exception, none through logic; least bare-arc margins 3.946 ns setup and 0.344 ns hold (`make io-paths`) | bc7078e (release) | runs/release-1.4.md, doc/io_timing.rst |
 | Units out of context, a third above their clocks | all ten units meet their targets (scheduler 79.15 MHz against 66.7, credit receiver 127.80 against 100, trace store 148.61 against 133) | bc7078e (release) | runs/release-1.4.md |
 | Testbench full set (line rate at every size, committed rates, long halts, sweeps, model-derived, trace, MDIO, PAUSE, first-cycle, USB bridge, reset-after-cell-end, preamble and staged-cell reset cases), lockstep with the model on every core cycle, and every cell leaving a transmit FIFO against the words that the core moved | 152 passed, 0 failed | bc7078e (release) | runs/release-1.4.md |
@@ -179,14 +179,15 @@ the interface specification.
    can miss the clock again.
 4. **I/O budgets rest on assumed figures.** Every budget has a margin of zero
    or more (doc/io_timing.rst), but the DELAYG tap is taken as 20 to 30 ps and
-   the USB PLL's phase as plus or minus 0.5 ns. RGMII port 3 keeps 0.05 ns of
-   setup on seed 1, and its clock arc has varied between routes. The
+   the USB PLL's phase as plus or minus 0.5 ns. RGMII port 3 keeps 0.06 ns of
+   hold, because its clock arc is 1.474 ns on every seed of the release against
+   0.574 ns in release 1.3, which left 0.05 ns of setup instead. The
    lane skew budget has no margin left. nextpnr times the fabric side of the
    I/O cells with fixed figures of its own and not the pad side, so every I/O
    cell now meets a fabric flop with no logic between, and `make io-paths`
    bounds each bare arc with the Trellis flop figures and an assumed 0.3 ns of
-   clock network skew. The least hold margin, 0.330 ns from an SDRAM data input
-   cell, rests on that skew.
+   clock network skew. The least hold margin, 0.344 ns on seed 1 and 0.265 ns on seed
+   3, both from SDRAM data input cells, rests on that skew.
 5. **The hold check rests on nextpnr.** It prints a hold section only when it
    finds a violation, which `make hold-demo` shows on a small design. The same
    design placed freely is given a clock skew that hides the violation, so a

@@ -97,7 +97,7 @@ reads into the trace store share. It was 3.23 ns in release 1.3.
 | Host unit tests | pass |
 | Host-mode cases with `shaperctl` | 9 passed, 0 failed; the self-test's stand-ins fail as they must |
 | Scheduler growth in the release netlist | 620, 664, 650 and 676 LUT4 sites against 793, 787, 788 and 788, no DP16KD added, 5,049 flip-flops each |
-| I/O budgets on seed 1 | every budget has a margin of zero or more; the least are the lane skew (0.00 ns) and RGMII port 3 (0.06 ns) |
+| I/O budgets on seed 1 | every budget has a margin of zero or more; the least are the lane skew (0.00 ns) and RGMII port 3 hold (0.06 ns), whose clock arc is 1.474 ns against 0.574 ns in release 1.3 |
 | I/O paths on seed 1 | 490 arcs between fabric and I/O cells, none through logic; least bare-arc margins 3.946 ns setup (link 2) and 0.344 ns hold (SDRAM data input) |
 | Units out of context | all ten units meet their targets, with the figures of release 1.3, since no unit changed: scheduler 79.15 MHz against 66.7, trace store 148.61 against 133 (least margin 11.74%) |
 | Bitstream | `make bit` packed seed 1 with ecppack |
