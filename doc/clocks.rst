@@ -667,9 +667,8 @@ over seeds 1, 2, 3 and 5 of the release 1.4 run at commit bc7078e, all four of
 which met every clock and passed the check. Rows that share a pair of clocks
 can show the same figure. The least margin, 1.82 ns on seed 1, is on such a
 path, in which the record count held by ``trace_read_crossing`` passes five
-LUT4 of the trace store before it reaches a flip-flop of the SDRAM clock. The
-same path took 4.97 to 6.77 ns on the four seeds of release 1.3 and 6.90 to
-8.18 ns on those of release 1.4.
+LUT4 of the trace store before it reaches a flip-flop of the SDRAM clock. It
+takes 6.90 to 8.18 ns on the four seeds.
 
 Paths that start or end at a pad, or at a cell that nextpnr does not time,
 appear as ``<async>`` in the reports. They are not crossings, and the script

@@ -354,10 +354,10 @@ the design is flattened, and its cells are sorted by the instance path at the
 front of their names. Yosys and abc name a LUT or flip-flop after the net it
 drives, so logic fed by a unit can carry that unit's name, and the split
 between the cell buffer manager, the readers and the segmenters in particular
-follows the names rather than the modules. From release 1.3 to release 1.4
-the flattened part of the netlist shrank by 60 LUT4, yet about 2,500 LUT4 moved
-into the row of the cell buffer manager, most of them from the readers and the
-core registers, only because they were named differently. The RGMII rows hold
+follows the names rather than the modules. A netlist that differs by a few
+dozen LUT4 in the flattened part can move thousands of LUT4 between the rows
+of the readers, the cell buffer manager and the core registers, because
+synthesis names the cells differently. The RGMII rows hold
 the receive and transmit MACs of the port. The PAUSE logic of the core is
 counted with the core registers, and only the crossing's held words are on
 their own row.
