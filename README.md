@@ -128,7 +128,7 @@ failed before it and the layouts tried, is in runs/transmit-flush.md.
 | Line rate, all four ports from 64 to 1,518 bytes and a mix, also with committed rates | every link at 1.0000 of its offered cell rate in every full-length case, no frame lost; 2.9409 to 2.9414 M cells/s a link with 65-byte frames | bc7078e (release) | runs/release-1.4.md |
 | Trace at full rate | 111,510 records in 10.06 ms (11.086 M records/s), every one read back and compared, `TRACE_LOST` 0 | bc7078e (release) | runs/release-1.4.md |
 | Committed guarantee and USB bridge pulses at the top level | every committed and USB bridge case of the full set passes; their ratios and counts were collected for release 1.2 only (0.9976 to 1.0115 of the committed rate, every reordered answer marked and repeated) | bc7078e, 74d6b21 | runs/release-1.4.md, runs/release-1.2.md |
-| CI in a fresh clone with an empty HOME | 24 passed, 0 failed in 19 min 56 s at 5c93a36 and in 20 min 1 s at 7bbc1dc, on 15 AMD EPYC cores with nothing else running; on a machine with slower cores, before the planted-bug step ran its copies side by side, 41 min 36 s (known issue 19) | 5c93a36, 7bbc1dc | runs/ci-time.md |
+| CI in a fresh clone with an empty HOME | 24 passed, 0 failed in 14 min 28 s at ae87782, on 15 AMD EPYC cores with nothing else running; 19 min 56 s at 5c93a36 on the same kind of machine, and on a machine with slower cores, before the planted-bug step ran its copies side by side, 41 min 36 s (known issue 19) | ae87782 | runs/ci-time.md |
 
 Built and under test: the four RGMII receive MACs with their ingress
 crossings, the classifiers and segmenters, the buffer manager with SECDED,
@@ -299,9 +299,10 @@ the interface specification.
     The transmit FIFO's write is held by `write_hold`, a flop that equals
     `flush_tail != 0`. No assertion compares the two, and a difference in a
     cycle with a write would show only through the transmit cell check.
-19. **CI time depends on the machine.** In a fresh clone CI took 19 min 56 s on
-    the release 1.3 machine, set by synthesis and the pack step in the
-    background (1,193 s). Synthesis and pack took 1,542 s alone on the slower
+19. **CI time depends on the machine.** In a fresh clone CI took 14 min 28 s on
+    the release 1.4 machine, set by synthesis and the pack step in the
+    background (866 s), and 19 min 56 s at release 1.3, whose pack took 29 more
+    router2 iterations. Synthesis and pack took 1,542 s alone on the slower
     machine of the seventh run in runs/ci-time.md, so CI cannot reach twenty
     minutes there while it packs the full image.
 20. **Limits of the transmit cell check.** It takes the cells that a flush

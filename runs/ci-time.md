@@ -206,3 +206,30 @@ available again, so the effect of the change there was not measured.
 A second fresh clone, of 7bbc1dc, which adds only documents and run records
 to 5c93a36, passed 24 of 24 steps in 20 min 1 s on the same machine
 (`24 passed, 0 failed in 1201 s`).
+
+## Ninth run, release 1.4
+
+`.ci/run` ran in a new clone of ae87782 (the release 1.4 design at bc7078e
+with the transmit cell check and `word_reset_staged_cell` in the short set)
+with an empty `HOME`, on a machine with 15 AMD EPYC cores and nothing else
+running. It took 14 min 28 s:
+
+```
+24 passed, 0 failed in 868 s
+```
+
+| Step | Time |
+|---|---|
+| lint, docs, register header, pins, reset check and the bad-input checks | 24 s |
+| conformance | 12 s |
+| testbench short set (99 cases) | 313 s |
+| host software unit tests | 44 s |
+| planted-bugs (3 of 3 caught) | 330 s |
+| host session (background) | 166 s |
+| MDIO, PAUSE and USB bridge unit tests (background) | 234 s |
+| synthesis (background, from the start) | 190 s |
+| pack (background, after synthesis; router2 converged in 51 iterations) | 676 s |
+| scheduler growth against the specification's limits | 2 s |
+
+Synthesis and pack (866 s) set the total. Against the eighth run, synthesis
+took 80 s less and the pack's route 29 fewer iterations on the new netlist.
