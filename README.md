@@ -95,9 +95,9 @@ generated file and is not committed.
 
 Release 1.4 is commit bc7078e. Its figures come from one `make release` run
 from a new clone of that commit with an empty build folder and an empty
-`HOME` (runs/release-1.4.md). Later commits add the run records, the
-floorplan, the I/O timing and routed crossing figures and this status. None
-of them changes a design file. Each run record in `runs/` gives its commands,
+`HOME` (runs/release-1.4.md). Later commits add the run records, the CI
+record, the floorplan, the I/O timing and routed crossing figures and this
+status. None of them changes a design file. Each run record in `runs/` gives its commands,
 report lines and what failed. The mend of this release, with the checks that
 failed before it and the layouts tried, is in runs/transmit-flush.md.
 
